@@ -1,0 +1,299 @@
+Flow co-processor specification
+===============================
+
+The co-processor receives 1280x800 luma at 30 Hz from the camera deserializer and sends a dense motion field of the same size to the SoC, one vector per pixel, a fixed delay after each camera frame ends. Each frame is reduced to a three-level pyramid and stored in SDRAM. When a frame is complete it is matched against the pyramid of the frame before, level 2 first and level 0 last. Level-0 vectors go from the search engine to the video output without passing through SDRAM. The vectors of every level are also stored in SDRAM, because the next level uses them as coarse seeds and the next frame as temporal seeds.
+
+The C++ reference model in ``model/`` implements every rule in this document and owns the arithmetic. The RTL must produce the same stored vectors and the same output words as the model, vector for vector.
+
+Pyramid and census
+------------------
+
+The pyramid has three levels.
+
+========  ===========  ============  ===========================
+Level     Size         Pixels        Search range (x by y)
+========  ===========  ============  ===========================
+0         1280 x 800   1,024,000     -32..31 by -16..15
+1         640 x 400    256,000       -16..15 by -8..7
+2         320 x 200    64,000        -8..7 by -4..3
+Total                  1,344,000
+========  ===========  ============  ===========================
+
+Level 0 is the camera luma, CAM_D[7:0], taken as an unsigned 8-bit value. A level-(L+1) pixel is the rounded mean of a 2x2 block of level L::
+
+    P[L+1](x, y) = (P[L](2x, 2y) + P[L](2x+1, 2y) + P[L](2x, 2y+1) + P[L](2x+1, 2y+1) + 2) >> 2
+
+Wherever a rule reads a pixel or a descriptor at a position outside the image, the position is clamped to the nearest edge, one coordinate at a time (x to 0..W-1 and y to 0..H-1). This applies to the census of both images, to the cost blocks of both images and to the texture measure.
+
+The census descriptor of a pixel has 24 bits, one for each pixel of its 5x5 neighborhood other than the center. The neighbors are numbered k = 0..23 in raster order (dy = -2..2 outer, dx = -2..2 inner, center skipped), so bit 0 is (-2,-2), bit 11 is (-1,0), bit 12 is (+1,0) and bit 23 is (+2,+2). Bit k is 1 when the neighbor is strictly darker than the center.
+
+Cost
+----
+
+A candidate is an integer displacement d = (u, v) from the current pixel p = (x, y) into the reference image, which is the pyramid of the previous frame at the same level. Its cost is the Hamming distance between the 3x3 blocks of descriptors around p in the current image and around p + d in the reference image::
+
+    cost(p, d) = sum over i, j in -1..1 of popcount(Dcur(x+i, y+j) xor Dref(x+u+i, y+v+j))
+
+A block holds 216 bits, so a cost lies in 0..216.
+
+Candidate bounds
+----------------
+
+Each pixel has its own bounds, which are the search range of its level intersected with the image, so that p + d always lies inside the reference image::
+
+    umin = max(-RX, -x)       umax = min(RX-1, W-1-x)
+    vmin = max(-RY, -y)       vmax = min(RY-1, H-1-y)
+
+where RX and RY are 32 and 16 at level 0, halved per level. To clamp a displacement means to clamp u to umin..umax and v to vmin..vmax.
+
+Seeds and candidates
+--------------------
+
+The search of a pixel starts from five seeds, in this order.
+
+=====  ==========  ====================================================  =============================
+Group  Seed        Value                                                 Substitute
+=====  ==========  ====================================================  =============================
+0      Zero        (0, 0)
+1      Temporal    Stored vector of the previous frame, same level and   (0, 0) when temporal seeds
+                   position                                              are dropped for the frame
+2      Coarse      2 x stored vector of the current frame at level       (0, 0) at level 2
+                   L+1, position (x >> 1, y >> 1)
+3      Upper       Integer winner of (x, y-1)                            (0, 0) on row 0
+4      Left        Integer winner of (x-1, y)                            (0, 0) in column 0
+=====  ==========  ====================================================  =============================
+
+Each seed is first clamped. Its group is then the 3x3 set of displacements around it, each clamped again. Candidate n = 9g + 3(dv+1) + (du+1) is seed g plus the offset (du, dv), for du and dv in -1..1, so there are 45 candidates. Clamping can make candidates equal, and they are still evaluated separately.
+
+The winner is the candidate of lowest cost. Among equal costs the lowest candidate number wins. The integer winner w = (u, v) is what the upper and left seeds of later pixels use and what is stored in SDRAM.
+
+Note that the left seed of a pixel is the winner of the pixel before it in raster order at the same level, including across stripe boundaries. The RTL keeps this raster dependence exactly.
+
+Subpixel fit
+------------
+
+The fit uses the costs at the four neighbors of the winner, which are evaluated like candidates::
+
+    c0 = cost(w)
+    cl = cost(w + (-1, 0))    cr = cost(w + (1, 0))
+    cu = cost(w + (0, -1))    cd = cost(w + (0, 1))
+
+The horizontal quarter-pel offset qx is found as follows, and qy likewise from cu, c0 and cd.
+
+- When u - 1 < umin or u + 1 > umax, the neighbor does not exist, so qx = 0. This is the range-edge rule.
+- Otherwise num = cl - cr and den = cl + cr - 2 c0. When den <= 0 the fit has failed and qx = 0.
+- Otherwise, with a = 4 |num|, the magnitude of qx is 0 when a < den, 1 when a < 3 den and 2 otherwise, and its sign is the sign of num.
+
+This is the parabola vertex num / (2 den), rounded to quarter pels with halves away from zero and limited to two quarter pels. It needs no divider. The output vector is (4u + qx, 4v + qy) in quarter pels, which lies in -128..127 by -64..63 at level 0.
+
+Texture and confidence
+----------------------
+
+The texture of a pixel is measured on the current luma of its level, over the 5x5 window centered on it (with clamped positions)::
+
+    Gx = sum over dy in -2..2, dx in -2..1 of |P(x+dx+1, y+dy) - P(x+dx, y+dy)|
+    Gy = sum over dx in -2..2, dy in -2..1 of |P(x+dx, y+dy+1) - P(x+dx, y+dy)|
+    texture = min(Gx, Gy)
+
+The pixel is textured when texture >= TEXTURE_THRESHOLD (register, 13 bits, reset value 160). The minimum of the two sums rejects single straight edges as well as flat areas.
+
+The 3-bit confidence code is the first that applies.
+
+====  ==========================================================================
+Code  Meaning
+====  ==========================================================================
+0     No vector. The line or the frame is invalid. Only the output sends it.
+1     Not textured.
+2     The winner lies on the search range limit, u = -RX, u = RX-1, v = -RY or v = RY-1.
+3     The fit failed on an axis where it applied (den <= 0).
+4     c0 >= 96
+5     64 <= c0 < 96
+6     32 <= c0 < 64
+7     c0 < 32
+====  ==========================================================================
+
+Textured level-0 vectors are those whose pixel is textured. The accuracy figure of the model counts those.
+
+Stored vectors
+--------------
+
+Every level's integer winners are stored in SDRAM as 12-bit vectors.
+
+=======  =====  =======================================
+Bits     Field  Meaning
+=======  =====  =======================================
+5:0      u      Integer x displacement, two's complement
+10:6     v      Integer y displacement, two's complement
+11       t      Pixel is textured
+=======  =====  =======================================
+
+Eight vectors of a row (x = 8m .. 8m+7) are packed into three 32-bit words. Vector k occupies bits 12k+11 .. 12k of a 96-bit group, whose bits 31:0 are the first word. Every level's width is a multiple of eight.
+
+Frame schedule
+--------------
+
+The camera sends 1600 x 1000 samples per frame at 48 MHz, a 33.333 us line and a 33.333 ms frame, of which 1280 x 800 are active. The frame's trigger is the moment the last pyramid word of a complete frame has been written to SDRAM, a few microseconds after the last active input line ends (T).
+
+The search of frame t starts at its trigger, when the frame is eligible (see camera loss). Levels 2 and 1 take 320,000 searches. Four tiles finish one search every 6 core cycles each, 60.0 M searches/s at 90 MHz, so levels 2 and 1 take 5.33 ms, or 5.87 ms when the memory peak stretches them by 10%. Level 0 then runs paced by the output.
+
+The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) after it sees the trigger. An output line lasts 1400 out clocks (29.167 us), 1280 of them active, so 800 lines take 23.333 ms. The last flow line of frame t leaves T + 31.34 ms after the last input line, against the specification's limit of 50 ms. The margin inside D is 8.000 - 5.87 = 2.13 ms for the level-0 band prefill and the first row, which need about 0.3 ms.
+
+Level 0 is searched at 60 M/s and consumed at 1280 pixels per 29.167 us (43.9 M/s), so the search runs ahead of the output and is held back by the result row buffers. A result row buffer holds 16 rows per tile, which covers up to four interleaved rows per tile (see the search tiles).
+
+The search of frame t ends, complete or aborted, no later than the trigger of frame t+1 (T + 33.33 ms at the nominal rate). The output of frame t ends at T + 31.34 ms, so a normal search is never cut. Because the capture of a frame writes the pyramid buffer of the complete frame two before it, this deadline also keeps the capture of frame t+2 off the buffer of frame t.
+
+Output frames
+-------------
+
+The output runs on its own 48 MHz from OSC_48M and follows the camera cadence through the triggers.
+
+- A locked frame starts its first active line D after a trigger. The frame's vertical sync begins 4 lines before that.
+- A level-0 result line that is not complete when its output line starts is sent with every word zero, and FLOW_FRAME_VALID falls for the rest of the frame. Rows of any other frame number are discarded.
+- When no frame has started for 1,680,000 out clocks (1.05 nominal periods), the output starts a free-running frame of 804 lines, with every word zero and FLOW_FRAME_VALID low. Free-running frames repeat at that period.
+- A trigger may arrive while a free-running frame is active. The locked frame still starts D after the trigger, and the free-running frame is cut at the end of the line in progress when the locked frame's vertical sync is due. Every line of a free-running frame is invalid, so only an invalid frame is shortened, and lock is taken from the first trigger after the camera returns.
+- A trigger that arrives while a locked frame is active, or in the 4 lines before it, is ignored and counted in the statistics, and that frame's flow is not sent. This needs triggers less than 23.45 ms apart, against the nominal 33.33 ms.
+
+Camera loss and frame validity
+------------------------------
+
+Capture aborts a frame in progress on any of the following, and the aborted frame produces no trigger.
+
+- CAM_LOCK low, or CAM_PASS low during an active line.
+- A stopped camera clock. The ctrl watchdog declares the camera lost when the heartbeat (CAM_PCLK divided by 1024, reset by RESET_N only) has not toggled for 64 us.
+- Wrong geometry. A frame must have exactly 800 lines with CAM_DE high, each with exactly 1280 CAM_DE samples, between two CAM_VSYNC pulses.
+- An overflow of the pyramid write FIFO.
+- A mem reset during the frame, or SDRAM initialization not done when the frame starts. Capture is armed only after the SDRAM reports initialization done.
+
+The camera is lost while CAM_LOCK is low or the watchdog fires. It has returned when CAM_LOCK has been high and the heartbeat has toggled without a gap for 1 ms. The cam domain is held in reset while the camera is lost.
+
+Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, and every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
+
+The core keeps two marks.
+
+- Reference valid is set at each trigger and cleared by an aborted capture, by the camera being lost, by a mem reset and by a core reset.
+- Flow complete is set when a search has written all three levels of its flow buffer and cleared at the start of each search, by a mem reset and by a core reset.
+
+At the trigger of frame n the search runs only when reference valid was set before the trigger, so frame n is matched against frame n-1. Temporal seeds are used only when flow complete is set and CONTROL.TEMPORAL is 1, otherwise the temporal seed of every pixel of the frame is (0, 0). An output frame is valid only when its frame was searched, the search was not aborted and every line was ready at its slot.
+
+After the camera returns, the first complete frame therefore only builds a pyramid and its output frame is invalid. The second is matched against it with the temporal seeds dropped, and its flow is valid. No host action is needed.
+
+The same rules make a mem reset at any time cost at most two output frames. SDRAM refresh stops during a mem reset, so every buffer is treated as lost.
+
+Clocks
+------
+
+==========  ==========  =================================  ===================================
+Domain      Frequency   Source                             Logic
+==========  ==========  =================================  ===================================
+cam         48 MHz      CAM_PCLK                           Capture, pyramid builder, heartbeat
+mem         133.33 MHz  PLL A from OSC_48M                 SDRAM controller, DMA ports
+sdram_clk   133.33 MHz  PLL A, phase-shifted output        Forwarded SDRAM_CLK only
+core        90 MHz      PLL B from OSC_48M                 Search, reference census, sequencer
+ctrl        50 MHz      PLL B                              SPI registers, watchdog, statistics
+out         48 MHz      OSC_48M                            Video timing, result row read-out
+==========  ==========  =================================  ===================================
+
+PLL A runs its VCO at 533.33 MHz (input divider 9, feedback divider 25). PLL B runs at 450 MHz (input divider 8, feedback divider 15), with output dividers 5 for core and 9 for ctrl. The SDRAM_CLK phase is derived in the SDRAM interface budget of the interface document.
+
+Every crossing between domains is one of three kinds: an asynchronous FIFO with Gray-coded pointers, a toggle handshake carrying a bounded word, or a two-flop synchronizer on a level or a Gray-coded count.
+
+==================  ==========  ==========================================================  ==================
+From                To          Signals                                                     Kind
+==================  ==========  ==========================================================  ==================
+cam                 mem         Pyramid write data, row headers, frame end marker           FIFO
+mem                 core        Trigger with frame number, write done flags                 Handshake
+mem                 out         Trigger with frame number                                   Handshake
+core                mem         DMA descriptors (five search-side streams)                  Handshake
+mem, core           core, mem   Search-side stream data                                     FIFO
+core                out         Result rows, completed-row count per tile                   Dual-clock RAM, Gray count
+out                 core        Consumed-row count per tile                                 Gray count
+ctrl                all         Configuration at frame boundaries, soft reset pulses        Handshake
+all                 ctrl        Status and statistics snapshots                             Handshake
+ctrl                core, out   Camera lost and camera returned                             Synchronizer
+mem                 cam         SDRAM initialization done, mem reset seen                   Synchronizer
+cam                 ctrl        Heartbeat                                                   Synchronizer
+pins                cam, ctrl   CAM_LOCK                                                    Synchronizer
+pins                ctrl        SPI_SCLK, SPI_CS_N, SPI_MOSI (oversampled)                  Synchronizer
+pins                all         RESET_N                                                     Reset synchronizer
+==================  ==========  ==========================================================  ==================
+
+Resets
+------
+
+RESET_N resets every domain. It is asserted asynchronously and released synchronously in each domain, and each PLL domain is held in reset until its PLL locks. The SOFT_RESET register pulses a reset into cam, mem, core or out alone, at least 16 cycles of the target clock long. ctrl is reset only by RESET_N. A reset of one domain does the following, and nothing else.
+
+======  ===============================================================================================
+Domain  Effect of its own reset
+======  ===============================================================================================
+cam     The frame in capture is aborted. The frame counter and the heartbeat divider keep their values.
+mem     The SDRAM is initialized again. Every DMA descriptor is cancelled and every stream drained. A capture in progress is aborted and the search in progress is aborted. Reference valid and flow complete are cleared.
+core    The search in progress is aborted and its descriptors cancelled. Reference valid and flow complete are cleared.
+out     The output restarts in vertical blanking and locks to the next trigger. Result rows of the frame in progress are discarded.
+======  ===============================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset, and a DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped.
+
+SDRAM
+-----
+
+The SDRAM is a 512 Mbit x32 SDR part (4 banks, 8192 rows, 512 columns) at 133.33 MHz with CAS latency 3. The figures below are assumed from typical -7 grade data sheets and must be checked against the part that is fitted.
+
+==============  ========  ================
+Parameter       Value     Cycles at 7.5 ns
+==============  ========  ================
+tRCD            15 ns     2
+tRP             15 ns     2
+tRAS (min)      42 ns     6
+tRC             60 ns     8
+tRFC            70 ns     10
+tWR             14 ns     2
+tMRD            2 clk     2
+tREFI           7.8 us    1040 (refresh every 1000 cycles)
+tAC (CL3)       5.4 ns
+tOH             2.5 ns
+tIS, tIH        1.5, 0.8 ns
+tDS, tDH        1.5, 0.8 ns
+Power-up wait   200 us    26,667
+==============  ========  ================
+
+A word address A[23:0] maps to the part as row = A[23:11], bank = A[10:9] and column = A[8:0], so consecutive 512-word blocks rotate over the four banks. Every image or flow row starts on a block boundary (level 0) or half or quarter block (levels 1 and 2), so consecutive rows fall in different banks.
+
+==================  ============  ===============  ============================
+Region              Base (words)  Row pitch        Size (words)
+==================  ============  ===============  ============================
+Pyramid buffer b    b x 0x90000   L0 512, L1 256,  537,600 (L0 at +0,
+                                  L2 128           L1 at +0x64000, L2 at +0x7D000)
+Flow buffer f       0x1B0000 +    L0 512, L1 256,  537,600, same layout
+                    f x 0x90000   L2 128
+==================  ============  ===============  ============================
+
+A pyramid row holds 4 pixels per word, pixel 4k+j in bits 8j+7..8j. A flow row holds the packed 12-bit vectors. The map uses 10.75 MB of the 64 MB part.
+
+A DMA burst is at least one tile-row segment (80 words of level-0 luma or 120 words of level-0 flow) and stays inside one SDRAM row.
+
+Budgets
+-------
+
+Search rate
+  Four tiles at 90 MHz and 6 cycles per search give 60.0 M searches/s, 1.49 times the average need of 1,344,000 x 30 = 40.3 M/s.
+
+Bandwidth
+  A search moves 5.375 bytes at levels 1 and 0 (current and reference luma 1 byte each, flow write and temporal read 1.5 bytes each, coarse read 0.375 bytes) and 5.0 bytes at level 2. The SDRAM gives 372 MB/s at 70% efficiency.
+
+  ======================  ============  ============
+  Phase                   Load          Share of 372
+  ======================  ============  ============
+  Average over a frame    256 MB/s      69%
+  Level 1 at 60 M/s       322 MB/s      87%
+  Level 1 with L0 prefill 340 MB/s      92%
+  Level 0 with camera     286 MB/s      77%
+  ======================  ============  ============
+
+Latency
+  T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms.
+
+Resources
+  The unit estimates are in the architecture's table. Block RAM is the scarce resource. The result row buffers hold 16 rows per tile (5 block RAMs each, 20 in all), which raises the block RAM estimate to about 184 of 208.
+
+Pins
+  115 of 205 I/O. Banks 0 and 1 carry the 57 SDRAM pins at 3.3 V, banks 6 and 7 the 22 camera pins at 1.8 V, and banks 2 and 3 the 36 flow, host and board pins at 1.8 V. The pin table is in the interface document.
