@@ -86,6 +86,8 @@ The horizontal quarter-pel offset qx is found as follows, and qy likewise from c
 
 This is the parabola vertex num / (2 den), rounded to quarter pels with halves away from zero and limited to two quarter pels. It needs no divider. The output vector is (4u + qx, 4v + qy) in quarter pels, which lies in -128..127 by -64..63 at level 0.
 
+The output entry of a pixel has 18 bits: vx = 4u + qx in bits 7:0 and vy = 4v + qy in bits 14:8, both two's complement, and the confidence code in bits 17:15. FLOW_D carries the entry in bits 17:0 and zero in bits 23:18.
+
 Texture and confidence
 ----------------------
 
@@ -166,14 +168,14 @@ Capture aborts a frame in progress on any of the following, and the aborted fram
 
 The camera is lost while CAM_LOCK is low or the watchdog fires. It has returned when CAM_LOCK has been high and the heartbeat has toggled without a gap for 1 ms. The cam domain is held in reset while the camera is lost.
 
-Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, and every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
+Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, so the first complete frame is number 0. Every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
 
 The core keeps two marks.
 
 - Reference valid is set at each trigger and cleared by an aborted capture, by the camera being lost, by a mem reset and by a core reset.
-- Flow complete is set when a search has written all three levels of its flow buffer and cleared at the start of each search, by a mem reset and by a core reset.
+- Flow complete is set when a search has written all three levels of its flow buffer. It is read and then cleared at each trigger, and a mem reset or a core reset also clears it.
 
-At the trigger of frame n the search runs only when reference valid was set before the trigger, so frame n is matched against frame n-1. Temporal seeds are used only when flow complete is set and CONTROL.TEMPORAL is 1, otherwise the temporal seed of every pixel of the frame is (0, 0). An output frame is valid only when its frame was searched, the search was not aborted and every line was ready at its slot.
+At the trigger of frame n the search runs only when reference valid was set before the trigger, so frame n is matched against frame n-1. Temporal seeds are used only when flow complete was set at the trigger and CONTROL.TEMPORAL is 1, otherwise the temporal seed of every pixel of the frame is (0, 0). A frame that was triggered but not searched therefore leaves flow complete clear for the next one. An output frame is valid only when its frame was searched, the search was not aborted and every line was ready at its slot.
 
 After the camera returns, the first complete frame therefore only builds a pyramid and its output frame is invalid. The second is matched against it with the temporal seeds dropped, and its flow is valid. No host action is needed.
 

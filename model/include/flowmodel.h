@@ -123,7 +123,7 @@ void set_worker_threads(int count);
 // FRAME SEQUENCE
 struct FrameEvents {
     bool camera_lost_before = false;  // camera lost (and returned) before this frame's capture
-    bool mem_reset_before = false;    // mem reset between the previous trigger and this frame's end
+    bool mem_reset_before = false;    // mem reset after the previous trigger; during capture it also needs capture_aborted
     bool core_reset_before = false;   // core reset between the previous trigger and this frame's end
     bool capture_aborted = false;     // this frame's capture is aborted (no trigger)
     int search_abort_level = -1;      // the search of this frame is aborted while at this level (2, 1, 0), -1 for none
