@@ -22,7 +22,7 @@ CAM_PASS       High while the deserializer reports good data. Low during an acti
 CAM_D[7:0]     Luma, unsigned.
 =============  ==========================================================================
 
-The nominal frame is 1600 x 1000 samples at 48 MHz (33.333 ms). Capture accepts any blanking, but a frame must have exactly 800 lines of exactly 1280 samples between two CAM_VSYNC rising edges, or it is aborted. We assume the deserializer gives at least 2 ns of setup and 1 ns of hold around the CAM_PCLK rising edge at the pins (assumed figures).
+The nominal frame is 1600 x 1000 samples at 48 MHz (33.333 ms). Capture accepts any blanking with at least one sample between lines and at least 5.2 us (250 samples) from the end of the last active line to the next CAM_VSYNC rising edge, which capture needs to send the last pyramid rows. A frame must have 800 lines of exactly 1280 samples before the next CAM_VSYNC, or it is aborted. We assume the deserializer gives at least 2 ns of setup and 1 ns of hold around the CAM_PCLK rising edge at the pins (assumed figures).
 
 Flow video output
 -----------------

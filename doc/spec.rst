@@ -162,13 +162,13 @@ Capture aborts a frame in progress on any of the following, and the aborted fram
 
 - CAM_LOCK low, or CAM_PASS low during an active line.
 - A stopped camera clock. The ctrl watchdog declares the camera lost when the heartbeat (CAM_PCLK divided by 1024, reset by RESET_N only) has not toggled for 64 us.
-- Wrong geometry. A frame must have exactly 800 lines with CAM_DE high, each with exactly 1280 CAM_DE samples, between two CAM_VSYNC pulses.
+- Wrong geometry. Every line with CAM_DE high must have exactly 1280 samples, and 800 such lines must come before the next CAM_VSYNC. The frame completes at the end of its 800th line, and further lines before the next CAM_VSYNC are ignored.
 - An overflow of the pyramid write FIFO.
 - A mem reset during the frame, or SDRAM initialization not done when the frame starts. Capture is armed only after the SDRAM reports initialization done.
 
 The camera is lost while CAM_LOCK is low or the watchdog fires. It has returned when CAM_LOCK has been high and the heartbeat has toggled without a gap for 1 ms. The cam domain is held in reset while the camera is lost.
 
-Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, so the first complete frame is number 0. Every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
+Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, so the first complete frame is number 0. The counter runs from 0 to 65531 and then wraps to 0. Its period is a multiple of 6, so n mod 3 and n mod 2 stay in sequence across the wrap. Every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
 
 The core keeps two marks.
 

@@ -15,6 +15,7 @@ constexpr int kHeight0 = 800;
 constexpr int kCandidates = 45;
 constexpr int kGroups = 5;
 constexpr int kDefaultTextureThreshold = 160;
+constexpr uint16_t kFrameNumberLast = 65531;  // frame numbers wrap after this
 
 int range_x(int level);  // RX: 32, 16, 8
 int range_y(int level);  // RY: 16, 8, 4

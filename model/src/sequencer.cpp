@@ -31,7 +31,8 @@ FrameResult Sequencer::feed(const Image& level0, const FrameEvents& events, int 
 
     // TRIGGER
     result.triggered = true;
-    result.number = frame_counter_++;
+    result.number = frame_counter_;
+    frame_counter_ = frame_counter_ == kFrameNumberLast ? 0 : frame_counter_ + 1;
     Pyramid pyramid = build_pyramid(level0);
     result.searched = reference_valid_;
     if (result.searched && (reference_[0].width != level0.width || reference_[0].height != level0.height))

@@ -1,0 +1,192 @@
+// Host register map, interrupt logic and soft reset requests.
+module registers (
+  input  logic        clk,
+  input  logic        rst,
+
+  // BUS
+  input  logic [6:0]  address,
+  input  logic        write_strobe,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+
+  // CONFIGURATION
+  output logic        control_enable,
+  output logic        control_temporal,
+  output logic [12:0] texture_threshold,
+  output logic [3:0]  soft_reset_toggle,   // cam, mem, core, out
+  output logic        host_irq_n,
+
+  // STATUS
+  input  logic        sdram_ready,
+  input  logic        camera_present,
+  input  logic        cam_lock,
+  input  logic        search_busy,
+  input  logic        output_locked,
+  input  logic        pll_mem_lock,
+  input  logic        pll_core_lock,
+  input  logic [15:0] frame_number,
+
+  // COUNTER COPIES
+  input  logic [31:0] frames_captured,
+  input  logic [31:0] cam_frames_aborted,
+  input  logic [5:0]  cam_abort_cause,
+  input  logic [31:0] frames_valid,
+  input  logic [31:0] frames_invalid,
+  input  logic [31:0] late_lines,
+  input  logic [31:0] search_cycles_l2,
+  input  logic [31:0] search_cycles_l1,
+  input  logic [31:0] search_cycles_l0,
+  input  logic [31:0] textured_count,
+  input  logic [31:0] triggers_ignored,
+
+  // EVENTS
+  input  logic        watchdog_abort,
+  input  logic [5:0]  watchdog_abort_cause,
+  input  logic        camera_lost_event,
+  input  logic        camera_returned_event,
+  input  logic        search_aborted_event
+);
+
+  localparam logic [6:0] ADDR_ID                = 7'h00;
+  localparam logic [6:0] ADDR_VERSION           = 7'h01;
+  localparam logic [6:0] ADDR_CONTROL           = 7'h02;
+  localparam logic [6:0] ADDR_SOFT_RESET        = 7'h03;
+  localparam logic [6:0] ADDR_STATUS            = 7'h04;
+  localparam logic [6:0] ADDR_IRQ_STATUS        = 7'h05;
+  localparam logic [6:0] ADDR_IRQ_ENABLE        = 7'h06;
+  localparam logic [6:0] ADDR_TEXTURE_THRESHOLD = 7'h07;
+  localparam logic [6:0] ADDR_FRAMES_CAPTURED   = 7'h08;
+  localparam logic [6:0] ADDR_FRAMES_ABORTED    = 7'h09;
+  localparam logic [6:0] ADDR_FRAMES_VALID      = 7'h0A;
+  localparam logic [6:0] ADDR_FRAMES_INVALID    = 7'h0B;
+  localparam logic [6:0] ADDR_LATE_LINES        = 7'h0C;
+  localparam logic [6:0] ADDR_SEARCH_CYCLES_L2  = 7'h0D;
+  localparam logic [6:0] ADDR_SEARCH_CYCLES_L1  = 7'h0E;
+  localparam logic [6:0] ADDR_SEARCH_CYCLES_L0  = 7'h0F;
+  localparam logic [6:0] ADDR_ABORT_CAUSE       = 7'h10;
+  localparam logic [6:0] ADDR_TEXTURED_COUNT    = 7'h11;
+  localparam logic [6:0] ADDR_TRIGGERS_IGNORED  = 7'h12;
+
+  localparam logic [31:0] DEVICE_ID      = 32'h464C4F57;
+  localparam logic [31:0] DEVICE_VERSION = 32'h00010000;
+
+  // IRQ bit positions
+  localparam int IRQ_FRAME_VALID_SENT   = 0;
+  localparam int IRQ_FRAME_INVALID_SENT = 1;
+  localparam int IRQ_CAMERA_LOST        = 2;
+  localparam int IRQ_CAMERA_RETURNED    = 3;
+  localparam int IRQ_CAPTURE_ABORTED    = 4;
+  localparam int IRQ_SEARCH_ABORTED     = 5;
+  localparam int IRQ_TRIGGER_IGNORED    = 6;
+
+  wire write_control   = write_strobe && address == ADDR_CONTROL;
+  wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
+  wire write_irq_clear = write_strobe && address == ADDR_IRQ_STATUS;
+  wire write_enable    = write_strobe && address == ADDR_IRQ_ENABLE;
+  wire write_threshold = write_strobe && address == ADDR_TEXTURE_THRESHOLD;
+
+  // CONFIGURATION
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_enable    <= 1'b1;
+      control_temporal  <= 1'b1;
+      texture_threshold <= 13'd160;
+      soft_reset_toggle <= '0;
+    end else begin
+      if (write_control)
+        {control_temporal, control_enable} <= write_data[1:0];
+      if (write_threshold)
+        texture_threshold <= write_data[12:0];
+      if (write_soft)
+        soft_reset_toggle <= soft_reset_toggle ^ write_data[3:0];
+    end
+  end
+
+  // CAPTURE ABORTS
+  // Aborts counted in cam arrive as a changed copy. Frames cut off by a stopped camera
+  // clock are counted here, because cam cannot count without its clock.
+  logic [31:0] cam_aborted_seen, watchdog_aborts;
+  logic [5:0]  abort_cause;
+
+  wire cam_abort = cam_frames_aborted != cam_aborted_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cam_aborted_seen <= '0;
+      watchdog_aborts  <= '0;
+      abort_cause      <= '0;
+    end else begin
+      cam_aborted_seen <= cam_frames_aborted;
+      if (watchdog_abort)
+        watchdog_aborts <= watchdog_aborts + 32'd1;
+      if (cam_abort || watchdog_abort)
+        abort_cause <= (cam_abort ? cam_abort_cause : 6'd0)
+                       | (watchdog_abort ? watchdog_abort_cause : 6'd0);
+    end
+  end
+
+  wire [31:0] frames_aborted = cam_frames_aborted + watchdog_aborts;
+
+  // INTERRUPTS
+  logic [31:0] valid_seen, invalid_seen, ignored_seen;
+  logic [6:0]  irq_status, irq_enable, irq_events;
+
+  always_comb begin
+    irq_events                         = '0;
+    irq_events[IRQ_FRAME_VALID_SENT]   = frames_valid != valid_seen;
+    irq_events[IRQ_FRAME_INVALID_SENT] = frames_invalid != invalid_seen;
+    irq_events[IRQ_CAMERA_LOST]        = camera_lost_event;
+    irq_events[IRQ_CAMERA_RETURNED]    = camera_returned_event;
+    irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
+    irq_events[IRQ_SEARCH_ABORTED]     = search_aborted_event;
+    irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
+  end
+
+  // A clear and a new event in the same cycle leave the bit set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_seen   <= '0;
+      invalid_seen <= '0;
+      ignored_seen <= '0;
+      irq_status   <= '0;
+      irq_enable   <= '0;
+      host_irq_n   <= 1'b1;
+    end else begin
+      valid_seen   <= frames_valid;
+      invalid_seen <= frames_invalid;
+      ignored_seen <= triggers_ignored;
+      irq_status   <= (irq_status & ~(write_irq_clear ? write_data[6:0] : 7'd0)) | irq_events;
+      if (write_enable)
+        irq_enable <= write_data[6:0];
+      host_irq_n <= !(|(irq_status & irq_enable));
+    end
+  end
+
+  // READ
+  always_comb begin
+    read_data = '0;
+    case (address)
+      ADDR_ID:                read_data = DEVICE_ID;
+      ADDR_VERSION:           read_data = DEVICE_VERSION;
+      ADDR_CONTROL:           read_data = {30'd0, control_temporal, control_enable};
+      ADDR_STATUS:            read_data = {frame_number, 9'd0, pll_core_lock, pll_mem_lock, output_locked,
+                                           search_busy, cam_lock, camera_present, sdram_ready};
+      ADDR_IRQ_STATUS:        read_data = {25'd0, irq_status};
+      ADDR_IRQ_ENABLE:        read_data = {25'd0, irq_enable};
+      ADDR_TEXTURE_THRESHOLD: read_data = {19'd0, texture_threshold};
+      ADDR_FRAMES_CAPTURED:   read_data = frames_captured;
+      ADDR_FRAMES_ABORTED:    read_data = frames_aborted;
+      ADDR_FRAMES_VALID:      read_data = frames_valid;
+      ADDR_FRAMES_INVALID:    read_data = frames_invalid;
+      ADDR_LATE_LINES:        read_data = late_lines;
+      ADDR_SEARCH_CYCLES_L2:  read_data = search_cycles_l2;
+      ADDR_SEARCH_CYCLES_L1:  read_data = search_cycles_l1;
+      ADDR_SEARCH_CYCLES_L0:  read_data = search_cycles_l0;
+      ADDR_ABORT_CAUSE:       read_data = {26'd0, abort_cause};
+      ADDR_TEXTURED_COUNT:    read_data = textured_count;
+      ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
+      default:                read_data = '0;
+    endcase
+  end
+
+endmodule

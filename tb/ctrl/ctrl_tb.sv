@@ -1,0 +1,642 @@
+`timescale 1ns/1ps
+
+module ctrl_tb;
+
+  import "DPI-C" function void tb_exit(input int code);
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit ok, input string what);
+    if (ok)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t ns: %s", $realtime, what);
+    end
+  endfunction
+
+  // CLOCKS
+  real ctrl_half = 10.0;
+  real cam_half  = 10.4167;
+  real mem_half  = 3.75;
+  real core_half = 5.5556;
+  real out_half  = 10.4167;
+  bit  cam_run   = 1;
+
+  bit ctrl_clk, cam_clk, mem_clk, core_clk, out_clk;
+
+  always begin #(ctrl_half); ctrl_clk = !ctrl_clk; end
+  always begin #(mem_half);  mem_clk  = !mem_clk;  end
+  always begin #(core_half); core_clk = !core_clk; end
+  always begin #(out_half);  out_clk  = !out_clk;  end
+  always begin #(cam_half);  if (cam_run || cam_clk) cam_clk = !cam_clk; end
+
+  // CAMERA HEARTBEAT
+  bit      heartbeat;
+  int      heartbeat_count;
+  realtime last_toggle;
+
+  always @(posedge cam_clk) begin
+    heartbeat_count <= (heartbeat_count + 1) % 512;
+    if (heartbeat_count == 511) begin
+      heartbeat   <= !heartbeat;
+      last_toggle = $realtime;
+    end
+  end
+
+  // DUT
+  bit        reset_n = 0;
+  bit        mem_pll_locked = 0;
+  bit        core_pll_locked = 0;
+  bit        sclk_pin = 0, cs_n_pin = 1, mosi_pin = 0;
+  bit        cam_lock_pin = 0;
+  bit        cam_capture_open = 0;
+  bit [31:0] cam_frames_aborted = 0;
+  bit [5:0]  cam_abort_cause = 0;
+  bit        mem_sdram_ready = 0;
+  bit [31:0] mem_frames_captured = 0;
+  bit [15:0] mem_frame_number = 0;
+  bit        core_search_busy = 0, core_search_aborted = 0;
+  bit [31:0] core_search_cycles_l2 = 0, core_search_cycles_l1 = 0, core_search_cycles_l0 = 0;
+  bit [31:0] core_textured_count = 0;
+  bit        out_output_locked = 0;
+  bit [31:0] out_frames_valid = 0, out_frames_invalid = 0, out_late_lines = 0, out_triggers_ignored = 0;
+
+  logic cam_rst, cam_por_rst, mem_rst, mem_por_rst, core_rst, core_por_rst, out_rst, out_por_rst;
+  logic spi_miso, host_irq_n, cam_abort_taken;
+  logic core_enable, core_temporal, out_enable, core_camera_present, out_camera_present;
+  logic [12:0] core_texture_threshold;
+
+  // I/O cell registers of the top level
+  logic sclk_reg, cs_n_reg, mosi_reg, miso_pin, irq_pin;
+
+  always @(posedge ctrl_clk) begin
+    sclk_reg <= sclk_pin;
+    cs_n_reg <= cs_n_pin;
+    mosi_reg <= mosi_pin;
+    miso_pin <= spi_miso;
+    irq_pin  <= host_irq_n;
+  end
+
+  ctrl_top dut (
+    .ctrl_clk(ctrl_clk), .cam_clk(cam_clk), .mem_clk(mem_clk), .core_clk(core_clk), .out_clk(out_clk),
+    .reset_n(reset_n), .mem_pll_locked(mem_pll_locked), .core_pll_locked(core_pll_locked),
+    .cam_rst(cam_rst), .cam_por_rst(cam_por_rst), .mem_rst(mem_rst), .mem_por_rst(mem_por_rst),
+    .core_rst(core_rst), .core_por_rst(core_por_rst), .out_rst(out_rst), .out_por_rst(out_por_rst),
+    .spi_sclk(sclk_reg), .spi_cs_n(cs_n_reg), .spi_mosi(mosi_reg), .spi_miso(spi_miso), .host_irq_n(host_irq_n),
+    .cam_lock(cam_lock_pin), .cam_heartbeat(heartbeat), .cam_capture_open(cam_capture_open),
+    .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
+    .mem_sdram_ready(mem_sdram_ready), .mem_frames_captured(mem_frames_captured), .mem_frame_number(mem_frame_number),
+    .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
+    .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
+    .core_search_cycles_l0(core_search_cycles_l0), .core_textured_count(core_textured_count),
+    .core_enable(core_enable), .core_temporal(core_temporal), .core_texture_threshold(core_texture_threshold),
+    .core_camera_present(core_camera_present),
+    .out_output_locked(out_output_locked), .out_frames_valid(out_frames_valid),
+    .out_frames_invalid(out_frames_invalid), .out_late_lines(out_late_lines),
+    .out_triggers_ignored(out_triggers_ignored), .out_enable(out_enable), .out_camera_present(out_camera_present)
+  );
+
+  // SPI MASTER
+  // 4 MHz, mode 0. MISO is sampled on the rising edge and must be low outside read data.
+  real sclk_half = 125.0;
+  int  miso_errors = 0;
+  realtime last_edge40;
+
+  task automatic spi_frame(input bit [7:0] command, input bit [31:0] data, input int bits,
+                           output bit [31:0] received);
+    bit [47:0] out_bits;
+    received = '0;
+    out_bits = command[7] ? {command, 40'h0} : {command, data, 8'h00};
+    cs_n_pin = 0;
+    #(sclk_half);
+    for (int index = 0; index < bits; index++) begin
+      mosi_pin = out_bits[47 - index];
+      #(sclk_half);
+      sclk_pin = 1;
+      if (index == 39)
+        last_edge40 = $realtime;
+      if (command[7] && index >= 16 && index < 48)
+        received = {received[30:0], miso_pin};
+      else if (miso_pin !== 1'b0)
+        miso_errors++;
+      #(sclk_half);
+      sclk_pin = 0;
+    end
+    #(sclk_half);
+    cs_n_pin = 1;
+    mosi_pin = 0;
+    #(250);
+    if (miso_pin !== 1'b0)
+      miso_errors++;
+  endtask
+
+  task automatic write_register(input bit [6:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    spi_frame({1'b0, address}, value, 40, unused);
+  endtask
+
+  task automatic read_register(input bit [6:0] address, output bit [31:0] value);
+    spi_frame({1'b1, address}, 32'h0, 48, value);
+  endtask
+
+  task automatic expect_register(input bit [6:0] address, input bit [31:0] value, input string what);
+    bit [31:0] got;
+    read_register(address, got);
+    check(got === value, $sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h", what, address, got, value));
+  endtask
+
+  localparam bit [6:0] ID = 7'h00, VERSION = 7'h01, CONTROL = 7'h02, SOFT_RESET = 7'h03, STATUS = 7'h04;
+  localparam bit [6:0] IRQ_STATUS = 7'h05, IRQ_ENABLE = 7'h06, TEXTURE_THRESHOLD = 7'h07;
+  localparam bit [6:0] FRAMES_CAPTURED = 7'h08, FRAMES_ABORTED = 7'h09, FRAMES_VALID = 7'h0A;
+  localparam bit [6:0] FRAMES_INVALID = 7'h0B, LATE_LINES = 7'h0C, SEARCH_CYCLES_L2 = 7'h0D;
+  localparam bit [6:0] SEARCH_CYCLES_L1 = 7'h0E, SEARCH_CYCLES_L0 = 7'h0F, ABORT_CAUSE = 7'h10;
+  localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12;
+
+  // RESET PULSE MEASUREMENT
+  int cam_pulse, mem_pulse, core_pulse, out_pulse;
+  int cam_pulses, mem_pulses, core_pulses, out_pulses;
+  int cam_length, mem_length, core_length, out_length;
+  realtime out_fall;
+
+  always @(posedge cam_clk)  if (cam_rst)  cam_pulse++;  else if (cam_pulse != 0)  begin cam_pulses++;  cam_length = cam_pulse;  cam_pulse = 0; end
+  always @(posedge mem_clk)  if (mem_rst)  mem_pulse++;  else if (mem_pulse != 0)  begin mem_pulses++;  mem_length = mem_pulse;  mem_pulse = 0; end
+  always @(posedge core_clk) if (core_rst) core_pulse++; else if (core_pulse != 0) begin core_pulses++; core_length = core_pulse; core_pulse = 0; end
+  always @(posedge out_clk)  if (out_rst)  out_pulse++;  else if (out_pulse != 0)  begin out_pulses++;  out_length = out_pulse;  out_pulse = 0; end
+  always @(negedge out_rst) out_fall = $realtime;
+
+  // WATCHDOG OBSERVATION
+  realtime present_rise, present_fall;
+
+  always @(posedge core_camera_present) present_rise = $realtime;
+  always @(negedge core_camera_present) present_fall = $realtime;
+
+  task automatic wait_present(input bit level, input realtime limit);
+    realtime start = $realtime;
+    while (core_camera_present !== level && $realtime - start < limit)
+      #(100);
+  endtask
+
+  // DIRECT REGISTER FILE
+  // A second register file, driven cycle by cycle, for the same-cycle clear and set.
+  bit        direct_rst = 1, direct_write = 0, direct_lost = 0;
+  bit [6:0]  direct_address = 0;
+  bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
+  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0;
+  logic [31:0] direct_read;
+  logic [3:0]  direct_soft;
+  logic        direct_irq_n, direct_enable, direct_temporal;
+  logic [12:0] direct_threshold;
+
+  registers direct (
+    .clk(ctrl_clk), .rst(direct_rst),
+    .address(direct_address), .write_strobe(direct_write), .write_data(direct_data), .read_data(direct_read),
+    .control_enable(direct_enable), .control_temporal(direct_temporal), .texture_threshold(direct_threshold),
+    .soft_reset_toggle(direct_soft), .host_irq_n(direct_irq_n),
+    .sdram_ready(1'b0), .camera_present(1'b0), .cam_lock(1'b0), .search_busy(1'b0), .output_locked(1'b0),
+    .pll_mem_lock(1'b0), .pll_core_lock(1'b0), .frame_number(16'd0),
+    .frames_captured(32'd0), .cam_frames_aborted(direct_aborted), .cam_abort_cause(6'd1),
+    .frames_valid(direct_valid), .frames_invalid(direct_invalid), .late_lines(32'd0),
+    .search_cycles_l2(32'd0), .search_cycles_l1(32'd0), .search_cycles_l0(32'd0), .textured_count(32'd0),
+    .triggers_ignored(direct_ignored), .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
+    .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
+    .search_aborted_event(direct_search)
+  );
+
+  task automatic direct_event(input int irq_bit, input bit value);
+    case (irq_bit)
+      0: if (value) direct_valid++;
+      1: if (value) direct_invalid++;
+      2: direct_lost = value;
+      3: direct_returned = value;
+      4: if (value) direct_aborted++;
+      5: direct_search = value;
+      6: if (value) direct_ignored++;
+      default: ;
+    endcase
+  endtask
+
+  // SEQUENCE
+  bit [6:0]  unused_addresses[4] = '{7'h13, 7'h1F, 7'h40, 7'h7F};
+  bit [6:0]  read_only[6] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED};
+  bit [31:0] value, previous;
+  int        lost_before, pulses_before;
+
+  initial begin
+    // RESET
+    #(100);
+    check(cam_rst && mem_rst && core_rst && out_rst && cam_por_rst && out_por_rst, "every domain in reset under RESET_N");
+    reset_n = 1;
+    #(500);
+    check(out_rst === 1'b0 && out_por_rst === 1'b0, "out leaves reset without a PLL");
+    check(mem_rst === 1'b1 && core_rst === 1'b1, "PLL domains held until lock");
+    mem_pll_locked = 1;
+    #(300);
+    check(mem_rst === 1'b0 && core_rst === 1'b1, "mem released on PLL A lock, core still held");
+    core_pll_locked = 1;
+    #(300);
+    check(core_rst === 1'b0, "core released on PLL B lock");
+    check(cam_rst === 1'b1, "cam held while the camera has not returned");
+    #(1000);
+
+    // DEFAULTS AND IDENTIFICATION
+    pulses_before = 1;
+    check(mem_pulses == 1 && core_pulses == 1 && out_pulses == 1, "one reset pulse per domain at power-up");
+    expect_register(ID, 32'h464C4F57, "ID");
+    expect_register(VERSION, 32'h00010000, "VERSION");
+    expect_register(CONTROL, 32'h3, "CONTROL reset");
+    expect_register(SOFT_RESET, 32'h0, "SOFT_RESET reads zero");
+    expect_register(IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
+    expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
+    expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD reset");
+    expect_register(ABORT_CAUSE, 32'h0, "ABORT_CAUSE reset");
+    for (int address = 8'h08; address <= 8'h12; address++)
+      if (address != 8'h10)
+        expect_register(7'(address), 32'h0, "counter reset");
+    foreach (unused_addresses[index])
+      expect_register(unused_addresses[index], 32'h0, "unused address");
+    check(core_enable && core_temporal && core_texture_threshold == 13'd160 && out_enable,
+          "configuration copies start at the reset values");
+    check(irq_pin === 1'b1, "HOST_IRQ_N high after reset");
+
+    // READ-WRITE REGISTERS
+    write_register(CONTROL, 32'hFFFFFFFC);
+    expect_register(CONTROL, 32'h0, "CONTROL keeps bits 1:0 only");
+    check(core_enable === 1'b0 && core_temporal === 1'b0 && out_enable === 1'b0, "CONTROL copied to core and out");
+    write_register(CONTROL, 32'h2);
+    expect_register(CONTROL, 32'h2, "CONTROL TEMPORAL only");
+    check(core_enable === 1'b0 && core_temporal === 1'b1, "CONTROL copy after second write");
+    write_register(TEXTURE_THRESHOLD, 32'hFFFFFFFF);
+    expect_register(TEXTURE_THRESHOLD, 32'h1FFF, "TEXTURE_THRESHOLD 13 bits");
+    check(core_texture_threshold === 13'h1FFF, "threshold copied to core");
+    write_register(TEXTURE_THRESHOLD, 32'd160);
+    write_register(CONTROL, 32'h3);
+    write_register(IRQ_ENABLE, 32'hFFFFFFFF);
+    expect_register(IRQ_ENABLE, 32'h7F, "IRQ_ENABLE 7 bits");
+    write_register(IRQ_ENABLE, 32'h0);
+    foreach (read_only[index])
+      write_register(read_only[index], 32'h5A5A5A5A);
+    expect_register(ID, 32'h464C4F57, "write to ID ignored");
+    expect_register(VERSION, 32'h00010000, "write to VERSION ignored");
+    expect_register(FRAMES_CAPTURED, 32'h0, "write to a counter ignored");
+    expect_register(ABORT_CAUSE, 32'h0, "write to ABORT_CAUSE ignored");
+    check(mem_pulses == pulses_before && core_pulses == pulses_before && out_pulses == pulses_before,
+          "no soft reset from other writes");
+
+    // SHORT FRAMES
+    begin
+      bit [31:0] unused;
+      spi_frame({1'b0, CONTROL}, 32'h0, 39, unused);
+      expect_register(CONTROL, 32'h3, "write cut after 39 bits is discarded");
+      spi_frame({1'b0, TEXTURE_THRESHOLD}, 32'h7, 20, unused);
+      expect_register(TEXTURE_THRESHOLD, 32'd160, "write cut after 20 bits is discarded");
+      spi_frame({1'b0, TEXTURE_THRESHOLD}, 32'd99, 44, unused);
+      expect_register(TEXTURE_THRESHOLD, 32'd99, "bits after the 40th are ignored");
+      write_register(TEXTURE_THRESHOLD, 32'd160);
+    end
+
+    // STATUS AND COUNTER COPIES
+    mem_sdram_ready = 1;
+    core_search_busy = 1;
+    out_output_locked = 1;
+    mem_frame_number = 16'hBEEF;
+    mem_frames_captured = 32'h01020304;
+    cam_frames_aborted = 32'h00000011;
+    cam_abort_cause = 6'h08;
+    out_frames_valid = 32'h10000001;
+    out_frames_invalid = 32'h20000002;
+    out_late_lines = 32'h30000003;
+    out_triggers_ignored = 32'h40000004;
+    core_search_cycles_l2 = 32'h50000005;
+    core_search_cycles_l1 = 32'h60000006;
+    core_search_cycles_l0 = 32'h70000007;
+    core_textured_count = 32'h80000008;
+    #(2000);
+    expect_register(STATUS, 32'hBEEF_0079, "STATUS with lock low and camera absent");
+    expect_register(FRAMES_CAPTURED, 32'h01020304, "FRAMES_CAPTURED copy");
+    expect_register(FRAMES_ABORTED, 32'h00000011, "FRAMES_ABORTED copy");
+    expect_register(ABORT_CAUSE, 32'h08, "ABORT_CAUSE from cam");
+    expect_register(FRAMES_VALID, 32'h10000001, "FRAMES_VALID copy");
+    expect_register(FRAMES_INVALID, 32'h20000002, "FRAMES_INVALID copy");
+    expect_register(LATE_LINES, 32'h30000003, "LATE_LINES copy");
+    expect_register(SEARCH_CYCLES_L2, 32'h50000005, "SEARCH_CYCLES_L2 copy");
+    expect_register(SEARCH_CYCLES_L1, 32'h60000006, "SEARCH_CYCLES_L1 copy");
+    expect_register(SEARCH_CYCLES_L0, 32'h70000007, "SEARCH_CYCLES_L0 copy");
+    expect_register(TEXTURED_COUNT, 32'h80000008, "TEXTURED_COUNT copy");
+    expect_register(TRIGGERS_IGNORED, 32'h40000004, "TRIGGERS_IGNORED copy");
+    mem_sdram_ready = 0;
+    core_search_busy = 0;
+    out_output_locked = 0;
+    #(200);
+    expect_register(STATUS, 32'hBEEF_0060, "STATUS levels low");
+    expect_register(IRQ_STATUS, 32'h53, "counter changes raise their IRQ bits");
+    write_register(IRQ_STATUS, 32'h7F);
+
+    // A read returns the content at the end of its command byte.
+    begin
+      bit [31:0] got;
+      fork
+        read_register(STATUS, got);
+        begin
+          #(8 * 250.0 + 400.0);
+          mem_sdram_ready = 1;
+        end
+      join
+      check(got == 32'hBEEF_0060, $sformatf("read latched at the command byte (0x%08h)", got));
+      expect_register(STATUS, 32'hBEEF_0061, "SDRAM_READY seen by the next read");
+    end
+
+    // A copy is never a mix of two updates: both halves of the word always match.
+    begin
+      bit stop = 0;
+      int mixes = 0;
+      fork
+        begin
+          for (int count = 0; !stop; count++) begin
+            @(posedge core_clk);
+            core_textured_count <= {16'(count), 16'(count)};
+          end
+        end
+        begin
+          for (int read = 0; read < 24; read++) begin
+            read_register(TEXTURED_COUNT, value);
+            if (value[31:16] != value[15:0] || (read > 0 && value[15:0] == previous[15:0]))
+              mixes++;
+            previous = value;
+          end
+          stop = 1;
+        end
+      join
+      check(mixes == 0, $sformatf("24 reads of a counter changing every core cycle, %0d mixed or stale", mixes));
+    end
+
+    // WATCHDOG: FIRST RETURN
+    cam_lock_pin = 1;
+    begin
+      realtime lock_rise;
+      lock_rise = $realtime;
+      #(10000);
+      expect_register(STATUS, 32'hBEEF_0065, "CAM_LOCK seen, camera not yet present");
+      wait_present(1, 1.1e6);
+      check(core_camera_present === 1'b1, "camera returns after lock and heartbeat");
+      check(present_rise - lock_rise >= 1.0e6 && present_rise - lock_rise < 1.0e6 + 200,
+            $sformatf("camera returned %0.1f ns after CAM_LOCK rose, expected 1 ms", present_rise - lock_rise));
+    end
+    #(200);
+    check(cam_rst === 1'b0, "cam released when the camera returned");
+    expect_register(STATUS, 32'hBEEF_0067, "CAMERA_PRESENT set");
+    expect_register(IRQ_STATUS, 32'h08, "CAMERA_RETURNED raised, nothing else");
+
+    // WATCHDOG: STOPPED CLOCK
+    cam_run = 0;
+    wait_present(0, 80000);
+    check(core_camera_present === 1'b0, "camera lost when CAM_PCLK stops");
+    check(present_fall - last_toggle >= 64000 && present_fall - last_toggle < 64200,
+          $sformatf("camera lost %0.1f ns after the last heartbeat toggle, expected 64 us", present_fall - last_toggle));
+    check(cam_rst === 1'b1, "cam reset asserted without a cam clock");
+    expect_register(IRQ_STATUS, 32'h0C, "CAMERA_LOST raised");
+    expect_register(FRAMES_ABORTED, 32'h11, "no watchdog abort without an open capture");
+    #(20000);
+    cam_run = 1;
+    begin
+      realtime restart;
+      restart = $realtime;
+      wait_present(1, 1.2e6);
+      check(core_camera_present === 1'b1, "camera returns after the clock restarts");
+      check(present_rise - restart >= 1.0e6 && present_rise - restart < 1.0e6 + 10900,
+            $sformatf("camera returned %0.1f ns after the clock restarted", present_rise - restart));
+    end
+
+    // WATCHDOG: LOCK DROP
+    write_register(IRQ_STATUS, 32'h7F);
+    #(1000);
+    cam_lock_pin = 0;
+    #(150);
+    check(core_camera_present === 1'b0, "camera lost within 150 ns of CAM_LOCK low");
+    #(850);
+    cam_lock_pin = 1;
+    begin
+      realtime lock_rise;
+      lock_rise = $realtime;
+      #(500000);
+      cam_lock_pin = 0;
+      #(100);
+      cam_lock_pin = 1;
+      lock_rise = $realtime;
+      #(700000);
+      check(core_camera_present === 1'b0, "a lock glitch during the return restarts the 1 ms");
+      wait_present(1, 400000);
+      check(present_rise - lock_rise >= 1.0e6 && present_rise - lock_rise < 1.0e6 + 200,
+            $sformatf("camera returned %0.1f ns after the last lock rise", present_rise - lock_rise));
+    end
+
+    // WATCHDOG: GAP DURING THE RETURN
+    cam_lock_pin = 0;
+    #(1000);
+    cam_lock_pin = 1;
+    #(400000);
+    cam_run = 0;
+    #(70000);
+    cam_run = 1;
+    begin
+      realtime restart;
+      restart = $realtime;
+      #(800000);
+      check(core_camera_present === 1'b0, "a 70 us heartbeat gap during the return restarts the 1 ms");
+      wait_present(1, 400000);
+      check(present_rise - restart >= 1.0e6 && present_rise - restart < 1.0e6 + 10900,
+            $sformatf("camera returned %0.1f ns after the gap", present_rise - restart));
+    end
+
+    // WATCHDOG: DRIFTING AND SLOW CLOCK
+    lost_before = 0;
+    fork
+      begin
+        for (int step = 0; step < 3000; step++) begin
+          cam_half = 10.4167 * (1.0 + 0.05 * $sin(step * 0.01));
+          #(1000);
+          if (core_camera_present !== 1'b1)
+            lost_before++;
+        end
+      end
+    join
+    check(lost_before == 0, "camera kept through 3 ms of a clock drifting by 5%");
+    cam_half = 58.0;        // toggles 59.4 us apart
+    #(400000);
+    check(core_camera_present === 1'b1, "heartbeat toggles 59.4 us apart keep the camera");
+    cam_half = 66.6;        // toggles 68.2 us apart
+    #(200000);
+    check(core_camera_present === 1'b0, "heartbeat toggles 68.2 us apart lose the camera");
+    cam_half = 10.4167;
+    wait_present(1, 1.2e6);
+    check(core_camera_present === 1'b1, "camera back at the nominal clock");
+
+    // WATCHDOG ABORT ACCOUNTING
+    write_register(IRQ_STATUS, 32'h7F);
+    @(posedge cam_clk) cam_capture_open <= 1;
+    #(1000);
+    cam_run = 0;
+    wait_present(0, 80000);
+    #(500);
+    check(cam_abort_taken === 1'b1, "open capture taken as a watchdog abort");
+    expect_register(FRAMES_ABORTED, 32'h12, "watchdog abort added to the cam count");
+    expect_register(ABORT_CAUSE, 32'h04, "ABORT_CAUSE watchdog");
+    expect_register(IRQ_STATUS, 32'h14, "CAPTURE_ABORTED and CAMERA_LOST raised");
+    cam_lock_pin = 0;
+    cam_run = 1;
+    #(5000);
+    @(posedge cam_clk) cam_capture_open <= 0;
+    cam_lock_pin = 1;
+    wait_present(1, 1.2e6);
+    #(200);
+    check(cam_abort_taken === 1'b0, "abort flag cleared when the camera returns");
+
+    // lock low and then the clock stops with the frame still open
+    @(posedge cam_clk) cam_capture_open <= 1;
+    #(1000);
+    cam_run = 0;
+    cam_lock_pin = 0;
+    #(70000);
+    expect_register(FRAMES_ABORTED, 32'h13, "second watchdog abort");
+    expect_register(ABORT_CAUSE, 32'h05, "ABORT_CAUSE watchdog and CAM_LOCK");
+    cam_run = 1;
+    #(5000);
+    @(posedge cam_clk) cam_capture_open <= 0;
+    cam_lock_pin = 1;
+    wait_present(1, 1.2e6);
+
+    // cam count changes
+    write_register(IRQ_STATUS, 32'h7F);
+    @(posedge cam_clk) begin
+      cam_frames_aborted <= 32'h15;
+      cam_abort_cause    <= 6'h22;
+    end
+    #(1000);
+    expect_register(FRAMES_ABORTED, 32'h17, "cam and watchdog counts added");
+    expect_register(ABORT_CAUSE, 32'h22, "ABORT_CAUSE follows the last abort");
+    expect_register(IRQ_STATUS, 32'h10, "CAPTURE_ABORTED from a cam count change");
+
+    // INTERRUPTS
+    write_register(IRQ_STATUS, 32'h7F);
+    expect_register(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+    for (int irq_bit = 0; irq_bit < 7; irq_bit++) begin
+      write_register(IRQ_ENABLE, 32'h7F ^ (32'h1 << irq_bit));
+      case (irq_bit)
+        0: out_frames_valid++;
+        1: out_frames_invalid++;
+        2: cam_lock_pin = 0;
+        3: begin cam_lock_pin = 1; wait_present(1, 1.2e6); end
+        4: @(posedge cam_clk) cam_frames_aborted <= cam_frames_aborted + 1;
+        5: begin @(posedge core_clk) core_search_aborted <= 1; @(posedge core_clk) core_search_aborted <= 0; end
+        6: out_triggers_ignored++;
+        default: ;
+      endcase
+      #(1000);
+      expect_register(IRQ_STATUS, 32'h1 << irq_bit, $sformatf("IRQ bit %0d set by its event alone", irq_bit));
+      check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N stays high with IRQ bit %0d disabled", irq_bit));
+      write_register(IRQ_ENABLE, 32'h1 << irq_bit);
+      #(100);
+      check(irq_pin === 1'b0, $sformatf("HOST_IRQ_N low with IRQ bit %0d enabled", irq_bit));
+      write_register(IRQ_STATUS, 32'h7F ^ (32'h1 << irq_bit));
+      expect_register(IRQ_STATUS, 32'h1 << irq_bit, "writing zero leaves the bit");
+      write_register(IRQ_STATUS, 32'h1 << irq_bit);
+      expect_register(IRQ_STATUS, 32'h0, "writing one clears the bit");
+      #(100);
+      check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N high after IRQ bit %0d is cleared", irq_bit));
+    end
+    write_register(IRQ_ENABLE, 32'h0);
+
+    // SET WINS OVER CLEAR
+    repeat (3) @(negedge ctrl_clk);
+    direct_rst = 0;
+    // Inputs change on the falling edge, well away from the sampling edge.
+    for (int irq_bit = 0; irq_bit < 7; irq_bit++) begin
+      @(negedge ctrl_clk);
+      direct_event(irq_bit, 1);
+      @(negedge ctrl_clk);
+      direct_event(irq_bit, 0);
+      direct_address = 7'h05;
+      direct_data    = 32'h7F;
+      direct_write   = 1;
+      direct_event(irq_bit, 1);
+      @(negedge ctrl_clk);
+      direct_event(irq_bit, 0);
+      direct_write = 0;
+      @(negedge ctrl_clk);
+      check(direct_read[6:0] == 7'(1 << irq_bit),
+            $sformatf("IRQ bit %0d set in the cycle of its clear stays set (0x%02h)", irq_bit, direct_read[6:0]));
+      direct_write = 1;
+      @(negedge ctrl_clk);
+      direct_write = 0;
+      @(negedge ctrl_clk);
+      check(direct_read[6:0] == 7'h0, $sformatf("IRQ bit %0d cleared without an event", irq_bit));
+    end
+
+    // SOFT RESETS
+    #(2000);
+    begin
+      int cam_before, mem_before, core_before, out_before;
+      cam_before = cam_pulses;
+      mem_before = mem_pulses;
+      core_before = core_pulses;
+      out_before = out_pulses;
+      write_register(SOFT_RESET, 32'h1);
+      #(2000);
+      check(cam_pulses == cam_before + 1 && cam_length >= 16,
+            $sformatf("cam soft reset lasts %0d cam cycles", cam_length));
+      write_register(SOFT_RESET, 32'h2);
+      #(2000);
+      check(mem_pulses == mem_before + 1 && mem_length >= 16,
+            $sformatf("mem soft reset lasts %0d mem cycles", mem_length));
+      write_register(SOFT_RESET, 32'h4);
+      #(2000);
+      check(core_pulses == core_before + 1 && core_length >= 16,
+            $sformatf("core soft reset lasts %0d core cycles", core_length));
+      write_register(SOFT_RESET, 32'h8);
+      #(2000);
+      check(out_pulses == out_before + 1 && out_length >= 16,
+            $sformatf("out soft reset lasts %0d out cycles", out_length));
+      check(cam_pulses == cam_before + 1 && mem_pulses == mem_before + 1 && core_pulses == core_before + 1,
+            "each soft reset reaches its own domain only");
+      write_register(SOFT_RESET, 32'hF);
+      #(2000);
+      check(cam_pulses == cam_before + 2 && mem_pulses == mem_before + 2 && core_pulses == core_before + 2
+            && out_pulses == out_before + 2, "one write resets all four domains");
+      check(cam_por_rst === 1'b0 && mem_por_rst === 1'b0 && core_por_rst === 1'b0 && out_por_rst === 1'b0,
+            "power-on resets untouched by soft resets");
+      expect_register(CONTROL, 32'h3, "ctrl registers untouched by soft resets");
+    end
+
+    // A second write while the domain is still in reset restarts the 16 cycles.
+    out_half = 500.0;
+    #(5000);
+    begin
+      int out_before;
+      realtime second_write;
+      out_before = out_pulses;
+      write_register(SOFT_RESET, 32'h8);
+      write_register(SOFT_RESET, 32'h8);
+      second_write = last_edge40;
+      check(out_rst === 1'b1, "slow out domain in reset when the second write lands");
+      #(40000);
+      check(out_pulses == out_before + 1, "two overlapping writes give one reset pulse");
+      check(out_fall - second_write >= 16 * 1000.0,
+            $sformatf("reset ends %0.1f ns after the second write, at least 16 out cycles", out_fall - second_write));
+    end
+    out_half = 10.4167;
+
+    check(miso_errors == 0, $sformatf("SPI_MISO low outside read data (%0d errors)", miso_errors));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    tb_exit(failed == 0 ? 0 : 1);
+  end
+
+  initial begin
+    #(40e6);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    tb_exit(1);
+  end
+
+endmodule
