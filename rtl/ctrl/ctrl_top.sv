@@ -39,8 +39,6 @@ module ctrl_top #(
 
   // MEM
   input  logic        mem_sdram_ready,
-  input  logic [31:0] mem_frames_captured,
-  input  logic [15:0] mem_frame_number,
 
   // CORE
   input  logic        core_search_busy,
@@ -48,7 +46,8 @@ module ctrl_top #(
   input  logic [31:0] core_search_cycles_l2,
   input  logic [31:0] core_search_cycles_l1,
   input  logic [31:0] core_search_cycles_l0,
-  input  logic [31:0] core_textured_count,
+  input  logic [31:0] core_frames_captured,
+  input  logic [15:0] core_frame_number,
   output logic        core_enable,
   output logic        core_temporal,
   output logic [12:0] core_texture_threshold,
@@ -60,6 +59,7 @@ module ctrl_top #(
   input  logic [31:0] out_frames_invalid,
   input  logic [31:0] out_late_lines,
   input  logic [31:0] out_triggers_ignored,
+  input  logic [31:0] out_textured_count,
   output logic        out_enable,
   output logic        out_camera_present
 );
@@ -158,21 +158,18 @@ module ctrl_top #(
     .src_clk(cam_clk), .src_rst(cam_por_rst), .src_word({cam_abort_cause, cam_frames_aborted}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word({cam_cause_copy, cam_aborted_copy})
   );
-  snapshot_link #(.WIDTH(48)) mem_link (
-    .src_clk(mem_clk), .src_rst(mem_por_rst), .src_word({mem_frame_number, mem_frames_captured}),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word({frame_number, frames_captured})
-  );
-  snapshot_link #(.WIDTH(128)) core_link (
+  snapshot_link #(.WIDTH(144)) core_link (
     .src_clk(core_clk), .src_rst(core_por_rst),
-    .src_word({core_textured_count, core_search_cycles_l0, core_search_cycles_l1, core_search_cycles_l2}),
+    .src_word({core_frame_number, core_frames_captured,
+               core_search_cycles_l0, core_search_cycles_l1, core_search_cycles_l2}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
-    .dst_word({textured_count, search_cycles_l0, search_cycles_l1, search_cycles_l2})
+    .dst_word({frame_number, frames_captured, search_cycles_l0, search_cycles_l1, search_cycles_l2})
   );
-  snapshot_link #(.WIDTH(128)) out_link (
+  snapshot_link #(.WIDTH(160)) out_link (
     .src_clk(out_clk), .src_rst(out_por_rst),
-    .src_word({out_triggers_ignored, out_late_lines, out_frames_invalid, out_frames_valid}),
+    .src_word({out_textured_count, out_triggers_ignored, out_late_lines, out_frames_invalid, out_frames_valid}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
-    .dst_word({triggers_ignored, late_lines, frames_invalid, frames_valid})
+    .dst_word({textured_count, triggers_ignored, late_lines, frames_invalid, frames_valid})
   );
 
   // REGISTERS

@@ -55,7 +55,7 @@ module ctrl_tb;
   bit [31:0] cam_frames_aborted = 0;
   bit [5:0]  cam_abort_cause = 0;
   bit        mem_sdram_ready = 0;
-  bit [31:0] mem_frames_captured = 0;
+  bit [31:0] mem_frames_captured = 0;   // counted in core
   bit [15:0] mem_frame_number = 0;
   bit        core_search_busy = 0, core_search_aborted = 0;
   bit [31:0] core_search_cycles_l2 = 0, core_search_cycles_l1 = 0, core_search_cycles_l0 = 0;
@@ -87,15 +87,15 @@ module ctrl_tb;
     .spi_sclk(sclk_reg), .spi_cs_n(cs_n_reg), .spi_mosi(mosi_reg), .spi_miso(spi_miso), .host_irq_n(host_irq_n),
     .cam_lock(cam_lock_pin), .cam_heartbeat(heartbeat), .cam_capture_open(cam_capture_open),
     .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
-    .mem_sdram_ready(mem_sdram_ready), .mem_frames_captured(mem_frames_captured), .mem_frame_number(mem_frame_number),
+    .mem_sdram_ready(mem_sdram_ready), .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
     .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
-    .core_search_cycles_l0(core_search_cycles_l0), .core_textured_count(core_textured_count),
+    .core_search_cycles_l0(core_search_cycles_l0),
     .core_enable(core_enable), .core_temporal(core_temporal), .core_texture_threshold(core_texture_threshold),
     .core_camera_present(core_camera_present),
     .out_output_locked(out_output_locked), .out_frames_valid(out_frames_valid),
     .out_frames_invalid(out_frames_invalid), .out_late_lines(out_late_lines),
-    .out_triggers_ignored(out_triggers_ignored), .out_enable(out_enable), .out_camera_present(out_camera_present)
+    .out_triggers_ignored(out_triggers_ignored), .out_textured_count(core_textured_count), .out_enable(out_enable), .out_camera_present(out_camera_present)
   );
 
   // SPI MASTER
@@ -354,7 +354,7 @@ module ctrl_tb;
       fork
         begin
           for (int count = 0; !stop; count++) begin
-            @(posedge core_clk);
+            @(posedge out_clk);
             core_textured_count <= {16'(count), 16'(count)};
           end
         end
