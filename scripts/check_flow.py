@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Check the flow settings against the specification's device and clocks, and nextpnr reports against every clock."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+DEVICE = {"--85k": None, "--package": "CABGA381", "--speed": "8"}
+
+# Clock net names as nextpnr reports them, with the specification's frequency in MHz
+CLOCKS = {
+    "core_clk": 90.0,
+    "mem_clk": 133.333,
+    "ctrl_clk": 50.0,
+    "OSC_48M": 48.0,
+    "CAM_PCLK": 48.0,
+}
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            match = re.match(r"^([A-Z_]+)\s*:=\s*(.*)$", text)
+            if not match:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def check_settings(path, errors):
+    try:
+        settings = read_settings(path)
+    except (OSError, ValueError) as error:
+        errors.append(str(error))
+        return
+    for name in ("DEVICE_FLAGS", "SYNTH_FLAGS", "PNR_FLAGS", "PNR_SEEDS", "COMMITTED_SEED"):
+        if name not in settings:
+            errors.append(f"{path}: {name} is not set")
+    if errors:
+        return
+
+    words = settings["DEVICE_FLAGS"].split()
+    found = {}
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in DEVICE and DEVICE[word] is None:
+            found[word] = None
+            index += 1
+        elif word in DEVICE and index + 1 < len(words):
+            found[word] = words[index + 1]
+            index += 2
+        else:
+            errors.append(f"{path}: DEVICE_FLAGS has the unexpected word {word}")
+            index += 1
+    for flag, value in DEVICE.items():
+        if flag not in found:
+            errors.append(f"{path}: DEVICE_FLAGS lacks {flag}")
+        elif found[flag] != value:
+            errors.append(f"{path}: DEVICE_FLAGS gives {flag} {found[flag]}, the specification's part needs {value}")
+
+    for name in ("SYNTH_FLAGS", "PNR_FLAGS"):
+        for word in settings[name].split():
+            if "allow" in word or "unconstrained" in word:
+                errors.append(f"{path}: {name} must not contain {word}")
+
+    seeds = settings["PNR_SEEDS"].split()
+    if len(seeds) < 4:
+        errors.append(f"{path}: PNR_SEEDS must name four seeds, it names {len(seeds)}")
+    if settings["COMMITTED_SEED"] not in seeds:
+        errors.append(f"{path}: COMMITTED_SEED {settings['COMMITTED_SEED']} is not in PNR_SEEDS")
+
+
+def clock_name(net):
+    for name in CLOCKS:
+        if re.search(rf"(^|\$){re.escape(name)}(\$|$)", net):
+            return name
+    return None
+
+
+def check_report(path, errors, rows, out_of_context):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        fmax = report["fmax"]
+    except (OSError, ValueError, KeyError) as error:
+        errors.append(f"{path}: cannot read the fmax section ({error})")
+        return
+    seen = {}
+    for net, figures in fmax.items():
+        name = clock_name(net)
+        if name is None:
+            errors.append(f"{path}: clock net {net} is not a clock of the specification")
+            continue
+        seen[name] = figures
+        achieved = float(figures["achieved"])
+        constraint = float(figures["constraint"])
+        if not out_of_context and abs(constraint - CLOCKS[name]) > 0.002 * CLOCKS[name]:
+            errors.append(f"{path}: {name} is constrained to {constraint:.3f} MHz, the specification says {CLOCKS[name]}")
+        status = "met" if achieved >= constraint else "MISSED"
+        if achieved < constraint:
+            errors.append(f"{path}: {name} reaches {achieved:.2f} MHz against {constraint:.2f} MHz")
+        rows.append((os.path.basename(os.path.dirname(path)) or path, name, constraint, achieved, status))
+    if not out_of_context:
+        for name in CLOCKS:
+            if name not in seen:
+                errors.append(f"{path}: no figure for clock {name}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", default=os.path.join(ROOT, "synth", "flow.mk"))
+    parser.add_argument("--report", action="append", default=[], help="nextpnr --report JSON of a full run")
+    args = parser.parse_args()
+
+    errors = []
+    rows = []
+    check_settings(args.settings, errors)
+    for path in args.report:
+        check_report(path, errors, rows, out_of_context=False)
+
+    for run, name, constraint, achieved, status in rows:
+        print(f"{run:12s} {name:10s} {constraint:8.2f} MHz  {achieved:8.2f} MHz  {status}")
+    for error in errors:
+        print(error)
+    print(f"flow check: {len(errors)} errors")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
