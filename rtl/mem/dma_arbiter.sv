@@ -1,0 +1,103 @@
+// Burst arbiter: port 0 first, the other ports in round robin, two register stages deep.
+module dma_arbiter #(
+  parameter int              PORTS       = 6,
+  parameter int              TAG_WIDTH   = 6,
+  parameter logic [PORTS-1:0] WRITE_PORTS = '0
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+
+  // PORTS
+  input  logic [PORTS-1:0]                  req_valid,
+  input  logic [PORTS-1:0][23:0]            req_address,
+  input  logic [PORTS-1:0][9:0]             req_length,
+  input  logic [PORTS-1:0][TAG_WIDTH-1:0]   req_tag,
+  output logic [PORTS-1:0]                  req_accept,   // the request was taken two cycles ago
+
+  // CONTROLLER
+  output logic                              out_valid,
+  input  logic                              out_ready,
+  output logic                              out_write,
+  output logic [$clog2(PORTS)-1:0]          out_port,
+  output logic [23:0]                       out_address,
+  output logic [9:0]                        out_length,
+  output logic [TAG_WIDTH-1:0]              out_tag
+);
+
+  localparam int PORT_WIDTH = $clog2(PORTS);
+
+  // The requests are registered before the choice. A port keeps its request
+  // until it sees req_accept, so a chosen port is left out until then.
+  logic [PORT_WIDTH-1:0] last_served, chosen_port;
+  logic                  chosen;
+  logic [PORTS-1:0]      requesting, chosen_mask, eligible, after_last;
+  logic [PORT_WIDTH-1:0] grant_port;
+
+  wire take_chosen = chosen && (!out_valid || out_ready);
+  wire choose      = !chosen || take_chosen;
+
+  assign chosen_mask = chosen ? (PORTS'(1) << chosen_port) : '0;
+
+  // Round robin over ports 1 and up: the lowest eligible port above the one
+  // served last, or else the lowest eligible port.
+  always_comb begin
+    eligible = requesting & ~chosen_mask;
+
+    after_last = '0;
+    for (int port = 1; port < PORTS; port++)
+      after_last[port] = eligible[port] && PORT_WIDTH'(port) > last_served;
+
+    grant_port = '0;
+    for (int port = PORTS - 1; port >= 1; port--)
+      if (eligible[port])
+        grant_port = PORT_WIDTH'(port);
+    if (after_last != 0) begin
+      for (int port = PORTS - 1; port >= 1; port--)
+        if (after_last[port])
+          grant_port = PORT_WIDTH'(port);
+    end
+    if (eligible[0])
+      grant_port = '0;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      requesting  <= '0;
+      last_served <= PORT_WIDTH'(PORTS - 1);
+      chosen      <= 1'b0;
+      chosen_port <= '0;
+      req_accept  <= '0;
+      out_valid   <= 1'b0;
+      out_write   <= 1'b0;
+      out_port    <= '0;
+      out_address <= '0;
+      out_length  <= '0;
+      out_tag     <= '0;
+    end else begin
+      requesting <= req_valid & ~chosen_mask & ~req_accept;
+
+      // choice
+      if (choose) begin
+        chosen      <= eligible != 0;
+        chosen_port <= grant_port;
+        if (eligible != 0 && grant_port != 0)
+          last_served <= grant_port;
+      end
+
+      // hand-over to the controller
+      req_accept <= '0;
+      if (out_valid && out_ready)
+        out_valid <= 1'b0;
+      if (take_chosen) begin
+        out_valid               <= 1'b1;
+        out_port                <= chosen_port;
+        out_write               <= WRITE_PORTS[chosen_port];
+        out_address             <= req_address[chosen_port];
+        out_length              <= req_length[chosen_port];
+        out_tag                 <= req_tag[chosen_port];
+        req_accept[chosen_port] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

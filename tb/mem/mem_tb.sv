@@ -1,0 +1,984 @@
+`timescale 1ps/1ps
+
+// Self-checking testbench of mem_top with the SDRAM model on its pins.
+module mem_tb;
+
+  parameter int READ_LATENCY   = 10;
+  // The pads have no delay here, so the model clock lags mem_clk by the PLL
+  // phase plus the pad output and input delays of the board, about 6.25 ns.
+  parameter int SDRAM_PHASE_PS = 6250;
+  parameter int BANDWIDTH_GROUPS = 60;
+
+  localparam int MEM_HALF_PS  = 3750;
+  localparam int CORE_HALF_PS = 5556;
+  localparam int CAM_HALF_PS  = 10417;
+  localparam int OUT_HALF_PS  = 10416;
+
+  localparam int READERS = 4;
+  localparam logic [23:0] FLOW_AREA = 24'h1B0000;
+  localparam logic [23:0] AREA_END  = 24'h3FF000;
+
+  // CLOCKS
+  logic mem_clk = 1'b0, sdram_clk = 1'b0, core_clk = 1'b0, cam_clk = 1'b0, out_clk = 1'b0;
+
+  always #(MEM_HALF_PS) mem_clk = !mem_clk;
+  initial begin
+    #(MEM_HALF_PS + SDRAM_PHASE_PS);
+    forever begin
+      sdram_clk = !sdram_clk;
+      #(MEM_HALF_PS);
+    end
+  end
+  initial begin
+    #3000;
+    forever #(CORE_HALF_PS) core_clk = !core_clk;
+  end
+  initial begin
+    #7000;
+    forever #(CAM_HALF_PS) cam_clk = !cam_clk;
+  end
+  initial begin
+    #1300;
+    forever #(OUT_HALF_PS) out_clk = !out_clk;
+  end
+
+  // RESETS
+  logic mem_rst = 1'b1, core_rst = 1'b1, cam_rst = 1'b1, out_rst = 1'b1;
+
+  // DEVICE UNDER TEST
+  wire        SDRAM_CLK, SDRAM_CKE, SDRAM_CS_N, SDRAM_RAS_N, SDRAM_CAS_N, SDRAM_WE_N;
+  wire [1:0]  SDRAM_BA;
+  wire [12:0] SDRAM_A;
+  wire [3:0]  SDRAM_DQM;
+  wire [31:0] SDRAM_DQ;
+
+  logic        sdram_init_done, pyramid_frame_dropped;
+  logic        pyr_valid = 1'b0, pyr_ready;
+  logic [1:0]  pyr_tag = '0;
+  logic [31:0] pyr_data = '0;
+  logic        cam_sdram_ready, cam_mem_reset;
+  logic        core_trigger_valid, core_mem_reset, out_trigger_valid;
+  logic [15:0] core_trigger_frame, out_trigger_frame;
+
+  // read ports 0 to 3: current, reference, temporal, coarse
+  logic [READERS-1:0]       desc_valid = '0, desc_ready;
+  logic [READERS-1:0][3:0]  desc_number = '0;
+  logic [READERS-1:0][23:0] desc_base = '0;
+  logic [READERS-1:0][9:0]  desc_rows = '0, desc_words = '0;
+  logic [READERS-1:0][11:0] desc_pitch = '0;
+  logic [READERS-1:0]       rd_valid, rd_ready = '0, rd_row_last, rd_last;
+  logic [READERS-1:0][31:0] rd_data;
+  logic [READERS-1:0][3:0]  rd_number;
+
+  logic        flow_desc_valid = 1'b0, flow_desc_ready;
+  logic [3:0]  flow_desc_number = '0;
+  logic [23:0] flow_desc_base = '0;
+  logic [9:0]  flow_desc_rows = '0, flow_desc_words = '0;
+  logic [11:0] flow_desc_pitch = '0;
+  logic        flow_wr_valid = 1'b0, flow_wr_ready;
+  logic [31:0] flow_wr_data = '0;
+  logic [3:0]  flow_wr_number = '0;
+  logic        flow_done_valid;
+  logic [3:0]  flow_done_number;
+
+  mem_top #(.READ_LATENCY(READ_LATENCY)) dut (
+    .mem_clk(mem_clk), .mem_rst(mem_rst), .sdram_clk(sdram_clk),
+    .cam_clk(cam_clk), .cam_rst(cam_rst), .core_clk(core_clk), .core_rst(core_rst),
+    .out_clk(out_clk), .out_rst(out_rst),
+    .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N),
+    .SDRAM_RAS_N(SDRAM_RAS_N), .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N),
+    .SDRAM_BA(SDRAM_BA), .SDRAM_A(SDRAM_A), .SDRAM_DQM(SDRAM_DQM), .SDRAM_DQ(SDRAM_DQ),
+    .sdram_init_done(sdram_init_done), .pyramid_frame_dropped(pyramid_frame_dropped),
+    .pyr_valid(pyr_valid), .pyr_ready(pyr_ready), .pyr_tag(pyr_tag), .pyr_data(pyr_data),
+    .cam_sdram_ready(cam_sdram_ready), .cam_mem_reset(cam_mem_reset),
+    .cur_desc_valid(desc_valid[0]), .cur_desc_ready(desc_ready[0]), .cur_desc_number(desc_number[0]),
+    .cur_desc_base(desc_base[0]), .cur_desc_rows(desc_rows[0]), .cur_desc_words(desc_words[0]),
+    .cur_desc_pitch(desc_pitch[0]), .cur_rd_valid(rd_valid[0]), .cur_rd_ready(rd_ready[0]),
+    .cur_rd_data(rd_data[0]), .cur_rd_number(rd_number[0]), .cur_rd_row_last(rd_row_last[0]),
+    .cur_rd_last(rd_last[0]),
+    .ref_desc_valid(desc_valid[1]), .ref_desc_ready(desc_ready[1]), .ref_desc_number(desc_number[1]),
+    .ref_desc_base(desc_base[1]), .ref_desc_rows(desc_rows[1]), .ref_desc_words(desc_words[1]),
+    .ref_desc_pitch(desc_pitch[1]), .ref_rd_valid(rd_valid[1]), .ref_rd_ready(rd_ready[1]),
+    .ref_rd_data(rd_data[1]), .ref_rd_number(rd_number[1]), .ref_rd_row_last(rd_row_last[1]),
+    .ref_rd_last(rd_last[1]),
+    .flow_desc_valid(flow_desc_valid), .flow_desc_ready(flow_desc_ready),
+    .flow_desc_number(flow_desc_number), .flow_desc_base(flow_desc_base),
+    .flow_desc_rows(flow_desc_rows), .flow_desc_words(flow_desc_words),
+    .flow_desc_pitch(flow_desc_pitch), .flow_wr_valid(flow_wr_valid), .flow_wr_ready(flow_wr_ready),
+    .flow_wr_data(flow_wr_data), .flow_wr_number(flow_wr_number),
+    .flow_done_valid(flow_done_valid), .flow_done_number(flow_done_number),
+    .tmp_desc_valid(desc_valid[2]), .tmp_desc_ready(desc_ready[2]), .tmp_desc_number(desc_number[2]),
+    .tmp_desc_base(desc_base[2]), .tmp_desc_rows(desc_rows[2]), .tmp_desc_words(desc_words[2]),
+    .tmp_desc_pitch(desc_pitch[2]), .tmp_rd_valid(rd_valid[2]), .tmp_rd_ready(rd_ready[2]),
+    .tmp_rd_data(rd_data[2]), .tmp_rd_number(rd_number[2]), .tmp_rd_row_last(rd_row_last[2]),
+    .tmp_rd_last(rd_last[2]),
+    .crs_desc_valid(desc_valid[3]), .crs_desc_ready(desc_ready[3]), .crs_desc_number(desc_number[3]),
+    .crs_desc_base(desc_base[3]), .crs_desc_rows(desc_rows[3]), .crs_desc_words(desc_words[3]),
+    .crs_desc_pitch(desc_pitch[3]), .crs_rd_valid(rd_valid[3]), .crs_rd_ready(rd_ready[3]),
+    .crs_rd_data(rd_data[3]), .crs_rd_number(rd_number[3]), .crs_rd_row_last(rd_row_last[3]),
+    .crs_rd_last(rd_last[3]),
+    .core_trigger_valid(core_trigger_valid), .core_trigger_frame(core_trigger_frame),
+    .core_mem_reset(core_mem_reset),
+    .out_trigger_valid(out_trigger_valid), .out_trigger_frame(out_trigger_frame)
+  );
+
+  logic [31:0] model_errors, model_last_error;
+
+  sdram_model #(.ROW_BITS(11), .STOP_ON_ERROR(1'b0)) model (
+    .clk(SDRAM_CLK), .cke(SDRAM_CKE), .cs_n(SDRAM_CS_N), .ras_n(SDRAM_RAS_N),
+    .cas_n(SDRAM_CAS_N), .we_n(SDRAM_WE_N), .ba(SDRAM_BA), .a(SDRAM_A), .dqm(SDRAM_DQM),
+    .dq(SDRAM_DQ), .error_count(model_errors), .last_error(model_last_error)
+  );
+
+  // SHARED STATE
+  typedef struct packed {
+    logic [3:0]  number;
+    logic [23:0] base;
+    logic [9:0]  rows;
+    logic [9:0]  words;
+    logic [11:0] pitch;
+    logic        checked;   // data known, compare every word
+  } descriptor_t;
+
+  int errors = 0;
+  int passed = 0, failed = 0;
+  int mem_epoch = 0;        // counts mem resets, SDRAM contents are lost at each
+  int core_epoch = 0;       // counts core resets
+  bit random_on = 1'b0;     // random traffic on all ports
+  bit bandwidth_on = 1'b0;
+  bit pyramid_on = 1'b0;
+  bit long_reads = 1'b0;    // whole rows, so long bursts are in flight at a reset
+  int read_words [READERS];
+  int flow_words = 0;
+  int cancelled = 0;        // open descriptors cancelled by resets
+  int stale_sent = 0;       // words of cancelled write descriptors sent after the reset
+  int pyramid_words = 0;
+  descriptor_t readable [$];
+  int bandwidth_completed [READERS + 1];   // descriptors done per port in the bandwidth run
+  int bandwidth_per_group [READERS + 1] = '{4, 1, 4, 4, 4};
+
+  function automatic int groups_done();
+    int least;
+    least = 1 << 30;
+    for (int port = 0; port <= READERS; port++)
+      if (bandwidth_completed[port] / bandwidth_per_group[port] < least)
+        least = bandwidth_completed[port] / bandwidth_per_group[port];
+    return least;
+  endfunction
+
+  function automatic logic [31:0] word_value(input logic [23:0] address);
+    return {8'd0, address} * 32'h9E3779B1 + 32'h7F4A7C15;
+  endfunction
+
+  function automatic logic [31:0] pyramid_value(input logic [23:0] address, input logic [15:0] frame);
+    return ({8'd0, address} ^ {frame, 16'd0}) * 32'h85EBCA6B + 32'h1234_5678;
+  endfunction
+
+  function automatic logic [23:0] word_address(input descriptor_t descriptor, input int index);
+    int row, word;
+    row  = index / int'(descriptor.words);
+    word = index % int'(descriptor.words);
+    return descriptor.base + 24'(row * int'(descriptor.pitch)) + 24'(word);
+  endfunction
+
+  task automatic error(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  task automatic report(input string name, input bit ok, input string detail = "");
+    if (ok) begin
+      passed++;
+      $display("pass %s %s", name, detail);
+    end else begin
+      failed++;
+      $display("FAIL %s %s", name, detail);
+    end
+  endtask
+
+  // READ CLIENTS
+  int reader_ready_percent [READERS];
+
+  for (genvar port = 0; port < READERS; port++) begin : g_reader
+    descriptor_t expected [$];
+    descriptor_t pending [$];    // bandwidth work
+    int          pending_group [$];
+    int          received = 0;
+    logic [3:0]  next_number = '0;
+    int          seen_epoch = 0;
+
+    // descriptors
+    // Inputs change 1 ps after the clock edge and handshakes are sampled at the
+    // edge, which keeps the processes free of races in both simulators.
+    initial begin
+      descriptor_t descriptor;
+      int epoch_mem, epoch_core;
+      bit accepted;
+      forever begin
+        @(posedge core_clk);
+        #1;
+        // After a core reset the first new descriptor reuses the number of the
+        // oldest cancelled one, so a leaked word of the old burst would be taken.
+        if (core_rst) begin
+          desc_valid[port] = 1'b0;
+          if (expected.size() != 0)
+            next_number = expected[0].number;
+          continue;
+        end
+        if (expected.size() >= 4)
+          continue;
+        if (bandwidth_on && pending.size() != 0 && pending_group[0] <= groups_done() + 1) begin
+          descriptor = pending.pop_front();
+          void'(pending_group.pop_front());
+        end else if (random_on && readable.size() != 0) begin
+          descriptor_t area;
+          int first_row, first_word;
+          area       = readable[$urandom_range(readable.size() - 1)];
+          first_row  = $urandom_range(int'(area.rows) - 1);
+          first_word = long_reads ? 0 : $urandom_range(int'(area.words) - 1);
+          descriptor.base    = area.base + 24'(first_row * int'(area.pitch) + first_word);
+          descriptor.rows    = 10'($urandom_range(int'(area.rows) - first_row - 1) + 1);
+          descriptor.words   = long_reads ? area.words
+                                          : 10'($urandom_range(int'(area.words) - first_word - 1) + 1);
+          descriptor.pitch   = area.pitch;
+          descriptor.checked = 1'b1;
+        end else begin
+          continue;
+        end
+        descriptor.number = next_number;
+        next_number       = next_number + 4'd1;
+        epoch_mem         = mem_epoch;
+        epoch_core        = core_epoch;
+        desc_valid[port]  = 1'b1;
+        desc_number[port] = descriptor.number;
+        desc_base[port]   = descriptor.base;
+        desc_rows[port]   = descriptor.rows;
+        desc_words[port]  = descriptor.words;
+        desc_pitch[port]  = descriptor.pitch;
+        do begin
+          @(posedge core_clk);
+          accepted = desc_valid[port] && desc_ready[port];
+        end while (!accepted && epoch_mem == mem_epoch && epoch_core == core_epoch && !core_rst);
+        #1;
+        desc_valid[port] = 1'b0;
+        if (accepted && epoch_mem == mem_epoch && epoch_core == core_epoch)
+          expected.push_back(descriptor);
+      end
+    end
+
+    // data
+    always @(posedge core_clk) begin
+      rd_ready[port] <= $urandom_range(99) < reader_ready_percent[port];
+      if (seen_epoch != mem_epoch + core_epoch) begin
+        seen_epoch = mem_epoch + core_epoch;
+        cancelled += expected.size();
+        expected.delete();
+        received = 0;
+      end
+      if (rd_valid[port] && rd_ready[port]) begin
+        read_words[port]++;
+        if (expected.size() == 0) begin
+          error($sformatf("read port %0d: word with no open descriptor (number %0d)", port,
+                          rd_number[port]));
+        end else begin
+          descriptor_t head;
+          int count;
+          head  = expected[0];
+          count = int'(head.rows) * int'(head.words);
+          if (rd_number[port] != head.number)
+            error($sformatf("read port %0d: number %0d, expected %0d", port, rd_number[port],
+                            head.number));
+          if (head.checked && rd_data[port] != word_value(word_address(head, received)))
+            error($sformatf("read port %0d: word %0d at %h is %h, expected %h", port, received,
+                            word_address(head, received), rd_data[port],
+                            word_value(word_address(head, received))));
+          if (rd_row_last[port] != (received % int'(head.words) == int'(head.words) - 1))
+            error($sformatf("read port %0d: row flag wrong at word %0d", port, received));
+          if (rd_last[port] != (received == count - 1))
+            error($sformatf("read port %0d: last flag wrong at word %0d", port, received));
+          received++;
+          if (received == count) begin
+            void'(expected.pop_front());
+            received = 0;
+            if (bandwidth_on)
+              bandwidth_completed[port]++;
+          end
+        end
+      end
+    end
+  end
+
+  // CANCELLATION
+  // A reset cancels the open descriptors once the client side sees it.
+  logic mem_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_mem_reset && !mem_reset_seen) begin
+      mem_epoch++;
+      readable.delete();
+    end
+    mem_reset_seen <= core_mem_reset;
+  end
+
+  always @(posedge core_rst)
+    core_epoch++;
+
+  // FLOW WRITE CLIENT
+  descriptor_t flow_expected [$];   // accepted, done not yet seen
+  descriptor_t flow_stream [$];     // accepted, words not all sent
+  descriptor_t flow_pending [$];    // bandwidth work
+  int          flow_pending_group [$];
+  logic [23:0] flow_next_area = FLOW_AREA;
+  logic [3:0]  flow_next_number = '0;
+  int          flow_done_count = 0;
+  int          flow_stale_words = 0;
+  bit          flow_prefill = 1'b0;
+  logic [3:0]  flow_cancelled_number = '0;
+  bit          flow_send_stale = 1'b0;
+  bit          flow_hold = 1'b0;        // the sequence drives the descriptor itself
+
+  function automatic descriptor_t random_write_area();
+    descriptor_t descriptor;
+    int choice, column, span;
+    choice = $urandom_range(5);
+    case (choice)
+      0: descriptor.words = 10'd20;
+      1: descriptor.words = 10'd30;
+      2: descriptor.words = 10'd82;
+      3: descriptor.words = 10'd120;
+      default: descriptor.words = 10'($urandom_range(199) + 1);
+    endcase
+    descriptor.rows  = 10'($urandom_range(3) + 1);
+    descriptor.pitch = ($urandom_range(2) == 0) ? 12'd512 : 12'd256;
+    if (descriptor.pitch < 12'(descriptor.words))
+      descriptor.pitch = 12'd512;
+    column = $urandom_range(511);
+    descriptor.base    = flow_next_area + 24'(column);
+    descriptor.checked = 1'b1;
+    span = column + (int'(descriptor.rows) - 1) * int'(descriptor.pitch) + int'(descriptor.words);
+    flow_next_area = flow_next_area + 24'((span + 511) / 512 * 512);
+    if (flow_next_area > AREA_END)
+      flow_next_area = FLOW_AREA;
+    return descriptor;
+  endfunction
+
+  initial begin
+    descriptor_t descriptor;
+    int epoch_mem, epoch_core;
+    bit accepted;
+    forever begin
+      @(posedge core_clk);
+      #1;
+      if (core_rst || flow_hold) begin
+        flow_desc_valid = flow_hold && flow_desc_valid;
+        continue;
+      end
+      if (flow_expected.size() >= 4)
+        continue;
+      if (bandwidth_on && flow_pending.size() != 0 && flow_pending_group[0] <= groups_done() + 1) begin
+        descriptor = flow_pending.pop_front();
+        void'(flow_pending_group.pop_front());
+      end else if ((random_on && $urandom_range(1) == 0) || flow_prefill) begin
+        descriptor = random_write_area();
+      end else begin
+        continue;
+      end
+      descriptor.number = flow_next_number;
+      flow_next_number  = flow_next_number + 4'd1;
+      epoch_mem         = mem_epoch;
+      epoch_core        = core_epoch;
+      flow_desc_valid   = 1'b1;
+      flow_desc_number  = descriptor.number;
+      flow_desc_base    = descriptor.base;
+      flow_desc_rows    = descriptor.rows;
+      flow_desc_words   = descriptor.words;
+      flow_desc_pitch   = descriptor.pitch;
+      do begin
+        @(posedge core_clk);
+        accepted = flow_desc_valid && flow_desc_ready;
+      end while (!accepted && epoch_mem == mem_epoch && epoch_core == core_epoch && !core_rst);
+      #1;
+      flow_desc_valid = 1'b0;
+      if (accepted && epoch_mem == mem_epoch && epoch_core == core_epoch) begin
+        flow_expected.push_back(descriptor);
+        flow_stream.push_back(descriptor);
+      end
+    end
+  end
+
+  // words, sent with random gaps
+  // After a reset three words with the number of the last descriptor are sent,
+  // which the port must drop.
+  int   flow_sent = 0;
+  int   flow_seen_epoch = 0;
+  logic flow_word_stale = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (flow_wr_valid && flow_wr_ready && !flow_word_stale && flow_seen_epoch == mem_epoch + core_epoch
+        && flow_stream.size() != 0) begin
+      flow_words++;
+      flow_sent++;
+      if (flow_sent == int'(flow_stream[0].rows) * int'(flow_stream[0].words)) begin
+        void'(flow_stream.pop_front());
+        flow_sent = 0;
+      end
+    end
+    if (flow_seen_epoch != mem_epoch + core_epoch) begin
+      flow_seen_epoch = mem_epoch + core_epoch;
+      flow_cancelled_number = (flow_stream.size() != 0) ? flow_stream[0].number : flow_next_number - 4'd1;
+      flow_send_stale       = 1'b1;
+      flow_stale_words      = 0;
+      cancelled += flow_expected.size();
+      flow_stream.delete();
+      flow_expected.delete();
+      flow_sent = 0;
+      flow_wr_valid <= 1'b0;
+    end else if (!(flow_wr_valid && !flow_wr_ready)) begin
+      flow_wr_valid   <= 1'b0;
+      flow_word_stale <= 1'b0;
+      if (flow_send_stale && flow_stale_words == 3)
+        flow_send_stale = 1'b0;
+      if (flow_send_stale) begin
+        if (!core_rst && !core_mem_reset) begin
+          flow_wr_valid   <= 1'b1;
+          flow_wr_number  <= flow_cancelled_number;
+          flow_wr_data    <= 32'hDEAD_0000 | 32'(flow_stale_words);
+          flow_word_stale <= 1'b1;
+          flow_stale_words++;
+          stale_sent++;
+        end
+      end else if (flow_stream.size() != 0 && !core_rst && (bandwidth_on || $urandom_range(3) != 0)) begin
+        flow_wr_valid  <= 1'b1;
+        flow_wr_number <= flow_stream[0].number;
+        flow_wr_data   <= word_value(word_address(flow_stream[0], flow_sent));
+      end
+    end
+  end
+
+  // done flags, checked against the SDRAM contents
+  always @(posedge core_clk) begin
+    if (flow_done_valid) begin
+      if (flow_expected.size() == 0) begin
+        error($sformatf("flow done %0d with no open descriptor", flow_done_number));
+      end else begin
+        descriptor_t head;
+        int count, bad;
+        head = flow_expected.pop_front();
+        if (flow_done_number != head.number)
+          error($sformatf("flow done %0d, expected %0d", flow_done_number, head.number));
+        count = int'(head.rows) * int'(head.words);
+        bad = 0;
+        for (int index = 0; index < count; index++)
+          if (model.storage[word_address(head, index)] !== word_value(word_address(head, index)))
+            bad++;
+        if (bad != 0)
+          error($sformatf("flow write at %h: %0d of %0d words wrong in SDRAM at done", head.base,
+                          bad, count));
+        else if (head.checked && !bandwidth_on)
+          readable.push_back(head);
+        flow_done_count++;
+        if (bandwidth_on)
+          bandwidth_completed[READERS]++;
+      end
+    end
+  end
+
+  // PYRAMID CLIENT
+  typedef struct packed {
+    logic [1:0] level;
+    logic [9:0] row;
+  } pyramid_row_t;
+
+  typedef struct packed {
+    logic [15:0] frame;
+    logic        excused;   // a reset may have lost it
+  } trigger_t;
+
+  logic [15:0]  frame_number = '0;
+  trigger_t     core_expected [$];
+  trigger_t     out_expected [$];
+  pyramid_row_t frame_rows [logic [15:0]][$];
+  int           triggers_core = 0, triggers_out = 0, frames_dropped = 0, frames_aborted = 0;
+  int           pyramid_stalls = 0;
+  int           core_trigger_losses = 0;
+  bit           abort_next = 1'b0, break_next = 1'b0, cam_reset_next = 1'b0, cam_reset_after = 1'b0;
+
+  // From a mem reset until capture has seen it end. cam_mem_reset alone is not
+  // used, because it is also high while cam itself is in reset.
+  bit mem_reset_window = 1'b0, mem_reset_in_frame = 1'b0;
+
+  always @(posedge cam_clk or posedge mem_rst) begin
+    if (mem_rst)
+      mem_reset_window = 1'b1;
+    else if (!cam_mem_reset && !cam_rst)
+      mem_reset_window = 1'b0;
+    if (mem_reset_window)
+      mem_reset_in_frame = 1'b1;
+  end
+
+  function automatic logic [23:0] pyramid_address(input logic [1:0] buffer, input pyramid_row_t row);
+    logic [23:0] base;
+    base = 24'(buffer) * 24'h090000;
+    case (row.level)
+      2'd0:    return base + {5'd0, row.row, 9'd0};
+      2'd1:    return base + 24'h064000 + {6'd0, row.row, 8'd0};
+      default: return base + 24'h07D000 + {7'd0, row.row, 7'd0};
+    endcase
+  endfunction
+
+  function automatic int pyramid_row_words(input logic [1:0] level);
+    return 320 >> level;
+  endfunction
+
+  task automatic push_entry(input logic [1:0] tag, input logic [31:0] data, output bit lost);
+    bit taken;
+    lost = 1'b0;
+    #1;
+    pyr_valid = 1'b1;
+    pyr_tag   = tag;
+    pyr_data  = data;
+    do begin
+      @(posedge cam_clk);
+      taken = pyr_ready;
+      if (!taken && (cam_rst || cam_mem_reset))
+        lost = 1'b1;
+      else if (!taken)
+        pyramid_stalls++;
+    end while (!taken && !lost);
+    #1;
+    pyr_valid = 1'b0;
+  endtask
+
+  initial begin
+    bit lost;
+    forever begin
+      pyramid_row_t rows [$];
+      logic [1:0]   buffer;
+      int           row_count;
+      bit           abort_frame, break_frame, reset_frame;
+      @(posedge cam_clk);
+      if (!pyramid_on || cam_rst || !cam_sdram_ready)
+        continue;
+      rows.delete();
+      mem_reset_in_frame = 1'b0;
+      buffer      = 2'(frame_number % 3);
+      row_count   = $urandom_range(4) + 1;
+      abort_frame = abort_next;
+      break_frame = break_next;
+      reset_frame = cam_reset_next;
+      abort_next     = 1'b0;
+      break_next     = 1'b0;
+      cam_reset_next = 1'b0;
+      lost = 1'b0;
+      for (int index = 0; index < row_count && !lost; index++) begin
+        pyramid_row_t row;
+        int words;
+        row.level = 2'($urandom_range(2));
+        row.row   = 10'($urandom_range((800 >> row.level) - 1));
+        rows.push_back(row);
+        push_entry(2'd1, {18'd0, buffer, row.level, row.row}, lost);
+        words = pyramid_row_words(row.level);
+        if (break_frame && index == row_count - 1)
+          words = words - 13;
+        for (int word = 0; word < words && !lost; word++) begin
+          if (reset_frame && index == 0 && word == 2) begin
+            #1;
+            cam_rst = 1'b1;
+            repeat (20) @(posedge cam_clk);
+            #1;
+            cam_rst = 1'b0;
+            lost = 1'b1;
+          end else begin
+            push_entry(2'd0, pyramid_value(pyramid_address(buffer, row) + 24'(word), frame_number), lost);
+            pyramid_words++;
+          end
+          if ($urandom_range(7) == 0)
+            @(posedge cam_clk);
+        end
+      end
+      // capture aborts a frame that saw a mem reset
+      if (lost || mem_reset_in_frame) begin
+        if (!lost)
+          push_entry(2'd3, 32'd0, lost);
+        frames_aborted++;
+        continue;
+      end
+      if (abort_frame) begin
+        push_entry(2'd3, 32'd0, lost);
+        frames_aborted++;
+        continue;
+      end
+      if (!break_frame) begin
+        frame_rows[frame_number] = rows;
+        core_expected.push_back('{frame: frame_number, excused: mem_reset_window});
+        out_expected.push_back('{frame: frame_number, excused: mem_reset_window});
+      end
+      push_entry(2'd2, {16'd0, frame_number}, lost);
+      if (!break_frame && !lost)
+        frame_number = frame_number + 16'd1;
+
+      // camera lost right after a complete frame, whose trigger must still come
+      if (cam_reset_after) begin
+        cam_reset_after = 1'b0;
+        cam_reset_next  = 1'b1;
+        #1;
+        cam_rst = 1'b1;
+        repeat (20) @(posedge cam_clk);
+        #1;
+        cam_rst = 1'b0;
+        continue;
+      end
+      repeat ($urandom_range(200)) @(posedge cam_clk);
+    end
+  end
+
+  // triggers, checked against the SDRAM contents
+  // A frame ended before capture has seen a mem reset may still be lost with the FIFO.
+  always @(posedge mem_rst) begin
+    foreach (core_expected[index]) core_expected[index].excused = 1'b1;
+    foreach (out_expected[index]) out_expected[index].excused = 1'b1;
+  end
+
+  always @(posedge core_rst)
+    foreach (core_expected[index]) core_expected[index].excused = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (core_trigger_valid) begin
+      triggers_core++;
+      while (core_expected.size() != 0 && core_expected[0].frame != core_trigger_frame) begin
+        if (core_expected[0].excused)
+          core_trigger_losses++;
+        else
+          error($sformatf("core trigger for frame %0d missing", core_expected[0].frame));
+        void'(core_expected.pop_front());
+      end
+      if (core_expected.size() == 0) begin
+        error($sformatf("core trigger for frame %0d, which was not sent", core_trigger_frame));
+      end else begin
+        int bad;
+        logic [1:0] buffer;
+        void'(core_expected.pop_front());
+        buffer = 2'(core_trigger_frame % 3);
+        bad = 0;
+        foreach (frame_rows[core_trigger_frame][index]) begin
+          pyramid_row_t row;
+          logic [23:0] address;
+          row = frame_rows[core_trigger_frame][index];
+          address = pyramid_address(buffer, row);
+          for (int word = 0; word < pyramid_row_words(row.level); word++)
+            if (model.storage[address + 24'(word)] !== pyramid_value(address + 24'(word), core_trigger_frame))
+              bad++;
+        end
+        if (bad != 0)
+          error($sformatf("frame %0d: %0d pyramid words not in SDRAM at its trigger", core_trigger_frame, bad));
+      end
+    end
+  end
+
+  always @(posedge out_clk) begin
+    if (out_trigger_valid) begin
+      triggers_out++;
+      while (out_expected.size() != 0 && out_expected[0].frame != out_trigger_frame) begin
+        if (!out_expected[0].excused)
+          error($sformatf("out trigger for frame %0d missing", out_expected[0].frame));
+        void'(out_expected.pop_front());
+      end
+      if (out_expected.size() == 0)
+        error($sformatf("out trigger for frame %0d, which was not sent", out_trigger_frame));
+      else
+        void'(out_expected.pop_front());
+    end
+  end
+
+  int dropped_pulses = 0;
+  int bus_cycles = 0, bus_busy = 0;
+
+  // data bus use during the bandwidth run, from the word slots of the controller
+  always @(posedge mem_clk) begin
+    if (bandwidth_on) begin
+      bus_cycles++;
+      if (dut.controller.sequence_slots[0])
+        bus_busy++;
+    end
+  end
+
+  always @(posedge mem_clk)
+    if (pyramid_frame_dropped)
+      dropped_pulses++;
+
+  // SEQUENCE
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_init();
+    int limit;
+    limit = 0;
+    while (!sdram_init_done && limit < 40000) begin
+      @(posedge mem_clk);
+      limit++;
+    end
+  endtask
+
+  task automatic wait_idle(input int limit_cycles, output bit idle);
+    int cycles;
+    cycles = 0;
+    idle = 1'b0;
+    while (cycles < limit_cycles) begin
+      @(posedge core_clk);
+      cycles++;
+      if (flow_expected.size() == 0 && flow_stream.size() == 0 && flow_pending.size() == 0
+          && g_reader[0].expected.size() == 0 && g_reader[1].expected.size() == 0
+          && g_reader[2].expected.size() == 0 && g_reader[3].expected.size() == 0
+          && g_reader[0].pending.size() == 0 && g_reader[1].pending.size() == 0
+          && g_reader[2].pending.size() == 0 && g_reader[3].pending.size() == 0
+          && !desc_valid && !flow_desc_valid) begin
+        idle = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  // level-1 phase: per pair of rows, 4 tiles of current luma (42 words with the
+  // apron), one reference row pair, flow write and temporal read (60 words per
+  // tile row) and one level-2 row of coarse seeds per tile (30 words)
+  task automatic queue_level1_group(input int group);
+    descriptor_t descriptor;
+    logic [23:0] current, reference, flow, temporal;
+    current   = 24'h064000;
+    reference = 24'h090000 + 24'h064000;
+    flow      = FLOW_AREA + 24'h064000;
+    temporal  = FLOW_AREA + 24'h090000 + 24'h064000;
+    descriptor.checked = 1'b0;
+    descriptor.number  = '0;
+    for (int tile = 0; tile < 4; tile++) begin
+      int first, words;
+      first = (tile == 0) ? 0 : 40 * tile - 1;
+      words = (tile == 0 || tile == 3) ? 41 : 42;
+      descriptor.base  = current + 24'(2 * group * 256 + first);
+      descriptor.rows  = 10'd2;
+      descriptor.words = 10'(words);
+      descriptor.pitch = 12'd256;
+      g_reader[0].pending.push_back(descriptor);
+      g_reader[0].pending_group.push_back(group);
+
+      descriptor.base  = temporal + 24'(2 * group * 256 + 60 * tile);
+      descriptor.words = 10'd60;
+      g_reader[2].pending.push_back(descriptor);
+      g_reader[2].pending_group.push_back(group);
+
+      descriptor.base  = FLOW_AREA + 24'h07D000 + 24'(group * 128 + 30 * tile);
+      descriptor.rows  = 10'd1;
+      descriptor.words = 10'd30;
+      descriptor.pitch = 12'd128;
+      g_reader[3].pending.push_back(descriptor);
+      g_reader[3].pending_group.push_back(group);
+
+      descriptor.base    = flow + 24'(2 * group * 256 + 60 * tile);
+      descriptor.rows    = 10'd2;
+      descriptor.words   = 10'd60;
+      descriptor.pitch   = 12'd256;
+      descriptor.checked = 1'b1;
+      flow_pending.push_back(descriptor);
+      flow_pending_group.push_back(group);
+      descriptor.checked = 1'b0;
+    end
+    descriptor.base  = reference + 24'(2 * group * 256);
+    descriptor.rows  = 10'd2;
+    descriptor.words = 10'd160;
+    descriptor.pitch = 12'd256;
+    g_reader[1].pending.push_back(descriptor);
+    g_reader[1].pending_group.push_back(group);
+  endtask
+
+  initial begin
+    int seed, errors_before, model_before, words_before, cancelled_before, triggers_before;
+    bit idle;
+    longint start_time, stop_time;
+    real megabytes_per_second;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int port = 0; port < READERS; port++) begin
+      reader_ready_percent[port] = 100;
+      read_words[port] = 0;
+    end
+
+    // POWER-UP
+    repeat (10) @(posedge mem_clk);
+    #1 mem_rst = 1'b0;
+    @(posedge core_clk);
+    #1 core_rst = 1'b0;
+    @(posedge cam_clk);
+    #1 cam_rst = 1'b0;
+    @(posedge out_clk);
+    #1 out_rst = 1'b0;
+    wait_init();
+    report("initialization", sdram_init_done && model_errors == 0,
+           $sformatf("(init done after %0t)", $time));
+
+    // PREFILL
+    flow_prefill = 1'b1;
+    wait (flow_done_count >= 40);
+    flow_prefill = 1'b0;
+    wait_idle(20000, idle);
+    report("prefill through the flow write port", idle && errors == 0,
+           $sformatf("(%0d areas)", readable.size()));
+
+    // RANDOM TRAFFIC
+    errors_before = errors;
+    for (int port = 0; port < READERS; port++)
+      reader_ready_percent[port] = 30 + $urandom_range(70);
+    random_on  = 1'b1;
+    pyramid_on = 1'b1;
+    wait_core(40000);
+    break_next = 1'b1;
+    wait_core(20000);
+    abort_next = 1'b1;
+    wait_core(40000);
+    report("random traffic on six ports with stalls", errors == errors_before,
+           $sformatf("(%0d read words, %0d flow words, %0d pyramid words, %0d triggers)",
+                     read_words[0] + read_words[1] + read_words[2] + read_words[3], flow_words,
+                     pyramid_words, triggers_core));
+    report("broken and aborted frames give no trigger",
+           dropped_pulses >= 1 && frames_aborted >= 1 && errors == errors_before,
+           $sformatf("(%0d dropped, %0d aborted)", dropped_pulses, frames_aborted));
+
+    // CLIENT RESET
+    errors_before = errors;
+    cancelled_before = cancelled;
+    long_reads = 1'b1;
+    for (int port = 0; port < READERS; port++)
+      reader_ready_percent[port] = 100;
+    wait_core(3000);
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    wait_core(20);
+    #1 core_rst = 1'b0;
+    wait_core(3000);
+    long_reads = 1'b0;
+    wait_core(27000);
+    report("core reset in mid-traffic", errors == errors_before && cancelled > cancelled_before,
+           $sformatf("(%0d descriptors cancelled, %0d stale words sent, %0d core triggers lost)",
+                     cancelled - cancelled_before, stale_sent, core_trigger_losses));
+
+    errors_before = errors;
+    triggers_before = triggers_core;
+    cam_reset_after = 1'b1;
+    wait_core(30000);
+    report("cam reset after a frame and in mid-frame",
+           errors == errors_before && !cam_reset_after && !cam_reset_next
+           && triggers_core > triggers_before + 1,
+           $sformatf("(%0d triggers since)", triggers_core - triggers_before));
+
+    // MEM RESET
+    // The flow client keeps its descriptor valid across the reset, so it is
+    // taken in the first cycle the port accepts anything again.
+    errors_before = errors;
+    model_before  = model_errors;
+    cancelled_before = cancelled;
+    @(posedge mem_clk);
+    #1 mem_rst = 1'b1;
+    repeat (20) @(posedge mem_clk);
+    #1 mem_rst = 1'b0;
+    wait_init();
+    wait_core(40000);
+    report("mem reset in mid-traffic", errors == errors_before && model_errors == model_before
+           && readable.size() != 0 && cancelled > cancelled_before,
+           $sformatf("(%0d descriptors cancelled, %0d areas written again)",
+                     cancelled - cancelled_before, readable.size()));
+
+    // FIRST CYCLE AFTER RESET
+    errors_before = errors;
+    random_on  = 1'b0;
+    pyramid_on = 1'b0;
+    wait_idle(40000, idle);
+    @(posedge mem_clk);
+    #1 mem_rst = 1'b1;
+    repeat (20) @(posedge mem_clk);
+    @(posedge core_clk);
+    begin
+      descriptor_t descriptor;
+      int accepted_after;
+      bit accepted;
+      descriptor = random_write_area();
+      descriptor.number = flow_next_number;
+      flow_next_number  = flow_next_number + 4'd1;
+      #1;
+      flow_hold        = 1'b1;
+      flow_desc_valid  = 1'b1;
+      flow_desc_number = descriptor.number;
+      flow_desc_base   = descriptor.base;
+      flow_desc_rows   = descriptor.rows;
+      flow_desc_words  = descriptor.words;
+      flow_desc_pitch  = descriptor.pitch;
+      @(posedge mem_clk);
+      #1 mem_rst = 1'b0;
+      accepted_after = 0;
+      do begin
+        @(posedge core_clk);
+        accepted = flow_desc_valid && flow_desc_ready;
+        accepted_after++;
+      end while (!accepted && accepted_after < 100);
+      #1;
+      flow_desc_valid = 1'b0;
+      flow_hold       = 1'b0;
+      flow_expected.push_back(descriptor);
+      flow_stream.push_back(descriptor);
+      wait_init();
+      wait_idle(40000, idle);
+      report("write accepted at the first cycle after a mem reset",
+             idle && accepted && errors == errors_before && accepted_after < 10,
+             $sformatf("(accepted %0d core cycles after release)", accepted_after));
+    end
+
+    // BANDWIDTH
+    errors_before = errors;
+    for (int port = 0; port < READERS; port++)
+      reader_ready_percent[port] = 100;
+    for (int port = 0; port <= READERS; port++)
+      bandwidth_completed[port] = 0;
+    for (int group = 0; group < BANDWIDTH_GROUPS; group++)
+      queue_level1_group(group);
+    words_before = read_words[0] + read_words[1] + read_words[2] + read_words[3] + flow_words;
+    start_time   = $time;
+    bandwidth_on = 1'b1;
+    wait_idle(200000, idle);
+    stop_time    = $time;
+    bandwidth_on = 1'b0;
+    megabytes_per_second = 4.0 * (read_words[0] + read_words[1] + read_words[2] + read_words[3]
+                                  + flow_words - words_before) / ((stop_time - start_time) * 1.0e-6);
+    report("level-1 mix bandwidth", idle && errors == errors_before && megabytes_per_second >= 372.0,
+           $sformatf("(%0.1f MB/s for %0d words, against 372 MB/s, %0.1f%% of the 533.3 MB/s peak, data bus busy %0.1f%%)",
+                     megabytes_per_second,
+                     read_words[0] + read_words[1] + read_words[2] + read_words[3] + flow_words - words_before,
+                     megabytes_per_second / 5.3333, 100.0 * bus_busy / bus_cycles));
+
+    // FINAL
+    wait_core(100);
+    report("SDRAM model found no violation", model_errors == 0,
+           $sformatf("(%0d violations)", model_errors));
+    report("no data or protocol error", errors == 0, $sformatf("(%0d errors)", errors));
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "mem_tb failed");
+    $finish;
+  end
+
+  // WATCHDOG
+  longint watchdog_ps = 64'd20_000_000_000;
+
+  initial begin
+    if ($value$plusargs("watchdog_ps=%d", watchdog_ps)) ;
+    #(watchdog_ps);
+    $display("FAIL watchdog: the test did not finish (flow: %0d open, %0d streaming, %0d done; readers open %0d %0d %0d %0d; model violations %0d)",
+             flow_expected.size(), flow_stream.size(), flow_done_count, g_reader[0].expected.size(),
+             g_reader[1].expected.size(), g_reader[2].expected.size(), g_reader[3].expected.size(),
+             model_errors);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "mem_tb timed out");
+  end
+
+endmodule
