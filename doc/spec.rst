@@ -152,8 +152,9 @@ The output runs on its own 48 MHz from OSC_48M and follows the camera cadence th
 - A locked frame starts its first active line D after a trigger. The frame's vertical sync begins 4 lines before that.
 - A level-0 result line that is not complete when its output line starts is sent with every word zero, and FLOW_FRAME_VALID falls for the rest of the frame. Rows of any other frame number are discarded.
 - When no frame has started for 1,680,000 out clocks (1.05 nominal periods), the output starts a free-running frame of 804 lines, with every word zero and FLOW_FRAME_VALID low. Free-running frames repeat at that period.
-- A trigger may arrive while a free-running frame is active. The locked frame still starts D after the trigger, and the free-running frame is cut at the end of the line in progress when the locked frame's vertical sync is due. Every line of a free-running frame is invalid, so only an invalid frame is shortened, and lock is taken from the first trigger after the camera returns.
-- A trigger that arrives while a locked frame is active, or in the 4 lines before it, is ignored and counted in the statistics, and that frame's flow is not sent. This needs triggers less than 23.45 ms apart, against the nominal 33.33 ms.
+- A trigger may arrive while a free-running frame is active. The locked frame still starts its first active line exactly D after the trigger. The free-running frame ends with the line in progress when the locked frame's vertical sync is due, and that vertical sync is then shorter than two lines. Every line of a free-running frame is invalid, so only an invalid frame is shortened, and lock is taken from the first trigger after the camera returns.
+- A trigger whose locked frame would start before the previous locked frame has ended, or that arrives while another locked frame is pending, is ignored and counted in the statistics, and that frame's flow is not sent. This needs triggers less than 23.45 ms apart, against the nominal 33.33 ms.
+- Because the search of frame t ends at the trigger of frame t+1 and runs at most 16 rows ahead of the output, frames are lost at trigger periods below about 30.9 ms.
 
 Camera loss and frame validity
 ------------------------------
