@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 rtl=${BAND_RTL_DIR:-rtl/tile}
-out=build/band/tb
+out=${BAND_OUT:-build/band}/tb
 seed=${1:-1}
 mkdir -p "$out"
 
