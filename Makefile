@@ -85,14 +85,14 @@ top-tb-full: model
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 $(BUILD)/hash/synth: FORCE
-	$(call hash,$(RTL) synth/flow.mk Makefile)
+	$(call hash,$(RTL) synth/ecp5_carry_bb.v synth/flow.mk Makefile)
 
 synth: $(BUILD)/synth/flow_top.json
 
 $(BUILD)/synth/flow_top.json: $(BUILD)/hash/synth
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
-		read_slang --empty-blackboxes $(CELLS_BB) $(RTL) --top $(SYNTH_TOP); \
+		read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(RTL) --top $(SYNTH_TOP); \
 		synth_ecp5 $(SYNTH_FLAGS) -json $@.part; \
 		tee -o $(@D)/stat.txt stat -top $(SYNTH_TOP)"
 	mv -f $@.part $@
