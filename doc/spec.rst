@@ -142,6 +142,8 @@ The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) a
 
 Level 0 is searched at 60 M/s and consumed at 1280 pixels per 29.167 us (43.9 M/s), so the search runs ahead of the output and is held back by the result row buffers. A result row buffer holds 16 rows per tile, which covers up to four interleaved rows per tile (see the search tiles).
 
+Simulation runs short frames by setting the level-0 height (ACTIVE_LINES, 800 in the product) to a smaller multiple of 20, so that the last row of every level falls in the last row bank of the band slice. The width is always 1280, because the tile stripes are fixed.
+
 The search of frame t ends, complete or aborted, no later than the trigger of frame t+1 (T + 33.33 ms at the nominal rate). The output of frame t ends at T + 31.34 ms, so a normal search is never cut. Because the capture of a frame writes the pyramid buffer of the complete frame two before it, this deadline also keeps the capture of frame t+2 off the buffer of frame t.
 
 Output frames

@@ -2,6 +2,7 @@
 /* verilator lint_off UNUSEDPARAM */
 module band_slice #(
   parameter  int TILE         = 0,
+  parameter  int HEIGHT0      = 800,  // level-0 rows, a multiple of 20
   localparam int BAND_LATENCY = 5     // fetch_valid to window_valid, core_clk cycles
 ) (
   input  logic          core_clk,
@@ -50,7 +51,7 @@ module band_slice #(
 
   function automatic geometry_t geometry(int lvl);
     int width  = 1280 >> lvl;
-    int height = 800 >> lvl;
+    int height = HEIGHT0 >> lvl;
     int stripe = 320 >> lvl;
     int first  = first_column(lvl);
     int last   = stripe * TILE + stripe - 1 + APRON_COLUMNS;
@@ -291,8 +292,24 @@ module band_slice #(
       s2_base[b] <= BASE[9 * f1_row_sum +: 9];
   end
 
+  // A bank that no clamped window row uses is not read. Near the top of the image those
+  // banks hold the ring rows that are still being written early in a pass.
+  logic [4:0] s2_bank_read;
+
+  always_ff @(posedge core_clk) begin
+    s2_bank_read <= 5'b11111;
+    if (top0)    s2_bank_read[4:3] <= 2'b00;
+    if (top1)    s2_bank_read[4]   <= 1'b0;
+    if (bottom0) s2_bank_read[1:0] <= 2'b00;
+    if (bottom1) s2_bank_read[0]   <= 1'b0;
+  end
+
   // Window row i takes row bank (row + i - 2) mod 5. A clamped window row takes row 0
-  // (bank 0) or row height-1, which is in bank 4 at every level.
+  // (bank 0) or row height-1, which is in bank 4 at every level because HEIGHT0 is a
+  // multiple of 20.
+  if (HEIGHT0 % 20 != 0)
+    $error("band_slice: HEIGHT0 must be a multiple of 20");
+
   for (genvar i = 0; i < 5; i++) begin : g_row_select
     localparam logic [128*3-1:0] SELECT = row_select_table(i);
     always_ff @(posedge core_clk) begin
@@ -338,7 +355,7 @@ module band_slice #(
         .write_enable  (w3_enable[3 * b + k]),
         .write_address (w3_address),
         .write_data    (w3_data),
-        .read_enable   (s2_valid),
+        .read_enable   (s2_valid && s2_bank_read[b]),
         .read_address  (s2_base[b] + s2_column[k]),
         .read_data     (read_data[3 * b + k])
       );

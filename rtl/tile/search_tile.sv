@@ -1,0 +1,1330 @@
+// Search tile: census block matching over one stripe with R interleaved rows.
+module search_tile #(
+    parameter int TILE = 0,
+    parameter int R    = 2,
+    parameter int HEIGHT0 = 800   // level-0 rows, a multiple of 20
+) (
+    input  logic        core_clk,
+    input  logic        core_rst,
+
+    // PASS CONTROL
+    input  logic [1:0]  level,
+    input  logic        temporal_use,
+    input  logic [12:0] texture_threshold,
+    input  logic        start,
+    output logic        busy,
+
+    // REFERENCE BROADCAST
+    input  logic        ref_valid,
+    output logic        ref_ready,
+    input  logic [9:0]  ref_row,
+    input  logic [8:0]  ref_word,
+    input  logic [71:0] ref_data,
+
+    // CURRENT LUMA
+    input  logic        cur_valid,
+    output logic        cur_ready,
+    input  logic [9:0]  cur_row,
+    input  logic [8:0]  cur_word,
+    input  logic [31:0] cur_data,
+
+    // SEED STREAMS
+    input  logic        tmp_valid,
+    output logic        tmp_ready,
+    input  logic [11:0] tmp_data,
+    input  logic        crs_valid,
+    output logic        crs_ready,
+    input  logic [11:0] crs_data,
+
+    // LEFT SEED CHAIN
+    input  logic        left_in_valid,
+    input  logic [9:0]  left_in_row,
+    input  logic [10:0] left_in_vec,
+    output logic        left_out_valid,
+    output logic [9:0]  left_out_row,
+    output logic [10:0] left_out_vec,
+
+    // RESULTS
+    input  logic [9:0]  row_credit,
+    output logic        res_valid,
+    output logic [9:0]  res_row,
+    output logic [8:0]  res_col,
+    output logic [17:0] res_entry,
+    output logic [11:0] res_stored,
+    output logic        trace_valid,
+    output logic [9:0]  trace_row,
+    output logic [8:0]  trace_col,
+    output logic [2:0]  trace_slot,
+    output logic [10:0] trace_center,
+    output logic [71:0] trace_costs
+);
+
+    // SCHEDULE CONSTANTS
+    localparam int WARM         = 8;       // steps before the first pixel of a row
+    localparam int LAG          = 2;       // steps between consecutive rows of a group
+    localparam int BAND_LATENCY = 5;       // fetch to window, equal to the band slice
+    localparam int LANE_LATENCY = 3;
+    localparam int TREE_LATENCY = 3;
+    localparam int PAD          = 6 * R - BAND_LATENCY - LANE_LATENCY - TREE_LATENCY;
+    localparam int TAG_DEPTH    = BAND_LATENCY + LANE_LATENCY + PAD;
+
+    // STORE SIZES
+    localparam int STORE_WORDS  = 82;      // 320 columns plus 4 each side, 4 pixels a word
+    localparam int LUMA_SLOTS   = R + 3;   // rows per parity bank
+    localparam int LUMA_RING    = 2 * LUMA_SLOTS;
+    localparam int LUMA_DEPTH   = LUMA_SLOTS * STORE_WORDS;
+    localparam int LUMA_AW      = $clog2(LUMA_DEPTH);
+    localparam int TMP_SLOTS    = 2 * R - 1;
+    localparam int TMP_DEPTH    = TMP_SLOTS * 320;
+    localparam int TMP_AW       = $clog2(TMP_DEPTH);
+    localparam int CRS_SLOTS    = R <= 2 ? 2 : 4;
+    localparam int CRS_DEPTH    = CRS_SLOTS * 160;
+    localparam int CRS_AW       = $clog2(CRS_DEPTH);
+    localparam int CW           = R > 1 ? $clog2(R) : 1;
+    localparam int TW           = TMP_SLOTS > 1 ? $clog2(TMP_SLOTS) : 1;
+
+    if (PAD < 0) begin : gen_check_pad
+        $error("search_tile: the predictor loop does not fit in 6R cycles");
+    end
+    if (R < 1 || R > 4) begin : gen_check_r
+        $error("search_tile: R must be 1 to 4");
+    end
+
+    // TYPES
+    typedef struct packed {
+        logic              valid;
+        logic [2:0]        slot;
+        logic [8:0]        x;
+        logic [10:0]       xa;
+        logic [9:0]        y;
+        logic [10:0]       col;            // window center
+        logic [9:0]        row;
+        logic [12:0]       texture;
+        logic signed [5:0] cu;
+        logic signed [4:0] cv;
+        logic              at_umin;
+        logic              at_umax;
+        logic              at_vmin;
+        logic              at_vmax;
+    } tag_t;
+
+    typedef struct packed {
+        logic [7:0]        cost;
+        logic signed [5:0] u;
+        logic signed [4:0] v;
+        logic [10:0]       colnext;
+        logic [10:0]       colw;
+        logic [9:0]        row;
+    } node_t;
+
+    typedef struct packed {
+        logic signed [5:0] u;
+        logic signed [4:0] v;
+        logic [10:0]       colnext;
+        logic [10:0]       colw;
+        logic [9:0]        row;
+    } cand_t;
+
+    typedef struct packed {
+        logic signed [5:0] umin;
+        logic signed [5:0] umax;
+        logic signed [4:0] vmin;
+        logic signed [4:0] vmax;
+    } bounds_t;
+
+    typedef struct packed {
+        logic [34:0][7:0]      luma;       // row i of 7, column j of 5 at 5i+j
+        logic [3:0][2:0][23:0] desc;       // columns x-2 .. x+1, rows y-1 .. y+1
+        logic [2:0][10:0]      hist_h;
+        logic [3:0][9:0]       hist_v;
+        logic [2:0][12:0]      tex;        // x-1 .. x+1
+        bounds_t               bounds_previous;
+    } context_t;
+
+
+    function automatic node_t pick(input node_t first, input node_t second);
+        return second.cost < first.cost ? second : first;
+    endfunction
+
+    // Constant multiples are written as shifts, so that synthesis does not spend DSP blocks on them.
+    function automatic logic [LUMA_AW-1:0] luma_base(input logic [2:0] ring_slot);
+        return LUMA_AW'({ring_slot, 6'b0}) + LUMA_AW'({ring_slot, 4'b0}) + LUMA_AW'({ring_slot, 1'b0});
+    endfunction
+
+    function automatic logic [10:0] row_base_320(input logic [2:0] ring_slot);
+        return {ring_slot, 8'b0} + 11'({ring_slot, 6'b0});
+    endfunction
+
+    // Minimum of four with ties to the first, from six compares that run in parallel.
+    function automatic node_t pick4(input node_t n0, input node_t n1, input node_t n2, input node_t n3);
+        logic l10, l20, l30, l21, l31, l32;
+        l10 = n1.cost < n0.cost;
+        l20 = n2.cost < n0.cost;
+        l30 = n3.cost < n0.cost;
+        l21 = n2.cost < n1.cost;
+        l31 = n3.cost < n1.cost;
+        l32 = n3.cost < n2.cost;
+        if (!l10 && !l20 && !l30)
+            return n0;
+        if (l10 && !l21 && !l31)
+            return n1;
+        if (l20 && l21 && !l32)
+            return n2;
+        return n3;
+    endfunction
+
+    function automatic logic [7:0] absdiff(input logic [7:0] a, input logic [7:0] b);
+        return a > b ? a - b : b - a;
+    endfunction
+
+    // LEVEL GEOMETRY
+    logic [1:0]  lvl;
+    logic        use_temporal;
+    logic [12:0] threshold;
+    logic [10:0] width;
+    logic [9:0]  height;
+    logic [8:0]  stripe;
+    logic [10:0] x0;
+    logic [5:0]  range_x;
+    logic [4:0]  range_y;
+    logic [9:0]  step_count;              // WARM + stripe + 1
+    logic [10:0] width_m1;
+    logic [9:0]  height_m1;
+    logic [8:0]  cur_word_offset;         // stream word of store word 1
+    logic [8:0]  store_low, store_high;   // store columns that hold image pixels
+    logic [8:0]  cur_last_word;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            logic [1:0] next_level;
+            next_level = core_rst ? 2'd0 : level == 2'd3 ? 2'd2 : level;
+            width      <= 11'd1280 >> next_level;
+            height     <= 10'(HEIGHT0) >> next_level;
+            width_m1   <= (11'd1280 >> next_level) - 11'd1;
+            height_m1  <= (10'(HEIGHT0) >> next_level) - 10'd1;
+            stripe     <= 9'd320 >> next_level;
+            x0         <= 11'(TILE * 320) >> next_level;
+            range_x    <= 6'd32 >> next_level;
+            range_y    <= 5'd16 >> next_level;
+            step_count <= 10'(WARM + 1) + (10'd320 >> next_level);
+            cur_word_offset <= 9'(TILE * 80) >> next_level;
+            store_low       <= TILE == 0 ? 9'd4 : 9'd0;
+            store_high      <= (9'd320 >> next_level) + (TILE == 3 ? 9'd3 : 9'd7);
+            cur_last_word   <= TILE == 3 ? (9'd320 >> next_level) - 9'd1 : 9'((TILE + 1) * 80) >> next_level;
+        end
+    end
+
+    function automatic bounds_t bounds_of(input logic [10:0] xa, input logic [9:0] y);
+        logic signed [12:0] column, row, right, bottom, rx, ry;
+        bounds_t b;
+        column = 13'(xa);
+        row    = 13'(y);
+        rx     = 13'(range_x);
+        ry     = 13'(range_y);
+        right  = 13'(width) - 13'sd1 - column;
+        bottom = 13'(height) - 13'sd1 - row;
+        b.umin = 6'(column < rx ? -column : -rx);
+        b.umax = 6'(right < rx - 13'sd1 ? right : rx - 13'sd1);
+        b.vmin = 5'(row < ry ? -row : -ry);
+        b.vmax = 5'(bottom < ry - 13'sd1 ? bottom : ry - 13'sd1);
+        return b;
+    endfunction
+
+    // PASS CONTROL
+    logic [17:0] result_count;
+    logic [17:0] result_last;
+
+    always_ff @(posedge core_clk)
+        result_last <= (18'd256000 >> {lvl, 1'b0}) - 18'd1;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            busy         <= 1'b0;
+            lvl          <= 2'd0;
+            use_temporal <= 1'b0;
+            threshold    <= 13'd160;
+            result_count <= '0;
+        end else if (start) begin
+            busy         <= 1'b1;
+            lvl          <= level == 2'd3 ? 2'd2 : level;
+            use_temporal <= temporal_use;
+            threshold    <= texture_threshold;
+            result_count <= '0;
+        end else if (res_valid) begin
+            result_count <= result_count + 18'd1;
+            if (result_count == result_last)
+                busy <= 1'b0;
+        end
+    end
+
+    // The textured bit of a seed is not used, and left seeds are kept by row mod 64.
+    logic unused_inputs;
+
+    assign unused_inputs = ^{tmp_data[11], crs_data[11], left_in_row[9:6]};
+
+    // ROW PROGRESS
+    logic [9:0]  rows_finished;           // rows whose last step has run, in row order
+    logic [10:0] free_top;
+
+    // CURRENT LUMA STORE
+    logic [2:0]  luma_map [16];           // ring slot of row mod 16
+    logic [2:0]  luma_next [2];
+    logic [9:0]  luma_open_row;
+    logic        luma_open;
+    logic [2:0]  luma_open_slot;
+    logic [10:0] cur_rows_done;
+    logic        cur_accept;
+
+    always_ff @(posedge core_clk)
+        free_top <= core_rst || start ? 11'(LUMA_RING - 3) : 11'(rows_finished) + 11'(LUMA_RING - 3);
+
+    assign cur_ready  = busy && !start && 11'(cur_row) < free_top;
+    assign cur_accept = cur_valid && cur_ready;
+
+    // The write takes three cycles: capture, ring slot, address.
+    logic        cw1_valid, cw1_last;
+    logic [9:0]  cw1_row;
+    logic [6:0]  cw1_word;
+    logic [31:0] cw1_data;
+    logic        cw2_valid;
+    logic        cw2_odd;
+    logic [2:0]  cw2_slot;
+    logic [6:0]  cw2_word;
+    logic [31:0] cw2_data;
+    logic        cw3_valid [2];
+    logic [LUMA_AW-1:0] cw3_address;
+    logic [31:0] cw3_data;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            cw1_valid     <= 1'b0;
+            cw2_valid     <= 1'b0;
+            cw3_valid[0]  <= 1'b0;
+            cw3_valid[1]  <= 1'b0;
+            luma_open     <= 1'b0;
+            luma_open_row <= '0;
+            luma_next[0]  <= '0;
+            luma_next[1]  <= '0;
+            cur_rows_done <= '0;
+        end else begin
+            logic       new_row;
+            logic [2:0] slot_now;
+            cw1_valid <= cur_accept;
+            cw1_last  <= cur_word == cur_last_word;
+            cw1_row   <= cur_row;
+            cw1_word  <= 7'(cur_word + 9'd1 - cur_word_offset);
+            cw1_data  <= cur_data;
+
+            new_row  = !luma_open || cw1_row != luma_open_row;
+            slot_now = new_row ? luma_next[cw1_row[0]] : luma_open_slot;
+            cw2_valid <= cw1_valid;
+            cw2_odd   <= cw1_row[0];
+            cw2_slot  <= slot_now;
+            cw2_word  <= cw1_word;
+            cw2_data  <= cw1_data;
+            if (cw1_valid) begin
+                if (new_row) begin
+                    luma_open               <= 1'b1;
+                    luma_open_row           <= cw1_row;
+                    luma_open_slot          <= slot_now;
+                    luma_map[cw1_row[3:0]]  <= slot_now;
+                    luma_next[cw1_row[0]]   <= slot_now == 3'(LUMA_SLOTS - 1) ? 3'd0 : slot_now + 3'd1;
+                end
+                if (cw1_last)
+                    cur_rows_done <= 11'(cw1_row) + 11'd1;
+            end
+
+            cw3_valid[0] <= cw2_valid && !cw2_odd;
+            cw3_valid[1] <= cw2_valid && cw2_odd;
+            cw3_address  <= luma_base(cw2_slot) + LUMA_AW'(cw2_word);
+            cw3_data     <= cw2_data;
+        end
+    end
+
+    logic [LUMA_AW-1:0] luma_read_address [2];
+    logic [31:0]        luma_read_data [2];
+
+    for (genvar p = 0; p < 2; p++) begin : gen_luma_bank
+        tile_ram #(.DEPTH(LUMA_DEPTH), .WIDTH(32), .OUTPUT(1)) u_luma (
+            .clk          (core_clk),
+            .write_enable (cw3_valid[p]),
+            .write_address(cw3_address),
+            .write_data   (cw3_data),
+            .read_address (luma_read_address[p]),
+            .read_data    (luma_read_data[p])
+        );
+    end
+
+    // TEMPORAL SEED STORE
+    logic [TW-1:0] tmp_map [8];
+    logic [8:0]  tmp_free [TMP_SLOTS];    // columns of the slot that may be overwritten
+    logic [TW-1:0] tmp_slot;
+    logic [9:0]  tmp_row;
+    logic [8:0]  tmp_col;
+    logic [10:0] tmp_rows_done;
+    logic        tmp_accept;
+    logic        tmp_write;
+    logic        tmp_consume;
+    logic [TW-1:0] tmp_consume_slot;
+    logic [8:0]  tmp_consume_col;
+    logic [TMP_AW-1:0] tmp_read_address;
+    logic [10:0] tmp_read_data;
+
+    logic [8:0]  tmp_free_current;        // copy of tmp_free of the slot being written
+    logic        tmp_last_column;
+
+    assign tmp_ready  = busy && !start && (!use_temporal || tmp_col < tmp_free_current);
+    assign tmp_accept = tmp_valid && tmp_ready;
+    assign tmp_write  = tmp_accept && use_temporal;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            tmp_slot         <= '0;
+            tmp_row          <= '0;
+            tmp_col          <= '0;
+            tmp_rows_done    <= '0;
+            tmp_free_current <= 9'd320;
+            tmp_last_column  <= 1'b0;
+            for (int k = 0; k < TMP_SLOTS; k++)
+                tmp_free[k] <= 9'd320;
+        end else begin
+            logic          row_end;
+            logic [TW-1:0] slot_next;
+            row_end   = tmp_write && tmp_last_column;
+            slot_next = !row_end ? tmp_slot : tmp_slot == TW'(TMP_SLOTS - 1) ? '0 : tmp_slot + TW'(1);
+            if (tmp_consume)
+                tmp_free[tmp_consume_slot] <= tmp_consume_col;
+            if (tmp_consume && tmp_consume_slot == slot_next)
+                tmp_free_current <= tmp_consume_col;
+            else if (row_end)
+                tmp_free_current <= tmp_free[slot_next];
+            if (tmp_write) begin
+                tmp_last_column <= !row_end && tmp_col + 9'd2 == stripe;
+                if (row_end) begin
+                    tmp_col                <= '0;
+                    tmp_row                <= tmp_row + 10'd1;
+                    tmp_rows_done          <= 11'(tmp_row) + 11'd1;
+                    tmp_map[tmp_row[2:0]]  <= tmp_slot;
+                    tmp_free[tmp_slot]     <= '0;
+                    tmp_slot               <= slot_next;
+                end else begin
+                    tmp_col <= tmp_col + 9'd1;
+                end
+            end
+        end
+    end
+
+    tile_ram #(.DEPTH(TMP_DEPTH), .WIDTH(11), .OUTPUT(1)) u_temporal (
+        .clk          (core_clk),
+        .write_enable (tmp_write),
+        .write_address(TMP_AW'(row_base_320(3'(tmp_slot))) + TMP_AW'(tmp_col)),
+        .write_data   (tmp_data[10:0]),
+        .read_address (tmp_read_address),
+        .read_data    (tmp_read_data)
+    );
+
+    // COARSE SEED STORE
+    logic [9:0]  crs_row;
+    logic [7:0]  crs_col;
+    logic [10:0] crs_rows_done;
+    logic        crs_accept;
+    logic        crs_write;
+    logic [CRS_AW-1:0] crs_read_address;
+    logic [10:0] crs_read_data;
+
+    logic [10:0] crs_top;                 // coarse rows below this may be written
+    logic        crs_last_column;
+
+    always_ff @(posedge core_clk)
+        crs_top <= core_rst || start ? 11'(CRS_SLOTS) : 11'(rows_finished >> 1) + 11'(CRS_SLOTS);
+
+    assign crs_ready  = busy && !start && (lvl == 2'd2 || 11'(crs_row) < crs_top);
+    assign crs_accept = crs_valid && crs_ready;
+    assign crs_write  = crs_accept && lvl != 2'd2;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            crs_row         <= '0;
+            crs_col         <= '0;
+            crs_rows_done   <= '0;
+            crs_last_column <= 1'b0;
+        end else if (crs_write) begin
+            crs_last_column <= !crs_last_column && 9'(crs_col) + 9'd2 == (stripe >> 1);
+            if (crs_last_column) begin
+                crs_col       <= '0;
+                crs_row       <= crs_row + 10'd1;
+                crs_rows_done <= 11'(crs_row) + 11'd1;
+            end else begin
+                crs_col <= crs_col + 8'd1;
+            end
+        end
+    end
+
+    tile_lutram #(.DEPTH(CRS_DEPTH), .WIDTH(11)) u_coarse (
+        .clk          (core_clk),
+        .write_enable (crs_write),
+        .write_address(CRS_AW'(row_base_320(3'(crs_row % 10'(CRS_SLOTS))) >> 1) + CRS_AW'(crs_col)),
+        .write_data   (crs_data[10:0]),
+        .read_address (crs_read_address),
+        .read_data    (crs_read_data)
+    );
+
+    // LEFT SEED BUFFER
+    logic [63:0] left_present;
+    logic        left_consume;
+    logic [5:0]  left_consume_row;
+    logic [5:0]  left_read_row;
+    logic [10:0] left_read_data;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            left_present <= '0;
+        end else begin
+            if (left_consume)
+                left_present[left_consume_row] <= 1'b0;
+            if (left_in_valid)
+                left_present[left_in_row[5:0]] <= 1'b1;
+        end
+    end
+
+    tile_lutram #(.DEPTH(64), .WIDTH(11)) u_left (
+        .clk          (core_clk),
+        .write_enable (left_in_valid),
+        .write_address(left_in_row[5:0]),
+        .write_data   (left_in_vec),
+        .read_address (left_read_row),
+        .read_data    (left_read_data)
+    );
+
+    // UPPER SEED BUFFER
+    logic        upper_write;
+    logic [8:0]  upper_write_col;
+    logic [10:0] upper_write_vec;
+    logic [8:0]  upper_read_col;
+    logic [10:0] upper_read_data;
+
+    tile_lutram #(.DEPTH(320), .WIDTH(11)) u_upper (
+        .clk          (core_clk),
+        .write_enable (upper_write),
+        .write_address(upper_write_col),
+        .write_data   (upper_write_vec),
+        .read_address (upper_read_col),
+        .read_data    (upper_read_data)
+    );
+
+    // ROW GROUP GATE
+    logic [R-1:0] c_active;
+    logic [9:0]   c_row       [R];
+    logic [9:0]   c_step      [R];
+    logic [10:0]  c_next_row  [R];
+    logic [10:0]  ring_top_row;
+    logic         gate_open;
+    logic         gate_in_image, gate_left_ok;
+    logic [10:0]  gate_last_row, gate_ref_need, gate_cur_need;
+    logic [10:0]  gate_group_row;
+
+    // The gate takes three cycles. Context 0 samples it at least seven cycles after a launch, and its inputs only
+    // advance.
+    always_ff @(posedge core_clk) begin
+        logic [10:0] bottom;
+        bottom         = 11'(height_m1);
+        gate_group_row <= c_next_row[0];
+        gate_in_image  <= c_next_row[0] <= bottom;
+        gate_last_row  <= c_next_row[0] + 11'(R - 1) > bottom ? bottom : c_next_row[0] + 11'(R - 1);
+
+        gate_ref_need <= gate_last_row + 11'(range_y) + 11'd2 > bottom ? bottom : gate_last_row + 11'(range_y) + 11'd2;
+        gate_cur_need <= gate_last_row + 11'd3 > bottom ? bottom : gate_last_row + 11'd3;
+        gate_left_ok  <= 1'b1;
+        if (TILE > 0)
+            for (int r = 0; r < R; r++)
+                if (gate_group_row + 11'(r) <= gate_last_row && !left_present[6'(gate_group_row + 11'(r))])
+                    gate_left_ok <= 1'b0;
+
+        gate_open <= gate_in_image
+                  && ring_top_row > gate_ref_need
+                  && cur_rows_done > gate_cur_need
+                  && (!use_temporal || tmp_rows_done > gate_last_row)
+                  && (lvl == 2'd2 || crs_rows_done > (gate_last_row >> 1))
+                  && gate_left_ok
+                  && 11'(row_credit) > gate_last_row;
+    end
+
+    // PERIOD COUNTERS
+    logic [2:0] slot;
+    logic [CW-1:0] ctx;
+    logic [CW-1:0] next_ctx;
+
+    assign next_ctx = ctx == CW'(R - 1) ? '0 : ctx + CW'(1);
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            slot <= '0;
+            ctx  <= '0;
+        end else begin
+            slot <= slot == 3'd5 ? 3'd0 : slot + 3'd1;
+            if (slot == 3'd5)
+                ctx <= next_ctx;
+        end
+    end
+
+    // PREPARATION OF THE NEXT PERIOD
+    logic               d_continuing, d_active, d_predecessor_ok, d_gate, d_in_image;
+    logic [9:0]         d_next_step;
+    logic [9:0]         d_row;
+    logic [9:0]         d_launch_row;
+    logic               p_active;
+    logic [9:0]         p_step;
+    logic [9:0]         p_row;
+    logic               p_launch;
+    logic               p_finish;
+    logic signed [10:0] p_x;              // pixel, negative during warm-up
+    logic [10:0]        p_xa;
+    logic               p_pixel;          // 0 <= p_x < stripe
+    logic               p_fit;            // 1 <= p_x <= stripe
+    logic [1:0]         p_edge;
+    bounds_t            p_bounds;
+    logic [10:0]        q_upper, q_left, q_coarse;
+    logic signed [5:0]  s_u [5];
+    logic signed [4:0]  s_v [5];
+    logic [10:0]        p_col  [5];
+    logic [9:0]         p_frow [5];
+    logic [9:0]         p_read_rows [7];
+    logic [LUMA_AW-1:0] p_read_base [7];
+    logic [6:0]         p_read_word;
+    logic [1:0]         p_read_byte;
+
+    // decision in slots 0 and 1
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd0) begin
+            logic [10:0]   row;
+            logic [CW-1:0] predecessor;
+            row         = c_next_row[next_ctx];
+            predecessor = next_ctx == '0 ? CW'(R - 1) : next_ctx - CW'(1);
+            d_active         <= c_active[next_ctx];
+            d_continuing     <= c_active[next_ctx] && c_step[next_ctx] + 10'd1 < step_count;
+            d_next_step      <= c_step[next_ctx] + 10'd1;
+            d_row            <= c_row[next_ctx];
+            d_launch_row     <= row[9:0];
+            d_in_image       <= row < 11'(height);
+            d_gate           <= next_ctx != '0 || gate_open;
+            d_predecessor_ok <= row == 11'd0 || 11'(rows_finished) >= row
+                             || (c_active[predecessor] && 11'(c_row[predecessor]) == row - 11'd1
+                                 && c_step[predecessor] >= 10'(LAG));
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            p_active <= 1'b0;
+            p_launch <= 1'b0;
+            p_finish <= 1'b0;
+            p_step   <= '0;
+            p_row    <= '0;
+            p_x      <= '0;
+            p_xa     <= '0;
+            p_pixel  <= 1'b0;
+            p_fit    <= 1'b0;
+        end else if (slot == 3'd1) begin
+            logic launch;
+            launch = !d_continuing && d_in_image && d_predecessor_ok && d_gate;
+            p_finish <= d_active && !d_continuing;
+            p_launch <= launch;
+            if (d_continuing) begin
+                p_active <= 1'b1;
+                p_step   <= d_next_step;
+                p_row    <= d_row;
+                p_x      <= 11'(d_next_step) - 11'(WARM);
+                p_xa     <= x0 + 11'(d_next_step) - 11'(WARM);
+                p_pixel  <= d_next_step >= 10'(WARM) && d_next_step < 10'(WARM) + 10'(stripe);
+                p_fit    <= d_next_step > 10'(WARM) && d_next_step <= 10'(WARM) + 10'(stripe);
+            end else begin
+                p_active <= launch;
+                p_step   <= '0;
+                p_row    <= d_launch_row;
+                p_x      <= -11'(WARM);
+                p_xa     <= x0 - 11'(WARM);
+                p_pixel  <= 1'b0;
+                p_fit    <= 1'b0;
+            end
+        end
+    end
+
+    // The temporal read starts in slot 1 from the decision registers, because the RAM takes two cycles. Only a
+    // continuing row uses the value.
+    assign tmp_read_address = TMP_AW'(row_base_320(3'(tmp_map[d_row[2:0]]))) + TMP_AW'(d_next_step[8:0] - 9'(WARM));
+
+    // other seed reads in slot 2
+    assign crs_read_address = CRS_AW'(row_base_320(3'(p_row[9:1] % 9'(CRS_SLOTS))) >> 1) + CRS_AW'(p_x[8:1]);
+    assign upper_read_col   = p_x[8:0];
+    assign left_read_row    = p_row[5:0];
+
+    always_ff @(posedge core_clk) begin
+        tmp_consume      <= !core_rst && !start && slot == 3'd2 && p_active && p_pixel && use_temporal;
+        tmp_consume_slot <= tmp_map[p_row[2:0]];
+        tmp_consume_col  <= p_x[8:0] + 9'd1;
+    end
+    assign left_consume     = slot == 3'd2 && p_active && p_x == 11'sd0 && TILE > 0;
+    assign left_consume_row = p_row[5:0];
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd2) begin
+            logic signed [10:0] store;
+            q_upper      <= upper_read_data;
+            q_left       <= left_read_data;
+            q_coarse     <= crs_read_data;
+            p_bounds     <= bounds_of(p_xa, p_row);
+            p_edge       <= {p_xa == width_m1, p_xa == 11'd0};
+            for (int i = 0; i < 7; i++) begin
+                int r;
+                r = int'(p_row) + i - 3;
+                p_read_rows[i] <= r < 0 ? 10'd0 : r > int'(height_m1) ? height_m1 : 10'(r);
+            end
+            // store column of image column x + 5, clamped to the image and to the store
+            store = p_x + 11'sd9;
+            store = store < 11'(store_low) ? 11'(store_low) : store > 11'(store_high) ? 11'(store_high) : store;
+            p_read_word <= 7'(store >>> 2);
+            p_read_byte <= 2'(store);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd3) begin
+            logic signed [7:0] raw_u [5];
+            logic signed [6:0] raw_v [5];
+            raw_u[0] = '0;
+            raw_v[0] = '0;
+            raw_u[1] = use_temporal ? 8'(signed'(tmp_read_data[5:0])) : '0;
+            raw_v[1] = use_temporal ? 7'(signed'(tmp_read_data[10:6])) : '0;
+            raw_u[2] = lvl != 2'd2 ? 8'(signed'(q_coarse[5:0])) <<< 1 : '0;
+            raw_v[2] = lvl != 2'd2 ? 7'(signed'(q_coarse[10:6])) <<< 1 : '0;
+            raw_u[3] = p_row != 10'd0 ? 8'(signed'(q_upper[5:0])) : '0;
+            raw_v[3] = p_row != 10'd0 ? 7'(signed'(q_upper[10:6])) : '0;
+            raw_u[4] = TILE > 0 ? 8'(signed'(q_left[5:0])) : '0;
+            raw_v[4] = TILE > 0 ? 7'(signed'(q_left[10:6])) : '0;
+            for (int g = 0; g < 5; g++) begin
+                s_u[g] <= raw_u[g] < 8'(p_bounds.umin) ? p_bounds.umin
+                        : raw_u[g] > 8'(p_bounds.umax) ? p_bounds.umax : 6'(raw_u[g]);
+                s_v[g] <= raw_v[g] < 7'(p_bounds.vmin) ? p_bounds.vmin
+                        : raw_v[g] > 7'(p_bounds.vmax) ? p_bounds.vmax : 5'(raw_v[g]);
+            end
+            for (int i = 0; i < 7; i++)
+                p_read_base[i] <= luma_base(luma_map[p_read_rows[i][3:0]]);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd4)
+            for (int g = 0; g < 5; g++) begin
+                p_col[g]  <= p_xa + 11'(s_u[g]);
+                p_frow[g] <= p_row + 10'(s_v[g]);
+            end
+    end
+
+    // CONTEXT COMMIT
+    logic               plan_pixel;
+    logic               plan_fit;
+    logic               plan_first;       // first pixel, left seed from the plan
+    logic [1:0]         plan_edge;        // pixel x at the left or right image edge
+    logic [1:0]         plan_edge_fit;    // pixel x-1 at the left or right image edge
+    logic signed [10:0] plan_x;
+    logic [10:0]        plan_xa;
+    logic [9:0]         plan_row;
+    logic [10:0]        plan_col  [5];
+    logic [9:0]         plan_frow [5];
+    bounds_t            plan_bounds;
+    logic [6:0]         read_odd;
+    logic [LUMA_AW-1:0] read_base [7];
+    logic [6:0]         read_word;
+    logic [1:0]         read_byte;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            c_active      <= '0;
+            rows_finished <= '0;
+            plan_pixel    <= 1'b0;
+            plan_fit      <= 1'b0;
+            for (int r = 0; r < R; r++) begin
+                c_row[r]      <= '0;
+                c_step[r]     <= '0;
+                c_next_row[r] <= 11'(r);
+            end
+        end else if (slot == 3'd5) begin
+            c_active[next_ctx] <= p_active;
+            c_step[next_ctx]   <= p_step;
+            c_row[next_ctx]    <= p_row;
+            if (p_launch)
+                c_next_row[next_ctx] <= c_next_row[next_ctx] + 11'(R);
+            if (p_finish)
+                rows_finished <= rows_finished + 10'd1;
+            plan_pixel  <= p_active && p_pixel;
+            plan_fit    <= p_active && p_fit;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd5) begin
+            plan_x          <= p_x;
+            plan_xa         <= p_xa;
+            plan_row        <= p_row;
+            plan_first      <= p_x == 11'sd0;
+            plan_edge       <= p_edge;
+            plan_edge_fit   <= {p_xa == width, p_xa == 11'd1};
+            plan_bounds     <= p_bounds;
+            for (int i = 0; i < 7; i++)
+                read_odd[i] <= p_read_rows[i][0];
+            read_base       <= p_read_base;
+            read_word       <= p_read_word;
+            read_byte       <= p_read_byte;
+            for (int g = 0; g < 5; g++) begin
+                plan_col[g]  <= p_col[g];
+                plan_frow[g] <= p_frow[g];
+            end
+        end
+    end
+
+    logic [9:0] release_row;
+
+    always_ff @(posedge core_clk)
+        release_row <= core_rst || start || rows_finished <= 10'(range_y) + 10'd2 ? 10'd0
+                     : rows_finished - 10'(range_y) - 10'd2;
+
+    // CONTEXT STATE BARREL
+    context_t barrel [R];
+    context_t active;
+    logic [7:0]          next_column [7];
+    logic [2:0][23:0]    census_new;
+    logic [12:0]         texture_new;
+    logic [10:0]         h_new;
+    logic [9:0]          v_new;
+
+    assign active = barrel[0];
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd5) begin
+            context_t updated;
+            updated = active;
+            for (int i = 0; i < 7; i++) begin
+                for (int j = 0; j < 4; j++)
+                    updated.luma[5*i+j] = active.luma[5*i+j+1];
+                updated.luma[5*i+4] = next_column[i];
+            end
+            updated.desc   = {census_new, active.desc[3:1]};
+            updated.hist_h = {h_new, active.hist_h[2:1]};
+            updated.hist_v = {v_new, active.hist_v[3:1]};
+            updated.tex    = {texture_new, active.tex[2:1]};
+            updated.bounds_previous = plan_bounds;
+            for (int r = 0; r < R - 1; r++)
+                barrel[r] <= barrel[r+1];
+            barrel[R-1] <= updated;
+        end
+    end
+
+    // LUMA COLUMN READS
+    // The RAM takes two cycles, so the first two row pairs of a column are read in slots 4 and 5 of the period
+    // before, from the preparation registers.
+    logic        read_issue, read_early;
+    logic [1:0]  read_pair;
+    logic        odd_a, odd_b;
+    logic [LUMA_AW-1:0] base_a, base_b;
+    logic [6:0]  word_now;
+    logic [1:0]  byte_now;
+    logic        read_issue_q [2];
+    logic [1:0]  read_pair_q [2];
+    logic [1:0]  read_byte_q [2];
+    logic        read_even_a_q [2], read_even_b_q [2];
+
+    always_comb begin
+        logic [2:0] a, b;
+        read_issue = slot != 3'd2 && slot != 3'd3;
+        read_early = slot == 3'd4 || slot == 3'd5;
+        read_pair  = slot == 3'd4 ? 2'd0 : slot == 3'd5 ? 2'd1 : slot == 3'd0 ? 2'd2 : 2'd3;
+        a = {read_pair, 1'b0};
+        b = read_pair == 2'd3 ? a : a + 3'd1;
+        odd_a    = read_early ? p_read_rows[a][0] : read_odd[a];
+        odd_b    = read_early ? p_read_rows[b][0] : read_odd[b];
+        base_a   = read_early ? p_read_base[a] : read_base[a];
+        base_b   = read_early ? p_read_base[b] : read_base[b];
+        word_now = read_early ? p_read_word : read_word;
+        byte_now = read_early ? p_read_byte : read_byte;
+        luma_read_address[0] = (odd_a ? base_b : base_a) + LUMA_AW'(word_now);
+        luma_read_address[1] = (odd_a ? base_a : base_b) + LUMA_AW'(word_now);
+    end
+
+    always_ff @(posedge core_clk) begin
+        read_issue_q[0]  <= read_issue;
+        read_pair_q[0]   <= read_pair;
+        read_byte_q[0]   <= byte_now;
+        read_even_a_q[0] <= !odd_a;
+        read_even_b_q[0] <= !odd_b;
+        read_issue_q[1]  <= read_issue_q[0];
+        read_pair_q[1]   <= read_pair_q[0];
+        read_byte_q[1]   <= read_byte_q[0];
+        read_even_a_q[1] <= read_even_a_q[0];
+        read_even_b_q[1] <= read_even_b_q[0];
+        if (read_issue_q[1]) begin
+            logic [7:0] byte_even, byte_odd;
+            byte_even = luma_read_data[0][8*read_byte_q[1] +: 8];
+            byte_odd  = luma_read_data[1][8*read_byte_q[1] +: 8];
+            next_column[2*read_pair_q[1]] <= read_even_a_q[1] ? byte_even : byte_odd;
+            if (read_pair_q[1] != 2'd3)
+                next_column[2*read_pair_q[1]+1] <= read_even_b_q[1] ? byte_even : byte_odd;
+        end
+    end
+
+    // CURRENT CENSUS
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd0) begin
+            logic [2:0][23:0] raw;
+            for (int c = 0; c < 3; c++) begin
+                int bit_index;
+                bit_index = 0;
+                raw[c] = '0;
+                for (int dy = -2; dy <= 2; dy++)
+                    for (int dx = -2; dx <= 2; dx++)
+                        if (dy != 0 || dx != 0) begin
+                            raw[c][bit_index] = active.luma[5*(c+2+dy) + 2+dx] < active.luma[5*(c+2) + 2];
+                            bit_index++;
+                        end
+            end
+            census_new[0] <= plan_row == 10'd0 ? raw[1] : raw[0];
+            census_new[1] <= raw[1];
+            census_new[2] <= plan_row == height_m1 ? raw[1] : raw[2];
+        end
+    end
+
+    // TEXTURE
+    logic [7:0]  diff_h [5];
+    logic [7:0]  diff_v [4];
+    logic [12:0] gradient_x, gradient_y;
+    logic [12:0] history_x, history_y;
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd0) begin
+            for (int i = 0; i < 5; i++)
+                diff_h[i] <= absdiff(active.luma[5*(i+1)+4], active.luma[5*(i+1)+3]);
+            for (int i = 0; i < 4; i++)
+                diff_v[i] <= absdiff(active.luma[5*(i+2)+4], active.luma[5*(i+1)+4]);
+        end
+        if (slot == 3'd1) begin
+            h_new <= (11'(diff_h[0]) + 11'(diff_h[1])) + (11'(diff_h[2]) + 11'(diff_h[3])) + 11'(diff_h[4]);
+            v_new <= (10'(diff_v[0]) + 10'(diff_v[1])) + (10'(diff_v[2]) + 10'(diff_v[3]));
+        end
+        if (slot == 3'd1) begin
+            history_x <= 13'(active.hist_h[0]) + 13'(active.hist_h[1]) + 13'(active.hist_h[2]);
+            history_y <= (13'(active.hist_v[0]) + 13'(active.hist_v[1])) + (13'(active.hist_v[2]) + 13'(active.hist_v[3]));
+        end
+        if (slot == 3'd2) begin
+            gradient_x <= history_x + 13'(h_new);
+            gradient_y <= history_y + 13'(v_new);
+        end
+        if (slot == 3'd3)
+            texture_new <= gradient_x < gradient_y ? gradient_x : gradient_y;
+    end
+
+    // FETCH
+    logic        fetch_valid;
+    logic [9:0]  fetch_row;
+    logic [10:0] fetch_col;
+    tag_t        tag0;
+    bounds_t     tag0_bounds;
+    logic [1:0]  block_edge;
+    node_t       best_next;
+    logic [10:0] winner_col;
+    logic [9:0]  winner_row;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            fetch_valid <= 1'b0;
+            tag0        <= '0;
+        end else begin
+            tag_t next_tag;
+            next_tag = '0;
+            next_tag.slot = slot == 3'd5 ? 3'd0 : slot + 3'd1;
+            case (slot)
+                3'd5: begin
+                    next_tag.valid = p_active && p_pixel;
+                    next_tag.x     = p_x[8:0];
+                    next_tag.xa    = p_xa;
+                    next_tag.y     = p_row;
+                    tag0_bounds   <= p_bounds;
+                    fetch_col     <= p_col[0];
+                    fetch_row     <= p_frow[0];
+                end
+                3'd3: begin
+                    next_tag.valid = plan_pixel;
+                    next_tag.x     = plan_x[8:0];
+                    next_tag.xa    = plan_xa;
+                    next_tag.y     = plan_row;
+                    tag0_bounds   <= plan_bounds;
+                    fetch_col     <= plan_first ? plan_col[4] : best_next.colnext;
+                    fetch_row     <= plan_first ? plan_frow[4] : best_next.row;
+                end
+                3'd4: begin
+                    next_tag.valid   = plan_fit;
+                    next_tag.x       = 9'(plan_x - 11'sd1);
+                    next_tag.xa      = plan_xa - 11'd1;
+                    next_tag.y       = plan_row;
+                    next_tag.texture = active.tex[0];
+                    tag0_bounds     <= active.bounds_previous;
+                    fetch_col       <= winner_col;
+                    fetch_row       <= winner_row;
+                end
+                default: begin
+                    next_tag.valid = plan_pixel;
+                    next_tag.x     = plan_x[8:0];
+                    next_tag.xa    = plan_xa;
+                    next_tag.y     = plan_row;
+                    tag0_bounds   <= plan_bounds;
+                    fetch_col     <= plan_col[slot+3'd1];
+                    fetch_row     <= plan_frow[slot+3'd1];
+                end
+            endcase
+            fetch_valid <= next_tag.valid;
+            tag0        <= next_tag;
+            block_edge  <= slot == 3'd4 ? plan_edge_fit : slot == 3'd5 ? p_edge : plan_edge;
+        end
+    end
+
+    // CURRENT BLOCK FOR THE LANES
+    logic [8:0][23:0] block_pipe [1:BAND_LATENCY];
+
+    always_ff @(posedge core_clk) begin
+        logic [2:0][23:0] left, middle, right;
+        logic [8:0][23:0] block;
+        if (tag0.slot == 3'd5) begin
+            left   = active.desc[0];
+            middle = active.desc[1];
+            right  = active.desc[2];
+        end else begin
+            left   = active.desc[1];
+            middle = active.desc[2];
+            right  = active.desc[3];
+        end
+        if (block_edge[0])
+            left = middle;
+        if (block_edge[1])
+            right = middle;
+        for (int j = 0; j < 3; j++) begin
+            block[3*j]   = left[j];
+            block[3*j+1] = middle[j];
+            block[3*j+2] = right[j];
+        end
+        block_pipe[1] <= block;
+        for (int k = 2; k <= BAND_LATENCY; k++)
+            block_pipe[k] <= block_pipe[k-1];
+    end
+
+    // TAG PIPELINE
+    tag_t tag_pipe [1:TAG_DEPTH];
+
+    always_ff @(posedge core_clk) begin
+        tag_t t;
+        t = tag0;
+        t.col = fetch_col;
+        t.row = fetch_row;
+        t.cu  = 6'(fetch_col - tag0.xa);
+        t.cv  = 5'(fetch_row - tag0.y);
+        t.at_umin = t.cu == tag0_bounds.umin;
+        t.at_umax = t.cu == tag0_bounds.umax;
+        t.at_vmin = t.cv == tag0_bounds.vmin;
+        t.at_vmax = t.cv == tag0_bounds.vmax;
+        tag_pipe[1] <= core_rst ? '0 : t;
+        for (int k = 2; k <= TAG_DEPTH; k++)
+            tag_pipe[k] <= core_rst ? '0 : tag_pipe[k-1];
+    end
+
+
+    // BAND SLICE
+    logic         window_valid;
+    logic [599:0] window;
+
+    band_slice #(.TILE(TILE), .HEIGHT0(HEIGHT0)) u_band (
+        .core_clk,
+        .core_rst,
+        .level,
+        .start,
+        .ref_valid,
+        .ref_ready,
+        .ref_row,
+        .ref_word,
+        .ref_data,
+        .fetch_valid,
+        .fetch_row,
+        .fetch_col,
+        .window_valid,
+        .window,
+        .release_row,
+        .ring_top_row
+    );
+
+    // COST LANES
+    logic [7:0] raw_cost [9];
+
+    for (genvar m = 0; m < 9; m++) begin : gen_lane
+        localparam int DU = m % 3 - 1;
+        localparam int DV = m / 3 - 1;
+        logic [215:0] reference, current;
+        always_comb
+            for (int jj = -1; jj <= 1; jj++)
+                for (int ii = -1; ii <= 1; ii++) begin
+                    reference[24*(3*(jj+1)+ii+1) +: 24] = window[24*(5*(2+DV+jj) + 2+DU+ii) +: 24];
+                    current[24*(3*(jj+1)+ii+1) +: 24]   = block_pipe[BAND_LATENCY][3*(jj+1)+ii+1];
+                end
+        cost_lane u_lane (
+            .clk      (core_clk),
+            .reference(reference),
+            .current  (current),
+            .cost     (raw_cost[m])
+        );
+    end
+
+    // The padding stages balance the predictor loop to exactly 6R cycles.
+    logic [7:0] raw_delayed [9];
+
+    if (PAD > 0) begin : gen_pad
+        logic [7:0] pad_pipe [1:PAD][9];
+        always_ff @(posedge core_clk) begin
+            pad_pipe[1] <= raw_cost;
+            for (int k = 2; k <= PAD; k++)
+                pad_pipe[k] <= pad_pipe[k-1];
+        end
+        assign raw_delayed = pad_pipe[PAD];
+    end else begin : gen_no_pad
+        assign raw_delayed = raw_cost;
+    end
+
+    // CANDIDATES
+    cand_t      cand       [9];
+    logic       keep_u     [9];           // offset kept in u, otherwise clamped to the seed column
+    logic       keep_v     [9];
+
+    // Stage tags keep the whole record, and synthesis drops the fields a stage does not read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    tag_t cand_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign cand_tag = tag_pipe[TAG_DEPTH-1];
+
+    always_ff @(posedge core_clk) begin
+        for (int m = 0; m < 9; m++) begin
+            logic signed [1:0] du, dv, eu, ev;
+            logic [10:0]       colw;
+            du = 2'(m % 3 - 1);
+            dv = 2'(m / 3 - 1);
+            eu = (du == -2'sd1 && cand_tag.at_umin) || (du == 2'sd1 && cand_tag.at_umax) ? 2'sd0 : du;
+            ev = (dv == -2'sd1 && cand_tag.at_vmin) || (dv == 2'sd1 && cand_tag.at_vmax) ? 2'sd0 : dv;
+            colw = cand_tag.col + 11'(eu);
+            keep_u[m]       <= eu != 2'sd0;
+            keep_v[m]       <= ev != 2'sd0;
+            cand[m].u       <= cand_tag.cu + 6'(eu);
+            cand[m].v       <= cand_tag.cv + 5'(ev);
+            cand[m].colw    <= colw;
+            cand[m].colnext <= colw == width_m1 ? colw : cand_tag.col + 11'(eu) + 11'd1;
+            cand[m].row     <= cand_tag.row + 10'(ev);
+        end
+    end
+
+    // GROUP MINIMUM AND RUNNING WINNER
+    tag_t       tag_m1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tag_t       tag_m2;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0] clamped [9];
+    node_t      level1 [5];
+    node_t      level2 [2];
+    node_t      best;
+
+    always_ff @(posedge core_clk) begin
+        node_t leaf [9];
+        for (int m = 0; m < 9; m++) begin
+            logic [7:0] c;
+            // a clamped offset takes the cost of the seed column or row, at most four sources per candidate
+            case ({keep_v[m], keep_u[m]})
+                2'b11:   c = raw_delayed[m];
+                2'b10:   c = raw_delayed[m / 3 * 3 + 1];
+                2'b01:   c = raw_delayed[3 + m % 3];
+                default: c = raw_delayed[4];
+            endcase
+            clamped[m] <= c;
+            leaf[m] = {c, cand[m]};
+        end
+        for (int n = 0; n < 4; n++)
+            level1[n] <= pick(leaf[2*n], leaf[2*n+1]);
+        level1[4] <= leaf[8];
+        tag_m1 <= core_rst ? '0 : tag_pipe[TAG_DEPTH];
+    end
+
+    always_ff @(posedge core_clk) begin
+        level2[0] <= pick4(level1[0], level1[1], level1[2], level1[3]);
+        level2[1] <= level1[4];
+        tag_m2 <= core_rst ? '0 : tag_m1;
+    end
+
+    // The three compares run in parallel, so the loop sees one carry chain here.
+    always_comb begin
+        logic second, first_better, second_better;
+        second        = level2[1].cost < level2[0].cost;
+        first_better  = level2[0].cost < best.cost;
+        second_better = level2[1].cost < best.cost;
+        if (tag_m2.slot == 3'd0 || (second ? second_better : first_better))
+            best_next = second ? level2[1] : level2[0];
+        else
+            best_next = best;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (tag_m2.valid && tag_m2.slot != 3'd5)
+            best <= best_next;
+        if (tag_m2.valid && tag_m2.slot == 3'd4) begin
+            winner_col <= best_next.colw;
+            winner_row <= best_next.row;
+        end
+    end
+
+    // WINNER FAN-OUT
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            upper_write    <= 1'b0;
+            left_out_valid <= 1'b0;
+        end else begin
+            upper_write     <= tag_m2.valid && tag_m2.slot == 3'd4;
+            upper_write_col <= tag_m2.x;
+            upper_write_vec <= {best_next.v, best_next.u};
+            left_out_valid  <= tag_m2.valid && tag_m2.slot == 3'd4 && tag_m2.x == stripe - 9'd1;
+            left_out_row    <= tag_m2.y;
+            left_out_vec    <= {best_next.v, best_next.u};
+        end
+    end
+
+    // TRACE
+    always_comb begin
+        trace_valid  = tag_m1.valid;
+        trace_row    = tag_m1.y;
+        trace_col    = tag_m1.x;
+        trace_slot   = tag_m1.slot;
+        trace_center = {tag_m1.cv, tag_m1.cu};
+        for (int m = 0; m < 9; m++)
+            trace_costs[8*m +: 8] = clamped[m];
+    end
+
+    // SUBPIXEL FIT
+    logic               fit1_valid;
+    tag_t               fit1_tag;
+    logic [7:0]         fit1_c0;
+    logic               fit1_x_applies, fit1_y_applies;
+    logic signed [9:0]  fit1_num_x, fit1_num_y;
+    logic signed [10:0] fit1_den_x, fit1_den_y;
+
+    always_ff @(posedge core_clk) begin
+        fit1_valid     <= !core_rst && tag_m1.valid && tag_m1.slot == 3'd5;
+        fit1_tag       <= tag_m1;
+        fit1_c0        <= clamped[4];
+        fit1_x_applies <= !tag_m1.at_umin && !tag_m1.at_umax;
+        fit1_y_applies <= !tag_m1.at_vmin && !tag_m1.at_vmax;
+        fit1_num_x     <= 10'(clamped[3]) - 10'(clamped[5]);
+        fit1_num_y     <= 10'(clamped[1]) - 10'(clamped[7]);
+        fit1_den_x     <= 11'(clamped[3]) + 11'(clamped[5]) - 11'({clamped[4], 1'b0});
+        fit1_den_y     <= 11'(clamped[1]) + 11'(clamped[7]) - 11'({clamped[4], 1'b0});
+    end
+
+    // a = 4 |num| against den and 3 den
+    logic               fit2_valid;
+    tag_t               fit2_tag;
+    logic [7:0]         fit2_c0;
+    logic               fit2_x_applies, fit2_y_applies;
+    logic               fit2_negative_x, fit2_negative_y;
+    logic               fit2_failed_x, fit2_failed_y;
+    logic [11:0]        fit2_a_x, fit2_a_y;
+    logic [11:0]        fit2_den_x, fit2_den_y;
+    logic [12:0]        fit2_den3_x, fit2_den3_y;
+
+    always_ff @(posedge core_clk) begin
+        fit2_valid      <= !core_rst && fit1_valid;
+        fit2_tag        <= fit1_tag;
+        fit2_c0         <= fit1_c0;
+        fit2_x_applies  <= fit1_x_applies;
+        fit2_y_applies  <= fit1_y_applies;
+        fit2_negative_x <= fit1_num_x < 0;
+        fit2_negative_y <= fit1_num_y < 0;
+        fit2_failed_x   <= fit1_x_applies && fit1_den_x <= 0;
+        fit2_failed_y   <= fit1_y_applies && fit1_den_y <= 0;
+        fit2_a_x        <= {2'b00, fit1_num_x < 0 ? 10'(-fit1_num_x) : fit1_num_x} << 2;
+        fit2_a_y        <= {2'b00, fit1_num_y < 0 ? 10'(-fit1_num_y) : fit1_num_y} << 2;
+        fit2_den_x      <= 12'(fit1_den_x);
+        fit2_den_y      <= 12'(fit1_den_y);
+        fit2_den3_x     <= 13'(fit1_den_x) + 13'({fit1_den_x, 1'b0});
+        fit2_den3_y     <= 13'(fit1_den_y) + 13'({fit1_den_y, 1'b0});
+    end
+
+    function automatic logic signed [2:0] quarter(input logic applies, input logic failed, input logic negative,
+                                                  input logic [11:0] a, input logic [11:0] den,
+                                                  input logic [12:0] den3);
+        logic [1:0] magnitude;
+        magnitude = {1'b0, a >= den} + {1'b0, 13'(a) >= den3};
+        if (!applies || failed)
+            return 3'sd0;
+        return negative ? -3'(magnitude) : 3'(magnitude);
+    endfunction
+
+    logic               fit3_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tag_t               fit3_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]         fit3_c0;
+    logic signed [2:0]  fit3_qx, fit3_qy;
+    logic               fit3_failed;
+    logic               fit3_textured;
+
+    always_ff @(posedge core_clk) begin
+        fit3_valid    <= !core_rst && fit2_valid;
+        fit3_tag      <= fit2_tag;
+        fit3_c0       <= fit2_c0;
+        fit3_qx       <= quarter(fit2_x_applies, fit2_failed_x, fit2_negative_x, fit2_a_x, fit2_den_x, fit2_den3_x);
+        fit3_qy       <= quarter(fit2_y_applies, fit2_failed_y, fit2_negative_y, fit2_a_y, fit2_den_y, fit2_den3_y);
+        fit3_failed   <= fit2_failed_x || fit2_failed_y;
+        fit3_textured <= fit2_tag.texture >= threshold;
+    end
+
+    // RESULT
+    always_ff @(posedge core_clk) begin
+        logic [2:0]        confidence;
+        logic signed [7:0] vx;
+        logic signed [6:0] vy;
+        logic              limit;
+        limit = fit3_tag.cu == -6'(range_x) || fit3_tag.cu == 6'(range_x) - 6'sd1
+             || fit3_tag.cv == -5'(range_y) || fit3_tag.cv == 5'(range_y) - 5'sd1;
+        if (!fit3_textured)
+            confidence = 3'd1;
+        else if (limit)
+            confidence = 3'd2;
+        else if (fit3_failed)
+            confidence = 3'd3;
+        else if (fit3_c0 >= 8'd96)
+            confidence = 3'd4;
+        else if (fit3_c0 >= 8'd64)
+            confidence = 3'd5;
+        else if (fit3_c0 >= 8'd32)
+            confidence = 3'd6;
+        else
+            confidence = 3'd7;
+        vx = {fit3_tag.cu, 2'b00} + 8'(fit3_qx);
+        vy = {fit3_tag.cv, 2'b00} + 7'(fit3_qy);
+        res_valid  <= !core_rst && fit3_valid;
+        res_row    <= fit3_tag.y;
+        res_col    <= fit3_tag.x;
+        res_entry  <= {confidence, vy, vx};
+        res_stored <= {fit3_textured, fit3_tag.cv, fit3_tag.cu};
+    end
+
+`ifndef SYNTHESIS
+    // The schedule assumes the band slice latency and a loop of exactly 6R cycles.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst && window_valid != tag_pipe[BAND_LATENCY].valid)
+            $error("search_tile: window_valid does not match the fetch tag");
+        if (!core_rst && slot == 3'd3 && plan_pixel && plan_x != 11'sd0
+            && !(tag_m2.valid && tag_m2.slot == 3'd4 && tag_m2.y == plan_row && 11'(tag_m2.x) == 11'(plan_x - 11'sd1)))
+            $error("search_tile: left winner of row %0d column %0d is not ready", plan_row, plan_x - 11'sd1);
+    end
+`endif
+
+endmodule

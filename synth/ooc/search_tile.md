@@ -1,0 +1,109 @@
+Search tile out-of-context run
+==============================
+
+The tile runs R = 2 interleaved rows. A row owns every second pixel period of six cycles, so the predictor loop from the winner of pixel x to the left-group fetch of pixel x+1 has 12 cycles. Each candidate carries its own next fetch address (winner column plus one, clamped to the right image edge, and the winner row) through the group minimum tree. The seed clamp and the address arithmetic are therefore off the loop, and the last tree stage writes the fetch register directly.
+
+Loop latency
+------------
+
+Every stage below ends in a register. The stage count is fixed by construction, and the simulation checks that the left winner reaches the last tree stage in the cycle before the next left fetch.
+
+====================================================  ======
+Stage                                                 Cycles
+====================================================  ======
+Band slice, from the input register to the rotators  5
+Lanes: XOR and popcount in three register stages     3
+Padding register on the nine costs                    1
+Clamp mux of the candidate costs, first compare       1
+Second and third compare levels                       1
+Group minimum against the running winner, fetch mux   1
+Total                                                 12
+====================================================  ======
+
+The loop needs 11 cycles, and the padding register makes it exactly 6R. R = 3 would leave seven spare cycles and is not needed, provided the tile meets 120 MHz.
+
+Each row also spends 8 periods of warm-up on the current census and texture before its first pixel, and one period after its last pixel for the final fit. Rows of consecutive groups overlap, so this costs 9 periods per row and stripe. The development check measured 6.73, 6.38 and 6.20 cycles per pixel at levels 2, 1 and 0 against 6 nominal. At 90 MHz, levels 2 and 1 then take 5.73 ms instead of 5.33 ms, or 6.31 ms with the 10% memory stretch.
+
+Runs
+----
+
+The flow is ``synth/ooc/search_tile.sh [R] [full|timing]``, with R = 2 and ``full`` by default. It reads every file of ``rtl/tile`` with the ECP5 cell models of Yosys, keeping CCU2C, PFUMX and L6MUX21 as primitives, runs ``synth_ecp5`` and then nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 120``. Products go to ``build/tile/ooc_r<R>_<variant>/``, and the script exits non-zero when nextpnr fails timing. The ``timing`` variant replaces the band slice with ``tb/tile_stub/band_slice_timing.sv``, which has the same stages, RAMs and rotator widths but simplified addressing. nextpnr reports only the worst path, and that variant shows the worst path of the tile's own logic.
+
+Between runs 9 and 10 the band slice changed and ``tile_ram`` was marked ``no_rw_check``. Run 11 adds the cost lane with its adders mapped by hand to CCU2C cells and the ``HEIGHT0`` parameter.
+
+=====  =========  ==========  ======================================================
+Run    Variant    Fmax        Worst path
+=====  =========  ==========  ======================================================
+9      full       130.4 MHz   band slice, ``s2_base`` bank address (7.67 ns)
+9      timing     128.5 MHz   ``slot`` to the luma read address, read-during-write logic
+10     full       106.0 MHz   band slice, RAM output through the column pick (9.43 ns)
+10     timing     128.8 MHz   rotator of the timing stand-in (7.77 ns)
+11     full       132.0 MHz   tile, candidate column to ``colnext`` (7.58 ns)
+11     timing     115.3 MHz   rotator of the timing stand-in (8.67 ns)
+=====  =========  ==========  ======================================================
+
+Run 9 ends with::
+
+    Info: Max frequency for clock 'core_clk': 112.89 MHz (FAIL at 120.00 MHz)
+    Info: Max frequency for clock 'core_clk': 130.40 MHz (PASS at 120.00 MHz)
+
+The first line is the estimate after placement and the second the routed result, with a worst slack of +0.66 ns. Run 11 is the tree as it stands, and it ends with::
+
+    Info: Max frequency for clock 'core_clk': 112.04 MHz (FAIL at 120.00 MHz)
+    Info: Max frequency for clock 'core_clk': 131.98 MHz (PASS at 120.00 MHz)
+
+Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
+
+Cause and fix
+-------------
+
+The first full run reached 34.9 MHz. The worst path was inside the band slice (row mod 55 feeding the bank address), and the netlist also held ten MULT18X18D that synthesis had inferred from constant multiples in the ring addresses. The constant multiples were rewritten as shifts and adds, and the small seed buffers were marked as distributed RAM because synthesis had absorbed their output registers into block RAM.
+
+The tile logic alone then reached 66.8 MHz. None of the failing paths were on the loop. They were bookkeeping paths that derived the level geometry from the level register and chained three to five carry chains in one cycle. We registered the geometry at start and split the row-group gate over three cycles. The next-period preparation was spread over the six slots of a period, the luma read plan was precomputed, the current-luma write was given three stages and the fit one more. The texture sums were balanced across slots. Later runs showed the temporal writer (free-column lookup, ready, write, row end) and the block edge substitution keyed on ``width - 1``. These were fixed with a copy register of the free count, a registered last-column flag and edge flags computed during preparation.
+
+The table lists the routed results of the runs. A dash marks a variant that was not run.
+
+===  ==========  ==========  ====================================================
+Run  timing      full        Worst path
+===  ==========  ==========  ====================================================
+1    -           32.6 MHz    band slice row mod 55 (MULT18X18D still present)
+2    66.8 MHz    -           level geometry into the row-group gate
+3    93.1 MHz    94.1 MHz    preparation read plan, temporal free count
+4    83.3 MHz    76.3 MHz    cost clamp index inferred as MULT18X18D
+5    103.1 MHz   104.8 MHz   first gate stage
+6    111.6 MHz   107.7 MHz   block edge flag, temporal writer
+7    115.8 MHz   117.7 MHz   temporal writer, luma RAM output into the byte select
+8    -           125.5 MHz   band slice ``s2_base``
+9    128.5 MHz   130.4 MHz   band slice ``s2_base``
+10   128.8 MHz   106.0 MHz   band slice column pick
+11   115.3 MHz   132.0 MHz   tile candidate stage (stand-in rotator in timing)
+===  ==========  ==========  ====================================================
+
+Run 4 was a regression. The clamp mux of the candidate costs was written with an index product, and synthesis placed three multipliers in the group minimum stage. An explicit four-way case removed them. Run 8 also added the output register of the luma and temporal block RAMs, because their clock-to-output of 4.1 ns left no room for the byte select. The first two row pairs of a luma column are therefore read in slots 4 and 5 of the period before. The temporal read starts one slot earlier from the decision registers. Run 9 adds the group minimum of four from six parallel compares. In run 10 the ``no_rw_check`` attribute removed the read-during-write logic that the timing variant of run 9 showed.
+
+Resources
+---------
+
+The full runs at R = 2 use the following, band slice included.
+
+============  ==========================  ==========================  ==========================
+Resource      Run 9                       Run 10                      Run 11
+============  ==========================  ==========================  ==========================
+LUT4          18,525                      17,821                      14,683
+of which      14,867 logic, 2,884 carry   14,155 logic, 2,892 carry   8,515 logic, 5,394 carry
+RAM, RAMW     516, 258                    516, 258                    516, 258
+TRELLIS_FF    9,652                       11,376                      8,962
+DP16KD        33                          33                          33
+MULT18X18D    0                           0                           0
+============  ==========================  ==========================  ==========================
+
+The band slice holds 30 DP16KD. The tile adds two for the current luma (one per row parity, 512 x 36) and one for the temporal seeds (three rows of 320 vectors). The coarse seeds, the upper winners and the left seeds are in distributed RAM. For run 9, one cost lane synthesized alone took 738 LUT4 and 25 CCU2C, so the nine lanes took about 7,100 LUT4. The band slice took 5,828 LUT4 in its own run, which left about 5,600 LUT4 for the scheduler, current census and texture, seed stores, candidate tree, fit and writers. We did not split runs 10 and 11 by block.
+
+At R = 3 the temporal ring needs five rows and two DP16KD, and at R = 4 the luma ring no longer fits 512 words per parity. Both exceed the limit of three block RAMs beyond the band slice. They elaborate and pass the development check, but we did not place them.
+
+Open points
+-----------
+
+* nextpnr prints one path per clock. Runs 9 and 10 show only band slice paths, so the tile logic of those runs is known only through the timing variant, whose band slice is a stand-in.
+* Each result is one placement with the default seed. We did not sweep seeds.
+* The band slice reads all five row banks on every fetch, also for window rows that are clamped at the top of the image. Early in a pass this reads ring rows 53 and 54 while they are being written, and the simulation check in ``band_ram`` stops the simulation. The data is never used, and with that check removed the tile testbench suite passes. The fix belongs in the band slice.
