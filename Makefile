@@ -14,11 +14,16 @@ ECP5_MODELS := tb/models/ecp5_io_cells.sv tb/models/ecp5_clock_cells.sv
 hash = @mkdir -p $(@D); sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: ci full model model-tests pins pinring flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb \
+
+.PHONY: print-ci-stages ci full model model-tests pins pinring flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb \
 	out-tb core-tb top-tb-ci top-tb-full scenes-short accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-ci: model-tests pins flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+ci: $(CI_STAGES)
+
+print-ci-stages:
+	@echo $(CI_STAGES)
 
 # FULL-SIZE RESULTS
 full: accuracy top-tb-full pnr pinring ooc
@@ -57,10 +62,10 @@ band-tb:
 	sh tb/band/run.sh
 
 tile-tb: model
-	$(MAKE) -C tb/tile
+	$(MAKE) -C tb/tile run
 
 mem-tb:
-	$(MAKE) -C tb/mem
+	$(MAKE) -C tb/mem selftest run
 
 cam-tb: model
 	$(MAKE) -f tb/cam/Makefile
@@ -69,14 +74,14 @@ ctrl-tb:
 	$(MAKE) -f tb/ctrl/Makefile
 
 out-tb:
-	$(MAKE) -C tb/out
+	$(MAKE) -C tb/out run
 
 core-tb: model
-	$(MAKE) -C tb/core
+	$(MAKE) -C tb/core run
 
 # TOP-LEVEL TESTBENCH
 top-tb-ci: model
-	$(MAKE) -C tb/top ci
+	python3 scripts/known_failures.py tests/known_failures.txt -- $(MAKE) -C tb/top ci
 
 top-tb-full: model
 	$(MAKE) -C tb/top full

@@ -298,7 +298,24 @@ Latency
   T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms.
 
 Resources
-  The unit estimates are in the architecture's table. Block RAM is the scarce resource. The result row buffers hold 16 rows per tile (5 block RAMs each, 20 in all), which raises the block RAM estimate to about 184 of 208.
+  The estimates per unit, before design, were as follows. The measured figures are kept in runs/.
+
+  ==================================================  ======  =====
+  Unit                                                LUTs    EBR
+  ==================================================  ======  =====
+  Capture and pyramid builder                         1,800   4
+  SDRAM controller and six DMA ports                  3,500   10
+  Reference census                                    500     3
+  Band slices, window rotators and ring control, 4    19,000  120
+  Search pipelines with current census, 4             28,000  12
+  Subpixel fit and confidence, 4                      2,400   0
+  Temporal, coarse and upper vector buffers           2,500   13
+  Result row buffers, video timing, statistics        1,500   20
+  SPI registers, sequencer, watchdogs                 2,500   2
+  Total                                               61,700  184
+  ==================================================  ======  =====
+
+  A cost lane is about 625 LUTs (216 XORs, a popcount tree and the final adder), and a window rotator about 4,500 per slice. Block RAM is the scarce resource. The result row buffers hold 16 rows per tile (5 block RAMs each), which raises the block RAM estimate to about 184 of 208.
 
 Pins
   115 of 205 I/O. Banks 0 and 1 carry the 57 SDRAM pins at 3.3 V, banks 6 and 7 the 22 camera pins at 1.8 V, and banks 2 and 3 the 36 flow, host and board pins at 1.8 V. The pin table is in the interface document.

@@ -307,8 +307,9 @@ module band_slice #(
   // Window row i takes row bank (row + i - 2) mod 5. A clamped window row takes row 0
   // (bank 0) or row height-1, which is in bank 4 at every level because HEIGHT0 is a
   // multiple of 20.
-  if (HEIGHT0 % 20 != 0)
+  if (HEIGHT0 % 20 != 0) begin : g_height_check
     $error("band_slice: HEIGHT0 must be a multiple of 20");
+  end
 
   for (genvar i = 0; i < 5; i++) begin : g_row_select
     localparam logic [128*3-1:0] SELECT = row_select_table(i);

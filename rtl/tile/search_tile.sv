@@ -235,7 +235,7 @@ module search_tile #(
     logic [17:0] result_last;
 
     always_ff @(posedge core_clk)
-        result_last <= (18'd256000 >> {lvl, 1'b0}) - 18'd1;
+        result_last <= (18'(320 * HEIGHT0) >> {lvl, 1'b0}) - 18'd1;
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin

@@ -1,0 +1,212 @@
+// Search sequencer: frame marks, the three level passes, aborts and search statistics.
+module core_sequencer #(
+  parameter int RESET_CYCLES = 16
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // EVENTS
+  input  logic        trigger_valid,
+  input  logic [15:0] trigger_frame,
+  input  logic        mem_reset,
+  input  logic        capture_aborted,
+  input  logic        camera_lost,
+
+  // CONFIGURATION
+  input  logic        control_enable,
+  input  logic        control_temporal,
+  input  logic [12:0] texture_threshold,
+
+  // PASS CONTROL
+  input  logic        ports_ready,
+  input  logic        pass_idle,
+  output logic        search_reset,
+  output logic        level_start,
+  output logic [1:0]  level,
+  output logic        temporal_use,
+  output logic [12:0] threshold,
+  output logic [1:0]  current_buffer,
+  output logic [1:0]  reference_buffer,
+  output logic        flow_buffer,
+  output logic        temporal_buffer,
+  output logic [15:0] frame,
+
+  // STATUS
+  output logic        search_busy,
+  output logic        search_aborted,
+  output logic [31:0] cycles_l2,
+  output logic [31:0] cycles_l1,
+  output logic [31:0] cycles_l0,
+  output logic        reference_valid,
+  output logic        flow_complete
+);
+
+  typedef enum logic [2:0] {WAIT_PORTS, IDLE, START, RUN, ABORT} state_t;
+
+  function automatic logic [1:0] mod3(input logic [15:0] value);
+    logic [4:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++)
+      sum = sum + 5'(value[2*i +: 2]);     // 4 is 1 mod 3
+    return 2'(sum % 5'd3);
+  endfunction
+
+  state_t      state;
+  logic        prepare;                 // first cycle in START, while core_top registers the geometry
+  logic        pending;
+  logic [4:0]  reset_count;
+  logic [3:0]  mask_count;
+  logic [2:0]  settle;
+  logic [31:0] level_cycles;
+
+  // EVENTS OF THIS CYCLE
+  // The search reset also reaches the port crossings, whose mem reset flag reads
+  // high while they are in reset, so that flag is ignored during our own reset.
+  logic mem_seen, running, pass_end, complete, abort, go;
+
+  assign mem_seen = mem_reset && state != ABORT && mask_count == '0;
+  assign running  = state == START || state == RUN;
+  assign pass_end = state == RUN && settle == '0 && pass_idle;
+  assign complete = pass_end && level == 2'd0;
+  assign abort    = running && !complete && (trigger_valid || mem_seen);
+  assign go       = trigger_valid && reference_valid && control_enable && !mem_seen;
+
+  // MARKS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reference_valid <= 1'b0;
+      flow_complete   <= 1'b0;
+    end else begin
+      if (capture_aborted || camera_lost || mem_seen)
+        reference_valid <= 1'b0;
+      else if (trigger_valid)
+        reference_valid <= 1'b1;
+      if (trigger_valid || mem_seen)
+        flow_complete <= 1'b0;
+      else if (complete)
+        flow_complete <= 1'b1;
+    end
+  end
+
+  // FRAME SETUP, TAKEN AT EVERY TRIGGER
+  always_ff @(posedge clk) begin
+    if (trigger_valid) begin
+      frame            <= trigger_frame;
+      current_buffer   <= mod3(trigger_frame);
+      reference_buffer <= mod3(trigger_frame - 16'd1);
+      flow_buffer      <= trigger_frame[0];
+      temporal_buffer  <= !trigger_frame[0];
+      temporal_use     <= (flow_complete || complete) && control_temporal;
+      threshold        <= texture_threshold;
+    end
+  end
+
+  // PASSES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= WAIT_PORTS;
+      prepare        <= 1'b1;
+      pending        <= 1'b0;
+      level          <= 2'd2;
+      level_start    <= 1'b0;
+      search_reset   <= 1'b0;
+      search_aborted <= 1'b0;
+      reset_count    <= '0;
+      mask_count     <= 4'd8;
+      settle         <= '0;
+      level_cycles   <= '0;
+      cycles_l2      <= '0;
+      cycles_l1      <= '0;
+      cycles_l0      <= '0;
+    end else begin
+      level_start    <= 1'b0;
+      search_aborted <= 1'b0;
+      if (mask_count != '0 && state == WAIT_PORTS)
+        mask_count <= mask_count - 1'b1;
+      if (settle != '0)
+        settle <= settle - 1'b1;
+      prepare      <= state != START;
+      level_cycles <= running ? level_cycles + 1'b1 : '0;
+
+      case (state)
+        WAIT_PORTS: begin
+          if (ports_ready && mask_count == '0)
+            state <= pending ? START : IDLE;
+          if (ports_ready && mask_count == '0 && pending) begin
+            level     <= 2'd2;
+            cycles_l2 <= '0;
+            cycles_l1 <= '0;
+            cycles_l0 <= '0;
+          end
+        end
+        IDLE: begin
+          if (go) begin
+            state     <= START;
+            level     <= 2'd2;
+            cycles_l2 <= '0;
+            cycles_l1 <= '0;
+            cycles_l0 <= '0;
+          end
+        end
+        START: begin
+          if (!prepare) begin
+            level_start <= 1'b1;
+            settle      <= 3'd4;
+            state       <= RUN;
+          end
+        end
+        RUN: begin
+          if (pass_end) begin
+            case (level)
+              2'd2:    cycles_l2 <= level_cycles;
+              2'd1:    cycles_l1 <= level_cycles;
+              default: cycles_l0 <= level_cycles;
+            endcase
+            level_cycles <= '0;
+            state        <= START;
+            level        <= level - 2'd1;
+            if (complete) begin
+              state <= go ? START : IDLE;
+              level <= 2'd2;
+              if (go) begin
+                cycles_l2 <= '0;
+                cycles_l1 <= '0;
+                cycles_l0 <= '0;
+              end
+            end
+          end
+        end
+        default: begin
+          reset_count <= reset_count - 1'b1;
+          if (reset_count == 5'd1) begin
+            search_reset <= 1'b0;
+            mask_count   <= 4'd8;
+            state        <= WAIT_PORTS;
+          end
+        end
+      endcase
+
+      // A trigger ends the search still running, and so does a mem reset.
+      if (abort) begin
+        state          <= ABORT;
+        level_start    <= 1'b0;
+        search_reset   <= 1'b1;
+        search_aborted <= 1'b1;
+        reset_count    <= 5'(RESET_CYCLES);
+        case (level)
+          2'd2:    cycles_l2 <= level_cycles;
+          2'd1:    cycles_l1 <= level_cycles;
+          default: cycles_l0 <= level_cycles;
+        endcase
+      end
+
+      if (abort || ((state == ABORT || state == WAIT_PORTS) && trigger_valid))
+        pending <= go;
+      else if (mem_seen || (state == WAIT_PORTS && ports_ready && mask_count == '0))
+        pending <= 1'b0;
+    end
+  end
+
+  assign search_busy = running || pending;
+
+endmodule

@@ -1,0 +1,68 @@
+TB := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT := $(abspath $(TB)/../..)
+BUILD ?= $(ROOT)/build/core/tb
+MODEL_LIB := $(ROOT)/build/model/libflowmodel.a
+
+# DESIGN UNDER TEST
+# The tile takes ACTIVE_LINES as its HEIGHT0, which must be a multiple of 20.
+ACTIVE_LINES ?= 40
+TILE_DIR ?= $(ROOT)/rtl/tile
+CORE_DIR ?= $(ROOT)/rtl/core
+RTL_FILES := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) \
+    $(sort $(wildcard $(TILE_DIR)/*.sv))
+R ?=
+TRACE ?= 0
+VARIANT ?= lines$(ACTIVE_LINES)$(if $(R),-r$(R))$(if $(filter 1,$(TRACE)),-trace)
+
+OBJ := $(BUILD)/$(VARIANT)
+BIN := $(OBJ)/core_tb
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --cc --exe --build -j 0 --top-module core_top --Mdir $(OBJ) -o core_tb \
+    --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    -GACTIVE_LINES=$(ACTIVE_LINES) $(if $(R),-GR=$(R)) \
+    -CFLAGS "-O2 -std=c++17 -DACTIVE_LINES=$(ACTIVE_LINES) -I$(ROOT)/model/include" \
+    -LDFLAGS "$(MODEL_LIB) -pthread" \
+    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
+    $(if $(filter 1,$(TRACE)),--trace -CFLAGS -DCORE_TRACE)
+
+SEED ?= 1
+TB_ARGS ?=
+
+.PHONY: all build run mutant clean FORCE
+all: run
+
+build: $(BIN)
+
+$(MODEL_LIB): FORCE
+	$(MAKE) -C $(ROOT)/model BUILD=$(ROOT)/build/model $(MODEL_LIB)
+
+$(BIN): $(TB)/core_tb.cpp $(TB)/core_tb.vlt $(RTL_FILES) $(MODEL_LIB)
+	@mkdir -p $(OBJ)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(TB)/core_tb.vlt $(RTL_FILES) $(TB)/core_tb.cpp > $(OBJ)/verilator.log 2>&1 \
+	    || { tail -40 $(OBJ)/verilator.log; exit 1; }
+	@grep -E '^%(Warning|Error)' $(OBJ)/verilator.log | head -20 || true
+
+run: $(BIN)
+	$(BIN) --seed $(SEED) $(TB_ARGS)
+
+clean:
+	rm -rf $(OBJ)
+
+# FAULT INJECTION
+# The scratch copy of rtl/core gets one edit. The target succeeds only when the edit
+# applied and the testbench then failed.
+MUTANT_DIR := $(BUILD)/mutant/src
+MUTANT_FILE ?= core_top.sv
+MUTATION ?=
+
+mutant:
+	@test -n '$(MUTATION)' || { echo "set MUTATION to a sed expression and MUTANT_FILE to the file it edits"; exit 1; }
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	cp $(ROOT)/rtl/core/*.sv $(MUTANT_DIR)/
+	sed -i -e '$(MUTATION)' $(MUTANT_DIR)/$(MUTANT_FILE)
+	@! cmp -s $(ROOT)/rtl/core/$(MUTANT_FILE) $(MUTANT_DIR)/$(MUTANT_FILE) || { echo "mutation did not apply"; exit 1; }
+	diff $(ROOT)/rtl/core/$(MUTANT_FILE) $(MUTANT_DIR)/$(MUTANT_FILE) || true
+	$(MAKE) -f $(TB)/Makefile build CORE_DIR=$(MUTANT_DIR) VARIANT=mutant
+	@if $(BUILD)/mutant/core_tb --seed $(SEED) $(TB_ARGS); then echo "mutant was not detected"; exit 1; \
+	    else echo "mutant detected"; fi

@@ -1,0 +1,6 @@
+`verilator_config
+public_flat_rd -module "core_top" -var "ref_valid"
+public_flat_rd -module "core_top" -var "ref_row"
+public_flat_rd -module "core_top" -var "ref_word"
+public_flat_rd -module "core_top" -var "ref_data"
+public_flat_rd -module "core_top" -var "level"
