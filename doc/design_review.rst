@@ -18,82 +18,94 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - Camera lost and returned go from ctrl to core and out. The output free-runs invalid frames after 1.05 periods without a trigger. Only complete frames produce a trigger, and triggers carry the frame number.
      - Top-level test that stops CAM_PCLK and drops CAM_LOCK during capture, search and output for several frame periods
-     - Not built yet
+     - Top-level scenarios clock_stop and lock_drop built. They fail, see the known issues
    * - R2
      - An out reset at T+5 ms moves the output slot to T+41.8 ms. A paced search then stalls past the next frame, its lines leave up to 65 ms after T marked valid, and the next capture overwrites the reference.
      - Fatal
      - The search of frame t ends, complete or aborted, by the trigger of frame t+1. Result rows carry the frame number and the output discards rows of other frames.
      - Top-level tests of an out reset and of a stalled SDRAM during level 0, checking the 50 ms limit and that no stale row goes out valid
-     - Not built yet
+     - Top-level scenario soft_out built and fails, see the known issues. The 50 ms check runs only on full frames, which were not run
    * - R3
      - The watchdog resets cam, which clears the heartbeat it watches, so capture never restarts after CAM_PCLK returns.
      - Fatal
      - The heartbeat divider is reset by RESET_N only.
      - Top-level test that stops and restarts CAM_PCLK with no SPI traffic and expects valid flow by the second complete frame
-     - Not built yet
+     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop built and fails
    * - R4
      - A core reset near level-0 row 395 leaves the flow-write port expecting 0.77 MB, so the next frame's level-2 flow lands on level 0 and the read ports deliver old rows as new.
      - Serious
      - A reset on either side cancels open descriptors and drains the port. Descriptors are numbered and every stream word is checked against its number.
      - Memory testbench with a reset of each side in mid-traffic and an access in the first cycle after each reset
-     - Not built yet
+     - Memory testbench resets each side in mid-traffic and accesses the first cycle after (passes). Top-level soft_core and soft_mem built and fail
    * - R5
      - A mem reset at line 400 of capture, or a capture during SDRAM initialization, drops writes of a camera that cannot stall, and the frame is still used.
      - Serious
      - A write FIFO overflow and a mem reset during capture abort the frame. Capture is armed only after SDRAM initialization.
      - Top-level tests of a mem reset during capture and of the first frame after power-up
-     - Not built yet
+     - Capture testbench aborts on a mem reset during capture (passes). Top-level soft_mem and capture_faults built and fail
    * - R6
      - With R = 2 a tile completes rows in alternation, so one result FIFO per tile mixes them and no level-0 line can be collected in time. The 12-bit flow packer has the same fault.
      - Serious
      - One result row buffer per tile, addressed by row slot and column, with a Gray-coded completed-row count into out. One flow packer per tile and interleaved row.
      - Full-size top-level run at R = 2 comparing every level-0 vector and every stored vector with the model
-     - Not built yet
+     - Output testbench writes interleaved and shuffled rows (passes). The full-size top-level run was not done
    * - R7
      - The fit window was fetched one slot after the left fetch, before the winner exists.
      - Minor
      - The fit window of pixel x is fetched in the sixth slot of the next pixel period of the same row, with an extra period after the last pixel of a row.
      - Tile testbench comparing the fit costs of every pixel, the last pixel of each stripe row included
-     - Not built yet
+     - Tile testbench compares the fit costs of every pixel, the last of each stripe row included (passes)
    * - R8
      - The LUT estimate left out the window rotators. Each slice read needs a 5:1 row rotation and a 9:1 column selection on 600 bits, about 4,500 LUTs per slice, and the total is near 62,000.
      - Serious
      - Estimate corrected. The design is neither padded nor cut toward the customer's 46,000.
      - Synthesis of each unit against its estimate, recorded in runs/
-     - Not built yet
+     - Recorded in runs/pnr-1.md and runs/pnr-2.md. The design is above its estimate
    * - R9
      - Write data on mem_clk and read capture on a shifted clock in one DQ I/O cell need two clocks, which the cell does not have.
      - Serious
      - Every SDRAM pad register runs on mem_clk. The SDRAM_CLK phase is set by the read and write budget of the interface document.
      - Pin-ring place and route on the real pinout, and the first full place and route
-     - Not built yet
+     - Pin ring places every SDRAM register in the top-edge I/O cells on mem_clk (passes). Full place and route, see runs/pnr-2.md
    * - R10
      - The memory peak was understated. Level 1 at 60 M searches/s moves 322 MB/s, and the level-0 prefill takes it to about 340 MB/s.
      - Minor
      - Peaks stated per phase, bursts of at least one tile-row segment across banks, and the level-2 and level-1 stretch budgeted inside D.
      - Full-length Verilator run reporting bandwidth per phase and the level-2 and level-1 time against D
-     - Not built yet
+     - Not run. Core testbench measured levels 2 and 1 at 5.92 ms at full size
    * - R11
      - After a long outage the camera's phase against the free-running output is arbitrary. A returning trigger that falls in active video is ignored, and lock moves only 1.67 ms per frame, so it may take a dozen frames, or never come with a 33.33 ms free-running period.
      - Serious
      - A locked frame always starts D after its trigger. A free-running frame still active then is cut at the end of the line in progress, and only invalid frames are ever shortened.
      - Top-level test with the returning trigger placed in the active part of a free-running frame, expecting valid flow on the second returning frame
-     - Not built yet
+     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return built and fails
    * - R12
      - After a reset of one domain, frame numbers disagree. A receiver that only accepts the next number ignores every event until the counter wraps.
      - Serious
      - Receivers never expect a particular next number. The counter counts complete frames only and is cleared by RESET_N alone, so buffer rotation stays consistent across soft resets.
      - Model tests of the frame rules, and top-level tests of a reset of each domain after several frames
-     - Model tests built. Top-level tests not built yet
+     - Model tests built (pass). Top-level soft reset scenarios built and fail
    * - R13
      - If the predictor loop forces R = 3, a tile row takes 64 us and the four tiles 256 us, so an 8-row result buffer makes row 8 and later lines miss their slots.
      - Serious
      - Result row buffers hold 16 rows per tile, enough for R up to 4 (20 block RAMs instead of 12). The current luma store is sized for R = 4.
      - Full-size top-level run at the chosen R, checking that no line goes out late
-     - Not built yet
+     - Built with 16 rows. The full-size run was not done
    * - R14
      - A mem reset in vertical blanking aborts the level-1 search, and the next frame takes temporal seeds from a partly written flow buffer, so its vectors depend on where the abort fell.
      - Serious
      - A flow buffer supplies temporal seeds only when its search wrote all three levels. A mem reset also clears reference valid, because refresh stops during the reset.
      - Model tests of search aborts and mem resets. Top-level test of a mem reset in vertical blanking
-     - Model tests built. Top-level test not built yet
+     - Model tests built (pass). Top-level mem_vblank built and fails
+   * - R15
+     - The 16-bit frame counter wraps at 65536, which is not a multiple of 3, so frames 65535 and 0 both use pyramid buffer 0 and frame 0 is matched against its own buffer.
+     - Minor
+     - The counter runs from 0 to 65531, a period that is a multiple of 6, so the pyramid and flow buffer indices stay in sequence.
+     - Capture and model both wrap at 65531
+     - Built. No test reaches the wrap
+   * - R16
+     - The first whole-design synthesis needs 96,605 of the 83,640 logic cells, because the search tile is near 21,000 cells against about 12,400 in the estimate.
+     - Fatal
+     - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted.
+     - Pack step of the whole design in CI, full place and route
+     - 81,299 cells (97%) in runs/pnr-2.md, still too full to route comfortably

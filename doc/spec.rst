@@ -175,7 +175,7 @@ Complete frames are numbered by a 16-bit counter in the cam domain, which only R
 
 The core keeps two marks.
 
-- Reference valid is set at each trigger and cleared by an aborted capture, by the camera being lost, by a mem reset and by a core reset.
+- Reference valid is set at each trigger and cleared by an aborted capture, by a cam reset, by the camera being lost, by a mem reset and by a core reset.
 - Flow complete is set when a search has written all three levels of its flow buffer. It is read and then cleared at each trigger, and a mem reset or a core reset also clears it.
 
 At the trigger of frame n the search runs only when reference valid was set before the trigger, so frame n is matched against frame n-1. Temporal seeds are used only when flow complete was set at the trigger and CONTROL.TEMPORAL is 1, otherwise the temporal seed of every pixel of the frame is (0, 0). A frame that was triggered but not searched therefore leaves flow complete clear for the next one. An output frame is valid only when its frame was searched, the search was not aborted and every line was ready at its slot.
@@ -230,7 +230,7 @@ RESET_N resets every domain. It is asserted asynchronously and released synchron
 ======  ===============================================================================================
 Domain  Effect of its own reset
 ======  ===============================================================================================
-cam     The frame in capture is aborted. The frame counter and the heartbeat divider keep their values.
+cam     The frame in capture is aborted and reference valid is cleared. The frame counter and the heartbeat divider keep their values.
 mem     The SDRAM is initialized again. Every DMA descriptor is cancelled and every stream drained. A capture in progress is aborted and the search in progress is aborted. Reference valid and flow complete are cleared.
 core    The search in progress is aborted and its descriptors cancelled. Reference valid and flow complete are cleared.
 out     The output restarts in vertical blanking and locks to the next trigger. Result rows of the frame in progress are discarded.

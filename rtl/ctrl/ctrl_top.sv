@@ -144,7 +144,19 @@ module ctrl_top #(
       search_abort_last <= search_abort_seen;
   end
 
-  wire search_aborted_event = search_abort_seen != search_abort_last;
+  // A core soft reset during a search aborts it, but the core cannot report that while it
+  // is in reset, so the event is raised here when the reset is issued.
+  logic core_soft_toggle_last;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst)
+      core_soft_toggle_last <= 1'b0;
+    else
+      core_soft_toggle_last <= soft_reset_toggle[2];
+  end
+
+  wire core_reset_abort = (soft_reset_toggle[2] != core_soft_toggle_last) && search_busy;
+  wire search_aborted_event = (search_abort_seen != search_abort_last) || core_reset_abort;
 
   // STATISTICS COPIES
   logic [31:0] cam_aborted_copy;

@@ -136,12 +136,21 @@ module flow_top #(
   );
 
   // ABORTED CAPTURE TO CORE
-  logic capture_aborted_core;
+  // A cam reset aborts the frame in capture while capture itself is held in reset and cannot
+  // pulse frame_aborted, so the start of every cam reset also counts as an aborted capture.
+  logic capture_aborted_pulse, cam_reset_core, cam_reset_core_last;
 
   cdc_handshake #(.WIDTH(1)) capture_aborted_link (
     .src_clk(cam_clk), .src_rst(cam_rst), .src_valid(cam_frame_aborted), .src_ready(), .src_data(1'b1),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_valid(capture_aborted_core), .dst_ready(1'b1), .dst_data()
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_valid(capture_aborted_pulse), .dst_ready(1'b1), .dst_data()
   );
+
+  cdc_sync cam_reset_sync (.clk(core_clk), .rst(core_por_rst), .d(cam_rst), .q(cam_reset_core));
+
+  always_ff @(posedge core_clk)
+    cam_reset_core_last <= core_por_rst ? 1'b1 : cam_reset_core;
+
+  wire capture_aborted_core = capture_aborted_pulse || (cam_reset_core && !cam_reset_core_last);
 
   // MEMORY
   logic        sdram_init_done, pyramid_frame_dropped;

@@ -1,0 +1,409 @@
+`timescale 1ps/1ps
+
+module top_tb;
+  import top_tb_pkg::*;
+
+  parameter int ACTIVE_LINES    = 64;
+  parameter int OUTPUT_DELAY    = 57_600;
+  parameter int FREE_RUN_PERIOD = 168_000;
+  parameter int CAMERA_LINES    = 100;
+
+  // REGISTERS
+  localparam bit [6:0] ID                = 7'h00;
+  localparam bit [6:0] VERSION           = 7'h01;
+  localparam bit [6:0] CONTROL           = 7'h02;
+  localparam bit [6:0] SOFT_RESET        = 7'h03;
+  localparam bit [6:0] STATUS            = 7'h04;
+  localparam bit [6:0] IRQ_STATUS        = 7'h05;
+  localparam bit [6:0] IRQ_ENABLE        = 7'h06;
+  localparam bit [6:0] TEXTURE_THRESHOLD = 7'h07;
+  localparam bit [6:0] FRAMES_CAPTURED   = 7'h08;
+  localparam bit [6:0] FRAMES_ABORTED    = 7'h09;
+  localparam bit [6:0] FRAMES_VALID      = 7'h0A;
+  localparam bit [6:0] FRAMES_INVALID    = 7'h0B;
+  localparam bit [6:0] LATE_LINES        = 7'h0C;
+  localparam bit [6:0] SEARCH_CYCLES_L2  = 7'h0D;
+  localparam bit [6:0] SEARCH_CYCLES_L1  = 7'h0E;
+  localparam bit [6:0] SEARCH_CYCLES_L0  = 7'h0F;
+  localparam bit [6:0] ABORT_CAUSE       = 7'h10;
+  localparam bit [6:0] TEXTURED_COUNT    = 7'h11;
+  localparam bit [6:0] TRIGGERS_IGNORED  = 7'h12;
+
+  // PINS
+  logic        OSC_48M = 1'b0;
+  logic        RESET_N = 1'b0;
+
+  wire         SDRAM_CLK, SDRAM_CKE, SDRAM_CS_N, SDRAM_RAS_N, SDRAM_CAS_N, SDRAM_WE_N;
+  wire  [1:0]  SDRAM_BA;
+  wire  [12:0] SDRAM_A;
+  wire  [3:0]  SDRAM_DQM;
+  wire  [31:0] SDRAM_DQ;
+
+  logic        CAM_PCLK, CAM_HSYNC, CAM_VSYNC, CAM_DE, CAM_LOCK, CAM_PASS;
+  logic [15:0] CAM_D;
+
+  wire         FLOW_PCLK, FLOW_HSYNC, FLOW_VSYNC, FLOW_DE, FLOW_FRAME_VALID;
+  wire  [23:0] FLOW_D;
+
+  logic        SPI_SCLK = 1'b0, SPI_CS_N = 1'b1, SPI_MOSI = 1'b0;
+  wire         SPI_MISO, HOST_IRQ_N;
+
+  // BOARD CLOCK
+  // Half periods of 10417, 10417 and 10416 ps repeat every three cycles, which is
+  // exactly 48 MHz on average.
+  initial
+    forever begin
+      #10417 OSC_48M = 1'b1;
+      #10417 OSC_48M = 1'b0;
+      #10416 OSC_48M = 1'b1;
+      #10417 OSC_48M = 1'b0;
+      #10417 OSC_48M = 1'b1;
+      #10416 OSC_48M = 1'b0;
+    end
+
+  // DEVICE UNDER TEST
+  flow_top #(
+    .ACTIVE_LINES(ACTIVE_LINES), .OUTPUT_DELAY(OUTPUT_DELAY), .FREE_RUN_PERIOD(FREE_RUN_PERIOD)
+  ) dut (
+    .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N), .SDRAM_RAS_N(SDRAM_RAS_N),
+    .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N), .SDRAM_BA(SDRAM_BA), .SDRAM_A(SDRAM_A),
+    .SDRAM_DQM(SDRAM_DQM), .SDRAM_DQ(SDRAM_DQ),
+    .CAM_PCLK(CAM_PCLK), .CAM_D(CAM_D), .CAM_HSYNC(CAM_HSYNC), .CAM_VSYNC(CAM_VSYNC), .CAM_DE(CAM_DE),
+    .CAM_LOCK(CAM_LOCK), .CAM_PASS(CAM_PASS),
+    .FLOW_PCLK(FLOW_PCLK), .FLOW_D(FLOW_D), .FLOW_HSYNC(FLOW_HSYNC), .FLOW_VSYNC(FLOW_VSYNC),
+    .FLOW_DE(FLOW_DE), .FLOW_FRAME_VALID(FLOW_FRAME_VALID),
+    .SPI_SCLK(SPI_SCLK), .SPI_CS_N(SPI_CS_N), .SPI_MOSI(SPI_MOSI), .SPI_MISO(SPI_MISO),
+    .HOST_IRQ_N(HOST_IRQ_N),
+    .OSC_48M(OSC_48M), .RESET_N(RESET_N)
+  );
+
+  // SDRAM
+  int          sdram_pin_errors;
+  logic [31:0] sdram_model_errors;
+
+  sdram_board board (
+    .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N), .SDRAM_RAS_N(SDRAM_RAS_N),
+    .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N), .SDRAM_BA(SDRAM_BA), .SDRAM_A(SDRAM_A),
+    .SDRAM_DQM(SDRAM_DQM), .SDRAM_DQ(SDRAM_DQ), .pin_errors(sdram_pin_errors),
+    .model_errors(sdram_model_errors)
+  );
+
+  // CAMERA
+  logic opened = 1'b0;
+  int   frames = 0;
+  int   camera_frame, camera_line;
+  logic camera_strobe, camera_done;
+
+  camera_source #(.CAMERA_LINES(CAMERA_LINES)) camera (
+    .enable(opened && RESET_N), .frames(frames),
+    .CAM_PCLK(CAM_PCLK), .CAM_D(CAM_D), .CAM_HSYNC(CAM_HSYNC), .CAM_VSYNC(CAM_VSYNC), .CAM_DE(CAM_DE),
+    .CAM_LOCK(CAM_LOCK), .CAM_PASS(CAM_PASS),
+    .frame_position(camera_frame), .line_position(camera_line), .line_strobe(camera_strobe),
+    .done(camera_done)
+  );
+
+  // FLOW SINK
+  // The SoC samples on the rising edge of FLOW_PCLK. The outputs must keep its setup
+  // and hold with the 1.5 ns output skew of the interface document charged to both.
+  localparam realtime FLOW_SETUP = 3500.0;
+  localparam realtime FLOW_HOLD  = 2500.0;
+
+  logic    sink_on = 1'b0;
+  logic    snapshot_due = 1'b0;    // registers are read 50 us after every output frame
+  longint  snapshot_time = 0;
+  realtime flow_changed = 0, flow_edge = -1.0e9;
+
+  always @(FLOW_D or FLOW_DE or FLOW_HSYNC or FLOW_VSYNC or FLOW_FRAME_VALID) begin
+    if (sink_on && $realtime - flow_edge < FLOW_HOLD)
+      tb_fault("flow hold", $sformatf("flow outputs changed %0.2f ns after FLOW_PCLK rose at %0.3f us",
+                         ($realtime - flow_edge) / 1000.0, $realtime / 1.0e6));
+    flow_changed = $realtime;
+  end
+
+  always @(posedge FLOW_PCLK) begin
+    if (sink_on) begin
+      if ($realtime - flow_changed < FLOW_SETUP)
+        tb_fault("flow setup", $sformatf("flow outputs changed %0.2f ns before FLOW_PCLK rose at %0.3f us",
+                           ($realtime - flow_changed) / 1000.0, $realtime / 1.0e6));
+      if (tb_sink_sample($time, int'(FLOW_DE), int'(FLOW_HSYNC), int'(FLOW_VSYNC), int'(FLOW_FRAME_VALID),
+                         int'(FLOW_D)) != 0) begin
+        snapshot_due  = 1'b1;
+        snapshot_time = $time + 50_000_000;
+      end
+    end
+    flow_edge = $realtime;
+  end
+
+  // STORED VECTORS
+  // Flow buffer f of the specification's SDRAM map, read straight from the part's array
+  function automatic void compare_flow_buffer(input int frame, input int buffer);
+    int base, rows, words, pitch;
+    for (int level = 0; level < 3; level++) begin
+      base  = 'h1B0000 + buffer * 'h90000 + (level == 0 ? 0 : level == 1 ? 'h64000 : 'h7D000);
+      rows  = ACTIVE_LINES >> level;
+      words = (1280 >> level) / 8 * 3;
+      pitch = 512 >> level;
+      for (int row = 0; row < rows; row++)
+        for (int word = 0; word < words; word++)
+          tb_stored_word(frame, level, row * words + word, int'(board.part.storage[base + row * pitch + word]));
+    end
+    tb_stored_done(frame);
+  endfunction
+
+  // mode 0 after every camera line, 1 before a mem reset, 2 at the end
+  function automatic void compare_due(input int mode);
+    int frame, buffer;
+    while (tb_compare_due($time, mode, frame, buffer) != 0)
+      compare_flow_buffer(frame, buffer);
+  endfunction
+
+  // SPI HOST
+  localparam int SPI_HALF_PS = 125_000;     // 4 MHz
+  localparam int SPI_GAP_PS  = 250_000;     // SPI_CS_N high between frames
+  localparam int IRQ_LEAD_PS = 100_000;
+
+  bit irq_before, irq_after;
+  int irq_enable_shadow = 0;
+
+  task automatic spi_frame(input bit read, input bit [6:0] address, input bit [31:0] data,
+                           output bit [31:0] result);
+    bit [47:0] bits;
+    int        count;
+    count  = read ? 48 : 40;
+    bits   = read ? {1'b1, address, 40'd0} : {1'b0, address, data, 8'd0};
+    result = '0;
+    SPI_CS_N = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      SPI_MOSI = bits[47 - index];
+      #(SPI_HALF_PS - IRQ_LEAD_PS);
+      if (index == 7)
+        irq_before = HOST_IRQ_N;
+      #(IRQ_LEAD_PS);
+      SPI_SCLK = 1'b1;
+      if (read && index >= 16)
+        result = {result[30:0], SPI_MISO};
+      else if (SPI_MISO !== 1'b0)
+        tb_fault("miso in frame", $sformatf("SPI_MISO high outside read data, bit %0d of a %s of 0x%02h at %0.3f us",
+                           index, read ? "read" : "write", address, $realtime / 1.0e6));
+      #(SPI_HALF_PS);
+      SPI_SCLK = 1'b0;
+    end
+    #(SPI_HALF_PS);
+    SPI_MOSI = 1'b0;
+    SPI_CS_N = 1'b1;
+    irq_after = HOST_IRQ_N;
+    #(SPI_GAP_PS);
+  endtask
+
+  task automatic spi_read(input bit [6:0] address, output bit [31:0] value);
+    spi_frame(1'b1, address, '0, value);
+  endtask
+
+  task automatic spi_write(input bit [6:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    spi_frame(1'b0, address, value, unused);
+    if (address == IRQ_ENABLE)
+      irq_enable_shadow = value;
+  endtask
+
+  task automatic expect_register(input bit [6:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    spi_read(address, value);
+    if (value != expected)
+      tb_error($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, expected));
+    else
+      tb_note($sformatf("%s reads 0x%08h", name, value));
+  endtask
+
+  task automatic read_snapshot(input bit final_read);
+    bit [31:0] value [19];
+    longint    start;
+    start = $time;
+    foreach (value[address])
+      value[address] = '0;
+    for (int address = SEARCH_CYCLES_L2; address <= SEARCH_CYCLES_L0; address++)
+      spi_read(7'(address), value[address]);
+    spi_read(STATUS, value[STATUS]);
+    for (int address = FRAMES_CAPTURED; address <= TRIGGERS_IGNORED; address++)
+      if (address < SEARCH_CYCLES_L2 || address > SEARCH_CYCLES_L0)
+        spi_read(7'(address), value[address]);
+    tb_registers(start, int'(final_read), value[STATUS], value[FRAMES_CAPTURED], value[FRAMES_ABORTED],
+                 value[FRAMES_VALID], value[FRAMES_INVALID], value[LATE_LINES], value[SEARCH_CYCLES_L2],
+                 value[SEARCH_CYCLES_L1], value[SEARCH_CYCLES_L0], value[ABORT_CAUSE],
+                 value[TEXTURED_COUNT], value[TRIGGERS_IGNORED]);
+  endtask
+
+  task automatic service_irq();
+    bit [31:0] status;
+    longint    start;
+    start = $time;
+    spi_read(IRQ_STATUS, status);
+    tb_irq_read(start, status, irq_enable_shadow, irq_before, irq_after);
+    if (status != 0)
+      spi_write(IRQ_STATUS, status);
+  endtask
+
+  // A mem reset restarts the SDRAM initialization, so STATUS.SDRAM_READY is polled until
+  // it returns, and the time it was low is checked.
+  task automatic watch_sdram_ready(input longint reset_time);
+    bit [31:0] status;
+    longint    low_from = -1;
+    while ($time - reset_time < 1_000_000_000) begin
+      spi_read(STATUS, status);
+      if (!status[0] && low_from < 0)
+        low_from = $time;
+      if (status[0] && low_from >= 0)
+        break;
+    end
+    tb_sdram_ready(reset_time, low_from, status[0] ? $time : -1);
+  endtask
+
+  // SOFT RESETS
+  int resets [$];   // domain bits of the resets still to be written
+
+  always @(camera_strobe) begin
+    int domains;
+    while (tb_soft_reset(camera_frame, camera_line, domains) != 0)
+      resets.push_back(domains);
+    compare_due(0);
+  end
+
+  // Every soft reset is followed at once by a read of STATUS, the earliest access that
+  // SPI allows after the reset.
+  task automatic soft_reset(input int domains);
+    bit [31:0] status;
+    longint    reset_time;
+    if (domains[1])
+      compare_due(1);
+    spi_write(SOFT_RESET, domains);
+    reset_time = $time;
+    tb_note_reset(reset_time, domains);
+    spi_read(STATUS, status);
+    tb_note($sformatf("STATUS 0x%08h in the first access after the soft reset", status));
+    if (domains[1])
+      watch_sdram_ready(reset_time);
+  endtask
+
+  logic host_final = 1'b0, host_done = 1'b0;
+  logic spi_enabled;
+  always @(negedge HOST_IRQ_N)
+    if (sink_on && irq_enable_shadow == 0)
+      tb_error($sformatf("HOST_IRQ_N fell at %0.3f us with IRQ_ENABLE zero", $realtime / 1.0e6));
+
+  // Processes that depend on the scenario start 1 ps late, because with randomized
+  // initial values the order of declaration initializers and initial blocks at time
+  // zero is not fixed.
+  initial begin : host
+    bit [31:0] value;
+
+    #1;
+    wait (opened);
+    spi_enabled = tb_setting("spi") != 0;
+    wait (RESET_N);
+    #(50_000_000);
+    if (!HOST_IRQ_N)
+      tb_error("HOST_IRQ_N low 50 us after RESET_N rose");
+
+    if (spi_enabled) begin
+      expect_register(ID, 32'h464C_4F57, "ID");
+      expect_register(VERSION, 32'h0001_0000, "VERSION");
+      expect_register(CONTROL, 32'h0000_0003, "CONTROL after reset");
+      expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+      expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD after reset");
+      for (int address = FRAMES_CAPTURED; address <= TRIGGERS_IGNORED; address++)
+        expect_register(7'(address), 32'h0, $sformatf("register 0x%02h after reset", address));
+      expect_register(7'h13, 32'h0, "unused address 0x13");
+      expect_register(7'h7F, 32'h0, "unused address 0x7F");
+      spi_write(ID, 32'hFFFF_FFFF);
+      expect_register(ID, 32'h464C_4F57, "ID after a write");
+
+      spi_write(CONTROL, tb_setting("control"));
+      spi_write(TEXTURE_THRESHOLD, tb_setting("texture_threshold"));
+      expect_register(CONTROL, tb_setting("control"), "CONTROL");
+      expect_register(TEXTURE_THRESHOLD, tb_setting("texture_threshold"), "TEXTURE_THRESHOLD");
+
+      // Power-up events are cleared before the interrupt is enabled.
+      if ($time < longint'(tb_setting("irq_arm_us")) * 1_000_000)
+        #(longint'(tb_setting("irq_arm_us")) * 1_000_000 - $time);
+      spi_read(IRQ_STATUS, value);
+      tb_note($sformatf("IRQ_STATUS 0x%08h at power-up, cleared", value));
+      spi_write(IRQ_STATUS, value);
+      spi_write(IRQ_ENABLE, tb_setting("irq_enable"));
+    end
+
+    forever begin
+      #(1_000_000);
+      if (SPI_CS_N && SPI_MISO !== 1'b0)
+        tb_fault("miso idle", $sformatf("SPI_MISO high while SPI_CS_N is high at %0.3f us", $realtime / 1.0e6));
+      if (resets.size() > 0)
+        soft_reset(resets.pop_front());
+      else if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
+        service_irq();
+      else if (spi_enabled && snapshot_due && $time >= snapshot_time) begin
+        snapshot_due = 1'b0;
+        read_snapshot(1'b0);
+      end else if (host_final) begin
+        read_snapshot(1'b1);
+        service_irq();
+        host_done = 1'b1;
+        break;
+      end
+    end
+  end
+
+  // SCENARIO
+  string scenario, sequence_file, expect_dir;
+
+  initial begin : main
+    if (!$value$plusargs("scenario=%s", scenario) || !$value$plusargs("seq=%s", sequence_file)
+        || !$value$plusargs("expect=%s", expect_dir)) begin
+      $display("usage: top_tb +scenario=FILE +seq=FILE.seq +expect=DIR");
+      $finish;
+    end
+    if (tb_open(scenario, sequence_file, expect_dir, ACTIVE_LINES, OUTPUT_DELAY, FREE_RUN_PERIOD,
+                CAMERA_LINES) != 0) begin
+      void'(tb_finish($time));
+      $finish;
+    end
+    frames = tb_setting("frames");
+    opened = 1'b1;
+
+    #(2_000_000);
+    RESET_N = 1'b1;
+    tb_note_reset($time, 'h10);
+    sink_on = 1'b1;
+
+    wait (camera_done);
+    #(tb_tail_time($time) - $time);
+
+    host_final = 1'b1;
+    wait (host_done);
+    compare_due(2);
+
+    if (sdram_model_errors != 0)
+      tb_error($sformatf("the SDRAM model reported %0d timing or protocol violations", sdram_model_errors));
+    if (sdram_pin_errors != 0)
+      tb_error($sformatf("%0d setup or hold violations at the SDRAM pins", sdram_pin_errors));
+
+    void'(tb_finish($time));
+    $finish;
+  end
+
+  // A flood of SDRAM violations ends the run early.
+  always @(sdram_model_errors)
+    if (sdram_model_errors > 50) begin
+      tb_error("more than 50 SDRAM model violations, run stopped");
+      void'(tb_finish($time));
+      $finish;
+    end
+
+  initial begin : time_limit
+    #1;
+    wait (opened);
+    #(tb_time_limit());
+    tb_error($sformatf("time limit of %0.1f ms reached", $realtime / 1.0e9));
+    void'(tb_finish($time));
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+package top_tb_pkg;
+
+  // SETUP
+  import "DPI-C" function int tb_open(input string scenario, input string sequence_file, input string expect_dir,
+                                      input int active_lines, input int output_delay,
+                                      input int free_run_period, input int camera_lines);
+  import "DPI-C" function int tb_setting(input string name);
+  import "DPI-C" function longint tb_time_limit();
+  import "DPI-C" function longint tb_tail_time(input longint now);
+
+  // CAMERA
+  import "DPI-C" function longint tb_camera_frame_begin(input int frame, input longint now, input longint lead);
+  import "DPI-C" function int tb_camera_line(input int frame, input int line, input longint now,
+                                             output int samples,
+                                             output int pass_low, output longint stop, output longint lock_low);
+  import "DPI-C" function int tb_luma(input int frame, input int row, input int x);
+  import "DPI-C" function void tb_camera_active_end(input int frame, input longint now);
+  import "DPI-C" function void tb_camera_frame_end(input int frame, input longint now);
+
+  // HOST
+  import "DPI-C" function int tb_soft_reset(input int frame, input int line, output int domains);
+  import "DPI-C" function void tb_note_reset(input longint now, input int domains);
+  import "DPI-C" function void tb_registers(input longint start, input int final_read, input int status,
+                                            input int captured, input int aborted, input int valid,
+                                            input int invalid, input int late, input int cycles2,
+                                            input int cycles1, input int cycles0, input int cause,
+                                            input int textured, input int ignored);
+  import "DPI-C" function void tb_irq_read(input longint now, input int status, input int enable,
+                                           input int pin_before, input int pin_after);
+  import "DPI-C" function void tb_sdram_ready(input longint reset_time, input longint low_from,
+                                              input longint high_at);
+
+  // OUTPUT
+  import "DPI-C" function int tb_sink_sample(input longint now, input int de, input int hsync, input int vsync,
+                                             input int frame_valid, input int data);
+
+  // SDRAM
+  import "DPI-C" function void tb_sdram_command(input longint now, input int write);
+  import "DPI-C" function int tb_compare_due(input longint now, input int mode, output int frame,
+                                             output int buffer);
+  import "DPI-C" function void tb_stored_word(input int frame, input int level, input int index,
+                                              input int value);
+  import "DPI-C" function void tb_stored_done(input int frame);
+
+  // RESULTS
+  import "DPI-C" function void tb_error(input string text);
+  import "DPI-C" function void tb_fault(input string kind, input string text);
+  import "DPI-C" function void tb_note(input string text);
+  import "DPI-C" function int tb_finish(input longint now);
+
+endpackage

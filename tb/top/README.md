@@ -1,0 +1,107 @@
+# Top-level testbench
+
+The testbench runs `flow_top` on its 115 pins in Verilator with timing. The SystemVerilog side makes the clocks and drives the pins: the camera (`camera_source.sv`), the SDRAM part behind the board (`sdram_board.sv` with `tb/models/sdram_model.sv`), the SPI host and the video sink (`top_tb.sv`). The C++ side (`top_tb.cpp`) holds the scenario, the results of the reference model and every check on the output, the registers and the stored vectors. The ECP5 primitives of the design are the behavioural cells in `tb/models/`.
+
+We compare the design with the model vector for vector. The Makefile runs `flowmodel run` on the scenario's sequence and events file before the simulation, and the sink compares every FLOW_D word of a valid frame with the model's words for that frame. The stored vectors of the three levels are read from the SDRAM model's array and compared with the model's stored vectors.
+
+## Board
+
+| Pin or path | Behaviour |
+| --- | --- |
+| OSC_48M | Exactly 48 MHz, half periods of 10417, 10417 and 10416 ps repeating |
+| RESET_N | Low for the first 2 us |
+| CAM_PCLK | 48 MHz with a triangular drift of +-300 ppm over 20 ms, can stop for a given time |
+| CAM_* | Change on the falling edge of CAM_PCLK, CAM_D[15:8] is noise |
+| SDRAM outputs | Reach the part 4.5 ns after the FPGA pin changes (4.0 ns pad delay and 0.5 ns trace), SDRAM_CLK included |
+| SDRAM read data | Reaches the FPGA pad 0.5 ns after the part drives it, with each word's window cut by the 0.5 ns setup and 1.0 ns hold of the input register |
+| SPI | Mode 0 at 4 MHz, 250 ns with SPI_CS_N high between frames |
+| FLOW_* | Sampled on the rising edge of FLOW_PCLK |
+
+A read word is replaced by its inverse outside its window, so a capture edge outside the read budget of the interface document fails the data comparison. At the part, every command, address, mask and write data pin must be stable from 2.1 ns before to 1.4 ns after the SDRAM_CLK edge (tIS and tIH with the 0.6 ns output skew). Together these give 2.1 <= phi <= 4.1 ns, the window of the SDRAM interface budget.
+
+The flow outputs must not change from 3.5 ns before to 2.5 ns after the rising edge of FLOW_PCLK (the SoC's 2 ns setup and 1 ns hold with the 1.5 ns output skew).
+
+## Short frames
+
+Short frames keep the width of 1280 and the line timing of both sides, and shorten the frame.
+
+| Parameter | Short | Full |
+| --- | --- | --- |
+| ACTIVE_LINES | 80 | 800 |
+| Camera lines per frame | 140 (4.667 ms) | 1000 (33.333 ms) |
+| OUTPUT_DELAY | 86,400 clocks (1.800 ms) | 384,000 clocks (8.000 ms) |
+| FREE_RUN_PERIOD | 235,200 clocks (4.900 ms) | 1,680,000 clocks (35.0 ms) |
+
+At 80 lines levels 2 and 1 hold 20 x 320 + 40 x 640 = 32,000 pixels, which take 0.53 ms at 60 M searches/s and 0.59 ms when stretched by 10%. The search has fixed costs per row that weigh more in a short frame (levels 2 and 1 took 0.80 ms at 80 lines), so D is 1.8 ms, which leaves 1.0 ms for the level-0 prefill and the first row. The locked frame ends D + 80 lines = 198,400 clocks after its trigger, 25,600 clocks before the next trigger, so no trigger falls into a locked frame. FREE_RUN_PERIOD is 1.05 camera frames as in the specification.
+
+The latency of a valid frame is measured from the end of its last active input line to the end of its last flow line. It must not exceed T + D + lines x 29.167 us with T = 10 us (4.143 ms for short frames), and at full size also the specification's limit of 50 ms.
+
+## Expected results
+
+Every camera frame takes the next frame of the sequence, so camera frame k is frame k of the model. Each scenario has an events file in `tests/cases/` that states what the specification makes of its disturbances, and the model is run three ways:
+
+- main, with the events file
+- clean, with the search aborts removed, which gives the lines that a frame can still send before its search is aborted
+- alt, with a second events file where the specification allows two outcomes
+
+An output frame whose first active line starts 0 to 10 us after D following the last active line of a camera frame is that frame's locked frame. Every other frame is free-running. A frame is told apart at its first active line, and its start is taken 4 lines before that line. A locked frame is checked by the class of its camera frame in the model.
+
+| Class | Rule |
+| --- | --- |
+| valid | FLOW_FRAME_VALID high in every line, every word equal to the model's |
+| not searched | every word zero, FLOW_FRAME_VALID low |
+| search aborted | each line is zero or equal to the clean run, FLOW_FRAME_VALID never rises again once low and is low at the end |
+| cut by an out reset | as a search aborted frame, with no rule for the end |
+| not triggered | the output must not lock to it |
+
+Where an alternative run exists, a frame is accepted when it matches either run, and the first frame that matches only one of them fixes the run for the rest of the scenario.
+
+## Checks
+
+| Check | Rule |
+| --- | --- |
+| Line | FLOW_HSYNC in clocks 1300 to 1339 of every line, FLOW_DE in clocks 0 to 1279 of active lines only, FLOW_D zero outside FLOW_DE, FLOW_VSYNC and FLOW_FRAME_VALID constant within a line |
+| Frame | FLOW_VSYNC for the two lines that start 4 lines before the first active line, 80 or 800 active lines of 1400 clocks |
+| Line length | 1400 clocks, except one blank line before a FLOW_VSYNC line, where the output takes up a new trigger, and the first FLOW_VSYNC line of a locked frame that cuts a free-running frame, which may be shorter. A shortened line has its FLOW_HSYNC 1300 clocks after its start or 100 clocks before its end, or none where neither fits |
+| Free-running frame | Starts FREE_RUN_PERIOD +- 2 clocks after the previous frame, all zero, FLOW_FRAME_VALID low, cut only at the end of a line by a locked frame or by an out reset |
+| Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
+| Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
+| Stored vectors | Flow buffer n mod 2 equal to the model's three levels, read one camera frame after the frame's output ends |
+| Registers | ID, VERSION, reset values, read-only and unused addresses, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT and STATUS against the sink, the camera and the model |
+| Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise |
+| SPI | SPI_MISO low outside read data |
+| SDRAM | No violation reported by the SDRAM model and no setup or hold violation at the part |
+| Time | Every scenario has a simulated time limit, and a run that prints no result line fails |
+
+Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
+
+## Scenarios
+
+Each scenario is a separate run with short frames and its own sequence of the stated length. The camera starts 4 ms after RESET_N, except in nominal, so that the first trigger finds the camera returned and the first free-running frame ended.
+
+| Scenario | Frames | Disturbance | Covers |
+| --- | --- | --- | --- |
+| nominal | 7 | First frame starts during SDRAM initialization and the camera's first return | Valid from the second complete frame, temporal seeds from the third, R5 |
+| clock_stop | 5 | CAM_PCLK stops for 3.5 ms in the middle of frame 2 while frame 1 is sent, no SPI traffic until the final read | R1, R3 |
+| lock_drop | 7 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
+| soft_cam | 6 | cam reset in the middle of frame 3, CONTROL.TEMPORAL cleared | R4, R12 |
+| soft_mem | 6 | mem reset in the middle of frame 3 and of the output of frame 2 | R4, R5, R12 |
+| soft_core | 6 | core reset in the middle of the output of frame 2 | R4, R12 |
+| soft_out | 6 | out reset in the middle of the output of frame 2, alternative run for the paced search | R2, R4, R12 |
+| mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
+| free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
+| capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
+| full | 4 | None, 1280 x 800 | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
+
+Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+
+## Running
+
+| Target | Result |
+| --- | --- |
+| `make -C tb/top ci` | Builds the short variant and runs the scenarios in parallel (JOBS, 12 by default), final line `N passed, N failed` counting scenarios |
+| `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency |
+| `make -C tb/top coverage` | The short scenarios on a build with `--coverage-line`, summary of rtl/ in `build/top-tb/coverage/summary.txt` |
+| `make -C tb/top mutant MUTATION=... MUTANT_FILE=...` | One edit on a copy of rtl/, passes only when the nominal scenario then fails |
+
+Builds and logs go to `build/top-tb/`. A scenario log is `build/top-tb/run/VARIANT/NAME.log`, with PASS and FAIL lines and the scenario's result line at the end. The plusarg `+trace_lines=FROM:TO` (in ms) lists the length and the FLOW_DE, FLOW_HSYNC and FLOW_VSYNC clocks of every output line in that window.
