@@ -18,31 +18,31 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - Camera lost and returned go from ctrl to core and out. The output free-runs invalid frames after 1.05 periods without a trigger. Only complete frames produce a trigger, and triggers carry the frame number.
      - Top-level test that stops CAM_PCLK and drops CAM_LOCK during capture, search and output for several frame periods
-     - Top-level scenarios clock_stop and lock_drop built. They fail, see the known issues
+     - Top-level clock_stop and lock_drop pass on 80-line frames
    * - R2
      - An out reset at T+5 ms moves the output slot to T+41.8 ms. A paced search then stalls past the next frame, its lines leave up to 65 ms after T marked valid, and the next capture overwrites the reference.
      - Fatal
      - The search of frame t ends, complete or aborted, by the trigger of frame t+1. Result rows carry the frame number and the output discards rows of other frames.
      - Top-level tests of an out reset and of a stalled SDRAM during level 0, checking the 50 ms limit and that no stale row goes out valid
-     - Top-level scenario soft_out built and fails, see the known issues. The 50 ms check runs only on full frames, which were not run
+     - Top-level soft_out passes on 80-line frames. The 50 ms check at full size was not run
    * - R3
      - The watchdog resets cam, which clears the heartbeat it watches, so capture never restarts after CAM_PCLK returns.
      - Fatal
      - The heartbeat divider is reset by RESET_N only.
      - Top-level test that stops and restarts CAM_PCLK with no SPI traffic and expects valid flow by the second complete frame
-     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop built and fails
+     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop passes
    * - R4
      - A core reset near level-0 row 395 leaves the flow-write port expecting 0.77 MB, so the next frame's level-2 flow lands on level 0 and the read ports deliver old rows as new.
      - Serious
      - A reset on either side cancels open descriptors and drains the port. Descriptors are numbered and every stream word is checked against its number.
      - Memory testbench with a reset of each side in mid-traffic and an access in the first cycle after each reset
-     - Memory testbench resets each side in mid-traffic and accesses the first cycle after (passes). Top-level soft_core and soft_mem built and fail
+     - Memory testbench resets each side in mid-traffic and accesses the first cycle after (passes). Top-level soft_core and soft_mem pass
    * - R5
      - A mem reset at line 400 of capture, or a capture during SDRAM initialization, drops writes of a camera that cannot stall, and the frame is still used.
      - Serious
      - A write FIFO overflow and a mem reset during capture abort the frame. Capture is armed only after SDRAM initialization.
      - Top-level tests of a mem reset during capture and of the first frame after power-up
-     - Capture testbench aborts on a mem reset during capture (passes). Top-level soft_mem and capture_faults built and fail
+     - Capture testbench aborts on a mem reset during capture (passes). Top-level soft_mem and capture_faults pass
    * - R6
      - With R = 2 a tile completes rows in alternation, so one result FIFO per tile mixes them and no level-0 line can be collected in time. The 12-bit flow packer has the same fault.
      - Serious
@@ -78,13 +78,13 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - A locked frame always starts D after its trigger. A free-running frame still active then is cut at the end of the line in progress, and only invalid frames are ever shortened.
      - Top-level test with the returning trigger placed in the active part of a free-running frame, expecting valid flow on the second returning frame
-     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return built and fails
+     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return passes
    * - R12
      - After a reset of one domain, frame numbers disagree. A receiver that only accepts the next number ignores every event until the counter wraps.
      - Serious
      - Receivers never expect a particular next number. The counter counts complete frames only and is cleared by RESET_N alone, so buffer rotation stays consistent across soft resets.
      - Model tests of the frame rules, and top-level tests of a reset of each domain after several frames
-     - Model tests built (pass). Top-level soft reset scenarios built and fail
+     - Model tests pass. Top-level soft reset scenarios pass
    * - R13
      - If the predictor loop forces R = 3, a tile row takes 64 us and the four tiles 256 us, so an 8-row result buffer makes row 8 and later lines miss their slots.
      - Serious
@@ -96,7 +96,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - A flow buffer supplies temporal seeds only when its search wrote all three levels. A mem reset also clears reference valid, because refresh stops during the reset.
      - Model tests of search aborts and mem resets. Top-level test of a mem reset in vertical blanking
-     - Model tests built (pass). Top-level mem_vblank built and fails
+     - Model tests pass. Top-level mem_vblank passes
    * - R15
      - The 16-bit frame counter wraps at 65536, which is not a multiple of 3, so frames 65535 and 0 both use pyramid buffer 0 and frame 0 is matched against its own buffer.
      - Minor

@@ -982,6 +982,10 @@ int tb_setting(const char* name)
 
 long long tb_time_limit()
 {
+    const std::string given = Verilated::threadContextp()->commandArgsPlusMatch("time_limit_ms=");
+    double cap = 0;
+    if (!given.empty() && std::sscanf(given.c_str(), "+time_limit_ms=%lf", &cap) == 1 && cap > 0)
+        return (long long)(cap * kMs);
     double limit = 2 * kUs + scenario.start_us * kUs + scenario.frames * frame_time() + delay_time() +
                    (config.active_lines + 10) * kLineTime + 5 * kMs;
     for (const auto& stop : scenario.clock_stops)

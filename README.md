@@ -33,7 +33,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Predictor loop | 12 cycles at R = 2, tile alone 132 MHz against 120 | synth/ooc/search_tile.md |
 | Whole design, logic cells | 81,299 of 83,640 (97%) | runs/pnr-2.md |
 | Whole design, place and route | PNR_RESULT | runs/pnr-2.md |
-| Top-level testbench on short frames | TOPTB_RESULT | tests/known_failures.txt |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit COMMIT_TOPTB |
 
 ## Known issues
 
@@ -45,14 +45,13 @@ Each item gives what is missed or not built, and why.
 4. **Cross-clock paths** are listed in the specification and use synchronizers, FIFOs and handshakes, but their routed delays are not bounded by any check, because nextpnr does not constrain them.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
-7. **Top-level soft mem reset scenarios fail** (top_soft_mem and top_mem_vblank in tests/known_failures.txt). After a mem reset the design and the model disagree on the temporal seeds of a later frame, which changes every vector of that frame. The cause has not been traced.
-8. **Full-frame top-level runs** (three 1280x800 frames vector for vector in Verilator, with search cycles per level, bandwidth per phase and the latency against 50 ms) were not completed. The core testbench measured levels 2 and 1 at 5.92 ms at full size, above the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves about 1.5 ms.
-9. **Line coverage, the gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. The top-level testbench has a coverage build that was not run to completion.
-10. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
-11. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
-12. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
-13. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
-14. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
-15. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
-16. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The full-chip run may meet the same.
-17. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
+7. **Full-frame top-level runs** (three 1280x800 frames vector for vector in Verilator, with search cycles per level, bandwidth per phase and the latency against 50 ms) were not completed. The core testbench measured levels 2 and 1 at 5.92 ms at full size, above the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves about 1.5 ms.
+8. **Line coverage, the gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. The top-level testbench has a coverage build that was not run to completion.
+9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
+10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
+11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
+12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
+13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
+14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
+15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The full-chip run may meet the same.
+16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.

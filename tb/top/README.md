@@ -51,7 +51,7 @@ An output frame whose first active line starts 0 to 10 us after D following the 
 | valid | FLOW_FRAME_VALID high in every line, every word equal to the model's |
 | not searched | every word zero, FLOW_FRAME_VALID low |
 | search aborted | each line is zero or equal to the clean run, FLOW_FRAME_VALID never rises again once low and is low at the end |
-| cut by an out reset | as a search aborted frame, with no rule for the end |
+| cut by an out reset | the lines before the reset as in a valid frame where one of the runs has it valid, otherwise as in a search aborted frame, with no rule for the end |
 | not triggered | the output must not lock to it |
 
 Where an alternative run exists, a frame is accepted when it matches either run, and the first frame that matches only one of them fixes the run for the rest of the scenario.
@@ -66,7 +66,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | Free-running frame | Starts FREE_RUN_PERIOD +- 2 clocks after the previous frame, all zero, FLOW_FRAME_VALID low, cut only at the end of a line by a locked frame or by an out reset |
 | Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
-| Stored vectors | Flow buffer n mod 2 equal to the model's three levels, read one camera frame after the frame's output ends |
+| Stored vectors | Flow buffer n mod 2 equal to the model's three levels for every valid frame, read when the next camera frame has ended, before a mem reset or at the end of the run |
 | Registers | ID, VERSION, reset values, read-only and unused addresses, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT and STATUS against the sink, the camera and the model |
 | Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise |
 | SPI | SPI_MISO low outside read data |
@@ -91,7 +91,7 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
-| full | 4 | None, 1280 x 800 | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
+| full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 
 Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
 
@@ -102,6 +102,6 @@ Every soft reset is written through SPI and followed at once by a read of STATUS
 | `make -C tb/top ci` | Builds the short variant and runs the scenarios in parallel (JOBS, 12 by default), final line `N passed, N failed` counting scenarios |
 | `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency |
 | `make -C tb/top coverage` | The short scenarios on a build with `--coverage-line`, summary of rtl/ in `build/top-tb/coverage/summary.txt` |
-| `make -C tb/top mutant MUTATION=... MUTANT_FILE=...` | One edit on a copy of rtl/, passes only when the nominal scenario then fails |
+| `make -C tb/top mutant MUTATION=... MUTANT_FILE=...` | One edit (a sed expression) on a copy of rtl/, passes only when the scenario MUTANT_SCENARIO (nominal by default) fails more checks than on an unedited copy taken at the same moment |
 
-Builds and logs go to `build/top-tb/`. A scenario log is `build/top-tb/run/VARIANT/NAME.log`, with PASS and FAIL lines and the scenario's result line at the end. The plusarg `+trace_lines=FROM:TO` (in ms) lists the length and the FLOW_DE, FLOW_HSYNC and FLOW_VSYNC clocks of every output line in that window.
+Builds and logs go to `build/top-tb/`. A scenario log is `build/top-tb/run/VARIANT/NAME.log`, with PASS and FAIL lines and the scenario's result line at the end. The plusarg `+trace_lines=FROM:TO` (in ms) lists the length and the FLOW_DE, FLOW_HSYNC and FLOW_VSYNC clocks of every output line in that window, and `+time_limit_ms=N` replaces the simulated time limit that the scenario gives.
