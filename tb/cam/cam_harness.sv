@@ -68,13 +68,13 @@ module cam_harness #(
     .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .host_irq_n(),
     .cam_lock(cam_lock), .cam_heartbeat(heartbeat), .cam_capture_open(capture_open),
     .cam_frames_aborted(frames_aborted), .cam_abort_cause(abort_cause), .cam_abort_taken(abort_taken),
-    .mem_sdram_ready(tb_sdram_ready), .mem_frames_captured(32'd0), .mem_frame_number(16'd0),
+    .mem_sdram_ready(tb_sdram_ready),
     .core_search_busy(1'b0), .core_search_aborted(1'b0),
     .core_search_cycles_l2(32'd0), .core_search_cycles_l1(32'd0), .core_search_cycles_l0(32'd0),
-    .core_textured_count(32'd0), .core_enable(), .core_temporal(), .core_texture_threshold(),
+    .core_frames_captured(32'd0), .core_frame_number(16'd0), .core_enable(), .core_temporal(), .core_texture_threshold(),
     .core_camera_present(),
     .out_output_locked(1'b0), .out_frames_valid(32'd0), .out_frames_invalid(32'd0), .out_late_lines(32'd0),
-    .out_triggers_ignored(32'd0), .out_enable(), .out_camera_present()
+    .out_triggers_ignored(32'd0), .out_textured_count(32'd0), .out_enable(), .out_camera_present()
   );
 
   // PYRAMID PORT STAND-IN
