@@ -121,6 +121,7 @@ $(BUILD)/pnr/seed-%/report.json: $(BUILD)/hash/pnr
 	rm -f $@
 	-nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/flow_top.json \
 		--lpf constraints/flow.lpf --textcfg $(@D)/flow_top.config --report $(@D)/report.part.json \
+		--placed-svg $(@D)/placed.svg \
 		--log $(@D)/nextpnr.log --quiet
 	test -f $(@D)/report.part.json || { tail -20 $(@D)/nextpnr.log; exit 1; }
 	mv -f $(@D)/report.part.json $@

@@ -32,15 +32,15 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
 | Predictor loop | 12 cycles at R = 2, tile alone 132 MHz against 120 | synth/ooc/search_tile.md |
 | Whole design, logic cells | 81,299 of 83,640 (97%) | runs/pnr-2.md |
-| Whole design, place and route | PNR_RESULT | runs/pnr-2.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit COMMIT_TOPTB |
+| Whole design, place and route | not finished; placement estimates miss core, mem and CAM_PCLK | runs/pnr-2.md |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit 521839f |
 
 ## Known issues
 
 Each item gives what is missed or not built, and why.
 
 1. **Logic cells.** The whole design packs to 81,299 of 83,640 logic cells (97%, runs/pnr-2.md), against about 62,000 in the estimate. The search tile is about 15,000 cells against about 12,400. Two attempts are recorded: the cost lane rework saved about 16,400 cells, and a gated band selection missed timing and was reverted (runs/band-area-1.md). A third, on the rest of the pipeline, has not been made.
-2. **Place and route.** PNR_ISSUE
+2. **Place and route and timing closure.** Place and route of the 97% netlist (seed 1 with the static placer, seed 2 with the heap placer) was still routing when this state landed. The post-placement estimates of seed 1 miss three of the five clocks: core 61.8 MHz against 90, mem 106.3 MHz against 133.33 and CAM_PCLK 45.4 MHz against 48 (ctrl 67.6 against 50 and the out clock 90.2 against 48 pass). The fill explains most of it. No bitstream of the product was packed, no placement picture was made, and the four-seed table is still to come.
 3. **Hold timing** is not reported by nextpnr-ecp5, so hold is not checked.
 4. **Cross-clock paths** are listed in the specification and use synchronizers, FIFOs and handshakes, but their routed delays are not bounded by any check, because nextpnr does not constrain them.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
