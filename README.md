@@ -13,7 +13,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. It builds and tests the reference model, checks the pin file and the flow settings, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 7b493b0 it passed all 14 stages in 18 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
 `make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
@@ -31,7 +31,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 2ac29d3 |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
 | Predictor loop | 12 cycles at R = 2, tile alone 132 MHz against 120 | synth/ooc/search_tile.md |
-| Whole design, logic cells | 81,299 of 83,640 (97%) | runs/pnr-2.md |
+| Whole design, logic cells | 81,325 of 83,640 (97%), 185 of 208 block RAMs | CI pack step at commit 7b493b0, runs/pnr-2.md |
 | Whole design, place and route | not finished; placement estimates miss core, mem and CAM_PCLK | runs/pnr-2.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit 521839f |
 
