@@ -34,6 +34,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Whole design, logic cells | 81,325 of 83,640 (97%), 185 of 208 block RAMs | CI pack step at commit 7b493b0, runs/pnr-2.md |
 | Whole design, place and route | not finished; placement estimates miss core, mem and CAM_PCLK | runs/pnr-2.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit 521839f |
+| Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms | runs/full-frames-534ad6f.md |
 
 ## Known issues
 
@@ -45,7 +46,7 @@ Each item gives what is missed or not built, and why.
 4. **Cross-clock paths** are listed in the specification and use synchronizers, FIFOs and handshakes, but their routed delays are not bounded by any check, because nextpnr does not constrain them.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
-7. **Full-frame top-level runs** (three 1280x800 frames vector for vector in Verilator, with search cycles per level, bandwidth per phase and the latency against 50 ms) were not completed. The core testbench measured levels 2 and 1 at 5.92 ms at full size, above the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves about 1.5 ms.
+7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
 8. **Line coverage, the gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. The top-level testbench has a coverage build that was not run to completion.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
