@@ -24,7 +24,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - The search of frame t ends, complete or aborted, by the trigger of frame t+1. Result rows carry the frame number and the output discards rows of other frames.
      - Top-level tests of an out reset and of a stalled SDRAM during level 0, checking the 50 ms limit and that no stale row goes out valid
-     - Top-level soft_out passes on 80-line frames. The 50 ms check at full size was not run
+     - Top-level soft_out passes on 80-line frames. Full frames meet 31.34 ms against 50 ms (runs/full-frames-534ad6f.md)
    * - R3
      - The watchdog resets cam, which clears the heartbeat it watches, so capture never restarts after CAM_PCLK returns.
      - Fatal
@@ -48,7 +48,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - One result row buffer per tile, addressed by row slot and column, with a Gray-coded completed-row count into out. One flow packer per tile and interleaved row.
      - Full-size top-level run at R = 2 comparing every level-0 vector and every stored vector with the model
-     - Output testbench writes interleaved and shuffled rows (passes). The full-size top-level run was not done
+     - Output testbench writes interleaved and shuffled rows (passes). Three full frames at R = 2 match every level-0 and stored vector
    * - R7
      - The fit window was fetched one slot after the left fetch, before the winner exists.
      - Minor
@@ -72,7 +72,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Minor
      - Peaks stated per phase, bursts of at least one tile-row segment across banks, and the level-2 and level-1 stretch budgeted inside D.
      - Full-length Verilator run reporting bandwidth per phase and the level-2 and level-1 time against D
-     - Not run. Core testbench measured levels 2 and 1 at 5.92 ms at full size
+     - Full frames measured: levels 2 and 1 take 5.92 ms, above the 5.87 ms budget, and level 0 starts 1.8 ms before D. Peaks of 521 MB/s over 100 us
    * - R11
      - After a long outage the camera's phase against the free-running output is arbitrary. A returning trigger that falls in active video is ignored, and lock moves only 1.67 ms per frame, so it may take a dozen frames, or never come with a 33.33 ms free-running period.
      - Serious
@@ -90,7 +90,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - Result row buffers hold 16 rows per tile, enough for R up to 4 (20 block RAMs instead of 12). The current luma store is sized for R = 4.
      - Full-size top-level run at the chosen R, checking that no line goes out late
-     - Built with 16 rows. The full-size run was not done
+     - Built with 16 rows. Three full frames at R = 2 send no late line
    * - R14
      - A mem reset in vertical blanking aborts the level-1 search, and the next frame takes temporal seeds from a partly written flow buffer, so its vectors depend on where the abort fell.
      - Serious
