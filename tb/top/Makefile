@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+MAKEFLAGS += --no-print-directory
 TB := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT := $(abspath $(TB)/../..)
 BUILD ?= $(ROOT)/build/top-tb
@@ -42,7 +43,11 @@ tools:
 	$(MAKE) -C $(ROOT)/model BUILD=$(ROOT)/build/model
 	$(MAKE) -C $(ROOT)/scenes BUILD=$(ROOT)/build/scenes scenes-tools
 
+# Sub-makes that run side by side are given TOOLS_DONE=1, so that only one of them
+# builds the tools.
+ifeq ($(TOOLS_DONE),)
 $(MODEL_LIB) $(FLOWMODEL) $(SCENEGEN): tools
+endif
 
 # SIMULATORS
 # The coverage variant is the short build with line coverage.
@@ -129,7 +134,7 @@ summarize = awk -v variant=$(VARIANT) ' \
 
 ci: $(BUILD)/$(VARIANT)/short/top_tb expectations
 	@rm -f $(SHORT_SCENARIOS:%=$(BUILD)/run/$(VARIANT)/%.log)
-	-@$(MAKE) -f $(TB)/Makefile -j $(JOBS) --no-print-directory VARIANT=$(VARIANT) \
+	-@$(MAKE) -f $(TB)/Makefile -j $(JOBS) --no-print-directory VARIANT=$(VARIANT) TOOLS_DONE=1 \
 	    $(SHORT_SCENARIOS:%=$(BUILD)/run/$(VARIANT)/%.log)
 	@$(summarize) $(SHORT_SCENARIOS:%=$(BUILD)/run/$(VARIANT)/%.log)
 
@@ -188,13 +193,13 @@ mutant:
 	@! cmp -s $(REFERENCE_DIR)/$(MUTANT_FILE) $(MUTANT_DIR)/$(MUTANT_FILE) || { echo "mutation did not apply"; exit 1; }
 	diff $(REFERENCE_DIR)/$(MUTANT_FILE) $(MUTANT_DIR)/$(MUTANT_FILE) || true
 	$(MAKE) -f $(TB)/Makefile expectations
-	$(MAKE) -f $(TB)/Makefile $(BUILD)/mutant/short/top_tb RTL_DIR=$(MUTANT_DIR) VARIANT=mutant & \
+	$(MAKE) -f $(TB)/Makefile $(BUILD)/mutant/short/top_tb RTL_DIR=$(MUTANT_DIR) VARIANT=mutant TOOLS_DONE=1 & \
 	    $(MAKE) -f $(TB)/Makefile $(BUILD)/mutant-reference/short/top_tb RTL_DIR=$(REFERENCE_DIR) \
-	    VARIANT=mutant-reference & wait
-	-@$(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=mutant RTL_DIR=$(MUTANT_DIR) \
+	    VARIANT=mutant-reference TOOLS_DONE=1 & wait
+	-@$(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=mutant RTL_DIR=$(MUTANT_DIR) TOOLS_DONE=1 \
 	    $(BUILD)/run/mutant/$(MUTANT_SCENARIO).log & \
 	    $(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=mutant-reference RTL_DIR=$(REFERENCE_DIR) \
-	    $(BUILD)/run/mutant-reference/$(MUTANT_SCENARIO).log & wait
+	    TOOLS_DONE=1 $(BUILD)/run/mutant-reference/$(MUTANT_SCENARIO).log & wait
 	@echo "FAIL lines of the edited design that the unedited one does not have:"
 	@grep '^FAIL' $(BUILD)/run/mutant/$(MUTANT_SCENARIO).log \
 	    | grep -vxF -f <(grep '^FAIL' $(BUILD)/run/mutant-reference/$(MUTANT_SCENARIO).log) | head -20 || true

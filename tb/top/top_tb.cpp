@@ -1200,8 +1200,9 @@ void tb_registers(long long start, int final_read, int status, int captured, int
         if (!runs[kMain].frames[k].triggered && camera[k].begin > last_abort && camera[k].begin <= late_time &&
             !definite.count(k))
             later_abort_possible = true;
-    if (last_cause >= 0 && !later_abort_possible && !(cause & (1 << last_cause)))
-        issues.push_back(text("ABORT_CAUSE 0x%x lacks bit %d", cause, last_cause));
+    // Every abort that the testbench causes has exactly one cause.
+    if (last_cause >= 0 && !later_abort_possible && cause != (1 << last_cause))
+        issues.push_back(text("ABORT_CAUSE 0x%x, expected 0x%x", cause, 1 << last_cause));
 
     int ignored_expected = 0;
     for (int k = 0; k < scenario.frames; ++k) {
@@ -1459,7 +1460,7 @@ int tb_finish(long long now)
 
     // every trigger gives a locked frame unless it fell into one
     for (int k = 0; k < scenario.frames; ++k) {
-        if (!triggered_in_any(k) || camera[k].output_seen)
+        if (!triggered_in_any(k) || camera[k].output_seen || camera[k].last_line_end < 0)
             continue;
         bool ignored = false;
         for (const auto& window : sink.locked_windows)

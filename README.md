@@ -35,6 +35,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Whole design, place and route | not finished; placement estimates miss core, mem and CAM_PCLK | runs/pnr-2.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit 521839f |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms | runs/full-frames-534ad6f.md |
+| Line coverage of rtl/ by the top-level scenarios | 97.4% against 90% | `make -C tb/top coverage` on commit 1d566d1 |
 
 ## Known issues
 
@@ -47,7 +48,7 @@ Each item gives what is missed or not built, and why.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
-8. **Line coverage, the gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. The top-level testbench has a coverage build that was not run to completion.
+8. **The gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. Line coverage of rtl/ from the short-frame scenarios is 97.4% (2,617 of 2,686 lines, `make -C tb/top coverage`), with the band slice lowest at 74.1%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
