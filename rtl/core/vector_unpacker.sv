@@ -15,37 +15,41 @@ module vector_unpacker (
   logic [1:0]  group_words;
   logic [95:0] vectors;
   logic [3:0]  vector_count;
+  logic [2:0]  vector_index;          // next vector of the group to leave
   logic        pop, transfer;
 
   assign in_ready  = group_words != 2'd3;
   assign out_valid = vector_count != 4'd0;
-  assign out_data  = vectors[11:0];
+  assign out_data  = vectors[12*vector_index +: 12];
   assign idle      = group_words == 2'd0 && vector_count == 4'd0;
   assign pop       = out_valid && out_ready;
   assign transfer  = group_words == 2'd3 && (vector_count == 4'd0 || (vector_count == 4'd1 && pop));
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready)
-      group[32*group_words +: 32] <= in_data;
+    for (int w = 0; w < 3; w++)
+      if (in_valid && in_ready && group_words == 2'(w))
+        group[32*w +: 32] <= in_data;
     if (transfer)
       vectors <= group;
-    else if (pop)
-      vectors <= vectors >> 12;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       group_words  <= '0;
       vector_count <= '0;
+      vector_index <= '0;
     end else begin
       if (transfer)
         group_words <= '0;
       else if (in_valid && in_ready)
         group_words <= group_words + 1'b1;
-      if (transfer)
+      if (transfer) begin
         vector_count <= 4'd8;
-      else if (pop)
+        vector_index <= '0;
+      end else if (pop) begin
         vector_count <= vector_count - 1'b1;
+        vector_index <= vector_index + 1'b1;
+      end
     end
   end
 

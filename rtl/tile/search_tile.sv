@@ -460,7 +460,7 @@ module search_tile #(
         end
     end
 
-    tile_lutram #(.DEPTH(CRS_DEPTH), .WIDTH(11)) u_coarse (
+    tile_ram #(.DEPTH(CRS_DEPTH), .WIDTH(11), .OUTPUT(1)) u_coarse (
         .clk          (core_clk),
         .write_enable (crs_write),
         .write_address(CRS_AW'(row_base_320(3'(crs_row % 10'(CRS_SLOTS))) >> 1) + CRS_AW'(crs_col)),
@@ -503,7 +503,7 @@ module search_tile #(
     logic [8:0]  upper_read_col;
     logic [10:0] upper_read_data;
 
-    tile_lutram #(.DEPTH(320), .WIDTH(11)) u_upper (
+    tile_ram #(.DEPTH(320), .WIDTH(11), .OUTPUT(1)) u_upper (
         .clk          (core_clk),
         .write_enable (upper_write),
         .write_address(upper_write_col),
@@ -583,7 +583,7 @@ module search_tile #(
     logic               p_fit;            // 1 <= p_x <= stripe
     logic [1:0]         p_edge;
     bounds_t            p_bounds;
-    logic [10:0]        q_upper, q_left, q_coarse;
+    logic [10:0]        q_left;
     logic signed [5:0]  s_u [5];
     logic signed [4:0]  s_v [5];
     logic [10:0]        p_col  [5];
@@ -649,13 +649,16 @@ module search_tile #(
         end
     end
 
-    // The temporal read starts in slot 1 from the decision registers, because the RAM takes two cycles. Only a
-    // continuing row uses the value.
-    assign tmp_read_address = TMP_AW'(row_base_320(3'(tmp_map[d_row[2:0]]))) + TMP_AW'(d_next_step[8:0] - 9'(WARM));
+    // The temporal, coarse and upper reads start in slot 1 from the decision registers, because the block RAMs
+    // take two cycles. Only a continuing row uses the values.
+    logic [8:0] seed_read_x;
 
-    // other seed reads in slot 2
-    assign crs_read_address = CRS_AW'(row_base_320(3'(p_row[9:1] % 9'(CRS_SLOTS))) >> 1) + CRS_AW'(p_x[8:1]);
-    assign upper_read_col   = p_x[8:0];
+    assign seed_read_x      = d_next_step[8:0] - 9'(WARM);
+    assign tmp_read_address = TMP_AW'(row_base_320(3'(tmp_map[d_row[2:0]]))) + TMP_AW'(seed_read_x);
+    assign crs_read_address = CRS_AW'(row_base_320(3'(d_row[9:1] % 9'(CRS_SLOTS))) >> 1) + CRS_AW'(seed_read_x[8:1]);
+    assign upper_read_col   = seed_read_x;
+
+    // left seed read in slot 2
     assign left_read_row    = p_row[5:0];
 
     always_ff @(posedge core_clk) begin
@@ -669,9 +672,7 @@ module search_tile #(
     always_ff @(posedge core_clk) begin
         if (slot == 3'd2) begin
             logic signed [10:0] store;
-            q_upper      <= upper_read_data;
             q_left       <= left_read_data;
-            q_coarse     <= crs_read_data;
             p_bounds     <= bounds_of(p_xa, p_row);
             p_edge       <= {p_xa == width_m1, p_xa == 11'd0};
             for (int i = 0; i < 7; i++) begin
@@ -695,10 +696,10 @@ module search_tile #(
             raw_v[0] = '0;
             raw_u[1] = use_temporal ? 8'(signed'(tmp_read_data[5:0])) : '0;
             raw_v[1] = use_temporal ? 7'(signed'(tmp_read_data[10:6])) : '0;
-            raw_u[2] = lvl != 2'd2 ? 8'(signed'(q_coarse[5:0])) <<< 1 : '0;
-            raw_v[2] = lvl != 2'd2 ? 7'(signed'(q_coarse[10:6])) <<< 1 : '0;
-            raw_u[3] = p_row != 10'd0 ? 8'(signed'(q_upper[5:0])) : '0;
-            raw_v[3] = p_row != 10'd0 ? 7'(signed'(q_upper[10:6])) : '0;
+            raw_u[2] = lvl != 2'd2 ? 8'(signed'(crs_read_data[5:0])) <<< 1 : '0;
+            raw_v[2] = lvl != 2'd2 ? 7'(signed'(crs_read_data[10:6])) <<< 1 : '0;
+            raw_u[3] = p_row != 10'd0 ? 8'(signed'(upper_read_data[5:0])) : '0;
+            raw_v[3] = p_row != 10'd0 ? 7'(signed'(upper_read_data[10:6])) : '0;
             raw_u[4] = TILE > 0 ? 8'(signed'(q_left[5:0])) : '0;
             raw_v[4] = TILE > 0 ? 7'(signed'(q_left[10:6])) : '0;
             for (int g = 0; g < 5; g++) begin
