@@ -11,7 +11,7 @@ ECP5_MODELS := tb/models/ecp5_io_cells.sv tb/models/ecp5_clock_cells.sv
 
 # Rewrites the hash file $@ only when the content of the listed files has changed, so that
 # the stages behind it are redone on content and never on dates.
-hash = @mkdir -p $(@D); sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new; \
+hash = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 
@@ -19,7 +19,7 @@ hash = @mkdir -p $(@D); sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new; \
 	out-tb core-tb top-tb-ci top-tb-full scenes-short accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-CI_STAGES := model-tests pins flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check timing-check-test lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
 ci: $(CI_STAGES)
 
 print-ci-stages:
@@ -89,17 +89,21 @@ top-tb-full: model
 # SYNTHESIS
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+SYNTH_SCRIPT = read_verilog -lib +/ecp5/cells_sim.v; \
+	read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(RTL) --top $(SYNTH_TOP); \
+	synth_ecp5 $(SYNTH_FLAGS) -json $(BUILD)/synth/flow_top.json.part; \
+	tee -o $(BUILD)/synth/stat.txt stat -top $(SYNTH_TOP)
+
+# The script text is hashed with the sources, so that a change of the synthesis settings redoes it
+# and a change elsewhere in the flow does not.
 $(BUILD)/hash/synth: FORCE
-	$(call hash,$(RTL) synth/ecp5_carry_bb.v synth/flow.mk Makefile)
+	$(call hash,$(RTL) synth/ecp5_carry_bb.v,$(SYNTH_SCRIPT))
 
 synth: $(BUILD)/synth/flow_top.json
 
 $(BUILD)/synth/flow_top.json: $(BUILD)/hash/synth
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
-		read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(RTL) --top $(SYNTH_TOP); \
-		synth_ecp5 $(SYNTH_FLAGS) -json $@.part; \
-		tee -o $(@D)/stat.txt stat -top $(SYNTH_TOP)"
+	yosys -q -l $(@D)/yosys.log -p "$(SYNTH_SCRIPT)"
 	mv -f $@.part $@
 
 # PACK (CI): the whole design packed for the device, without placement
@@ -114,19 +118,24 @@ $(BUILD)/hash/pnr: $(BUILD)/synth/flow_top.json FORCE
 	$(call hash,$(BUILD)/synth/flow_top.json constraints/flow.lpf synth/flow.mk)
 
 pnr: $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/report.json)
-	python3 scripts/check_flow.py $(addprefix --report ,$^)
+	status=0; python3 scripts/check_flow.py $(addprefix --report ,$^) || status=1; \
+	for seed in $(PNR_SEEDS); do run=$(BUILD)/pnr/seed-$$seed; \
+		python3 scripts/check_timing.py --report $$run/report.json --sdf $$run/routed.sdf \
+			--netlist $$run/routed.json --log $$run/nextpnr.log > $$run/timing.txt || status=1; \
+		tail -3 $$run/timing.txt; done; exit $$status
 
 $(BUILD)/pnr/seed-%/report.json: $(BUILD)/hash/pnr
 	@mkdir -p $(@D)
 	rm -f $@
 	-nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/flow_top.json \
 		--lpf constraints/flow.lpf --textcfg $(@D)/flow_top.config --report $(@D)/report.part.json \
-		--placed-svg $(@D)/placed.svg \
+		--detailed-timing-report --sdf $(@D)/routed.sdf --write $(@D)/routed.json \
 		--log $(@D)/nextpnr.log --quiet
 	test -f $(@D)/report.part.json || { tail -20 $(@D)/nextpnr.log; exit 1; }
 	mv -f $(@D)/report.part.json $@
 	if [ "$*" = "$(COMMITTED_SEED)" ] && [ -f $(@D)/flow_top.config ]; then \
 		ecppack --compress $(@D)/flow_top.config $(@D)/flow_top.bit; fi
+	python3 scripts/placement_map.py $(@D)/routed.json $(@D)/placement.png
 
 # OUT-OF-CONTEXT UNIT TIMING
 ooc:
@@ -137,5 +146,10 @@ ooc:
 # PLANTED FAULTS
 mutants:
 	python3 scripts/mutants.py run
+
+# TIMING CHECKS
+.PHONY: timing-check-test
+timing-check-test:
+	python3 scripts/check_timing.py --self-test --work $(BUILD)/timing
 
 FORCE:
