@@ -60,7 +60,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - Estimate corrected. The design is neither padded nor cut toward the customer's 46,000.
      - Synthesis of each unit against its estimate, recorded in runs/
-     - Recorded in runs/pnr-1.md and runs/pnr-2.md. The design is above its estimate
+     - Recorded per unit in runs/area-3.md. The design is above its estimate, mostly in the tiles' local logic
    * - R9
      - Write data on mem_clk and read capture on a shifted clock in one DQ I/O cell need two clocks, which the cell does not have.
      - Serious
@@ -106,6 +106,6 @@ The plan was worked through with concrete cases before design, and again later. 
    * - R16
      - The first whole-design synthesis needs 96,605 of the 83,640 logic cells, because the search tile is near 21,000 cells against about 12,400 in the estimate.
      - Fatal
-     - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted.
+     - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted. The upper and coarse seed stores moved to block RAM and the vector unpacker reads by index.
      - Pack step of the whole design in CI, full place and route
-     - 81,299 cells (97%) in runs/pnr-2.md, still too full to route comfortably
+     - 75,740 cells (90%) and 193 block RAMs in runs/area-3.md, still above the estimate
