@@ -100,23 +100,25 @@ module band_slice #(
       row_phase_table[3 * sum +: 3] = 3'(ring_row_of(sum) % 5);
   endfunction
 
-  // Ring row r starts at address (r / 5) * 44 of its row bank.
-  function automatic logic [128*9-1:0] row_slot_table();
+  // Ring row r lies in slot r / 5 of its row bank, which starts at address 44 times the slot.
+  function automatic logic [128*4-1:0] row_slot_table();
     for (int sum = 0; sum < 128; sum++)
-      row_slot_table[9 * sum +: 9] = 9'(ring_row_of(sum) / 5 * 44);
+      row_slot_table[4 * sum +: 4] = 4'(ring_row_of(sum) / 5);
   endfunction
 
-  function automatic logic [128*9-1:0] row_base_table(int b);
-    for (int sum = 0; sum < 128; sum++) begin
-      int ring_row = ring_row_of(sum);
-      int offset   = (b - ring_row % 5 + 7) % 5 - 2;
-      row_base_table[9 * sum +: 9] = 9'(((ring_row + offset + RING_ROWS) % RING_ROWS) / 5 * 44);
-    end
+  // Bank b holds the slot below the center row when b > phase + 2, and the slot above when
+  // b < phase - 2.
+  function automatic logic [128*5-1:0] row_wrap_table(int step);
+    for (int sum = 0; sum < 128; sum++)
+      for (int b = 0; b < 5; b++) begin
+        int phase = ring_row_of(sum) % 5;
+        row_wrap_table[5 * sum + b] = step < 0 ? b > phase + 2 : b + 2 < phase;
+      end
   endfunction
 
-  function automatic logic [128*3-1:0] row_select_table(int i);
-    for (int sum = 0; sum < 128; sum++)
-      row_select_table[3 * sum +: 3] = 3'((ring_row_of(sum) % 5 + i + 3) % 5);
+  function automatic logic [16*9-1:0] slot_base_table(int step);
+    for (int slot = 0; slot < 16; slot++)
+      slot_base_table[9 * slot +: 9] = 9'((slot + step + RING_ROWS / 5) % (RING_ROWS / 5) * 44);
   endfunction
 
   function automatic logic [128*9-1:0] column_part_table(int k);
@@ -131,9 +133,19 @@ module band_slice #(
     end
   endfunction
 
-  function automatic logic [128*4-1:0] column_select_table(int j);
+  function automatic logic [8*3-1:0] row_select_table(int i);
+    for (int phase = 0; phase < 8; phase++)
+      row_select_table[3 * phase +: 3] = 3'((phase + i + 3) % 5);
+  endfunction
+
+  function automatic logic [16*4-1:0] column_select_table(int j);
+    for (int phase = 0; phase < 16; phase++)
+      column_select_table[4 * phase +: 4] = 4'((phase + j + 7) % 9);
+  endfunction
+
+  function automatic logic [128*4-1:0] column_phase_table();
     for (int sum = 0; sum < 128; sum++)
-      column_select_table[4 * sum +: 4] = 4'((sum % 9 + j + 7) % 9);
+      column_phase_table[4 * sum +: 4] = 4'(sum % 9);
   endfunction
 
   // Indexed by {level, h} with col = 64 h + l, giving 7 h - word_first / 3.
@@ -159,8 +171,14 @@ module band_slice #(
 
   localparam logic [16*7-1:0]  ROW_HIGH      = row_high_table();
   localparam logic [128*3-1:0] ROW_PHASE     = row_phase_table();
-  localparam logic [128*9-1:0] ROW_SLOT      = row_slot_table();
+  localparam logic [128*4-1:0] ROW_SLOT      = row_slot_table();
+  localparam logic [128*5-1:0] ROW_BELOW     = row_wrap_table(-1);
+  localparam logic [128*5-1:0] ROW_ABOVE     = row_wrap_table(1);
+  localparam logic [16*9-1:0]  SLOT_BASE     = slot_base_table(0);
+  localparam logic [16*9-1:0]  SLOT_BELOW    = slot_base_table(-1);
+  localparam logic [16*9-1:0]  SLOT_ABOVE    = slot_base_table(1);
   localparam logic [128*9-1:0] COLUMN_HIGH   = column_high_table();
+  localparam logic [128*4-1:0] COLUMN_PHASE  = column_phase_table();
   localparam logic [32*9-1:0]  WORD_HIGH     = word_high_table();
   localparam logic [128*7-1:0] WORD_PART     = word_part_table();
 
@@ -201,7 +219,7 @@ module band_slice #(
   logic          w2_valid;
   logic          w2_last;
   logic [9:0]    w2_row;
-  logic [8:0]    w2_base;
+  logic [3:0]    w2_slot;
   logic [8:0]    w2_column;
   logic [2:0]    w2_row_bank;
   logic [1:0]    w2_column_bank;
@@ -211,7 +229,7 @@ module band_slice #(
     w2_valid       <= !core_rst && !start && w1_valid;
     w2_last        <= w1_last;
     w2_row         <= w1_row;
-    w2_base        <= ROW_SLOT[9 * w1_row_sum +: 9];
+    w2_slot        <= ROW_SLOT[4 * w1_row_sum +: 4];
     w2_column      <= w1_column;
     w2_row_bank    <= ROW_PHASE[3 * w1_row_sum +: 3];
     w2_column_bank <= w1_word_part[6:5];
@@ -233,7 +251,7 @@ module band_slice #(
                                 w2_row_bank == 3'(b) && w2_column_bank == 2'(k);
     w3_last    <= !core_rst && !start && w2_valid && w2_last;
     w3_row     <= w2_row;
-    w3_address <= w2_base + w2_column;
+    w3_address <= SLOT_BASE[9 * w2_slot +: 9] + w2_column;
     w3_data    <= w2_data;
   end
 
@@ -245,25 +263,44 @@ module band_slice #(
   end
 
   // FETCH STAGE 1, SPLIT ROW AND COLUMN
+  // The ring slot and phase of the row and the descriptor slot of the column are looked up ahead
+  // of the input register, so that each bank address and select of stage 1 depends on a few
+  // register bits.
+  logic [6:0]    fetch_row_sum;
+  logic [6:0]    fetch_col_sum;
+
+  always_comb begin
+    fetch_row_sum = ROW_HIGH[7 * fetch_row[9:6] +: 7] + 7'(fetch_row[5:0]);
+    fetch_col_sum = 7'(fetch_col[10:6]) + 7'(fetch_col[5:0]);
+  end
+
   logic          f1_valid;
   logic [9:0]    f1_row;
   logic [10:0]   f1_col;
+  logic [3:0]    f1_row_slot;
+  logic [2:0]    f1_row_phase;
+  logic [4:0]    f1_slot_below;       // row bank b reads the slot below the center row
+  logic [4:0]    f1_slot_above;
+  logic [6:0]    f1_col_sum;
+  logic [3:0]    f1_col_phase;        // column mod 9
 
   always_ff @(posedge core_clk) begin
-    f1_valid <= !core_rst && fetch_valid;
-    f1_row   <= fetch_row;
-    f1_col   <= fetch_col;
+    f1_valid      <= !core_rst && fetch_valid;
+    f1_row        <= fetch_row;
+    f1_col        <= fetch_col;
+    f1_row_slot   <= ROW_SLOT[4 * fetch_row_sum +: 4];
+    f1_row_phase  <= ROW_PHASE[3 * fetch_row_sum +: 3];
+    f1_slot_below <= ROW_BELOW[5 * fetch_row_sum +: 5];
+    f1_slot_above <= ROW_ABOVE[5 * fetch_row_sum +: 5];
+    f1_col_sum    <= fetch_col_sum;
+    f1_col_phase  <= COLUMN_PHASE[4 * fetch_col_sum +: 4];
   end
 
-  logic [6:0]    f1_row_sum;
-  logic [6:0]    f1_col_sum;
   logic [8:0]    f1_high;
   logic          top0, top1, bottom0, bottom1;
   logic          left0, left1, right0, right1;
 
   always_comb begin
-    f1_row_sum = ROW_HIGH[7 * f1_row[9:6] +: 7] + 7'(f1_row[5:0]);
-    f1_col_sum = 7'(f1_col[10:6]) + 7'(f1_col[5:0]);
     f1_high    = COLUMN_HIGH[9 * {level_index, f1_col[10:6]} +: 9];
 
     top0    = f1_row == 10'd0;
@@ -285,11 +322,17 @@ module band_slice #(
   always_ff @(posedge core_clk)
     s2_valid <= !core_rst && f1_valid;
 
-  // Row bank b reads the one of rows row-2 .. row+2 that lies in it.
+  // Row bank b reads the one of rows row-2 .. row+2 that lies in it. That row is in the slot of
+  // the center row, or in the slot below or above it when the bank number wraps past the phase.
   for (genvar b = 0; b < 5; b++) begin : g_row_base
-    localparam logic [128*9-1:0] BASE = row_base_table(b);
-    always_ff @(posedge core_clk)
-      s2_base[b] <= BASE[9 * f1_row_sum +: 9];
+    always_ff @(posedge core_clk) begin
+      if (f1_slot_below[b])
+        s2_base[b] <= SLOT_BELOW[9 * f1_row_slot +: 9];
+      else if (f1_slot_above[b])
+        s2_base[b] <= SLOT_ABOVE[9 * f1_row_slot +: 9];
+      else
+        s2_base[b] <= SLOT_BASE[9 * f1_row_slot +: 9];
+    end
   end
 
   // A bank that no clamped window row uses is not read. Near the top of the image those
@@ -312,14 +355,14 @@ module band_slice #(
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_row_select
-    localparam logic [128*3-1:0] SELECT = row_select_table(i);
+    localparam logic [8*3-1:0] SELECT = row_select_table(i);
     always_ff @(posedge core_clk) begin
       if ((i == 0 && (top0 || top1)) || (i == 1 && top0))
         s2_row_select[i] <= 3'd0;
       else if ((i == 4 && (bottom0 || bottom1)) || (i == 3 && bottom0))
         s2_row_select[i] <= 3'd4;
       else
-        s2_row_select[i] <= SELECT[3 * f1_row_sum +: 3];
+        s2_row_select[i] <= SELECT[3 * f1_row_phase +: 3];
     end
   end
 
@@ -332,14 +375,14 @@ module band_slice #(
 
   // Window column j takes descriptor slot (col + j - 2) mod 9 of the row, clamped.
   for (genvar j = 0; j < 5; j++) begin : g_column_select
-    localparam logic [128*4-1:0] SELECT = column_select_table(j);
+    localparam logic [16*4-1:0] SELECT = column_select_table(j);
     always_ff @(posedge core_clk) begin
       if ((j == 0 && (left0 || left1)) || (j == 1 && left0))
         s2_column_select[j] <= 4'd0;
       else if ((j == 4 && (right0 || right1)) || (j == 3 && right0))
         s2_column_select[j] <= geo.edge_slot;
       else
-        s2_column_select[j] <= SELECT[4 * f1_col_sum +: 4];
+        s2_column_select[j] <= SELECT[4 * f1_col_phase +: 4];
     end
   end
 

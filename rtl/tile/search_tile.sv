@@ -118,12 +118,10 @@ module search_tile #(
     } node_t;
 
     typedef struct packed {
-        logic signed [5:0] u;
-        logic signed [4:0] v;
-        logic [10:0]       colnext;
-        logic [10:0]       colw;
-        logic [9:0]        row;
-    } cand_t;
+        logic [7:0]        cost;
+        logic [1:0]        dv;             // offset plus one
+        logic [1:0]        du;
+    } entry_t;
 
     typedef struct packed {
         logic signed [5:0] umin;
@@ -142,13 +140,16 @@ module search_tile #(
     } context_t;
 
 
-    function automatic node_t pick(input node_t first, input node_t second);
+    function automatic entry_t pick(input entry_t first, input entry_t second);
         return second.cost < first.cost ? second : first;
     endfunction
 
-    // Constant multiples are written as shifts, so that synthesis does not spend DSP blocks on them.
+    // Constant multiples are a lookup or a sum of shifts, so that synthesis does not spend DSP blocks on them.
     function automatic logic [LUMA_AW-1:0] luma_base(input logic [2:0] ring_slot);
-        return LUMA_AW'({ring_slot, 6'b0}) + LUMA_AW'({ring_slot, 4'b0}) + LUMA_AW'({ring_slot, 1'b0});
+        for (int k = 0; k < 8; k++)
+            if (ring_slot == 3'(k))
+                return LUMA_AW'(k * STORE_WORDS);
+        return '0;
     endfunction
 
     function automatic logic [10:0] row_base_320(input logic [2:0] ring_slot);
@@ -156,7 +157,7 @@ module search_tile #(
     endfunction
 
     // Minimum of four with ties to the first, from six compares that run in parallel.
-    function automatic node_t pick4(input node_t n0, input node_t n1, input node_t n2, input node_t n3);
+    function automatic entry_t pick4(input entry_t n0, input entry_t n1, input entry_t n2, input entry_t n3);
         logic l10, l20, l30, l21, l31, l32;
         l10 = n1.cost < n0.cost;
         l20 = n2.cost < n0.cost;
@@ -173,6 +174,11 @@ module search_tile #(
         return n3;
     endfunction
 
+    // A clamped offset takes the center, index 1.
+    function automatic logic [1:0] offset_index(input logic [1:0] index, input logic at_min, input logic at_max);
+        return (index == 2'd0 && at_min) || (index == 2'd2 && at_max) ? 2'd1 : index;
+    endfunction
+
     function automatic logic [7:0] absdiff(input logic [7:0] a, input logic [7:0] b);
         return a > b ? a - b : b - a;
     endfunction
@@ -181,7 +187,6 @@ module search_tile #(
     logic [1:0]  lvl;
     logic        use_temporal;
     logic [12:0] threshold;
-    logic [10:0] width;
     logic [9:0]  height;
     logic [8:0]  stripe;
     logic [10:0] x0;
@@ -189,7 +194,13 @@ module search_tile #(
     logic [4:0]  range_y;
     logic [9:0]  step_count;              // WARM + stripe + 1
     logic [10:0] width_m1;
+    logic [10:0] width_m2;
     logic [9:0]  height_m1;
+    logic [10:0] column_mask;             // columns below range_x have these bits clear
+    logic [9:0]  row_mask;
+    logic [10:0] right_limit;             // width - range_x
+    logic [9:0]  bottom_limit;            // height - range_y
+    logic [9:0]  read_row_limit [4:6];    // height - 1 - (i - 3) for luma read row i
     logic [8:0]  cur_word_offset;         // stream word of store word 1
     logic [8:0]  store_low, store_high;   // store columns that hold image pixels
     logic [8:0]  cur_last_word;
@@ -198,10 +209,16 @@ module search_tile #(
         if (core_rst || start) begin
             logic [1:0] next_level;
             next_level = core_rst ? 2'd0 : level == 2'd3 ? 2'd2 : level;
-            width      <= 11'd1280 >> next_level;
             height     <= 10'(HEIGHT0) >> next_level;
             width_m1   <= (11'd1280 >> next_level) - 11'd1;
+            width_m2   <= (11'd1280 >> next_level) - 11'd2;
             height_m1  <= (10'(HEIGHT0) >> next_level) - 10'd1;
+            column_mask  <= ~((11'd32 >> next_level) - 11'd1);
+            row_mask     <= ~((10'd16 >> next_level) - 10'd1);
+            right_limit  <= (11'd1280 >> next_level) - (11'd32 >> next_level);
+            bottom_limit <= (10'(HEIGHT0) >> next_level) - (10'd16 >> next_level);
+            for (int i = 4; i < 7; i++)
+                read_row_limit[i] <= (10'(HEIGHT0) >> next_level) - 10'(i - 2);
             stripe     <= 9'd320 >> next_level;
             x0         <= 11'(TILE * 320) >> next_level;
             range_x    <= 6'd32 >> next_level;
@@ -214,19 +231,14 @@ module search_tile #(
         end
     end
 
+    // The search range is a power of two, so the near-edge tests are masks, and the far-edge tests compare
+    // against limits set at start. Only the low bits of the distances to the edges are kept.
     function automatic bounds_t bounds_of(input logic [10:0] xa, input logic [9:0] y);
-        logic signed [12:0] column, row, right, bottom, rx, ry;
         bounds_t b;
-        column = 13'(xa);
-        row    = 13'(y);
-        rx     = 13'(range_x);
-        ry     = 13'(range_y);
-        right  = 13'(width) - 13'sd1 - column;
-        bottom = 13'(height) - 13'sd1 - row;
-        b.umin = 6'(column < rx ? -column : -rx);
-        b.umax = 6'(right < rx - 13'sd1 ? right : rx - 13'sd1);
-        b.vmin = 5'(row < ry ? -row : -ry);
-        b.vmax = 5'(bottom < ry - 13'sd1 ? bottom : ry - 13'sd1);
+        b.umin = (xa & column_mask) == '0 ? -6'(xa) : -6'(range_x);
+        b.umax = xa > right_limit ? 6'(width_m1 - xa) : 6'(range_x) - 6'sd1;
+        b.vmin = (y & row_mask) == '0 ? -5'(y) : -5'(range_y);
+        b.vmax = y > bottom_limit ? 5'(height_m1 - y) : 5'(range_y) - 5'sd1;
         return b;
     endfunction
 
@@ -581,15 +593,10 @@ module search_tile #(
     logic [10:0]        p_xa;
     logic               p_pixel;          // 0 <= p_x < stripe
     logic               p_fit;            // 1 <= p_x <= stripe
-    logic [1:0]         p_edge;
     bounds_t            p_bounds;
+    logic               p_top;            // row 0, no upper seed
     logic [10:0]        q_left;
-    logic signed [5:0]  s_u [5];
-    logic signed [4:0]  s_v [5];
-    logic [10:0]        p_col  [5];
-    logic [9:0]         p_frow [5];
-    logic [9:0]         p_read_rows [7];
-    logic [LUMA_AW-1:0] p_read_base [7];
+    logic [3:0]         p_read_rows [7];  // ring index bits of rows y-3 .. y+3, clamped to the image
     logic [6:0]         p_read_word;
     logic [1:0]         p_read_byte;
 
@@ -674,12 +681,12 @@ module search_tile #(
             logic signed [10:0] store;
             q_left       <= left_read_data;
             p_bounds     <= bounds_of(p_xa, p_row);
-            p_edge       <= {p_xa == width_m1, p_xa == 11'd0};
-            for (int i = 0; i < 7; i++) begin
-                int r;
-                r = int'(p_row) + i - 3;
-                p_read_rows[i] <= r < 0 ? 10'd0 : r > int'(height_m1) ? height_m1 : 10'(r);
-            end
+            p_top        <= p_row == 10'd0;
+            for (int i = 0; i < 3; i++)
+                p_read_rows[i] <= p_row[9:2] == '0 && p_row[1:0] < 2'(3 - i) ? 4'd0 : 4'(p_row) - 4'(3 - i);
+            p_read_rows[3] <= 4'(p_row);
+            for (int i = 4; i < 7; i++)
+                p_read_rows[i] <= p_row > read_row_limit[i] ? 4'(height_m1) : 4'(p_row) + 4'(i - 3);
             // store column of image column x + 5, clamped to the image and to the store
             store = p_x + 11'sd9;
             store = store < 11'(store_low) ? 11'(store_low) : store > 11'(store_high) ? 11'(store_high) : store;
@@ -688,55 +695,62 @@ module search_tile #(
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (slot == 3'd3) begin
-            logic signed [7:0] raw_u [5];
-            logic signed [6:0] raw_v [5];
-            raw_u[0] = '0;
-            raw_v[0] = '0;
-            raw_u[1] = use_temporal ? 8'(signed'(tmp_read_data[5:0])) : '0;
-            raw_v[1] = use_temporal ? 7'(signed'(tmp_read_data[10:6])) : '0;
-            raw_u[2] = lvl != 2'd2 ? 8'(signed'(crs_read_data[5:0])) <<< 1 : '0;
-            raw_v[2] = lvl != 2'd2 ? 7'(signed'(crs_read_data[10:6])) <<< 1 : '0;
-            raw_u[3] = p_row != 10'd0 ? 8'(signed'(upper_read_data[5:0])) : '0;
-            raw_v[3] = p_row != 10'd0 ? 7'(signed'(upper_read_data[10:6])) : '0;
-            raw_u[4] = TILE > 0 ? 8'(signed'(q_left[5:0])) : '0;
-            raw_v[4] = TILE > 0 ? 7'(signed'(q_left[10:6])) : '0;
-            for (int g = 0; g < 5; g++) begin
-                s_u[g] <= raw_u[g] < 8'(p_bounds.umin) ? p_bounds.umin
-                        : raw_u[g] > 8'(p_bounds.umax) ? p_bounds.umax : 6'(raw_u[g]);
-                s_v[g] <= raw_v[g] < 7'(p_bounds.vmin) ? p_bounds.vmin
-                        : raw_v[g] > 7'(p_bounds.vmax) ? p_bounds.vmax : 5'(raw_v[g]);
+    // SEED CLAMP
+    // One clamp and one adder serve the groups in turn. The seeds are clamped in slots 3 (temporal), 4 (coarse),
+    // 5 (upper) and 0 (left), and the zero group is a clamp reset in slot 2. The sums pass two registers and
+    // reach the fetch in slots 0, 1, 2, 3 and 5.
+    logic signed [7:0]  seed_u;
+    logic signed [6:0]  seed_v;
+    logic signed [5:0]  s_u;
+    logic signed [4:0]  s_v;
+    logic [10:0]        seed_col [2];
+    logic [9:0]         seed_row [2];
+
+    always_comb begin
+        case (slot)
+            3'd3: begin
+                seed_u = use_temporal ? 8'(signed'(tmp_read_data[5:0])) : '0;
+                seed_v = use_temporal ? 7'(signed'(tmp_read_data[10:6])) : '0;
             end
-            for (int i = 0; i < 7; i++)
-                p_read_base[i] <= luma_base(luma_map[p_read_rows[i][3:0]]);
-        end
+            3'd4: begin
+                seed_u = lvl != 2'd2 ? 8'(signed'(crs_read_data[5:0])) <<< 1 : '0;
+                seed_v = lvl != 2'd2 ? 7'(signed'(crs_read_data[10:6])) <<< 1 : '0;
+            end
+            3'd5: begin
+                seed_u = !p_top ? 8'(signed'(upper_read_data[5:0])) : '0;
+                seed_v = !p_top ? 7'(signed'(upper_read_data[10:6])) : '0;
+            end
+            default: begin
+                seed_u = TILE > 0 ? 8'(signed'(q_left[5:0])) : '0;
+                seed_v = TILE > 0 ? 7'(signed'(q_left[10:6])) : '0;
+            end
+        endcase
     end
 
     always_ff @(posedge core_clk) begin
-        if (slot == 3'd4)
-            for (int g = 0; g < 5; g++) begin
-                p_col[g]  <= p_xa + 11'(s_u[g]);
-                p_frow[g] <= p_row + 10'(s_v[g]);
-            end
+        if (slot == 3'd2) begin
+            s_u <= '0;
+            s_v <= '0;
+        end else begin
+            s_u <= seed_u < 8'(p_bounds.umin) ? p_bounds.umin
+                 : seed_u > 8'(p_bounds.umax) ? p_bounds.umax : 6'(seed_u);
+            s_v <= seed_v < 7'(p_bounds.vmin) ? p_bounds.vmin
+                 : seed_v > 7'(p_bounds.vmax) ? p_bounds.vmax : 5'(seed_v);
+        end
+        seed_col[0] <= p_xa + 11'(s_u);
+        seed_row[0] <= p_row + 10'(s_v);
+        seed_col[1] <= seed_col[0];
+        seed_row[1] <= seed_row[0];
     end
 
     // CONTEXT COMMIT
     logic               plan_pixel;
     logic               plan_fit;
     logic               plan_first;       // first pixel, left seed from the plan
-    logic [1:0]         plan_edge;        // pixel x at the left or right image edge
-    logic [1:0]         plan_edge_fit;    // pixel x-1 at the left or right image edge
     logic signed [10:0] plan_x;
     logic [10:0]        plan_xa;
     logic [9:0]         plan_row;
-    logic [10:0]        plan_col  [5];
-    logic [9:0]         plan_frow [5];
     bounds_t            plan_bounds;
-    logic [6:0]         read_odd;
-    logic [LUMA_AW-1:0] read_base [7];
-    logic [6:0]         read_word;
-    logic [1:0]         read_byte;
 
     always_ff @(posedge core_clk) begin
         if (core_rst || start) begin
@@ -768,18 +782,7 @@ module search_tile #(
             plan_xa         <= p_xa;
             plan_row        <= p_row;
             plan_first      <= p_x == 11'sd0;
-            plan_edge       <= p_edge;
-            plan_edge_fit   <= {p_xa == width, p_xa == 11'd1};
             plan_bounds     <= p_bounds;
-            for (int i = 0; i < 7; i++)
-                read_odd[i] <= p_read_rows[i][0];
-            read_base       <= p_read_base;
-            read_word       <= p_read_word;
-            read_byte       <= p_read_byte;
-            for (int g = 0; g < 5; g++) begin
-                plan_col[g]  <= p_col[g];
-                plan_frow[g] <= p_frow[g];
-            end
         end
     end
 
@@ -810,6 +813,12 @@ module search_tile #(
                 updated.luma[5*i+4] = next_column[i];
             end
             updated.desc   = {census_new, active.desc[3:1]};
+            // Columns outside the image take the edge column, so the block needs no edge select. Column -1 is
+            // replaced when column 0 arrives, and column width by column width - 1.
+            if (TILE == 0 && plan_x == -11'sd2)
+                updated.desc[2] = census_new;
+            if (TILE == 3 && plan_x == 11'(stripe) - 11'd2)
+                updated.desc[3] = active.desc[3];
             updated.hist_h = {h_new, active.hist_h[2:1]};
             updated.hist_v = {v_new, active.hist_v[3:1]};
             updated.tex    = {texture_new, active.tex[2:1]};
@@ -822,41 +831,42 @@ module search_tile #(
 
     // LUMA COLUMN READS
     // The RAM takes two cycles, so the first two row pairs of a column are read in slots 4 and 5 of the period
-    // before, from the preparation registers.
-    logic        read_issue, read_early;
+    // before. The ring slots of a pair are looked up in the slot ahead of its read, from the preparation
+    // registers, which hold until slot 2.
+    logic        read_issue;
     logic [1:0]  read_pair;
-    logic        odd_a, odd_b;
-    logic [LUMA_AW-1:0] base_a, base_b;
-    logic [6:0]  word_now;
-    logic [1:0]  byte_now;
+    logic [1:0]  lookup_pair;             // pair read in the next slot
+    logic        pair_odd [2];            // first and second row of the pair
+    logic [LUMA_AW-1:0] pair_base [2];
     logic        read_issue_q [2];
     logic [1:0]  read_pair_q [2];
     logic [1:0]  read_byte_q [2];
     logic        read_even_a_q [2], read_even_b_q [2];
 
-    always_comb begin
+    always_ff @(posedge core_clk) begin
         logic [2:0] a, b;
+        lookup_pair <= slot == 3'd2 ? 2'd0 : slot == 3'd3 ? 2'd1 : slot == 3'd4 ? 2'd2 : 2'd3;
+        a = {lookup_pair, 1'b0};
+        b = lookup_pair == 2'd3 ? a : a + 3'd1;
+        pair_odd[0]  <= p_read_rows[a][0];
+        pair_odd[1]  <= p_read_rows[b][0];
+        pair_base[0] <= luma_base(luma_map[p_read_rows[a]]);
+        pair_base[1] <= luma_base(luma_map[p_read_rows[b]]);
+    end
+
+    always_comb begin
         read_issue = slot != 3'd2 && slot != 3'd3;
-        read_early = slot == 3'd4 || slot == 3'd5;
         read_pair  = slot == 3'd4 ? 2'd0 : slot == 3'd5 ? 2'd1 : slot == 3'd0 ? 2'd2 : 2'd3;
-        a = {read_pair, 1'b0};
-        b = read_pair == 2'd3 ? a : a + 3'd1;
-        odd_a    = read_early ? p_read_rows[a][0] : read_odd[a];
-        odd_b    = read_early ? p_read_rows[b][0] : read_odd[b];
-        base_a   = read_early ? p_read_base[a] : read_base[a];
-        base_b   = read_early ? p_read_base[b] : read_base[b];
-        word_now = read_early ? p_read_word : read_word;
-        byte_now = read_early ? p_read_byte : read_byte;
-        luma_read_address[0] = (odd_a ? base_b : base_a) + LUMA_AW'(word_now);
-        luma_read_address[1] = (odd_a ? base_a : base_b) + LUMA_AW'(word_now);
+        luma_read_address[0] = (pair_odd[0] ? pair_base[1] : pair_base[0]) + LUMA_AW'(p_read_word);
+        luma_read_address[1] = (pair_odd[0] ? pair_base[0] : pair_base[1]) + LUMA_AW'(p_read_word);
     end
 
     always_ff @(posedge core_clk) begin
         read_issue_q[0]  <= read_issue;
         read_pair_q[0]   <= read_pair;
-        read_byte_q[0]   <= byte_now;
-        read_even_a_q[0] <= !odd_a;
-        read_even_b_q[0] <= !odd_b;
+        read_byte_q[0]   <= p_read_byte;
+        read_even_a_q[0] <= !pair_odd[0];
+        read_even_b_q[0] <= !pair_odd[1];
         read_issue_q[1]  <= read_issue_q[0];
         read_pair_q[1]   <= read_pair_q[0];
         read_byte_q[1]   <= read_byte_q[0];
@@ -873,53 +883,127 @@ module search_tile #(
     end
 
     // CURRENT CENSUS
-    always_ff @(posedge core_clk) begin
-        if (slot == 3'd0) begin
-            logic [2:0][23:0] raw;
-            for (int c = 0; c < 3; c++) begin
-                int bit_index;
-                bit_index = 0;
-                raw[c] = '0;
-                for (int dy = -2; dy <= 2; dy++)
-                    for (int dx = -2; dx <= 2; dx++)
-                        if (dy != 0 || dx != 0) begin
-                            raw[c][bit_index] = active.luma[5*(c+2+dy) + 2+dx] < active.luma[5*(c+2) + 2];
-                            bit_index++;
-                        end
-            end
-            census_new[0] <= plan_row == 10'd0 ? raw[1] : raw[0];
-            census_new[1] <= raw[1];
-            census_new[2] <= plan_row == height_m1 ? raw[1] : raw[2];
-        end
-    end
-
-    // TEXTURE
-    logic [7:0]  diff_h [5];
-    logic [7:0]  diff_v [4];
-    logic [12:0] gradient_x, gradient_y;
-    logic [12:0] history_x, history_y;
+    // The three descriptors of the new column take one slot each. A five-row window is loaded in slot 0 and
+    // moves down one row in slots 1 and 2, so one set of 24 compares serves the three window rows.
+    logic [4:0][4:0][7:0] census_window;  // [row][column]
+    logic [23:0]          census_raw;
 
     always_ff @(posedge core_clk) begin
         if (slot == 3'd0) begin
             for (int i = 0; i < 5; i++)
-                diff_h[i] <= absdiff(active.luma[5*(i+1)+4], active.luma[5*(i+1)+3]);
+                for (int j = 0; j < 5; j++)
+                    census_window[i][j] <= active.luma[5*i+j];
+        end else if (slot == 3'd1 || slot == 3'd2) begin
             for (int i = 0; i < 4; i++)
-                diff_v[i] <= absdiff(active.luma[5*(i+2)+4], active.luma[5*(i+1)+4]);
+                census_window[i] <= census_window[i+1];
+            for (int j = 0; j < 5; j++)
+                census_window[4][j] <= slot == 3'd1 ? active.luma[25+j] : active.luma[30+j];
         end
-        if (slot == 3'd1) begin
-            h_new <= (11'(diff_h[0]) + 11'(diff_h[1])) + (11'(diff_h[2]) + 11'(diff_h[3])) + 11'(diff_h[4]);
-            v_new <= (10'(diff_v[0]) + 10'(diff_v[1])) + (10'(diff_v[2]) + 10'(diff_v[3]));
+    end
+
+    logic [23:0][7:0]     census_neighbor;
+
+    always_comb begin
+        int bit_index;
+        bit_index = 0;
+        census_neighbor = '0;
+        for (int dy = -2; dy <= 2; dy++)
+            for (int dx = -2; dx <= 2; dx++)
+                if (dy != 0 || dx != 0) begin
+                    census_neighbor[bit_index] = census_window[2+dy][2+dx];
+                    bit_index++;
+                end
+    end
+
+`ifdef SYNTHESIS
+    // The compares are built from CCU2C cells by hand, eight to a chain, because each generic compare is a
+    // chain of its own with feed cells at both ends. A compare is the carry of center + ~neighbor, which is
+    // set when the neighbor is less. A SPLIT half has a LUT value of 0, so it passes the carry of the
+    // compare below to S and starts the next one with no carry. A BIT half propagates on equal bits and
+    // generates from center 1, neighbor 0.
+    localparam logic [15:0] SPLIT = 16'h0000;
+    localparam logic [15:0] BIT   = 16'h0902;   // C tied low, D tied high
+
+    for (genvar k = 0; k < 3; k++) begin : g_census_chain
+        logic [73:0] in_a, in_b, sum;
+        logic [37:0] carry;
+
+        for (genvar h = 0; h < 74; h++) begin : g_half
+            if (h % 9 == 0 || h == 73) begin : g_split
+                assign {in_a[h], in_b[h]} = 2'b00;
+            end else begin : g_bit
+                assign {in_a[h], in_b[h]} = {census_window[2][2][h%9-1], census_neighbor[8*k+h/9][h%9-1]};
+            end
         end
+
+        assign carry[0] = 1'b0;
+        for (genvar c = 0; c < 37; c++) begin : g_cell
+            CCU2C #(
+                .INIT0((2 * c) % 9 == 0 ? SPLIT : BIT), .INIT1((2 * c + 1) % 9 == 0 || c == 36 ? SPLIT : BIT),
+                .INJECT1_0("NO"), .INJECT1_1("NO")
+            ) u_cell (
+                .CIN(carry[c]),
+                .A0(in_a[2*c]),   .B0(in_b[2*c]),   .C0(1'b0), .D0(1'b1),
+                .A1(in_a[2*c+1]), .B1(in_b[2*c+1]), .C1(1'b0), .D1(1'b1),
+                .S0(sum[2*c]), .S1(sum[2*c+1]), .COUT(carry[c+1])
+            );
+        end
+
+        for (genvar n = 0; n < 8; n++) begin : g_result
+            assign census_raw[8*k+n] = sum[9*n+9];
+        end
+    end
+`else
+    always_comb
+        for (int k = 0; k < 24; k++)
+            census_raw[k] = census_neighbor[k] < census_window[2][2];
+`endif
+
+    // rows above and below the image take the center row
+    always_ff @(posedge core_clk) begin
+        if ((slot == 3'd1 && plan_row != 10'd0) || (slot == 3'd2 && plan_row == 10'd0))
+            census_new[0] <= census_raw;
+        if (slot == 3'd2)
+            census_new[1] <= census_raw;
+        if ((slot == 3'd3 && plan_row != height_m1) || (slot == 3'd2 && plan_row == height_m1))
+            census_new[2] <= census_raw;
+    end
+
+    // TEXTURE
+    // The differences of the new luma column are taken from the census window as it moves down, two horizontal
+    // and two vertical per slot, and summed onto the history. A difference that is not wanted in a slot is
+    // cleared in its register.
+    logic [7:0]  diff_h [2];              // window rows 1 and 4
+    logic [7:0]  diff_v [2];              // window rows 1 to 2 and 3 to 4
+    logic [12:0] gradient_x, gradient_y;
+    logic [12:0] history_x, history_y;
+
+    always_ff @(posedge core_clk) begin
+        diff_h[0] <= absdiff(census_window[1][4], census_window[1][3]);
+        diff_v[0] <= absdiff(census_window[2][4], census_window[1][4]);
+        if (slot == 3'd3)
+            diff_h[1] <= '0;
+        else
+            diff_h[1] <= absdiff(census_window[4][4], census_window[4][3]);
+        if (slot == 3'd2)
+            diff_v[1] <= absdiff(census_window[4][4], census_window[3][4]);
+        else
+            diff_v[1] <= '0;
         if (slot == 3'd1) begin
             history_x <= 13'(active.hist_h[0]) + 13'(active.hist_h[1]) + 13'(active.hist_h[2]);
             history_y <= (13'(active.hist_v[0]) + 13'(active.hist_v[1])) + (13'(active.hist_v[2]) + 13'(active.hist_v[3]));
         end
-        if (slot == 3'd2) begin
-            gradient_x <= history_x + 13'(h_new);
-            gradient_y <= history_y + 13'(v_new);
+        if (slot == 3'd2 || slot == 3'd3 || slot == 3'd4) begin
+            gradient_x <= (slot == 3'd2 ? history_x : gradient_x) + 13'(diff_h[0]) + 13'(diff_h[1]);
+            gradient_y <= (slot == 3'd2 ? history_y : gradient_y) + 13'(diff_v[0]) + 13'(diff_v[1]);
         end
-        if (slot == 3'd3)
-            texture_new <= gradient_x < gradient_y ? gradient_x : gradient_y;
+    end
+
+    // taken by the context update in slot 5
+    always_comb begin
+        h_new       = 11'(gradient_x - history_x);
+        v_new       = 10'(gradient_y - history_y);
+        texture_new = gradient_x < gradient_y ? gradient_x : gradient_y;
     end
 
     // FETCH
@@ -928,7 +1012,6 @@ module search_tile #(
     logic [10:0] fetch_col;
     tag_t        tag0;
     bounds_t     tag0_bounds;
-    logic [1:0]  block_edge;
     node_t       best_next;
     logic [10:0] winner_col;
     logic [9:0]  winner_row;
@@ -948,8 +1031,8 @@ module search_tile #(
                     next_tag.xa    = p_xa;
                     next_tag.y     = p_row;
                     tag0_bounds   <= p_bounds;
-                    fetch_col     <= p_col[0];
-                    fetch_row     <= p_frow[0];
+                    fetch_col     <= seed_col[1];
+                    fetch_row     <= seed_row[1];
                 end
                 3'd3: begin
                     next_tag.valid = plan_pixel;
@@ -957,8 +1040,8 @@ module search_tile #(
                     next_tag.xa    = plan_xa;
                     next_tag.y     = plan_row;
                     tag0_bounds   <= plan_bounds;
-                    fetch_col     <= plan_first ? plan_col[4] : best_next.colnext;
-                    fetch_row     <= plan_first ? plan_frow[4] : best_next.row;
+                    fetch_col     <= plan_first ? seed_col[1] : best_next.colnext;
+                    fetch_row     <= plan_first ? seed_row[1] : best_next.row;
                 end
                 3'd4: begin
                     next_tag.valid   = plan_fit;
@@ -976,13 +1059,12 @@ module search_tile #(
                     next_tag.xa    = plan_xa;
                     next_tag.y     = plan_row;
                     tag0_bounds   <= plan_bounds;
-                    fetch_col     <= plan_col[slot+3'd1];
-                    fetch_row     <= plan_frow[slot+3'd1];
+                    fetch_col     <= seed_col[1];
+                    fetch_row     <= seed_row[1];
                 end
             endcase
             fetch_valid <= next_tag.valid;
             tag0        <= next_tag;
-            block_edge  <= slot == 3'd4 ? plan_edge_fit : slot == 3'd5 ? p_edge : plan_edge;
         end
     end
 
@@ -1001,10 +1083,6 @@ module search_tile #(
             middle = active.desc[2];
             right  = active.desc[3];
         end
-        if (block_edge[0])
-            left = middle;
-        if (block_edge[1])
-            right = middle;
         for (int j = 0; j < 3; j++) begin
             block[3*j]   = left[j];
             block[3*j+1] = middle[j];
@@ -1095,7 +1173,6 @@ module search_tile #(
     end
 
     // CANDIDATES
-    cand_t      cand       [9];
     logic       keep_u     [9];           // offset kept in u, otherwise clamped to the seed column
     logic       keep_v     [9];
 
@@ -1108,20 +1185,8 @@ module search_tile #(
 
     always_ff @(posedge core_clk) begin
         for (int m = 0; m < 9; m++) begin
-            logic signed [1:0] du, dv, eu, ev;
-            logic [10:0]       colw;
-            du = 2'(m % 3 - 1);
-            dv = 2'(m / 3 - 1);
-            eu = (du == -2'sd1 && cand_tag.at_umin) || (du == 2'sd1 && cand_tag.at_umax) ? 2'sd0 : du;
-            ev = (dv == -2'sd1 && cand_tag.at_vmin) || (dv == 2'sd1 && cand_tag.at_vmax) ? 2'sd0 : dv;
-            colw = cand_tag.col + 11'(eu);
-            keep_u[m]       <= eu != 2'sd0;
-            keep_v[m]       <= ev != 2'sd0;
-            cand[m].u       <= cand_tag.cu + 6'(eu);
-            cand[m].v       <= cand_tag.cv + 5'(ev);
-            cand[m].colw    <= colw;
-            cand[m].colnext <= colw == width_m1 ? colw : cand_tag.col + 11'(eu) + 11'd1;
-            cand[m].row     <= cand_tag.row + 10'(ev);
+            keep_u[m] <= offset_index(2'(m % 3), cand_tag.at_umin, cand_tag.at_umax) != 2'd1;
+            keep_v[m] <= offset_index(2'(m / 3), cand_tag.at_vmin, cand_tag.at_vmax) != 2'd1;
         end
     end
 
@@ -1131,12 +1196,12 @@ module search_tile #(
     tag_t       tag_m2;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0] clamped [9];
-    node_t      level1 [5];
-    node_t      level2 [2];
+    entry_t     level1 [5];
+    entry_t     level2 [2];               // du and dv hold the field index, clamped to the center
     node_t      best;
 
     always_ff @(posedge core_clk) begin
-        node_t leaf [9];
+        entry_t leaf [9];
         for (int m = 0; m < 9; m++) begin
             logic [7:0] c;
             // a clamped offset takes the cost of the seed column or row, at most four sources per candidate
@@ -1147,7 +1212,7 @@ module search_tile #(
                 default: c = raw_delayed[4];
             endcase
             clamped[m] <= c;
-            leaf[m] = {c, cand[m]};
+            leaf[m] = {c, 2'(m / 3), 2'(m % 3)};
         end
         for (int n = 0; n < 4; n++)
             level1[n] <= pick(leaf[2*n], leaf[2*n+1]);
@@ -1156,19 +1221,66 @@ module search_tile #(
     end
 
     always_ff @(posedge core_clk) begin
-        level2[0] <= pick4(level1[0], level1[1], level1[2], level1[3]);
-        level2[1] <= level1[4];
+        entry_t first [2];
+        first[0] = pick4(level1[0], level1[1], level1[2], level1[3]);
+        first[1] = level1[4];
+        for (int n = 0; n < 2; n++)
+            level2[n] <= {first[n].cost, offset_index(first[n].dv, tag_m1.at_vmin, tag_m1.at_vmax),
+                          offset_index(first[n].du, tag_m1.at_umin, tag_m1.at_umax)};
         tag_m2 <= core_rst ? '0 : tag_m1;
+    end
+
+    // GROUP FIELDS
+    // The candidates of a group lie within one column and one row of the window center, so the tree carries
+    // the candidate offsets and the winner takes its fields from three values each.
+    logic signed [5:0] group_u       [3];
+    logic signed [4:0] group_v       [3];
+    logic [10:0]       group_colw    [3];
+    logic [10:0]       group_colnext [3];
+    logic [9:0]        group_row     [3];
+
+    // The column left of a center inside the image is never the last one, so its next column is the center.
+    always_ff @(posedge core_clk) begin
+        group_u[0]       <= tag_m1.cu - 6'sd1;
+        group_u[1]       <= tag_m1.cu;
+        group_u[2]       <= tag_m1.cu + 6'sd1;
+        group_v[0]       <= tag_m1.cv - 5'sd1;
+        group_v[1]       <= tag_m1.cv;
+        group_v[2]       <= tag_m1.cv + 5'sd1;
+        group_colw[0]    <= tag_m1.col - 11'd1;
+        group_colw[1]    <= tag_m1.col;
+        group_colw[2]    <= tag_m1.col + 11'd1;
+        group_colnext[0] <= tag_m1.col;
+        group_colnext[1] <= tag_m1.col == width_m1 ? tag_m1.col : tag_m1.col + 11'd1;
+        group_colnext[2] <= tag_m1.col == width_m2 ? tag_m1.col + 11'd1 : tag_m1.col + 11'd2;
+        group_row[0]     <= tag_m1.row - 10'd1;
+        group_row[1]     <= tag_m1.row;
+        group_row[2]     <= tag_m1.row + 10'd1;
     end
 
     // The three compares run in parallel, so the loop sees one carry chain here.
     always_comb begin
-        logic second, first_better, second_better;
+        logic       second, first_better, second_better;
+        logic [1:0] iu, iv;
+        node_t      group_best;
         second        = level2[1].cost < level2[0].cost;
         first_better  = level2[0].cost < best.cost;
         second_better = level2[1].cost < best.cost;
+        iu = second ? level2[1].du : level2[0].du;
+        iv = second ? level2[1].dv : level2[0].dv;
+        group_best.cost = second ? level2[1].cost : level2[0].cost;
+        case (iu)
+            2'd0:    {group_best.u, group_best.colw, group_best.colnext} = {group_u[0], group_colw[0], group_colnext[0]};
+            2'd2:    {group_best.u, group_best.colw, group_best.colnext} = {group_u[2], group_colw[2], group_colnext[2]};
+            default: {group_best.u, group_best.colw, group_best.colnext} = {group_u[1], group_colw[1], group_colnext[1]};
+        endcase
+        case (iv)
+            2'd0:    {group_best.v, group_best.row} = {group_v[0], group_row[0]};
+            2'd2:    {group_best.v, group_best.row} = {group_v[2], group_row[2]};
+            default: {group_best.v, group_best.row} = {group_v[1], group_row[1]};
+        endcase
         if (tag_m2.slot == 3'd0 || (second ? second_better : first_better))
-            best_next = second ? level2[1] : level2[0];
+            best_next = group_best;
         else
             best_next = best;
     end

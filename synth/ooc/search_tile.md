@@ -52,7 +52,7 @@ The first line is the estimate after placement and the second the routed result,
     Info: Max frequency for clock 'core_clk': 112.04 MHz (FAIL at 120.00 MHz)
     Info: Max frequency for clock 'core_clk': 131.98 MHz (PASS at 120.00 MHz)
 
-Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 moves the upper and coarse seed stores to block RAM (runs/area-3.md) and takes the tile from 16,083 to 14,992 logic cells at 133.0 MHz. The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
+Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 moves the upper and coarse seed stores to block RAM (runs/area-3.md) and takes the tile from 16,083 to 14,992 logic cells at 133.0 MHz. Run 13 is the smaller local logic of runs/area-4.md, 13,091 cells at 131.7 MHz. The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
 
 Cause and fix
 -------------
@@ -78,6 +78,7 @@ Run  timing      full        Worst path
 10   128.8 MHz   106.0 MHz   band slice column pick
 11   115.3 MHz   132.0 MHz   tile candidate stage (stand-in rotator in timing)
 12   -           133.0 MHz   band slice ``release_row`` into the ``ref_ready`` compare
+13   -           131.7 MHz   winner compare of the predictor loop (``best`` to its enable)
 ===  ==========  ==========  ====================================================
 
 Run 4 was a regression. The clamp mux of the candidate costs was written with an index product, and synthesis placed three multipliers in the group minimum stage. An explicit four-way case removed them. Run 8 also added the output register of the luma and temporal block RAMs, because their clock-to-output of 4.1 ns left no room for the byte select. The first two row pairs of a luma column are therefore read in slots 4 and 5 of the period before. The temporal read starts one slot earlier from the decision registers. Run 9 adds the group minimum of four from six parallel compares. In run 10 the ``no_rw_check`` attribute removed the read-during-write logic that the timing variant of run 9 showed.
