@@ -31,3 +31,7 @@ SDRAM load measured from the model's commands, in MB/s against the 372 MB/s the 
 Frame 1 has no temporal reads, because the temporal seeds are dropped for the first searched frame. The 100 us peaks exceed 372 MB/s, which the controller reaches (the memory testbench measured 453 MB/s on the level-1 mix), so no stall was seen.
 
 Not checked in this run: camera loss and resets at full size (they run on 80-line frames in CI), line coverage, and more than one scene.
+
+## Rerun on the smaller tile
+
+The same run on the RTL of commit a3ab4ec (runs/area-4.md) passed again, 21 checks in 162.5 ms simulated and 1,214 s of wall time. The search cycles moved by at most 110 per level (level 2 112,918, level 1 419,844, level 0 2,261,637 in camera frame 2), levels 2 and 1 still take 5.92 ms, the worst latency is 31.339 ms and the 100 us SDRAM peak is 521 MB/s.
