@@ -13,7 +13,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 7b493b0 it passed all 14 stages in 18 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit db73a52 it passed all 15 stages in 19 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
 `make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
@@ -27,28 +27,29 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Model unit tests | 719 checks pass | commit d123cd9 |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
-| Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit 90feb88 |
-| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 2ac29d3 |
+| Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
+| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
-| Predictor loop | 12 cycles at R = 2, tile alone 132 MHz against 120 | synth/ooc/search_tile.md |
-| Whole design, logic cells | 81,325 of 83,640 (97%), 185 of 208 block RAMs | CI pack step at commit 7b493b0, runs/pnr-2.md |
-| Whole design, place and route | not finished; placement estimates miss core, mem and CAM_PCLK | runs/pnr-2.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit 521839f |
-| Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms | runs/full-frames-534ad6f.md |
-| Line coverage of rtl/ by the top-level scenarios | 97.4% against 90% | `make -C tb/top coverage` on commit 1d566d1 |
+| Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
+| Whole design, logic cells | 68,304 of 83,640 (81%), 193 of 208 block RAMs | pack step at commit a3ab4ec, runs/area-4.md |
+| Whole design, place and route | not routed: router2 diverges at 90% (four seeds) and at 81% (two seeds); placement estimates core 50 to 62 MHz against 90, mem 57 to 107 MHz against 133.33 | runs/pnr-3.md, runs/pnr-4.md |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
+| Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
+| Routed-delay checks of crossings and hold | self-test passes (a good design, a bad crossing, a bad hold and eight broken inputs); no routed product netlist to run on | scripts/check_timing.py, `make timing-check-test` |
+| Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
 
 Each item gives what is missed or not built, and why.
 
-1. **Logic cells.** The whole design packs to 81,299 of 83,640 logic cells (97%, runs/pnr-2.md), against about 62,000 in the estimate. The search tile is about 15,000 cells against about 12,400. Two attempts are recorded: the cost lane rework saved about 16,400 cells, and a gated band selection missed timing and was reverted (runs/band-area-1.md). A third, on the rest of the pipeline, has not been made.
-2. **Place and route and timing closure.** Place and route of the 97% netlist (seed 1 with the static placer, seed 2 with the heap placer) was still routing when this state landed. The post-placement estimates of seed 1 miss three of the five clocks: core 61.8 MHz against 90, mem 106.3 MHz against 133.33 and CAM_PCLK 45.4 MHz against 48 (ctrl 67.6 against 50 and the out clock 90.2 against 48 pass). The fill explains most of it. No bitstream of the product was packed, no placement picture was made, and the four-seed table is still to come.
-3. **Hold timing** is not reported by nextpnr-ecp5, so hold is not checked.
-4. **Cross-clock paths** are listed in the specification and use synchronizers, FIFOs and handshakes, but their routed delays are not bounded by any check, because nextpnr does not constrain them.
+1. **Logic cells.** The whole design packs to 68,304 of 83,640 logic cells (81%) and 193 of 208 block RAMs (runs/area-4.md), against about 62,000 cells in the estimate. Four attempts are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md).
+2. **Place and route and timing closure are not met.** No netlist of the product has been routed, so no routed clock figure, bitstream or routed placement picture exists. The 97% netlist did not route with router1 (runs/pnr-2.md). The 90% netlist did not route with router2 on four seeds, whose overuse fell for five iterations and then rose, and regions on whole tiles could not be legalized (runs/pnr-3.md). The 81% netlist did not route on two seeds either, with a third less overuse, and both floorplan trials failed to legalize again (runs/pnr-4.md). The estimates after placement miss core on every run (50 to 62 MHz against 90) and mem on every run (57 to 107 MHz against 133.33), while CAM_PCLK, ctrl and the out clock pass. The units alone keep their margin (tile 131.7 MHz against 120, mem_top 187 MHz), so the loss comes from the whole die: each tile's 35 block RAMs spread over the four block RAM rows, which are 92% full, and the tiles split into islands (runs/pnr-3.md, placement picture).
+3. **Hold timing** is checked by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. Its self-test passes, and it has not run on the product, which is not routed. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
+4. **Cross-clock paths** are bounded by scripts/check_timing.py (every crossing path shorter than the smaller of the two periods), traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. Its self-test passes, and it has not run on the product.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
-8. **The gate-level smoke test on the synthesized netlist and the four-state Icarus run** have not been run. Line coverage of rtl/ from the short-frame scenarios is 97.4% (2,617 of 2,686 lines, `make -C tb/top coverage`), with the band slice lowest at 74.1%.
+8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top has neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
@@ -57,3 +58,4 @@ Each item gives what is missed or not built, and why.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The full-chip run may meet the same.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
+17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
