@@ -152,4 +152,115 @@ mutants:
 timing-check-test:
 	python3 scripts/check_timing.py --self-test --work $(BUILD)/timing
 
+# GATE-LEVEL SMOKE TEST AND FOUR-STATE RUN
+# The netlist and the elaborated design are the short-frame parameter set of rtl/, and both are
+# redone when the content of rtl/ or their own commands change. GATE_RTL_DIR and GATE_DIR point
+# them at an edited copy of rtl/ for a planted fault.
+.PHONY: gate-smoke four-state
+
+GATE_DIR ?= $(BUILD)/gate
+GATE_RTL_DIR ?= rtl
+GATE_RTL_ALL = $(sort $(wildcard $(GATE_RTL_DIR)/*/*.sv))
+GATE_RTL = $(filter %_pkg.sv,$(GATE_RTL_ALL)) $(filter-out %_pkg.sv,$(GATE_RTL_ALL))
+GATE_PARAMETERS := ACTIVE_LINES=80 OUTPUT_DELAY=86400 FREE_RUN_PERIOD=235200 R=2
+GATE_JOBS := 4
+ECP5_SIM := $(shell yosys-config --datdir)/ecp5
+GATE_CELLS := $(ROOT)/tb/gate/ecp5_cells.v $(ECP5_SIM)/cells_sim.v
+GATE_DUT = $(GATE_DIR)/dut
+
+# The tool models of ODDRX1F and IDDRX1F take no GSR parameter, so it is removed from the netlist.
+GATE_SYNTH = read_verilog -lib +/ecp5/cells_sim.v; \
+	read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(GATE_RTL) --top $(SYNTH_TOP) \
+	$(addprefix -G ,$(GATE_PARAMETERS)); \
+	synth_ecp5 $(SYNTH_FLAGS); \
+	tee -q -o $(GATE_DUT)/stat.txt stat -top $(SYNTH_TOP); \
+	setparam -unset GSR t:ODDRX1F t:IDDRX1F; \
+	rename $(SYNTH_TOP) flow_top_netlist; \
+	write_verilog -noattr $(GATE_DUT)/netlist/flow_top_netlist.sv.part
+
+$(GATE_DIR)/hash/netlist: FORCE
+	$(call hash,$(GATE_RTL) synth/ecp5_carry_bb.v,$(GATE_SYNTH))
+
+$(GATE_DUT)/netlist/flow_top_netlist.sv: $(GATE_DIR)/hash/netlist
+	@mkdir -p $(@D)
+	yosys -q -l $(GATE_DUT)/yosys.log -p "$(GATE_SYNTH)"
+	mv -f $@.part $@
+
+$(GATE_DUT)/netlist/gate_pkg.sv: $(GATE_DUT)/netlist/flow_top_netlist.sv
+	printf 'package gate_pkg;\n$(foreach p,$(GATE_PARAMETERS),  localparam int $(subst =, = ,$(p));\n)endpackage\n' > $@
+
+$(GATE_DUT)/top/flow_top.sv: tb/gate/flow_top.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Smoke bench on the netlist. The split into small C++ functions and -O1 keep the build near
+# a quarter of the time the default flags take on 1.4 million netlist lines.
+GATE_VERILATOR := verilator +define+NO_INCLUDES -I$(ECP5_SIM) --build-jobs $(GATE_JOBS) --verilate-jobs $(GATE_JOBS)
+GATE_SMOKE_FILES = $(GATE_DUT)/netlist/gate_pkg.sv $(GATE_DUT)/netlist/flow_top_netlist.sv $(GATE_DUT)/top/flow_top.sv \
+	$(GATE_CELLS) $(ECP5_MODELS) tb/models/sdram_model.sv tb/gate/smoke_tb.sv
+
+$(GATE_DIR)/smoke/smoke_tb: $(GATE_SMOKE_FILES)
+	@mkdir -p $(@D)
+	$(GATE_VERILATOR) --binary --timing --top-module smoke_tb --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-assign unique --x-initial unique --output-split 20000 --output-split-cfuncs 2000 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir $(@D)/obj -o $(@F) $(GATE_SMOKE_FILES) \
+		> $(@D)/verilator.log 2>&1 || { tail -40 $(@D)/verilator.log; exit 1; }
+	mv -f $(@D)/obj/$(@F) $@
+
+# GATE_SCENARIO names top-level scenarios to run on the netlist after the smoke bench, for
+# example nominal. Each takes hours, see the run times in tb/gate/README.md.
+GATE_SCENARIO ?=
+GATE_TOP_TB = $(MAKE) -C tb/top VARIANT=gate BUILD=$(GATE_DIR)/top-tb RTL_DIR=$(GATE_DUT) EXTRA_RTL="$(GATE_CELLS)" \
+	VERILATOR="$(GATE_VERILATOR) --output-split-cfuncs 2000" WALL_LIMIT=21600
+
+gate-smoke: $(GATE_DIR)/smoke/smoke_tb
+	@start=$$(date +%s); cd $(GATE_DIR)/smoke && \
+		{ timeout 5400 stdbuf -oL ./smoke_tb +verilator+seed+1 +verilator+rand+reset+2 > smoke.log 2>&1 || true; }; \
+		echo "wall time $$(( $$(date +%s) - start )) s" >> smoke.log
+	@grep -E '^(PASS|FAIL|timing:)' $(GATE_DIR)/smoke/smoke.log || true
+	$(foreach s,$(GATE_SCENARIO),$(GATE_TOP_TB) $(GATE_DIR)/top-tb/run/gate/$(s).log;)
+	@grep -q '^gate smoke: PASS' $(GATE_DIR)/smoke/smoke.log \
+		$(foreach s,$(GATE_SCENARIO),&& grep -q '^scenario .*: PASS' $(GATE_DIR)/top-tb/run/gate/$(s).log) \
+		&& result=PASS || result=FAIL; \
+		echo "gate-smoke: $$result, $$(grep -h '^gate smoke:' $(GATE_DIR)/smoke/smoke.log | sed 's/^gate smoke: [A-Z]*,* *//')$(if \
+		$(GATE_SCENARIO), scenarios $(GATE_SCENARIO)), smoke bench $$(grep -h '^wall time' $(GATE_DIR)/smoke/smoke.log)"; \
+		test $$result = PASS
+
+# Four-state run: the RTL elaborated by Yosys without technology mapping, so that every register
+# without an initial value in the RTL starts at X in Icarus. FOUR_STATE_INIT=none removes the
+# initial values too.
+FOUR_STATE_INIT ?= declared
+FOUR_STATE_DIR = $(GATE_DIR)/four-state-$(FOUR_STATE_INIT)
+FOUR_STATE_ELABORATE = read_verilog -lib +/ecp5/cells_sim.v; \
+	read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(GATE_RTL) --top $(SYNTH_TOP) \
+	$(addprefix -G ,$(GATE_PARAMETERS)); \
+	hierarchy -top $(SYNTH_TOP); proc; memory_collect; bwmuxmap; \
+	setparam -unset GSR t:ODDRX1F t:IDDRX1F; opt_clean; \
+	$(if $(filter none,$(FOUR_STATE_INIT)),setattr -unset init w:*;) \
+	write_verilog -noattr $(FOUR_STATE_DIR)/flow_top_elaborated.v; \
+	select =*; select -del =A:blackbox =A:whitebox =A:lib_whitebox; \
+	write_json -selected $(FOUR_STATE_DIR)/flow_top_elaborated.json
+
+$(FOUR_STATE_DIR)/hash: FORCE
+	$(call hash,$(GATE_RTL) synth/ecp5_carry_bb.v,$(FOUR_STATE_ELABORATE))
+
+$(FOUR_STATE_DIR)/x_registers.vh: $(FOUR_STATE_DIR)/hash tb/gate/register_probe.py
+	yosys -q -l $(@D)/yosys.log -p "$(FOUR_STATE_ELABORATE)"
+	python3 tb/gate/register_probe.py $(@D)/flow_top_elaborated.json $@
+
+$(FOUR_STATE_DIR)/four_state_tb.vvp: $(FOUR_STATE_DIR)/x_registers.vh tb/gate/four_state_tb.sv $(ECP5_MODELS)
+	iverilog -g2012 -DNO_INCLUDES -I$(ECP5_SIM) -I$(@D) -s four_state_tb -o $@.part tb/gate/four_state_tb.sv \
+		$(@D)/flow_top_elaborated.v $(ECP5_MODELS) $(ECP5_SIM)/cells_sim.v
+	mv -f $@.part $@
+
+four-state: $(FOUR_STATE_DIR)/four_state_tb.vvp
+	@start=$$(date +%s); cd $(FOUR_STATE_DIR) && \
+		{ timeout 3600 vvp -n four_state_tb.vvp > four_state.log 2>&1 || true; }; \
+		echo "wall time $$(( $$(date +%s) - start )) s" >> four_state.log
+	@sed -n '/^Output/,/^flip-flop/p' $(FOUR_STATE_DIR)/four_state.log
+	@grep -E '^(FAIL|X on)' $(FOUR_STATE_DIR)/four_state.log || true
+	@result=$$(grep -h '^four-state:' $(FOUR_STATE_DIR)/four_state.log || echo 'four-state: FAIL, no result line'); \
+		echo "$$result, $$(grep -h '^wall time' $(FOUR_STATE_DIR)/four_state.log)"
+	@grep -q '^four-state: PASS' $(FOUR_STATE_DIR)/four_state.log
+
 FORCE:

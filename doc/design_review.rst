@@ -60,7 +60,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - Estimate corrected. The design is neither padded nor cut toward the customer's 46,000.
      - Synthesis of each unit against its estimate, recorded in runs/
-     - Recorded per unit in runs/area-3.md. The design is above its estimate, mostly in the tiles' local logic
+     - Recorded per unit in runs/area-3.md and runs/area-4.md. The design is about 6,300 cells above its estimate
    * - R9
      - Write data on mem_clk and read capture on a shifted clock in one DQ I/O cell need two clocks, which the cell does not have.
      - Serious
@@ -106,6 +106,6 @@ The plan was worked through with concrete cases before design, and again later. 
    * - R16
      - The first whole-design synthesis needs 96,605 of the 83,640 logic cells, because the search tile is near 21,000 cells against about 12,400 in the estimate.
      - Fatal
-     - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted. The upper and coarse seed stores moved to block RAM and the vector unpacker reads by index.
+     - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted. The upper and coarse seed stores moved to block RAM, the vector unpacker reads by index, and the tile's local logic shares its census compares and seed clamp.
      - Pack step of the whole design in CI, full place and route
-     - 75,740 cells (90%) and 193 block RAMs in runs/area-3.md, still above the estimate
+     - 68,304 cells (81%) and 193 block RAMs in runs/area-4.md. Place and route does not converge at 90% or 81% (runs/pnr-3.md, runs/pnr-4.md)
