@@ -193,8 +193,8 @@ $(GATE_DUT)/top/flow_top.sv: tb/gate/flow_top.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Smoke bench on the netlist. The split into small C++ functions and -O1 keep the build near
-# a quarter of the time the default flags take on 1.4 million netlist lines.
+# Smoke bench on the netlist. The split into small C++ functions and -O1 build it in under half
+# the time the flags of the top-level testbench take on these 1.3 million lines.
 GATE_VERILATOR := verilator +define+NO_INCLUDES -I$(ECP5_SIM) --build-jobs $(GATE_JOBS) --verilate-jobs $(GATE_JOBS)
 GATE_SMOKE_FILES = $(GATE_DUT)/netlist/gate_pkg.sv $(GATE_DUT)/netlist/flow_top_netlist.sv $(GATE_DUT)/top/flow_top.sv \
 	$(GATE_CELLS) $(ECP5_MODELS) tb/models/sdram_model.sv tb/gate/smoke_tb.sv

@@ -59,7 +59,7 @@ The RTL declares initial values for 65 registers: the toggle pairs of every `cdc
 `four_state_tb.sv` drives the pins as follows:
 
 - OSC_48M and CAM_PCLK at 48 MHz, each from its own phase
-- RESET_N unknown at time zero, low from 1 ps to 3 µs, then high
+- RESET_N unknown at time zero, low from 1 ps to 3 µs, then high. The edge at 1 ps stands for the start-up reset of the device, which sets every reset chain. Without it the first clock edge of each domain meets an unknown reset.
 - CAM_LOCK and CAM_PASS high, one CAM_VSYNC pulse 25 µs after RESET_N and two lines of 1280 samples
 - SPI idle except a read of ID and of STATUS 50 µs after RESET_N
 - the SDRAM data pins open
@@ -80,9 +80,9 @@ The runs below used 4 cores or fewer on a shared machine. The smoke and four-sta
 
 | Run | Result | Wall time |
 | --- | --- | --- |
-| `make gate-smoke` | PASS, 12 checks, 7.415 ms simulated | about 68 min (synthesis, build and simulation below) |
-| `make four-state` | PASS, no X or Z on the 15 control outputs | 516 s of simulation |
-| `make four-state FOUR_STATE_INIT=none` | FAIL, 8 of 15 control outputs X | 165 s of simulation |
+| `make gate-smoke` | PASS, 12 checks, 7.415 ms simulated | 68 min, in the stages below |
+| `make four-state` | PASS, no X or Z on the 15 control outputs | 14 min: elaboration 24 s, Icarus build 5.3 min, simulation 8.6 min |
+| `make four-state FOUR_STATE_INIT=none` | FAIL, 8 of 15 control outputs X | 8.6 min, of which 165 s simulation |
 | Smoke, DEVICE_ID changed to 0x464C4F56 | FAIL at check 1, `ID reads 464c4f56` | 31 min, of which 24 s simulation |
 | Four-state, reset of `kind` removed in video_out | FAIL, FLOW_VSYNC and FLOW_DE X from 33 µs | 14 min |
 
@@ -92,17 +92,17 @@ PASS 1 frame of 84 lines with 80 active lines checked clock by clock, 0 faults
 gate smoke: PASS, 12 checks, 7.415 ms simulated
 ```
 
-The stages of `make gate-smoke` take the following times. The smoke bench misses the aim of a run well under 30 minutes by more than a factor of two, and the simulation is the larger part.
+`make gate-smoke` misses the aim of a run well under 30 minutes by more than a factor of two, and the simulation is the larger part:
 
 | Stage | Time | Note |
 | --- | --- | --- |
-| Synthesis | 11 min (662 s) | Single thread, as in the synthesis rule |
-| Verilator build | about 18 min | 3 jobs. The default flags of the top-level testbench took 44 min |
-| Smoke simulation | about 39 min | 3.2 µs of device time per second |
+| Synthesis | 11.0 min | One thread, as in the synthesis rule |
+| Verilator build | 18.4 min | 3 jobs, of which 6.9 min in Verilator. The flags of the top-level testbench took 44 min |
+| Smoke simulation | 38.6 min | 7.415 ms at 3.2 µs of device time per second |
 
-A model built with 4 threads ran the same 7.415 ms in 37 min on 2.7 cores, against 39 min on one, so the bench stays single-threaded.
+A model built with 4 threads ran the same 7.415 ms in 37 min on 2.7 cores, so the bench stays single-threaded.
 
-The nominal scenario was not run to its end. One attempt on an earlier netlist passed the register checks and arming of the interrupts (1.6 ms simulated) and was stopped by the testbench limit of 30 min. At 3 to 4 µs per second the 35 ms of the scenario take 2.5 to 3 hours after a build of 45 min, so `GATE_SCENARIO` is empty by default.
+The nominal scenario was not run to its end. One attempt on an earlier netlist passed the register checks and the arming of the interrupts (1.6 ms simulated) and was stopped by the wall time limit of 30 min of the top-level testbench. At 3 to 4 µs per second the 35 ms of the scenario take 2.5 to 3 hours after a build of up to 45 min, so `GATE_SCENARIO` is empty by default.
 
 ### Four-state run
 
