@@ -11,7 +11,7 @@ The netlist of commit a3ab4ec (runs/area-4.md, 68,304 TRELLIS_COMB and 193 DP16K
 
 The figures are the estimates that nextpnr prints after placement, in MHz. Removing 7,400 cells did not raise the core estimate (50 to 59 MHz here, 54 to 62 MHz at 90%), so the fill is not the main cause of the slow core paths. Their source is still to be read from a routed report.
 
-Both floorplan runs failed again. The heap placer stopped with `Unable to find legal placement for cell '$nextpnr_CCU2C_1327$CCU2_COMB0'`, although the script now puts every cell joined by carry, wide multiplexer or distributed RAM wiring into the region of its group. The static placer stayed in its strict legalizer for 50 minutes and was stopped.
+Both floorplan runs failed again. The heap placer stopped with `Unable to find legal placement for cell '$nextpnr_CCU2C_1327$CCU2_COMB0'`, although the script now puts every cell joined by carry, wide multiplexer or distributed RAM wiring into the region of its group. The static placer stayed in its strict legalizer for 50 minutes and was stopped. On the tile alone (out of context, the netlist of run 13 of synth/ooc/search_tile.md) the same grouping confined every tile cell to one quadrant, and both placers legalized it. The static placer then routed it at 125.6 MHz against 120, so the grouping is sound and the failure at full size is still to be explained.
 
 ## Routing
 
