@@ -11,11 +11,14 @@ QUADRANTS = {
     3: (2, 48, 63, 93),
 }
 
-# Cells joined by dedicated wiring (carry chains, wide multiplexers, distributed RAM write ports)
-# must share a region, because the legalizer moves them as one. The packer's carry feed cells have
-# no hierarchical name, so each group takes the tile of its named members.
+# Cells joined by dedicated wiring (carry chains, wide multiplexers, distributed RAM write ports,
+# and a flip-flop fed through DI by the LUT of its own slice) form one cluster for the legalizer,
+# which moves it as a whole, so every cell of a cluster must share a region. The packer's carry
+# feed cells have no hierarchical name, and synthesis merges equal registers of different tiles,
+# so each group takes the tile of most of its named members. Write clock and write enable of a
+# distributed RAM come over general routing and do not join a cluster.
 DEDICATED = {"FCI", "FCO", "FXA", "FXB", "OFX0", "OFX1", "WDI0", "WDI1", "WDI2", "WDI3",
-             "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WCK"}
+             "WAD0", "WAD1", "WAD2", "WAD3", "DI"}
 
 parent = {}
 
@@ -53,14 +56,19 @@ for tile, (x0, y0, x1, y1) in QUADRANTS.items():
 REGION_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 
 placed = collections.Counter()
+by_type = collections.Counter()
 for name, cell in ctx.cells:
     vote = votes.get(find(name))
     if vote and cell.type in REGION_TYPES:
         tile = vote.most_common(1)[0][0]
         ctx.constrainCellToRegion(name, f"tile{tile}")
         placed[tile] += 1
+        by_type[tile, cell.type] += 1
 
+mixed = sum(1 for vote in votes.values() if len(vote) > 1)
+print(f"floorplan: {mixed} groups hold cells of more than one tile")
 for tile in QUADRANTS:
-    print(f"floorplan: {placed[tile]} cells of tile {tile} in quadrant {QUADRANTS[tile]}")
+    types = ", ".join(f"{by_type[tile, t]} {t}" for t in sorted(REGION_TYPES))
+    print(f"floorplan: {placed[tile]} cells of tile {tile} in quadrant {QUADRANTS[tile]}: {types}")
     if placed[tile] == 0:
         raise RuntimeError(f"floorplan: no cell of tile {tile} found")
