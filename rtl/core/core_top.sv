@@ -120,6 +120,7 @@ module core_top #(
   // SEQUENCER
   logic        search_reset;
   logic        level_start;
+  logic        level_start_next;
   logic [1:0]  level;
   logic        temporal_use;
   logic [12:0] threshold;
@@ -146,6 +147,7 @@ module core_top #(
     .pass_idle        (pass_idle),
     .search_reset     (search_reset),
     .level_start      (level_start),
+    .level_start_next (level_start_next),
     .level            (level),
     .temporal_use     (temporal_use),
     .threshold        (threshold),
@@ -426,13 +428,36 @@ module core_top #(
       assign left_in_vec   = left_vec[k-1];
     end
 
+    // Each tile takes the search reset and the level start from its own copies of their registers,
+    // kept apart by the keep attribute so that synthesis does not merge them, and placed in the
+    // tile's region. Shared, each drove about 3,000 loads across the whole die. The keep also makes
+    // the tile's inputs differ, so that synthesis no longer merges equal registers of two tiles.
+    logic tile_rst, tile_start;
+
+    (* keep *) always_ff @(posedge core_clk)
+      tile_rst <= core_rst || search_reset;
+
+    (* keep *) always_ff @(posedge core_clk)
+      tile_start <= level_start_next;
+
+`ifndef SYNTHESIS
+    // Both registers of each pair hold the same input from the first clock edge on.
+    bit copies_loaded = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+      copies_loaded <= 1'b1;
+      if (copies_loaded && (tile_rst !== unit_rst || tile_start !== level_start))
+        $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
+    end
+`endif
+
     search_tile #(.TILE(k), .R(R), .HEIGHT0(ACTIVE_LINES)) u_tile (
       .core_clk,
-      .core_rst         (unit_rst),
+      .core_rst         (tile_rst),
       .level,
       .temporal_use,
       .texture_threshold(threshold),
-      .start            (level_start),
+      .start            (tile_start),
       .busy             (tile_busy[k]),
       .ref_valid,
       .ref_ready        (ref_ready[k]),

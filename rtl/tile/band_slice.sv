@@ -69,7 +69,10 @@ module band_slice #(
 
   geometry_t geo;
 
-  always_ff @(posedge core_clk) begin
+  // The keep attribute on this block and on the first stage of the write stream keeps one copy of
+  // these registers in each tile. Their inputs are common to the four tiles, and merged they would
+  // drive the block RAM writes of all four across the die.
+  (* keep *) always_ff @(posedge core_clk) begin
     case (level)
       2'd0:    geo <= geometry(0);
       2'd1:    geo <= geometry(1);
@@ -196,7 +199,7 @@ module band_slice #(
   logic [8:0]    w1_word;
   logic [71:0]   w1_data;
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     w1_valid <= !core_rst && !start && accept && in_range;
     w1_last  <= ref_word == geo.word_last;
     w1_row   <= ref_row;
