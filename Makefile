@@ -114,24 +114,34 @@ pack: $(BUILD)/synth/flow_top.json flow-check
 	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -40
 
 # PLACE AND ROUTE (full size, every seed side by side)
+# Placement keeps each search tile in its quadrant (synth/floorplan.py) and is written out, and
+# routing starts from it. Router1 is used: router2 lowered the overuse for six to eight iterations
+# and then raised it again in every run, timing-driven or not (runs/pnr-5.md).
 $(BUILD)/hash/pnr: $(BUILD)/synth/flow_top.json FORCE
-	$(call hash,$(BUILD)/synth/flow_top.json constraints/flow.lpf synth/flow.mk)
+	$(call hash,$(BUILD)/synth/flow_top.json constraints/flow.lpf synth/flow.mk synth/floorplan.py)
 
 pnr: $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/report.json)
 	status=0; python3 scripts/check_flow.py $(addprefix --report ,$^) || status=1; \
 	for seed in $(PNR_SEEDS); do run=$(BUILD)/pnr/seed-$$seed; \
 		python3 scripts/check_timing.py --report $$run/report.json --sdf $$run/routed.sdf \
-			--netlist $$run/routed.json --log $$run/nextpnr.log > $$run/timing.txt || status=1; \
+			--netlist $$run/routed.json --log $$run/route.log > $$run/timing.txt || status=1; \
 		tail -3 $$run/timing.txt; done; exit $$status
 
-$(BUILD)/pnr/seed-%/report.json: $(BUILD)/hash/pnr
+$(BUILD)/pnr/seed-%/placed.json: $(BUILD)/hash/pnr
 	@mkdir -p $(@D)
+	rm -f $@ $(@D)/report.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) $(PLACE_FLAGS) --seed $* --json $(BUILD)/synth/flow_top.json \
+		--lpf constraints/flow.lpf --no-route --report $(@D)/placed-report.json \
+		--write $@.part --log $(@D)/place.log --quiet
+	mv -f $@.part $@
+
+$(BUILD)/pnr/seed-%/report.json: $(BUILD)/pnr/seed-%/placed.json
 	rm -f $@
-	-nextpnr-ecp5 $(DEVICE_FLAGS) $(PNR_FLAGS) --seed $* --json $(BUILD)/synth/flow_top.json \
+	-nextpnr-ecp5 $(DEVICE_FLAGS) $(ROUTE_FLAGS) --seed $* --json $< --no-place \
 		--lpf constraints/flow.lpf --textcfg $(@D)/flow_top.config --report $(@D)/report.part.json \
 		--detailed-timing-report --sdf $(@D)/routed.sdf --write $(@D)/routed.json \
-		--log $(@D)/nextpnr.log --quiet
-	test -f $(@D)/report.part.json || { tail -20 $(@D)/nextpnr.log; exit 1; }
+		--log $(@D)/route.log --quiet
+	test -f $(@D)/report.part.json || { tail -20 $(@D)/route.log; exit 1; }
 	mv -f $(@D)/report.part.json $@
 	if [ "$*" = "$(COMMITTED_SEED)" ] && [ -f $(@D)/flow_top.config ]; then \
 		ecppack --compress $(@D)/flow_top.config $(@D)/flow_top.bit; fi

@@ -41,7 +41,7 @@ def check_settings(path, errors):
     except (OSError, ValueError) as error:
         errors.append(str(error))
         return
-    for name in ("DEVICE_FLAGS", "SYNTH_FLAGS", "PNR_FLAGS", "PNR_SEEDS", "COMMITTED_SEED"):
+    for name in ("DEVICE_FLAGS", "SYNTH_FLAGS", "PLACE_FLAGS", "ROUTE_FLAGS", "PNR_SEEDS", "COMMITTED_SEED"):
         if name not in settings:
             errors.append(f"{path}: {name} is not set")
     if errors:
@@ -67,10 +67,17 @@ def check_settings(path, errors):
         elif found[flag] != value:
             errors.append(f"{path}: DEVICE_FLAGS gives {flag} {found[flag]}, the specification's part needs {value}")
 
-    for name in ("SYNTH_FLAGS", "PNR_FLAGS"):
+    for name in ("SYNTH_FLAGS", "PLACE_FLAGS", "ROUTE_FLAGS"):
         for word in settings[name].split():
             if "allow" in word or "unconstrained" in word:
                 errors.append(f"{path}: {name} must not contain {word}")
+
+    # A placed netlist carries its router setting into the routing step, over the command line.
+    routers = [re.findall(r"--router\s+(\S+)", settings[name]) for name in ("PLACE_FLAGS", "ROUTE_FLAGS")]
+    if not routers[1]:
+        errors.append(f"{path}: ROUTE_FLAGS names no --router")
+    elif routers[0] != routers[1]:
+        errors.append(f"{path}: PLACE_FLAGS and ROUTE_FLAGS name different routers, {routers[0]} and {routers[1]}")
 
     seeds = settings["PNR_SEEDS"].split()
     if len(seeds) < 4:

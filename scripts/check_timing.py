@@ -944,7 +944,24 @@ def place_and_route(name, folder, settings):
                     f"read_slang --empty-blackboxes {datdir}/ecp5/cells_bb.v {sources} --top {name}; "
                     f"synth_ecp5 -top {name} -json {netlist}"],
                    check=True, timeout=TIME_LIMIT, stdout=subprocess.DEVNULL)
-    command = (["nextpnr-ecp5"] + settings["DEVICE_FLAGS"].split() + settings["PNR_FLAGS"].split()
+    # One run of the product's placer and router settings; the floorplan script is for the product
+    # netlist only, and a repeated option is taken once.
+    place = settings["PLACE_FLAGS"].split()
+    place_options = {}
+    index = 0
+    while index < len(place):
+        if index + 1 < len(place) and not place[index + 1].startswith("--"):
+            place_options[place[index]] = place[index + 1]
+            index += 2
+        else:
+            place_options[place[index]] = None
+            index += 1
+    place_options.pop("--pre-place", None)
+    flags = settings["ROUTE_FLAGS"].split()
+    for option, value in place_options.items():
+        if option not in flags:
+            flags += [option] + ([value] if value is not None else [])
+    command = (["nextpnr-ecp5"] + settings["DEVICE_FLAGS"].split() + flags
                + ["--seed", settings["COMMITTED_SEED"], "--json", netlist,
                   "--lpf", os.path.join(ROOT, "tests", "timing", "timing_pins.lpf"),
                   "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",

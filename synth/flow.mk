@@ -6,6 +6,9 @@ SYNTH_TOP := flow_top
 SYNTH_FLAGS := -top $(SYNTH_TOP)
 
 # PLACE AND ROUTE
-PNR_FLAGS := --placer static --router router2 --threads 3
+# nextpnr takes the router and timing settings stored in a placed netlist over its command line,
+# so both steps name the same router.
+PLACE_FLAGS := --placer static --router router1 --threads 3 --pre-place synth/floorplan.py
+ROUTE_FLAGS := --router router1
 PNR_SEEDS := 1 2 3 4
 COMMITTED_SEED := 1
