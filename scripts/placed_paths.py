@@ -15,8 +15,13 @@ import re
 import sys
 
 # Round cell delays in ns: clock to output of a start point, input to output of logic, setup.
-CLOCK_TO_OUT = {"TRELLIS_FF": 0.4, "DP16KD": 3.8, "TRELLIS_RAMW": 0.0, "IOLOGIC": 0.4, "SIOLOGIC": 0.4}
-LOGIC = {"TRELLIS_COMB": 0.45}
+CLOCK_TO_OUT = {"TRELLIS_FF": 0.4, "DP16KD": 3.8, "IOLOGIC": 0.4, "SIOLOGIC": 0.4}
+# The write port cell of a distributed RAM only passes address and data to the RAM's LUTs.
+LOGIC = {"TRELLIS_COMB": 0.45, "TRELLIS_RAMW": 0.0}
+# Inputs of a logic cell that reach its outputs in the same cycle. The write inputs of a LUT in
+# distributed RAM mode are stored at the write clock, so they end paths instead.
+THROUGH = {"TRELLIS_COMB": {"A", "B", "C", "D", "FCI", "FXA", "FXB", "M"}}
+RAM_WRITE = {"WAD0", "WAD1", "WAD2", "WAD3", "WD", "WRE"}
 SETUP = 0.1
 # Dedicated connections inside or between neighbouring slices: no routing, and a short cell delay.
 DEDICATED = {"FCI": 0.06, "FXA": 0.2, "FXB": 0.2, "DI": 0.0}
@@ -120,6 +125,8 @@ def main():
         for port, bits in cell["connections"].items():
             if directions.get(port) == "output":
                 continue
+            if cell["type"] in THROUGH and port not in THROUGH[cell["type"]]:
+                continue
             for bit in bits:
                 if not isinstance(bit, int) or bit not in driver or bit in clock_bits:
                     continue
@@ -140,7 +147,8 @@ def main():
 
     ends = []
     for name, cell in cells.items():
-        if cell["type"] not in SEQUENTIAL or not clocked_by(cell):
+        ram_write = cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM"
+        if (cell["type"] not in SEQUENTIAL and not ram_write) or not clocked_by(cell):
             continue
         if args.end is not None and not re.search(args.end, name):
             continue
@@ -149,6 +157,8 @@ def main():
         worst = None
         for port, bits in cell["connections"].items():
             if directions.get(port) == "output" or port in IGNORED_INPUTS:
+                continue
+            if ram_write and port not in RAM_WRITE:
                 continue
             for bit in bits:
                 if not isinstance(bit, int) or bit not in driver:
