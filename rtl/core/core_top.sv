@@ -129,8 +129,14 @@ module core_top #(
   logic        ports_ready;
   logic        pass_idle;
 
-  assign ports_ready = cur_desc_ready && ref_desc_ready && flow_desc_ready && tmp_desc_ready
-                    && crs_desc_ready && flow_wr_ready;
+  // The sequencer reads the ports' readiness from a register. Each ready term comes from a
+  // crossing of the memory unit that includes the core reset as logic, and on a placed netlist
+  // this term led the slowest core paths, from the core reset into the sequencer's counters. The
+  // sequencer reads it only in WAIT_PORTS, after the eight masked cycles that follow a port
+  // reset, and no port takes a descriptor there, so a value one cycle old is the same.
+  always_ff @(posedge core_clk)
+    ports_ready <= cur_desc_ready && ref_desc_ready && flow_desc_ready && tmp_desc_ready
+                && crs_desc_ready && flow_wr_ready;
 
   core_sequencer u_sequencer (
     .clk              (core_clk),
