@@ -354,16 +354,37 @@ class Models:
         if key not in database.cells:
             raise CheckError(f"{cell}: no database entry {key}")
         directions = netlist.cells[cell]["port_directions"]
+        sides = []
         for side in "AB":
             clock = f"CLK{side}"
+            if netlist.net(cell, clock) is None:
+                # A port without a clock is unused, and none of its outputs may be read.
+                read = [port for port, direction in directions.items() if direction == "output"
+                        and port.startswith(f"DO{side}") and netlist.users.get(netlist.net(cell, port))]
+                if read:
+                    raise CheckError(f"{cell}: port {side} has no clock, but {read[0]} is read")
+                continue
+            sides.append(side)
+            self.add_clock(cell, clock, self.edge(cell, f"CLK{side}MUX"))
+        # In the 36-bit pseudo dual-port mode port A writes all 36 data bits (DIA and DIB) and
+        # port B reads all 36 (DOA and DOB), so the data pins follow the write or read clock.
+        pdp = binary_param(netlist.param(cell, "DATA_WIDTH_A", "18")) == 36
+        for port, direction in directions.items():
+            if direction == "output" and re.match(r"^DO[AB]\d+$", port):
+                side = "B" if pdp else port[2]
+            elif direction == "input" and re.match(r"^((DI|AD|CS)[AB]\d+|(CE|OCE|WE|RST)[AB])$", port):
+                side = "A" if pdp and port.startswith("DI") else re.search(r"[AB]", port).group(0)
+            else:
+                continue
+            if side not in sides:
+                continue
+            clock = f"CLK{side}"
             edge = self.edge(cell, f"CLK{side}MUX")
-            self.add_clock(cell, clock, edge)
-            for port, direction in directions.items():
-                if direction == "output" and port.startswith(f"DO{side}"):
-                    self.add_output(cell, port, clock, edge, database.clock_to_out(key, clock, (port,)), "DP16KD")
-                elif direction == "input" and re.match(rf"^((DI|AD|CS){side}\d+|(CE|OCE|WE|RST){side})$", port):
-                    self.add_input(cell, port, clock, edge, database.setup_hold(key, clock, (port,)), "DP16KD")
-        if netlist.net(cell, "CLKA") != netlist.net(cell, "CLKB"):
+            if direction == "output":
+                self.add_output(cell, port, clock, edge, database.clock_to_out(key, clock, (port,)), "DP16KD")
+            else:
+                self.add_input(cell, port, clock, edge, database.setup_hold(key, clock, (port,)), "DP16KD")
+        if len(sides) == 2 and netlist.net(cell, "CLKA") != netlist.net(cell, "CLKB"):
             self.memories.append(cell)
         self.add_sdf_arcs(cell, skip=("CLKA", "CLKB"))
 
@@ -382,6 +403,12 @@ class Models:
                                                 "nextpnr": delay}
             else:
                 self.arcs.append(((cell, source), (cell, target), delay))
+
+
+def binary_param(value):
+    """A cell parameter as an integer, from nextpnr's binary string or a decimal string."""
+    value = value.strip()
+    return int(value, 2) if value and set(value) <= {"0", "1"} and len(value) > 8 else int(value)
 
 
 # CLOCK DOMAINS
