@@ -208,7 +208,9 @@ module core_sequencer #(
     end
   end
 
-  assign search_busy = running || pending;
+  // Busy already holds in the cycle of go, so that it still rises one edge after the trigger
+  // reaches core_top, where it now passes a register.
+  assign search_busy = running || pending || go;
 
   // The search tiles keep copies of the level_start register, each placed with its tile, and load
   // them from this term, which must equal the register's own next value.

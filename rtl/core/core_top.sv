@@ -138,17 +138,34 @@ module core_top #(
     ports_ready <= cur_desc_ready && ref_desc_ready && flow_desc_ready && tmp_desc_ready
                 && crs_desc_ready && flow_wr_ready;
 
+  // The trigger's frame number comes straight from the hold register of the mem-domain crossing,
+  // so it is registered before the sequencer's buffer arithmetic, which had made the crossing
+  // path 13.9 ns long. The settings read at the trigger pass registers as well, so that the
+  // sequencer still reads the values of the trigger's own cycle.
+  logic        seq_trigger_valid;
+  logic [15:0] seq_trigger_frame;
+  logic        seq_control_enable, seq_control_temporal;
+  logic [12:0] seq_texture_threshold;
+
+  always_ff @(posedge core_clk) begin
+    seq_trigger_valid     <= core_trigger_valid;
+    seq_trigger_frame     <= core_trigger_frame;
+    seq_control_enable    <= control_enable;
+    seq_control_temporal  <= control_temporal;
+    seq_texture_threshold <= texture_threshold;
+  end
+
   core_sequencer u_sequencer (
     .clk              (core_clk),
     .rst              (core_rst),
-    .trigger_valid    (core_trigger_valid),
-    .trigger_frame    (core_trigger_frame),
+    .trigger_valid    (seq_trigger_valid),
+    .trigger_frame    (seq_trigger_frame),
     .mem_reset        (core_mem_reset),
     .capture_aborted  (capture_aborted),
     .camera_lost      (!camera_present),
-    .control_enable   (control_enable),
-    .control_temporal (control_temporal),
-    .texture_threshold(texture_threshold),
+    .control_enable   (seq_control_enable),
+    .control_temporal (seq_control_temporal),
+    .texture_threshold(seq_texture_threshold),
     .ports_ready      (ports_ready),
     .pass_idle        (pass_idle),
     .search_reset     (search_reset),
