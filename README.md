@@ -31,31 +31,33 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
 | Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
-| Whole design, logic cells | 68,304 of 83,640 (81%), 193 of 208 block RAMs | pack step at commit a3ab4ec, runs/area-4.md |
-| Whole design, place and route | not routed: router2 diverges at 90% (four seeds) and at 81% (two seeds); placement estimates core 50 to 62 MHz against 90, mem 57 to 107 MHz against 133.33 | runs/pnr-3.md, runs/pnr-4.md |
+| Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
+| Whole design, place and route | routed on seed 1 (floorplan, router1): core 60.84 MHz against 90 and mem 126.04 MHz against 133.33 missed; ctrl 119.85, out 84.93, CAM_PCLK 72.05 MHz met; bitstream packs. Seed 2 was still routing | commit f477c35, runs/pnr-5.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
-| Routed-delay checks of crossings and hold | self-test passes (a good design, a bad crossing, a bad hold and eight broken inputs); no routed product netlist to run on | scripts/check_timing.py, `make timing-check-test` |
+| Routed-delay checks of crossings and hold | on seed 1: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 ns against 7.5 ns, since registered in RTL but not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
 
 Each item gives what is missed or not built, and why.
 
-1. **Logic cells.** The whole design packs to 68,304 of 83,640 logic cells (81%) and 193 of 208 block RAMs (runs/area-4.md), against about 62,000 cells in the estimate. Four attempts are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md).
-2. **Place and route and timing closure are not met.** No netlist of the product has been routed, so no routed clock figure, bitstream or routed placement picture exists. The 97% netlist did not route with router1 (runs/pnr-2.md). The 90% netlist did not route with router2 on four seeds, whose overuse fell for five iterations and then rose, and regions on whole tiles could not be legalized (runs/pnr-3.md). The 81% netlist did not route on two seeds either, with a third less overuse, and both floorplan trials failed to legalize again (runs/pnr-4.md). The estimates after placement miss core on every run (50 to 62 MHz against 90) and mem on every run (57 to 107 MHz against 133.33), while CAM_PCLK, ctrl and the out clock pass. The units alone keep their margin (tile 131.7 MHz against 120, mem_top 187 MHz), so the loss comes from the whole die: each tile's 35 block RAMs spread over the four block RAM rows, which are 92% full, and the tiles split into islands (runs/pnr-3.md, placement picture).
-3. **Hold timing** is checked by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. Its self-test passes, and it has not run on the product, which is not routed. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
-4. **Cross-clock paths** are bounded by scripts/check_timing.py (every crossing path shorter than the smaller of the two periods), traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. Its self-test passes, and it has not run on the product.
+1. **Logic cells.** The whole design places with 68,874 of 83,640 logic cells (82%), 47,254 flip-flops and 193 of 208 block RAMs (commit f477c35, runs/pnr-5.md), against about 62,000 cells in the estimate. Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The per-tile copies of the reset, level start and band write stream then added about 570 cells and 1,400 flip-flops, so that synthesis no longer merges registers of different tiles.
+2. **Timing closure is not met.** Seed 1 of commit f477c35 routes with the quadrant floorplan and router1 (runs/pnr-5.md): core_clk reaches 60.84 MHz against 90 and mem_clk 126.04 MHz against 133.33, while ctrl, out and CAM_PCLK pass. The core critical path (16.4 ns) runs from the core reset register through the memory unit's crossings, whose ready and valid outputs hold the reset as logic, into the sequencer. The port-ready term and the trigger are now registered before the sequencer (placement estimate of core 56.1 MHz against 42.3), but no netlist with them has been routed. The mem critical path (7.9 ns) is 13 LUT levels of the arbiter's grant logic. Seeds 2 to 4 have not routed: seed 2 was still routing at the end of the session, and seeds 3 and 4 were not run, so the release rule of the committed seed and one other is not met either. Router2 did not converge on any netlist, timing-driven or not. The routing step works for congestion only, because a placed netlist that nextpnr loads again loses its clock constraints; a separate timing step restores the five clocks (synth/route_clocks.py) for every figure and check. Router1 with the real clocks (one run from the same kind of placement) had not finished after three and a half hours. Congestion sits on the band slices' block RAM outputs and pick multiplexers along the block RAM rows. The floorplan itself lowers the core estimate (42 against 56 MHz without it on the same netlist), because the shared core logic sits between the tiles.
+3. **Hold timing** is met in every domain of the routed seed 1 with 0.057 ns to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for 4,415 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
+4. **One clock crossing misses its bound.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On the routed seed 1, 17 of 18 domain pairs meet it, and the trigger crossing from mem to core takes 13.9 ns against 7.5 ns, because its held frame number fed the sequencer's buffer arithmetic directly. The RTL now registers it first, which is not yet routed. The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
-8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top has neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
+8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top, and now also the tiles' copies of it, have neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
 12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
 13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
-15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The full-chip run may meet the same.
+15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
+18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
+19. **The full-frame run and the gate-level runs predate this session's RTL.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.

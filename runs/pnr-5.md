@@ -11,7 +11,8 @@ Runs of this record, all on the 85k part, CABGA381, speed grade 8, with every cl
 | E | a3ab4ec | placement of C | router2, congestion only, with `--router2-heatmap` |
 | F | a3ab4ec | static, no floorplan, seed 1 | router1, timing-driven |
 | G | a3ab4ec | placement of C | router1, timing-driven |
-| H1, H2 | f477c35 (per-tile copies) | static, floorplan, seeds 1 and 2 (`make pnr`, place step) | router1, timing-driven (`make pnr`, route step) |
+| H1, H2 | f477c35 (per-tile copies) | static, floorplan, seeds 1 and 2 (`make pnr`, place step) | router1 (`make pnr`, route step), then a timing step by hand |
+| I | 262d098 (registered port-ready term) | static, floorplan, seed 1, by hand | router1, started at the end of the session |
 
 The runs were started by hand into `build/pnr5/` (A to G) and by the Makefile into `build/pnr/` (H). The route steps of C, D, E and G load the written placement with `--no-place`.
 
@@ -61,7 +62,54 @@ Router1 keeps lowering its overuse. Its log prints, every 1,000 arcs, the count 
 |---|---|---|---|---|---|---|---|
 | Queued | 260,453 | 185,180 | 148,456 | 86,279 | 74,758 | 59,123 | 56,179 |
 
-ROUTING RESULTS PENDING
+Run H1 routed completely: router1 took 4,397 s for 303,291 arcs, and the placement before it 1,275 s of annealing. It is the first routed netlist of the whole design.
+
+A placed netlist that nextpnr loads again keeps neither the LPF frequencies on its promoted clock nets nor the constraints derived for the PLL outputs, so the routing step of H1 timed every clock at nextpnr's default of 12 MHz (`PASS at 12.00 MHz` on every clock), and its router worked for congestion alone. `make flow-check`'s report check caught this (`core_clk is constrained to 12.000 MHz, the specification says 90.0`). A timing step then loaded the routed netlist with synth/route_clocks.py, which gives the five clock nets their frequencies again. Router1 found every arc routed (14 s), and nextpnr wrote the report, the SDF and the netlist that the figures below come from. The Makefile now runs these three steps (placement, routing, timing).
+
+| Clock | Required MHz | Routed MHz (H1) | Status |
+|---|---|---|---|
+| core_clk | 90.00 | 60.84 | missed |
+| mem_clk | 133.33 | 126.04 | missed |
+| ctrl_clk | 50.00 | 119.85 | met |
+| OSC_48M (out) | 48.00 | 84.93 | met |
+| CAM_PCLK | 48.00 | 72.05 | met |
+
+Utilization of H1: 68,874 of 83,640 logic cells (82%), 47,254 flip-flops, 193 of 208 block RAMs, 115 I/O, 2 PLLs, 6 clock buffers. The bitstream packed (`ecppack --compress`, 1.87 MB).
+
+The core critical path (16.44 ns) runs from the core reset register (X114/Y84) through the memory unit's client reset and trigger and descriptor crossings and the port-ready term into the sequencer's level cycle counter:
+
+```
+clk-to-q  0.40  0.40 Source capture_aborted_link.dst_peer_sync.rst_TRELLIS_FF_Q.Q
+routing   4.44  4.84 Net cam_reset_core_last_LUT4_C_B[3] (114,84) -> (73,31)
+...
+routing   2.86 11.82 Net control.core_enable_LUT4_B_Z_LUT4_D_Z_PFUMX_BLUT_Z[4] (73,26) -> (105,52)
+...
+                16.44 Sink core.u_sequencer.cycles_l2_TRELLIS_FF_Q.DI
+```
+
+The mem critical path (7.93 ns) is the arbiter's grant logic, from `memory.arbiter.chosen_port` through 13 LUT levels to a grant register, all within the memory unit.
+
+scripts/check_timing.py ran on H1 for the first time. Two faults of its own showed up and were fixed before the result below. A block RAM port without a clock (a single-port use) stopped the trace, and it is now skipped when none of its outputs is read. The 36-bit pseudo dual-port mode writes all data pins on port A and reads all on port B, which the script had split by the pin letter, so 3,017 arrivals differed from nextpnr's own and the trace was refused. With both fixed the trace agrees with nextpnr's detailed net timings at all 89,244 end points.
+
+```
+mem      core        13.921     7.500      13.921  MISSED  memory.core_trigger_crossing.hold_TRELLIS_FF_Q_3.Q -> core.u_sequencer.reference_buffer_TRELLIS_FF_Q_1.DI
+cam      mem          1.202     7.500       1.202  met     memory.pyramid_port.stream.write_clear_flag_TRELLIS_FF_Q.Q -> ...
+core     mem          5.135     7.500       5.135  met     ...
+domain   endpoints direct arcs  margin ns  before skew  status
+core         74317       96639     +0.057       +0.357  met
+mem           5038        6330     +0.057       +0.357  met
+crossings: FAIL
+hold: PASS
+```
+
+- Crossings: 17 of 18 domain pairs meet the bound. The trigger crossing from mem to core misses it, at 13.9 ns against 7.5 ns, because its held frame number feeds the sequencer's buffer arithmetic without a register. The sequencer now reads the trigger and its settings from registers (commit b7bd0d4), which makes that path a single route. The internal crossings of 22 block RAM FIFOs are listed as not timed, bounded by their pointers.
+- Hold: every domain meets hold with 0.057 ns to spare after the assumed 0.30 ns clock skew. Not covered: 4,415 block RAM inputs of the read ports in pseudo dual-port mode and 112 SDRAM output DDR inputs, whose hold figures the speed grade 8 database does not hold, and 2,862 block RAM outputs whose clock-to-out comes from nextpnr instead of the database.
+
+![Placement of H1, routed](pnr-5-placement.png)
+
+The picture is drawn by scripts/placement_map.py from the routed netlist: tile 0 red, tile 1 orange, tile 2 teal, tile 3 blue, shared core logic purple, mem yellow, cam green, out pink, ctrl dark grey. Each tile holds its quadrant, mem sits at the top edge by the SDRAM pins, and the shared core logic fills the band between the upper and lower tiles.
+
+Placement I, with the registered port-ready term, estimates core at 56.10 MHz against 42.29 for H1 (mem 91.06, ctrl 109.37, OSC_48M 85.03, CAM_PCLK 60.55). Its routing was started at the end of the session and is not recorded here.
 
 ## Slow paths after placement
 
@@ -71,4 +119,4 @@ nextpnr prints no path after placement, so scripts/placed_paths.py estimates the
 - The same paths lead on the placement without floorplan (nofp-2, core estimate 55.7 MHz), so the floorplan lengthens them but does not make them.
 - mem_clk (estimate 93 MHz): the worst paths start at the mem reset register of the control unit and pass the descriptor and done crossings of the ports.
 
-Registering the port-ready term before the sequencer passes the core testbench and the short top-level scenarios (commit after f477c35). Registering the trigger crossing's valid and frame as well made the core testbench lose whole frames (frame 1 never searched, 43 failures), and that part was withdrawn; its cause was not found. Neither change has been placed yet. The next changes these paths call for: registered copies of each domain's reset per unit, so that no reset register drives logic across the die, and crossings whose outputs do not contain the reset as logic.
+Registering the port-ready term before the sequencer passes the core testbench and the short top-level scenarios (commit 262d098). Registering the trigger as well first made the core testbench lose whole frames. The testbench reads `search_busy` one cycle after it drives the trigger and sets new settings in the next cycle, so the sequencer must raise busy in the cycle of go and take the settings through registers of their own. With both (commit b7bd0d4) the core testbench and the short scenarios pass. Neither change has been routed yet. The next changes these paths call for: registered copies of each domain's reset per unit, so that no reset register drives logic across the die, and crossings whose outputs do not hold the reset as logic.
