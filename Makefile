@@ -119,8 +119,8 @@ pack: $(BUILD)/synth/flow_top.json flow-check
 # gives the clocks their frequencies again (synth/route_clocks.py) and writes the reports, the SDF
 # and the bitstream. A packed netlist loses its clock constraints, so the routing step times
 # every clock at nextpnr's default 12 MHz and routes for congestion. Router2 did not converge on
-# this design, timing-driven or not, and router1 with the real clocks was still routing after
-# three hours (runs/pnr-5.md).
+# this design, timing-driven or not, and router1 with the real clocks took four hours on one
+# placement (runs/pnr-5.md).
 $(BUILD)/hash/pnr: $(BUILD)/synth/flow_top.json FORCE
 	$(call hash,$(BUILD)/synth/flow_top.json constraints/flow.lpf synth/flow.mk synth/floorplan.py synth/route_clocks.py)
 

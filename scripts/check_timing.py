@@ -513,6 +513,8 @@ LOG_PATTERNS = [re.compile(pattern) for pattern in (
     r"^Info: Program finished normally\.$",
     r"^[0-9]+ warnings?, [0-9]+ errors?$",
     r"^(ERROR|Warning): Max frequency for .*$",
+    # written with the bitstream configuration, see the README on DRIVE of the 1.8 V pins
+    r"^Warning: Trellis limitation: DRIVE can only be set on 3V3 IO pins\.$",
 )]
 
 

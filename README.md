@@ -32,10 +32,10 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
 | Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
-| Whole design, place and route | routed on seed 1 (floorplan, router1): core 60.84 MHz against 90 and mem 126.04 MHz against 133.33 missed; ctrl 119.85, out 84.93, CAM_PCLK 72.05 MHz met; bitstream packs. Seed 2 was still routing | commit f477c35, runs/pnr-5.md |
+| Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
-| Routed-delay checks of crossings and hold | on seed 1: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 ns against 7.5 ns, since registered in RTL but not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
+| Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
@@ -43,7 +43,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 Each item gives what is missed or not built, and why.
 
 1. **Logic cells.** The whole design places with 68,874 of 83,640 logic cells (82%), 47,254 flip-flops and 193 of 208 block RAMs (commit f477c35, runs/pnr-5.md), against about 62,000 cells in the estimate. Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The per-tile copies of the reset, level start and band write stream then added about 570 cells and 1,400 flip-flops, so that synthesis no longer merges registers of different tiles.
-2. **Timing closure is not met.** Seed 1 of commit f477c35 routes with the quadrant floorplan and router1 (runs/pnr-5.md): core_clk reaches 60.84 MHz against 90 and mem_clk 126.04 MHz against 133.33, while ctrl, out and CAM_PCLK pass. The core critical path (16.4 ns) runs from the core reset register through the memory unit's crossings, whose ready and valid outputs hold the reset as logic, into the sequencer. The port-ready term and the trigger are now registered before the sequencer (placement estimate of core 56.1 MHz against 42.3), but no netlist with them has been routed. The mem critical path (7.9 ns) is 13 LUT levels of the arbiter's grant logic. Seeds 2 to 4 have not routed: seed 2 was still routing at the end of the session, and seeds 3 and 4 were not run, so the release rule of the committed seed and one other is not met either. Router2 did not converge on any netlist, timing-driven or not. The routing step works for congestion only, because a placed netlist that nextpnr loads again loses its clock constraints; a separate timing step restores the five clocks (synth/route_clocks.py) for every figure and check. Router1 with the real clocks (one run from the same kind of placement) had not finished after three and a half hours. Congestion sits on the band slices' block RAM outputs and pick multiplexers along the block RAM rows. The floorplan itself lowers the core estimate (42 against 56 MHz without it on the same netlist), because the shared core logic sits between the tiles.
+2. **Timing closure is not met.** Seed 1 of commit f477c35 routes with the quadrant floorplan and router1 (runs/pnr-5.md): core_clk reaches 60.84 MHz against 90 and mem_clk 126.04 MHz against 133.33, while ctrl, out and CAM_PCLK pass. The core critical path (16.4 ns) runs from the core reset register through the memory unit's crossings, whose ready and valid outputs hold the reset as logic, into the sequencer. The port-ready term and the trigger are now registered before the sequencer (placement estimate of core 56.1 MHz against 42.3 with the first of them), but no netlist with them has been routed. The mem critical path (7.9 ns) is 13 LUT levels of the arbiter's grant logic. Seed 2 routes with the same result (core 61.33, mem 118.68 MHz), and seeds 3 and 4 were not run. A single-process run with timing-driven router1 on the older netlist without floorplan routed in four hours and reached core 69.14 MHz, its worst path again a handshake between the memory unit and the core. Router2 did not converge on any netlist, timing-driven or not. The routing step works for congestion only, because a placed netlist that nextpnr loads again loses its clock constraints; a separate timing step restores the five clocks (synth/route_clocks.py) for every figure and check. Congestion sits on the band slices' block RAM outputs and pick multiplexers along the block RAM rows. The floorplan itself lowers the core estimate (42 against 56 MHz without it on the same netlist), because the shared core logic sits between the tiles.
 3. **Hold timing** is met in every domain of the routed seed 1 with 0.057 ns to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for 4,415 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
 4. **One clock crossing misses its bound.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On the routed seed 1, 17 of 18 domain pairs meet it, and the trigger crossing from mem to core takes 13.9 ns against 7.5 ns, because its held frame number fed the sequencer's buffer arithmetic directly. The RTL now registers it first, which is not yet routed. The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.

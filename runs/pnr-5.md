@@ -56,7 +56,7 @@ Run E wrote router2's heatmaps. After iteration 6 (26,275 overused wires), the o
 
 ## Router1
 
-Router1 keeps lowering its overuse. Its log prints, every 1,000 arcs, the count of arcs still queued; for run F:
+Router1 keeps lowering its overuse. Its log prints, every 1,000 arcs, the count of arcs still queued; for run F, which finished after 13,897 s:
 
 | Arcs routed | 81,000 | 252,000 | 381,000 | 653,000 | 703,000 | 803,000 | 816,000 |
 |---|---|---|---|---|---|---|---|
@@ -66,13 +66,15 @@ Run H1 routed completely: router1 took 4,397 s for 303,291 arcs, and the placeme
 
 A placed netlist that nextpnr loads again keeps neither the LPF frequencies on its promoted clock nets nor the constraints derived for the PLL outputs, so the routing step of H1 timed every clock at nextpnr's default of 12 MHz (`PASS at 12.00 MHz` on every clock), and its router worked for congestion alone. `make flow-check`'s report check caught this (`core_clk is constrained to 12.000 MHz, the specification says 90.0`). A timing step then loaded the routed netlist with synth/route_clocks.py, which gives the five clock nets their frequencies again. Router1 found every arc routed (14 s), and nextpnr wrote the report, the SDF and the netlist that the figures below come from. The Makefile now runs these three steps (placement, routing, timing).
 
-| Clock | Required MHz | Routed MHz (H1) | Status |
-|---|---|---|---|
-| core_clk | 90.00 | 60.84 | missed |
-| mem_clk | 133.33 | 126.04 | missed |
-| ctrl_clk | 50.00 | 119.85 | met |
-| OSC_48M (out) | 48.00 | 84.93 | met |
-| CAM_PCLK | 48.00 | 72.05 | met |
+| Clock | Required MHz | H1 (seed 1) | H2 (seed 2) | F (a3ab4ec, no floorplan) | Status |
+|---|---|---|---|---|---|
+| core_clk | 90.00 | 60.84 | 61.33 | 69.14 | missed |
+| mem_clk | 133.33 | 126.04 | 118.68 | 123.56 | missed |
+| ctrl_clk | 50.00 | 119.85 | 118.12 | 120.55 | met |
+| OSC_48M (out) | 48.00 | 84.93 | 85.54 | 81.93 | met |
+| CAM_PCLK | 48.00 | 72.05 | 72.53 | 68.72 | met |
+
+H2 routed in 6,443 s the same way as H1, and its timing step was run by hand with the same options. Run F is the one full run of this record in a single nextpnr process, so its router1 was timing-driven with the real clocks. It routed in 13,897 s, close to four hours, on the older netlist without a floorplan, and reached a better core figure. Its core critical path (14.46 ns) runs from the reference port's read register in the memory unit through the census unit's stream logic back to that register's clock enable, another handshake between the memory unit and the core.
 
 Utilization of H1: 68,874 of 83,640 logic cells (82%), 47,254 flip-flops, 193 of 208 block RAMs, 115 I/O, 2 PLLs, 6 clock buffers. The bitstream packed (`ecppack --compress`, 1.87 MB).
 
@@ -89,7 +91,7 @@ routing   2.86 11.82 Net control.core_enable_LUT4_B_Z_LUT4_D_Z_PFUMX_BLUT_Z[4] (
 
 The mem critical path (7.93 ns) is the arbiter's grant logic, from `memory.arbiter.chosen_port` through 13 LUT levels to a grant register, all within the memory unit.
 
-scripts/check_timing.py ran on H1 for the first time. Two faults of its own showed up and were fixed before the result below. A block RAM port without a clock (a single-port use) stopped the trace, and it is now skipped when none of its outputs is read. The 36-bit pseudo dual-port mode writes all data pins on port A and reads all on port B, which the script had split by the pin letter, so 3,017 arrivals differed from nextpnr's own and the trace was refused. With both fixed the trace agrees with nextpnr's detailed net timings at all 89,244 end points.
+scripts/check_timing.py ran on H1 for the first time. Three faults of its own showed up and were fixed before the result below. A block RAM port without a clock (a single-port use) stopped the trace, and it is now skipped when none of its outputs is read. The 36-bit pseudo dual-port mode writes all data pins on port A and reads all on port B, which the script had split by the pin letter, so 3,017 arrivals differed from nextpnr's own and the trace was refused. With both fixed the trace agrees with nextpnr's detailed net timings at all 89,244 end points. On F the log parser stopped at nextpnr's warning that DRIVE can only be set on 3.3 V pins, which the bitstream step prints (known issue 6), and it now accepts that line.
 
 ```
 mem      core        13.921     7.500      13.921  MISSED  memory.core_trigger_crossing.hold_TRELLIS_FF_Q_3.Q -> core.u_sequencer.reference_buffer_TRELLIS_FF_Q_1.DI
@@ -102,6 +104,8 @@ crossings: FAIL
 hold: PASS
 ```
 
+The checks gave the same verdicts on H2 and F: hold met everywhere with 0.057 ns to spare, and only the trigger crossing missing its bound (13.3 ns on H2, 15.0 ns on F). For H1:
+
 - Crossings: 17 of 18 domain pairs meet the bound. The trigger crossing from mem to core misses it, at 13.9 ns against 7.5 ns, because its held frame number feeds the sequencer's buffer arithmetic without a register. The sequencer now reads the trigger and its settings from registers (commit b7bd0d4), which makes that path a single route. The internal crossings of 22 block RAM FIFOs are listed as not timed, bounded by their pointers.
 - Hold: every domain meets hold with 0.057 ns to spare after the assumed 0.30 ns clock skew. Not covered: 4,415 block RAM inputs of the read ports in pseudo dual-port mode and 112 SDRAM output DDR inputs, whose hold figures the speed grade 8 database does not hold, and 2,862 block RAM outputs whose clock-to-out comes from nextpnr instead of the database.
 
@@ -109,7 +113,7 @@ hold: PASS
 
 The picture is drawn by scripts/placement_map.py from the routed netlist: tile 0 red, tile 1 orange, tile 2 teal, tile 3 blue, shared core logic purple, mem yellow, cam green, out pink, ctrl dark grey. Each tile holds its quadrant, mem sits at the top edge by the SDRAM pins, and the shared core logic fills the band between the upper and lower tiles.
 
-Placement I, with the registered port-ready term, estimates core at 56.10 MHz against 42.29 for H1 (mem 91.06, ctrl 109.37, OSC_48M 85.03, CAM_PCLK 60.55). Its routing was started at the end of the session and is not recorded here.
+Placement I, with the registered port-ready term, estimates core at 56.10 MHz against 42.29 for H1 (mem 91.06, ctrl 109.37, OSC_48M 85.03, CAM_PCLK 60.55). Its routing was started at the end of the session and is not recorded here. Run G and the routing of the placement without floorplan (nofp-2) were stopped unfinished.
 
 ## Slow paths after placement
 
