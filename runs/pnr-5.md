@@ -6,15 +6,16 @@ Runs of this record, all on the 85k part, CABGA381, speed grade 8, with every cl
 |---|---|---|---|
 | A | a3ab4ec (runs/area-4.md) | heap, floorplan, seed 1 | router2, timing-driven |
 | B | a3ab4ec | static, floorplan, seed 1 | router2, timing-driven |
-| C | a3ab4ec | placement of B, written out | router2, congestion only (`--no-tmdriv`) |
-| D | a3ab4ec | placement of A, written out | router2, congestion only, stopped after 3 iterations |
+| C | a3ab4ec | static, floorplan, seed 1, written out by a placement run of its own | router2, congestion only (`--no-tmdriv`) |
+| D | a3ab4ec | heap, floorplan, seed 1, written out by a placement run of its own | router2, congestion only, stopped after 3 iterations |
 | E | a3ab4ec | placement of C | router2, congestion only, with `--router2-heatmap` |
-| F | a3ab4ec | static, no floorplan, seed 1 | router1, timing-driven |
+| F | a3ab4ec | static, no floorplan, seed 1, in the same nextpnr process as its routing | router1, timing-driven |
 | G | a3ab4ec | placement of C | router1, timing-driven |
 | H1, H2 | f477c35 (per-tile copies) | static, floorplan, seeds 1 and 2 (`make pnr`, place step) | router1 (`make pnr`, route step), then a timing step by hand |
-| I | 262d098 (registered port-ready term) | static, floorplan, seed 1, by hand | router1, started at the end of the session |
+| I | 262d098 (registered port-ready term) | static, floorplan, seed 1, by hand | router1, not finished when this record was written |
+| J | f477c35 | static, no floorplan, seed 2, written out | router1, stopped unfinished |
 
-The runs were started by hand into `build/pnr5/` (A to G) and by the Makefile into `build/pnr/` (H). The route steps of C, D, E and G load the written placement with `--no-place`.
+The runs were started by hand into `build/pnr5/` and `build/pnr6/` (A to G, I, J) and by the Makefile into `build/pnr/` (H). The route steps of C, D, E, G, I and J load the written placement with `--no-place`.
 
 ## Floorplan legalization
 
@@ -113,14 +114,14 @@ The checks gave the same verdicts on H2 and F: hold met everywhere with 0.057 ns
 
 The picture is drawn by scripts/placement_map.py from the routed netlist: tile 0 red, tile 1 orange, tile 2 teal, tile 3 blue, shared core logic purple, mem yellow, cam green, out pink, ctrl dark grey. Each tile holds its quadrant, mem sits at the top edge by the SDRAM pins, and the shared core logic fills the band between the upper and lower tiles.
 
-Placement I, with the registered port-ready term, estimates core at 56.10 MHz against 42.29 for H1 (mem 91.06, ctrl 109.37, OSC_48M 85.03, CAM_PCLK 60.55). Its routing was started at the end of the session and is not recorded here. Run G and the routing of the placement without floorplan (nofp-2) were stopped unfinished.
+Placement I, with the registered port-ready term, estimates core at 56.10 MHz against 42.29 for H1 (mem 91.06, ctrl 109.37, OSC_48M 85.03, CAM_PCLK 60.55). Its routing had not finished when this record was written. Runs G and J were stopped unfinished.
 
 ## Slow paths after placement
 
 nextpnr prints no path after placement, so scripts/placed_paths.py estimates them from the placed netlist of H1 with the distance formula of nextpnr's delay estimate and round cell delays. Its figures are rough and high (the worst core end point at 33 ns, against nextpnr's own 23.6 ns estimate), but they name the units that the slow paths join:
 
 - core_clk: every end point above 21 ns lies in the sequencer (the level cycle counters, `level`) or in the tiles' copies of the level start. The paths start at the core reset register (X114/Y84) and pass the client resets and descriptor and trigger crossings of the memory unit (X64 to X73, Y23 to Y31), whose ready and valid outputs contain the reset as logic, then the sequencer's port-ready, abort and level-start terms (X93 to X124, Y48 to Y52). The first version of the script also counted the write inputs of distributed RAM as logic and showed paths into the vector FIFOs and the tiles' accept compares; those do not exist and the script was corrected.
-- The same paths lead on the placement without floorplan (nofp-2, core estimate 55.7 MHz), so the floorplan lengthens them but does not make them.
+- The same paths lead on the placement without floorplan (J, core estimate 55.7 MHz), so the floorplan lengthens them but does not make them.
 - mem_clk (estimate 93 MHz): the worst paths start at the mem reset register of the control unit and pass the descriptor and done crossings of the ports.
 
 Registering the port-ready term before the sequencer passes the core testbench and the short top-level scenarios (commit 262d098). Registering the trigger as well first made the core testbench lose whole frames. The testbench reads `search_busy` one cycle after it drives the trigger and sets new settings in the next cycle, so the sequencer must raise busy in the cycle of go and take the settings through registers of their own. With both (commit b7bd0d4) the core testbench and the short scenarios pass. Neither change has been routed yet. The next changes these paths call for: registered copies of each domain's reset per unit, so that no reset register drives logic across the die, and crossings whose outputs do not hold the reset as logic.
