@@ -1438,6 +1438,82 @@ module search_tile #(
             && !(tag_m2.valid && tag_m2.slot == 3'd4 && tag_m2.y == plan_row && 11'(tag_m2.x) == 11'(plan_x - 11'sd1)))
             $error("search_tile: left winner of row %0d column %0d is not ready", plan_row, plan_x - 11'sd1);
     end
+
+    // NEXT FETCH COLUMN
+    // The group fields take the next column of the left offset as the window center, which holds only while
+    // every center lies inside the image. Each candidate is checked against the clamped column plus one.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst && tag_m2.valid) begin
+            if (tag_m2.col > width_m1 || (tag_m2.col == 11'd0 && !tag_m2.at_umin))
+                $error("search_tile: window center column %0d of row %0d column %0d slot %0d leaves the image",
+                       tag_m2.col, tag_m2.y, tag_m2.x, tag_m2.slot);
+            for (int k = 0; k < 3; k++)
+                if (!(k == 0 && tag_m2.at_umin) && !(k == 2 && tag_m2.at_umax)
+                    && group_colnext[k] != (group_colw[k] == width_m1 ? group_colw[k] : group_colw[k] + 11'd1))
+                    $error("search_tile: next column %0d of candidate column %0d (row %0d column %0d slot %0d) is not the clamped column plus one",
+                           group_colnext[k], group_colw[k], tag_m2.y, tag_m2.x, tag_m2.slot);
+        end
+    end
+
+    // STALE CONTEXT DATA
+    // A row context that is not running reads luma rows below the image without the clamp. Each stored column
+    // carries a stale flag, set for such a read and after a reset or start, and no stale column may reach a
+    // fetch block or a texture. The flags follow the barrel and the context update exactly.
+    typedef struct packed {
+        logic [4:0] luma;
+        logic [3:0] desc;
+        logic [2:0] hist_h;
+        logic [3:0] hist_v;
+        logic [2:0] tex;
+    } stale_t;
+
+    stale_t stale_barrel [R];
+    logic   stale_read;                   // column read for the planned period
+
+    always_ff @(posedge core_clk) begin
+        if (slot == 3'd5) begin
+            logic unclamped;
+            unclamped = 1'b0;
+            for (int i = 0; i < 7; i++) begin
+                int row;
+                row = int'(p_row) + i - 3;
+                row = row < 0 ? 0 : row > int'(height_m1) ? int'(height_m1) : row;
+                if (p_read_rows[i] != 4'(row))
+                    unclamped = 1'b1;
+            end
+            stale_read <= !p_active || unclamped;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst || start) begin
+            for (int r = 0; r < R; r++)
+                stale_barrel[r] <= '1;
+        end else if (slot == 3'd5) begin
+            stale_t previous, updated;
+            previous = stale_barrel[0];
+            updated.luma = {stale_read, previous.luma[4:1]};
+            updated.desc = {|previous.luma, previous.desc[3:1]};
+            if (TILE == 0 && plan_x == -11'sd2)
+                updated.desc[2] = |previous.luma;
+            if (TILE == 3 && plan_x == 11'(stripe) - 11'd2)
+                updated.desc[3] = previous.desc[3];
+            updated.hist_h = {|previous.luma[4:3], previous.hist_h[2:1]};
+            updated.hist_v = {previous.luma[4], previous.hist_v[3:1]};
+            updated.tex    = {|previous.luma[4:3] || |previous.hist_h || |previous.hist_v, previous.tex[2:1]};
+            for (int r = 0; r < R - 1; r++)
+                stale_barrel[r] <= stale_barrel[r+1];
+            stale_barrel[R-1] <= updated;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst && tag0.valid && (tag0.slot == 3'd5 ? |stale_barrel[0].desc[2:0] : |stale_barrel[0].desc[3:1]))
+            $error("search_tile: block of row %0d column %0d slot %0d holds a stale descriptor column",
+                   tag0.y, tag0.x, tag0.slot);
+        if (!core_rst && slot == 3'd4 && plan_fit && stale_barrel[0].tex[0])
+            $error("search_tile: texture of row %0d column %0d is stale", plan_row, plan_x - 11'sd1);
+    end
 `endif
 
 endmodule
