@@ -62,7 +62,7 @@ band-tb:
 	sh tb/band/run.sh
 
 tile-tb: model
-	$(MAKE) -C tb/tile run
+	$(MAKE) -C tb/tile run carry equiv
 
 mem-tb:
 	$(MAKE) -C tb/mem selftest run

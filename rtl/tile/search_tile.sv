@@ -915,7 +915,17 @@ module search_tile #(
                 end
     end
 
+    logic [23:0]          census_plain;   // plain form, unused in synthesis
+
+    always_comb
+        for (int k = 0; k < 24; k++)
+            census_plain[k] = census_neighbor[k] < census_window[2][2];
+
 `ifdef SYNTHESIS
+`define SEARCH_TILE_CARRY_CENSUS
+`endif
+
+`ifdef SEARCH_TILE_CARRY_CENSUS
     // The compares are built from CCU2C cells by hand, eight to a chain, because each generic compare is a
     // chain of its own with feed cells at both ends. A compare is the carry of center + ~neighbor, which is
     // set when the neighbor is less. A SPLIT half has a LUT value of 0, so it passes the carry of the
@@ -953,10 +963,17 @@ module search_tile #(
             assign census_raw[8*k+n] = sum[9*n+9];
         end
     end
-`else
-    always_comb
+
+`ifndef SYNTHESIS
+    // A simulation of the carry form with the ECP5 cell models checks every compare against the plain one.
+    always_ff @(posedge core_clk)
         for (int k = 0; k < 24; k++)
-            census_raw[k] = census_neighbor[k] < census_window[2][2];
+            if (census_raw[k] != census_plain[k])
+                $error("search_tile: carry-cell census compare %0d gives %0d for neighbor %0d and center %0d",
+                       k, census_raw[k], census_neighbor[k], census_window[2][2]);
+`endif
+`else
+    assign census_raw = census_plain;
 `endif
 
     // rows above and below the image take the center row

@@ -16,7 +16,8 @@ TB_SOURCES := $(TB)/tile_tb.cpp $(TB)/scene.cpp
 TB_HEADERS := $(TB)/scene.h $(ROOT)/model/include/flowmodel.h
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --cc --exe --build -j 0 --top-module tile_array --Mdir $(OBJ) -o tile_tb \
+BUILD_JOBS ?= 0
+VERILATOR_FLAGS := --cc --exe --build -j $(BUILD_JOBS) --top-module tile_array --Mdir $(OBJ) -o tile_tb \
     --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
     -GR_OVERRIDE=$(R_OVERRIDE) \
     -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include -I$(TB)" \
@@ -26,7 +27,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 0 --top-module tile_array --Mdir $(OBJ)
 SUITE ?= ci
 TB_ARGS ?=
 
-.PHONY: all build run full mutant clean FORCE
+.PHONY: all build run full carry equiv mutant clean FORCE
 all: run
 
 build: $(BIN)
@@ -37,7 +38,7 @@ $(MODEL_LIB): FORCE
 $(BIN): $(TB)/tile_array.sv $(TB_SOURCES) $(TB_HEADERS) $(RTL_FILES) $(MODEL_LIB)
 	@test -f $(RTL_DIR)/search_tile.sv || { echo "no search_tile.sv in $(RTL_DIR)"; exit 1; }
 	@mkdir -p $(OBJ)
-	$(VERILATOR) $(VERILATOR_FLAGS) $(RTL_FILES) $(TB)/tile_array.sv $(TB_SOURCES) > $(OBJ)/verilator.log 2>&1 \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(EXTRA_SOURCES) $(RTL_FILES) $(TB)/tile_array.sv $(TB_SOURCES) > $(OBJ)/verilator.log 2>&1 \
 	    || { tail -40 $(OBJ)/verilator.log; exit 1; }
 	@grep -E '^%(Warning|Error)' $(OBJ)/verilator.log | head -20 || true
 
@@ -46,6 +47,22 @@ run: $(BIN)
 
 full: SUITE = full
 full: run
+
+# CARRY-CELL CENSUS
+# The carry form of the census compares, which only synthesis takes, is simulated with the ECP5 cell models
+# of Yosys, and the tile compares every census bit with the plain compare. The equivalence run proves the
+# two forms equal for every input.
+CELL_MODELS = $(shell yosys-config --datdir)/ecp5
+CARRY_TESTS := 2/full/chain/on/random 1/96/single/on/tight 0/64/chain/off/tight
+
+carry: FORCE
+	@test -f $(CELL_MODELS)/ccu2c_sim.vh || { echo "no ECP5 cell models from yosys-config"; exit 1; }
+	$(MAKE) -f $(TB)/Makefile build VARIANT=carry \
+	    EXTRA_SOURCES="+define+SEARCH_TILE_CARRY_CENSUS -I$(CELL_MODELS) -v $(CELL_MODELS)/common_sim.vh -v $(CELL_MODELS)/ccu2c_sim.vh"
+	$(BUILD)/carry/tile_tb $(addprefix --test ,$(CARRY_TESTS)) $(TB_ARGS)
+
+equiv:
+	sh $(TB)/census_equiv.sh $(RTL_DIR) $(BUILD)/equiv
 
 # FAULT INJECTION
 # The scratch copy gets one edit. The target succeeds only when the edit applied and the testbench failed.
