@@ -157,8 +157,11 @@ $(BUILD)/pnr/seed-%/report.json: $(BUILD)/pnr/seed-%/routed-untimed.json
 	python3 scripts/placement_map.py $(@D)/routed.json $(@D)/placement.png
 
 # OUT-OF-CONTEXT UNIT TIMING
+# Every tile is timed, because the stripe position changes the tile's logic. A tile that misses
+# does not stop the others.
 ooc:
-	sh synth/ooc/search_tile.sh
+	status=0; for tile in 0 1 2 3; do sh synth/ooc/search_tile.sh 2 full $$tile || status=1; done; \
+		exit $$status
 	sh synth/ooc/capture.sh
 	sh synth/ooc/ctrl_top.sh
 

@@ -27,7 +27,7 @@ Each row also spends 8 periods of warm-up on the current census and texture befo
 Runs
 ----
 
-The flow is ``synth/ooc/search_tile.sh [R] [full|timing]``, with R = 2 and ``full`` by default. It reads every file of ``rtl/tile`` with the ECP5 cell models of Yosys, keeping CCU2C, PFUMX and L6MUX21 as primitives, runs ``synth_ecp5`` and then nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 120``. Products go to ``build/tile/ooc_r<R>_<variant>/``, and the script exits non-zero when nextpnr fails timing. The ``timing`` variant replaces the band slice with ``tb/tile_stub/band_slice_timing.sv``, which has the same stages, RAMs and rotator widths but simplified addressing. nextpnr reports only the worst path, and that variant shows the worst path of the tile's own logic.
+The flow is ``synth/ooc/search_tile.sh [R] [full|timing] [TILE]``, with R = 2, ``full`` and tile 0 by default. It reads every file of ``rtl/tile`` with the ECP5 cell models of Yosys, keeping CCU2C, PFUMX and L6MUX21 as primitives, runs ``synth_ecp5`` and then nextpnr-ecp5 with ``--85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 120 --threads 1``. Products go to ``build/tile/ooc_r<R>_<variant>_tile<TILE>/``, and the script exits non-zero when nextpnr fails timing. Runs 1 to 13 were made before the tile argument and the thread setting existed, with tile 0 and nextpnr's default threads. The ``timing`` variant replaces the band slice with ``tb/tile_stub/band_slice_timing.sv``, which has the same stages, RAMs and rotator widths but simplified addressing. nextpnr reports only the worst path, and that variant shows the worst path of the tile's own logic.
 
 Between runs 9 and 10 the band slice changed and ``tile_ram`` was marked ``no_rw_check``. Run 11 adds the cost lane with its adders mapped by hand to CCU2C cells and the ``HEIGHT0`` parameter.
 
@@ -53,6 +53,36 @@ The first line is the estimate after placement and the second the routed result,
     Info: Max frequency for clock 'core_clk': 131.98 MHz (PASS at 120.00 MHz)
 
 Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 moves the upper and coarse seed stores to block RAM (runs/area-3.md) and takes the tile from 16,083 to 14,992 logic cells at 133.0 MHz. Run 13 is the smaller local logic of runs/area-4.md, 13,091 cells at 131.7 MHz. The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
+
+Four tiles
+----------
+
+The tiles differ only in ``TILE``, which sets the stripe origin, the current luma words, the band slice apron, the left seed source and the edge substitution of tiles 0 and 3. core_top instantiates them with R = 2 and ``HEIGHT0`` = 800, the defaults of the script. We ran all four tiles side by side, one thread each, at two commits. Each run takes about 12 minutes. The tile RTL of c16ef29 is that of f477c35, so tile 0 now includes the per-tile reset and start copies that run 13 did not have. Commit 5c18837 adds simulation checks and a plain census compare (``census_plain``) that synthesis reads and removes as unused. The flip-flops are unchanged, but the Yosys mapping moved by 6 to 50 logic cells per tile.
+
+====  =======  ==========  ==============  =======  =====  ==============================================================
+Tile  Commit   Placement   Routed          Cells    FFs    Worst path (routed)
+====  =======  ==========  ==============  =======  =====  ==============================================================
+0     c16ef29  106.99 MHz  126.20 MHz      13,092   8,674  tree ``level2`` cost, winner compare, ``best_next`` and fetch mux into the fetch row register (7.92 ns)
+1     c16ef29  104.09 MHz  136.52 MHz      13,558   8,770  ``tmp_col`` through the ``tmp_ready`` compare and the temporal write into the clear of ``tmp_free`` (7.32 ns)
+2     c16ef29  103.38 MHz  123.89 MHz      13,519   8,773  tree ``level2`` cost, winner compare, ``best`` enable and fetch mux into the fetch row register (8.07 ns)
+3     c16ef29  106.85 MHz  136.91 MHz      13,573   8,786  tree ``level2`` cost, winner compare, ``best`` and ``winner_row`` into the fetch row register (7.30 ns)
+0     5c18837  112.83 MHz  139.12 MHz      13,059   8,674  tree ``level1`` through the minimum of four into ``level2`` (7.19 ns)
+1     5c18837  92.02 MHz   **118.85 MHz**  13,583   8,770  tree ``level2`` cost, winner compare, ``best`` enable and group field mux into the fetch row register (8.41 ns)
+2     5c18837  97.16 MHz   130.62 MHz      13,569   8,773  band slice ``window`` into the first stage of cost lane 1 (7.66 ns)
+3     5c18837  118.64 MHz  140.96 MHz      13,579   8,786  band slice ``window`` into the first stage of cost lane 4 (7.09 ns)
+====  =======  ==========  ==============  =======  =====  ==============================================================
+
+At c16ef29 every tile meets 120 MHz, tile 2 with the least margin (0.26 ns). At 5c18837 tile 1 misses it by 0.08 ns. Its worst path is the last stage of the predictor loop, from a group minimum through the compare with the running winner and the group field multiplexer to the fetch register, and 6.13 ns of its 8.41 ns are routing::
+
+    Info:      logic  0.19  5.68 Source best_next_LUT4_Z_13_D_LUT4_D_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z_L6MUX21_D0_Z_L6MUX21_Z_D1_L6MUX21_Z_D0_PFUMX_Z_ALUT_LUT4_Z.OFX
+    Info:    routing  1.29  6.96 Net best_next_LUT4_Z_13_D_LUT4_D_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z_L6MUX21_D0_Z[1] (92,32) -> (81,39)
+    Info:    routing  1.15  8.41 Net u_band.f1_slot_below_TRELLIS_FF_Q_DI_PFUMX_Z_C0_LUT4_Z_1_C_LUT4_D_Z_CCU2C_S1_B1_TRELLIS_FF_Q_DI[4] (81,39) -> (74,43)
+    Info: 2.29 ns logic, 6.13 ns routing
+    ERROR: Max frequency for clock 'core_clk': 118.85 MHz (FAIL at 120.00 MHz)
+
+The same path has 2.28 ns of logic in tile 0 of c16ef29, where it closes at 7.92 ns. Its placement estimate, 92 MHz, is the lowest of all runs, so we placed the same tile 1 netlist again with ``--seed 2`` and ``--seed 3``. They reach 132.73 MHz (``tag0`` through the left seed consume into ``left_present``, 7.53 ns) and 134.01 MHz (band slice ``window`` into cost lane 2, 7.46 ns). The miss is therefore one placement of a loop whose margin depends on where the static placer puts the group field multiplexer, not a longer path in the logic. We did not change the RTL for it, and in the whole design each tile is placed in its own quadrant by the floorplan instead.
+
+nextpnr names the fetch register after the band slice lookup (``u_band.f1_row_phase`` or ``u_band.f1_slot_below``) which its output feeds. Each tile uses 35 DP16KD and no MULT18X18D. Tiles 1 to 3 take 430 to 520 more logic cells than tile 0, the only tile without a left seed path. We did not split the difference by block. Every placement estimate misses 120 MHz, as in the earlier runs, while the routed results spread from 118.85 to 140.96 MHz over the same logic.
 
 Cause and fix
 -------------
