@@ -27,10 +27,10 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Model unit tests | 719 checks pass | commit d123cd9 |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
-| Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
+| Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 5c18837, tb/tile/README.rst |
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
-| Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
+| Predictor loop | 12 cycles at R = 2, each tile alone 123.9 to 141.0 MHz against 120 with 13,059 to 13,583 logic cells, except tile 1 at 118.85 MHz on one of three placements | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
@@ -58,6 +58,6 @@ Each item gives what is missed or not built, and why.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
-17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
+17. **Two shortcuts of the smaller tile are checked in simulation only, and one tile placement misses 120 MHz.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst, checks in the tile). Each failed on a planted fault and holds on the 11 CI cases and the 12 cases of the `full` suite, but only on the inputs that the tests reach. The carry-cell census compares are proven equal to the plain compare on the tile as synthesis reads it (`make -C tb/tile equiv`). All four tiles were run out of context at two commits of the same logic. At c16ef29 all meet 120 MHz (123.89 to 136.91 MHz), and at 5c18837 tile 1 reaches 118.85 MHz on the predictor loop's winner compare and fetch multiplexer, 73% of it routing, while seeds 2 and 3 of the same netlist reach 132.73 and 134.01 MHz (synth/ooc/search_tile.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
