@@ -114,43 +114,36 @@ pack: $(BUILD)/synth/flow_top.json flow-check
 	grep -A40 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -40
 
 # PLACE AND ROUTE (full size, every seed side by side)
-# Three steps per seed, each starting from the netlist the step before wrote: placement with each
-# search tile in its quadrant (synth/floorplan.py), routing with router1, and a timing step that
-# gives the clocks their frequencies again (synth/route_clocks.py) and writes the reports, the SDF
-# and the bitstream. A packed netlist loses its clock constraints, so the routing step times
-# every clock at nextpnr's default 12 MHz and routes for congestion. Router2 did not converge on
-# this design, timing-driven or not, and router1 with the real clocks took four hours on one
-# placement (runs/pnr-5.md).
+# Two steps per seed: placement with each search tile in its quadrant (synth/floorplan.py), then
+# timing-driven routing with router1, which writes the reports, the SDF and the bitstream. A
+# packed netlist loaded again loses its clock constraints, so the routing step gives the five
+# clocks their frequencies again before it routes (synth/route_clocks.py), and scripts/check_flow.py
+# reads the routing log to see that every clock was timed at the specification's frequency.
+# Router2 did not converge on this design, timing-driven or not (runs/pnr-5.md).
 $(BUILD)/hash/pnr: $(BUILD)/synth/flow_top.json FORCE
 	$(call hash,$(BUILD)/synth/flow_top.json constraints/flow.lpf synth/flow.mk synth/floorplan.py synth/route_clocks.py)
 
 pnr: $(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/report.json)
-	status=0; python3 scripts/check_flow.py $(addprefix --report ,$^) || status=1; \
+	status=0; python3 scripts/check_flow.py $(addprefix --report ,$^) \
+		$(addprefix --route-log ,$(PNR_SEEDS:%=$(BUILD)/pnr/seed-%/route.log)) || status=1; \
 	for seed in $(PNR_SEEDS); do run=$(BUILD)/pnr/seed-$$seed; \
 		python3 scripts/check_timing.py --report $$run/report.json --sdf $$run/routed.sdf \
-			--netlist $$run/routed.json --log $$run/timing.log > $$run/timing.txt || status=1; \
+			--netlist $$run/routed.json --log $$run/route.log > $$run/timing.txt || status=1; \
 		tail -3 $$run/timing.txt; done; exit $$status
 
 $(BUILD)/pnr/seed-%/placed.json: $(BUILD)/hash/pnr
 	@mkdir -p $(@D)
-	rm -f $@ $(@D)/routed-untimed.json $(@D)/report.json
+	rm -f $@ $(@D)/report.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) $(PLACE_FLAGS) --seed $* --json $(BUILD)/synth/flow_top.json \
 		--lpf constraints/flow.lpf --no-route --write $@.part --log $(@D)/place.log --quiet
 	mv -f $@.part $@
 
-$(BUILD)/pnr/seed-%/routed-untimed.json: $(BUILD)/pnr/seed-%/placed.json
-	rm -f $@ $(@D)/report.json
-	nextpnr-ecp5 $(DEVICE_FLAGS) $(ROUTE_FLAGS) --seed $* --json $< --no-place \
-		--lpf constraints/flow.lpf --write $@.part --log $(@D)/route.log --quiet
-	mv -f $@.part $@
-
-$(BUILD)/pnr/seed-%/report.json: $(BUILD)/pnr/seed-%/routed-untimed.json
+$(BUILD)/pnr/seed-%/report.json: $(BUILD)/pnr/seed-%/placed.json
 	rm -f $@
-	-nextpnr-ecp5 $(DEVICE_FLAGS) $(ROUTE_FLAGS) --seed $* --json $< --no-place \
-		--lpf constraints/flow.lpf --pre-route synth/route_clocks.py \
+	-nextpnr-ecp5 $(DEVICE_FLAGS) $(ROUTE_FLAGS) --seed $* --json $< --no-place --lpf constraints/flow.lpf \
 		--textcfg $(@D)/flow_top.config --report $(@D)/report.part.json --detailed-timing-report \
-		--sdf $(@D)/routed.sdf --write $(@D)/routed.json --log $(@D)/timing.log --quiet
-	test -f $(@D)/report.part.json || { tail -20 $(@D)/timing.log; exit 1; }
+		--sdf $(@D)/routed.sdf --write $(@D)/routed.json --log $(@D)/route.log --quiet
+	test -f $(@D)/report.part.json || { tail -20 $(@D)/route.log; exit 1; }
 	mv -f $(@D)/report.part.json $@
 	if [ "$*" = "$(COMMITTED_SEED)" ] && [ -f $(@D)/flow_top.config ]; then \
 		ecppack --compress $(@D)/flow_top.config $(@D)/flow_top.bit; fi

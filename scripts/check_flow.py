@@ -74,6 +74,8 @@ def check_settings(path, errors):
 
     # A placed netlist carries its router setting into the routing step, over the command line.
     routers = [re.findall(r"--router\s+(\S+)", settings[name]) for name in ("PLACE_FLAGS", "ROUTE_FLAGS")]
+    if "--pre-route synth/route_clocks.py" not in settings["ROUTE_FLAGS"]:
+        errors.append(f"{path}: ROUTE_FLAGS must give the clocks back before routing (--pre-route synth/route_clocks.py)")
     if not routers[1]:
         errors.append(f"{path}: ROUTE_FLAGS names no --router")
     elif routers[0] != routers[1]:
@@ -122,10 +124,42 @@ def check_report(path, errors, rows, out_of_context):
                 errors.append(f"{path}: no figure for clock {name}")
 
 
+def check_route_log(path, errors):
+    """Every clock must be timed at the specification's frequency while it is routed."""
+    try:
+        with open(path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        errors.append(f"cannot read the routing log {path}: {error}")
+        return
+    # The clocks can only have been given back before routing (ROUTE_FLAGS), so the figures that
+    # nextpnr prints at the end of the same run show what the router timed against.
+    timed = set()
+    for number, line in enumerate(lines, start=1):
+        match = re.match(r"^(Info|Warning|ERROR): Max frequency for clock +'(.*)': [0-9.]+ MHz "
+                         r"\((PASS|FAIL) at ([0-9.]+) MHz\)$", line)
+        if not match:
+            continue
+        name = clock_name(match.group(2))
+        if name is None:
+            errors.append(f"{path}:{number}: clock net {match.group(2)} is not a clock of the specification")
+        elif abs(float(match.group(4)) - CLOCKS[name]) > 0.002 * CLOCKS[name]:
+            errors.append(f"{path}:{number}: {name} timed at {match.group(4)} MHz while routing, "
+                          f"the specification says {CLOCKS[name]}")
+        else:
+            timed.add(name)
+    if not any(line == "Info: Routing complete." for line in lines):
+        errors.append(f"{path}: no 'Routing complete.' line")
+    for name in CLOCKS:
+        if name not in timed:
+            errors.append(f"{path}: no timing line for {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", default=os.path.join(ROOT, "synth", "flow.mk"))
     parser.add_argument("--report", action="append", default=[], help="nextpnr --report JSON of a full run")
+    parser.add_argument("--route-log", action="append", default=[], help="nextpnr log of a routing step")
     args = parser.parse_args()
 
     errors = []
@@ -133,6 +167,8 @@ def main():
     check_settings(args.settings, errors)
     for path in args.report:
         check_report(path, errors, rows, out_of_context=False)
+    for path in args.route_log:
+        check_route_log(path, errors)
 
     for run, name, constraint, achieved, status in rows:
         print(f"{run:12s} {name:10s} {constraint:8.2f} MHz  {achieved:8.2f} MHz  {status}")

@@ -9,6 +9,6 @@ SYNTH_FLAGS := -top $(SYNTH_TOP)
 # nextpnr takes the router and timing settings stored in a placed netlist over its command line,
 # so both steps name the same router.
 PLACE_FLAGS := --placer static --router router1 --threads 3 --pre-place synth/floorplan.py
-ROUTE_FLAGS := --router router1
+ROUTE_FLAGS := --router router1 --pre-route synth/route_clocks.py
 PNR_SEEDS := 1 2 3 4
 COMMITTED_SEED := 1

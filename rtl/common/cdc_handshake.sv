@@ -26,6 +26,10 @@ module cdc_handshake #(
   logic [WIDTH-1:0] hold;
 
   // SOURCE
+  // src_ready and dst_valid come straight from registers, so that no reset or toggle term
+  // reaches the logic of another unit in the same cycle. Each follows its inputs one cycle
+  // late. A word offered in the first cycle of a source reset sees ready still high and is
+  // dropped here, so nothing is sent while the source is in reset.
   logic src_peer_reset, src_acknowledge;
 
   cdc_sync #(.STAGES(STAGES), .RESET_VALUE(1'b1)) src_peer_sync (
@@ -35,13 +39,20 @@ module cdc_handshake #(
     .clk(src_clk), .rst(1'b0), .d(acknowledge), .q(src_acknowledge)
   );
 
-  assign src_ready = !src_rst && !src_peer_reset && (request == src_acknowledge);
+  wire src_send = src_valid && src_ready && !src_rst && !src_peer_reset;
 
   always_ff @(posedge src_clk) begin
-    if (src_valid && src_ready) begin
+    if (src_send) begin
       hold    <= src_data;
       request <= !request;
     end
+  end
+
+  always_ff @(posedge src_clk or posedge src_rst) begin
+    if (src_rst)
+      src_ready <= 1'b0;
+    else
+      src_ready <= !src_peer_reset && (request ^ src_send) == src_acknowledge;
   end
 
   // DESTINATION
@@ -55,13 +66,20 @@ module cdc_handshake #(
   );
 
   wire dst_clear = dst_rst || dst_peer_reset;
+  wire dst_take  = dst_valid && dst_ready;
 
-  assign dst_valid = !dst_clear && (dst_request != acknowledge);
-  assign dst_data  = hold;
+  assign dst_data = hold;
 
   always_ff @(posedge dst_clk) begin
-    if (dst_clear || (dst_valid && dst_ready))
+    if (dst_clear || dst_take)
       acknowledge <= dst_request;
+  end
+
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
+    if (dst_rst)
+      dst_valid <= 1'b0;
+    else
+      dst_valid <= !dst_peer_reset && !dst_take && dst_request != acknowledge;
   end
 
 endmodule

@@ -22,7 +22,6 @@ module core_sequencer #(
   input  logic        pass_idle,
   output logic        search_reset,
   output logic        level_start,
-  output logic        level_start_next,   // the value level_start takes at the next edge
   output logic [1:0]  level,
   output logic        temporal_use,
   output logic [12:0] threshold,
@@ -211,21 +210,5 @@ module core_sequencer #(
   // Busy already holds in the cycle of go, so that it still rises one edge after the trigger
   // reaches core_top, where it now passes a register.
   assign search_busy = running || pending || go;
-
-  // The search tiles keep copies of the level_start register, each placed with its tile, and load
-  // them from this term, which must equal the register's own next value.
-  assign level_start_next = !rst && !abort && state == START && !prepare;
-
-`ifndef SYNTHESIS
-  bit   expected_loaded = 1'b0;
-  logic level_start_expected;
-
-  always_ff @(posedge clk) begin
-    expected_loaded      <= 1'b1;
-    level_start_expected <= level_start_next;
-    if (expected_loaded && level_start !== level_start_expected)
-      $error("core_sequencer: level_start %b, its copies load %b", level_start, level_start_expected);
-  end
-`endif
 
 endmodule

@@ -117,10 +117,16 @@ module core_top #(
 
   import core_pkg::*;
 
+  // LOCAL RESET
+  // The shared core logic takes the core reset from a register of its own, placed with it, so
+  // that the domain's reset register drives no logic here.
+  logic core_reset;
+
+  reset_copy core_reset_copy (.clk(core_clk), .reset_in(core_rst), .request(1'b0), .reset(core_reset));
+
   // SEQUENCER
   logic        search_reset;
   logic        level_start;
-  logic        level_start_next;
   logic [1:0]  level;
   logic        temporal_use;
   logic [12:0] threshold;
@@ -157,7 +163,7 @@ module core_top #(
 
   core_sequencer u_sequencer (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_reset),
     .trigger_valid    (seq_trigger_valid),
     .trigger_frame    (seq_trigger_frame),
     .mem_reset        (core_mem_reset),
@@ -170,7 +176,6 @@ module core_top #(
     .pass_idle        (pass_idle),
     .search_reset     (search_reset),
     .level_start      (level_start),
-    .level_start_next (level_start_next),
     .level            (level),
     .temporal_use     (temporal_use),
     .threshold        (threshold),
@@ -194,10 +199,10 @@ module core_top #(
   logic unit_rst;
 
   always_ff @(posedge core_clk)
-    unit_rst <= core_rst || search_reset;
+    unit_rst <= core_reset || search_reset;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
       port_reset <= 1'b1;
     else
       port_reset <= search_reset;
@@ -457,19 +462,24 @@ module core_top #(
     // the tile's inputs differ, so that synthesis no longer merges equal registers of two tiles.
     logic tile_rst, tile_start;
 
+    // The copies follow unit_rst and level_start one cycle late, so that each is a single route
+    // from a register near the sequencer, and the tiles start one cycle after the stream units.
     (* keep *) always_ff @(posedge core_clk)
-      tile_rst <= core_rst || search_reset;
+      tile_rst <= unit_rst;
 
     (* keep *) always_ff @(posedge core_clk)
-      tile_start <= level_start_next;
+      tile_start <= level_start;
 
 `ifndef SYNTHESIS
-    // Both registers of each pair hold the same input from the first clock edge on.
-    bit copies_loaded = 1'b0;
+    // Each copy holds the value of its source one cycle before.
+    bit   copies_loaded = 1'b0;
+    logic unit_rst_last, level_start_last;
 
     always_ff @(posedge core_clk) begin
-      copies_loaded <= 1'b1;
-      if (copies_loaded && (tile_rst !== unit_rst || tile_start !== level_start))
+      copies_loaded    <= 1'b1;
+      unit_rst_last    <= unit_rst;
+      level_start_last <= level_start;
+      if (copies_loaded && (tile_rst !== unit_rst_last || tile_start !== level_start_last))
         $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
     end
 `endif

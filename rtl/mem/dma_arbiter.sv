@@ -27,44 +27,59 @@ module dma_arbiter #(
   localparam int PORT_WIDTH = $clog2(PORTS);
 
   // The requests are registered before the choice. A port keeps its request
-  // until it sees req_accept, so a chosen port is left out until then.
-  logic [PORT_WIDTH-1:0] last_served, chosen_port;
+  // until it sees req_accept, so a chosen port is left out until then. The
+  // chosen port and the ports above the one served last are kept one-hot, so
+  // the choice is a few LUT levels from registers.
+  logic [PORT_WIDTH-1:0] chosen_port;
   logic                  chosen;
-  logic [PORTS-1:0]      requesting, chosen_mask, eligible, after_last;
+  logic [PORTS-1:0]      requesting, chosen_mask, above_last;
+  logic [PORTS-1:0]      eligible, grant, grant_above;
   logic [PORT_WIDTH-1:0] grant_port;
 
   wire take_chosen = chosen && (!out_valid || out_ready);
   wire choose      = !chosen || take_chosen;
 
-  assign chosen_mask = chosen ? (PORTS'(1) << chosen_port) : '0;
+  // Written as a prefix OR, which synthesis would otherwise map to a carry chain
+  function automatic logic [PORTS-1:0] lowest(input logic [PORTS-1:0] ports);
+    logic below;
+    below = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      lowest[port] = ports[port] && !below;
+      below        = below || ports[port];
+    end
+  endfunction
 
   // Round robin over ports 1 and up: the lowest eligible port above the one
   // served last, or else the lowest eligible port.
   always_comb begin
-    eligible = requesting & ~chosen_mask;
+    logic [PORTS-1:0] others, upper;
 
-    after_last = '0;
-    for (int port = 1; port < PORTS; port++)
-      after_last[port] = eligible[port] && PORT_WIDTH'(port) > last_served;
+    eligible = requesting & ~chosen_mask;
+    others   = eligible & ~PORTS'(1);
+    upper    = others & above_last;
+    if (eligible[0])
+      grant = PORTS'(1);
+    else if (upper != 0)
+      grant = lowest(upper);
+    else
+      grant = lowest(others);
 
     grant_port = '0;
-    for (int port = PORTS - 1; port >= 1; port--)
-      if (eligible[port])
-        grant_port = PORT_WIDTH'(port);
-    if (after_last != 0) begin
-      for (int port = PORTS - 1; port >= 1; port--)
-        if (after_last[port])
-          grant_port = PORT_WIDTH'(port);
-    end
-    if (eligible[0])
-      grant_port = '0;
+    for (int port = 1; port < PORTS; port++)
+      if (grant[port])
+        grant_port |= PORT_WIDTH'(port);
+
+    grant_above = '0;
+    for (int port = 1; port < PORTS; port++)
+      grant_above[port] = grant_above[port - 1] || grant[port - 1];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       requesting  <= '0;
-      last_served <= PORT_WIDTH'(PORTS - 1);
+      above_last  <= '0;
       chosen      <= 1'b0;
+      chosen_mask <= '0;
       chosen_port <= '0;
       req_accept  <= '0;
       out_valid   <= 1'b0;
@@ -79,9 +94,10 @@ module dma_arbiter #(
       // choice
       if (choose) begin
         chosen      <= eligible != 0;
+        chosen_mask <= grant;
         chosen_port <= grant_port;
-        if (eligible != 0 && grant_port != 0)
-          last_served <= grant_port;
+        if (grant[PORTS-1:1] != 0)
+          above_last <= grant_above;
       end
 
       // hand-over to the controller

@@ -125,6 +125,13 @@ module mem_top #(
 );
 
   localparam int PORTS = 6;
+
+  // LOCAL RESET
+  // The unit takes the mem reset from a register of its own, placed with it, so that the
+  // reset register of the control unit drives no logic here.
+  logic mem_reset;
+
+  reset_copy mem_reset_copy (.clk(mem_clk), .reset_in(mem_rst), .request(1'b0), .reset(mem_reset));
   localparam int PYRAMID = 0, CURRENT = 1, REFERENCE = 2, FLOW = 3, TEMPORAL = 4, COARSE = 5;
 
   // ARBITRATION
@@ -140,7 +147,7 @@ module mem_top #(
   logic [5:0]  burst_tag;
 
   dma_arbiter #(.PORTS(PORTS), .TAG_WIDTH(6), .WRITE_PORTS(6'b001001)) arbiter (
-    .clk(mem_clk), .rst(mem_rst),
+    .clk(mem_clk), .rst(mem_reset),
     .req_valid(req_valid), .req_address(req_address), .req_length(req_length),
     .req_tag(req_tag), .req_accept(req_accept),
     .out_valid(burst_valid), .out_ready(burst_ready), .out_write(burst_write),
@@ -169,7 +176,7 @@ module mem_top #(
     .PORT_WIDTH(3), .TAG_WIDTH(6), .POWERUP_CYCLES(POWERUP_CYCLES),
     .REFRESH_INTERVAL(REFRESH_INTERVAL), .READ_LATENCY(READ_LATENCY)
   ) controller (
-    .clk(mem_clk), .rst(mem_rst), .init_done(sdram_init_done),
+    .clk(mem_clk), .rst(mem_reset), .init_done(sdram_init_done),
     .req_valid(burst_valid), .req_ready(burst_ready), .req_write(burst_write),
     .req_port(burst_port), .req_address(burst_address), .req_length(burst_length),
     .req_tag(burst_tag),
@@ -210,7 +217,7 @@ module mem_top #(
   pyramid_write_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) pyramid_port (
     .cam_clk(cam_clk), .cam_rst(cam_rst),
     .pyr_valid(pyr_valid), .pyr_ready(pyr_ready), .pyr_tag(pyr_tag), .pyr_data(pyr_data),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[PYRAMID]), .req_accept(req_accept[PYRAMID]),
     .req_address(req_address[PYRAMID]), .req_length(req_length[PYRAMID]),
     .take(pyramid_take), .take_last(write_last),
@@ -229,7 +236,7 @@ module mem_top #(
     .desc_pitch(cur_desc_pitch),
     .rd_valid(cur_rd_valid), .rd_ready(cur_rd_ready), .rd_data(cur_rd_data),
     .rd_number(cur_rd_number), .rd_row_last(cur_rd_row_last), .rd_last(cur_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[CURRENT]), .req_accept(req_accept[CURRENT]),
     .req_address(req_address[CURRENT]), .req_length(req_length[CURRENT]),
     .req_tag(req_tag[CURRENT]),
@@ -244,7 +251,7 @@ module mem_top #(
     .desc_pitch(ref_desc_pitch),
     .rd_valid(ref_rd_valid), .rd_ready(ref_rd_ready), .rd_data(ref_rd_data),
     .rd_number(ref_rd_number), .rd_row_last(ref_rd_row_last), .rd_last(ref_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[REFERENCE]), .req_accept(req_accept[REFERENCE]),
     .req_address(req_address[REFERENCE]), .req_length(req_length[REFERENCE]),
     .req_tag(req_tag[REFERENCE]),
@@ -259,7 +266,7 @@ module mem_top #(
     .desc_pitch(flow_desc_pitch),
     .wr_valid(flow_wr_valid), .wr_ready(flow_wr_ready), .wr_data(flow_wr_data),
     .wr_number(flow_wr_number), .done_valid(flow_done_valid), .done_number(flow_done_number),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[FLOW]), .req_accept(req_accept[FLOW]),
     .req_address(req_address[FLOW]), .req_length(req_length[FLOW]),
     .req_tag(req_tag[FLOW]),
@@ -274,7 +281,7 @@ module mem_top #(
     .desc_pitch(tmp_desc_pitch),
     .rd_valid(tmp_rd_valid), .rd_ready(tmp_rd_ready), .rd_data(tmp_rd_data),
     .rd_number(tmp_rd_number), .rd_row_last(tmp_rd_row_last), .rd_last(tmp_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[TEMPORAL]), .req_accept(req_accept[TEMPORAL]),
     .req_address(req_address[TEMPORAL]), .req_length(req_length[TEMPORAL]),
     .req_tag(req_tag[TEMPORAL]),
@@ -289,7 +296,7 @@ module mem_top #(
     .desc_pitch(crs_desc_pitch),
     .rd_valid(crs_rd_valid), .rd_ready(crs_rd_ready), .rd_data(crs_rd_data),
     .rd_number(crs_rd_number), .rd_row_last(crs_rd_row_last), .rd_last(crs_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_rst),
+    .mem_clk(mem_clk), .mem_rst(mem_reset),
     .req_valid(req_valid[COARSE]), .req_accept(req_accept[COARSE]),
     .req_address(req_address[COARSE]), .req_length(req_length[COARSE]),
     .req_tag(req_tag[COARSE]),
@@ -301,14 +308,14 @@ module mem_top #(
   // A trigger is never held back. It is lost for a domain that is in reset or
   // still taking the previous one, which at one frame in 33 ms only happens in reset.
   cdc_handshake #(.WIDTH(16)) core_trigger_crossing (
-    .src_clk(mem_clk), .src_rst(mem_rst),
+    .src_clk(mem_clk), .src_rst(mem_reset),
     .src_valid(trigger_valid), .src_ready(), .src_data(trigger_frame),
     .dst_clk(core_clk), .dst_rst(core_rst),
     .dst_valid(core_trigger_valid), .dst_ready(1'b1), .dst_data(core_trigger_frame)
   );
 
   cdc_handshake #(.WIDTH(16)) out_trigger_crossing (
-    .src_clk(mem_clk), .src_rst(mem_rst),
+    .src_clk(mem_clk), .src_rst(mem_reset),
     .src_valid(trigger_valid), .src_ready(), .src_data(trigger_frame),
     .dst_clk(out_clk), .dst_rst(out_rst),
     .dst_valid(out_trigger_valid), .dst_ready(1'b1), .dst_data(out_trigger_frame)
@@ -322,10 +329,10 @@ module mem_top #(
   );
   // Three stages, like the registered active flags of the FIFOs behind the ports
   cdc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) cam_reset_sync (
-    .clk(cam_clk), .rst(cam_rst), .d(mem_rst), .q(cam_mem_reset)
+    .clk(cam_clk), .rst(cam_rst), .d(mem_reset), .q(cam_mem_reset)
   );
   cdc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) core_reset_sync (
-    .clk(core_clk), .rst(core_rst), .d(mem_rst), .q(core_mem_reset)
+    .clk(core_clk), .rst(core_rst), .d(mem_reset), .q(core_mem_reset)
   );
 
   assign cam_sdram_ready = cam_init_done && !cam_mem_reset;

@@ -183,8 +183,11 @@ module flow_top #(
   logic [31:0] flow_wr_data;
   logic [3:0]  flow_wr_number, flow_done_number;
 
-  // The search ports see an aborted search as a reset of their client side.
-  wire search_port_rst = core_rst | port_reset;
+  // The search ports see an aborted search as a reset of their client side. Their reset is a
+  // register of its own, placed with the ports, one cycle behind the search's port reset.
+  logic search_port_rst;
+
+  reset_copy search_port_reset (.clk(core_clk), .reset_in(core_rst), .request(port_reset), .reset(search_port_rst));
 
   mem_top memory (
     .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst(search_port_rst),

@@ -9,7 +9,7 @@ ACTIVE_LINES ?= 40
 TILE_DIR ?= $(ROOT)/rtl/tile
 CORE_DIR ?= $(ROOT)/rtl/core
 RTL_FILES := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) \
-    $(sort $(wildcard $(TILE_DIR)/*.sv))
+    $(sort $(wildcard $(TILE_DIR)/*.sv)) $(ROOT)/rtl/common/reset_copy.sv
 R ?=
 TRACE ?= 0
 VARIANT ?= lines$(ACTIVE_LINES)$(if $(R),-r$(R))$(if $(filter 1,$(TRACE)),-trace)
