@@ -152,7 +152,10 @@ $(BUILD)/pnr/seed-%/report.json: $(BUILD)/pnr/seed-%/placed.json
 # OUT-OF-CONTEXT UNIT TIMING
 ooc:
 	sh synth/ooc/search_tile.sh
+	sh synth/ooc/core_top.sh units
+	sh synth/ooc/mem_top.sh
 	sh synth/ooc/capture.sh
+	sh synth/ooc/out_top.sh
 	sh synth/ooc/ctrl_top.sh
 
 # PLANTED FAULTS

@@ -37,6 +37,15 @@ package core_pkg;
     return buffer ? 24'h240000 : 24'h1B0000;
   endfunction
 
+  // Frame number mod 3, the pyramid buffer of a frame
+  function automatic logic [1:0] frame_mod3(input logic [15:0] frame);
+    logic [4:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++)
+      sum = sum + 5'(frame[2*i +: 2]);     // 4 is 1 mod 3
+    return 2'(sum % 5'd3);
+  endfunction
+
   // Row address inside a level, pitch 512 >> level
   function automatic logic [23:0] row_address(input logic [1:0] level, input logic [9:0] row);
     return 24'({row, 9'd0} >> level);

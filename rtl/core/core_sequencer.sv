@@ -8,6 +8,8 @@ module core_sequencer #(
   // EVENTS
   input  logic        trigger_valid,
   input  logic [15:0] trigger_frame,
+  input  logic [1:0]  trigger_current,     // pyramid buffers of the trigger's frame and the one before
+  input  logic [1:0]  trigger_reference,
   input  logic        mem_reset,
   input  logic        capture_aborted,
   input  logic        camera_lost,
@@ -42,14 +44,6 @@ module core_sequencer #(
 );
 
   typedef enum logic [2:0] {WAIT_PORTS, IDLE, START, RUN, ABORT} state_t;
-
-  function automatic logic [1:0] mod3(input logic [15:0] value);
-    logic [4:0] sum;
-    sum = '0;
-    for (int i = 0; i < 8; i++)
-      sum = sum + 5'(value[2*i +: 2]);     // 4 is 1 mod 3
-    return 2'(sum % 5'd3);
-  endfunction
 
   state_t      state;
   logic        prepare;                 // first cycle in START, while core_top registers the geometry
@@ -92,8 +86,8 @@ module core_sequencer #(
   always_ff @(posedge clk) begin
     if (trigger_valid) begin
       frame            <= trigger_frame;
-      current_buffer   <= mod3(trigger_frame);
-      reference_buffer <= mod3(trigger_frame - 16'd1);
+      current_buffer   <= trigger_current;
+      reference_buffer <= trigger_reference;
       flow_buffer      <= trigger_frame[0];
       temporal_buffer  <= !trigger_frame[0];
       temporal_use     <= (flow_complete || complete) && control_temporal;

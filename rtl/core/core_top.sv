@@ -161,11 +161,39 @@ module core_top #(
     seq_texture_threshold <= texture_threshold;
   end
 
+  // The buffer numbers of the trigger take two more register stages, loaded every cycle. The
+  // crossing holds the frame number from at least two cycles before its valid, so these
+  // registers are settled when the sequencer reads them with the trigger. The frame before
+  // frame n is written to buffer (n + 2) mod 3, which also holds across the wrap from 65531 to 0.
+  logic [3:0][1:0] trigger_nibble_mod3;
+  logic [1:0]      seq_trigger_current, seq_trigger_reference;
+  logic [3:0]      trigger_nibble_sum;
+
+  always_comb
+    trigger_nibble_sum = 4'(trigger_nibble_mod3[0]) + 4'(trigger_nibble_mod3[1])
+                       + 4'(trigger_nibble_mod3[2]) + 4'(trigger_nibble_mod3[3]);
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 4; i++)
+      trigger_nibble_mod3[i] <= 2'(seq_trigger_frame[4*i +: 4] % 4'd3);   // 16 is 1 mod 3
+    seq_trigger_current   <= 2'(trigger_nibble_sum % 4'd3);
+    seq_trigger_reference <= 2'((trigger_nibble_sum + 4'd2) % 4'd3);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (seq_trigger_valid && (seq_trigger_current !== frame_mod3(seq_trigger_frame)
+                              || seq_trigger_reference !== 2'((3'(frame_mod3(seq_trigger_frame)) + 3'd2) % 3'd3)))
+      $error("core_top: buffer numbers of trigger %0d not settled", seq_trigger_frame);
+`endif
+
   core_sequencer u_sequencer (
     .clk              (core_clk),
     .rst              (core_reset),
     .trigger_valid    (seq_trigger_valid),
     .trigger_frame    (seq_trigger_frame),
+    .trigger_current  (seq_trigger_current),
+    .trigger_reference(seq_trigger_reference),
     .mem_reset        (core_mem_reset),
     .capture_aborted  (capture_aborted),
     .camera_lost      (!camera_present),

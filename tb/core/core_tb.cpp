@@ -568,10 +568,13 @@ public:
         return done();
     }
 
+    // The mem-domain crossing holds the frame number from at least two core cycles before its valid.
     void trigger(int frame)
     {
-        top_->core_trigger_valid = 1;
         top_->core_trigger_frame = uint16_t(frame);
+        step();
+        step();
+        top_->core_trigger_valid = 1;
         step();
     }
 

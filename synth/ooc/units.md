@@ -1,0 +1,24 @@
+Out-of-context runs of the shared units
+=======================================
+
+Each unit on the paths between the search tiles is placed and routed alone, with nextpnr-ecp5 on the 85k part, CABGA381, speed 8, `--out-of-context --placer static`, and every clock constrained about a third above its own frequency. The full device takes part of that margin back in longer routes, so a unit that only just meets its own clock here will miss it at full size. The search tile has its own record (synth/ooc/search_tile.md).
+
+| Unit | Script | Clock, target | Fmax | Worst path |
+|---|---|---|---|---|
+| Shared core logic (sequencer, census, streams, vector buffers, flow writer; tiles replaced by a stub) | `core_top.sh units` | core_clk, 120 MHz | 126.58 MHz | flow writer segment RAM output through the tile select into the skid register (7.90 ns, 4.10 ns of it the RAM's clock-to-out) |
+| Memory unit, controller and six ports | `mem_top.sh` | mem_clk, 177.8 MHz | 185.3 MHz | flow port stream RAM output into its read register (5.40 ns) |
+| Capture and pyramid builder | `capture.sh` | cam_clk, 64 MHz | 93.72 MHz | line buffer RAM output through the 2x2 mean into the shift register (10.67 ns) |
+| Output unit | `out_top.sh` | out_clk, 64 MHz | 108.89 MHz | result buffer RAM output through the tile select into the read entry (9.18 ns) |
+| Control unit | `ctrl_top.sh` | ctrl_clk, 67 MHz | 160.33 MHz | SPI address through the register read mux into the read shift register (6.24 ns) |
+
+Figures of commit 3829575 with the trigger buffer stages of the following commit, run side by side on a loaded machine. The core units' figure comes from the last of three runs:
+
+| Run | Change | Fmax core_clk (units) | Worst path |
+|---|---|---|---|
+| 1 | registered trigger (b7bd0d4) | 68.12 MHz | trigger frame register through `mod3(frame - 1)` (a 16-bit subtractor, the chunk sum and the remainder) into `reference_buffer` |
+| 2 | buffer numbers one register stage ahead | 71.79 MHz | the same arithmetic, now between the two new registers (13.93 ns) |
+| 3 | nibble remainders, then their sum, in two stages; the reference buffer taken as (n + 2) mod 3 | 126.58 MHz | flow writer segment RAM, see above |
+
+Before the registered trigger the frame number was an input of the sequencer straight from the crossing, so no out-of-context run timed this arithmetic; at full size it showed as the 13.9 ns trigger crossing path (runs/pnr-5.md). Taking the reference buffer as (n + 2) mod 3 also corrects frame 0 after the counter wrap, whose reference 65531 lies in buffer 2, where `mod3(16'(0 - 1))` gave buffer 0.
+
+The memory unit's earlier worst path was the arbiter's grant logic (172.8 MHz with a subtractor-based lowest-port pick, 187.0 MHz before the one-hot rework on a run of the older RTL). Its choice is now a prefix OR over one-hot registers, and a block RAM output limits the unit.
