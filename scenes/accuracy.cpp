@@ -49,7 +49,7 @@ struct Result {
     long long textured = 0, within = 0;
     long long untextured = 0, no_truth = 0, no_vector = 0;
     long long zone_textured[kZones] = {}, zone_miss[kZones] = {};
-    long long confidence_miss[8] = {};
+    long long confidence_textured[8] = {}, confidence_within[8] = {};
     long long error_bins[kErrorBins] = {};
     std::vector<long long> frame_textured, frame_miss;
     int tiles_x = 0, tiles_y = 0;
@@ -233,14 +233,15 @@ void check_sequence(const std::string& seq_path, const std::string& truth_path, 
                     ++r.textured;
                     ++r.frame_textured[t];
                     ++r.zone_textured[z];
+                    ++r.confidence_textured[confidence];
                     if (error <= 1.0) {
                         ++r.within;
+                        ++r.confidence_within[confidence];
                         continue;
                     }
 
                     ++r.frame_miss[t];
                     ++r.zone_miss[z];
-                    ++r.confidence_miss[confidence];
                     const size_t tile = size_t(y / kTile) * r.tiles_x + x / kTile;
                     ++r.tile_miss[tile];
                     int bin = 0;
@@ -294,7 +295,7 @@ void print_sequence(const Result& r, int count)
 
     std::printf("misses by confidence:");
     for (int c = 2; c < 8; ++c)
-        std::printf("  %d: %s", c, with_commas(r.confidence_miss[c]).c_str());
+        std::printf("  %d: %s", c, with_commas(r.confidence_textured[c] - r.confidence_within[c]).c_str());
     std::printf("\n");
 
     std::printf("misses by error (pels):");
@@ -353,7 +354,8 @@ void usage()
                  "  --frames N             compare only the first N frames\n"
                  "  --texture-threshold N  TEXTURE_THRESHOLD (160)\n"
                  "  --no-temporal          run with CONTROL.TEMPORAL = 0\n"
-                 "exit status 0 pass, 1 below the required share, 2 a sequence could not be checked\n");
+                 "exit status 0 pass, 1 below the required share, 2 a sequence could not be checked,\n"
+                 "3 a confidence code less reliable than a lower one\n");
 }
 
 int run(int argc, char** argv)
@@ -457,7 +459,39 @@ int run(int argc, char** argv)
     std::printf("\nmisses by error (pels):");
     for (int b = 0; b < kErrorBins; ++b)
         std::printf("  %s: %s", kErrorLabel[b], with_commas(error_bins[b]).c_str());
-    std::printf("\ntime %.1f s\n", seconds);
+    std::printf("\n");
+
+    // CONFIDENCE ORDER
+    // Every code that occurs must be at least as reliable as each lower code of the same sequence.
+    std::printf("within 1 px by confidence code (share, vectors):\n%-12s", "sequence");
+    for (int c = 2; c < 8; ++c)
+        std::printf(" %20d", c);
+    std::printf("\n");
+    bool disordered = false;
+    for (const Result& r : results) {
+        if (!r.error.empty())
+            continue;
+        std::printf("%-12s", r.name.c_str());
+        for (int c = 2; c < 8; ++c)
+            std::printf(" %7.3f%% %11s", percent(r.confidence_within[c], r.confidence_textured[c]),
+                        with_commas(r.confidence_textured[c]).c_str());
+        std::printf("\n");
+    }
+    for (const Result& r : results) {
+        if (!r.error.empty())
+            continue;
+        for (int low = 2; low < 8; ++low)
+            for (int high = low + 1; high < 8; ++high) {
+                const long long nl = r.confidence_textured[low], nh = r.confidence_textured[high];
+                if (nl && nh && r.confidence_within[low] * nh > r.confidence_within[high] * nl) {
+                    std::printf("confidence order broken in %s: code %d %.3f%% above code %d %.3f%%\n",
+                                r.name.c_str(), low, percent(r.confidence_within[low], nl), high,
+                                percent(r.confidence_within[high], nh));
+                    disordered = true;
+                }
+            }
+    }
+    std::printf("time %.1f s\n", seconds);
 
     const double fraction = textured ? double(within) / double(textured) : 0.0;
     if (broken) {
@@ -468,7 +502,13 @@ int run(int argc, char** argv)
         std::printf("FAIL: overall fraction %.4f is below %.2f\n", fraction, options.min_fraction);
         return 1;
     }
-    std::printf("PASS: overall fraction %.4f, required %.2f\n", fraction, options.min_fraction);
+    if (disordered) {
+        std::printf("FAIL: overall fraction %.4f, required %.2f, but a confidence code is less reliable than a "
+                    "lower one\n", fraction, options.min_fraction);
+        return 3;
+    }
+    std::printf("PASS: overall fraction %.4f, required %.2f, confidence codes in order\n", fraction,
+                options.min_fraction);
     return 0;
 }
 

@@ -69,7 +69,7 @@ $(SCENES_BUILD)/hash/accuracy-full: $(SCENES_BUILD)/accuracy $(SCENES_NAMES:%=$(
 $(SCENES_BUILD)/full/accuracy.pass: $(SCENES_BUILD)/hash/accuracy-full
 	rm -f $@
 	$(SCENES_BUILD)/accuracy $(foreach n,$(SCENES_NAMES),$(@D)/$(n).seq $(@D)/$(n).truth) > $(@D)/accuracy.txt; \
-	status=$$?; tail -n 12 $(@D)/accuracy.txt; exit $$status
+	status=$$?; sed -n '/^== summary/,$$p' $(@D)/accuracy.txt; exit $$status
 	cp $< $@
 
 # SELF TEST

@@ -61,13 +61,15 @@ Every scene in `tests/cases` is 1280x64 with 4 frames in its short version and 1
 
 The accuracy tool runs `flow::Sequencer` over each sequence with the reset configuration and compares the level-0 output of every valid frame with the truth. A vector counts when its pixel is textured (confidence code 2 or higher) and has truth. It is within one pixel when the Euclidean distance between (vx/4, vy/4) and the truth is at most 1 px. The check passes when at least 90% of the counted vectors of all sequences together are within one pixel.
 
+The check also requires the confidence code to be ordered. On every sequence, the share within one pixel of each code from 2 to 7 must be at least that of every lower code that has vectors. The summary prints the share and the count of vectors per code and sequence.
+
 The misses are reported per sequence by zone, confidence code, error size, frame and 80x80 tile, with the 20 worst (at most one per frame and tile). The zones are:
 
 - border, where the candidate bounds of level 0 are cut by the image (32 px from the left and right edges, 16 px from the top and bottom)
 - boundary, within 4 px of a truth discontinuity (a step of more than 0.5 px between neighbors, or truth next to no truth)
 - interior, all other pixels
 
-The exit status is 0 on a pass, 1 when the overall share is below the limit and 2 when a sequence cannot be checked (a missing or truncated file, a size mismatch, a frame after the first without valid output, or no counted vector).
+The exit status is 0 on a pass, 1 when the overall share is below the limit, 2 when a sequence cannot be checked (a missing or truncated file, a size mismatch, a frame after the first without valid output, or no counted vector) and 3 when the share is met but a code is less reliable than a lower one.
 
 ## Make targets
 
