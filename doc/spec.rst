@@ -99,20 +99,26 @@ The texture of a pixel is measured on the current luma of its level, over the 5x
 
 The pixel is textured when texture >= TEXTURE_THRESHOLD (register, 13 bits, reset value 160). The minimum of the two sums rejects single straight edges as well as flat areas.
 
-The 3-bit confidence code is the first that applies.
+The 3-bit confidence code grades a textured vector by the sharpness of its cost minimum relative to its cost. The curvature s is the smaller of the two second differences of the fit::
+
+    s = min(cl + cr - 2 c0, cu + cd - 2 c0)
+
+where a neighbor outside the bounds takes the cost c0, so an axis at a bound gives its one-sided difference. Unlike the fit, the confidence uses an axis at a bound.
 
 ====  ==========================================================================
 Code  Meaning
 ====  ==========================================================================
 0     No vector. The line or the frame is invalid. Only the output sends it.
 1     Not textured.
-2     The winner lies on the search range limit, u = -RX, u = RX-1, v = -RY or v = RY-1.
-3     The fit failed on an axis where it applied (den <= 0).
-4     c0 >= 96
-5     64 <= c0 < 96
-6     32 <= c0 < 64
-7     c0 < 32
+2     4 s <= c0, which includes every failed fit (s <= 0)
+3     c0 < 4 s <= 2 c0
+4     2 c0 < 4 s <= 4 c0
+5     4 c0 < 4 s <= 8 c0
+6     8 c0 < 4 s <= 12 c0
+7     4 s > 12 c0
 ====  ==========================================================================
+
+A winner with c0 = 0 gets code 7 when s > 0 and code 2 otherwise. The ratio s / c0 separates misses from hits better than c0 alone, because a wrong minimum is shallow for its cost, while c0 mostly follows the noise of the scene. A winner on the search range limit is graded like any other, because it is correct whenever the motion reaches the limit.
 
 Textured level-0 vectors are those whose pixel is textured. The accuracy figure of the model counts those.
 

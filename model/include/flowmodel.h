@@ -15,6 +15,7 @@ constexpr int kHeight0 = 800;
 constexpr int kCandidates = 45;
 constexpr int kGroups = 5;
 constexpr int kDefaultTextureThreshold = 160;
+constexpr int kConfidenceSteps[5] = {1, 2, 4, 8, 12};  // codes 3 to 7 need 4 x curvature above step x c0
 constexpr uint16_t kFrameNumberLast = 65531;  // frame numbers wrap after this
 
 int range_x(int level);  // RX: 32, 16, 8

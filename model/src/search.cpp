@@ -39,20 +39,26 @@ inline int block_cost(const uint32_t* current, const uint32_t* reference, int st
     return sum;
 }
 
-// Fit of one axis. Sets failed when the fit applies and den <= 0.
-int fit_axis(int low, int center, int high, bool& failed)
+// Fit of one axis, 0 at a bound and when the fit fails (den <= 0)
+int fit_axis(int low, int center, int high)
 {
     if (low < 0 || high < 0)
         return 0;
     const int num = low - high;
     const int den = low + high - 2 * center;
-    if (den <= 0) {
-        failed = true;
+    if (den <= 0)
         return 0;
-    }
     const int a = 4 * std::abs(num);
     const int magnitude = a < den ? 0 : a < 3 * den ? 1 : 2;
     return num < 0 ? -magnitude : magnitude;
+}
+
+// Smaller second difference of the two axes. A neighbor outside the bounds counts as c0, so an axis at a
+// bound gives its one-sided difference.
+int confidence_curvature(int c0, int cl, int cr, int cu, int cd)
+{
+    auto side = [c0](int cost) { return cost < 0 ? c0 : cost; };
+    return std::min(side(cl) + side(cr) - 2 * c0, side(cu) + side(cd) - 2 * c0);
 }
 
 // Per-pixel cost memo, so that repeated candidates of one pixel are costed once
@@ -255,28 +261,19 @@ struct LevelSearch {
                 const int cr = w.u + 1 <= b.umax ? memo.get(pixel, {w.u + 1, w.v}, evaluate) : -1;
                 const int cu = w.v - 1 >= b.vmin ? memo.get(pixel, {w.u, w.v - 1}, evaluate) : -1;
                 const int cd = w.v + 1 <= b.vmax ? memo.get(pixel, {w.u, w.v + 1}, evaluate) : -1;
-                bool failed = false;
-                const int qx = fit_axis(cl, c0, cr, failed);
-                const int qy = fit_axis(cu, c0, cd, failed);
+                const int qx = fit_axis(cl, c0, cr);
+                const int qy = fit_axis(cu, c0, cd);
 
                 // confidence
                 const int texture_value = textures[pixel];
                 const bool textured = texture_value >= config.texture_threshold;
-                int confidence;
-                if (!textured)
-                    confidence = 1;
-                else if (w.u == -rx || w.u == rx - 1 || w.v == -ry || w.v == ry - 1)
+                const int curvature = confidence_curvature(c0, cl, cr, cu, cd);
+                int confidence = 1;
+                if (textured) {
                     confidence = 2;
-                else if (failed)
-                    confidence = 3;
-                else if (c0 >= 96)
-                    confidence = 4;
-                else if (c0 >= 64)
-                    confidence = 5;
-                else if (c0 >= 32)
-                    confidence = 6;
-                else
-                    confidence = 7;
+                    for (const int step : kConfidenceSteps)
+                        confidence += 4 * curvature > step * c0;
+                }
 
                 result.stored[pixel] = pack_stored(w, textured);
                 result.entries[pixel] = pack_entry(4 * w.u + qx, 4 * w.v + qy, confidence);

@@ -118,22 +118,31 @@ AxisFit fit_axis(int w, int low, int high, int before, int centre, int after) {
     return {num < 0 ? -magnitude : magnitude, Branch(kZero + magnitude)};
 }
 
-int confidence_code(bool textured, Vec w, int level, bool fit_failed, int c0) {
-    int rx = 32 >> level;
-    int ry = 16 >> level;
+// A missing neighbor counts as c0. The code is 2 plus the number of steps k in 1, 2, 4, 8, 12 with
+// 4 s > k c0, where s is the smaller second difference of the two axes.
+int confidence_curvature(int c0, int cl, int cr, int cu, int cd) {
+    int left = cl < 0 ? c0 : cl;
+    int right = cr < 0 ? c0 : cr;
+    int up = cu < 0 ? c0 : cu;
+    int down = cd < 0 ? c0 : cd;
+    return std::min(left + right - 2 * c0, up + down - 2 * c0);
+}
+
+int confidence_code(bool textured, int c0, int cl, int cr, int cu, int cd) {
     if (!textured)
         return 1;
-    if (w.u == -rx || w.u == rx - 1 || w.v == -ry || w.v == ry - 1)
-        return 2;
-    if (fit_failed)
-        return 3;
-    if (c0 >= 96)
-        return 4;
-    if (c0 >= 64)
-        return 5;
-    if (c0 >= 32)
+    int s = confidence_curvature(c0, cl, cr, cu, cd);
+    if (4 * s > 12 * c0)
+        return 7;
+    if (4 * s > 8 * c0)
         return 6;
-    return 7;
+    if (4 * s > 4 * c0)
+        return 5;
+    if (4 * s > 2 * c0)
+        return 4;
+    if (4 * s > c0)
+        return 3;
+    return 2;
 }
 
 // TEST IMAGES
@@ -240,6 +249,7 @@ struct Coverage {
     std::array<int, kBranches> branches{};
     int negative = 0;
     std::array<int, 8> codes{};
+    std::array<int, 5> step_ties{};  // textured pixels with 4 s equal to step k times c0, c0 > 0
     int distinct_ties = 0;
 };
 
@@ -357,8 +367,12 @@ void check_search(const std::string& name, int level, const Image& current, cons
             textures.note(t.texture == texture && t.textured == textured,
                           here + got(" texture", std::to_string(t.texture), std::to_string(texture)));
 
-            int code = confidence_code(textured, w, level, fx.branch == kFailed || fy.branch == kFailed, c0);
+            int code = confidence_code(textured, c0, cl, cr, cu, cd);
             ++coverage.codes[code];
+            const int steps[5] = {1, 2, 4, 8, 12};
+            for (int k = 0; k < 5; ++k)
+                if (textured && c0 > 0 && 4 * confidence_curvature(c0, cl, cr, cu, cd) == steps[k] * c0)
+                    ++coverage.step_ties[k];
             confidences.note(t.confidence == code,
                              here + got(" confidence", std::to_string(t.confidence), std::to_string(code)));
 
@@ -430,17 +444,18 @@ TEST(search_flat_fit_failure) {
     CHECK_EQ(inner.qx, 0);
     CHECK_EQ(inner.qy, 0);
     CHECK_EQ(inner.textured, true);
-    CHECK_EQ(inner.confidence, 3);
+    CHECK_EQ(inner.confidence, 2);
 
-    // At (1, 1) the winner (-1, -1) sits on umin and vmin, so neither axis is fitted
+    // At (1, 1) the winner (-1, -1) sits on umin and vmin, so neither axis is fitted, and the one-sided
+    // differences are 0 as well
     const PixelTrace& edge = search.at(1, 1);
     CHECK_EQ(edge.w, (Vec{-1, -1}));
     CHECK_EQ(edge.cl, -1);
     CHECK_EQ(edge.cr, 0);
     CHECK_EQ(edge.cu, -1);
     CHECK_EQ(edge.cd, 0);
-    CHECK_EQ(edge.confidence, 7);
-    CHECK_EQ(search.at(0, 0).confidence, 7);
+    CHECK_EQ(edge.confidence, 2);
+    CHECK_EQ(search.at(0, 0).confidence, 2);
     CHECK_EQ(search.result.stored[1 * 16 + 1], 0xFFF);
 }
 
@@ -515,7 +530,7 @@ TEST(search_range_limit) {
     CHECK_EQ(t.cu, 0);
     CHECK_EQ(t.cd, 0);
     CHECK_EQ(t.qy, 0);
-    CHECK_EQ(t.confidence, 2);
+    CHECK_EQ(t.confidence, 2);  // c0 = cu = cd = 0, so s = 0
     CHECK_EQ(t.entry, 0x17CE0u);
 
     config.texture_threshold = 8191;
@@ -523,54 +538,6 @@ TEST(search_range_limit) {
     CHECK_EQ(untextured.at(12, 5).w, (Vec{-8, -1}));
     CHECK_EQ(untextured.at(12, 5).confidence, 1);
     CHECK_EQ(untextured.at(12, 5).entry, 0xFCE0u);
-}
-
-// COST THRESHOLDS OF THE CONFIDENCE CODE
-TEST(search_confidence_thresholds) {
-    // Against a flat reference every candidate of (0, 0) costs the same, the
-    // winner is (0, 0) and neither axis is fitted, so the code follows c0 alone.
-    // Random corners are drawn until each boundary value of c0 is met.
-    struct Target {
-        int c0;
-        int code;
-        bool found;
-        Image image;
-    };
-    std::vector<Target> targets = {{31, 7, false, {}}, {32, 6, false, {}}, {63, 6, false, {}},
-                                   {64, 5, false, {}}, {95, 5, false, {}}, {96, 4, false, {}}};
-    unsigned seed = 1234;
-    for (int trial = 0; trial < 200000; ++trial) {
-        int levels = 2 + trial % 15;
-        Image image(8, 8);
-        for (int y = 0; y < 4; ++y)
-            for (int x = 0; x < 4; ++x)
-                image.raw(x, y) = uint8_t(next(seed) % levels);
-        Descriptors d = describe(image);
-        int c0 = 4 * __builtin_popcount(d.at(0, 0)) + 2 * __builtin_popcount(d.at(1, 0)) +
-                 2 * __builtin_popcount(d.at(0, 1)) + __builtin_popcount(d.at(1, 1));
-        for (Target& target : targets)
-            if (!target.found && target.c0 == c0) {
-                target.found = true;
-                target.image = image;
-            }
-        if (std::all_of(targets.begin(), targets.end(), [](const Target& t) { return t.found; }))
-            break;
-    }
-
-    Image flat = make(8, 8, [](int, int) { return 0; });
-    Config config;
-    config.texture_threshold = 0;
-    for (const Target& target : targets) {
-        CHECK(target.found);
-        if (!target.found)
-            continue;
-        Search search = run(2, target.image, flat, nullptr, nullptr, config);
-        const PixelTrace& t = search.at(0, 0);
-        CHECK_EQ(t.w, (Vec{0, 0}));
-        CHECK_EQ(t.c0, target.c0);
-        CHECK_EQ(t.confidence, target.code);
-        CHECK_EQ(search.result.entries[0], entry_of(0, 0, target.code));
-    }
 }
 
 // TEXTURE THRESHOLD
@@ -645,6 +612,10 @@ TEST(search_rules_random) {
     CHECK(coverage.negative > 0);
     for (int code = 1; code <= 7; ++code)
         check::report(coverage.codes[code] > 0, __FILE__, __LINE__, "no pixel with confidence " + std::to_string(code));
+    const int steps[5] = {1, 2, 4, 8, 12};
+    for (int k = 0; k < 5; ++k)
+        check::report(coverage.step_ties[k] > 0, __FILE__, __LINE__,
+                      "no textured pixel with 4 s = " + std::to_string(steps[k]) + " c0");
     CHECK(coverage.distinct_ties > 0);
 }
 

@@ -1350,6 +1350,8 @@ module search_tile #(
     logic [11:0]        fit2_a_x, fit2_a_y;
     logic [11:0]        fit2_den_x, fit2_den_y;
     logic [12:0]        fit2_den3_x, fit2_den3_y;
+    logic signed [10:0] fit2_curvature;   // smaller den, one-sided at a bound
+    logic [9:0]         fit2_c0_triple;
 
     always_ff @(posedge core_clk) begin
         fit2_valid      <= !core_rst && fit1_valid;
@@ -1367,6 +1369,8 @@ module search_tile #(
         fit2_den_y      <= 12'(fit1_den_y);
         fit2_den3_x     <= 13'(fit1_den_x) + 13'({fit1_den_x, 1'b0});
         fit2_den3_y     <= 13'(fit1_den_y) + 13'({fit1_den_y, 1'b0});
+        fit2_curvature  <= fit1_den_x < fit1_den_y ? fit1_den_x : fit1_den_y;
+        fit2_c0_triple  <= 10'(fit1_c0) + 10'({fit1_c0, 1'b0});
     end
 
     function automatic logic signed [2:0] quarter(input logic applies, input logic failed, input logic negative,
@@ -1379,22 +1383,32 @@ module search_tile #(
         return negative ? -3'(magnitude) : 3'(magnitude);
     endfunction
 
+    // Bit k is set when 4 curvature > step k x c0, for the steps 1, 2, 4, 8 and 12. A curvature of 0 or less
+    // sets none, because c0 is never negative.
+    function automatic logic [4:0] confidence_steps(input logic signed [10:0] curvature, input logic [7:0] c0,
+                                                    input logic [9:0] c0_triple);
+        logic [11:0] quadruple;
+        quadruple = {curvature[9:0], 2'b00};
+        if (curvature <= 0)
+            return 5'b00000;
+        return {quadruple > {c0_triple, 2'b00}, quadruple > {1'b0, c0, 3'b000}, quadruple > {2'b00, c0, 2'b00},
+                quadruple > {3'b000, c0, 1'b0}, quadruple > {4'b0000, c0}};
+    endfunction
+
     logic               fit3_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     tag_t               fit3_tag;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0]         fit3_c0;
     logic signed [2:0]  fit3_qx, fit3_qy;
-    logic               fit3_failed;
+    logic [4:0]         fit3_steps;
     logic               fit3_textured;
 
     always_ff @(posedge core_clk) begin
         fit3_valid    <= !core_rst && fit2_valid;
         fit3_tag      <= fit2_tag;
-        fit3_c0       <= fit2_c0;
         fit3_qx       <= quarter(fit2_x_applies, fit2_failed_x, fit2_negative_x, fit2_a_x, fit2_den_x, fit2_den3_x);
         fit3_qy       <= quarter(fit2_y_applies, fit2_failed_y, fit2_negative_y, fit2_a_y, fit2_den_y, fit2_den3_y);
-        fit3_failed   <= fit2_failed_x || fit2_failed_y;
+        fit3_steps    <= confidence_steps(fit2_curvature, fit2_c0, fit2_c0_triple);
         fit3_textured <= fit2_tag.texture >= threshold;
     end
 
@@ -1403,23 +1417,21 @@ module search_tile #(
         logic [2:0]        confidence;
         logic signed [7:0] vx;
         logic signed [6:0] vy;
-        logic              limit;
-        limit = fit3_tag.cu == -6'(range_x) || fit3_tag.cu == 6'(range_x) - 6'sd1
-             || fit3_tag.cv == -5'(range_y) || fit3_tag.cv == 5'(range_y) - 5'sd1;
+        // the steps are nested, so the highest one set gives the code
         if (!fit3_textured)
             confidence = 3'd1;
-        else if (limit)
-            confidence = 3'd2;
-        else if (fit3_failed)
-            confidence = 3'd3;
-        else if (fit3_c0 >= 8'd96)
-            confidence = 3'd4;
-        else if (fit3_c0 >= 8'd64)
-            confidence = 3'd5;
-        else if (fit3_c0 >= 8'd32)
-            confidence = 3'd6;
-        else
+        else if (fit3_steps[4])
             confidence = 3'd7;
+        else if (fit3_steps[3])
+            confidence = 3'd6;
+        else if (fit3_steps[2])
+            confidence = 3'd5;
+        else if (fit3_steps[1])
+            confidence = 3'd4;
+        else if (fit3_steps[0])
+            confidence = 3'd3;
+        else
+            confidence = 3'd2;
         vx = {fit3_tag.cu, 2'b00} + 8'(fit3_qx);
         vy = {fit3_tag.cv, 2'b00} + 7'(fit3_qy);
         res_valid  <= !core_rst && fit3_valid;
