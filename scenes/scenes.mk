@@ -65,11 +65,12 @@ $(SCENES_BUILD)/full/%.seq $(SCENES_BUILD)/full/%.truth: $(SCENES_BUILD)/hash/fu
 $(SCENES_BUILD)/hash/accuracy-full: $(SCENES_BUILD)/accuracy $(SCENES_NAMES:%=$(SCENES_BUILD)/full/%.seq) scenes-force
 	$(call scenes_hash,$(SCENES_BUILD)/accuracy $(SCENES_NAMES:%=$(SCENES_BUILD)/hash/full-%))
 
-# The pass mark is written only on success, so a failed run is repeated by the next make.
+# The pass mark is written only on success, so a failed run is repeated by the next make. The status is taken
+# with || because the project Makefile runs recipes under bash -e.
 $(SCENES_BUILD)/full/accuracy.pass: $(SCENES_BUILD)/hash/accuracy-full
 	rm -f $@
-	$(SCENES_BUILD)/accuracy $(foreach n,$(SCENES_NAMES),$(@D)/$(n).seq $(@D)/$(n).truth) > $(@D)/accuracy.txt; \
-	status=$$?; sed -n '/^== summary/,$$p' $(@D)/accuracy.txt; exit $$status
+	status=0; $(SCENES_BUILD)/accuracy $(foreach n,$(SCENES_NAMES),$(@D)/$(n).seq $(@D)/$(n).truth) \
+		> $(@D)/accuracy.txt || status=$$?; sed -n '/^== summary/,$$p' $(@D)/accuracy.txt; exit $$status
 	cp $< $@
 
 # SELF TEST
@@ -86,8 +87,8 @@ $(SCENES_BUILD)/selftest.pass: $(SCENES_BUILD)/hash/selftest
 	rm -f $@
 	$(SCENES_BUILD)/accuracy $(SCENES_BUILD)/short/translate.seq $(SCENES_BUILD)/short/translate.truth \
 		> $(SCENES_BUILD)/selftest-good.txt
-	$(SCENES_BUILD)/accuracy $(SCENES_BUILD)/short/translate.seq $(SCENES_BUILD)/short/translate.flipped \
-		> $(SCENES_BUILD)/selftest-flipped.txt; status=$$?; tail -n 1 $(SCENES_BUILD)/selftest-flipped.txt; \
+	status=0; $(SCENES_BUILD)/accuracy $(SCENES_BUILD)/short/translate.seq $(SCENES_BUILD)/short/translate.flipped \
+		> $(SCENES_BUILD)/selftest-flipped.txt || status=$$?; tail -n 1 $(SCENES_BUILD)/selftest-flipped.txt; \
 	if [ $$status -ne 1 ]; then echo "flipped truth gave status $$status, expected 1"; exit 1; fi
 	cp $< $@
 
