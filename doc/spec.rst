@@ -118,7 +118,7 @@ Code  Meaning
 7     4 s > 12 c0
 ====  ==========================================================================
 
-A winner with c0 = 0 gets code 7 when s > 0 and code 2 otherwise. The ratio s / c0 separates misses from hits better than c0 alone, because a wrong minimum is shallow for its cost, while c0 mostly follows the noise of the scene. A winner on the search range limit is graded like any other, because it is correct whenever the motion reaches the limit.
+A winner with c0 = 0 gets code 7 when s > 0 and code 2 otherwise. A minimum that is sharp for its cost marks a reliable match, and on the test scenes s / c0 ranks misses below hits more often than c0 or s alone. A winner on the search range limit is graded like any other, because it is right whenever the motion reaches the limit. The share of vectors within 1 px must not fall from one code to the next higher one on any test scene.
 
 Textured level-0 vectors are those whose pixel is textured. The accuracy figure of the model counts those.
 

@@ -23,17 +23,17 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 
 | Item | Result | Source |
 |---|---|---|
-| Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%) | runs/accuracy-8763588.md |
-| Model unit tests | 719 checks pass | commit d123cd9 |
+| Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%), and the share rises with the confidence code on every scene, 99.987% or more at code 7 | runs/accuracy-e91dc1d.md |
+| Model unit tests | 646 checks pass | commit e3bf9f6 |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
-| Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
-| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
+| Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit e3bf9f6 |
+| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit e3bf9f6 |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
-| Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
+| Predictor loop | 12 cycles at R = 2, tile alone 134.6 MHz against 120 with 13,230 logic cells | synth/ooc/search_tile.md, run 14 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit e3bf9f6 |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
@@ -55,7 +55,7 @@ Each item gives what is missed or not built, and why.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
 12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
 13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
-14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
+14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and on the card layer of the brightness scene near its peak speed of about 17.5 by 5.75 px per frame (frames 25 to 36). Its misses are search failures: in frame 30, 9,061 of the card's 10,238 misses have a lower block cost within 1 px of the truth than their winner, which no seed reached, and the failure starts at level 2 with or without temporal seeds. The brightness step at frame 30 is not the cause, because the scene without the step has 19,309 misses in frame 30 against 19,007 with it. The step saturates about 0.8% of the pixels at 255, which destroys their texture in the scene itself and raises the misses with a clipped pixel in the census window from 90 in frame 29 to 959 in frame 30. Neither is fixed (runs/accuracy-e91dc1d.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).

@@ -52,7 +52,7 @@ The first line is the estimate after placement and the second the routed result,
     Info: Max frequency for clock 'core_clk': 112.04 MHz (FAIL at 120.00 MHz)
     Info: Max frequency for clock 'core_clk': 131.98 MHz (PASS at 120.00 MHz)
 
-Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 moves the upper and coarse seed stores to block RAM (runs/area-3.md) and takes the tile from 16,083 to 14,992 logic cells at 133.0 MHz. Run 13 is the smaller local logic of runs/area-4.md, 13,091 cells at 131.7 MHz. The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
+Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 moves the upper and coarse seed stores to block RAM (runs/area-3.md) and takes the tile from 16,083 to 14,992 logic cells at 133.0 MHz. Run 13 is the smaller local logic of runs/area-4.md, 13,091 cells at 131.7 MHz. Run 14 adds the confidence steps of runs/accuracy-e91dc1d.md, 13,230 cells at 134.6 MHz. The full tile of run 10 failed on a band slice path that the later band slice no longer has. In runs 10 and 11 the timing variant is limited by the rotator of its own stand-in, which is not the real band slice.
 
 Cause and fix
 -------------
