@@ -39,6 +39,8 @@ module ctrl_top #(
 
   // MEM
   input  logic        mem_sdram_ready,
+  input  logic        mem_frame_dropped,       // one-cycle pulse
+  input  logic        mem_trigger_lost,        // one-cycle pulse
 
   // CORE
   input  logic        core_search_busy,
@@ -60,6 +62,7 @@ module ctrl_top #(
   input  logic [31:0] out_late_lines,
   input  logic [31:0] out_triggers_ignored,
   input  logic [31:0] out_textured_count,
+  input  logic [15:0] out_last_valid_frame,
   output logic        out_enable,
   output logic        out_camera_present
 );
@@ -125,27 +128,18 @@ module ctrl_top #(
       cam_abort_taken <= 1'b0;
   end
 
-  // SEARCH ABORT EVENT
-  logic search_abort_toggle, search_abort_seen, search_abort_last;
+  // SEARCH ABORT COUNT
+  logic [31:0] core_searches_aborted;
 
   always_ff @(posedge core_clk) begin
     if (core_por_rst)
-      search_abort_toggle <= 1'b0;
+      core_searches_aborted <= '0;
     else if (core_search_aborted)
-      search_abort_toggle <= !search_abort_toggle;
-  end
-
-  cdc_sync search_abort_sync (.clk(ctrl_clk), .rst(ctrl_rst), .d(search_abort_toggle), .q(search_abort_seen));
-
-  always_ff @(posedge ctrl_clk) begin
-    if (ctrl_rst)
-      search_abort_last <= 1'b0;
-    else
-      search_abort_last <= search_abort_seen;
+      core_searches_aborted <= core_searches_aborted + 32'd1;
   end
 
   // A core soft reset during a search aborts it, but the core cannot report that while it
-  // is in reset, so the event is raised here when the reset is issued.
+  // is in reset, so the abort is counted here when the reset is issued.
   logic core_soft_toggle_last;
 
   always_ff @(posedge ctrl_clk) begin
@@ -156,7 +150,21 @@ module ctrl_top #(
   end
 
   wire core_reset_abort = (soft_reset_toggle[2] != core_soft_toggle_last) && search_busy;
-  wire search_aborted_event = (search_abort_seen != search_abort_last) || core_reset_abort;
+
+  // MEM COUNTERS
+  logic [31:0] mem_frames_dropped_count, mem_triggers_lost_count;
+
+  always_ff @(posedge mem_clk) begin
+    if (mem_por_rst) begin
+      mem_frames_dropped_count <= '0;
+      mem_triggers_lost_count  <= '0;
+    end else begin
+      if (mem_frame_dropped)
+        mem_frames_dropped_count <= mem_frames_dropped_count + 32'd1;
+      if (mem_trigger_lost)
+        mem_triggers_lost_count <= mem_triggers_lost_count + 32'd1;
+    end
+  end
 
   // STATISTICS COPIES
   logic [31:0] cam_aborted_copy;
@@ -165,23 +173,32 @@ module ctrl_top #(
   logic [15:0] frame_number;
   logic [31:0] search_cycles_l2, search_cycles_l1, search_cycles_l0, textured_count;
   logic [31:0] frames_valid, frames_invalid, late_lines, triggers_ignored;
+  logic [31:0] searches_aborted_copy, frames_dropped, triggers_lost;
+  logic [15:0] last_valid_frame;
 
   snapshot_link #(.WIDTH(38)) cam_link (
     .src_clk(cam_clk), .src_rst(cam_por_rst), .src_word({cam_abort_cause, cam_frames_aborted}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word({cam_cause_copy, cam_aborted_copy})
   );
-  snapshot_link #(.WIDTH(144)) core_link (
+  snapshot_link #(.WIDTH(176)) core_link (
     .src_clk(core_clk), .src_rst(core_por_rst),
-    .src_word({core_frame_number, core_frames_captured,
+    .src_word({core_searches_aborted, core_frame_number, core_frames_captured,
                core_search_cycles_l0, core_search_cycles_l1, core_search_cycles_l2}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
-    .dst_word({frame_number, frames_captured, search_cycles_l0, search_cycles_l1, search_cycles_l2})
+    .dst_word({searches_aborted_copy, frame_number, frames_captured,
+               search_cycles_l0, search_cycles_l1, search_cycles_l2})
   );
-  snapshot_link #(.WIDTH(160)) out_link (
+  snapshot_link #(.WIDTH(64)) mem_link (
+    .src_clk(mem_clk), .src_rst(mem_por_rst), .src_word({mem_triggers_lost_count, mem_frames_dropped_count}),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word({triggers_lost, frames_dropped})
+  );
+  // LAST_VALID_FRAME resets to 0xFFFF, a number that no frame takes.
+  snapshot_link #(.WIDTH(176), .RESET_VALUE({16'hFFFF, 160'd0})) out_link (
     .src_clk(out_clk), .src_rst(out_por_rst),
-    .src_word({out_textured_count, out_triggers_ignored, out_late_lines, out_frames_invalid, out_frames_valid}),
+    .src_word({out_last_valid_frame, out_textured_count, out_triggers_ignored, out_late_lines,
+               out_frames_invalid, out_frames_valid}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst),
-    .dst_word({textured_count, triggers_ignored, late_lines, frames_invalid, frames_valid})
+    .dst_word({last_valid_frame, textured_count, triggers_ignored, late_lines, frames_invalid, frames_valid})
   );
 
   // REGISTERS
@@ -209,10 +226,11 @@ module ctrl_top #(
     .frames_valid(frames_valid), .frames_invalid(frames_invalid), .late_lines(late_lines),
     .search_cycles_l2(search_cycles_l2), .search_cycles_l1(search_cycles_l1),
     .search_cycles_l0(search_cycles_l0), .textured_count(textured_count),
-    .triggers_ignored(triggers_ignored),
+    .triggers_ignored(triggers_ignored), .core_searches_aborted(searches_aborted_copy),
+    .frames_dropped(frames_dropped), .triggers_lost(triggers_lost), .last_valid_frame(last_valid_frame),
     .watchdog_abort(watchdog_abort), .watchdog_abort_cause(watchdog_abort_cause),
     .camera_lost_event(lost_event), .camera_returned_event(returned_event),
-    .search_aborted_event(search_aborted_event)
+    .core_reset_abort(core_reset_abort)
   );
 
   // CONFIGURATION TO CORE AND OUT

@@ -38,13 +38,17 @@ module registers (
   input  logic [31:0] search_cycles_l0,
   input  logic [31:0] textured_count,
   input  logic [31:0] triggers_ignored,
+  input  logic [31:0] core_searches_aborted,
+  input  logic [31:0] frames_dropped,
+  input  logic [31:0] triggers_lost,
+  input  logic [15:0] last_valid_frame,
 
   // EVENTS
   input  logic        watchdog_abort,
   input  logic [5:0]  watchdog_abort_cause,
   input  logic        camera_lost_event,
   input  logic        camera_returned_event,
-  input  logic        search_aborted_event
+  input  logic        core_reset_abort       // core soft reset issued during a search
 );
 
   localparam logic [6:0] ADDR_ID                = 7'h00;
@@ -66,6 +70,11 @@ module registers (
   localparam logic [6:0] ADDR_ABORT_CAUSE       = 7'h10;
   localparam logic [6:0] ADDR_TEXTURED_COUNT    = 7'h11;
   localparam logic [6:0] ADDR_TRIGGERS_IGNORED  = 7'h12;
+  localparam logic [6:0] ADDR_SEARCHES_ABORTED  = 7'h14;
+  localparam logic [6:0] ADDR_CAMERA_LOSSES     = 7'h15;
+  localparam logic [6:0] ADDR_FRAMES_DROPPED    = 7'h16;
+  localparam logic [6:0] ADDR_TRIGGERS_LOST     = 7'h17;
+  localparam logic [6:0] ADDR_LAST_VALID_FRAME  = 7'h18;
 
   localparam logic [31:0] DEVICE_ID      = 32'h464C4F57;
   localparam logic [31:0] DEVICE_VERSION = 32'h00010000;
@@ -78,6 +87,14 @@ module registers (
   localparam int IRQ_CAPTURE_ABORTED    = 4;
   localparam int IRQ_SEARCH_ABORTED     = 5;
   localparam int IRQ_TRIGGER_IGNORED    = 6;
+  localparam int IRQ_FRAME_CAPTURED     = 9;
+  localparam int IRQ_LINE_LATE          = 10;
+  localparam int IRQ_FRAME_DROPPED      = 11;
+  localparam int IRQ_TRIGGER_LOST       = 12;
+
+  // Bits 7 and 8 are reserved and read zero.
+  localparam int                  IRQ_BITS = 13;
+  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1E7F;
 
   wire write_control   = write_strobe && address == ADDR_CONTROL;
   wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
@@ -127,9 +144,29 @@ module registers (
 
   wire [31:0] frames_aborted = cam_frames_aborted + watchdog_aborts;
 
+  // CTRL COUNTERS
+  // A core soft reset cannot be counted in core, which is in reset, so it is counted here
+  // and added to the core count.
+  logic [31:0] core_reset_aborts, camera_losses;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_reset_aborts <= '0;
+      camera_losses     <= '0;
+    end else begin
+      if (core_reset_abort)
+        core_reset_aborts <= core_reset_aborts + 32'd1;
+      if (camera_lost_event)
+        camera_losses <= camera_losses + 32'd1;
+    end
+  end
+
+  wire [31:0] searches_aborted = core_searches_aborted + core_reset_aborts;
+
   // INTERRUPTS
-  logic [31:0] valid_seen, invalid_seen, ignored_seen;
-  logic [6:0]  irq_status, irq_enable, irq_events;
+  logic [31:0] valid_seen, invalid_seen, ignored_seen, searches_seen;
+  logic [31:0] captured_seen, late_seen, dropped_seen, lost_seen;
+  logic [IRQ_BITS-1:0] irq_status, irq_enable, irq_events;
 
   always_comb begin
     irq_events                         = '0;
@@ -138,26 +175,40 @@ module registers (
     irq_events[IRQ_CAMERA_LOST]        = camera_lost_event;
     irq_events[IRQ_CAMERA_RETURNED]    = camera_returned_event;
     irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
-    irq_events[IRQ_SEARCH_ABORTED]     = search_aborted_event;
+    irq_events[IRQ_SEARCH_ABORTED]     = core_searches_aborted != searches_seen || core_reset_abort;
     irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
+    irq_events[IRQ_FRAME_CAPTURED]     = frames_captured != captured_seen;
+    irq_events[IRQ_LINE_LATE]          = late_lines != late_seen;
+    irq_events[IRQ_FRAME_DROPPED]      = frames_dropped != dropped_seen;
+    irq_events[IRQ_TRIGGER_LOST]       = triggers_lost != lost_seen;
   end
 
   // A clear and a new event in the same cycle leave the bit set.
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_seen   <= '0;
-      invalid_seen <= '0;
-      ignored_seen <= '0;
-      irq_status   <= '0;
-      irq_enable   <= '0;
-      host_irq_n   <= 1'b1;
+      valid_seen    <= '0;
+      invalid_seen  <= '0;
+      ignored_seen  <= '0;
+      searches_seen <= '0;
+      captured_seen <= '0;
+      late_seen     <= '0;
+      dropped_seen  <= '0;
+      lost_seen     <= '0;
+      irq_status    <= '0;
+      irq_enable    <= '0;
+      host_irq_n    <= 1'b1;
     end else begin
-      valid_seen   <= frames_valid;
-      invalid_seen <= frames_invalid;
-      ignored_seen <= triggers_ignored;
-      irq_status   <= (irq_status & ~(write_irq_clear ? write_data[6:0] : 7'd0)) | irq_events;
+      valid_seen    <= frames_valid;
+      invalid_seen  <= frames_invalid;
+      ignored_seen  <= triggers_ignored;
+      searches_seen <= core_searches_aborted;
+      captured_seen <= frames_captured;
+      late_seen     <= late_lines;
+      dropped_seen  <= frames_dropped;
+      lost_seen     <= triggers_lost;
+      irq_status    <= ((irq_status & ~(write_irq_clear ? write_data[IRQ_BITS-1:0] : '0)) | irq_events) & IRQ_USED;
       if (write_enable)
-        irq_enable <= write_data[6:0];
+        irq_enable <= write_data[IRQ_BITS-1:0] & IRQ_USED;
       host_irq_n <= !(|(irq_status & irq_enable));
     end
   end
@@ -171,8 +222,8 @@ module registers (
       ADDR_CONTROL:           read_data = {30'd0, control_temporal, control_enable};
       ADDR_STATUS:            read_data = {frame_number, 9'd0, pll_core_lock, pll_mem_lock, output_locked,
                                            search_busy, cam_lock, camera_present, sdram_ready};
-      ADDR_IRQ_STATUS:        read_data = {25'd0, irq_status};
-      ADDR_IRQ_ENABLE:        read_data = {25'd0, irq_enable};
+      ADDR_IRQ_STATUS:        read_data = 32'(irq_status);
+      ADDR_IRQ_ENABLE:        read_data = 32'(irq_enable);
       ADDR_TEXTURE_THRESHOLD: read_data = {19'd0, texture_threshold};
       ADDR_FRAMES_CAPTURED:   read_data = frames_captured;
       ADDR_FRAMES_ABORTED:    read_data = frames_aborted;
@@ -185,6 +236,11 @@ module registers (
       ADDR_ABORT_CAUSE:       read_data = {26'd0, abort_cause};
       ADDR_TEXTURED_COUNT:    read_data = textured_count;
       ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
+      ADDR_SEARCHES_ABORTED:  read_data = searches_aborted;
+      ADDR_CAMERA_LOSSES:     read_data = camera_losses;
+      ADDR_FRAMES_DROPPED:    read_data = frames_dropped;
+      ADDR_TRIGGERS_LOST:     read_data = triggers_lost;
+      ADDR_LAST_VALID_FRAME:  read_data = {16'd0, last_valid_frame};
       default:                read_data = '0;
     endcase
   end

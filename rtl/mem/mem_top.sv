@@ -32,6 +32,7 @@ module mem_top #(
   // MEM STATUS
   output logic        sdram_init_done,
   output logic        pyramid_frame_dropped,
+  output logic        trigger_lost,
 
   // PYRAMID WRITE (cam)
   input  logic        pyr_valid,
@@ -300,16 +301,21 @@ module mem_top #(
   // TRIGGERS
   // A trigger is never held back. It is lost for a domain that is in reset or
   // still taking the previous one, which at one frame in 33 ms only happens in reset.
+  // trigger_lost pulses for the statistics.
+  logic core_trigger_ready, out_trigger_ready;
+
+  assign trigger_lost = trigger_valid && !(core_trigger_ready && out_trigger_ready);
+
   cdc_handshake #(.WIDTH(16)) core_trigger_crossing (
     .src_clk(mem_clk), .src_rst(mem_rst),
-    .src_valid(trigger_valid), .src_ready(), .src_data(trigger_frame),
+    .src_valid(trigger_valid), .src_ready(core_trigger_ready), .src_data(trigger_frame),
     .dst_clk(core_clk), .dst_rst(core_rst),
     .dst_valid(core_trigger_valid), .dst_ready(1'b1), .dst_data(core_trigger_frame)
   );
 
   cdc_handshake #(.WIDTH(16)) out_trigger_crossing (
     .src_clk(mem_clk), .src_rst(mem_rst),
-    .src_valid(trigger_valid), .src_ready(), .src_data(trigger_frame),
+    .src_valid(trigger_valid), .src_ready(out_trigger_ready), .src_data(trigger_frame),
     .dst_clk(out_clk), .dst_rst(out_rst),
     .dst_valid(out_trigger_valid), .dst_ready(1'b1), .dst_data(out_trigger_frame)
   );

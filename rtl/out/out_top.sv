@@ -38,6 +38,7 @@ module out_top #(
   output logic [31:0]      stat_late_lines,
   output logic [31:0]      stat_textured_count,
   output logic [31:0]      stat_triggers_ignored,
+  output logic [15:0]      stat_last_valid_frame,
   output logic             stat_changed,
   output logic             status_output_locked,
   output logic             irq_frame_valid_sent,
@@ -73,7 +74,7 @@ module out_top #(
     .read_tile, .read_slot, .read_col, .read_entry,
     .flow_d, .flow_hsync, .flow_vsync, .flow_de, .flow_frame_valid,
     .stat_frames_valid, .stat_frames_invalid, .stat_late_lines, .stat_textured_count,
-    .stat_triggers_ignored, .stat_changed, .status_output_locked,
+    .stat_triggers_ignored, .stat_last_valid_frame, .stat_changed, .status_output_locked,
     .irq_frame_valid_sent, .irq_frame_invalid_sent, .irq_trigger_ignored
   );
 

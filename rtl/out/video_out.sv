@@ -37,6 +37,7 @@ module video_out #(
   output logic [31:0] stat_late_lines,
   output logic [31:0] stat_textured_count,
   output logic [31:0] stat_triggers_ignored,
+  output logic [15:0] stat_last_valid_frame,  // 0xFFFF before the first
   output logic        stat_changed,
   output logic        status_output_locked,
   output logic        irq_frame_valid_sent,
@@ -296,10 +297,12 @@ module video_out #(
       stat_late_lines       <= '0;
       stat_textured_count   <= '0;
       stat_triggers_ignored <= '0;
+      stat_last_valid_frame <= 16'hFFFF;
     end else if (!out_rst) begin
       if (valid_sent) begin
-        stat_frames_valid   <= stat_frames_valid + 32'd1;
-        stat_textured_count <= 32'(textured_running);
+        stat_frames_valid     <= stat_frames_valid + 32'd1;
+        stat_textured_count   <= 32'(textured_running);
+        stat_last_valid_frame <= active_frame;
       end
       if (invalid_sent)
         stat_frames_invalid <= stat_frames_invalid + 32'd1;

@@ -153,7 +153,7 @@ module flow_top #(
   wire capture_aborted_core = capture_aborted_pulse || (cam_reset_core && !cam_reset_core_last);
 
   // MEMORY
-  logic        sdram_init_done, pyramid_frame_dropped;
+  logic        sdram_init_done, pyramid_frame_dropped, trigger_lost;
   logic        core_trigger_valid, core_mem_reset, out_trigger_valid;
   logic [15:0] core_trigger_frame, out_trigger_frame;
   logic        port_reset;
@@ -191,7 +191,7 @@ module flow_top #(
     .out_clk, .out_rst,
     .SDRAM_CLK, .SDRAM_CKE, .SDRAM_CS_N, .SDRAM_RAS_N, .SDRAM_CAS_N, .SDRAM_WE_N,
     .SDRAM_BA, .SDRAM_A, .SDRAM_DQM, .SDRAM_DQ,
-    .sdram_init_done, .pyramid_frame_dropped,
+    .sdram_init_done, .pyramid_frame_dropped, .trigger_lost,
     .pyr_valid, .pyr_ready, .pyr_tag, .pyr_data, .cam_sdram_ready, .cam_mem_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
     .cur_desc_pitch, .cur_rd_valid, .cur_rd_ready, .cur_rd_data, .cur_rd_number, .cur_rd_row_last, .cur_rd_last,
@@ -263,6 +263,7 @@ module flow_top #(
   logic        flow_hsync, flow_vsync, flow_de, flow_frame_valid;
   logic        out_enable, out_camera_present;
   logic [31:0] out_frames_valid, out_frames_invalid, out_late_lines, out_textured_count, out_triggers_ignored;
+  logic [15:0] out_last_valid_frame;
   logic        out_stat_changed, out_output_locked;
   logic        irq_frame_valid_sent, irq_frame_invalid_sent, irq_trigger_ignored;
 
@@ -278,7 +279,8 @@ module flow_top #(
     .flow_d, .flow_hsync, .flow_vsync, .flow_de, .flow_frame_valid,
     .stat_frames_valid(out_frames_valid), .stat_frames_invalid(out_frames_invalid),
     .stat_late_lines(out_late_lines), .stat_textured_count(out_textured_count),
-    .stat_triggers_ignored(out_triggers_ignored), .stat_changed(out_stat_changed),
+    .stat_triggers_ignored(out_triggers_ignored), .stat_last_valid_frame(out_last_valid_frame),
+    .stat_changed(out_stat_changed),
     .status_output_locked(out_output_locked),
     .irq_frame_valid_sent, .irq_frame_invalid_sent, .irq_trigger_ignored
   );
@@ -305,7 +307,7 @@ module flow_top #(
     .spi_miso, .host_irq_n,
     .cam_lock(cam_lock), .cam_heartbeat, .cam_capture_open, .cam_frames_aborted, .cam_abort_cause,
     .cam_abort_taken,
-    .mem_sdram_ready(sdram_init_done),
+    .mem_sdram_ready(sdram_init_done), .mem_frame_dropped(pyramid_frame_dropped), .mem_trigger_lost(trigger_lost),
     .core_search_busy(search_busy), .core_search_aborted(search_aborted),
     .core_search_cycles_l2(search_cycles_l2), .core_search_cycles_l1(search_cycles_l1),
     .core_search_cycles_l0(search_cycles_l0), .core_frames_captured(frames_captured),
@@ -313,7 +315,7 @@ module flow_top #(
     .core_enable(control_enable), .core_temporal(control_temporal),
     .core_texture_threshold(texture_threshold), .core_camera_present(camera_present_core),
     .out_output_locked, .out_frames_valid, .out_frames_invalid, .out_late_lines, .out_triggers_ignored,
-    .out_textured_count,
+    .out_textured_count, .out_last_valid_frame,
     .out_enable, .out_camera_present
   );
 

@@ -55,6 +55,7 @@ module ctrl_tb;
   bit [31:0] cam_frames_aborted = 0;
   bit [5:0]  cam_abort_cause = 0;
   bit        mem_sdram_ready = 0;
+  bit        mem_frame_dropped = 0, mem_trigger_lost = 0;
   bit [31:0] mem_frames_captured = 0;   // counted in core
   bit [15:0] mem_frame_number = 0;
   bit        core_search_busy = 0, core_search_aborted = 0;
@@ -62,6 +63,7 @@ module ctrl_tb;
   bit [31:0] core_textured_count = 0;
   bit        out_output_locked = 0;
   bit [31:0] out_frames_valid = 0, out_frames_invalid = 0, out_late_lines = 0, out_triggers_ignored = 0;
+  bit [15:0] out_last_valid_frame = 16'hFFFF;
 
   logic cam_rst, cam_por_rst, mem_rst, mem_por_rst, core_rst, core_por_rst, out_rst, out_por_rst;
   logic spi_miso, host_irq_n, cam_abort_taken;
@@ -87,7 +89,8 @@ module ctrl_tb;
     .spi_sclk(sclk_reg), .spi_cs_n(cs_n_reg), .spi_mosi(mosi_reg), .spi_miso(spi_miso), .host_irq_n(host_irq_n),
     .cam_lock(cam_lock_pin), .cam_heartbeat(heartbeat), .cam_capture_open(cam_capture_open),
     .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
-    .mem_sdram_ready(mem_sdram_ready), .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
+    .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
+    .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
     .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),
@@ -95,7 +98,8 @@ module ctrl_tb;
     .core_camera_present(core_camera_present),
     .out_output_locked(out_output_locked), .out_frames_valid(out_frames_valid),
     .out_frames_invalid(out_frames_invalid), .out_late_lines(out_late_lines),
-    .out_triggers_ignored(out_triggers_ignored), .out_textured_count(core_textured_count), .out_enable(out_enable), .out_camera_present(out_camera_present)
+    .out_triggers_ignored(out_triggers_ignored), .out_textured_count(core_textured_count),
+    .out_last_valid_frame(out_last_valid_frame), .out_enable(out_enable), .out_camera_present(out_camera_present)
   );
 
   // SPI MASTER
@@ -153,6 +157,35 @@ module ctrl_tb;
   localparam bit [6:0] FRAMES_INVALID = 7'h0B, LATE_LINES = 7'h0C, SEARCH_CYCLES_L2 = 7'h0D;
   localparam bit [6:0] SEARCH_CYCLES_L1 = 7'h0E, SEARCH_CYCLES_L0 = 7'h0F, ABORT_CAUSE = 7'h10;
   localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12;
+  localparam bit [6:0] SEARCHES_ABORTED = 7'h14, CAMERA_LOSSES = 7'h15, FRAMES_DROPPED = 7'h16;
+  localparam bit [6:0] TRIGGERS_LOST = 7'h17, LAST_VALID_FRAME = 7'h18;
+  localparam bit [31:0] IRQ_USED = 32'h1E7F;    // bits 7 and 8 reserved
+  localparam int IRQ_SOURCES[11] = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12};
+
+  function automatic bit defined_address(input bit [6:0] address);
+    return address <= TRIGGERS_IGNORED || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME);
+  endfunction
+
+  // MEM PULSES
+  task automatic pulse_dropped();
+    @(posedge mem_clk) mem_frame_dropped <= 1;
+    @(posedge mem_clk) mem_frame_dropped <= 0;
+  endtask
+
+  task automatic pulse_lost();
+    @(posedge mem_clk) mem_trigger_lost <= 1;
+    @(posedge mem_clk) mem_trigger_lost <= 0;
+  endtask
+
+  task automatic pulse_search_aborted();
+    @(posedge core_clk) core_search_aborted <= 1;
+    @(posedge core_clk) core_search_aborted <= 0;
+  endtask
+
+  // CAMERA LOSSES
+  int losses_seen = 0;
+
+  always @(negedge core_camera_present) if (reset_n) losses_seen++;
 
   // RESET PULSE MEASUREMENT
   int cam_pulse, mem_pulse, core_pulse, out_pulse;
@@ -183,6 +216,8 @@ module ctrl_tb;
   bit        direct_rst = 1, direct_write = 0, direct_lost = 0;
   bit [6:0]  direct_address = 0;
   bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
+  bit [31:0] direct_captured = 0, direct_late = 0, direct_dropped = 0, direct_lost_triggers = 0;
+  bit [31:0] direct_searches = 0;
   bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0;
   logic [31:0] direct_read;
   logic [3:0]  direct_soft;
@@ -196,12 +231,14 @@ module ctrl_tb;
     .soft_reset_toggle(direct_soft), .host_irq_n(direct_irq_n),
     .sdram_ready(1'b0), .camera_present(1'b0), .cam_lock(1'b0), .search_busy(1'b0), .output_locked(1'b0),
     .pll_mem_lock(1'b0), .pll_core_lock(1'b0), .frame_number(16'd0),
-    .frames_captured(32'd0), .cam_frames_aborted(direct_aborted), .cam_abort_cause(6'd1),
-    .frames_valid(direct_valid), .frames_invalid(direct_invalid), .late_lines(32'd0),
+    .frames_captured(direct_captured), .cam_frames_aborted(direct_aborted), .cam_abort_cause(6'd1),
+    .frames_valid(direct_valid), .frames_invalid(direct_invalid), .late_lines(direct_late),
     .search_cycles_l2(32'd0), .search_cycles_l1(32'd0), .search_cycles_l0(32'd0), .textured_count(32'd0),
-    .triggers_ignored(direct_ignored), .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
+    .triggers_ignored(direct_ignored), .core_searches_aborted(direct_searches), .frames_dropped(direct_dropped),
+    .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0),
+    .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
     .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
-    .search_aborted_event(direct_search)
+    .core_reset_abort(direct_search)
   );
 
   task automatic direct_event(input int irq_bit, input bit value);
@@ -213,13 +250,17 @@ module ctrl_tb;
       4: if (value) direct_aborted++;
       5: direct_search = value;
       6: if (value) direct_ignored++;
+      9: if (value) direct_captured++;
+      10: if (value) direct_late++;
+      11: if (value) direct_dropped++;
+      12: if (value) direct_lost_triggers++;
       default: ;
     endcase
   endtask
 
   // SEQUENCE
-  bit [6:0]  unused_addresses[4] = '{7'h13, 7'h1F, 7'h40, 7'h7F};
-  bit [6:0]  read_only[6] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED};
+  bit [6:0]  read_only[11] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED,
+                               SEARCHES_ABORTED, CAMERA_LOSSES, FRAMES_DROPPED, TRIGGERS_LOST, LAST_VALID_FRAME};
   bit [31:0] value, previous;
   int        lost_before, pulses_before;
 
@@ -251,11 +292,13 @@ module ctrl_tb;
     expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
     expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD reset");
     expect_register(ABORT_CAUSE, 32'h0, "ABORT_CAUSE reset");
-    for (int address = 8'h08; address <= 8'h12; address++)
-      if (address != 8'h10)
+    for (int address = 8'h08; address <= 8'h17; address++)
+      if (address != 8'h10 && defined_address(7'(address)))
         expect_register(7'(address), 32'h0, "counter reset");
-    foreach (unused_addresses[index])
-      expect_register(unused_addresses[index], 32'h0, "unused address");
+    expect_register(LAST_VALID_FRAME, 32'hFFFF, "LAST_VALID_FRAME reset");
+    for (int address = 0; address < 128; address++)
+      if (!defined_address(7'(address)))
+        expect_register(7'(address), 32'h0, "unused address");
     check(core_enable && core_temporal && core_texture_threshold == 13'd160 && out_enable,
           "configuration copies start at the reset values");
     check(irq_pin === 1'b1, "HOST_IRQ_N high after reset");
@@ -273,7 +316,7 @@ module ctrl_tb;
     write_register(TEXTURE_THRESHOLD, 32'd160);
     write_register(CONTROL, 32'h3);
     write_register(IRQ_ENABLE, 32'hFFFFFFFF);
-    expect_register(IRQ_ENABLE, 32'h7F, "IRQ_ENABLE 7 bits");
+    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:9 and 6:0");
     write_register(IRQ_ENABLE, 32'h0);
     foreach (read_only[index])
       write_register(read_only[index], 32'h5A5A5A5A);
@@ -281,6 +324,16 @@ module ctrl_tb;
     expect_register(VERSION, 32'h00010000, "write to VERSION ignored");
     expect_register(FRAMES_CAPTURED, 32'h0, "write to a counter ignored");
     expect_register(ABORT_CAUSE, 32'h0, "write to ABORT_CAUSE ignored");
+    expect_register(SEARCHES_ABORTED, 32'h0, "write to SEARCHES_ABORTED ignored");
+    expect_register(LAST_VALID_FRAME, 32'hFFFF, "write to LAST_VALID_FRAME ignored");
+    for (int address = 0; address < 128; address++)
+      if (!defined_address(7'(address)))
+        write_register(7'(address), 32'hFFFFFFFF);
+    expect_register(CONTROL, 32'h3, "CONTROL after writes to every unused address");
+    expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD after writes to every unused address");
+    expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to every unused address");
+    expect_register(7'h13, 32'h0, "unused address 0x13 after a write");
+    expect_register(7'h7F, 32'h0, "unused address 0x7F after a write");
     check(mem_pulses == pulses_before && core_pulses == pulses_before && out_pulses == pulses_before,
           "no soft reset from other writes");
 
@@ -312,6 +365,10 @@ module ctrl_tb;
     core_search_cycles_l1 = 32'h60000006;
     core_search_cycles_l0 = 32'h70000007;
     core_textured_count = 32'h80000008;
+    out_last_valid_frame = 16'h1234;
+    pulse_search_aborted();
+    repeat (3) pulse_dropped();
+    repeat (2) pulse_lost();
     #(2000);
     expect_register(STATUS, 32'hBEEF_0079, "STATUS with lock low and camera absent");
     expect_register(FRAMES_CAPTURED, 32'h01020304, "FRAMES_CAPTURED copy");
@@ -325,13 +382,17 @@ module ctrl_tb;
     expect_register(SEARCH_CYCLES_L0, 32'h70000007, "SEARCH_CYCLES_L0 copy");
     expect_register(TEXTURED_COUNT, 32'h80000008, "TEXTURED_COUNT copy");
     expect_register(TRIGGERS_IGNORED, 32'h40000004, "TRIGGERS_IGNORED copy");
+    expect_register(SEARCHES_ABORTED, 32'h1, "SEARCHES_ABORTED counts the core pulse");
+    expect_register(FRAMES_DROPPED, 32'h3, "FRAMES_DROPPED counts three pulses");
+    expect_register(TRIGGERS_LOST, 32'h2, "TRIGGERS_LOST counts two pulses");
+    expect_register(LAST_VALID_FRAME, 32'h1234, "LAST_VALID_FRAME copy");
     mem_sdram_ready = 0;
     core_search_busy = 0;
     out_output_locked = 0;
     #(200);
     expect_register(STATUS, 32'hBEEF_0060, "STATUS levels low");
-    expect_register(IRQ_STATUS, 32'h53, "counter changes raise their IRQ bits");
-    write_register(IRQ_STATUS, 32'h7F);
+    expect_register(IRQ_STATUS, 32'h1E73, "counter changes raise their IRQ bits");
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
 
     // A read returns the content at the end of its command byte.
     begin
@@ -409,7 +470,7 @@ module ctrl_tb;
     end
 
     // WATCHDOG: LOCK DROP
-    write_register(IRQ_STATUS, 32'h7F);
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
     #(1000);
     cam_lock_pin = 0;
     #(150);
@@ -473,7 +534,7 @@ module ctrl_tb;
     check(core_camera_present === 1'b1, "camera back at the nominal clock");
 
     // WATCHDOG ABORT ACCOUNTING
-    write_register(IRQ_STATUS, 32'h7F);
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
     @(posedge cam_clk) cam_capture_open <= 1;
     #(1000);
     cam_run = 0;
@@ -507,7 +568,7 @@ module ctrl_tb;
     wait_present(1, 1.2e6);
 
     // cam count changes
-    write_register(IRQ_STATUS, 32'h7F);
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
     @(posedge cam_clk) begin
       cam_frames_aborted <= 32'h15;
       cam_abort_cause    <= 6'h22;
@@ -518,18 +579,24 @@ module ctrl_tb;
     expect_register(IRQ_STATUS, 32'h10, "CAPTURE_ABORTED from a cam count change");
 
     // INTERRUPTS
-    write_register(IRQ_STATUS, 32'h7F);
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
     expect_register(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
-    for (int irq_bit = 0; irq_bit < 7; irq_bit++) begin
-      write_register(IRQ_ENABLE, 32'h7F ^ (32'h1 << irq_bit));
+    foreach (IRQ_SOURCES[index]) begin
+      int irq_bit;
+      irq_bit = IRQ_SOURCES[index];
+      write_register(IRQ_ENABLE, IRQ_USED ^ (32'h1 << irq_bit));
       case (irq_bit)
         0: out_frames_valid++;
         1: out_frames_invalid++;
         2: cam_lock_pin = 0;
         3: begin cam_lock_pin = 1; wait_present(1, 1.2e6); end
         4: @(posedge cam_clk) cam_frames_aborted <= cam_frames_aborted + 1;
-        5: begin @(posedge core_clk) core_search_aborted <= 1; @(posedge core_clk) core_search_aborted <= 0; end
+        5: pulse_search_aborted();
         6: out_triggers_ignored++;
+        9: @(posedge core_clk) mem_frames_captured <= mem_frames_captured + 1;
+        10: @(posedge out_clk) out_late_lines <= out_late_lines + 1;
+        11: pulse_dropped();
+        12: pulse_lost();
         default: ;
       endcase
       #(1000);
@@ -538,7 +605,7 @@ module ctrl_tb;
       write_register(IRQ_ENABLE, 32'h1 << irq_bit);
       #(100);
       check(irq_pin === 1'b0, $sformatf("HOST_IRQ_N low with IRQ bit %0d enabled", irq_bit));
-      write_register(IRQ_STATUS, 32'h7F ^ (32'h1 << irq_bit));
+      write_register(IRQ_STATUS, 32'hFFFFFFFF ^ (32'h1 << irq_bit));
       expect_register(IRQ_STATUS, 32'h1 << irq_bit, "writing zero leaves the bit");
       write_register(IRQ_STATUS, 32'h1 << irq_bit);
       expect_register(IRQ_STATUS, 32'h0, "writing one clears the bit");
@@ -551,26 +618,28 @@ module ctrl_tb;
     repeat (3) @(negedge ctrl_clk);
     direct_rst = 0;
     // Inputs change on the falling edge, well away from the sampling edge.
-    for (int irq_bit = 0; irq_bit < 7; irq_bit++) begin
+    foreach (IRQ_SOURCES[index]) begin
+      int irq_bit;
+      irq_bit = IRQ_SOURCES[index];
       @(negedge ctrl_clk);
       direct_event(irq_bit, 1);
       @(negedge ctrl_clk);
       direct_event(irq_bit, 0);
       direct_address = 7'h05;
-      direct_data    = 32'h7F;
+      direct_data    = 32'hFFFFFFFF;
       direct_write   = 1;
       direct_event(irq_bit, 1);
       @(negedge ctrl_clk);
       direct_event(irq_bit, 0);
       direct_write = 0;
       @(negedge ctrl_clk);
-      check(direct_read[6:0] == 7'(1 << irq_bit),
-            $sformatf("IRQ bit %0d set in the cycle of its clear stays set (0x%02h)", irq_bit, direct_read[6:0]));
+      check(direct_read == 32'(1 << irq_bit),
+            $sformatf("IRQ bit %0d set in the cycle of its clear stays set (0x%04h)", irq_bit, direct_read));
       direct_write = 1;
       @(negedge ctrl_clk);
       direct_write = 0;
       @(negedge ctrl_clk);
-      check(direct_read[6:0] == 7'h0, $sformatf("IRQ bit %0d cleared without an event", irq_bit));
+      check(direct_read == 32'h0, $sformatf("IRQ bit %0d cleared without an event", irq_bit));
     end
 
     // SOFT RESETS
@@ -607,6 +676,25 @@ module ctrl_tb;
             "power-on resets untouched by soft resets");
       expect_register(CONTROL, 32'h3, "ctrl registers untouched by soft resets");
     end
+
+    // A core soft reset counts as an aborted search only while a search runs.
+    begin
+      bit [31:0] aborts_before;
+      read_register(SEARCHES_ABORTED, aborts_before);
+      write_register(IRQ_STATUS, 32'hFFFFFFFF);
+      core_search_busy = 1;
+      #(500);
+      write_register(SOFT_RESET, 32'h4);
+      #(500);
+      core_search_busy = 0;
+      #(1500);
+      expect_register(SEARCHES_ABORTED, aborts_before + 1, "core soft reset during a search counted");
+      expect_register(IRQ_STATUS, 32'h20, "SEARCH_ABORTED raised by the core soft reset");
+      write_register(SOFT_RESET, 32'h4);
+      #(2000);
+      expect_register(SEARCHES_ABORTED, aborts_before + 1, "core soft reset outside a search not counted");
+    end
+    expect_register(CAMERA_LOSSES, losses_seen, $sformatf("CAMERA_LOSSES counts the %0d losses", losses_seen));
 
     // A second write while the domain is still in reset restarts the 16 cycles.
     out_half = 500.0;
