@@ -101,7 +101,14 @@ Address  Name                Access  Reset        Content
 0x10     ABORT_CAUSE         RO      0            Causes of the last aborted capture, see below
 0x11     TEXTURED_COUNT      RO      0            Textured level-0 vectors in the last valid frame
 0x12     TRIGGERS_IGNORED    RO      0            Triggers that arrived during a locked frame
+0x14     SEARCHES_ABORTED    RO      0            Searches aborted, by any cause
+0x15     CAMERA_LOSSES       RO      0            Times the camera was declared lost
+0x16     FRAMES_DROPPED      RO      0            Complete captures that the pyramid write port dropped
+0x17     TRIGGERS_LOST       RO      0            Triggers that core or out missed because it was in reset
+0x18     LAST_VALID_FRAME    RO      0x0000FFFF   Frame number of the last valid output frame in bits 15:0
 =======  ==================  ======  ===========  ===========================================================
+
+The host programs three values: CONTROL.ENABLE, CONTROL.TEMPORAL and TEXTURE_THRESHOLD. Every other figure of the specification is fixed in the image, and this includes the output delay D. The specification's frame schedule rests on D. Levels 2 and 1 and the level-0 prefill must finish within it, and at 30 frames per second a D above about 10 ms would let the next trigger cut the level-0 search, which runs at most 16 rows ahead of the output. D therefore stays at 8.000 ms.
 
 STATUS
 
@@ -118,6 +125,8 @@ Bits   Name             Meaning
 31:16  FRAME_NUMBER     Number of the last trigger
 =====  ===============  ===============================================
 
+After RESET_N, FRAME_NUMBER reads 0 until the first trigger, and every other bit follows its source.
+
 IRQ_STATUS and IRQ_ENABLE
 
 =====  ===================  ==================================================
@@ -130,11 +139,39 @@ Bit    Name                 Set when
 4      CAPTURE_ABORTED      A capture was aborted
 5      SEARCH_ABORTED       A search was aborted
 6      TRIGGER_IGNORED      A trigger arrived during a locked frame
+9      FRAME_CAPTURED       A trigger reached the core (FRAMES_CAPTURED changed)
+10     LINE_LATE            An output line was sent invalid because its row was late
+11     FRAME_DROPPED        The pyramid write port dropped a complete capture
+12     TRIGGER_LOST         A trigger was lost to core or out
 =====  ===================  ==================================================
+
+Bits 7, 8 and 13 to 31 are reserved and read zero.
 
 ABORT_CAUSE holds one bit per cause, set for the last aborted capture: bit 0 CAM_LOCK low, bit 1 CAM_PASS low, bit 2 watchdog, bit 3 geometry, bit 4 write FIFO overflow, bit 5 mem reset or SDRAM not ready.
 
-The counters are 32 bits, wrap, and are cleared only by RESET_N. Each counter is kept in the domain where its event happens and copied to ctrl as a whole word after every change.
+The counters are 32 bits, wrap, and are cleared only by RESET_N. Each counter is kept in the domain where its event happens and copied to ctrl as a whole word after every change. SEARCHES_ABORTED is the count of the core plus the core soft resets issued while STATUS.SEARCH_BUSY was set, which ctrl counts because the core is in reset. FRAMES_DROPPED and TRIGGERS_LOST stay at zero unless mem misbehaves or core or out is reset just as a trigger leaves mem. LAST_VALID_FRAME reads 0xFFFF, a number that no frame takes, until the first valid frame has been sent.
+
+A write takes effect in ctrl when its 32nd data bit has been received. The other units take configuration and report events with the delays below, in ctrl cycles of 20 ns.
+
+===================  ===================================================  ======================================================
+Register             Host write                                           Hardware update
+===================  ===================================================  ======================================================
+ID, VERSION          Ignored                                              None
+CONTROL              The core takes it at the next trigger and the        None
+                     output takes ENABLE at the next locked frame start
+SOFT_RESET           The domain enters reset within 7 cycles of its own   None, reads zero
+                     clock and stays in it for at least 16
+STATUS               Ignored                                              Level bits follow their source within 3 cycles,
+                                                                          FRAME_NUMBER with FRAMES_CAPTURED
+IRQ_STATUS           Ones clear their bits, HOST_IRQ_N follows 3 cycles   A bit is set within 1 us of its event and
+                     later                                                HOST_IRQ_N follows 3 cycles later
+IRQ_ENABLE           HOST_IRQ_N follows 3 cycles later                    None
+TEXTURE_THRESHOLD    The core takes it at the next trigger                None
+Counters             Ignored                                              The copy in ctrl follows within 1 us
+ABORT_CAUSE          Ignored                                              At the abort, with FRAMES_ABORTED
+TEXTURED_COUNT       Ignored                                              At the end of a valid frame, with FRAMES_VALID
+LAST_VALID_FRAME     Ignored                                              At the end of a valid frame, with FRAMES_VALID
+===================  ===================================================  ======================================================
 
 Concurrent requests
 -------------------
@@ -143,8 +180,12 @@ The outcome wherever two requests can meet on one register or resource:
 
 - CONTROL and TEXTURE_THRESHOLD written while a frame runs. The core takes both at each trigger and the output takes ENABLE at each frame start, so a write affects the next frame and never part of one.
 - CONTROL.ENABLE cleared. The search in progress completes and no new search starts. The output keeps locking to triggers and sends invalid frames.
-- A counter read while it is updated. The read returns the copy before or after the update, never a mix. Two counters read in separate frames may come from different updates.
+- A counter read while it is updated. The read returns the copy before or after the update, never a mix. Two counters read in separate frames may come from different updates. FRAMES_ABORTED and SEARCHES_ABORTED are sums of two counts held in ctrl, so they are never mixed either.
+- A host write to a read-only register in the cycle of a hardware update. The write is ignored and the update is kept.
 - IRQ_STATUS cleared in the same ctrl cycle as a new event sets the bit. The set wins, so no event is lost.
+- An event after the command byte of an IRQ_STATUS read. The read does not show it and the bit stays set, so a clear that writes back the bits read leaves it for the next read.
+- Several events of one source before the host clears its bit. The bit is set once, and the counter of the source gives the number of events.
+- A core soft reset during a search. The search counts once in SEARCHES_ABORTED, by ctrl, and the core does not count it again.
 - SOFT_RESET written while the same domain is still in a soft reset. The pulse restarts, so the reset lasts at least 16 cycles from the last write.
 - A soft reset during a transfer. The reset domain's ports drop ready at once, the other side cancels the open descriptors, and the next transfer is accepted only after both sides are out of reset.
 - A trigger during a free-running frame. The free-running frame is cut at the end of the line in progress when the locked frame's vertical sync is due.

@@ -145,8 +145,6 @@ module registers (
   wire [31:0] frames_aborted = cam_frames_aborted + watchdog_aborts;
 
   // CTRL COUNTERS
-  // A core soft reset cannot be counted in core, which is in reset, so it is counted here
-  // and added to the core count.
   logic [31:0] core_reset_aborts, camera_losses;
 
   always_ff @(posedge clk) begin

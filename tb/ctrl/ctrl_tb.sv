@@ -199,6 +199,21 @@ module ctrl_tb;
   always @(posedge out_clk)  if (out_rst)  out_pulse++;  else if (out_pulse != 0)  begin out_pulses++;  out_length = out_pulse;  out_pulse = 0; end
   always @(negedge out_rst) out_fall = $realtime;
 
+  // RESPONSE TIMES
+  // Measured from the write strobe of the SPI slave, the moment a write takes effect in ctrl.
+  realtime strobe_time, irq_change, cam_rise, mem_rise, core_rise, out_rise;
+
+  always @(posedge dut.write_strobe) strobe_time = $realtime;
+  always @(posedge irq_pin or negedge irq_pin) irq_change = $realtime;
+  always @(posedge cam_rst)  cam_rise = $realtime;
+  always @(posedge mem_rst)  mem_rise = $realtime;
+  always @(posedge core_rst) core_rise = $realtime;
+  always @(posedge out_rst)  out_rise = $realtime;
+
+  function automatic bit soon_after(input realtime event_time, input realtime limit);
+    return event_time > strobe_time && event_time - strobe_time <= limit;
+  endfunction
+
   // WATCHDOG OBSERVATION
   realtime present_rise, present_fall;
 
@@ -605,9 +620,15 @@ module ctrl_tb;
       write_register(IRQ_ENABLE, 32'h1 << irq_bit);
       #(100);
       check(irq_pin === 1'b0, $sformatf("HOST_IRQ_N low with IRQ bit %0d enabled", irq_bit));
+      check(soon_after(irq_change, 3 * 2 * ctrl_half),
+            $sformatf("HOST_IRQ_N fell %0.1f ns after the IRQ_ENABLE write, at most 3 ctrl cycles",
+                      irq_change - strobe_time));
       write_register(IRQ_STATUS, 32'hFFFFFFFF ^ (32'h1 << irq_bit));
       expect_register(IRQ_STATUS, 32'h1 << irq_bit, "writing zero leaves the bit");
       write_register(IRQ_STATUS, 32'h1 << irq_bit);
+      check(soon_after(irq_change, 3 * 2 * ctrl_half),
+            $sformatf("HOST_IRQ_N rose %0.1f ns after the IRQ_STATUS clear, at most 3 ctrl cycles",
+                      irq_change - strobe_time));
       expect_register(IRQ_STATUS, 32'h0, "writing one clears the bit");
       #(100);
       check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N high after IRQ bit %0d is cleared", irq_bit));
@@ -654,18 +675,26 @@ module ctrl_tb;
       #(2000);
       check(cam_pulses == cam_before + 1 && cam_length >= 16,
             $sformatf("cam soft reset lasts %0d cam cycles", cam_length));
+      check(soon_after(cam_rise, 2 * ctrl_half + 7 * 2 * cam_half),
+            $sformatf("cam reset %0.1f ns after the write, at most 7 cam cycles", cam_rise - strobe_time));
       write_register(SOFT_RESET, 32'h2);
       #(2000);
       check(mem_pulses == mem_before + 1 && mem_length >= 16,
             $sformatf("mem soft reset lasts %0d mem cycles", mem_length));
+      check(soon_after(mem_rise, 2 * ctrl_half + 7 * 2 * mem_half),
+            $sformatf("mem reset %0.1f ns after the write, at most 7 mem cycles", mem_rise - strobe_time));
       write_register(SOFT_RESET, 32'h4);
       #(2000);
       check(core_pulses == core_before + 1 && core_length >= 16,
             $sformatf("core soft reset lasts %0d core cycles", core_length));
+      check(soon_after(core_rise, 2 * ctrl_half + 7 * 2 * core_half),
+            $sformatf("core reset %0.1f ns after the write, at most 7 core cycles", core_rise - strobe_time));
       write_register(SOFT_RESET, 32'h8);
       #(2000);
       check(out_pulses == out_before + 1 && out_length >= 16,
             $sformatf("out soft reset lasts %0d out cycles", out_length));
+      check(soon_after(out_rise, 2 * ctrl_half + 7 * 2 * out_half),
+            $sformatf("out reset %0.1f ns after the write, at most 7 out cycles", out_rise - strobe_time));
       check(cam_pulses == cam_before + 1 && mem_pulses == mem_before + 1 && core_pulses == core_before + 1,
             "each soft reset reaches its own domain only");
       write_register(SOFT_RESET, 32'hF);

@@ -571,6 +571,7 @@ private:
             if (frame_ok_) {
                 ++valid_frames;
                 expected_textured_ = frame_textured_;
+                expected_last_valid_ = frame_;
             } else {
                 ++invalid_frames;
             }
@@ -806,6 +807,9 @@ private:
             fail(n, format("TRIGGERS_IGNORED %u, expected %d", unsigned(top.stat_triggers_ignored), ignored));
         if (valid_frames > 0 && top.stat_textured_count != uint32_t(expected_textured_))
             fail(n, format("TEXTURED_COUNT %u, expected %d", unsigned(top.stat_textured_count), expected_textured_));
+        if (top.stat_last_valid_frame != expected_last_valid_)
+            fail(n, format("LAST_VALID_FRAME 0x%x, expected 0x%x", unsigned(top.stat_last_valid_frame),
+                           unsigned(expected_last_valid_)));
         if (with_late && (int(top.stat_late_lines) < late_min || int(top.stat_late_lines) > late_max))
             fail(n, format("LATE_LINES %u, expected %d to %d", unsigned(top.stat_late_lines), late_min, late_max));
         if (irq_valid_ != valid_frames || irq_invalid_ != invalid_frames || irq_ignored_ != ignored)
@@ -824,6 +828,7 @@ private:
     int frame_textured_ = 0;
     int frame_lines_ = 0;
     int expected_textured_ = 0;
+    uint16_t expected_last_valid_ = 0xffff;   // none before the first valid frame
     bool joined_ = false;
     int64_t joined_h_ = 0;
     bool grid_known_ = false;

@@ -138,14 +138,20 @@ struct Abort {
     int cause;  // ABORT_CAUSE bit, -1 when the specification names none
 };
 
-const char* kIrqNames[] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost", "camera_returned",
-                           "capture_aborted",  "search_aborted",     "trigger_ignored"};
+// IRQ_STATUS bits by position, bits 7 and 8 reserved
+constexpr int kIrqBits = 13;
+constexpr unsigned kIrqUsed = 0x1e7f;
+const char* kIrqNames[kIrqBits] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost",    "camera_returned",
+                                   "capture_aborted",  "search_aborted",     "trigger_ignored", nullptr,
+                                   nullptr,            "frame_captured",     "line_late",       "frame_dropped",
+                                   "trigger_lost"};
 
 struct Scenario {
     std::string path, name, scene;
     int frames = 0;
     double start_us = 4000;
-    int spi = 1, control = 3, texture_threshold = 160, irq_enable = 0x7f, irq_arm_us = 1600;
+    int spi = 1, control = 3, texture_threshold = 160, irq_enable = kIrqUsed, irq_arm_us = 1600;
+    int register_sweep = 0;
     std::map<int, int> frame_lines;
     std::map<std::pair<int, int>, int> line_samples;
     std::set<std::pair<int, int>> pass_drops;
@@ -211,6 +217,9 @@ bool read_scenario(const std::string& path)
             } else if (key == "spi") {
                 need(1);
                 scenario.spi = word[1] == "on";
+            } else if (key == "register_sweep") {
+                need(1);
+                scenario.register_sweep = word[1] == "on";
             } else if (key == "control") {
                 need(1);
                 scenario.control = std::stoi(word[1], nullptr, 0);
@@ -245,8 +254,8 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_required" || key == "irq_forbidden") {
                 for (size_t index = 1; index < word.size(); ++index) {
                     int bit = -1;
-                    for (int name = 0; name < 7; ++name)
-                        if (word[index] == kIrqNames[name])
+                    for (int name = 0; name < kIrqBits; ++name)
+                        if (kIrqNames[name] && word[index] == kIrqNames[name])
                             bit = name;
                     if (bit < 0)
                         throw std::invalid_argument("unknown interrupt " + word[index]);
@@ -909,8 +918,9 @@ int process_line(int64_t from, int64_t to, bool by_vsync)
 }
 
 // REGISTER AND INTERRUPT CHECKS
-unsigned irq_seen = 0;
+unsigned irq_seen = 0, irq_low = 0, irq_released = 0, irq_clearing = 0;
 int irq_reads = 0, irq_faults = 0;
+bool sweeping = false;  // events forced by the register sweep are not scenario events
 
 int last_snapshot_frame = -1;
 
@@ -976,6 +986,7 @@ int tb_setting(const char* name)
     if (key == "texture_threshold") return scenario.texture_threshold;
     if (key == "irq_enable") return scenario.irq_enable;
     if (key == "irq_arm_us") return scenario.irq_arm_us;
+    if (key == "register_sweep") return scenario.register_sweep;
     failure("unknown setting " + key);
     return 0;
 }
@@ -991,6 +1002,8 @@ long long tb_time_limit()
     for (const auto& stop : scenario.clock_stops)
         limit += stop.second;
     limit += scenario.align.size() * 2.0 * config.free_run_period * kOutPeriod;
+    if (scenario.register_sweep)
+        limit += 8 * kMs;
     return (long long)limit;
 }
 
@@ -1291,10 +1304,14 @@ void tb_registers(long long start, int final_read, int status, int captured, int
 void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
 {
     ++irq_reads;
-    irq_seen |= unsigned(status) & 0x7f;
+    if (!sweeping) {
+        irq_seen |= unsigned(status) & kIrqUsed;
+        if (!pin_after)
+            irq_low |= unsigned(status & enable) & kIrqUsed;
+    }
     std::string issue;
-    if (unsigned(status) & ~0x7fu)
-        issue = "bits above 6 set";
+    if (unsigned(status) & ~kIrqUsed)
+        issue = "reserved or unused bits set";
     else if ((status & enable) != 0 && pin_after)
         issue = "HOST_IRQ_N high with an enabled bit set";
     else if ((status & enable) == 0 && !pin_before)
@@ -1304,6 +1321,90 @@ void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_
         failure(text("IRQ_STATUS 0x%02x, IRQ_ENABLE 0x%02x at %.3f ms: %s", status, enable, in_ms(now),
                      issue.c_str()));
     }
+}
+
+// The read after a clear shows HOST_IRQ_N released once no enabled bit is left. Bits cleared
+// while a newer event held the pin low count as released at the next read that shows it.
+void tb_irq_cleared(long long now, int cleared, int status, int enable, int pin_before, int pin_after)
+{
+    tb_irq_read(now, status, enable, pin_before, pin_after);
+    if (sweeping)
+        return;
+    irq_clearing |= unsigned(cleared & enable) & kIrqUsed;
+    if ((status & enable) == 0 && pin_before) {
+        irq_released |= irq_clearing;
+        irq_clearing = 0;
+    }
+}
+
+void tb_sweep_begin() { sweeping = true; }
+
+void tb_error_counters(long long start, int final_read, int searches_aborted, int camera_losses, int frames_dropped,
+                       int triggers_lost, int last_valid_frame)
+{
+    const double early = start - kCounterSettle, late_time = start + 250 * kUs;
+    std::vector<std::string> issues;
+
+    // A frame whose search was aborted in one of the accepted runs may count.
+    int aborted_low = 0, aborted_high = 0;
+    for (int k = 0; k < scenario.frames; ++k) {
+        bool all = true, any = false;
+        for (int run : {kMain, kAlternative}) {
+            if (!runs[run].present)
+                continue;
+            const bool partial = model_class(run, k) == Class::kPartial;
+            all = all && partial;
+            any = any || partial;
+        }
+        aborted_low += all;
+        aborted_high += any;
+    }
+    if (searches_aborted < 0 || searches_aborted > aborted_high || (final_read && searches_aborted < aborted_low))
+        issues.push_back(text("SEARCHES_ABORTED %d, expected %s%d to %d", searches_aborted,
+                              final_read ? "" : "up to ", final_read ? aborted_low : 0, aborted_high));
+
+    // Every outage of the camera that starts with the camera present is one loss.
+    int losses_low = 0, losses_high = 0;
+    double returned = reset_release + 2 * kMs;
+    for (const Outage& outage : outages) {
+        if (outage.from < returned)
+            continue;
+        losses_low += outage.from <= early;
+        losses_high += outage.from <= late_time;
+        returned = outage.to + 2 * kMs;
+    }
+    if (camera_losses < losses_low || camera_losses > losses_high)
+        issues.push_back(text("CAMERA_LOSSES %d, expected %d to %d", camera_losses, losses_low, losses_high));
+
+    if (frames_dropped != 0)
+        issues.push_back(text("FRAMES_DROPPED %d without a fault in mem", frames_dropped));
+
+    // Only a core or out reset can lose a trigger.
+    int resets = 0;
+    for (const SoftReset& reset : scenario.resets)
+        resets += reset.taken && (reset.domains & 0xc);
+    if (triggers_lost < 0 || triggers_lost > resets)
+        issues.push_back(text("TRIGGERS_LOST %d after %d core and out resets", triggers_lost, resets));
+
+    int number_early = 0xffff, number_late = 0xffff;
+    for (const Ended& ended : sink.ended)
+        if (ended.valid) {
+            const int number = runs[kMain].frames[ended.camera].number;
+            if (ended.time <= early)
+                number_early = number;
+            if (ended.time <= late_time)
+                number_late = number;
+        }
+    if (last_valid_frame != number_early && last_valid_frame != number_late)
+        issues.push_back(text("LAST_VALID_FRAME 0x%x, expected 0x%x", last_valid_frame, number_late));
+
+    std::string message = text("error counters %s at %.3f ms: searches aborted %d, camera losses %d, frames dropped %d, "
+                               "triggers lost %d, last valid frame 0x%x",
+                               final_read ? "at the end" : "after the frame", in_ms(start), searches_aborted,
+                               camera_losses, frames_dropped, triggers_lost, last_valid_frame);
+    for (const std::string& issue : issues)
+        message += "; " + issue;
+    check(issues.empty(), message);
 }
 
 // OUTPUT
@@ -1448,6 +1549,8 @@ void tb_stored_done(int frame)
 // RESULTS
 void tb_error(const char* message) { failure(message); }
 
+void tb_check(int ok, const char* message) { check(ok != 0, message); }
+
 void tb_fault(const char* kind, const char* message) { failure_of_kind(kind, message); }
 
 void tb_note(const char* message) { note(message); }
@@ -1478,11 +1581,11 @@ int tb_finish(long long now)
     // interrupts
     check(irq_faults == 0, text("HOST_IRQ_N agreed with IRQ_STATUS and IRQ_ENABLE in %d reads", irq_reads));
     std::string seen;
-    for (int bit = 0; bit < 7; ++bit)
+    for (int bit = 0; bit < kIrqBits; ++bit)
         if (irq_seen & (1u << bit))
             seen += std::string(seen.empty() ? "" : ", ") + kIrqNames[bit];
     std::string missing, unwanted;
-    for (int bit = 0; bit < 7; ++bit) {
+    for (int bit = 0; bit < kIrqBits; ++bit) {
         if ((scenario.irq_required & (1u << bit)) && !(irq_seen & (1u << bit)))
             missing += std::string(" ") + kIrqNames[bit];
         if ((scenario.irq_forbidden & (1u << bit)) && (irq_seen & (1u << bit)))
@@ -1492,6 +1595,12 @@ int tb_finish(long long now)
           text("interrupt events seen: %s%s%s%s%s", seen.empty() ? "none" : seen.c_str(),
                missing.empty() ? "" : "; missing:", missing.c_str(), unwanted.empty() ? "" : "; not expected:",
                unwanted.c_str()));
+    for (int bit = 0; scenario.spi && bit < kIrqBits; ++bit)
+        if (((irq_seen & unsigned(scenario.irq_enable)) | scenario.irq_required) & (1u << bit))
+            check((irq_low & irq_released) & (1u << bit),
+                  text("IRQ bit %d (%s): HOST_IRQ_N %s while set and enabled, %s by its clear", bit, kIrqNames[bit],
+                       irq_low & (1u << bit) ? "low" : "never seen low",
+                       irq_released & (1u << bit) ? "released" : "never seen released"));
 
     // search time and bandwidth per phase
     const double period = frame_time();

@@ -27,6 +27,12 @@ package top_tb_pkg;
                                             input int textured, input int ignored);
   import "DPI-C" function void tb_irq_read(input longint now, input int status, input int enable,
                                            input int pin_before, input int pin_after);
+  import "DPI-C" function void tb_irq_cleared(input longint now, input int cleared, input int status,
+                                              input int enable, input int pin_before, input int pin_after);
+  import "DPI-C" function void tb_error_counters(input longint start, input int final_read, input int searches_aborted,
+                                                 input int camera_losses, input int frames_dropped,
+                                                 input int triggers_lost, input int last_valid_frame);
+  import "DPI-C" function void tb_sweep_begin();
   import "DPI-C" function void tb_sdram_ready(input longint reset_time, input longint low_from,
                                               input longint high_at);
 
@@ -44,6 +50,7 @@ package top_tb_pkg;
 
   // RESULTS
   import "DPI-C" function void tb_error(input string text);
+  import "DPI-C" function void tb_check(input int ok, input string text);
   import "DPI-C" function void tb_fault(input string kind, input string text);
   import "DPI-C" function void tb_note(input string text);
   import "DPI-C" function int tb_finish(input longint now);

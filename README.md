@@ -53,7 +53,7 @@ Each item gives what is missed or not built, and why.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
-12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
+12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost, and would then be counted in TRIGGERS_LOST. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
 13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and at the brightness step frame, which was not investigated. The confidence code does not separate misses from hits well (runs/accuracy-8763588.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
@@ -61,3 +61,4 @@ Each item gives what is missed or not built, and why.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
+20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.

@@ -67,13 +67,13 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
 | Stored vectors | Flow buffer n mod 2 equal to the model's three levels for every valid frame, read when the next camera frame has ended, before a mem reset or at the end of the run |
-| Registers | ID, VERSION, reset values, read-only and unused addresses, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT and STATUS against the sink, the camera and the model |
-| Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise |
+| Registers | Reset values of addresses 0x00 to 0x19 and 0x7F 50 us after RESET_N, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT, LAST_VALID_FRAME and STATUS against the sink, the camera and the model |
+| Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise. Every bit seen while enabled must have held HOST_IRQ_N low and, once cleared, released it at the read that follows the clear |
 | SPI | SPI_MISO low outside read data |
 | SDRAM | No violation reported by the SDRAM model and no setup or hold violation at the part |
 | Time | Every scenario has a simulated time limit, and a run that prints no result line fails |
 
-Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
+Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. SEARCHES_ABORTED must end between the frames whose search is aborted in every accepted run and those aborted in any of them, CAMERA_LOSSES must count every stopped clock or CAM_LOCK drop that starts while the camera is present, FRAMES_DROPPED must stay zero, and TRIGGERS_LOST must not exceed the number of core and out resets. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
 
 ## Scenarios
 
@@ -81,7 +81,7 @@ Each scenario is a separate run with short frames and its own sequence of the st
 
 | Scenario | Frames | Disturbance | Covers |
 | --- | --- | --- | --- |
-| nominal | 7 | First frame starts during SDRAM initialization and the camera's first return | Valid from the second complete frame, temporal seeds from the third, R5 |
+| nominal | 7 | First frame starts during SDRAM initialization and the camera's first return, register sweep at the end | Valid from the second complete frame, temporal seeds from the third, R5, every address |
 | clock_stop | 5 | CAM_PCLK stops for 3.5 ms in the middle of frame 2 while frame 1 is sent, no SPI traffic until the final read | R1, R3 |
 | lock_drop | 7 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
 | soft_cam | 6 | cam reset in the middle of frame 3, CONTROL.TEMPORAL cleared | R4, R12 |
@@ -92,6 +92,19 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
+
+The register sweep runs after the last frame of nominal (`register_sweep on`). It reads every register and checks that unused bits read zero, writes ones to every unused address and reads zero back, writes ones and zeros to CONTROL, TEXTURE_THRESHOLD and IRQ_ENABLE, and writes the inverse of every read-only register, after which every register must read as before. Short frames never raise TRIGGER_IGNORED, FRAME_DROPPED or TRIGGER_LOST, so the sweep forces the event of each for one cycle of its clock (`trigger_ignored` in video_out, `pyramid_frame_dropped` and `trigger_lost` in flow_top). Each must add one to its counter, pull HOST_IRQ_N low within 1 us while enabled and release it when masked or cleared, and survive a write of zero to its bit. The interrupt sources are spread over the scenarios as follows.
+
+| IRQ bit | Raised and cleared by the host in |
+| --- | --- |
+| 0, 1 FRAME_VALID_SENT, FRAME_INVALID_SENT | every scenario with SPI |
+| 2, 3 CAMERA_LOST, CAMERA_RETURNED | lock_drop, free_run_return |
+| 4 CAPTURE_ABORTED | capture_faults, lock_drop, free_run_return, soft_cam, soft_mem |
+| 5 SEARCH_ABORTED | soft_core, soft_mem, mem_vblank |
+| 6 TRIGGER_IGNORED | nominal, forced |
+| 9 FRAME_CAPTURED | every scenario with SPI |
+| 10 LINE_LATE | soft_mem |
+| 11, 12 FRAME_DROPPED, TRIGGER_LOST | nominal, forced |
 
 Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
 
