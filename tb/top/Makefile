@@ -18,13 +18,14 @@ RTL_FILES = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 TB_FILES := $(TB)/top_tb_pkg.sv $(ROOT)/tb/models/ecp5_io_cells.sv $(ROOT)/tb/models/ecp5_clock_cells.sv \
     $(ROOT)/tb/models/sdram_model.sv $(TB)/sdram_board.sv $(TB)/camera_source.sv $(TB)/top_tb.sv
 TB_CPP := $(TB)/top_tb.cpp
+TB_INCLUDES := $(TB)/register_checks.svh
 
 # Short frames keep the width and the line timing and scale the frame, see README.md
 SHORT := ACTIVE_LINES=80 OUTPUT_DELAY=86400 FREE_RUN_PERIOD=235200 CAMERA_LINES=140
 FULL  := ACTIVE_LINES=800 OUTPUT_DELAY=384000 FREE_RUN_PERIOD=1680000 CAMERA_LINES=1000
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-module top_tb --timescale 1ps/1ps \
+VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-module top_tb --timescale 1ps/1ps +incdir+$(TB) \
     --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
     -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" -LDFLAGS "$(MODEL_LIB) -pthread" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
@@ -54,7 +55,7 @@ endif
 COVERAGE_FLAGS = $(if $(filter coverage,$(VARIANT)),--coverage-line)
 
 define simulator
-$(BUILD)/$(VARIANT)/$(1)/top_tb: $(TB_FILES) $(TB_CPP) $(RTL_FILES) | $(MODEL_LIB)
+$(BUILD)/$(VARIANT)/$(1)/top_tb: $(TB_FILES) $(TB_INCLUDES) $(TB_CPP) $(RTL_FILES) | $(MODEL_LIB)
 	@test -n "$$(filter %/flow_top.sv,$(RTL_FILES))" || { echo "no flow_top.sv among the RTL files"; exit 1; }
 	@mkdir -p $$(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(COVERAGE_FLAGS) --Mdir $$(@D) -o top_tb $(foreach p,$(2),-G$(p)) \
