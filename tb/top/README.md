@@ -93,7 +93,7 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 
-The register sweep runs after the last frame of nominal (`register_sweep on`). It reads every register and checks that unused bits read zero, writes ones to every unused address and reads zero back, writes ones and zeros to CONTROL, TEXTURE_THRESHOLD and IRQ_ENABLE, and writes the inverse of every read-only register, after which every register must read as before. Short frames never raise TRIGGER_IGNORED, FRAME_DROPPED or TRIGGER_LOST, so the sweep forces the event of each for one cycle of its clock (`trigger_ignored` in video_out, `pyramid_frame_dropped` and `trigger_lost` in flow_top). Each must add one to its counter, pull HOST_IRQ_N low within 1 us while enabled and release it when masked or cleared, and survive a write of zero to its bit. The interrupt sources are spread over the scenarios as follows.
+The register sweep (`register_checks.svh`) runs after the last frame of nominal (`register_sweep on`). It reads every register and checks that unused bits read zero, writes ones to every unused address and reads zero back, writes ones and zeros to CONTROL, TEXTURE_THRESHOLD and IRQ_ENABLE, and writes the inverse of every read-only register, after which every register must read as before. Short frames never raise TRIGGER_IGNORED, FRAME_DROPPED or TRIGGER_LOST, so the sweep forces the event of each for one cycle of its clock (`trigger_ignored` in video_out, `pyramid_frame_dropped` and `trigger_lost` in flow_top). Each must add one to its counter, pull HOST_IRQ_N low within 1 us while enabled and release it when masked or cleared, and survive a write of zero to its bit. The interrupt sources are spread over the scenarios as follows.
 
 | IRQ bit | Raised and cleared by the host in |
 | --- | --- |
