@@ -39,7 +39,7 @@ module cdc_handshake #(
     .clk(src_clk), .rst(1'b0), .d(acknowledge), .q(src_acknowledge)
   );
 
-  wire src_send = src_valid && src_ready && !src_rst && !src_peer_reset;
+  wire src_send = src_valid && src_ready && !src_rst;
 
   always_ff @(posedge src_clk) begin
     if (src_send) begin

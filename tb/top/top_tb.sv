@@ -28,6 +28,11 @@ module top_tb;
   localparam bit [6:0] ABORT_CAUSE       = 7'h10;
   localparam bit [6:0] TEXTURED_COUNT    = 7'h11;
   localparam bit [6:0] TRIGGERS_IGNORED  = 7'h12;
+  localparam bit [6:0] SEARCHES_ABORTED  = 7'h14;
+  localparam bit [6:0] CAMERA_LOSSES     = 7'h15;
+  localparam bit [6:0] FRAMES_DROPPED    = 7'h16;
+  localparam bit [6:0] TRIGGERS_LOST     = 7'h17;
+  localparam bit [6:0] LAST_VALID_FRAME  = 7'h18;
 
   // PINS
   logic        OSC_48M = 1'b0;
@@ -199,8 +204,12 @@ module top_tb;
     spi_frame(1'b1, address, '0, value);
   endtask
 
+  // HOST_IRQ_N may follow a new IRQ_ENABLE before the frame ends, so the shadow holds the
+  // bits of both values during the write.
   task automatic spi_write(input bit [6:0] address, input bit [31:0] value);
     bit [31:0] unused;
+    if (address == IRQ_ENABLE)
+      irq_enable_shadow |= value;
     spi_frame(1'b0, address, value, unused);
     if (address == IRQ_ENABLE)
       irq_enable_shadow = value;
@@ -216,7 +225,7 @@ module top_tb;
   endtask
 
   task automatic read_snapshot(input bit final_read);
-    bit [31:0] value [19];
+    bit [31:0] value [25];
     longint    start;
     start = $time;
     foreach (value[address])
@@ -231,17 +240,27 @@ module top_tb;
                  value[FRAMES_VALID], value[FRAMES_INVALID], value[LATE_LINES], value[SEARCH_CYCLES_L2],
                  value[SEARCH_CYCLES_L1], value[SEARCH_CYCLES_L0], value[ABORT_CAUSE],
                  value[TEXTURED_COUNT], value[TRIGGERS_IGNORED]);
+    for (int address = SEARCHES_ABORTED; address <= LAST_VALID_FRAME; address++)
+      spi_read(7'(address), value[address]);
+    tb_error_counters(start, int'(final_read), value[SEARCHES_ABORTED], value[CAMERA_LOSSES],
+                      value[FRAMES_DROPPED], value[TRIGGERS_LOST], value[LAST_VALID_FRAME]);
   endtask
 
+  // The clear is followed by a read, whose HOST_IRQ_N sample shows the release.
   task automatic service_irq();
-    bit [31:0] status;
+    bit [31:0] status, remaining;
     longint    start;
     start = $time;
     spi_read(IRQ_STATUS, status);
     tb_irq_read(start, status, irq_enable_shadow, irq_before, irq_after);
-    if (status != 0)
+    if (status != 0) begin
       spi_write(IRQ_STATUS, status);
+      spi_read(IRQ_STATUS, remaining);
+      tb_irq_cleared($time, status, remaining, irq_enable_shadow, irq_before, irq_after);
+    end
   endtask
+
+  `include "register_checks.svh"
 
   // A mem reset restarts the SDRAM initialization, so STATUS.SDRAM_READY is polled until
   // it returns, and the time it was low is checked.
@@ -305,15 +324,7 @@ module top_tb;
       tb_error("HOST_IRQ_N low 50 us after RESET_N rose");
 
     if (spi_enabled) begin
-      expect_register(ID, 32'h464C_4F57, "ID");
-      expect_register(VERSION, 32'h0001_0000, "VERSION");
-      expect_register(CONTROL, 32'h0000_0003, "CONTROL after reset");
-      expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
-      expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD after reset");
-      for (int address = FRAMES_CAPTURED; address <= TRIGGERS_IGNORED; address++)
-        expect_register(7'(address), 32'h0, $sformatf("register 0x%02h after reset", address));
-      expect_register(7'h13, 32'h0, "unused address 0x13");
-      expect_register(7'h7F, 32'h0, "unused address 0x7F");
+      check_reset_values();
       spi_write(ID, 32'hFFFF_FFFF);
       expect_register(ID, 32'h464C_4F57, "ID after a write");
 
@@ -345,6 +356,8 @@ module top_tb;
       end else if (host_final) begin
         read_snapshot(1'b1);
         service_irq();
+        if (spi_enabled && tb_setting("register_sweep") != 0)
+          register_sweep();
         host_done = 1'b1;
         break;
       end
