@@ -117,10 +117,16 @@ module core_top #(
 
   import core_pkg::*;
 
+  // LOCAL RESET
+  // The shared core logic takes the core reset from a register of its own, placed with it, so
+  // that the domain's reset register drives no logic here.
+  logic core_reset;
+
+  reset_copy core_reset_copy (.clk(core_clk), .reset_in(core_rst), .request(1'b0), .reset(core_reset));
+
   // SEQUENCER
   logic        search_reset;
   logic        level_start;
-  logic        level_start_next;
   logic [1:0]  level;
   logic        temporal_use;
   logic [12:0] threshold;
@@ -155,11 +161,39 @@ module core_top #(
     seq_texture_threshold <= texture_threshold;
   end
 
+  // The buffer numbers of the trigger take two more register stages, loaded every cycle. The
+  // crossing holds the frame number from at least two cycles before its valid, so these
+  // registers are settled when the sequencer reads them with the trigger. The frame before
+  // frame n is written to buffer (n + 2) mod 3, which also holds across the wrap from 65531 to 0.
+  logic [3:0][1:0] trigger_nibble_mod3;
+  logic [1:0]      seq_trigger_current, seq_trigger_reference;
+  logic [3:0]      trigger_nibble_sum;
+
+  always_comb
+    trigger_nibble_sum = 4'(trigger_nibble_mod3[0]) + 4'(trigger_nibble_mod3[1])
+                       + 4'(trigger_nibble_mod3[2]) + 4'(trigger_nibble_mod3[3]);
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 4; i++)
+      trigger_nibble_mod3[i] <= 2'(seq_trigger_frame[4*i +: 4] % 4'd3);   // 16 is 1 mod 3
+    seq_trigger_current   <= 2'(trigger_nibble_sum % 4'd3);
+    seq_trigger_reference <= 2'((trigger_nibble_sum + 4'd2) % 4'd3);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (seq_trigger_valid && (seq_trigger_current !== frame_mod3(seq_trigger_frame)
+                              || seq_trigger_reference !== 2'((3'(frame_mod3(seq_trigger_frame)) + 3'd2) % 3'd3)))
+      $error("core_top: buffer numbers of trigger %0d not settled", seq_trigger_frame);
+`endif
+
   core_sequencer u_sequencer (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_reset),
     .trigger_valid    (seq_trigger_valid),
     .trigger_frame    (seq_trigger_frame),
+    .trigger_current  (seq_trigger_current),
+    .trigger_reference(seq_trigger_reference),
     .mem_reset        (core_mem_reset),
     .capture_aborted  (capture_aborted),
     .camera_lost      (!camera_present),
@@ -170,7 +204,6 @@ module core_top #(
     .pass_idle        (pass_idle),
     .search_reset     (search_reset),
     .level_start      (level_start),
-    .level_start_next (level_start_next),
     .level            (level),
     .temporal_use     (temporal_use),
     .threshold        (threshold),
@@ -194,10 +227,10 @@ module core_top #(
   logic unit_rst;
 
   always_ff @(posedge core_clk)
-    unit_rst <= core_rst || search_reset;
+    unit_rst <= core_reset || search_reset;
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst)
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
       port_reset <= 1'b1;
     else
       port_reset <= search_reset;
@@ -457,19 +490,24 @@ module core_top #(
     // the tile's inputs differ, so that synthesis no longer merges equal registers of two tiles.
     logic tile_rst, tile_start;
 
+    // The copies follow unit_rst and level_start one cycle late, so that each is a single route
+    // from a register near the sequencer, and the tiles start one cycle after the stream units.
     (* keep *) always_ff @(posedge core_clk)
-      tile_rst <= core_rst || search_reset;
+      tile_rst <= unit_rst;
 
     (* keep *) always_ff @(posedge core_clk)
-      tile_start <= level_start_next;
+      tile_start <= level_start;
 
 `ifndef SYNTHESIS
-    // Both registers of each pair hold the same input from the first clock edge on.
-    bit copies_loaded = 1'b0;
+    // Each copy holds the value of its source one cycle before.
+    bit   copies_loaded = 1'b0;
+    logic unit_rst_last, level_start_last;
 
     always_ff @(posedge core_clk) begin
-      copies_loaded <= 1'b1;
-      if (copies_loaded && (tile_rst !== unit_rst || tile_start !== level_start))
+      copies_loaded    <= 1'b1;
+      unit_rst_last    <= unit_rst;
+      level_start_last <= level_start;
+      if (copies_loaded && (tile_rst !== unit_rst_last || tile_start !== level_start_last))
         $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
     end
 `endif
