@@ -57,7 +57,11 @@ Its worst path lies in the tile (candidate stage, +0.75 ns at 120 MHz). Run 12 m
 Four tiles
 ----------
 
-The tiles differ only in ``TILE``, which sets the stripe origin, the current luma words, the band slice apron, the left seed source and the edge substitution of tiles 0 and 3. core_top instantiates them with R = 2 and ``HEIGHT0`` = 800, the defaults of the script. We ran all four tiles side by side, one thread each, at two commits. Each run takes about 12 minutes. The tile RTL of c16ef29 is that of f477c35, so tile 0 now includes the per-tile reset and start copies that run 13 did not have. Commit 5c18837 adds simulation checks and a plain census compare (``census_plain``) that synthesis reads and removes as unused. The flip-flops are unchanged, but the Yosys mapping moved by 6 to 50 logic cells per tile.
+The tiles differ only in ``TILE``, which sets the stripe origin, the current luma words, the band slice apron, the left seed source and the edge substitution of tiles 0 and 3. core_top instantiates them with R = 2 and ``HEIGHT0`` = 800, the defaults of the script. We ran all four tiles side by side, one thread each, at three commits. Each run takes about 12 minutes.
+
+* c16ef29 has the tile RTL of f477c35, so tile 0 now includes the per-tile reset and start copies that run 13 did not have.
+* 5c18837 adds simulation checks and a plain census compare (``census_plain``) that synthesis reads and removes as unused. The flip-flops are unchanged, but the Yosys mapping moved by 6 to 50 logic cells per tile.
+* 97ed390 adds the confidence steps of run 14 to the fit.
 
 ====  =======  ==========  ==============  =======  =====  ==============================================================
 Tile  Commit   Placement   Routed          Cells    FFs    Worst path (routed)
@@ -70,9 +74,13 @@ Tile  Commit   Placement   Routed          Cells    FFs    Worst path (routed)
 1     5c18837  92.02 MHz   **118.85 MHz**  13,583   8,770  tree ``level2`` cost, winner compare, ``best`` enable and group field mux into the fetch row register (8.41 ns)
 2     5c18837  97.16 MHz   130.62 MHz      13,569   8,773  band slice ``window`` into the first stage of cost lane 1 (7.66 ns)
 3     5c18837  118.64 MHz  140.96 MHz      13,579   8,786  band slice ``window`` into the first stage of cost lane 4 (7.09 ns)
+0     97ed390  114.43 MHz  138.95 MHz      13,192   8,704  tree ``level1`` through the minimum of four into ``level2`` (7.20 ns)
+1     97ed390  112.01 MHz  139.04 MHz      13,743   8,800  band slice ``window`` into the first stage of cost lane 4 (7.19 ns)
+2     97ed390  103.42 MHz  133.85 MHz      13,639   8,803  ``fetch_col`` through the band slice column phase lookup into ``f1_col_phase`` (7.47 ns)
+3     97ed390  102.64 MHz  126.44 MHz      13,797   8,816  tree ``level2`` cost, winner compare and fetch mux into the fetch row register (7.91 ns)
 ====  =======  ==========  ==============  =======  =====  ==============================================================
 
-At c16ef29 every tile meets 120 MHz, tile 2 with the least margin (0.26 ns). At 5c18837 tile 1 misses it by 0.08 ns. Its worst path is the last stage of the predictor loop, from a group minimum through the compare with the running winner and the group field multiplexer to the fetch register, and 6.13 ns of its 8.41 ns are routing::
+At 97ed390, the tile as it stands, every tile meets 120 MHz, and tile 3 has the least margin (0.42 ns). At c16ef29 every tile meets it as well, tile 2 with 0.26 ns. At 5c18837 tile 1 misses it by 0.08 ns. Its worst path is the last stage of the predictor loop, from a group minimum through the compare with the running winner and the group field multiplexer to the fetch register, and 6.13 ns of its 8.41 ns are routing::
 
     Info:      logic  0.19  5.68 Source best_next_LUT4_Z_13_D_LUT4_D_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z_L6MUX21_D0_Z_L6MUX21_Z_D1_L6MUX21_Z_D0_PFUMX_Z_ALUT_LUT4_Z.OFX
     Info:    routing  1.29  6.96 Net best_next_LUT4_Z_13_D_LUT4_D_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z_L6MUX21_D0_Z[1] (92,32) -> (81,39)
@@ -82,7 +90,7 @@ At c16ef29 every tile meets 120 MHz, tile 2 with the least margin (0.26 ns). At 
 
 The same path has 2.28 ns of logic in tile 0 of c16ef29, where it closes at 7.92 ns. Its placement estimate, 92 MHz, is the lowest of all runs, so we placed the same tile 1 netlist again with ``--seed 2`` and ``--seed 3``. They reach 132.73 MHz (``tag0`` through the left seed consume into ``left_present``, 7.53 ns) and 134.01 MHz (band slice ``window`` into cost lane 2, 7.46 ns). The miss is therefore one placement of a loop whose margin depends on where the static placer puts the group field multiplexer, not a longer path in the logic. We did not change the RTL for it, and in the whole design each tile is placed in its own quadrant by the floorplan instead.
 
-nextpnr names the fetch register after the band slice lookup (``u_band.f1_row_phase`` or ``u_band.f1_slot_below``) which its output feeds. Each tile uses 35 DP16KD and no MULT18X18D. Tiles 1 to 3 take 430 to 520 more logic cells than tile 0, the only tile without a left seed path. We did not split the difference by block. Every placement estimate misses 120 MHz, as in the earlier runs, while the routed results spread from 118.85 to 140.96 MHz over the same logic.
+nextpnr names the fetch register after the band slice lookup (``u_band.f1_row_phase`` or ``u_band.f1_slot_below``) which its output feeds. Each tile uses 35 DP16KD and no MULT18X18D. Tiles 1 to 3 take 430 to 610 more logic cells than tile 0, the only tile without a left seed path. We did not split the difference by block. Every placement estimate misses 120 MHz, as in the earlier runs, and the routed results spread from 118.85 to 140.96 MHz over small changes of the netlist and the placement.
 
 Cause and fix
 -------------
