@@ -27,13 +27,13 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Model unit tests | 646 checks pass | commit e3bf9f6 |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
-| Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 5c18837, tb/tile/README.rst |
-| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit e3bf9f6 |
+| Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
+| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 97ed390 |
 | Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
-| Predictor loop | 12 cycles at R = 2, each tile alone 123.9 to 141.0 MHz against 120 with 13,059 to 13,583 logic cells, except tile 1 at 118.85 MHz on one of three placements | synth/ooc/search_tile.md, four tiles |
+| Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source) | 10 of 10 scenarios pass | commit 26b8b45 |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source) | 10 of 10 scenarios pass | commit 97ed390 |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
@@ -58,7 +58,7 @@ Each item gives what is missed or not built, and why.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and on the card layer of the brightness scene near its peak speed of about 17.5 by 5.75 px per frame (frames 25 to 36). Its misses are search failures: in frame 30, 9,061 of the card's 10,238 misses have a lower block cost within 1 px of the truth than their winner, which no seed reached, and the failure starts at level 2 with or without temporal seeds. The brightness step at frame 30 is not the cause, because the scene without the step has 19,309 misses in frame 30 against 19,007 with it. The step saturates about 0.8% of the pixels at 255, which destroys their texture in the scene itself and raises the misses with a clipped pixel in the census window from 90 in frame 29 to 959 in frame 30. Neither is fixed (runs/accuracy-e91dc1d.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
-17. **Two shortcuts of the smaller tile are checked in simulation only, and one tile placement misses 120 MHz.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst, checks in the tile). Each failed on a planted fault and holds on the 11 CI cases and the 12 cases of the `full` suite, but only on the inputs that the tests reach. The carry-cell census compares are proven equal to the plain compare on the tile as synthesis reads it (`make -C tb/tile equiv`). All four tiles were run out of context at two commits of the same logic. At c16ef29 all meet 120 MHz (123.89 to 136.91 MHz), and at 5c18837 tile 1 reaches 118.85 MHz on the predictor loop's winner compare and fetch multiplexer, 73% of it routing, while seeds 2 and 3 of the same netlist reach 132.73 and 134.01 MHz (synth/ooc/search_tile.md).
+17. **Two shortcuts of the smaller tile are checked in simulation only, and the tiles meet 120 MHz with little margin.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst, checks in the tile). Each failed on a planted fault and holds on the 11 CI cases and the 12 cases of the `full` suite, but only on the inputs that the tests reach. The carry-cell census compares are proven equal to the plain compare on the tile as synthesis reads it (`make -C tb/tile equiv`). All four tiles were run out of context at three commits (synth/ooc/search_tile.md). At 97ed390 they reach 126.44 to 139.04 MHz against 120. At 5c18837, with the same logic as c16ef29 and a mapping that differs by 25 cells, one placement of tile 1 reached 118.85 MHz on the predictor loop's winner compare and fetch multiplexer, 73% of it routing, while seeds 2 and 3 of that netlist reach 132.73 and 134.01 MHz.
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
 20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.
