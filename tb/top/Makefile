@@ -16,7 +16,8 @@ RTL_ALL = $(sort $(wildcard $(RTL_DIR)/*/*.sv)) $(EXTRA_RTL)
 RTL_FILES = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 
 TB_FILES := $(TB)/top_tb_pkg.sv $(ROOT)/tb/models/ecp5_io_cells.sv $(ROOT)/tb/models/ecp5_clock_cells.sv \
-    $(ROOT)/tb/models/sdram_model.sv $(TB)/sdram_board.sv $(TB)/camera_source.sv $(TB)/top_tb.sv
+    $(ROOT)/tb/models/sdram_model.sv $(TB)/sdram_board.sv $(TB)/camera_source.sv $(TB)/camera_loss_check.sv \
+    $(TB)/top_tb.sv
 TB_CPP := $(TB)/top_tb.cpp
 
 # Short frames keep the width and the line timing and scale the frame, see README.md

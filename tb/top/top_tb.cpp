@@ -976,6 +976,7 @@ int tb_setting(const char* name)
     if (key == "texture_threshold") return scenario.texture_threshold;
     if (key == "irq_enable") return scenario.irq_enable;
     if (key == "irq_arm_us") return scenario.irq_arm_us;
+    if (key == "outages") return int(scenario.clock_stops.size() + scenario.lock_drops.size());
     failure("unknown setting " + key);
     return 0;
 }
@@ -1446,6 +1447,8 @@ void tb_stored_done(int frame)
 }
 
 // RESULTS
+void tb_check(int ok, const char* message) { check(ok != 0, message); }
+
 void tb_error(const char* message) { failure(message); }
 
 void tb_fault(const char* kind, const char* message) { failure_of_kind(kind, message); }

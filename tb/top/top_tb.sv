@@ -102,6 +102,15 @@ module top_tb;
     .done(camera_done)
   );
 
+  // CAMERA LOSS
+  camera_loss_check #(
+    .ACTIVE_LINES(ACTIVE_LINES), .OUTPUT_DELAY(OUTPUT_DELAY), .FREE_RUN_PERIOD(FREE_RUN_PERIOD)
+  ) camera_loss (
+    .RESET_N(RESET_N), .CAM_PCLK(CAM_PCLK), .CAM_VSYNC(CAM_VSYNC), .CAM_DE(CAM_DE), .CAM_LOCK(CAM_LOCK),
+    .CAM_PASS(CAM_PASS), .FLOW_PCLK(FLOW_PCLK), .FLOW_VSYNC(FLOW_VSYNC), .FLOW_DE(FLOW_DE),
+    .FLOW_FRAME_VALID(FLOW_FRAME_VALID), .SPI_SCLK(SPI_SCLK), .SPI_CS_N(SPI_CS_N), .SPI_MOSI(SPI_MOSI)
+  );
+
   // FLOW SINK
   // The SoC samples on the rising edge of FLOW_PCLK. The outputs must keep its setup
   // and hold with the 1.5 ns output skew of the interface document charged to both.
@@ -384,6 +393,7 @@ module top_tb;
       tb_error($sformatf("the SDRAM model reported %0d timing or protocol violations", sdram_model_errors));
     if (sdram_pin_errors != 0)
       tb_error($sformatf("%0d setup or hold violations at the SDRAM pins", sdram_pin_errors));
+    camera_loss.report();
 
     void'(tb_finish($time));
     $finish;

@@ -43,6 +43,7 @@ package top_tb_pkg;
   import "DPI-C" function void tb_stored_done(input int frame);
 
   // RESULTS
+  import "DPI-C" function void tb_check(input int ok, input string text);
   import "DPI-C" function void tb_error(input string text);
   import "DPI-C" function void tb_fault(input string kind, input string text);
   import "DPI-C" function void tb_note(input string text);
