@@ -115,7 +115,8 @@ endef
 
 SEED ?= 1
 $(foreach s,$(SHORT_SCENARIOS),$(eval $(call scenario,$(s),80,short,$(WALL_LIMIT))))
-$(eval $(call scenario,full,800,full,$(FULL_WALL_LIMIT)))
+FULL_SCENARIO ?= full
+$(eval $(call scenario,$(FULL_SCENARIO),800,full,$(FULL_WALL_LIMIT)))
 
 expectations: $(SHORT_SCENARIOS:%=$(BUILD)/expect/%/done)
 
@@ -139,10 +140,11 @@ ci: $(BUILD)/$(VARIANT)/short/top_tb expectations
 	    $(SHORT_SCENARIOS:%=$(BUILD)/run/$(VARIANT)/%.log)
 	@$(summarize) $(SHORT_SCENARIOS:%=$(BUILD)/run/$(VARIANT)/%.log)
 
-full: $(BUILD)/$(VARIANT)/full/top_tb $(BUILD)/expect/full/done
-	-@$(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=$(VARIANT) $(BUILD)/run/$(VARIANT)/full.log
-	@grep -E '^( |PASS|FAIL)' $(BUILD)/run/$(VARIANT)/full.log | grep -vE '^PASS' | head -80
-	@$(summarize) $(BUILD)/run/$(VARIANT)/full.log
+full: $(BUILD)/$(VARIANT)/full/top_tb $(BUILD)/expect/$(FULL_SCENARIO)/done
+	-@$(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=$(VARIANT) FULL_SCENARIO=$(FULL_SCENARIO) \
+	    $(BUILD)/run/$(VARIANT)/$(FULL_SCENARIO).log
+	@grep -E '^( |PASS|FAIL)' $(BUILD)/run/$(VARIANT)/$(FULL_SCENARIO).log | grep -vE '^PASS' | head -80
+	@$(summarize) $(BUILD)/run/$(VARIANT)/$(FULL_SCENARIO).log
 
 # COVERAGE
 # Line coverage of rtl/ from the short scenarios, merged over all runs.
