@@ -18,7 +18,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - Camera lost and returned go from ctrl to core and out. The output free-runs invalid frames after 1.05 periods without a trigger. Only complete frames produce a trigger, and triggers carry the frame number.
      - Top-level test that stops CAM_PCLK and drops CAM_LOCK during capture, search and output for several frame periods
-     - Top-level clock_stop and lock_drop pass on 80-line frames
+     - Top-level clock_stop and lock_drop pass on 80-line frames. At 1280x800, CAM_PCLK stopped for 110 ms from the middle of a capture and CAM_LOCK low during a level-0 search pass, and the pin-level camera-loss check finds invalid frames at most one free-running period apart through each loss (runs/camera-loss-8d4880e.md)
    * - R2
      - An out reset at T+5 ms moves the output slot to T+41.8 ms. A paced search then stalls past the next frame, its lines leave up to 65 ms after T marked valid, and the next capture overwrites the reference.
      - Fatal
@@ -30,7 +30,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - The heartbeat divider is reset by RESET_N only.
      - Top-level test that stops and restarts CAM_PCLK with no SPI traffic and expects valid flow by the second complete frame
-     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop passes
+     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop passes, and the pin-level camera-loss check finds valid flow from the second complete frame after every return with no host write, on 80-line frames and at 1280x800 (runs/camera-loss-8d4880e.md). The same fault on a copy of rtl/ fails that check in clock_stop
    * - R4
      - A core reset near level-0 row 395 leaves the flow-write port expecting 0.77 MB, so the next frame's level-2 flow lands on level 0 and the read ports deliver old rows as new.
      - Serious
@@ -78,7 +78,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - A locked frame always starts D after its trigger. A free-running frame still active then is cut at the end of the line in progress, and only invalid frames are ever shortened.
      - Top-level test with the returning trigger placed in the active part of a free-running frame, expecting valid flow on the second returning frame
-     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return passes
+     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return passes. At 1280x800 the return after a 110 ms clock stop cuts a free-running frame after 54 lines, and flow is valid on the second returning frame (runs/camera-loss-8d4880e.md)
    * - R12
      - After a reset of one domain, frame numbers disagree. A receiver that only accepts the next number ignores every event until the counter wraps.
      - Serious

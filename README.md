@@ -15,7 +15,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 
 `make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 6490145 it passed all 15 stages in 15.5 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
-`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
+`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames with and without camera loss, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
 We keep `build/` as a symbolic link to a folder under /var/cache. It is not committed.
 
@@ -33,8 +33,9 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass, with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commit 8d4880e |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
+| Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
@@ -48,7 +49,7 @@ Each item gives what is missed or not built, and why.
 4. **One clock crossing misses its bound.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On the routed seed 1, 17 of 18 domain pairs meet it, and the trigger crossing from mem to core takes 13.9 ns against 7.5 ns, because its held frame number fed the sequencer's buffer arithmetic directly. The RTL now registers it first, which is not yet routed. The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
-7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
+7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
 8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top, and now also the tiles' copies of it, have neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
@@ -60,4 +61,5 @@ Each item gives what is missed or not built, and why.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
-19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
+19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them. The full-size camera-loss run did use this RTL, with four valid frames word for word, search cycles within 2 per level of the earlier runs and the same latency (runs/camera-loss-8d4880e.md).
+20. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.

@@ -75,15 +75,37 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 
 Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
 
+## Camera loss
+
+The customer's rule for camera loss is checked a second time from the pins alone, by `camera_loss_check.sv`, which uses neither the model nor the scenario's timing. It samples the camera pins on CAM_PCLK, the flow outputs on FLOW_PCLK as the SoC does, and decodes the SPI frames on SPI_MOSI. Every loss is judged at the end of the run from the following terms.
+
+| Term | At the pins |
+| --- | --- |
+| Loss | CAM_LOCK low, or no rising CAM_PCLK edge for more than 64 us (the watchdog time). A loss that starts less than 1.05 ms after the one before has ended is part of it |
+| Return | 1.05 ms after CAM_LOCK is high and CAM_PCLK runs again. This is the specification's 1 ms plus 50 us for the first heartbeat toggle (1024 samples) and the synchronizers |
+| Complete camera frame | ACTIVE_LINES lines of exactly 1280 CAM_DE samples after a CAM_VSYNC rising edge, CAM_PASS high in them, and neither CAM_LOCK low nor a CAM_PCLK pause above 1 us from CAM_VSYNC until T after the last of them |
+| Frame of return | The first complete camera frame whose CAM_VSYNC rises after the return |
+| Valid output frame | ACTIVE_LINES active lines after a FLOW_VSYNC rising edge with FLOW_FRAME_VALID high in every active clock |
+
+| Check | Rule for each loss |
+| --- | --- |
+| Frames keep coming | No more than FREE_RUN_PERIOD + 2 clocks between FLOW_VSYNC rising edges, from the loss until the first valid output frame after the return ends |
+| Frames invalid | FLOW_FRAME_VALID low in every clock of every output frame whose first active line starts between T + D after the loss and D after the last active line of the frame of return |
+| Flow resumes | A valid output frame that starts at least D after the last active line of the frame of return ends no later than T + D + ACTIVE_LINES lines after the last active line of the next camera frame, which must be complete |
+| No host help | No SPI write between the loss and the end of that valid frame, except to IRQ_STATUS, which only clears events |
+| Count | As many losses at the pins and as many returns judged as the scenario has stop_clock and drop_lock lines |
+
+The invalid window starts T + D after the loss because a frame that was complete before the loss is still searched and sent, and it ends where the output of the frame of return can begin. A return that the run ends too early to judge fails. The check also notes how many out clocks after the frame before it the output of the frame of return starts, which is its phase against the free-running output. That the temporal predictors are dropped cannot be seen at the pins, so it rests on the comparison with the model, which runs with the scenario's camera_lost events. The bad inputs on which the check was seen to fail are listed in runs/camera-loss-8d4880e.md.
+
 ## Scenarios
 
-Each scenario is a separate run with short frames and its own sequence of the stated length. The camera starts 4 ms after RESET_N, except in nominal, so that the first trigger finds the camera returned and the first free-running frame ended.
+Each scenario is a separate run with short frames, except the two full ones, and its own sequence of the stated length. The camera starts 4 ms after RESET_N, except in nominal, so that the first trigger finds the camera returned and the first free-running frame ended.
 
 | Scenario | Frames | Disturbance | Covers |
 | --- | --- | --- | --- |
 | nominal | 7 | First frame starts during SDRAM initialization and the camera's first return | Valid from the second complete frame, temporal seeds from the third, R5 |
 | clock_stop | 5 | CAM_PCLK stops for 3.5 ms in the middle of frame 2 while frame 1 is sent, no SPI traffic until the final read | R1, R3 |
-| lock_drop | 7 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
+| lock_drop | 8 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
 | soft_cam | 6 | cam reset in the middle of frame 3, CONTROL.TEMPORAL cleared | R4, R12 |
 | soft_mem | 6 | mem reset in the middle of frame 3 and of the output of frame 2 | R4, R5, R12 |
 | soft_core | 6 | core reset in the middle of the output of frame 2 | R4, R12 |
@@ -92,6 +114,7 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
+| full_camera_loss | 9 | At 1280 x 800, CAM_PCLK stops for 110 ms in the middle of frame 3 while frame 2 is sent, and CAM_LOCK is low for 2.5 ms in the capture of frame 6 during the level-0 search of frame 5. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size |
 
 Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
 
@@ -100,7 +123,7 @@ Every soft reset is written through SPI and followed at once by a read of STATUS
 | Target | Result |
 | --- | --- |
 | `make -C tb/top ci` | Builds the short variant and runs the scenarios in parallel (JOBS, 12 by default), final line `N passed, N failed` counting scenarios |
-| `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency |
+| `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency. FULL_SCENARIO=full_camera_loss runs the camera-loss scenario instead (`make top-tb-full-camera-loss`) |
 | `make -C tb/top coverage` | The short scenarios on a build with `--coverage-line`, summary of rtl/ in `build/top-tb/coverage/summary.txt` |
 | `make -C tb/top mutant MUTATION=... MUTANT_FILE=...` | One edit (a sed expression) on a copy of rtl/, passes only when the scenario MUTANT_SCENARIO (nominal by default) fails more checks than on an unedited copy taken at the same moment |
 
