@@ -17,6 +17,10 @@ constexpr int kGroups = 5;
 constexpr int kDefaultTextureThreshold = 160;
 constexpr uint16_t kFrameNumberLast = 65531;  // frame numbers wrap after this
 
+// Buffers of frame number n in the SDRAM map
+inline int pyramid_buffer(uint16_t number) { return number % 3; }
+inline int flow_buffer(uint16_t number) { return number % 2; }
+
 int range_x(int level);  // RX: 32, 16, 8
 int range_y(int level);  // RY: 16, 8, 4
 
@@ -149,6 +153,10 @@ public:
                      std::vector<PixelTrace>* trace);
     const Config& config() const { return config_; }
     void set_config(const Config& config) { config_ = config; }
+    // Number of the next complete frame. Only tests set it, to start near the wrap,
+    // which the device reaches only after 65,532 frames.
+    void set_next_number(uint16_t number);
+    uint16_t next_number() const { return frame_counter_; }
 
 private:
     Config config_;

@@ -1,10 +1,18 @@
 #include "flowmodel.h"
 
 #include <stdexcept>
+#include <string>
 
 namespace flow {
 
 Sequencer::Sequencer(const Config& config) : config_(config) {}
+
+void Sequencer::set_next_number(uint16_t number)
+{
+    if (number > kFrameNumberLast)
+        throw std::invalid_argument("Sequencer: frame number " + std::to_string(number) + " past the wrap");
+    frame_counter_ = number;
+}
 
 FrameResult Sequencer::feed(const Image& level0, const FrameEvents& events)
 {

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <stdexcept>
 #include <string>
 
 #include "check.h"
@@ -261,4 +262,52 @@ TEST(sequence_temporal_disabled) {
     LevelResult level2 = flow::search_level(2, p2[2], p1[2], nullptr, nullptr, config);
     expect_same(third.levels[2], level2, "third frame level 2 without temporal seeds", __LINE__);
     CHECK(second.valid);
+}
+
+// The counter is started near the wrap, which the device reaches only after 65,532 frames.
+TEST(sequence_frame_number_wrap) {
+    Sequencer sequencer;
+    sequencer.set_next_number(65530);
+    FrameResult first = sequencer.feed(frame(0));
+    CHECK_EQ(first.number, 65530);
+    expect_unsearched(first, "frame 65530", __LINE__);
+
+    FrameResult last = sequencer.feed(frame(1));
+    CHECK_EQ(last.number, 65531);
+    expect_valid(last, "frame 65531", __LINE__);
+
+    FrameResult wrapped = sequencer.feed(frame(2));
+    CHECK_EQ(wrapped.number, 0);
+    expect_valid(wrapped, "frame 0 after the wrap", __LINE__);
+    expect_temporal(wrapped, true, "frame 0 after the wrap", __LINE__);
+
+    // matched against frame 65531 with its temporal seeds, as without a wrap
+    Pyramid p1 = flow::build_pyramid(frame(1));
+    Pyramid p2 = flow::build_pyramid(frame(2));
+    auto expected = search_frame(p2, p1, &last.levels, sequencer.config());
+    for (int level = 0; level < flow::kLevels; ++level)
+        expect_same(wrapped.levels[level], expected[level], "frame 0 level " + std::to_string(level), __LINE__);
+
+    // An aborted capture takes no number, also next to the wrap.
+    FrameResult aborted = sequencer.feed(frame(3), capture_aborted());
+    CHECK(!aborted.triggered);
+    FrameResult next = sequencer.feed(frame(4));
+    CHECK_EQ(next.number, 1);
+    expect_unsearched(next, "frame 1 after the aborted capture", __LINE__);
+
+    // Consecutive numbers rotate over three pyramid buffers and two flow buffers.
+    const uint16_t numbers[] = {first.number, last.number, wrapped.number, next.number};
+    for (int k = 1; k < 4; ++k) {
+        CHECK_EQ(flow::pyramid_buffer(numbers[k]), (flow::pyramid_buffer(numbers[k - 1]) + 1) % 3);
+        CHECK_EQ(flow::flow_buffer(numbers[k]), 1 - flow::flow_buffer(numbers[k - 1]));
+    }
+    CHECK_EQ(sequencer.next_number(), 2);
+
+    bool refused = false;
+    try {
+        sequencer.set_next_number(65532);
+    } catch (const std::invalid_argument&) {
+        refused = true;
+    }
+    CHECK(refused);
 }

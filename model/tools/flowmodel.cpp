@@ -17,9 +17,9 @@ namespace {
 
 const char* kUsage = R"(usage:
   flowmodel run --seq FILE.seq [--events FILE] [--frames N] [--texture-threshold T]
-                [--no-temporal] [--threads N] --out DIR
+                [--no-temporal] [--first-number N] [--threads N] --out DIR
   flowmodel trace --seq FILE.seq --frame T --level L --rows A:B [--events FILE]
-                [--texture-threshold T] [--no-temporal] [--threads N] --out FILE.txt
+                [--texture-threshold T] [--no-temporal] [--first-number N] [--threads N] --out FILE.txt
 
 run feeds the frames of the sequence to the sequencer and writes, for every frame t:
   DIR/frame_TTTT.txt     triggered, number, searched, temporal_used and valid, one "name value" a line
@@ -44,6 +44,9 @@ the sequence and '#' starting a comment:
   <frame index> [camera_lost] [mem_reset] [core_reset] [capture_aborted] [search_abort=L]
 camera_lost, mem_reset and core_reset take effect before the frame's trigger. capture_aborted
 drops the frame (no trigger, no number). search_abort=L aborts the frame's search at level L.
+
+--first-number gives the number of the first complete frame (0 by default, at most 65531). It
+matches a testbench that starts the device's frame counter near its wrap.
 
 --threads sets the worker threads of the row-independent search work (default hardware, at
 most 8). The result does not depend on it.
@@ -147,6 +150,7 @@ struct Options {
     int level = -1;
     int first_row = -1;
     int last_row = -1;
+    int first_number = 0;
     Config config;
 };
 
@@ -189,6 +193,8 @@ Options parse(int argc, char** argv)
             options.config.texture_threshold = parse_int(value(), "--texture-threshold");
         else if (option == "--no-temporal")
             options.config.temporal_enable = false;
+        else if (option == "--first-number")
+            options.first_number = parse_int(value(), "--first-number");
         else if (option == "--threads")
             set_worker_threads(parse_int(value(), "--threads"));
         else if (option == "--rows") {
@@ -206,6 +212,8 @@ Options parse(int argc, char** argv)
         fail("--seq and --out are required");
     if (options.config.texture_threshold < 0 || options.config.texture_threshold > 8191)
         fail("--texture-threshold must fit 13 bits");
+    if (options.first_number < 0 || options.first_number > kFrameNumberLast)
+        fail("--first-number must lie in 0.." + std::to_string(kFrameNumberLast));
     if (options.command == "trace") {
         if (options.frame < 0 || options.level < 0 || options.level >= kLevels || options.first_row < 0 ||
             options.last_row < options.first_row)
@@ -226,6 +234,7 @@ int run(const Options& options, const Sequence& sequence, const std::map<int, Fr
     std::filesystem::create_directories(options.out);
 
     Sequencer sequencer(options.config);
+    sequencer.set_next_number(uint16_t(options.first_number));
     double total = 0;
     for (int t = 0; t < frames; ++t) {
         const auto start = std::chrono::steady_clock::now();
@@ -273,6 +282,7 @@ int trace(const Options& options, const Sequence& sequence, const std::map<int, 
              std::to_string(options.level));
 
     Sequencer sequencer(options.config);
+    sequencer.set_next_number(uint16_t(options.first_number));
     for (int t = 0; t < options.frame; ++t)
         sequencer.feed(sequence.frames[t], events_of(events, t));
 
