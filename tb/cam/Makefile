@@ -32,9 +32,9 @@ build: $(BIN)
 $(MODEL_LIB): FORCE
 	$(MAKE) -C $(ROOT)/model BUILD=$(ROOT)/build/model $(MODEL_LIB)
 
-$(BIN): $(TB)/cam_harness.sv $(TB)/cam_tb.cpp $(RTL_FILES) $(MODEL_LIB)
+$(BIN): $(TB)/cam_tb.vlt $(TB)/cam_harness.sv $(TB)/cam_tb.cpp $(RTL_FILES) $(MODEL_LIB)
 	@mkdir -p $(OBJ)
-	$(VERILATOR) $(VERILATOR_FLAGS) $(RTL_FILES) $(TB)/cam_harness.sv $(TB)/cam_tb.cpp > $(OBJ)/verilator.log 2>&1 \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(TB)/cam_tb.vlt $(RTL_FILES) $(TB)/cam_harness.sv $(TB)/cam_tb.cpp > $(OBJ)/verilator.log 2>&1 \
 	    || { tail -40 $(OBJ)/verilator.log; exit 1; }
 
 run: $(BIN)

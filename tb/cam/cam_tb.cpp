@@ -14,6 +14,7 @@
 #include <vector>
 
 #include "Vcam_harness.h"
+#include "Vcam_harness___024root.h"
 #include "verilated.h"
 
 #include "flowmodel.h"
@@ -31,6 +32,7 @@ constexpr uint64_t kCtrlHalf = 10000;   // ps
 constexpr uint64_t kMemHalf = 3750;
 constexpr double kCamHalf = 10416.67;
 constexpr int kSdramInitCycles = 2000;  // shortened power-up wait of the SDRAM model
+constexpr int kLastNumber = 65531;      // the counter wraps to 0 after it
 
 int words_per_row(int level) { return kWidth / 4 >> level; }
 int rows_per_level(int level) { return kLines >> level; }
@@ -250,6 +252,16 @@ public:
     int frames_completed() const { return completed_; }
     int abort_entries() const { return abort_entries_; }
     int next_number() const { return expected_number_; }
+
+    // Testbench only: the device has no way to load its frame counter. The value must
+    // equal the current count modulo 3, so that the buffer index stays the one the
+    // count would have after as many frames.
+    void deposit_frame_number(int number)
+    {
+        top_->rootp->cam_harness__DOT__dut__DOT__frame_number = uint16_t(number);
+        top_->eval();
+        expected_number_ = number;
+    }
     int violations() const { return violations_; }
     uint64_t frame_done_pulses() const { return frame_done_pulses_; }
     uint64_t frame_abort_pulses() const { return frame_abort_pulses_; }
@@ -480,7 +492,7 @@ private:
     void frame_end(int number, uint32_t upper)
     {
         check(upper == 0, "frame end upper bits zero");
-        check(number == (expected_number_ & 0xFFFF),
+        check(number == expected_number_,
               format("frame end number %d, expected %d", number, expected_number_));
         check(frame_buffer_ == number % 3, format("frame %d written to buffer %d", number, frame_buffer_));
 
@@ -497,7 +509,7 @@ private:
         }
         source->completed = true;
         source->number = number;
-        ++expected_number_;
+        expected_number_ = expected_number_ == kLastNumber ? 0 : expected_number_ + 1;
         ++completed_;
         if (g_verbose)
             std::printf("%10.3f us  frame end %d from camera frame %d\n", now_ / 1e6, number, source->id);
@@ -895,6 +907,46 @@ void short_suite(Suite& suite)
         suite.expect_outcome(played[1], true, "frame after the soft reset");
         check(played[1]->number == number_before, "frame counter kept through the soft reset");
         suite.expect_aborts(1, 0x00, 0x3F, "soft cam reset");
+    }
+
+    // FRAME NUMBER WRAP
+    // The counter is deposited up to two frames before its last value, and a CAM_LOCK
+    // abort follows 65531. The frame end check compares every number and its pyramid
+    // buffer (number mod 3).
+    {
+        const int start = kLastNumber - 2 + bench.next_number() % 3;
+        bench.deposit_frame_number(start);
+        std::vector<std::unique_ptr<Frame>> frames;
+        for (int number = start; number <= kLastNumber; ++number)
+            frames.push_back(suite.frame(nominal));
+        auto broken = suite.frame(nominal);
+        force_low(*broken, kLock, cycle_of(nominal, 3, 10), 20);
+        frames.push_back(std::move(broken));
+        auto played = suite.play(std::move(frames));
+        bench.run_until([&] { return !bench.top().cam_rst; }, 2000000000ull);
+        auto after = suite.play([&] {
+            std::vector<std::unique_ptr<Frame>> more;
+            more.push_back(suite.frame(nominal));
+            more.push_back(suite.frame(nominal));
+            return more;
+        }());
+
+        std::vector<int> numbers;
+        std::string listed;
+        for (auto* frame : played)
+            listed += format(" %d", frame->number);
+        for (auto* frame : after) {
+            listed += format(" %d", frame->number);
+            if (frame->completed)
+                numbers.push_back(frame->number);
+        }
+        bool before_wrap = played.back()->completed == false;
+        for (size_t index = 0; index + 1 < played.size(); ++index)
+            before_wrap = before_wrap && played[index]->number == start + int(index);
+        check(before_wrap, format("frames %d to %d, then an abort (numbers%s)", start, kLastNumber, listed.c_str()));
+        check(!numbers.empty() && numbers[0] == 0 && (numbers.size() < 2 || numbers[1] == 1),
+              format("counter wraps from %d to 0 (numbers%s)", kLastNumber, listed.c_str()));
+        suite.expect_aborts(1, 0x01, 0x3F, "CAM_LOCK low after frame 65531");
     }
 
     check(bench.violations() == 0, "pyramid port rules kept");
