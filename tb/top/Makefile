@@ -30,7 +30,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-mo
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 SHORT_SCENARIOS := nominal clock_stop lock_drop soft_cam soft_mem soft_core soft_out mem_vblank \
-    free_run_return capture_faults
+    free_run_return capture_faults frame_wrap
 JOBS ?= 12
 WALL_LIMIT ?= 1800
 FULL_WALL_LIMIT ?= 21600
@@ -82,7 +82,8 @@ $(BUILD)/seq/%.seq: $$(CASES)/$$(word 1,$$(subst -, ,$$*)).scene | $(SCENEGEN)
 # lines a frame can send before its search is aborted), alt an accepted alternative outcome.
 scenario_key = $(shell awk '$$1 == "$(2)" { print $$2 }' $(CASES)/top_$(1).scenario)
 model_options = $(if $(call scenario_key,$(1),texture_threshold),--texture-threshold $(call scenario_key,$(1),texture_threshold)) \
-    $(if $(filter 0 1,$(call scenario_key,$(1),control)),--no-temporal)
+    $(if $(filter 0 1,$(call scenario_key,$(1),control)),--no-temporal) \
+    $(if $(call scenario_key,$(1),first_number),--first-number $(call scenario_key,$(1),first_number))
 
 define scenario
 $(1)_HEIGHT := $(2)

@@ -146,6 +146,7 @@ struct Scenario {
     int frames = 0;
     double start_us = 4000;
     int spi = 1, control = 3, texture_threshold = 160, irq_enable = 0x7f, irq_arm_us = 1600;
+    int first_number = -1;  // deposited into the capture's frame counter, -1 for none
     std::map<int, int> frame_lines;
     std::map<std::pair<int, int>, int> line_samples;
     std::set<std::pair<int, int>> pass_drops;
@@ -220,6 +221,12 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_enable") {
                 need(1);
                 scenario.irq_enable = std::stoi(word[1], nullptr, 0);
+            } else if (key == "first_number") {
+                // The buffer index is 0 before the first frame, so the number must be too, mod 3.
+                need(1);
+                scenario.first_number = std::stoi(word[1]);
+                if (scenario.first_number < 0 || scenario.first_number > 65531 || scenario.first_number % 3 != 0)
+                    throw std::invalid_argument("first_number must be a multiple of 3 in 0..65531");
             } else if (key == "stop_clock" || key == "drop_lock") {
                 need(3);
                 const auto position = std::make_pair(std::stoi(word[1]), parse_line(word[2]));
@@ -976,6 +983,7 @@ int tb_setting(const char* name)
     if (key == "texture_threshold") return scenario.texture_threshold;
     if (key == "irq_enable") return scenario.irq_enable;
     if (key == "irq_arm_us") return scenario.irq_arm_us;
+    if (key == "first_number") return scenario.first_number;
     failure("unknown setting " + key);
     return 0;
 }
@@ -1443,6 +1451,47 @@ void tb_stored_done(int frame)
     check(matching >= 0, text("stored vectors of camera frame %d (number %d, flow buffer %d), levels 2, 1 and 0%s",
                               frame, number, number & 1, matching >= 0 ? " match" : detail.c_str()));
     compare_frame = -1;
+}
+
+// PYRAMID BUFFERS
+// Pyramid buffer n mod 3 of a frame whose stored vectors are compared must still hold
+// that frame's pyramid.
+int pyramid_frame = -1, pyramid_mismatches = 0;
+std::string pyramid_first;
+flow::Pyramid pyramid_expected;
+
+int tb_pyramid_buffer(int frame)
+{
+    const int number = runs[runs_for(frame)[0]].frames[frame].number;
+    if (frame != pyramid_frame) {
+        pyramid_frame = frame;
+        pyramid_mismatches = 0;
+        pyramid_first.clear();
+        pyramid_expected = flow::build_pyramid(sequence.frames[frame]);
+    }
+    return flow::pyramid_buffer(uint16_t(number));
+}
+
+void tb_pyramid_word(int frame, int level, int row, int word, int value)
+{
+    if (frame != pyramid_frame || level < 0 || level > 2)
+        return;
+    const flow::Image& image = pyramid_expected[level];
+    uint32_t expected = 0;
+    for (int j = 0; j < 4; ++j)
+        expected |= uint32_t(image.at(4 * word + j, row)) << (8 * j);
+    if (uint32_t(value) != expected && pyramid_mismatches++ == 0)
+        pyramid_first = text("level %d row %d word %d is 0x%08x, expected 0x%08x", level, row, word, uint32_t(value),
+                             expected);
+}
+
+void tb_pyramid_done(int frame, int buffer)
+{
+    check(frame == pyramid_frame && pyramid_mismatches == 0,
+          text("pyramid buffer %d holds camera frame %d (number %d)%s", buffer, frame,
+               runs[kMain].frames[frame].number,
+               pyramid_mismatches ? text(": %d words differ, first %s", pyramid_mismatches, pyramid_first.c_str()).c_str()
+                                  : ""));
 }
 
 // RESULTS

@@ -148,6 +148,20 @@ module top_tb;
           tb_stored_word(frame, level, row * words + word, int'(board.part.storage[base + row * pitch + word]));
     end
     tb_stored_done(frame);
+    compare_pyramid_buffer(frame);
+  endfunction
+
+  // Pyramid buffer b of the SDRAM map, 4 pixels a word
+  function automatic void compare_pyramid_buffer(input int frame);
+    int buffer, base;
+    buffer = tb_pyramid_buffer(frame);
+    for (int level = 0; level < 3; level++) begin
+      base = buffer * 'h90000 + (level == 0 ? 0 : level == 1 ? 'h64000 : 'h7D000);
+      for (int row = 0; row < ACTIVE_LINES >> level; row++)
+        for (int word = 0; word < 320 >> level; word++)
+          tb_pyramid_word(frame, level, row, word, int'(board.part.storage[base + row * (512 >> level) + word]));
+    end
+    tb_pyramid_done(frame, buffer);
   endfunction
 
   // mode 0 after every camera line, 1 before a mem reset, 2 at the end
@@ -348,6 +362,24 @@ module top_tb;
         host_done = 1'b1;
         break;
       end
+    end
+  end
+
+  // FRAME COUNTER START
+  // Testbench only: the device has no way to load its frame counter. The number is
+  // deposited once the cam power-on reset has ended and before the first frame.
+  initial begin : frame_counter_start
+    int number;
+    #1;
+    wait (opened);
+    number = tb_setting("first_number");
+    if (number >= 0) begin
+      wait (RESET_N);
+      wait (!dut.cam_por_rst);
+      @(posedge CAM_PCLK);
+      #1;
+      dut.capture.frame_number = 16'(number);
+      tb_note($sformatf("frame counter deposited at %0d, %0.3f us", number, $realtime / 1.0e6));
     end
   end
 

@@ -41,6 +41,10 @@ package top_tb_pkg;
   import "DPI-C" function void tb_stored_word(input int frame, input int level, input int index,
                                               input int value);
   import "DPI-C" function void tb_stored_done(input int frame);
+  import "DPI-C" function int tb_pyramid_buffer(input int frame);
+  import "DPI-C" function void tb_pyramid_word(input int frame, input int level, input int row, input int word,
+                                               input int value);
+  import "DPI-C" function void tb_pyramid_done(input int frame, input int buffer);
 
   // RESULTS
   import "DPI-C" function void tb_error(input string text);
