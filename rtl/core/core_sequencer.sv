@@ -94,7 +94,8 @@ module core_sequencer #(
     if (trigger_valid) begin
       frame            <= trigger_frame;
       current_buffer   <= mod3(trigger_frame);
-      reference_buffer <= mod3(trigger_frame - 16'd1);
+      // The buffer before the current one, also for frame 0, whose reference is frame 65531
+      reference_buffer <= (mod3(trigger_frame) == 2'd0) ? 2'd2 : mod3(trigger_frame) - 2'd1;
       flow_buffer      <= trigger_frame[0];
       temporal_buffer  <= !trigger_frame[0];
       temporal_use     <= (flow_complete || complete) && control_temporal;
