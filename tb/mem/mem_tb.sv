@@ -324,6 +324,30 @@ module mem_tb;
   always @(posedge core_rst)
     core_epoch++;
 
+  // NO TRANSFER IN RESET
+  // No port may take a transfer while its own side is in reset, nor once the other
+  // side's reset has had six cycles to cross.
+  bit [5:0] core_sees_mem = '0, cam_sees_mem = '0;
+  int       reset_transfers = 0;
+
+  always @(posedge core_clk) begin
+    if ((core_rst || &core_sees_mem)
+        && (|(desc_valid & desc_ready) || |(rd_valid & rd_ready) || (flow_desc_valid && flow_desc_ready)
+            || (flow_wr_valid && flow_wr_ready))) begin
+      reset_transfers++;
+      error($sformatf("core-side transfer taken in reset (core_rst %0d, mem_rst %0d)", core_rst, mem_rst));
+    end
+    core_sees_mem <= {core_sees_mem[4:0], mem_rst};
+  end
+
+  always @(posedge cam_clk) begin
+    if ((cam_rst || &cam_sees_mem) && pyr_valid && pyr_ready) begin
+      reset_transfers++;
+      error($sformatf("pyramid entry taken in reset (cam_rst %0d, mem_rst %0d)", cam_rst, mem_rst));
+    end
+    cam_sees_mem <= {cam_sees_mem[4:0], mem_rst};
+  end
+
   // FLOW WRITE CLIENT
   descriptor_t flow_expected [$];   // accepted, done not yet seen
   descriptor_t flow_stream [$];     // accepted, words not all sent
@@ -740,6 +764,100 @@ module mem_tb;
     end
   endtask
 
+  // A flow descriptor and a pyramid entry are offered from inside the reset of the
+  // domains given (bit 0 cam, 1 mem, 2 core) until they are taken, and each must be
+  // taken within 10 cycles of the first cycle with both of its sides out of reset.
+  task automatic offer_through_reset(input bit [2:0] domains, input string name);
+    descriptor_t descriptor;
+    int  flow_after, pyramid_after, errors_start, transfers_start;
+    bit  flow_offered, pyramid_offered, flow_taken, pyramid_taken, idle;
+    errors_start    = errors;
+    transfers_start = reset_transfers;
+    flow_offered    = domains[1] || domains[2];
+    pyramid_offered = domains[0] || domains[1];
+    wait_idle(40000, idle);
+
+    @(posedge mem_clk);
+    #1;
+    mem_rst  = mem_rst || domains[1];
+    core_rst = core_rst || domains[2];
+    cam_rst  = cam_rst || domains[0];
+    // The offers start once every side has seen the reset through its synchronizers.
+    repeat (8) @(posedge cam_clk);
+    #1;
+    if (flow_offered) begin
+      descriptor = random_write_area();
+      descriptor.number = flow_next_number;
+      flow_next_number  = flow_next_number + 4'd1;
+      flow_hold         = 1'b1;
+      flow_desc_valid   = 1'b1;
+      flow_desc_number  = descriptor.number;
+      flow_desc_base    = descriptor.base;
+      flow_desc_rows    = descriptor.rows;
+      flow_desc_words   = descriptor.words;
+      flow_desc_pitch   = descriptor.pitch;
+    end
+    if (pyramid_offered) begin
+      pyr_valid = 1'b1;
+      pyr_tag   = 2'd3;
+      pyr_data  = '0;
+    end
+
+    fork
+      if (domains[1]) begin
+        repeat (20) @(posedge mem_clk);
+        #1 mem_rst = 1'b0;
+      end
+      if (domains[2]) begin
+        repeat (20) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+      end
+      if (domains[0]) begin
+        repeat (20) @(posedge cam_clk);
+        #1 cam_rst = 1'b0;
+      end
+      begin
+        flow_after = 0;
+        flow_taken = 1'b0;
+        while (flow_offered && !flow_taken && flow_after < 100) begin
+          @(posedge core_clk);
+          flow_taken = flow_desc_valid && flow_desc_ready;
+          if (!core_rst && !mem_rst)
+            flow_after++;
+        end
+        #1;
+        flow_desc_valid = 1'b0;
+        flow_hold       = 1'b0;
+        if (flow_taken) begin
+          flow_expected.push_back(descriptor);
+          flow_stream.push_back(descriptor);
+        end
+      end
+      begin
+        pyramid_after = 0;
+        pyramid_taken = 1'b0;
+        while (pyramid_offered && !pyramid_taken && pyramid_after < 100) begin
+          @(posedge cam_clk);
+          pyramid_taken = pyr_valid && pyr_ready;
+          if (!cam_rst && !mem_rst)
+            pyramid_after++;
+        end
+        #1 pyr_valid = 1'b0;
+      end
+    join
+
+    if (domains[1])
+      wait_init();
+    wait_idle(40000, idle);
+    report(name, idle && errors == errors_start && reset_transfers == transfers_start
+           && (!flow_offered || (flow_taken && flow_after <= 10))
+           && (!pyramid_offered || (pyramid_taken && pyramid_after <= 10)),
+           $sformatf("(flow descriptor %s, pyramid entry %s)",
+                     !flow_offered ? "not offered" : flow_taken ? $sformatf("taken in cycle %0d", flow_after) : "not taken",
+                     !pyramid_offered ? "not offered"
+                                      : pyramid_taken ? $sformatf("taken in cycle %0d", pyramid_after) : "not taken"));
+  endtask
+
   // level-1 phase: per pair of rows, 4 tiles of current luma (42 words with the
   // apron), one reference row pair, flow write and temporal read (60 words per
   // tile row) and one level-2 row of coarse seeds per tile (30 words)
@@ -933,6 +1051,14 @@ module mem_tb;
              idle && accepted && errors == errors_before && accepted_after < 10,
              $sformatf("(accepted %0d core cycles after release)", accepted_after));
     end
+
+    // OFFERS HELD THROUGH EACH RESET
+    // All three at once is RESET_N as the memory unit sees it.
+    offer_through_reset(3'b100, "core reset: flow descriptor offered in it is taken right after");
+    offer_through_reset(3'b001, "cam reset: pyramid entry offered in it is taken right after");
+    offer_through_reset(3'b010, "mem reset: both offers taken right after");
+    offer_through_reset(3'b111, "cam, mem and core reset at once: both offers taken right after");
+    report("no transfer taken in reset", reset_transfers == 0, $sformatf("(%0d taken)", reset_transfers));
 
     // BANDWIDTH
     errors_before = errors;
