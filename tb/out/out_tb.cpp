@@ -1166,6 +1166,26 @@ Case out_reset_case()
     return scenario;
 }
 
+// The trigger of frame 3 comes in the first out clock after an out reset and must lock
+// its frame. The trigger of frame 5 comes in the last clock of an out reset and must be
+// dropped.
+Case reset_edge_case()
+{
+    Case scenario;
+    scenario.name = "triggers at out resets";
+    for (int index = 0; index < 7; ++index) {
+        const int64_t tick = kFirstTrigger + index * kPeriod;
+        scenario.triggers.push_back({tick, uint16_t(800 + index)});
+        if (index > 0)
+            scenario.passes.push_back(searched(tick, uint16_t(800 + index)));
+    }
+    scenario.out_resets.push_back({kFirstTrigger + 3 * kPeriod - 16, 16});
+    scenario.out_resets.push_back({kFirstTrigger + 5 * kPeriod - 15, 16});
+    scenario.end_tick = kFirstTrigger + 7 * kPeriod - 100;
+    scenario.expect = {5, 2, 0, 1, 0, 0};
+    return scenario;
+}
+
 Case core_reset_case()
 {
     Case scenario;
@@ -1195,6 +1215,7 @@ std::vector<Case> short_cases(uint32_t seed)
     cases.push_back(ignored_case("ignored by one clock", 1));
     cases.push_back(out_reset_case());
     cases.push_back(core_reset_case());
+    cases.push_back(reset_edge_case());
 
     // Returning trigger placed so that its frame falls at different points of a free-running frame
     const int64_t active_start = kLeadLines * kLine;
