@@ -905,13 +905,13 @@ void Test::run(bool quick)
     const Expected seventh = model(7, nullptr, 160);
     check_search(7, seventh, "after an abort in level 0");
 
-    // core reset in mid-search, then a clean search
+    // core reset in mid-search, then a clean search. The trigger of frame 9 comes in the
+    // first cycle after the reset, and frame 10 is searched only if it was taken.
     capture_and_trigger(8);
     tally_.check(wait_level(1, 2000), "frame 8 reaches level 1");
     t.core_rst = 1;
     bench_.run(20);
     t.core_rst = 0;
-    bench_.run(50);
     capture_and_trigger(9);
     check_not_searched(9, "core reset cleared reference valid");
     capture_and_trigger(10);
