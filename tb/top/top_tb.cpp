@@ -147,6 +147,8 @@ struct Scenario {
     double start_us = 4000;
     int spi = 1, control = 3, texture_threshold = 160, irq_enable = 0x7f, irq_arm_us = 1600;
     int first_number = -1;  // deposited into the capture's frame counter, -1 for none
+    int reset_us = 2;       // RESET_N low from time zero
+    int spi_release = 0;    // 1 first frame at the ctrl reset release, 2 frame across it
     std::map<int, int> frame_lines;
     std::map<std::pair<int, int>, int> line_samples;
     std::set<std::pair<int, int>> pass_drops;
@@ -221,6 +223,15 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_enable") {
                 need(1);
                 scenario.irq_enable = std::stoi(word[1], nullptr, 0);
+            } else if (key == "reset_us") {
+                need(1);
+                scenario.reset_us = std::stoi(word[1]);
+            } else if (key == "spi_release") {
+                need(1);
+                const std::map<std::string, int> modes = {{"first", 1}, {"across", 2}};
+                if (!modes.count(word[1]))
+                    throw std::invalid_argument("spi_release is first or across");
+                scenario.spi_release = modes.at(word[1]);
             } else if (key == "first_number") {
                 // The buffer index is 0 before the first frame, so the number must be too, mod 3.
                 need(1);
@@ -984,6 +995,8 @@ int tb_setting(const char* name)
     if (key == "irq_enable") return scenario.irq_enable;
     if (key == "irq_arm_us") return scenario.irq_arm_us;
     if (key == "first_number") return scenario.first_number;
+    if (key == "reset_us") return scenario.reset_us;
+    if (key == "spi_release") return scenario.spi_release;
     failure("unknown setting " + key);
     return 0;
 }
@@ -994,7 +1007,7 @@ long long tb_time_limit()
     double cap = 0;
     if (!given.empty() && std::sscanf(given.c_str(), "+time_limit_ms=%lf", &cap) == 1 && cap > 0)
         return (long long)(cap * kMs);
-    double limit = 2 * kUs + scenario.start_us * kUs + scenario.frames * frame_time() + delay_time() +
+    double limit = scenario.reset_us * kUs + scenario.start_us * kUs + scenario.frames * frame_time() + delay_time() +
                    (config.active_lines + 10) * kLineTime + 5 * kMs;
     for (const auto& stop : scenario.clock_stops)
         limit += stop.second;

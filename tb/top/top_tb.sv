@@ -313,6 +313,27 @@ module top_tb;
     #1;
     wait (opened);
     spi_enabled = tb_setting("spi") != 0;
+
+    // SPI AT THE RESET RELEASE
+    // across: the first SCLK pulse of a VERSION read falls while ctrl is still in reset.
+    // The rest of the frame must not be taken as a frame of its own, which would be a
+    // write of zero to CONTROL. first: a frame starts in the first ctrl cycle after the
+    // release.
+    case (tb_setting("spi_release"))
+      2: begin
+        #(longint'(tb_setting("reset_us")) * 1_000_000 - 300_000);
+        spi_read(VERSION, value);
+        tb_note($sformatf("read across the release of RESET_N returned 0x%08h", value));
+        expect_register(CONTROL, 32'h0000_0003, "CONTROL after a read across the release of RESET_N");
+      end
+      1: begin
+        wait (RESET_N);
+        @(negedge dut.control.ctrl_rst);
+        expect_register(ID, 32'h464C_4F57, "ID read in the first ctrl cycle after the release of RESET_N");
+      end
+      default: ;
+    endcase
+
     wait (RESET_N);
     #(50_000_000);
     if (!HOST_IRQ_N)
@@ -400,7 +421,7 @@ module top_tb;
     frames = tb_setting("frames");
     opened = 1'b1;
 
-    #(2_000_000);
+    #(longint'(tb_setting("reset_us")) * 1_000_000);
     RESET_N = 1'b1;
     tb_note_reset($time, 'h10);
     sink_on = 1'b1;
