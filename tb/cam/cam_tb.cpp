@@ -226,6 +226,9 @@ public:
 
     // CAMERA
     void queue(std::unique_ptr<Frame> frame) { pending_.push_back(std::move(frame)); }
+    // The next queued frame starts so that its VSYNC edge reaches capture in the first
+    // cam cycle after the cam reset ends.
+    void start_at_release() { start_at_release_ = true; }
     bool camera_idle() const { return !playing_ && pending_.empty(); }
     Frame* playing() { return playing_.get(); }
     size_t playing_cycle() const { return play_index_; }
@@ -361,7 +364,13 @@ private:
         }
 
         // next pin values
-        if (!playing_ && !pending_.empty()) {
+        // The reset chain reads 100 when its output falls at the next edge. Pins set now
+        // are registered in the I/O cells at that edge.
+        if (top_->rootp->cam_harness__DOT__control__DOT__cam_reset__DOT__chain == 4 && start_at_release_)
+            release_seen_ = true;
+        if (!playing_ && !pending_.empty() && (!start_at_release_ || release_seen_)) {
+            start_at_release_ = false;
+            release_seen_ = false;
             playing_ = std::move(pending_.front());
             pending_.pop_front();
             play_index_ = 0;
@@ -552,6 +561,8 @@ private:
     size_t play_index_ = 0;
     uint16_t last_pins_ = 0;
     bool idle_lock_ = true;
+    bool start_at_release_ = false;
+    bool release_seen_ = false;
 
     uint64_t mem_cycles_ = 0;
     int mem_reset_left_ = 0;
@@ -907,6 +918,21 @@ void short_suite(Suite& suite)
         suite.expect_outcome(played[1], true, "frame after the soft reset");
         check(played[1]->number == number_before, "frame counter kept through the soft reset");
         suite.expect_aborts(1, 0x00, 0x3F, "soft cam reset");
+    }
+
+    // VSYNC IN THE FIRST CYCLE AFTER A CAM RESET
+    // Every line of this frame comes after the reset, which must not cost it.
+    {
+        const int number_before = bench.next_number();
+        bench.start_at_release();
+        bench.queue(suite.frame(nominal));
+        bench.write_register(kSoftReset, 0x1);
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto played = suite.lookup({suite.next_id_ - 1});
+        suite.expect_outcome(played[0], true, "VSYNC edge in the first cycle after a soft cam reset");
+        check(played[0]->number == number_before, "frame after the soft cam reset takes the next number");
+        suite.expect_aborts(0, 0x00, 0x00, "soft cam reset between frames");
     }
 
     // FRAME NUMBER WRAP
