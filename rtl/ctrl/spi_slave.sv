@@ -35,6 +35,22 @@ module spi_slave (
   wire rise = sclk && !sclk_last;
   wire fall = !sclk && sclk_last;
 
+  // A frame counts only after SPI_CS_N has been seen high out of reset. The rest of a
+  // frame that began during the reset would otherwise be taken for a frame of its own,
+  // shifted by the edges lost in the reset (a read can turn into a write).
+  logic cs_n_loaded, armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cs_n_loaded <= 1'b0;
+      armed       <= 1'b0;
+    end else begin
+      cs_n_loaded <= 1'b1;
+      if (cs_n && cs_n_loaded)
+        armed <= 1'b1;
+    end
+  end
+
   logic [5:0]  bit_count;
   logic [30:0] shift;
   logic        reading, read_load;
@@ -59,7 +75,7 @@ module spi_slave (
       if (read_load)
         read_shift <= read_data;
 
-      if (cs_n) begin
+      if (cs_n || !armed) begin
         bit_count <= '0;
         reading   <= 1'b0;
         spi_miso  <= 1'b0;
