@@ -73,14 +73,14 @@ module capture #(
   // INPUT EDGES
   logic vsync_last, de_last;
 
+  // vsync_last follows the pin through a reset, so an edge in the first cycle after it
+  // starts a frame and an edge inside it does not.
   always_ff @(posedge cam_clk) begin
-    if (cam_rst) begin
-      vsync_last <= 1'b1;
-      de_last    <= 1'b0;
-    end else begin
-      vsync_last <= cam_vsync;
-      de_last    <= cam_de;
-    end
+    vsync_last <= cam_vsync;
+    if (cam_rst)
+      de_last <= 1'b0;
+    else
+      de_last <= cam_de;
   end
 
   wire vsync_rise = cam_vsync && !vsync_last;
@@ -112,7 +112,7 @@ module capture #(
       cause_now[3] = !lines_done && (vsync_rise
                                      || (cam_de && sample_count == 11'(WIDTH))
                                      || (line_end && sample_count != 11'(WIDTH)));
-      cause_now[4] = !pyr_ready;
+      cause_now[4] = entry_valid && !pyr_ready;   // the port is not ready for a few cycles after a reset
       cause_now[5] = mem_reset || !sdram_ready;
     end
   end
@@ -479,8 +479,11 @@ module capture #(
     .clk(cam_clk), .rst(cam_por_rst), .d(abort_taken), .q(taken_seen)
   );
 
+  // reset_seen lags the release by two cycles, in which a frame may already have started.
+  logic opened_after_reset;
+
   wire abort_counted = !cam_rst && frame_active && abort_now;
-  wire reset_abort   = reset_seen && capture_open && !start_now;
+  wire reset_abort   = reset_seen && capture_open && !start_now && !opened_after_reset;
   wire reset_counted = reset_abort && !taken_seen;
 
   logic [5:0] reset_cause;
@@ -489,6 +492,13 @@ module capture #(
     reset_cause    = '0;
     reset_cause[0] = !cam_lock;
     reset_cause[5] = mem_reset || !sdram_ready;
+  end
+
+  always_ff @(posedge cam_clk) begin
+    if (cam_por_rst || cam_rst)
+      opened_after_reset <= 1'b0;
+    else if (start_now)
+      opened_after_reset <= 1'b1;
   end
 
   always_ff @(posedge cam_clk) begin
