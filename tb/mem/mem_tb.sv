@@ -1008,6 +1008,43 @@ module mem_tb;
            $sformatf("(%0d descriptors cancelled, %0d areas written again)",
                      cancelled - cancelled_before, readable.size()));
 
+    // ALL DOMAINS AT ONCE
+    // The resets that RESET_N gives the memory unit, in mid-traffic
+    errors_before    = errors;
+    model_before     = model_errors;
+    cancelled_before = cancelled;
+    long_reads = 1'b1;
+    wait_core(3000);
+    @(posedge mem_clk);
+    #1;
+    {mem_rst, core_rst, cam_rst, out_rst} = '1;
+    fork
+      begin
+        repeat (20) @(posedge mem_clk);
+        #1 mem_rst = 1'b0;
+      end
+      begin
+        repeat (20) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+      end
+      begin
+        repeat (20) @(posedge cam_clk);
+        #1 cam_rst = 1'b0;
+      end
+      begin
+        repeat (20) @(posedge out_clk);
+        #1 out_rst = 1'b0;
+      end
+    join
+    long_reads = 1'b0;
+    wait_init();
+    wait_core(40000);
+    report("cam, mem, core and out reset at once in mid-traffic",
+           errors == errors_before && model_errors == model_before && readable.size() != 0
+           && cancelled > cancelled_before,
+           $sformatf("(%0d descriptors cancelled, %0d areas written again)",
+                     cancelled - cancelled_before, readable.size()));
+
     // FIRST CYCLE AFTER RESET
     errors_before = errors;
     random_on  = 1'b0;
