@@ -626,6 +626,54 @@ module ctrl_tb;
     end
     out_half = 10.4167;
 
+    // PLL A LOSES LOCK
+    // mem is held in reset while PLL A is unlocked, and nothing else is reset.
+    begin
+      int cam_before, core_before, out_before, mem_before;
+      cam_before  = cam_pulses;
+      mem_before  = mem_pulses;
+      core_before = core_pulses;
+      out_before  = out_pulses;
+      mem_pll_locked = 0;
+      #(50);
+      check(mem_rst === 1'b1, "mem reset asserted when PLL A loses lock");
+      read_register(STATUS, value);
+      check(value[5] === 1'b0 && mem_rst === 1'b1, $sformatf("STATUS 0x%08h shows PLL A unlocked, mem held", value));
+      mem_pll_locked = 1;
+      #(300);
+      check(mem_rst === 1'b0 && mem_pulses == mem_before + 1, "mem released once PLL A locks again");
+      check(cam_pulses == cam_before && core_pulses == core_before && out_pulses == out_before,
+            "PLL A lock loss resets mem alone");
+      expect_register(TEXTURE_THRESHOLD, 32'd160, "registers kept through the PLL A lock loss");
+    end
+
+    // RESET_N IN AN SPI FRAME
+    // The write was cut by RESET_N, and its last bits after the release must not be taken.
+    write_register(TEXTURE_THRESHOLD, 32'd99);
+    fork
+      write_register(TEXTURE_THRESHOLD, 32'd77);
+      begin
+        #(125.0 + 20 * 250.0);
+        reset_n = 0;
+        #(1000);
+        reset_n = 1;
+      end
+    join
+    expect_register(TEXTURE_THRESHOLD, 32'd160, "write cut by RESET_N is not taken");
+
+    // A VERSION read whose first SCLK pulse falls in RESET_N. Taken from its second
+    // edge on, its bits would form a write of zero to CONTROL.
+    fork
+      read_register(VERSION, value);
+      begin
+        #(100);
+        reset_n = 0;
+        #(320);
+        reset_n = 1;
+      end
+    join
+    expect_register(CONTROL, 32'h3, "CONTROL kept after a read across the release of RESET_N");
+
     check(miso_errors == 0, $sformatf("SPI_MISO low outside read data (%0d errors)", miso_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
