@@ -244,6 +244,13 @@ public:
 
     // MEMORY SIDE
     void mem_reset_pulse(int cycles) { mem_reset_left_ = cycles; }
+    // RESET_N low for the given mem cycles. It clears the frame counter, and the SDRAM
+    // initializes again.
+    void reset_n_pulse(int cycles)
+    {
+        reset_n_left_ = cycles;
+        expected_number_ = 0;
+    }
     void set_sdram_ready(bool ready) { sdram_forced_low_ = !ready; }
     void stall_reader(uint64_t from, uint64_t until)
     {
@@ -408,6 +415,11 @@ private:
         ++mem_cycles_;
         if (mem_cycles_ == 200)
             top_->reset_n = 1;
+        if (reset_n_left_ > 0) {
+            --reset_n_left_;
+            top_->reset_n = reset_n_left_ == 0;
+            init_left_ = kSdramInitCycles;
+        }
 
         top_->tb_mem_reset = mem_reset_left_ > 0;
         if (mem_reset_left_ > 0) {
@@ -566,6 +578,7 @@ private:
 
     uint64_t mem_cycles_ = 0;
     int mem_reset_left_ = 0;
+    int reset_n_left_ = 0;
     int init_left_ = kSdramInitCycles;
     bool sdram_forced_low_ = false;
     uint64_t stall_from_ = kNever;
@@ -984,6 +997,39 @@ void short_suite(Suite& suite)
     std::printf("rate: busiest line %llu entries, longest run %llu cycles, frame end %llu cycles after the last line\n",
                 (unsigned long long)bench.busiest_line(), (unsigned long long)bench.longest_run(),
                 (unsigned long long)bench.longest_tail());
+
+    // RESET_N IN MID-FRAME
+    // Everything starts again: the counters read zero and the next complete frame is 0.
+    {
+        std::vector<std::unique_ptr<Frame>> frames;
+        frames.push_back(suite.frame(nominal));
+        frames.push_back(suite.frame(nominal));
+        for (auto& frame : frames)
+            bench.queue(std::move(frame));
+        bench.run_until([&] { return bench.playing() && bench.playing_cycle() > cycle_of(nominal, 8, 0); },
+                        100000000000ull);
+        bench.reset_n_pulse(200);
+        suite.aborts_ = 0;
+        suite.power_up();
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto cut = suite.lookup({suite.next_id_ - 2, suite.next_id_ - 1});
+        suite.expect_outcome(cut[0], false, "RESET_N at line 8");
+        std::vector<std::unique_ptr<Frame>> more;
+        more.push_back(suite.frame(nominal));
+        more.push_back(suite.frame(nominal));
+        auto played = suite.play(std::move(more));
+        int first = -1;
+        for (auto* frame : cut)
+            if (frame->completed && first < 0)
+                first = frame->number;
+        for (auto* frame : played)
+            if (frame->completed && first < 0)
+                first = frame->number;
+        check(played[1]->completed && first == 0,
+              format("first complete frame after RESET_N is number %d, expected 0", first));
+        suite.expect_aborts(0, 0x00, 0x3F, "counters cleared by RESET_N");
+    }
 }
 
 void full_suite(Suite& suite)
