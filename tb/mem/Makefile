@@ -124,10 +124,12 @@ mutants:
 	    MUTATION='s/assign pyr_ready = fifo_ready \&\& !abort_pending;/assign pyr_ready = (fifo_ready \&\& !abort_pending) || cam_rst;/'
 	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=ready-in-core-reset MUTANT_FILE=mem/dma_write_port.sv \
 	    MUTATION='s/assign desc_ready = client_ready \&\& client_active;/assign desc_ready = (client_ready \&\& client_active) || client_rst;/'
+	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=read-ready-in-core-reset MUTANT_FILE=mem/dma_read_port.sv \
+	    MUTATION='s/assign desc_ready = client_ready \&\& client_active;/assign desc_ready = (client_ready \&\& client_active) || client_rst;/'
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=read-latency TB_PARAMS=-GREAD_LATENCY=9
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
 clean:
 	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
-	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset
+	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset

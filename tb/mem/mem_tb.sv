@@ -199,6 +199,7 @@ module mem_tb;
 
   // READ CLIENTS
   int reader_ready_percent [READERS];
+  bit [READERS-1:0] reader_hold = '0;   // the sequence drives the descriptor itself
 
   for (genvar port = 0; port < READERS; port++) begin : g_reader
     descriptor_t expected [$];
@@ -218,6 +219,8 @@ module mem_tb;
       forever begin
         @(posedge core_clk);
         #1;
+        if (reader_hold[port])
+          continue;
         // After a core reset the first new descriptor reuses the number of the
         // oldest cancelled one, so a leaked word of the old burst would be taken.
         if (core_rst) begin
@@ -764,13 +767,14 @@ module mem_tb;
     end
   endtask
 
-  // A flow descriptor and a pyramid entry are offered from inside the reset of the
-  // domains given (bit 0 cam, 1 mem, 2 core) until they are taken, and each must be
-  // taken within 10 cycles of the first cycle with both of its sides out of reset.
+  // A flow descriptor, a descriptor of the current read port and a pyramid entry are
+  // offered from inside the reset of the domains given (bit 0 cam, 1 mem, 2 core) until
+  // they are taken, and each must be taken within 10 cycles of the first cycle with both
+  // of its sides out of reset.
   task automatic offer_through_reset(input bit [2:0] domains, input string name);
-    descriptor_t descriptor;
-    int  flow_after, pyramid_after, errors_start, transfers_start;
-    bit  flow_offered, pyramid_offered, flow_taken, pyramid_taken, idle;
+    descriptor_t descriptor, read_descriptor;
+    int  flow_after, read_after, pyramid_after, errors_start, transfers_start;
+    bit  flow_offered, pyramid_offered, flow_taken, read_taken, pyramid_taken, idle;
     errors_start    = errors;
     transfers_start = reset_transfers;
     flow_offered    = domains[1] || domains[2];
@@ -796,6 +800,18 @@ module mem_tb;
       flow_desc_rows    = descriptor.rows;
       flow_desc_words   = descriptor.words;
       flow_desc_pitch   = descriptor.pitch;
+    end
+    if (flow_offered) begin
+      read_descriptor = '{number: g_reader[0].next_number, base: 24'h000200, rows: 10'd2, words: 10'd16,
+                          pitch: 12'd512, checked: 1'b0};
+      g_reader[0].next_number = g_reader[0].next_number + 4'd1;
+      reader_hold[0]    = 1'b1;
+      desc_valid[0]     = 1'b1;
+      desc_number[0]    = read_descriptor.number;
+      desc_base[0]      = read_descriptor.base;
+      desc_rows[0]      = read_descriptor.rows;
+      desc_words[0]     = read_descriptor.words;
+      desc_pitch[0]     = read_descriptor.pitch;
     end
     if (pyramid_offered) begin
       pyr_valid = 1'b1;
@@ -834,6 +850,21 @@ module mem_tb;
         end
       end
       begin
+        read_after = 0;
+        read_taken = 1'b0;
+        while (flow_offered && !read_taken && read_after < 100) begin
+          @(posedge core_clk);
+          read_taken = desc_valid[0] && desc_ready[0];
+          if (!core_rst && !mem_rst)
+            read_after++;
+        end
+        #1;
+        desc_valid[0]  = 1'b0;
+        reader_hold[0] = 1'b0;
+        if (read_taken)
+          g_reader[0].expected.push_back(read_descriptor);
+      end
+      begin
         pyramid_after = 0;
         pyramid_taken = 1'b0;
         while (pyramid_offered && !pyramid_taken && pyramid_after < 100) begin
@@ -850,10 +881,11 @@ module mem_tb;
       wait_init();
     wait_idle(40000, idle);
     report(name, idle && errors == errors_start && reset_transfers == transfers_start
-           && (!flow_offered || (flow_taken && flow_after <= 10))
+           && (!flow_offered || (flow_taken && flow_after <= 10 && read_taken && read_after <= 10))
            && (!pyramid_offered || (pyramid_taken && pyramid_after <= 10)),
-           $sformatf("(flow descriptor %s, pyramid entry %s)",
+           $sformatf("(flow descriptor %s, read descriptor %s, pyramid entry %s)",
                      !flow_offered ? "not offered" : flow_taken ? $sformatf("taken in cycle %0d", flow_after) : "not taken",
+                     !flow_offered ? "not offered" : read_taken ? $sformatf("taken in cycle %0d", read_after) : "not taken",
                      !pyramid_offered ? "not offered"
                                       : pyramid_taken ? $sformatf("taken in cycle %0d", pyramid_after) : "not taken"));
   endtask
@@ -1091,10 +1123,10 @@ module mem_tb;
 
     // OFFERS HELD THROUGH EACH RESET
     // All three at once is RESET_N as the memory unit sees it.
-    offer_through_reset(3'b100, "core reset: flow descriptor offered in it is taken right after");
+    offer_through_reset(3'b100, "core reset: descriptors offered in it are taken right after");
     offer_through_reset(3'b001, "cam reset: pyramid entry offered in it is taken right after");
-    offer_through_reset(3'b010, "mem reset: both offers taken right after");
-    offer_through_reset(3'b111, "cam, mem and core reset at once: both offers taken right after");
+    offer_through_reset(3'b010, "mem reset: offers taken right after");
+    offer_through_reset(3'b111, "cam, mem and core reset at once: offers taken right after");
     report("no transfer taken in reset", reset_transfers == 0, $sformatf("(%0d taken)", reset_transfers));
 
     // BANDWIDTH
