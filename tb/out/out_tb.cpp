@@ -1202,6 +1202,24 @@ Case core_reset_case()
     return scenario;
 }
 
+// A core reset ends just as the level-0 pass of frame 2 is due, so its start pulse and
+// first results come in the first core cycles after the reset.
+Case core_reset_edge_case()
+{
+    Case scenario;
+    scenario.name = "pass after a core reset";
+    for (int index = 0; index < 4; ++index) {
+        const int64_t tick = kFirstTrigger + index * kPeriod;
+        scenario.triggers.push_back({tick, uint16_t(900 + index)});
+        if (index > 0)
+            scenario.passes.push_back(searched(tick, uint16_t(900 + index)));
+    }
+    scenario.core_resets.push_back({scenario.passes[1].tick - 20, 38});
+    scenario.end_tick = kFirstTrigger + 4 * kPeriod - 100;
+    scenario.expect = {3, 1, 0, 0, 0, 0};
+    return scenario;
+}
+
 std::vector<Case> short_cases(uint32_t seed)
 {
     std::vector<Case> cases;
@@ -1216,6 +1234,7 @@ std::vector<Case> short_cases(uint32_t seed)
     cases.push_back(out_reset_case());
     cases.push_back(core_reset_case());
     cases.push_back(reset_edge_case());
+    cases.push_back(core_reset_edge_case());
 
     // Returning trigger placed so that its frame falls at different points of a free-running frame
     const int64_t active_start = kLeadLines * kLine;
