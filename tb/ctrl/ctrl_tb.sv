@@ -674,6 +674,13 @@ module ctrl_tb;
     join
     expect_register(CONTROL, 32'h3, "CONTROL kept after a read across the release of RESET_N");
 
+    // A frame that starts in the first ctrl cycle after the release
+    reset_n = 0;
+    #(200);
+    reset_n = 1;
+    @(negedge dut.ctrl_rst);
+    expect_register(ID, 32'h464C4F57, "ID read in the first ctrl cycle after RESET_N");
+
     check(miso_errors == 0, $sformatf("SPI_MISO low outside read data (%0d errors)", miso_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
