@@ -36,7 +36,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - A reset on either side cancels open descriptors and drains the port. Descriptors are numbered and every stream word is checked against its number.
      - Memory testbench with a reset of each side in mid-traffic and an access in the first cycle after each reset
-     - Memory testbench resets each side in mid-traffic and accesses the first cycle after (passes). Top-level soft_core and soft_mem pass
+     - Memory testbench resets each side, and all at once, in mid-traffic, offers a flow descriptor, a read descriptor and a pyramid entry through every reset (taken 5 or 6 cycles after the release) and takes no transfer in reset (passes). Top-level soft_core and soft_mem pass. The test plan lists every reset against every port
    * - R5
      - A mem reset at line 400 of capture, or a capture during SDRAM initialization, drops writes of a camera that cannot stall, and the frame is still used.
      - Serious
@@ -101,8 +101,8 @@ The plan was worked through with concrete cases before design, and again later. 
      - The 16-bit frame counter wraps at 65536, which is not a multiple of 3, so frames 65535 and 0 both use pyramid buffer 0 and frame 0 is matched against its own buffer.
      - Minor
      - The counter runs from 0 to 65531, a period that is a multiple of 6, so the pyramid and flow buffer indices stay in sequence.
-     - Capture and model both wrap at 65531
-     - Built. No test reaches the wrap
+     - Model test, capture testbench and top-level frame_wrap crossing the wrap from a forced start, with the pyramid and flow buffers compared
+     - All pass. frame_wrap first found frame 0 matched against its own buffer in the sequencer, whose reference buffer was mod3(n - 1), fixed
    * - R16
      - The first whole-design synthesis needs 96,605 of the 83,640 logic cells, because the search tile is near 21,000 cells against about 12,400 in the estimate.
      - Fatal

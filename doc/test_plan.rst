@@ -3,8 +3,6 @@ Test plan
 
 The co-processor has five clock domains and eight sources of reset. RESET_N resets every domain, the SOFT_RESET register resets cam, mem, core or out alone, a lost camera (CAM_LOCK low or the heartbeat watchdog) holds cam in reset, and a PLL that loses lock holds its domains in reset. The specification's resets section gives what a reset of one domain alone does, and requires that no port takes a transfer while the logic behind it is in reset. We test each reset alone, in mid-traffic, and with an access in the first cycle after the reset ends.
 
-This note lists, for every reset and every port it touches, the test that does each of the two, and the gaps. It also covers the frame counter wrap, which needs a start that the product does not have.
-
 Naming
 ------
 

@@ -9,6 +9,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 | doc/tile.rst | The search tile and its band slice |
 | doc/dma.rst | The DMA ports, arbitration, bursts and the SDRAM controller |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
+| doc/test_plan.rst | Every reset against every port it touches, the frame counter wrap, and the gaps |
 | runs/ | Records of the runs that decided something, with their figures |
 
 ## Tests
@@ -24,16 +25,16 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Item | Result | Source |
 |---|---|---|
 | Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%) | runs/accuracy-8763588.md |
-| Model unit tests | 719 checks pass | commit d123cd9 |
+| Model unit tests | 760 checks pass, the frame counter wrap included | commit 15b4e4c |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
-| Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
+| Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 20 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 15b4e4c |
 | Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
+| Top-level testbench on short frames (80 lines, every FLOW_D word, stored vector and pyramid buffer against the model) | 12 of 12 scenarios pass | commit 103e138 |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
@@ -51,7 +52,7 @@ Each item gives what is missed or not built, and why.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
 8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top, and now also the tiles' copies of it, have neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
-10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
+10. **The frame counter wrap is tested only from a forced start.** The model test, the capture testbench and the top-level scenario frame_wrap cross 65531 to 0 with the pyramid and flow buffers compared, but each deposits the counter near the wrap, which the device cannot do, because 65,532 frames cannot be simulated (doc/test_plan.rst). frame_wrap found frame 0 matched against its own pyramid buffer, because the sequencer took the reference buffer as mod3(n - 1) and 65535 mod 3 is 0. That is fixed.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
 12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
 13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
@@ -61,3 +62,4 @@ Each item gives what is missed or not built, and why.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
+20. **Reset tests left open.** RESET_N is not pulsed in mid-traffic at the result buffers and the video output, and PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).

@@ -9,7 +9,7 @@ We compare the design with the model vector for vector. The Makefile runs `flowm
 | Pin or path | Behaviour |
 | --- | --- |
 | OSC_48M | Exactly 48 MHz, half periods of 10417, 10417 and 10416 ps repeating |
-| RESET_N | Low for the first 2 us |
+| RESET_N | Low for the first 2 us, or for `reset_us` of the scenario |
 | CAM_PCLK | 48 MHz with a triangular drift of +-300 ppm over 20 ms, can stop for a given time |
 | CAM_* | Change on the falling edge of CAM_PCLK, CAM_D[15:8] is noise |
 | SDRAM outputs | Reach the part 4.5 ns after the FPGA pin changes (4.0 ns pad delay and 0.5 ns trace), SDRAM_CLK included |
@@ -67,6 +67,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
 | Stored vectors | Flow buffer n mod 2 equal to the model's three levels for every valid frame, read when the next camera frame has ended, before a mem reset or at the end of the run |
+| Pyramid buffers | At the same moment, pyramid buffer n mod 3 of that frame equal to the model's pyramid of its camera frame |
 | Registers | ID, VERSION, reset values, read-only and unused addresses, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT and STATUS against the sink, the camera and the model |
 | Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise |
 | SPI | SPI_MISO low outside read data |
@@ -91,9 +92,13 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
+| frame_wrap | 5 | Frame counter deposited at 65529 before the first frame, first SPI frame in the first ctrl cycle after RESET_N | Frames 65529 to 1 across the wrap, buffer rotation, R15 |
+| reset_release | 3 | RESET_N held until both PLLs have locked, a VERSION read whose first SCLK pulse falls inside the ctrl reset | SPI frame across the release of RESET_N |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 
-Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so here the first-cycle accesses of R4 and R5 come only from the camera, whose samples keep arriving through the reset. The accesses in the first cycle after each reset at the internal ports are tested in the unit testbenches, as listed in the test plan (doc/test_plan.rst). After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+
+The device cannot load its frame counter. In frame_wrap the testbench deposits the number into the capture's counter (`first_number`, a multiple of 3 because the buffer index is 0 before the first frame), and the model run is given the same first number.
 
 ## Running
 
