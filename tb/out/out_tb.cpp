@@ -138,6 +138,7 @@ struct Case {
     std::vector<Pass> passes;
     std::vector<Pulse> out_resets;     // out clocks
     std::vector<Pulse> core_resets;    // start in out clocks, length in core clocks
+    std::vector<Pulse> power_resets;   // out clocks, RESET_N as core and out see it
     std::vector<std::pair<int64_t, bool>> enable_changes;
     Expect expect;
 };
@@ -177,6 +178,9 @@ public:
             if (now_ps >= first && now_ps < last)
                 in_reset = true;
         }
+        for (const Pulse& pulse : scenario_.power_resets)
+            if (now_ps >= pulse.tick * kOutPeriod && now_ps < (pulse.tick + pulse.length) * kOutPeriod)
+                in_reset = true;
         top.core_rst = in_reset || core_tick < 4;
         if (top.core_rst) {
             active_ = false;
@@ -462,6 +466,15 @@ public:
 
         compare_pins(top, n);
         check_counters(top, n);
+    }
+
+    // RESET_N clears the statistics, so the counts start again.
+    void clear_statistics()
+    {
+        valid_frames = invalid_frames = ignored = late_min = late_max = 0;
+        expected_textured_ = 0;
+        irq_valid_ = irq_invalid_ = irq_ignored_ = 0;
+        have_words_ = false;
     }
 
     void finish(const Vout_top& top, int64_t n)
@@ -891,6 +904,13 @@ bool run_case(const Case& scenario, uint32_t seed, bool verbose)
             for (const Pulse& pulse : scenario.out_resets)
                 if (out_tick >= pulse.tick && out_tick < pulse.tick + pulse.length)
                     out_reset = true;
+            bool power_reset = false;
+            for (const Pulse& pulse : scenario.power_resets)
+                if (out_tick >= pulse.tick && out_tick < pulse.tick + pulse.length)
+                    power_reset = true;
+            out_reset = out_reset || power_reset;
+            if (power_reset)
+                sink.clear_statistics();
             for (const Trigger& item : scenario.triggers)
                 if (item.tick == out_tick) {
                     trigger = true;
@@ -899,7 +919,7 @@ bool run_case(const Case& scenario, uint32_t seed, bool verbose)
             while (enable_index < enables.size() && enables[enable_index].first <= out_tick)
                 enable = enables[enable_index++].second;
             top->out_rst = out_reset;
-            top->out_stats_rst = out_tick < 20;
+            top->out_stats_rst = out_tick < 20 || power_reset;
             top->out_trigger_valid = trigger;
             top->out_trigger_frame = trigger_frame;
             top->out_enable = enable;
@@ -1202,6 +1222,25 @@ Case core_reset_case()
     return scenario;
 }
 
+// RESET_N in the active lines of frame 2 resets core, out and the statistics. The output
+// starts again in blanking and locks to the next trigger.
+Case power_reset_case()
+{
+    Case scenario;
+    scenario.name = "RESET_N in a frame";
+    for (int index = 0; index < 6; ++index) {
+        const int64_t tick = kFirstTrigger + index * kPeriod;
+        scenario.triggers.push_back({tick, uint16_t(950 + index)});
+        if (index > 0)
+            scenario.passes.push_back(searched(tick, uint16_t(950 + index)));
+    }
+    const int64_t frame2 = kFirstTrigger + 2 * kPeriod + kOutputDelay;
+    scenario.power_resets.push_back({frame2 + 7 * kLine + 333, 24});
+    scenario.end_tick = kFirstTrigger + 6 * kPeriod - 100;
+    scenario.expect = {3, 0, 0, 0, 0, 0};
+    return scenario;
+}
+
 // A core reset ends just as the level-0 pass of frame 2 is due, so its start pulse and
 // first results come in the first core cycles after the reset.
 Case core_reset_edge_case()
@@ -1235,6 +1274,7 @@ std::vector<Case> short_cases(uint32_t seed)
     cases.push_back(core_reset_case());
     cases.push_back(reset_edge_case());
     cases.push_back(core_reset_edge_case());
+    cases.push_back(power_reset_case());
 
     // Returning trigger placed so that its frame falls at different points of a free-running frame
     const int64_t active_start = kLeadLines * kLine;
