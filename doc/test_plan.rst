@@ -56,7 +56,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - mem_tb "initialization" and every top-level scenario: the SDRAM model checks the power-up sequence from the first command
    * - RESET_N
      - Result and video
-     - Gap. No bench pulses RESET_N while the output runs (see gaps)
+     - out_tb "RESET_N in a frame": core, out and the statistics reset in the active lines of a frame, counters start from zero
      - Every top-level scenario: FLOW_HSYNC within ten line periods and the first free-running frame FREE_RUN_PERIOD after the release. out_tb checks the pins from the release on
    * - RESET_N
      - SPI and registers
@@ -198,8 +198,8 @@ Every new test was run once on an edited copy of the design or the model, and fa
      - capture ``FRAME_NUMBER_LAST`` 65535
      - 3 checks fail
    * - frame_wrap
-     - capture ``FRAME_NUMBER_LAST`` 65535
-     - see the run record below
+     - capture ``FRAME_NUMBER_LAST`` 65535 (``make -C tb/top mutant``)
+     - 3 checks fail (STATUS.FRAME_NUMBER 65532 and 65533 where 0 and 1 are due). The buffers keep their rotation up to 65535, so in five frames only the number shows it
    * - frame_wrap
      - none planted: the design itself (reference buffer of frame 0)
      - 4 checks fail, fixed
@@ -224,6 +224,9 @@ Every new test was run once on an edited copy of the design or the model, and fa
    * - cam_tb VSYNC after a soft cam reset
      - none planted: the design itself
      - frame lost, fixed
+   * - out_tb "RESET_N in a frame"
+     - statistics not cleared (``stats_not_cleared``)
+     - FRAMES_VALID and FRAMES_INVALID wrong
    * - cam_tb RESET_N at line 8
      - frame counter not cleared by RESET_N
      - 5 checks fail
@@ -260,7 +263,7 @@ Faults found
 Gaps
 ----
 
-- RESET_N in mid-traffic at the result buffers and the video output. out_tb pulses only the out reset, not the statistics reset that RESET_N also gives, and the top-level checks assume a single RESET_N, because the model has no RESET_N event and the counters would start again.
+- RESET_N in mid-traffic at the pins. The top-level checks assume a single RESET_N, because the model has no RESET_N event and every counter would start again, so RESET_N in mid-traffic is tested only in the unit testbenches (mem_tb, cam_tb, out_tb, ctrl_tb).
 - PLL lock loss at the pins. The behavioural PLL drops LOCK only on RST or STDBY, which flow_top ties low, so it cannot be made from the pins. A PLL A loss reaches the memory unit as the same mem reset as a soft mem reset, but the mem clock itself while unlocked is not modelled.
 - PLL B lock loss. PLL B clocks ctrl as well as core, so its reset generator resets the register file, while the specification's resets section says that only RESET_N resets ctrl. What a PLL B loss must do is not stated, so no test was written.
 - Events in the first cycle after RESET_N, a mem reset or a camera return cannot occur, because the next event needs a complete frame after SDRAM initialization or the 1 ms return.

@@ -30,7 +30,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit a3ab4ec |
-| Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 20 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 15b4e4c |
+| Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85 |
 | Predictor loop | 12 cycles at R = 2, tile alone 131.7 MHz against 120 with 13,091 logic cells | synth/ooc/search_tile.md, run 13 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
@@ -62,4 +62,4 @@ Each item gives what is missed or not built, and why.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
-20. **Reset tests left open.** RESET_N is not pulsed in mid-traffic at the result buffers and the video output, and PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
+20. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
