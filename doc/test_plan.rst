@@ -182,7 +182,7 @@ The pyramid buffer check is new in the top-level testbench and runs in every sce
 Planted faults
 --------------
 
-Every new test was run once on an edited copy of the design or the model, and failed.
+Every new test failed once, on an edited copy of the design or the model, or on the design itself before a fix. The first-cycle SPI read of frame_wrap was not run on an edited design at the top level, only its counterpart in ctrl_tb.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,24 @@ Gaps
 - PLL lock loss at the pins. The behavioural PLL drops LOCK only on RST or STDBY, which flow_top ties low, so it cannot be made from the pins. A PLL A loss reaches the memory unit as the same mem reset as a soft mem reset, but the mem clock itself while unlocked is not modelled.
 - PLL B lock loss. PLL B clocks ctrl as well as core, so its reset generator resets the register file, while the specification's resets section says that only RESET_N resets ctrl. What a PLL B loss must do is not stated, so no test was written.
 - Events in the first cycle after RESET_N, a mem reset or a camera return cannot occur, because the next event needs a complete frame after SDRAM initialization or the 1 ms return.
+
+Runs
+----
+
+These were run on the final RTL of this work. The top-level run had three scenarios side by side on three cores, so its wall times are about twice those of a CI run.
+
+=====================  ==========================================================================
+Command                Result
+=====================  ==========================================================================
+make lint              0 failures
+make model-tests       760 checks pass
+make mem-tb            self-test 23 checks, testbench 17 checks pass, and seeds 2 to 9 pass (``make -C tb/mem seeds``)
+make cam-tb            255 checks pass, also with seeds 2 to 4
+make ctrl-tb           172 checks pass
+make out-tb            21 cases pass (20 short, 1 full size)
+make core-tb           88 checks pass
+make top-tb-ci         12 of 12 scenarios pass (JOBS=3), frame_wrap 30 checks in 370 s, reset_release 18 checks in 281 s
+make mutants           4 of 4 planted faults caught
+=====================  ==========================================================================
+
+The full-size top-level run, the gate-level smoke bench and the four-state run were not repeated on these changes, and place and route was not run.
