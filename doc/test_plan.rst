@@ -182,7 +182,7 @@ The pyramid buffer check is new in the top-level testbench and runs in every sce
 Planted faults
 --------------
 
-Every new test failed once, on an edited copy of the design or the model, or on the design itself before a fix. The first-cycle SPI read of frame_wrap was not run on an edited design at the top level, only its counterpart in ctrl_tb.
+Every new test failed once, on an edited copy of the design or the model, or on the design itself before a fix.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +203,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - frame_wrap
      - none planted: the design itself (reference buffer of frame 0)
      - 4 checks fail, fixed
+   * - frame_wrap, SPI frame in the first ctrl cycle
+     - SPI slave armed only by two high samples of SPI_CS_N (``make -C tb/top mutant``)
+     - ID reads 0, 1 check fails
    * - reset_release
      - none planted: the design itself (SPI slave before its fix)
      - CONTROL reads 0, fixed
@@ -285,6 +288,7 @@ make out-tb            21 cases pass (20 short, 1 full size)
 make core-tb           88 checks pass
 make top-tb-ci         12 of 12 scenarios pass (JOBS=3), frame_wrap 30 checks in 370 s, reset_release 18 checks in 281 s
 make mutants           4 of 4 planted faults caught
+make pack              Synthesis and packing pass, 68,719 logic cells and 47,290 flip-flops
 =====================  ==========================================================================
 
 The full-size top-level run, the gate-level smoke bench and the four-state run were not repeated on these changes, and place and route was not run.
