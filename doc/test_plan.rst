@@ -274,7 +274,7 @@ Gaps
 Runs
 ----
 
-These were run on the final RTL of this work. The top-level run had three scenarios side by side on three cores, so its wall times are about twice those of a CI run.
+These were run on the final RTL of this work. The top-level run had three scenarios side by side on three cores and took 18 minutes. The two new scenarios are shorter than the others (205 s and 139 s against up to 359 s there), so at the CI's 12 jobs they add no round.
 
 =====================  ==========================================================================
 Command                Result
@@ -286,7 +286,7 @@ make cam-tb            255 checks pass, also with seeds 2 to 4
 make ctrl-tb           172 checks pass
 make out-tb            21 cases pass (20 short, 1 full size)
 make core-tb           88 checks pass
-make top-tb-ci         12 of 12 scenarios pass (JOBS=3), frame_wrap 30 checks in 370 s, reset_release 18 checks in 281 s
+make top-tb-ci         12 of 12 scenarios pass (JOBS=3), frame_wrap with 30 checks, reset_release with 18
 make mutants           4 of 4 planted faults caught
 make pack              Synthesis and packing pass, 68,719 logic cells and 47,290 flip-flops
 =====================  ==========================================================================
