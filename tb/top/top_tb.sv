@@ -162,6 +162,20 @@ module top_tb;
           tb_stored_word(frame, level, row * words + word, int'(board.part.storage[base + row * pitch + word]));
     end
     tb_stored_done(frame);
+    compare_pyramid_buffer(frame);
+  endfunction
+
+  // Pyramid buffer b of the SDRAM map, 4 pixels a word
+  function automatic void compare_pyramid_buffer(input int frame);
+    int buffer, base;
+    buffer = tb_pyramid_buffer(frame);
+    for (int level = 0; level < 3; level++) begin
+      base = buffer * 'h90000 + (level == 0 ? 0 : level == 1 ? 'h64000 : 'h7D000);
+      for (int row = 0; row < ACTIVE_LINES >> level; row++)
+        for (int word = 0; word < 320 >> level; word++)
+          tb_pyramid_word(frame, level, row, word, int'(board.part.storage[base + row * (512 >> level) + word]));
+    end
+    tb_pyramid_done(frame, buffer);
   endfunction
 
   // mode 0 after every camera line, 1 before a mem reset, 2 at the end
@@ -327,6 +341,27 @@ module top_tb;
     #1;
     wait (opened);
     spi_enabled = tb_setting("spi") != 0;
+
+    // SPI AT THE RESET RELEASE
+    // across: the first SCLK pulse of a VERSION read falls while ctrl is still in reset.
+    // The rest of the frame must not be taken as a frame of its own, which would be a
+    // write of zero to CONTROL. first: a frame starts in the first ctrl cycle after the
+    // release.
+    case (tb_setting("spi_release"))
+      2: begin
+        #(longint'(tb_setting("reset_us")) * 1_000_000 - 300_000);
+        spi_read(VERSION, value);
+        tb_note($sformatf("read across the release of RESET_N returned 0x%08h", value));
+        expect_register(CONTROL, 32'h0000_0003, "CONTROL after a read across the release of RESET_N");
+      end
+      1: begin
+        wait (RESET_N);
+        @(negedge dut.control.ctrl_rst);
+        expect_register(ID, 32'h464C_4F57, "ID read in the first ctrl cycle after the release of RESET_N");
+      end
+      default: ;
+    endcase
+
     wait (RESET_N);
     #(50_000_000);
     if (!HOST_IRQ_N)
@@ -373,6 +408,24 @@ module top_tb;
     end
   end
 
+  // FRAME COUNTER START
+  // Testbench only: the device has no way to load its frame counter. The number is
+  // deposited once the cam power-on reset has ended and before the first frame.
+  initial begin : frame_counter_start
+    int number;
+    #1;
+    wait (opened);
+    number = tb_setting("first_number");
+    if (number >= 0) begin
+      wait (RESET_N);
+      wait (!dut.cam_por_rst);
+      @(posedge CAM_PCLK);
+      #1;
+      dut.capture.frame_number = 16'(number);
+      tb_note($sformatf("frame counter deposited at %0d, %0.3f us", number, $realtime / 1.0e6));
+    end
+  end
+
   // SCENARIO
   string scenario, sequence_file, expect_dir;
 
@@ -390,7 +443,7 @@ module top_tb;
     frames = tb_setting("frames");
     opened = 1'b1;
 
-    #(2_000_000);
+    #(longint'(tb_setting("reset_us")) * 1_000_000);
     RESET_N = 1'b1;
     tb_note_reset($time, 'h10);
     sink_on = 1'b1;
