@@ -19,7 +19,7 @@ hash = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' '
 	out-tb core-tb top-tb-ci top-tb-full top-tb-full-camera-loss scenes-short accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-CI_STAGES := model-tests pins flow-check timing-check-test lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check timing-check-test lint skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
 ci: $(CI_STAGES)
 
 print-ci-stages:
@@ -58,6 +58,13 @@ lint:
 	python3 scripts/check_lint.py $(BUILD)/lint/verilator.log
 
 # UNIT TESTBENCHES
+.PHONY: skid-tb
+skid-tb:
+	@mkdir -p $(BUILD)/skid
+	iverilog -g2012 -o $(BUILD)/skid/skid_tb.vvp tb/skid/skid_tb.sv rtl/common/stream_skid.sv
+	vvp -n $(BUILD)/skid/skid_tb.vvp > $(BUILD)/skid/skid.log
+	grep -E '^(PASS|FAIL)' $(BUILD)/skid/skid.log; grep -q '^PASS' $(BUILD)/skid/skid.log
+
 band-tb:
 	sh tb/band/run.sh
 

@@ -27,9 +27,9 @@ module cdc_handshake #(
 
   // SOURCE
   // src_ready and dst_valid come straight from registers, so that no reset or toggle term
-  // reaches the logic of another unit in the same cycle. Each follows its inputs one cycle
-  // late. A word offered in the first cycle of a source reset sees ready still high and is
-  // dropped here, so nothing is sent while the source is in reset.
+  // reaches the logic of another unit in the same cycle. Each follows its toggles one cycle
+  // late, and a reset of its own side clears it at once, so nothing is sent or taken while
+  // that side is in reset.
   logic src_peer_reset, src_acknowledge;
 
   cdc_sync #(.STAGES(STAGES), .RESET_VALUE(1'b1)) src_peer_sync (
@@ -39,7 +39,7 @@ module cdc_handshake #(
     .clk(src_clk), .rst(1'b0), .d(acknowledge), .q(src_acknowledge)
   );
 
-  wire src_send = src_valid && src_ready && !src_rst;
+  wire src_send = src_valid && src_ready;
 
   always_ff @(posedge src_clk) begin
     if (src_send) begin

@@ -109,9 +109,6 @@ module core_sequencer #(
       mask_count     <= 4'd8;
       settle         <= '0;
       level_cycles   <= '0;
-      cycles_l2      <= '0;
-      cycles_l1      <= '0;
-      cycles_l0      <= '0;
     end else begin
       level_start    <= 1'b0;
       search_aborted <= 1'b0;
@@ -126,20 +123,13 @@ module core_sequencer #(
         WAIT_PORTS: begin
           if (ports_ready && mask_count == '0)
             state <= pending ? START : IDLE;
-          if (ports_ready && mask_count == '0 && pending) begin
-            level     <= 2'd2;
-            cycles_l2 <= '0;
-            cycles_l1 <= '0;
-            cycles_l0 <= '0;
-          end
+          if (ports_ready && mask_count == '0 && pending)
+            level <= 2'd2;
         end
         IDLE: begin
           if (go) begin
-            state     <= START;
-            level     <= 2'd2;
-            cycles_l2 <= '0;
-            cycles_l1 <= '0;
-            cycles_l0 <= '0;
+            state <= START;
+            level <= 2'd2;
           end
         end
         START: begin
@@ -151,22 +141,12 @@ module core_sequencer #(
         end
         RUN: begin
           if (pass_end) begin
-            case (level)
-              2'd2:    cycles_l2 <= level_cycles;
-              2'd1:    cycles_l1 <= level_cycles;
-              default: cycles_l0 <= level_cycles;
-            endcase
             level_cycles <= '0;
             state        <= START;
             level        <= level - 2'd1;
             if (complete) begin
               state <= go ? START : IDLE;
               level <= 2'd2;
-              if (go) begin
-                cycles_l2 <= '0;
-                cycles_l1 <= '0;
-                cycles_l0 <= '0;
-              end
             end
           end
         end
@@ -187,17 +167,40 @@ module core_sequencer #(
         search_reset   <= 1'b1;
         search_aborted <= 1'b1;
         reset_count    <= 5'(RESET_CYCLES);
-        case (level)
-          2'd2:    cycles_l2 <= level_cycles;
-          2'd1:    cycles_l1 <= level_cycles;
-          default: cycles_l0 <= level_cycles;
-        endcase
       end
 
       if (abort || ((state == ABORT || state == WAIT_PORTS) && trigger_valid))
         pending <= go;
       else if (mem_seen || (state == WAIT_PORTS && ports_ready && mask_count == '0))
         pending <= 1'b0;
+    end
+  end
+
+  // LEVEL CYCLE COUNTS
+  // A count is written one cycle after its pass ends or is aborted, from registers, so that the
+  // pass-end and abort terms load four registers and not the 96 of the counts. A new search
+  // clears the counts, and a clear wins over a count of the same cycle.
+  logic        count_clear, count_store;
+  logic [1:0]  count_level;
+  logic [31:0] count_value;
+
+  always_ff @(posedge clk) begin
+    count_clear <= (state == WAIT_PORTS && ports_ready && mask_count == '0 && pending)
+                || (state == IDLE && go) || (complete && go);
+    count_store <= pass_end || abort;
+    count_level <= level;
+    count_value <= level_cycles;
+
+    if (rst || count_clear) begin
+      cycles_l2 <= '0;
+      cycles_l1 <= '0;
+      cycles_l0 <= '0;
+    end else if (count_store) begin
+      case (count_level)
+        2'd2:    cycles_l2 <= count_value;
+        2'd1:    cycles_l1 <= count_value;
+        default: cycles_l0 <= count_value;
+      endcase
     end
   end
 

@@ -498,6 +498,18 @@ module core_top #(
     (* keep *) always_ff @(posedge core_clk)
       tile_start <= level_start;
 
+    // The pass settings change at least two cycles before level_start, so copies one cycle late
+    // are settled when the tile starts.
+    logic [1:0]  tile_level;
+    logic        tile_temporal;
+    logic [12:0] tile_threshold;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      tile_level     <= level;
+      tile_temporal  <= temporal_use;
+      tile_threshold <= threshold;
+    end
+
 `ifndef SYNTHESIS
     // Each copy holds the value of its source one cycle before.
     bit   copies_loaded = 1'b0;
@@ -509,15 +521,17 @@ module core_top #(
       level_start_last <= level_start;
       if (copies_loaded && (tile_rst !== unit_rst_last || tile_start !== level_start_last))
         $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
+      if (tile_start && (tile_level !== level || tile_temporal !== temporal_use || tile_threshold !== threshold))
+        $error("core_top: the pass settings of tile %0d are not settled at its start", k);
     end
 `endif
 
     search_tile #(.TILE(k), .R(R), .HEIGHT0(ACTIVE_LINES)) u_tile (
       .core_clk,
       .core_rst         (tile_rst),
-      .level,
-      .temporal_use,
-      .texture_threshold(threshold),
+      .level            (tile_level),
+      .temporal_use     (tile_temporal),
+      .texture_threshold(tile_threshold),
       .start            (tile_start),
       .busy             (tile_busy[k]),
       .ref_valid,

@@ -189,6 +189,34 @@ module flow_top #(
 
   reset_copy search_port_reset (.clk(core_clk), .reset_in(core_rst), .request(port_reset), .reset(search_port_rst));
 
+  // STREAM STAGES
+  // The words of each search port pass a register stage on their way between the memory unit
+  // and the core, so that neither valid nor ready crosses the die through logic.
+  `define FLOW_READ_STAGE(name) \
+    logic        name``_port_valid, name``_port_ready; \
+    logic [37:0] name``_port_word; \
+    stream_skid #(.WIDTH(38)) name``_stage ( \
+      .clk(core_clk), .rst(search_port_rst), \
+      .in_valid(name``_port_valid), .in_ready(name``_port_ready), .in_data(name``_port_word), \
+      .out_valid(name``_rd_valid), .out_ready(name``_rd_ready), \
+      .out_data({name``_rd_data, name``_rd_number, name``_rd_row_last, name``_rd_last}) \
+    );
+
+  `FLOW_READ_STAGE(cur)
+  `FLOW_READ_STAGE(ref)
+  `FLOW_READ_STAGE(tmp)
+  `FLOW_READ_STAGE(crs)
+  `undef FLOW_READ_STAGE
+
+  logic        flow_port_valid, flow_port_ready;
+  logic [35:0] flow_port_word;
+
+  stream_skid #(.WIDTH(36)) flow_stage (
+    .clk(core_clk), .rst(search_port_rst),
+    .in_valid(flow_wr_valid), .in_ready(flow_wr_ready), .in_data({flow_wr_data, flow_wr_number}),
+    .out_valid(flow_port_valid), .out_ready(flow_port_ready), .out_data(flow_port_word)
+  );
+
   mem_top memory (
     .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst(search_port_rst),
     .out_clk, .out_rst,
@@ -197,16 +225,25 @@ module flow_top #(
     .sdram_init_done, .pyramid_frame_dropped, .trigger_lost,
     .pyr_valid, .pyr_ready, .pyr_tag, .pyr_data, .cam_sdram_ready, .cam_mem_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
-    .cur_desc_pitch, .cur_rd_valid, .cur_rd_ready, .cur_rd_data, .cur_rd_number, .cur_rd_row_last, .cur_rd_last,
+    .cur_desc_pitch, .cur_rd_valid(cur_port_valid), .cur_rd_ready(cur_port_ready),
+    .cur_rd_data(cur_port_word[37:6]), .cur_rd_number(cur_port_word[5:2]), .cur_rd_row_last(cur_port_word[1]),
+    .cur_rd_last(cur_port_word[0]),
     .ref_desc_valid, .ref_desc_ready, .ref_desc_number, .ref_desc_base, .ref_desc_rows, .ref_desc_words,
-    .ref_desc_pitch, .ref_rd_valid, .ref_rd_ready, .ref_rd_data, .ref_rd_number, .ref_rd_row_last, .ref_rd_last,
+    .ref_desc_pitch, .ref_rd_valid(ref_port_valid), .ref_rd_ready(ref_port_ready),
+    .ref_rd_data(ref_port_word[37:6]), .ref_rd_number(ref_port_word[5:2]), .ref_rd_row_last(ref_port_word[1]),
+    .ref_rd_last(ref_port_word[0]),
     .flow_desc_valid, .flow_desc_ready, .flow_desc_number, .flow_desc_base, .flow_desc_rows, .flow_desc_words,
-    .flow_desc_pitch, .flow_wr_valid, .flow_wr_ready, .flow_wr_data, .flow_wr_number,
+    .flow_desc_pitch, .flow_wr_valid(flow_port_valid), .flow_wr_ready(flow_port_ready),
+    .flow_wr_data(flow_port_word[35:4]), .flow_wr_number(flow_port_word[3:0]),
     .flow_done_valid, .flow_done_number,
     .tmp_desc_valid, .tmp_desc_ready, .tmp_desc_number, .tmp_desc_base, .tmp_desc_rows, .tmp_desc_words,
-    .tmp_desc_pitch, .tmp_rd_valid, .tmp_rd_ready, .tmp_rd_data, .tmp_rd_number, .tmp_rd_row_last, .tmp_rd_last,
+    .tmp_desc_pitch, .tmp_rd_valid(tmp_port_valid), .tmp_rd_ready(tmp_port_ready),
+    .tmp_rd_data(tmp_port_word[37:6]), .tmp_rd_number(tmp_port_word[5:2]), .tmp_rd_row_last(tmp_port_word[1]),
+    .tmp_rd_last(tmp_port_word[0]),
     .crs_desc_valid, .crs_desc_ready, .crs_desc_number, .crs_desc_base, .crs_desc_rows, .crs_desc_words,
-    .crs_desc_pitch, .crs_rd_valid, .crs_rd_ready, .crs_rd_data, .crs_rd_number, .crs_rd_row_last, .crs_rd_last,
+    .crs_desc_pitch, .crs_rd_valid(crs_port_valid), .crs_rd_ready(crs_port_ready),
+    .crs_rd_data(crs_port_word[37:6]), .crs_rd_number(crs_port_word[5:2]), .crs_rd_row_last(crs_port_word[1]),
+    .crs_rd_last(crs_port_word[0]),
     .core_trigger_valid, .core_trigger_frame, .core_mem_reset, .out_trigger_valid, .out_trigger_frame
   );
 

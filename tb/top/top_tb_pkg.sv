@@ -55,7 +55,6 @@ package top_tb_pkg;
   // RESULTS
   import "DPI-C" function void tb_check(input int ok, input string text);
   import "DPI-C" function void tb_error(input string text);
-  import "DPI-C" function void tb_check(input int ok, input string text);
   import "DPI-C" function void tb_fault(input string kind, input string text);
   import "DPI-C" function void tb_note(input string text);
   import "DPI-C" function int tb_finish(input longint now);
