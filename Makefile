@@ -16,17 +16,17 @@ hash = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' '
 
 
 .PHONY: print-ci-stages ci full model model-tests pins pinring flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb \
-	out-tb core-tb top-tb-ci top-tb-full scenes-short accuracy synth pack pnr ooc mutants FORCE
+	out-tb core-tb top-tb-ci top-tb-full top-tb-full-camera-loss scenes-short accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-CI_STAGES := model-tests pins flow-check timing-check-test lint band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check timing-check-test lint skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
 ci: $(CI_STAGES)
 
 print-ci-stages:
 	@echo $(CI_STAGES)
 
 # FULL-SIZE RESULTS
-full: accuracy top-tb-full pnr pinring ooc
+full: accuracy top-tb-full top-tb-full-camera-loss pnr pinring ooc
 
 # MODEL
 model:
@@ -58,6 +58,13 @@ lint:
 	python3 scripts/check_lint.py $(BUILD)/lint/verilator.log
 
 # UNIT TESTBENCHES
+.PHONY: skid-tb
+skid-tb:
+	@mkdir -p $(BUILD)/skid
+	iverilog -g2012 -o $(BUILD)/skid/skid_tb.vvp tb/skid/skid_tb.sv rtl/common/stream_skid.sv
+	vvp -n $(BUILD)/skid/skid_tb.vvp > $(BUILD)/skid/skid.log
+	grep -E '^(PASS|FAIL)' $(BUILD)/skid/skid.log; grep -q '^PASS' $(BUILD)/skid/skid.log
+
 band-tb:
 	sh tb/band/run.sh
 
@@ -85,6 +92,9 @@ top-tb-ci: model
 
 top-tb-full: model
 	$(MAKE) -C tb/top full
+
+top-tb-full-camera-loss: model
+	$(MAKE) -C tb/top full FULL_SCENARIO=full_camera_loss
 
 # SYNTHESIS
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v

@@ -18,7 +18,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - Camera lost and returned go from ctrl to core and out. The output free-runs invalid frames after 1.05 periods without a trigger. Only complete frames produce a trigger, and triggers carry the frame number.
      - Top-level test that stops CAM_PCLK and drops CAM_LOCK during capture, search and output for several frame periods
-     - Top-level clock_stop and lock_drop pass on 80-line frames
+     - Top-level clock_stop and lock_drop pass on 80-line frames. At 1280x800, CAM_PCLK stopped for 110 ms from the middle of a capture and CAM_LOCK low during a level-0 search pass, and the pin-level camera-loss check finds invalid frames at most one free-running period apart through each loss (runs/camera-loss-8d4880e.md)
    * - R2
      - An out reset at T+5 ms moves the output slot to T+41.8 ms. A paced search then stalls past the next frame, its lines leave up to 65 ms after T marked valid, and the next capture overwrites the reference.
      - Fatal
@@ -30,13 +30,13 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - The heartbeat divider is reset by RESET_N only.
      - Top-level test that stops and restarts CAM_PCLK with no SPI traffic and expects valid flow by the second complete frame
-     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop passes
+     - Capture testbench shows the fault on a copy with the divider on the cam reset. Top-level clock_stop passes, and the pin-level camera-loss check finds valid flow from the second complete frame after every return with no host write, on 80-line frames and at 1280x800 (runs/camera-loss-8d4880e.md). The same fault on a copy of rtl/ fails that check in clock_stop
    * - R4
      - A core reset near level-0 row 395 leaves the flow-write port expecting 0.77 MB, so the next frame's level-2 flow lands on level 0 and the read ports deliver old rows as new.
      - Serious
      - A reset on either side cancels open descriptors and drains the port. Descriptors are numbered and every stream word is checked against its number.
      - Memory testbench with a reset of each side in mid-traffic and an access in the first cycle after each reset
-     - Memory testbench resets each side in mid-traffic and accesses the first cycle after (passes). Top-level soft_core and soft_mem pass
+     - Memory testbench resets each side, and all at once, in mid-traffic, offers a flow descriptor, a read descriptor and a pyramid entry through every reset (taken 5 or 6 cycles after the release) and takes no transfer in reset (passes). Top-level soft_core and soft_mem pass. The test plan lists every reset against every port
    * - R5
      - A mem reset at line 400 of capture, or a capture during SDRAM initialization, drops writes of a camera that cannot stall, and the frame is still used.
      - Serious
@@ -78,7 +78,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - A locked frame always starts D after its trigger. A free-running frame still active then is cut at the end of the line in progress, and only invalid frames are ever shortened.
      - Top-level test with the returning trigger placed in the active part of a free-running frame, expecting valid flow on the second returning frame
-     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return passes
+     - Output testbench returns the trigger at seven phases, one inside a free-running frame (passes). Top-level free_run_return passes. At 1280x800 the return after a 110 ms clock stop cuts a free-running frame after 54 lines, and flow is valid on the second returning frame (runs/camera-loss-8d4880e.md)
    * - R12
      - After a reset of one domain, frame numbers disagree. A receiver that only accepts the next number ignores every event until the counter wraps.
      - Serious
@@ -101,8 +101,8 @@ The plan was worked through with concrete cases before design, and again later. 
      - The 16-bit frame counter wraps at 65536, which is not a multiple of 3, so frames 65535 and 0 both use pyramid buffer 0 and frame 0 is matched against its own buffer.
      - Minor
      - The counter runs from 0 to 65531, a period that is a multiple of 6, so the pyramid and flow buffer indices stay in sequence.
-     - Capture and model both wrap at 65531
-     - Built. No test reaches the wrap
+     - Model test, capture testbench and top-level frame_wrap crossing the wrap from a forced start, with the pyramid and flow buffers compared
+     - All pass. frame_wrap first found frame 0 matched against its own buffer in the sequencer, whose reference buffer was mod3(n - 1), fixed
    * - R16
      - The first whole-design synthesis needs 96,605 of the 83,640 logic cells, because the search tile is near 21,000 cells against about 12,400 in the estimate.
      - Fatal

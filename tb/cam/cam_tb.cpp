@@ -14,6 +14,7 @@
 #include <vector>
 
 #include "Vcam_harness.h"
+#include "Vcam_harness___024root.h"
 #include "verilated.h"
 
 #include "flowmodel.h"
@@ -31,6 +32,7 @@ constexpr uint64_t kCtrlHalf = 10000;   // ps
 constexpr uint64_t kMemHalf = 3750;
 constexpr double kCamHalf = 10416.67;
 constexpr int kSdramInitCycles = 2000;  // shortened power-up wait of the SDRAM model
+constexpr int kLastNumber = 65531;      // the counter wraps to 0 after it
 
 int words_per_row(int level) { return kWidth / 4 >> level; }
 int rows_per_level(int level) { return kLines >> level; }
@@ -224,6 +226,9 @@ public:
 
     // CAMERA
     void queue(std::unique_ptr<Frame> frame) { pending_.push_back(std::move(frame)); }
+    // The next queued frame starts so that its VSYNC edge reaches capture in the first
+    // cam cycle after the cam reset ends.
+    void start_at_release() { start_at_release_ = true; }
     bool camera_idle() const { return !playing_ && pending_.empty(); }
     Frame* playing() { return playing_.get(); }
     size_t playing_cycle() const { return play_index_; }
@@ -239,6 +244,13 @@ public:
 
     // MEMORY SIDE
     void mem_reset_pulse(int cycles) { mem_reset_left_ = cycles; }
+    // RESET_N low for the given mem cycles. It clears the frame counter, and the SDRAM
+    // initializes again.
+    void reset_n_pulse(int cycles)
+    {
+        reset_n_left_ = cycles;
+        expected_number_ = 0;
+    }
     void set_sdram_ready(bool ready) { sdram_forced_low_ = !ready; }
     void stall_reader(uint64_t from, uint64_t until)
     {
@@ -250,6 +262,16 @@ public:
     int frames_completed() const { return completed_; }
     int abort_entries() const { return abort_entries_; }
     int next_number() const { return expected_number_; }
+
+    // Testbench only: the device has no way to load its frame counter. The value must
+    // equal the current count modulo 3, so that the buffer index stays the one the
+    // count would have after as many frames.
+    void deposit_frame_number(int number)
+    {
+        top_->rootp->cam_harness__DOT__dut__DOT__frame_number = uint16_t(number);
+        top_->eval();
+        expected_number_ = number;
+    }
     int violations() const { return violations_; }
     uint64_t frame_done_pulses() const { return frame_done_pulses_; }
     uint64_t frame_abort_pulses() const { return frame_abort_pulses_; }
@@ -349,7 +371,13 @@ private:
         }
 
         // next pin values
-        if (!playing_ && !pending_.empty()) {
+        // The reset chain reads 100 when its output falls at the next edge. Pins set now
+        // are registered in the I/O cells at that edge.
+        if (top_->rootp->cam_harness__DOT__control__DOT__cam_reset__DOT__chain == 4 && start_at_release_)
+            release_seen_ = true;
+        if (!playing_ && !pending_.empty() && (!start_at_release_ || release_seen_)) {
+            start_at_release_ = false;
+            release_seen_ = false;
             playing_ = std::move(pending_.front());
             pending_.pop_front();
             play_index_ = 0;
@@ -387,6 +415,11 @@ private:
         ++mem_cycles_;
         if (mem_cycles_ == 200)
             top_->reset_n = 1;
+        if (reset_n_left_ > 0) {
+            --reset_n_left_;
+            top_->reset_n = reset_n_left_ == 0;
+            init_left_ = kSdramInitCycles;
+        }
 
         top_->tb_mem_reset = mem_reset_left_ > 0;
         if (mem_reset_left_ > 0) {
@@ -480,7 +513,7 @@ private:
     void frame_end(int number, uint32_t upper)
     {
         check(upper == 0, "frame end upper bits zero");
-        check(number == (expected_number_ & 0xFFFF),
+        check(number == expected_number_,
               format("frame end number %d, expected %d", number, expected_number_));
         check(frame_buffer_ == number % 3, format("frame %d written to buffer %d", number, frame_buffer_));
 
@@ -497,7 +530,7 @@ private:
         }
         source->completed = true;
         source->number = number;
-        ++expected_number_;
+        expected_number_ = expected_number_ == kLastNumber ? 0 : expected_number_ + 1;
         ++completed_;
         if (g_verbose)
             std::printf("%10.3f us  frame end %d from camera frame %d\n", now_ / 1e6, number, source->id);
@@ -540,9 +573,12 @@ private:
     size_t play_index_ = 0;
     uint16_t last_pins_ = 0;
     bool idle_lock_ = true;
+    bool start_at_release_ = false;
+    bool release_seen_ = false;
 
     uint64_t mem_cycles_ = 0;
     int mem_reset_left_ = 0;
+    int reset_n_left_ = 0;
     int init_left_ = kSdramInitCycles;
     bool sdram_forced_low_ = false;
     uint64_t stall_from_ = kNever;
@@ -897,6 +933,61 @@ void short_suite(Suite& suite)
         suite.expect_aborts(1, 0x00, 0x3F, "soft cam reset");
     }
 
+    // VSYNC IN THE FIRST CYCLE AFTER A CAM RESET
+    // Every line of this frame comes after the reset, which must not cost it.
+    {
+        const int number_before = bench.next_number();
+        bench.start_at_release();
+        bench.queue(suite.frame(nominal));
+        bench.write_register(kSoftReset, 0x1);
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto played = suite.lookup({suite.next_id_ - 1});
+        suite.expect_outcome(played[0], true, "VSYNC edge in the first cycle after a soft cam reset");
+        check(played[0]->number == number_before, "frame after the soft cam reset takes the next number");
+        suite.expect_aborts(0, 0x00, 0x00, "soft cam reset between frames");
+    }
+
+    // FRAME NUMBER WRAP
+    // The counter is deposited up to two frames before its last value, and a CAM_LOCK
+    // abort follows 65531. The frame end check compares every number and its pyramid
+    // buffer (number mod 3).
+    {
+        const int start = kLastNumber - 2 + bench.next_number() % 3;
+        bench.deposit_frame_number(start);
+        std::vector<std::unique_ptr<Frame>> frames;
+        for (int number = start; number <= kLastNumber; ++number)
+            frames.push_back(suite.frame(nominal));
+        auto broken = suite.frame(nominal);
+        force_low(*broken, kLock, cycle_of(nominal, 3, 10), 20);
+        frames.push_back(std::move(broken));
+        auto played = suite.play(std::move(frames));
+        bench.run_until([&] { return !bench.top().cam_rst; }, 2000000000ull);
+        auto after = suite.play([&] {
+            std::vector<std::unique_ptr<Frame>> more;
+            more.push_back(suite.frame(nominal));
+            more.push_back(suite.frame(nominal));
+            return more;
+        }());
+
+        std::vector<int> numbers;
+        std::string listed;
+        for (auto* frame : played)
+            listed += format(" %d", frame->number);
+        for (auto* frame : after) {
+            listed += format(" %d", frame->number);
+            if (frame->completed)
+                numbers.push_back(frame->number);
+        }
+        bool before_wrap = played.back()->completed == false;
+        for (size_t index = 0; index + 1 < played.size(); ++index)
+            before_wrap = before_wrap && played[index]->number == start + int(index);
+        check(before_wrap, format("frames %d to %d, then an abort (numbers%s)", start, kLastNumber, listed.c_str()));
+        check(!numbers.empty() && numbers[0] == 0 && (numbers.size() < 2 || numbers[1] == 1),
+              format("counter wraps from %d to 0 (numbers%s)", kLastNumber, listed.c_str()));
+        suite.expect_aborts(1, 0x01, 0x3F, "CAM_LOCK low after frame 65531");
+    }
+
     check(bench.violations() == 0, "pyramid port rules kept");
     check(bench.heartbeat_errors() == 0 && bench.heartbeat_toggles() > 100,
           format("heartbeat toggles every 512 cam cycles through every reset (%llu toggles, %llu errors)",
@@ -906,6 +997,39 @@ void short_suite(Suite& suite)
     std::printf("rate: busiest line %llu entries, longest run %llu cycles, frame end %llu cycles after the last line\n",
                 (unsigned long long)bench.busiest_line(), (unsigned long long)bench.longest_run(),
                 (unsigned long long)bench.longest_tail());
+
+    // RESET_N IN MID-FRAME
+    // Everything starts again: the counters read zero and the next complete frame is 0.
+    {
+        std::vector<std::unique_ptr<Frame>> frames;
+        frames.push_back(suite.frame(nominal));
+        frames.push_back(suite.frame(nominal));
+        for (auto& frame : frames)
+            bench.queue(std::move(frame));
+        bench.run_until([&] { return bench.playing() && bench.playing_cycle() > cycle_of(nominal, 8, 0); },
+                        100000000000ull);
+        bench.reset_n_pulse(200);
+        suite.aborts_ = 0;
+        suite.power_up();
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto cut = suite.lookup({suite.next_id_ - 2, suite.next_id_ - 1});
+        suite.expect_outcome(cut[0], false, "RESET_N at line 8");
+        std::vector<std::unique_ptr<Frame>> more;
+        more.push_back(suite.frame(nominal));
+        more.push_back(suite.frame(nominal));
+        auto played = suite.play(std::move(more));
+        int first = -1;
+        for (auto* frame : cut)
+            if (frame->completed && first < 0)
+                first = frame->number;
+        for (auto* frame : played)
+            if (frame->completed && first < 0)
+                first = frame->number;
+        check(played[1]->completed && first == 0,
+              format("first complete frame after RESET_N is number %d, expected 0", first));
+        suite.expect_aborts(0, 0x00, 0x3F, "counters cleared by RESET_N");
+    }
 }
 
 void full_suite(Suite& suite)

@@ -152,6 +152,9 @@ struct Scenario {
     double start_us = 4000;
     int spi = 1, control = 3, texture_threshold = 160, irq_enable = kIrqUsed, irq_arm_us = 1600;
     int register_sweep = 0;
+    int first_number = -1;  // deposited into the capture's frame counter, -1 for none
+    int reset_us = 2;       // RESET_N low from time zero
+    int spi_release = 0;    // 1 first frame at the ctrl reset release, 2 frame across it
     std::map<int, int> frame_lines;
     std::map<std::pair<int, int>, int> line_samples;
     std::set<std::pair<int, int>> pass_drops;
@@ -229,6 +232,21 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_enable") {
                 need(1);
                 scenario.irq_enable = std::stoi(word[1], nullptr, 0);
+            } else if (key == "reset_us") {
+                need(1);
+                scenario.reset_us = std::stoi(word[1]);
+            } else if (key == "spi_release") {
+                need(1);
+                const std::map<std::string, int> modes = {{"first", 1}, {"across", 2}};
+                if (!modes.count(word[1]))
+                    throw std::invalid_argument("spi_release is first or across");
+                scenario.spi_release = modes.at(word[1]);
+            } else if (key == "first_number") {
+                // The buffer index is 0 before the first frame, so the number must be too, mod 3.
+                need(1);
+                scenario.first_number = std::stoi(word[1]);
+                if (scenario.first_number < 0 || scenario.first_number > 65531 || scenario.first_number % 3 != 0)
+                    throw std::invalid_argument("first_number must be a multiple of 3 in 0..65531");
             } else if (key == "stop_clock" || key == "drop_lock") {
                 need(3);
                 const auto position = std::make_pair(std::stoi(word[1]), parse_line(word[2]));
@@ -987,6 +1005,10 @@ int tb_setting(const char* name)
     if (key == "irq_enable") return scenario.irq_enable;
     if (key == "irq_arm_us") return scenario.irq_arm_us;
     if (key == "register_sweep") return scenario.register_sweep;
+    if (key == "outages") return int(scenario.clock_stops.size() + scenario.lock_drops.size());
+    if (key == "first_number") return scenario.first_number;
+    if (key == "reset_us") return scenario.reset_us;
+    if (key == "spi_release") return scenario.spi_release;
     failure("unknown setting " + key);
     return 0;
 }
@@ -997,7 +1019,7 @@ long long tb_time_limit()
     double cap = 0;
     if (!given.empty() && std::sscanf(given.c_str(), "+time_limit_ms=%lf", &cap) == 1 && cap > 0)
         return (long long)(cap * kMs);
-    double limit = 2 * kUs + scenario.start_us * kUs + scenario.frames * frame_time() + delay_time() +
+    double limit = scenario.reset_us * kUs + scenario.start_us * kUs + scenario.frames * frame_time() + delay_time() +
                    (config.active_lines + 10) * kLineTime + 5 * kMs;
     for (const auto& stop : scenario.clock_stops)
         limit += stop.second;
@@ -1546,10 +1568,51 @@ void tb_stored_done(int frame)
     compare_frame = -1;
 }
 
-// RESULTS
-void tb_error(const char* message) { failure(message); }
+// PYRAMID BUFFERS
+// Pyramid buffer n mod 3 of a frame whose stored vectors are compared must still hold
+// that frame's pyramid.
+int pyramid_frame = -1, pyramid_mismatches = 0;
+std::string pyramid_first;
+flow::Pyramid pyramid_expected;
 
+int tb_pyramid_buffer(int frame)
+{
+    const int number = runs[runs_for(frame)[0]].frames[frame].number;
+    if (frame != pyramid_frame) {
+        pyramid_frame = frame;
+        pyramid_mismatches = 0;
+        pyramid_first.clear();
+        pyramid_expected = flow::build_pyramid(sequence.frames[frame]);
+    }
+    return flow::pyramid_buffer(uint16_t(number));
+}
+
+void tb_pyramid_word(int frame, int level, int row, int word, int value)
+{
+    if (frame != pyramid_frame || level < 0 || level > 2)
+        return;
+    const flow::Image& image = pyramid_expected[level];
+    uint32_t expected = 0;
+    for (int j = 0; j < 4; ++j)
+        expected |= uint32_t(image.at(4 * word + j, row)) << (8 * j);
+    if (uint32_t(value) != expected && pyramid_mismatches++ == 0)
+        pyramid_first = text("level %d row %d word %d is 0x%08x, expected 0x%08x", level, row, word, uint32_t(value),
+                             expected);
+}
+
+void tb_pyramid_done(int frame, int buffer)
+{
+    check(frame == pyramid_frame && pyramid_mismatches == 0,
+          text("pyramid buffer %d holds camera frame %d (number %d)%s", buffer, frame,
+               runs[kMain].frames[frame].number,
+               pyramid_mismatches ? text(": %d words differ, first %s", pyramid_mismatches, pyramid_first.c_str()).c_str()
+                                  : ""));
+}
+
+// RESULTS
 void tb_check(int ok, const char* message) { check(ok != 0, message); }
+
+void tb_error(const char* message) { failure(message); }
 
 void tb_fault(const char* kind, const char* message) { failure_of_kind(kind, message); }
 

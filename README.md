@@ -9,13 +9,14 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 | doc/tile.rst | The search tile and its band slice |
 | doc/dma.rst | The DMA ports, arbitration, bursts and the SDRAM controller |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
+| doc/test_plan.rst | Every reset against every port it touches, the frame counter wrap, and the gaps |
 | runs/ | Records of the runs that decided something, with their figures |
 
 ## Tests
 
 `make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 6490145 it passed all 15 stages in 15.5 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
-`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
+`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames with and without camera loss, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
 We keep `build/` as a symbolic link to a folder under /var/cache. It is not committed.
 
@@ -24,17 +25,18 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Item | Result | Source |
 |---|---|---|
 | Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%), and the share rises with the confidence code on every scene, 99.987% or more at code 7 | runs/accuracy-e91dc1d.md |
-| Model unit tests | 646 checks pass | commit e3bf9f6 |
+| Model unit tests | frame counter wrap and confidence steps included, all pass | commits 15b4e4c, e3bf9f6 |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
 | Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 97ed390 |
-| Memory, capture, control and output testbenches | all pass, each catches its planted faults | commits ae2acf3, 299622b, 249c303 |
+| Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85 |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source) | 10 of 10 scenarios pass | commit 97ed390 |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 12 of 12 scenarios pass (frame_wrap and reset_release added), with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commits 26b8b45, 8d4880e, 68a4aaa |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
+| Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
@@ -48,10 +50,10 @@ Each item gives what is missed or not built, and why.
 4. **One clock crossing misses its bound.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On the routed seed 1, 17 of 18 domain pairs meet it, and the trigger crossing from mem to core takes 13.9 ns against 7.5 ns, because its held frame number fed the sequencer's buffer arithmetic directly. The RTL now registers it first, which is not yet routed. The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
-7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and resets run only on 80-line frames.
+7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
 8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top, and now also the tiles' copies of it, have neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
-10. **Frame counter wrap** at 65532 is built in capture and the model but no test reaches it.
+10. **The frame counter wrap is tested only from a forced start.** The model test, the capture testbench and the top-level scenario frame_wrap cross 65531 to 0 with the pyramid and flow buffers compared, but each deposits the counter near the wrap, which the device cannot do, because 65,532 frames cannot be simulated (doc/test_plan.rst). frame_wrap found frame 0 matched against its own pyramid buffer, because the sequencer took the reference buffer as mod3(n - 1) and 65535 mod 3 is 0. That is fixed.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
 12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost, and would then be counted in TRIGGERS_LOST. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
 13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
@@ -60,5 +62,7 @@ Each item gives what is missed or not built, and why.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Two shortcuts of the smaller tile are checked in simulation only, and the tiles meet 120 MHz with little margin.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst, checks in the tile). Each failed on a planted fault and holds on the 11 CI cases and the 12 cases of the `full` suite, but only on the inputs that the tests reach. The carry-cell census compares are proven equal to the plain compare on the tile as synthesis reads it (`make -C tb/tile equiv`). All four tiles were run out of context at three commits (synth/ooc/search_tile.md). At 97ed390 they reach 126.44 to 139.04 MHz against 120. At 5c18837, with the same logic as c16ef29 and a mapping that differs by 25 cells, one placement of tile 1 reached 118.85 MHz on the predictor loop's winner compare and fetch multiplexer, 73% of it routing, while seeds 2 and 3 of that netlist reach 132.73 and 134.01 MHz.
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
-19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
+19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them. The full-size camera-loss run did use this RTL, with four valid frames word for word, search cycles within 2 per level of the earlier runs and the same latency (runs/camera-loss-8d4880e.md).
 20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.
+21. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.
+22. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).

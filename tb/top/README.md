@@ -9,7 +9,7 @@ We compare the design with the model vector for vector. The Makefile runs `flowm
 | Pin or path | Behaviour |
 | --- | --- |
 | OSC_48M | Exactly 48 MHz, half periods of 10417, 10417 and 10416 ps repeating |
-| RESET_N | Low for the first 2 us |
+| RESET_N | Low for the first 2 us, or for `reset_us` of the scenario |
 | CAM_PCLK | 48 MHz with a triangular drift of +-300 ppm over 20 ms, can stop for a given time |
 | CAM_* | Change on the falling edge of CAM_PCLK, CAM_D[15:8] is noise |
 | SDRAM outputs | Reach the part 4.5 ns after the FPGA pin changes (4.0 ns pad delay and 0.5 ns trace), SDRAM_CLK included |
@@ -67,6 +67,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
 | Stored vectors | Flow buffer n mod 2 equal to the model's three levels for every valid frame, read when the next camera frame has ended, before a mem reset or at the end of the run |
+| Pyramid buffers | At the same moment, pyramid buffer n mod 3 of that frame equal to the model's pyramid of its camera frame |
 | Registers | Reset values of addresses 0x00 to 0x19 and 0x7F 50 us after RESET_N, and after every output frame the counters, ABORT_CAUSE, TEXTURED_COUNT, LAST_VALID_FRAME and STATUS against the sink, the camera and the model |
 | Interrupts | HOST_IRQ_N low when an enabled IRQ_STATUS bit is set and high otherwise, never low while IRQ_ENABLE is zero, and the events each scenario must and must not raise. Every bit seen while enabled must have held HOST_IRQ_N low and, once cleared, released it at the read that follows the clear |
 | SPI | SPI_MISO low outside read data |
@@ -75,15 +76,37 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 
 Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. SEARCHES_ABORTED must end between the frames whose search is aborted in every accepted run and those aborted in any of them, CAMERA_LOSSES must count every stopped clock or CAM_LOCK drop that starts while the camera is present, FRAMES_DROPPED must stay zero, and TRIGGERS_LOST must not exceed the number of core and out resets. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
 
+## Camera loss
+
+The customer's rule for camera loss is checked a second time from the pins alone, by `camera_loss_check.sv`, which uses neither the model nor the scenario's timing. It samples the camera pins on CAM_PCLK, the flow outputs on FLOW_PCLK as the SoC does, and decodes the SPI frames on SPI_MOSI. Every loss is judged at the end of the run from the following terms.
+
+| Term | At the pins |
+| --- | --- |
+| Loss | CAM_LOCK low, or no rising CAM_PCLK edge for more than 64 us (the watchdog time). A loss that starts less than 1.05 ms after the one before has ended is part of it |
+| Return | 1.05 ms after CAM_LOCK is high and CAM_PCLK runs again. This is the specification's 1 ms plus 50 us for the first heartbeat toggle (1024 samples) and the synchronizers |
+| Complete camera frame | ACTIVE_LINES lines of exactly 1280 CAM_DE samples after a CAM_VSYNC rising edge, CAM_PASS high in them, and neither CAM_LOCK low nor a CAM_PCLK pause above 1 us from CAM_VSYNC until T after the last of them |
+| Frame of return | The first complete camera frame whose CAM_VSYNC rises after the return |
+| Valid output frame | ACTIVE_LINES active lines after a FLOW_VSYNC rising edge with FLOW_FRAME_VALID high in every active clock |
+
+| Check | Rule for each loss |
+| --- | --- |
+| Frames keep coming | No more than FREE_RUN_PERIOD + 2 clocks between FLOW_VSYNC rising edges, from the loss until the first valid output frame after the return ends |
+| Frames invalid | FLOW_FRAME_VALID low in every clock of every output frame whose first active line starts between T + D after the loss and D after the last active line of the frame of return |
+| Flow resumes | A valid output frame that starts at least D after the last active line of the frame of return ends no later than T + D + ACTIVE_LINES lines after the last active line of the next camera frame, which must be complete |
+| No host help | No SPI write between the loss and the end of that valid frame, except to IRQ_STATUS, which only clears events |
+| Count | As many losses at the pins and as many returns judged as the scenario has stop_clock and drop_lock lines |
+
+The invalid window starts T + D after the loss because a frame that was complete before the loss is still searched and sent, and it ends where the output of the frame of return can begin. A return that the run ends too early to judge fails. The check also notes how many out clocks after the frame before it the output of the frame of return starts, which is its phase against the free-running output. That the temporal predictors are dropped cannot be seen at the pins, so it rests on the comparison with the model, which runs with the scenario's camera_lost events. The bad inputs on which the check was seen to fail are listed in runs/camera-loss-8d4880e.md.
+
 ## Scenarios
 
-Each scenario is a separate run with short frames and its own sequence of the stated length. The camera starts 4 ms after RESET_N, except in nominal, so that the first trigger finds the camera returned and the first free-running frame ended.
+Each scenario is a separate run with short frames, except the two full ones, and its own sequence of the stated length. The camera starts 4 ms after RESET_N, except in nominal, so that the first trigger finds the camera returned and the first free-running frame ended.
 
 | Scenario | Frames | Disturbance | Covers |
 | --- | --- | --- | --- |
 | nominal | 7 | First frame starts during SDRAM initialization and the camera's first return, register sweep at the end | Valid from the second complete frame, temporal seeds from the third, R5, every address |
 | clock_stop | 5 | CAM_PCLK stops for 3.5 ms in the middle of frame 2 while frame 1 is sent, no SPI traffic until the final read | R1, R3 |
-| lock_drop | 7 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
+| lock_drop | 8 | CAM_LOCK low for 1.2 ms from the level-2 search of frame 1, and for 300 us in the middle of the capture of frame 5 while frame 4 is sent | Camera loss during search and output |
 | soft_cam | 6 | cam reset in the middle of frame 3, CONTROL.TEMPORAL cleared | R4, R12 |
 | soft_mem | 6 | mem reset in the middle of frame 3 and of the output of frame 2 | R4, R5, R12 |
 | soft_core | 6 | core reset in the middle of the output of frame 2 | R4, R12 |
@@ -91,7 +114,10 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
+| frame_wrap | 5 | Frame counter deposited at 65529 before the first frame, first SPI frame in the first ctrl cycle after RESET_N | Frames 65529 to 1 across the wrap, buffer rotation, R15 |
+| reset_release | 3 | RESET_N held until both PLLs have locked, a VERSION read whose first SCLK pulse falls inside the ctrl reset | SPI frame across the release of RESET_N |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
+| full_camera_loss | 9 | At 1280 x 800, CAM_PCLK stops for 110 ms in the middle of frame 3 while frame 2 is sent, and CAM_LOCK is low for 2.5 ms in the capture of frame 6 during the level-0 search of frame 5. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size |
 
 The register sweep (`register_checks.svh`) runs after the last frame of nominal (`register_sweep on`). It reads every register and checks that unused bits read zero, writes ones to every unused address and reads zero back, writes ones and zeros to CONTROL, TEXTURE_THRESHOLD and IRQ_ENABLE, and writes the inverse of every read-only register, after which every register must read as before. Short frames never raise TRIGGER_IGNORED, FRAME_DROPPED or TRIGGER_LOST, so the sweep forces the event of each for one cycle of its clock (`trigger_ignored` in video_out, `pyramid_frame_dropped` and `trigger_lost` in flow_top). Each must add one to its counter, pull HOST_IRQ_N low within 1 us while enabled and release it when masked or cleared, and survive a write of zero to its bit. The interrupt sources are spread over the scenarios as follows.
 
@@ -106,14 +132,16 @@ The register sweep (`register_checks.svh`) runs after the last frame of nominal 
 | 10 LINE_LATE | soft_mem |
 | 11, 12 FRAME_DROPPED, TRIGGER_LOST | nominal, forced |
 
-Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so here the first-cycle accesses of R4 and R5 come only from the camera, whose samples keep arriving through the reset. The accesses in the first cycle after each reset at the internal ports are tested in the unit testbenches, as listed in the test plan (doc/test_plan.rst). After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+
+The device cannot load its frame counter. In frame_wrap the testbench deposits the number into the capture's counter (`first_number`, a multiple of 3 because the buffer index is 0 before the first frame), and the model run is given the same first number.
 
 ## Running
 
 | Target | Result |
 | --- | --- |
 | `make -C tb/top ci` | Builds the short variant and runs the scenarios in parallel (JOBS, 12 by default), final line `N passed, N failed` counting scenarios |
-| `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency |
+| `make -C tb/top full` | The full-size run with search cycles, SDRAM bandwidth per phase and latency. FULL_SCENARIO=full_camera_loss runs the camera-loss scenario instead (`make top-tb-full-camera-loss`) |
 | `make -C tb/top coverage` | The short scenarios on a build with `--coverage-line`, summary of rtl/ in `build/top-tb/coverage/summary.txt` |
 | `make -C tb/top mutant MUTATION=... MUTANT_FILE=...` | One edit (a sed expression) on a copy of rtl/, passes only when the scenario MUTANT_SCENARIO (nominal by default) fails more checks than on an unedited copy taken at the same moment |
 
