@@ -29,7 +29,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
-| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 97ed390 |
+| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit 824c3d8 |
 | Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85 |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
