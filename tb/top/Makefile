@@ -69,10 +69,22 @@ $(eval $(call simulator,full,$(FULL)))
 
 build: $(BUILD)/$(VARIANT)/short/top_tb
 
+# The sequences and the model's expectations are redone when the source of the scene generator
+# or of the model changes, by content, since both tools are built elsewhere.
+$(BUILD)/hash/scenegen: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ROOT)/scenes/scenegen.cpp | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BUILD)/hash/model: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard $(ROOT)/model/src/*) $(wildcard $(ROOT)/model/include/*)) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # SEQUENCES
 # A sequence is named SCENE-HEIGHT-FRAMES and made from the scene file of that name.
 .SECONDEXPANSION:
-$(BUILD)/seq/%.seq: $$(CASES)/$$(word 1,$$(subst -, ,$$*)).scene | $(SCENEGEN)
+$(BUILD)/seq/%.seq: $$(CASES)/$$(word 1,$$(subst -, ,$$*)).scene $(BUILD)/hash/scenegen | $(SCENEGEN)
 	@mkdir -p $(@D)
 	$(SCENEGEN) --size 1280 $(word 2,$(subst -, ,$*)) --frames $(word 3,$(subst -, ,$*)) $< $(@D)/$*.part \
 	    > $(@D)/$*.txt
@@ -93,7 +105,8 @@ $(1)_SEQ := $(BUILD)/seq/$$(call scenario_key,$(1),scene)-$(2)-$$(call scenario_
 $(1)_EVENTS := $(CASES)/top_$(1).events
 $(1)_ALT := $(wildcard $(CASES)/top_$(1).alt.events)
 
-$(BUILD)/expect/$(1)/done: $(CASES)/top_$(1).scenario $$($(1)_EVENTS) $$($(1)_ALT) $$($(1)_SEQ) | $(FLOWMODEL)
+$(BUILD)/expect/$(1)/done: $(CASES)/top_$(1).scenario $$($(1)_EVENTS) $$($(1)_ALT) $$($(1)_SEQ) $(BUILD)/hash/model \
+    | $(FLOWMODEL)
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	sed 's/search_abort=[0-9]//' $$($(1)_EVENTS) > $$(@D)/clean.events
 	$(FLOWMODEL) run --seq $$($(1)_SEQ) --events $$($(1)_EVENTS) $$(call model_options,$(1)) --out $$(@D)/main \
