@@ -25,6 +25,12 @@ module cdc_handshake #(
   logic             acknowledge = 1'b0;
   logic [WIDTH-1:0] hold;
 
+  // Both start low, so that a toggle never takes an unknown enable before the first reset edge.
+  logic source_ready = 1'b0, destination_valid = 1'b0;
+
+  assign src_ready = source_ready;
+  assign dst_valid = destination_valid;
+
   // SOURCE
   // src_ready and dst_valid come straight from registers, so that no reset or toggle term
   // reaches the logic of another unit in the same cycle. Each follows its toggles one cycle
@@ -50,9 +56,9 @@ module cdc_handshake #(
 
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst)
-      src_ready <= 1'b0;
+      source_ready <= 1'b0;
     else
-      src_ready <= !src_peer_reset && (request ^ src_send) == src_acknowledge;
+      source_ready <= !src_peer_reset && (request ^ src_send) == src_acknowledge;
   end
 
   // DESTINATION
@@ -77,9 +83,9 @@ module cdc_handshake #(
 
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst)
-      dst_valid <= 1'b0;
+      destination_valid <= 1'b0;
     else
-      dst_valid <= !dst_peer_reset && !dst_take && dst_request != acknowledge;
+      destination_valid <= !dst_peer_reset && !dst_take && dst_request != acknowledge;
   end
 
 endmodule
