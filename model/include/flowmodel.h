@@ -15,6 +15,7 @@ constexpr int kHeight0 = 800;
 constexpr int kCandidates = 45;
 constexpr int kGroups = 5;
 constexpr int kDefaultTextureThreshold = 160;
+constexpr int kDefaultStatsThreshold = 4;
 constexpr uint16_t kFrameNumberLast = 65531;  // frame numbers wrap after this
 
 int range_x(int level);  // RX: 32, 16, 8
@@ -66,6 +67,7 @@ int texture(const Image& image, int x, int y);
 struct Config {
     int texture_threshold = kDefaultTextureThreshold;
     bool temporal_enable = true;
+    int stats_threshold = kDefaultStatsThreshold;  // STATS_CONTROL.CONFIDENCE_THRESHOLD
 };
 
 // 12-bit stored vector and 18-bit output entry
@@ -121,6 +123,26 @@ LevelResult search_level(int level, const Image& current, const Image& reference
 // The result does not depend on the count.
 void set_worker_threads(int count);
 
+// MOTION STATISTICS
+constexpr int kStatsBins = 25;  // zero, then 8 x magnitude class + direction + 1
+
+struct MotionStats {
+    uint16_t number = 0;  // frame number of the snapshot
+    uint32_t count = 0;   // 20 bits
+    int32_t sum_x = 0;    // 28 bits, two's complement, quarter pels
+    int32_t sum_y = 0;    // 27 bits
+    std::array<uint32_t, kStatsBins> bins{};  // 20 bits each
+
+    bool operator==(const MotionStats& other) const;
+};
+
+bool stats_counted(uint32_t entry, int threshold);
+int stats_bin(int vx, int vy);
+// Snapshot of one valid frame from its FLOW_D words
+MotionStats motion_stats(uint16_t number, const std::vector<uint32_t>& flow_d, int threshold);
+// "name value" lines: number, count, sum_x, sum_y, bin_0 .. bin_24
+std::string format_stats(const MotionStats& stats);
+
 // FRAME SEQUENCE
 struct FrameEvents {
     bool camera_lost_before = false;  // camera lost (and returned) before this frame's capture
@@ -138,6 +160,8 @@ struct FrameResult {
     bool valid = false;           // output frame valid
     std::array<LevelResult, kLevels> levels{};  // empty when not searched
     std::vector<uint32_t> flow_d;               // 1280 x 800 words of FLOW_D[23:0], zero when invalid
+    bool stats_published = false;               // only valid frames publish a snapshot
+    MotionStats stats;
 };
 
 class Sequencer {

@@ -66,6 +66,8 @@ FrameResult Sequencer::feed(const Image& level0, const FrameEvents& events, int 
             const auto& entries = result.levels[0].entries;
             for (size_t i = 0; i < entries.size(); ++i)
                 result.flow_d[i] = entries[i] & 0x3ffff;
+            result.stats_published = true;
+            result.stats = motion_stats(result.number, result.flow_d, config_.stats_threshold);
         }
     }
 

@@ -17,7 +17,7 @@ namespace {
 
 const char* kUsage = R"(usage:
   flowmodel run --seq FILE.seq [--events FILE] [--frames N] [--texture-threshold T]
-                [--no-temporal] [--threads N] --out DIR
+                [--stats-threshold C] [--no-temporal] [--threads N] --out DIR
   flowmodel trace --seq FILE.seq --frame T --level L --rows A:B [--events FILE]
                 [--texture-threshold T] [--no-temporal] [--threads N] --out FILE.txt
 
@@ -27,6 +27,8 @@ run feeds the frames of the sequence to the sequencer and writes, for every fram
                          uint32 words per eight vectors (only for levels that were searched to the end)
   DIR/flowd_TTTT.bin     one little-endian uint32 per level-0 pixel, FLOW_D[23:0] in the low bits,
                          zero for an invalid frame
+  DIR/stats_TTTT.txt     only for a valid frame, its motion statistics snapshot, one "name value" a
+                         line: number, count, sum_x, sum_y (quarter pels, signed) and bin_0 .. bin_24
 The time taken by every frame is printed.
 
 trace runs frames 0..T and writes one line per pixel of rows A..B (inclusive) of level L of
@@ -44,6 +46,8 @@ the sequence and '#' starting a comment:
   <frame index> [camera_lost] [mem_reset] [core_reset] [capture_aborted] [search_abort=L]
 camera_lost, mem_reset and core_reset take effect before the frame's trigger. capture_aborted
 drops the frame (no trigger, no number). search_abort=L aborts the frame's search at level L.
+
+--stats-threshold is STATS_CONTROL.CONFIDENCE_THRESHOLD (0..7, default 4).
 
 --threads sets the worker threads of the row-independent search work (default hardware, at
 most 8). The result does not depend on it.
@@ -187,6 +191,8 @@ Options parse(int argc, char** argv)
             options.level = parse_int(value(), "--level");
         else if (option == "--texture-threshold")
             options.config.texture_threshold = parse_int(value(), "--texture-threshold");
+        else if (option == "--stats-threshold")
+            options.config.stats_threshold = parse_int(value(), "--stats-threshold");
         else if (option == "--no-temporal")
             options.config.temporal_enable = false;
         else if (option == "--threads")
@@ -206,6 +212,8 @@ Options parse(int argc, char** argv)
         fail("--seq and --out are required");
     if (options.config.texture_threshold < 0 || options.config.texture_threshold > 8191)
         fail("--texture-threshold must fit 13 bits");
+    if (options.config.stats_threshold < 0 || options.config.stats_threshold > 7)
+        fail("--stats-threshold must fit 3 bits");
     if (options.command == "trace") {
         if (options.frame < 0 || options.level < 0 || options.level >= kLevels || options.first_row < 0 ||
             options.last_row < options.first_row)
@@ -255,6 +263,15 @@ int run(const Options& options, const Sequence& sequence, const std::map<int, Fr
                         words);
         }
         write_words(frame_name(options.out, "flowd", t, ".bin"), result.flow_d);
+        // A file left by an earlier run would read as a snapshot, so it is removed for an invalid frame.
+        const std::string stats_path = frame_name(options.out, "stats", t, ".txt");
+        if (result.stats_published) {
+            std::ofstream stats(stats_path);
+            stats << format_stats(result.stats);
+            if (!stats)
+                fail("cannot write the statistics of frame " + std::to_string(t));
+        } else
+            std::filesystem::remove(stats_path);
 
         std::printf("frame %4d  triggered %d  number %5u  searched %d  temporal %d  valid %d  %.3f s\n", t,
                     result.triggered, result.number, result.searched, result.temporal_used, result.valid, seconds);
