@@ -101,6 +101,7 @@ Address  Name                Access  Reset        Content
 0x10     ABORT_CAUSE         RO      0            Causes of the last aborted capture, see below
 0x11     TEXTURED_COUNT      RO      0            Textured level-0 vectors in the last valid frame
 0x12     TRIGGERS_IGNORED    RO      0            Triggers that arrived during a locked frame
+0x20     STATS_CONTROL                            First of the motion statistics window 0x20 to 0x3F, see below
 =======  ==================  ======  ===========  ===========================================================
 
 STATUS
@@ -115,6 +116,7 @@ Bits   Name             Meaning
 4      OUTPUT_LOCKED    The frame being sent (or last sent) is locked
 5      PLL_MEM_LOCK     PLL A locked
 6      PLL_CORE_LOCK    PLL B locked
+7      STATS_VALID      The statistics registers hold the snapshot of the last output frame that ended
 31:16  FRAME_NUMBER     Number of the last trigger
 =====  ===============  ===============================================
 
@@ -130,11 +132,47 @@ Bit    Name                 Set when
 4      CAPTURE_ABORTED      A capture was aborted
 5      SEARCH_ABORTED       A search was aborted
 6      TRIGGER_IGNORED      A trigger arrived during a locked frame
+7      STATISTICS_READY     A motion statistics snapshot was published
 =====  ===================  ==================================================
 
 ABORT_CAUSE holds one bit per cause, set for the last aborted capture: bit 0 CAM_LOCK low, bit 1 CAM_PASS low, bit 2 watchdog, bit 3 geometry, bit 4 write FIFO overflow, bit 5 mem reset or SDRAM not ready.
 
 The counters are 32 bits, wrap, and are cleared only by RESET_N. Each counter is kept in the domain where its event happens and copied to ctrl as a whole word after every change.
+
+Motion statistics registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addresses 0x20 to 0x3F hold the motion statistics of the specification (Motion statistics). The read-only registers show the snapshot published last, which changes only when a valid output frame has ended.
+
+=======  ==================  ======  ===========  ===========================================================
+Address  Name                Access  Reset        Content
+=======  ==================  ======  ===========  ===========================================================
+0x20     STATS_CONTROL       RW      0x00000004   Bits 2:0 CONFIDENCE_THRESHOLD
+0x21     STATS_TAG           RO      0            Frame number of the snapshot in 15:0, publication count in 31:16
+0x22     STATS_COUNT         RO      0            Vectors counted, bits 19:0
+0x23     STATS_SUM_X         RO      0            Sum of vx in quarter pels, 28 bits sign-extended to 32
+0x24     STATS_SUM_Y         RO      0            Sum of vy in quarter pels, 27 bits sign-extended to 32
+0x25+b   STATS_BIN_b         RO      0            Vectors in bin b of the specification, bits 19:0, for b = 0 to 24
+0x3E     (reserved)                               Reads zero
+0x3F     (reserved)                               Reads zero
+=======  ==================  ======  ===========  ===========================================================
+
+The publication count is 0 after RESET_N, rises by one with every snapshot and wraps at 16 bits. STATS_TAG, STATUS.STATS_VALID and the read-only registers of the window change together, in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of the same frame, and IRQ_STATUS.STATISTICS_READY is set in that cycle. Until the first snapshot after RESET_N the read-only registers read zero.
+
+A host reads a consistent snapshot as follows.
+
+1. Read STATS_TAG.
+2. Read the registers it needs, in any order.
+3. Read STATS_TAG again. If it differs from the first read, a snapshot was published in between, and the host starts again at step 1.
+
+Every snapshot changes the publication count, so two equal tag reads enclose reads of one snapshot only. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots, so a read started at STATISTICS_READY does not have to be repeated.
+
+Outcomes where requests meet:
+
+- STATS_CONTROL written while a frame runs. The output takes the threshold at each locked frame start, so a write affects the next frame and never part of one.
+- A snapshot published during a single register read. The read returns the word of the old or of the new snapshot, never a mix.
+- STATISTICS_READY cleared in the ctrl cycle of a new snapshot. The set wins, as for every IRQ bit.
+- An out reset while a snapshot is on its way to ctrl. Nothing is published, the registers keep the snapshot before, and STATS_VALID falls.
 
 Concurrent requests
 -------------------

@@ -184,6 +184,153 @@ After the camera returns, the first complete frame therefore only builds a pyram
 
 The same rules make a mem reset at any time cost at most two output frames. SDRAM refresh stops during a mem reset, so every buffer is treated as lost.
 
+Motion statistics
+-----------------
+
+Every valid output frame publishes a snapshot of its level-0 motion, so that the SoC can judge the frame without reading its 1,024,000 vectors. The snapshot holds a histogram of 25 bins, the number of vectors counted and the sums of their x and y components, tagged with the frame number. It is computed from the FLOW_D words as the output sends them. The host reads it from the statistics registers of the interface document while the next frame accumulates. The hardware is described in the motion statistics note.
+
+Counted entries
+~~~~~~~~~~~~~~~
+
+An entry with confidence code c is counted when c >= 2 and c >= CONFIDENCE_THRESHOLD (STATS_CONTROL bits 2:0, reset value 4). Codes 0 and 1 are never counted, so every counted vector is textured, and a threshold of 0, 1 or 2 counts every textured vector. The reset value leaves out vectors on the search range limit (code 2) and failed fits (code 3). The output takes the threshold at the start of each locked frame, so one frame is never counted with two thresholds.
+
+Bins
+~~~~
+
+The bin of a counted entry depends only on vx and vy, the two's complement fields of the entry in quarter pels. With ax = abs(vx), ay = abs(vy) and m = max(ax, ay):
+
+- The vector is zero motion when m <= 2, and goes to bin 0. Both components then lie within half a pel, which takes in every fit around an integer winner of (0, 0).
+- Otherwise it is moving, and its bin is 1 + 8k + d, with the magnitude class k and the direction d below.
+
+=====  ==========  =========================
+k      m           Motion
+=====  ==========  =========================
+0      3 to 7      0.75 to 1.75 px
+1      8 to 31     2 to 7.75 px
+2      32 to 128   8 px and more
+=====  ==========  =========================
+
+A moving vector is horizontal when ax > 2 ay, vertical when ay > 2 ax, and diagonal otherwise. Its direction follows from that and from the signs of the components, with x to the right and y down in the image.
+
+=====  ==========  ========================
+d      Sector      Signs
+=====  ==========  ========================
+0      Horizontal  vx > 0
+1      Diagonal    vx > 0, vy > 0
+2      Vertical    vy > 0
+3      Diagonal    vx < 0, vy > 0
+4      Horizontal  vx < 0
+5      Diagonal    vx < 0, vy < 0
+6      Vertical    vy < 0
+7      Diagonal    vx > 0, vy < 0
+=====  ==========  ========================
+
+At the boundaries:
+
+- m = 2 is zero motion and m = 3 is class 0. m = 8 is class 1 and m = 32 is class 2.
+- A vector with ax = 2 ay or ay = 2 ax is diagonal. For example (8, 4) is bin 10 and (9, 4) is bin 9.
+- The sign a sector uses is never zero. A horizontal vector has ax > 0, a vertical one ay > 0, and a diagonal moving vector has both components nonzero.
+
+The whole entry range is classified, so (-128, 0) is bin 21, (127, 63) is bin 17 and (-128, -64) is bin 22, although the fit's range-edge rule keeps vx below 125 and vy below 61 at level 0.
+
+A vector points from the current frame to the previous one, so content moving right in the image gives a negative vx and falls in directions 3 to 5. Lateral motion of either sign is therefore kept apart from zero and from the vertical and diagonal flow that straight ego-motion gives on the ground. The sums separate a net lateral motion (crossing traffic, a turning vehicle) from the radial field of straight driving, whose components largely cancel. The classes follow the rates of park-assist and cross-traffic scenes. At an assumed focal length of 400 px, a car crossing at 5 m/s, 10 m behind the camera, moves 6.7 px per frame (class 1), slow manoeuvring falls in class 0 and near or fast objects in class 2. The limits need no multiplier. Zero motion and the classes are tests of the high bits of m, and the sectors take one shift and one compare each.
+
+Counters
+~~~~~~~~
+
+=========  =====================  ==================================
+Value      Width                  Range at 1280 x 800
+=========  =====================  ==================================
+Each bin   20 bits, unsigned      0 to 1,024,000
+Count      20 bits, unsigned      0 to 1,024,000
+Sum of vx  28 bits, two's compl.  -131,072,000 to 130,048,000
+Sum of vy  27 bits, two's compl.  -65,536,000 to 64,512,000
+=========  =====================  ==================================
+
+The count is the number of counted entries and equals the sum of the bins. Every value wraps at its width and none saturates. No value can reach its limit at 1280 x 800, and the RTL must refuse an ACTIVE_LINES above 819 at elaboration, where the count would first overflow.
+
+Publication
+~~~~~~~~~~~
+
+A frame publishes its snapshot when it is a locked frame whose FLOW_FRAME_VALID is still high at the end of its last active line, exactly the frames that FRAMES_VALID counts. Every line of such a frame is valid, so the snapshot covers all of its entries. Its frame number is the number that the frame's trigger carried.
+
+- A locked frame that turns invalid, a free-running frame, a frame whose trigger was ignored and a frame cut by an out reset publish nothing. The snapshot published last stays readable with its own frame number.
+- STATUS.STATS_VALID is set with each publication and cleared when an output frame ends without one, when the out domain leaves a reset and by RESET_N. It is 1 exactly when the statistics registers hold the snapshot of the last output frame that ended.
+- An out reset in the middle of a frame discards what the frame had counted. Counting starts again with the next locked frame.
+- Until the first publication after RESET_N the statistics registers read zero.
+
+The reference model gives the snapshot of every valid frame (``flowmodel run`` writes ``stats_TTTT.txt``, with the threshold set by ``--stats-threshold``).
+
+Size and the four-region version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC will later ask for four programmable regions, each a rectangle in level-0 pixels with its own histogram. That change must grow the statistics and output units by less than a tenth each. The customer's unit list has no statistics unit of its own. It keeps the statistics with the SPI registers and the sequencer, and our resource table keeps them with the result row buffers and video timing, so we count the out-domain part of the statistics in the output unit and the ctrl-domain part in the register unit. The structure that keeps the growth small is set now (motion statistics note).
+
+- The histogram memory is a block RAM addressed by region mask and bin. An entry makes exactly one read-modify-write, at its bin and at the 4-bit mask of the regions that contain it, however the regions overlap. The whole-frame unit uses mask 0 only.
+- After the frame, one pass adds the mask words into the histograms of the whole frame and of each region, sends them to ctrl and clears the memory. The whole-frame pass sends the bins unchanged.
+- The ctrl copy is a block RAM with room for five histograms in each of its two banks and for the region bounds.
+
+The figures below are estimates from the parts of each unit, counting a carry cell as two LUT4. A 20-bit carry chain is 20 LUT4, an 11-bit equality 8 LUT4 and a 32-bit multiplexer of n inputs about 16n LUT4.
+
+==================================================================  =====  ====
+Whole-frame unit, out domain                                        LUT4   FF
+==================================================================  =====  ====
+Entry register and threshold compare                                4      22
+abs(vx) and abs(vy)                                                 16     0
+Sector compares and max(ax, ay)                                     36     0
+Class, bin and stage register                                       12     21
+Read-modify-write: 20-bit increment, forwarding, write data         44     52
+Count and sums (20, 28 and 27 bits)                                 76     75
+Pass: word counter, clear and word select                           70     24
+Crossing to ctrl (41-bit handshake) and threshold copy              8      58
+Total                                                               266    252
+==================================================================  =====  ====
+
+==================================================================  =====  ====
+Whole-frame unit, ctrl domain                                       LUT4   FF
+==================================================================  =====  ====
+STATS_CONTROL and its link to out                                   6      8
+Receiver: frame number, tag, sequence count, bank and flags         24     70
+RAM addresses                                                       6      0
+Read multiplexer of the window                                      40     0
+STATUS and IRQ bits, one-cycle later SPI load                       4      3
+Total                                                               80     81
+==================================================================  =====  ====
+
+The whole-frame unit therefore takes about 346 LUT4, 333 flip-flops and two block RAMs (one per domain), which brings the design to 195 of 208 block RAMs.
+
+==================================================================  =====  ====
+Four-region additions, out domain                                   LUT4   FF
+==================================================================  =====  ====
+Column counter                                                      12     11
+Column edge compares (8 x 11 bits) and region flags                 68     4
+Row edge compares (one comparator over the 8 edges in blanking)     48     7
+Region mask, 4 more address bits and their forwarding compare       8      12
+Region bounds received from ctrl                                    4      168
+Pass: mask and region counters, accumulator into the RMW adder      40     27
+Total                                                               180    229
+==================================================================  =====  ====
+
+==================================================================  =====  ====
+Four-region additions, ctrl domain                                  LUT4   FF
+==================================================================  =====  ====
+Bounds kept in the ctrl RAM: host writes share its write port       31     0
+PAGE field in the read address, write decode                        9      3
+Bounds link to out, one region at a time                            8      46
+Total                                                               48     49
+==================================================================  =====  ====
+
+Neither block RAM grows. The out RAM then holds 16 masks by 32 bins of 20 bits (all 512 words), and the ctrl RAM two banks of five 32-word pages and the bounds.
+
+=====================================================  ==========  ======  ======
+Unit                                                   Base LUT4   Growth  Share
+=====================================================  ==========  ======  ======
+Output unit (1,778 measured, runs/pnr-1.md) with 266   2,044       180     8.8%
+Register unit (1,294 measured, runs/pnr-1.md) with 80  1,374       48      3.5%
+=====================================================  ==========  ======  ======
+
+Both stay below a tenth. The output unit's margin is about 24 LUT4, which is within the error of such an estimate, and its measured base dates from an earlier netlist. If the RTL comes out larger, region edges on an 8-pixel grid cut the edge compares to 8 bits and save about 30 LUT4. Measured against the output unit without the statistics (1,778), the growth would be 10.1%.
+
 Clocks
 ------
 
