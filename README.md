@@ -8,6 +8,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 | doc/interface.rst | Every pin, camera input, flow video timing and word, SPI frame, register map, concurrent requests, SDRAM interface budget |
 | doc/tile.rst | The search tile and its band slice |
 | doc/dma.rst | The DMA ports, arbitration, bursts and the SDRAM controller |
+| doc/statistics.rst | The motion statistics unit: pipeline, snapshot transfer, resets and the four-region plan |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | runs/ | Records of the runs that decided something, with their figures |
 
@@ -24,7 +25,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Item | Result | Source |
 |---|---|---|
 | Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%) | runs/accuracy-8763588.md |
-| Model unit tests | 719 checks pass | commit d123cd9 |
+| Model unit tests | 805 checks pass, 86 of them of the motion statistics | commit f88301b |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit a3ab4ec |
@@ -61,3 +62,4 @@ Each item gives what is missed or not built, and why.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
+20. **The motion statistics unit is specified and modelled, not built.** The rule, the registers (0x20 to 0x3F, STATUS bit 7, IRQ bit 7) and the plan of the unit are in the specification (Motion statistics) and doc/statistics.rst, and the model publishes a snapshot for every valid frame. There is no RTL yet, so no testbench reads the statistics registers, and the sizes of the unit and of its four-region version are estimates.
