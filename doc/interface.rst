@@ -157,7 +157,7 @@ Address  Name                Access  Reset        Content
 0x3F     (reserved)                               Reads zero
 =======  ==================  ======  ===========  ===========================================================
 
-The publication count is 0 after RESET_N, rises by one with every snapshot and wraps at 16 bits. STATS_TAG, STATUS.STATS_VALID and the read-only registers of the window change together, in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of the same frame, and IRQ_STATUS.STATISTICS_READY is set in that cycle. Until the first snapshot after RESET_N the read-only registers read zero.
+The publication count is 0 after RESET_N, rises by one with every snapshot and wraps at 16 bits. A snapshot is published in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of its frame. In that cycle STATS_TAG and the read-only registers of the window change, and STATUS.STATS_VALID and IRQ_STATUS.STATISTICS_READY are set. Until the first snapshot after RESET_N the read-only registers read zero.
 
 A host reads a consistent snapshot as follows.
 

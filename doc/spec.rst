@@ -257,7 +257,7 @@ A frame publishes its snapshot when it is a locked frame whose FLOW_FRAME_VALID 
 - A locked frame that turns invalid, a free-running frame, a frame whose trigger was ignored and a frame cut by an out reset publish nothing. The snapshot published last stays readable with its own frame number.
 - STATUS.STATS_VALID is set with each publication and cleared when an output frame ends without one, when the out domain leaves a reset and by RESET_N. It is 1 exactly when the statistics registers hold the snapshot of the last output frame that ended.
 - An out reset in the middle of a frame discards what the frame had counted. Counting starts again with the next locked frame.
-- Until the first publication after RESET_N the statistics registers read zero.
+- Until the first publication after RESET_N, STATS_TAG and the snapshot registers read zero.
 
 The reference model gives the snapshot of every valid frame (``flowmodel run`` writes ``stats_TTTT.txt``, with the threshold set by ``--stats-threshold``).
 

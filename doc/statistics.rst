@@ -30,7 +30,7 @@ Cycle  Stage     Work                                                           
 3      Update    Bin word + 1, or the forwarded word + 1, written back           Write port
 =====  ========  ==============================================================  ===========
 
-The RAM is read at the end of cycle 2 and written at the end of cycle 3, so an entry reads its bin at the same clock edge as the entry before it writes. The ECP5 block RAM does not return the new word in that case, and we do not rely on which word it returns. The update stage keeps the bin and the word it wrote last. When the entry in the update stage has the same bin and the cycle before wrote, it takes that word instead of the RAM output. Entries two apart need nothing, because the earlier write lands one edge before the later read. A run of equal bins, the usual case in smooth motion, therefore counts one per clock.
+The RAM is read at the end of cycle 2 and written at the end of cycle 3, so an entry reads its bin at the same clock edge as the entry before it writes. We do not rely on what the block RAM returns when one port reads the word that the other port writes at the same edge. The update stage keeps the bin and the word it wrote last. When the entry in the update stage has the same bin and the cycle before wrote, it takes that word instead of the RAM output. Entries two apart need nothing, because the earlier write lands one edge before the later read. A run of equal bins, the usual case in smooth motion, therefore counts one per clock.
 
 The update path runs from the RAM output through the forwarding multiplexer and a 20-bit carry chain into the RAM write data. We expect about 10 ns of the 20.8 ns period, which is an estimate and has not been timed.
 
@@ -45,7 +45,7 @@ The out part keeps one histogram. It does not swap banks at the frame boundary, 
 - At any other frame end, locked or free-running, the pass clears the 32 words of the histogram and the accumulators and sends one "none" word.
 - The receiver writes words 1 to 28 into the idle bank. At word 28 it swaps the banks, sets STATS_TAG to the new publication count and the frame number of word 0, sets STATUS.STATS_VALID and raises STATISTICS_READY, all in one ctrl cycle. A "none" word clears STATS_VALID and drops a block in progress.
 
-A word takes one handshake round trip, three ctrl cycles and three out cycles at most, plus a clock for the RAM read, about 170 ns. The whole-frame pass takes about 29 x 170 ns = 4.9 us, so STATISTICS_READY follows FRAME_VALID_SENT by less than the 10 us that the interface document allows. The next entry comes no sooner than the four lead lines of the next locked frame (5,600 clocks, 117 us), and after an out reset no sooner than D.
+A word takes one handshake round trip, at most three ctrl cycles and four out cycles (143 ns), and the pass reads the next RAM word while it waits. The whole-frame pass therefore takes at most about 29 x 143 ns = 4.2 us, so STATISTICS_READY follows FRAME_VALID_SENT by less than the 10 us that the interface document allows. The next entry comes no sooner than the four lead lines of the next locked frame (5,600 clocks, 117 us), and after an out reset no sooner than D.
 
 A pass that is still waiting at the crossing when the next locked frame starts, which needs ctrl to be held in reset, is cut there. It clears the remaining words without sending them, so ctrl never sees word 28 and nothing is published.
 
@@ -62,9 +62,9 @@ Bits     Field  Meaning
 40       none   The frame ended without a snapshot, data unused
 =======  =====  ==================================================
 
-The eight index bits leave room for the four-region block. The ctrl RAM (DP16KD as 512 x 36, pseudo dual port) is addressed by bank, page and register. Word index k lands at register 0x21 + k of page 0, and pages 1 to 4 are kept for the regions. The frame number is held in a register until the swap.
+The eight index bits leave room for the four-region block. The ctrl RAM (DP16KD as 512 x 36, pseudo dual port) is addressed by bank, page and register. Word k (1 to 28) lands at the RAM word of register 0x21 + k in page 0, and pages 1 to 4 are kept for the regions. The frame number is held in a register until the swap.
 
-An SPI read decodes its address at the end of the command byte, and the register file returns its word one ctrl cycle later. The RAM output is registered, so the SPI slave loads its read shift register one cycle later than today for every address. The first data bit is still about 1.9 us away. The bank is taken together with the address, so a read never mixes two banks, and the bank and STATS_TAG change in the same cycle, which is what makes the tag rule of the interface document sound. Before the first publication after RESET_N the window reads zero, because the RAM content is not reset.
+The SPI slave takes the address at the end of the command byte and loads the read data in the next ctrl cycle. The RAM output is registered and comes one cycle after its address, so the slave must load one cycle later than today, for every address. The first data bit is still about 1.9 us away. The bank is taken together with the address, so a read never mixes two banks, and the bank and STATS_TAG change in the same cycle, which is what makes the tag rule of the interface document sound. Before the first publication after RESET_N the snapshot registers read zero, because the RAM content is not reset.
 
 The threshold goes to out through a ``snapshot_link`` of 3 bits with reset value 4 on out_por_rst, like CONTROL.ENABLE, and ``video_out``'s locked frame start copies it into the classifier.
 
