@@ -165,7 +165,7 @@ A host reads a consistent snapshot as follows.
 2. Read the registers it needs, in any order.
 3. Read STATS_TAG again. If it differs from the first read, a snapshot was published in between, and the host starts again at step 1.
 
-Every snapshot changes the publication count, so two equal tag reads enclose reads of one snapshot only. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots, so a read started at STATISTICS_READY does not have to be repeated.
+Every snapshot changes the publication count, so two equal tag reads enclose reads of one snapshot only, unless 65,536 snapshots (36 minutes) pass between them. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots at the nominal rate, so a read started at STATISTICS_READY does not have to be repeated.
 
 Outcomes where requests meet:
 
