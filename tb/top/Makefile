@@ -17,20 +17,21 @@ RTL_FILES = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 
 TB_FILES := $(TB)/top_tb_pkg.sv $(ROOT)/tb/models/ecp5_io_cells.sv $(ROOT)/tb/models/ecp5_clock_cells.sv \
     $(ROOT)/tb/models/sdram_model.sv $(TB)/sdram_board.sv $(TB)/camera_source.sv $(TB)/top_tb.sv
-TB_CPP := $(TB)/top_tb.cpp
+TB_CPP := $(TB)/top_tb.cpp $(TB)/stats_check.cpp
+TB_INCLUDES := $(TB)/stats_host.svh $(TB)/stats_check.h
 
 # Short frames keep the width and the line timing and scale the frame, see README.md
 SHORT := ACTIVE_LINES=80 OUTPUT_DELAY=86400 FREE_RUN_PERIOD=235200 CAMERA_LINES=140
 FULL  := ACTIVE_LINES=800 OUTPUT_DELAY=384000 FREE_RUN_PERIOD=1680000 CAMERA_LINES=1000
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-module top_tb --timescale 1ps/1ps \
+VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-module top_tb --timescale 1ps/1ps +incdir+$(TB) \
     --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
     -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" -LDFLAGS "$(MODEL_LIB) -pthread" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 SHORT_SCENARIOS := nominal clock_stop lock_drop soft_cam soft_mem soft_core soft_out mem_vblank \
-    free_run_return capture_faults
+    free_run_return capture_faults stats
 JOBS ?= 12
 WALL_LIMIT ?= 1800
 FULL_WALL_LIMIT ?= 21600
@@ -54,7 +55,7 @@ endif
 COVERAGE_FLAGS = $(if $(filter coverage,$(VARIANT)),--coverage-line)
 
 define simulator
-$(BUILD)/$(VARIANT)/$(1)/top_tb: $(TB_FILES) $(TB_CPP) $(RTL_FILES) | $(MODEL_LIB)
+$(BUILD)/$(VARIANT)/$(1)/top_tb: $(TB_FILES) $(TB_CPP) $(TB_INCLUDES) $(RTL_FILES) | $(MODEL_LIB)
 	@test -n "$$(filter %/flow_top.sv,$(RTL_FILES))" || { echo "no flow_top.sv among the RTL files"; exit 1; }
 	@mkdir -p $$(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(COVERAGE_FLAGS) --Mdir $$(@D) -o top_tb $(foreach p,$(2),-G$(p)) \
@@ -82,7 +83,10 @@ $(BUILD)/seq/%.seq: $$(CASES)/$$(word 1,$$(subst -, ,$$*)).scene | $(SCENEGEN)
 # lines a frame can send before its search is aborted), alt an accepted alternative outcome.
 scenario_key = $(shell awk '$$1 == "$(2)" { print $$2 }' $(CASES)/top_$(1).scenario)
 model_options = $(if $(call scenario_key,$(1),texture_threshold),--texture-threshold $(call scenario_key,$(1),texture_threshold)) \
-    $(if $(filter 0 1,$(call scenario_key,$(1),control)),--no-temporal)
+    $(if $(filter 0 1,$(call scenario_key,$(1),control)),--no-temporal) \
+    $(if $(call scenario_key,$(1),stats_threshold),--stats-threshold $(call scenario_key,$(1),stats_threshold))
+# threshold that STATS_CONTROL takes during the run, the fourth field of stats_threshold_change
+changed_threshold = $(shell awk '$$1 == "stats_threshold_change" { print $$4 }' $(CASES)/top_$(1).scenario)
 
 define scenario
 $(1)_HEIGHT := $(2)
@@ -99,6 +103,9 @@ $(BUILD)/expect/$(1)/done: $(CASES)/top_$(1).scenario $$($(1)_EVENTS) $$($(1)_AL
 	    --out $$(@D)/clean > $$(@D)/clean.log
 	$$(if $$($(1)_ALT),$(FLOWMODEL) run --seq $$($(1)_SEQ) --events $$($(1)_ALT) $$(call model_options,$(1)) \
 	    --out $$(@D)/alt > $$(@D)/alt.log)
+	$$(if $$(call changed_threshold,$(1)),$(FLOWMODEL) run --seq $$($(1)_SEQ) --events $$($(1)_EVENTS) \
+	    $$(call model_options,$(1)) --stats-threshold $$(call changed_threshold,$(1)) --out $$(@D)/threshold \
+	    > $$(@D)/threshold.log)
 	touch $$@
 
 $(BUILD)/run/$$(VARIANT)/$(1).log: $(BUILD)/expect/$(1)/done $(BUILD)/$$(VARIANT)/$(3)/top_tb FORCE

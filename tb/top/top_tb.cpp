@@ -1,5 +1,6 @@
 #include "Vtop_tb.h"
 #include "flowmodel.h"
+#include "stats_check.h"
 #include "svdpi.h"
 #include "verilated.h"
 #if VM_COVERAGE
@@ -139,13 +140,13 @@ struct Abort {
 };
 
 const char* kIrqNames[] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost", "camera_returned",
-                           "capture_aborted",  "search_aborted",     "trigger_ignored"};
+                           "capture_aborted",  "search_aborted",     "trigger_ignored", "statistics_ready"};
 
 struct Scenario {
     std::string path, name, scene;
     int frames = 0;
     double start_us = 4000;
-    int spi = 1, control = 3, texture_threshold = 160, irq_enable = 0x7f, irq_arm_us = 1600;
+    int spi = 1, control = 3, texture_threshold = 160, irq_enable = 0xff, irq_arm_us = 1600;
     std::map<int, int> frame_lines;
     std::map<std::pair<int, int>, int> line_samples;
     std::set<std::pair<int, int>> pass_drops;
@@ -245,14 +246,14 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_required" || key == "irq_forbidden") {
                 for (size_t index = 1; index < word.size(); ++index) {
                     int bit = -1;
-                    for (int name = 0; name < 7; ++name)
+                    for (int name = 0; name < 8; ++name)
                         if (word[index] == kIrqNames[name])
                             bit = name;
                     if (bit < 0)
                         throw std::invalid_argument("unknown interrupt " + word[index]);
                     (key == "irq_required" ? scenario.irq_required : scenario.irq_forbidden) |= 1u << bit;
                 }
-            } else
+            } else if (!stats::scenario_key(word, config.active_lines))
                 throw std::invalid_argument("unknown key " + key);
         } catch (const std::exception& error) {
             failure(where + ": " + error.what());
@@ -620,6 +621,7 @@ void classify_frame(const Line& line)
     sink.last_frame_start = start_clock;
     sink.last_frame_time = start_time;
     sink.relaxed = false;
+    stats::frame_started(start_time, frame.first_active + config.active_lines * kLineTime, frame.locked, frame.camera);
 }
 
 int end_frame(bool complete, bool by_reset)
@@ -633,6 +635,7 @@ int end_frame(bool complete, bool by_reset)
     sink.ended.push_back({end_time, frame.locked, valid, complete, frame.camera});
 
     if (!frame.locked) {
+        stats::frame_ended(end_time, false, false, complete, -1, kMain);
         if (!complete && !frame.cuts_free_run && !by_reset)
             note(text("free-running frame cut after %d lines", frame.lines));
         return 1;
@@ -672,6 +675,7 @@ int end_frame(bool complete, bool by_reset)
     }
     if (chosen >= 0)
         camera[k].chosen_run = frame.options[chosen].run;
+    stats::frame_ended(end_time, true, valid, complete, k, chosen >= 0 ? camera[k].chosen_run : kMain);
 
     const Option& shown = chosen >= 0 ? frame.options[chosen] : frame.options[0];
     std::string summary = text("output for camera frame %d (number %d, %s in the %s run): %d lines, %d with data, "
@@ -964,6 +968,9 @@ int tb_open(const char* scenario_path, const char* sequence_path, const char* ex
         note("an alternative model run is accepted where the outcome depends on timing");
 
     camera.assign(scenario.frames, CameraFrame{});
+    if (!stats::open(dir, scenario.frames, runs[kAlternative].present,
+                     scenario.spi && (scenario.irq_enable & 0x80)))
+        return 1;
     return 0;
 }
 
@@ -1104,6 +1111,7 @@ int tb_soft_reset(int frame, int line, int* domains)
 
 void tb_note_reset(long long now, int domains)
 {
+    stats::reset(double(now), domains);
     if (domains & 0x10) {
         reset_release = double(now);
         sink.relaxed_from = double(now);
@@ -1291,10 +1299,11 @@ void tb_registers(long long start, int final_read, int status, int captured, int
 void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
 {
     ++irq_reads;
-    irq_seen |= unsigned(status) & 0x7f;
+    irq_seen |= unsigned(status) & 0xff;
+    stats::irq_read(double(now), unsigned(status), unsigned(enable), scenario.spi);
     std::string issue;
-    if (unsigned(status) & ~0x7fu)
-        issue = "bits above 6 set";
+    if (unsigned(status) & ~0xffu)
+        issue = "bits above 7 set";
     else if ((status & enable) != 0 && pin_after)
         issue = "HOST_IRQ_N high with an enabled bit set";
     else if ((status & enable) == 0 && !pin_before)
@@ -1478,11 +1487,11 @@ int tb_finish(long long now)
     // interrupts
     check(irq_faults == 0, text("HOST_IRQ_N agreed with IRQ_STATUS and IRQ_ENABLE in %d reads", irq_reads));
     std::string seen;
-    for (int bit = 0; bit < 7; ++bit)
+    for (int bit = 0; bit < 8; ++bit)
         if (irq_seen & (1u << bit))
             seen += std::string(seen.empty() ? "" : ", ") + kIrqNames[bit];
     std::string missing, unwanted;
-    for (int bit = 0; bit < 7; ++bit) {
+    for (int bit = 0; bit < 8; ++bit) {
         if ((scenario.irq_required & (1u << bit)) && !(irq_seen & (1u << bit)))
             missing += std::string(" ") + kIrqNames[bit];
         if ((scenario.irq_forbidden & (1u << bit)) && (irq_seen & (1u << bit)))
@@ -1527,6 +1536,8 @@ int tb_finish(long long now)
     }
     note(text("%d free-running frames, %zu output frames in all", sink.free_run_frames, sink.ended.size()));
 
+    stats::finish(scenario.spi);
+
     std::printf("scenario %s: %s (%d checks, %d failed, %.3f ms simulated)\n", scenario.name.c_str(),
                 failures ? "FAIL" : "PASS", checks, failures, in_ms(double(now)));
     std::fflush(stdout);
@@ -1534,6 +1545,10 @@ int tb_finish(long long now)
 }
 
 }  // extern "C"
+
+void stats::check(bool ok, const std::string& message) { ::check(ok, message); }
+
+void stats::note(const std::string& message) { ::note(message); }
 
 int main(int argc, char** argv)
 {

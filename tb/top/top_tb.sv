@@ -284,6 +284,8 @@ module top_tb;
       watch_sdram_ready(reset_time);
   endtask
 
+  `include "stats_host.svh"
+
   logic host_final = 1'b0, host_done = 1'b0;
   logic spi_enabled;
   always @(negedge HOST_IRQ_N)
@@ -329,6 +331,7 @@ module top_tb;
       tb_note($sformatf("IRQ_STATUS 0x%08h at power-up, cleared", value));
       spi_write(IRQ_STATUS, value);
       spi_write(IRQ_ENABLE, tb_setting("irq_enable"));
+      setup_statistics();
     end
 
     forever begin
@@ -337,13 +340,17 @@ module top_tb;
         tb_fault("miso idle", $sformatf("SPI_MISO high while SPI_CS_N is high at %0.3f us", $realtime / 1.0e6));
       if (resets.size() > 0)
         soft_reset(resets.pop_front());
+      else if (spi_enabled && statistics_action_due())
+        statistics_action();
       else if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
         service_irq();
       else if (spi_enabled && snapshot_due && $time >= snapshot_time) begin
         snapshot_due = 1'b0;
         read_snapshot(1'b0);
+        read_statistics(0);
       end else if (host_final) begin
         read_snapshot(1'b1);
+        read_statistics(1);
         service_irq();
         host_done = 1'b1;
         break;
@@ -384,6 +391,8 @@ module top_tb;
       tb_error($sformatf("the SDRAM model reported %0d timing or protocol violations", sdram_model_errors));
     if (sdram_pin_errors != 0)
       tb_error($sformatf("%0d setup or hold violations at the SDRAM pins", sdram_pin_errors));
+    if (tb_stats_setting("reset_n") != 0)
+      statistics_reset_n();
 
     void'(tb_finish($time));
     $finish;
