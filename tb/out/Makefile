@@ -6,7 +6,7 @@ BUILD ?= $(ROOT)/build/out-tb
 RTL_DIR ?= $(ROOT)/rtl/out
 VARIANT ?= rtl
 COMMON := $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/cdc_handshake.sv
-RTL_FILES = $(COMMON) $(RTL_DIR)/result_buffer.sv $(RTL_DIR)/video_out.sv $(RTL_DIR)/out_top.sv
+RTL_FILES = $(COMMON) $(RTL_DIR)/result_buffer.sv $(RTL_DIR)/video_out.sv $(RTL_DIR)/motion_stats.sv $(RTL_DIR)/out_top.sv
 
 # Short frames for most cases, the specification's numbers for one
 SHORT := ACTIVE_LINES=40 OUTPUT_DELAY=28350 FREE_RUN_PERIOD=93720
