@@ -61,7 +61,11 @@ module ctrl_top #(
   input  logic [31:0] out_triggers_ignored,
   input  logic [31:0] out_textured_count,
   output logic        out_enable,
-  output logic        out_camera_present
+  output logic        out_camera_present,
+  input  logic        out_stats_valid,
+  output logic        out_stats_ready,
+  input  logic [40:0] out_stats_word,
+  output logic [2:0]  out_stats_threshold
 );
 
   // RESETS
@@ -190,6 +194,9 @@ module ctrl_top #(
   logic [31:0] write_data, read_data;
   logic        control_enable, control_temporal;
   logic [12:0] texture_threshold;
+  logic [31:0] stats_read_data;
+  logic [2:0]  stats_threshold;
+  logic        stats_valid, stats_published, frame_ended;
 
   spi_slave spi (
     .clk(ctrl_clk), .rst(ctrl_rst),
@@ -212,7 +219,27 @@ module ctrl_top #(
     .triggers_ignored(triggers_ignored),
     .watchdog_abort(watchdog_abort), .watchdog_abort_cause(watchdog_abort_cause),
     .camera_lost_event(lost_event), .camera_returned_event(returned_event),
-    .search_aborted_event(search_aborted_event)
+    .search_aborted_event(search_aborted_event),
+    .stats_read_data(stats_read_data), .stats_valid(stats_valid), .stats_published(stats_published),
+    .frame_ended(frame_ended)
+  );
+
+  // MOTION STATISTICS
+  logic        stats_word_valid;
+  logic [40:0] stats_word;
+
+  cdc_handshake #(.WIDTH(41)) stats_handshake (
+    .src_clk(out_clk), .src_rst(out_rst), .src_valid(out_stats_valid), .src_ready(out_stats_ready),
+    .src_data(out_stats_word),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(stats_word_valid), .dst_ready(1'b1), .dst_data(stats_word)
+  );
+
+  stats_registers statistics (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .word_valid(stats_word_valid), .word_data(stats_word),
+    .address(address), .write_strobe(write_strobe), .write_data(write_data), .read_data(stats_read_data),
+    .frame_ended(frame_ended), .threshold(stats_threshold), .stats_valid(stats_valid),
+    .published_event(stats_published)
   );
 
   // CONFIGURATION TO CORE AND OUT
@@ -223,6 +250,11 @@ module ctrl_top #(
   snapshot_link #(.WIDTH(1), .RESET_VALUE(1'b1)) out_config_link (
     .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_word(control_enable),
     .dst_clk(out_clk), .dst_rst(out_por_rst), .dst_word(out_enable)
+  );
+
+  snapshot_link #(.WIDTH(3), .RESET_VALUE(3'd4)) out_stats_link (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_word(stats_threshold),
+    .dst_clk(out_clk), .dst_rst(out_por_rst), .dst_word(out_stats_threshold)
   );
 
   cdc_sync core_camera_sync (.clk(core_clk), .rst(core_por_rst), .d(camera_present), .q(core_camera_present));

@@ -44,7 +44,13 @@ module registers (
   input  logic [5:0]  watchdog_abort_cause,
   input  logic        camera_lost_event,
   input  logic        camera_returned_event,
-  input  logic        search_aborted_event
+  input  logic        search_aborted_event,
+
+  // MOTION STATISTICS WINDOW
+  input  logic [31:0] stats_read_data,
+  input  logic        stats_valid,
+  input  logic        stats_published,
+  output logic        frame_ended
 );
 
   localparam logic [6:0] ADDR_ID                = 7'h00;
@@ -78,6 +84,7 @@ module registers (
   localparam int IRQ_CAPTURE_ABORTED    = 4;
   localparam int IRQ_SEARCH_ABORTED     = 5;
   localparam int IRQ_TRIGGER_IGNORED    = 6;
+  localparam int IRQ_STATISTICS_READY   = 7;
 
   wire write_control   = write_strobe && address == ADDR_CONTROL;
   wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
@@ -129,7 +136,7 @@ module registers (
 
   // INTERRUPTS
   logic [31:0] valid_seen, invalid_seen, ignored_seen;
-  logic [6:0]  irq_status, irq_enable, irq_events;
+  logic [7:0]  irq_status, irq_enable, irq_events;
 
   always_comb begin
     irq_events                         = '0;
@@ -140,7 +147,10 @@ module registers (
     irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
     irq_events[IRQ_SEARCH_ABORTED]     = search_aborted_event;
     irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
+    irq_events[IRQ_STATISTICS_READY]   = stats_published;
   end
+
+  assign frame_ended = irq_events[IRQ_FRAME_VALID_SENT] || irq_events[IRQ_FRAME_INVALID_SENT];
 
   // A clear and a new event in the same cycle leave the bit set.
   always_ff @(posedge clk) begin
@@ -155,9 +165,9 @@ module registers (
       valid_seen   <= frames_valid;
       invalid_seen <= frames_invalid;
       ignored_seen <= triggers_ignored;
-      irq_status   <= (irq_status & ~(write_irq_clear ? write_data[6:0] : 7'd0)) | irq_events;
+      irq_status   <= (irq_status & ~(write_irq_clear ? write_data[7:0] : 8'd0)) | irq_events;
       if (write_enable)
-        irq_enable <= write_data[6:0];
+        irq_enable <= write_data[7:0];
       host_irq_n <= !(|(irq_status & irq_enable));
     end
   end
@@ -169,10 +179,10 @@ module registers (
       ADDR_ID:                read_data = DEVICE_ID;
       ADDR_VERSION:           read_data = DEVICE_VERSION;
       ADDR_CONTROL:           read_data = {30'd0, control_temporal, control_enable};
-      ADDR_STATUS:            read_data = {frame_number, 9'd0, pll_core_lock, pll_mem_lock, output_locked,
-                                           search_busy, cam_lock, camera_present, sdram_ready};
-      ADDR_IRQ_STATUS:        read_data = {25'd0, irq_status};
-      ADDR_IRQ_ENABLE:        read_data = {25'd0, irq_enable};
+      ADDR_STATUS:            read_data = {frame_number, 8'd0, stats_valid, pll_core_lock, pll_mem_lock,
+                                           output_locked, search_busy, cam_lock, camera_present, sdram_ready};
+      ADDR_IRQ_STATUS:        read_data = {24'd0, irq_status};
+      ADDR_IRQ_ENABLE:        read_data = {24'd0, irq_enable};
       ADDR_TEXTURE_THRESHOLD: read_data = {19'd0, texture_threshold};
       ADDR_FRAMES_CAPTURED:   read_data = frames_captured;
       ADDR_FRAMES_ABORTED:    read_data = frames_aborted;
@@ -185,7 +195,7 @@ module registers (
       ADDR_ABORT_CAUSE:       read_data = {26'd0, abort_cause};
       ADDR_TEXTURED_COUNT:    read_data = textured_count;
       ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
-      default:                read_data = '0;
+      default:                read_data = address[6:5] == 2'b01 ? stats_read_data : '0;
     endcase
   end
 

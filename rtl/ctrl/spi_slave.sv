@@ -37,7 +37,7 @@ module spi_slave (
 
   logic [5:0]  bit_count;
   logic [30:0] shift;
-  logic        reading, read_load;
+  logic        reading, read_start, read_load;
   logic [31:0] read_shift;
 
   wire [5:0] bit_next = bit_count + 6'd1;
@@ -47,6 +47,7 @@ module spi_slave (
       sclk_last    <= 1'b0;
       bit_count    <= '0;
       reading      <= 1'b0;
+      read_start   <= 1'b0;
       read_load    <= 1'b0;
       write_strobe <= 1'b0;
       spi_miso     <= 1'b0;
@@ -54,7 +55,11 @@ module spi_slave (
     end else begin
       sclk_last    <= sclk;
       write_strobe <= 1'b0;
-      read_load    <= 1'b0;
+      read_start   <= 1'b0;
+
+      // Read data is loaded two cycles after the address, because the statistics
+      // window comes from a block RAM with a registered output.
+      read_load    <= read_start;
 
       if (read_load)
         read_shift <= read_data;
@@ -73,7 +78,7 @@ module spi_slave (
           if (bit_next == 6'(COMMAND_BITS)) begin
             address   <= {shift[5:0], mosi};
             reading   <= shift[6];
-            read_load <= shift[6];
+            read_start <= shift[6];
           end
 
           if (bit_next == 6'(WRITE_BITS) && !reading) begin

@@ -24,6 +24,10 @@ module out_top #(
   input  logic             out_trigger_valid,
   input  logic [15:0]      out_trigger_frame,
   input  logic             out_enable,
+  input  logic [2:0]       out_stats_threshold,
+  output logic             out_stats_valid,
+  input  logic             out_stats_ready,
+  output logic [40:0]      out_stats_word,
 
   // FLOW VIDEO
   output logic [23:0]      flow_d,
@@ -52,6 +56,8 @@ module out_top #(
   logic [3:0]  read_slot;
   logic [8:0]  read_col;
   logic [17:0] read_entry;
+  logic        tap_valid, tap_frame_start, tap_valid_end, tap_other_end;
+  logic [15:0] tap_frame;
 
   result_buffer buffer (
     .core_clk, .core_rst, .core_start, .core_level, .core_frame,
@@ -74,7 +80,17 @@ module out_top #(
     .flow_d, .flow_hsync, .flow_vsync, .flow_de, .flow_frame_valid,
     .stat_frames_valid, .stat_frames_invalid, .stat_late_lines, .stat_textured_count,
     .stat_triggers_ignored, .stat_changed, .status_output_locked,
-    .irq_frame_valid_sent, .irq_frame_invalid_sent, .irq_trigger_ignored
+    .irq_frame_valid_sent, .irq_frame_invalid_sent, .irq_trigger_ignored,
+    .tap_valid, .tap_frame_start, .tap_valid_end, .tap_other_end, .tap_frame
+  );
+
+  // MOTION STATISTICS
+  motion_stats #(.ACTIVE_LINES(ACTIVE_LINES)) statistics (
+    .out_clk, .out_rst,
+    .frame_start(tap_frame_start), .frame_valid_end(tap_valid_end), .frame_other_end(tap_other_end),
+    .frame_number(tap_frame), .threshold(out_stats_threshold),
+    .entry_valid(tap_valid), .entry(read_entry),
+    .word_valid(out_stats_valid), .word_ready(out_stats_ready), .word_data(out_stats_word)
   );
 
 endmodule

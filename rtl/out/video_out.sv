@@ -41,7 +41,14 @@ module video_out #(
   output logic        status_output_locked,
   output logic        irq_frame_valid_sent,
   output logic        irq_frame_invalid_sent,
-  output logic        irq_trigger_ignored
+  output logic        irq_trigger_ignored,
+
+  // MOTION STATISTICS TAP
+  output logic        tap_valid,              // read_entry goes to FLOW_D at the next clock
+  output logic        tap_frame_start,        // locked frames only
+  output logic        tap_valid_end,
+  output logic        tap_other_end,
+  output logic [15:0] tap_frame
 );
 
   // LINE AND FRAME
@@ -332,5 +339,12 @@ module video_out #(
     else if (!out_rst && start_free)
       status_output_locked <= 1'b0;
   end
+
+  // MOTION STATISTICS TAP
+  assign tap_valid       = delayed[READ_LATENCY-1][4];
+  assign tap_frame_start = start_lock;
+  assign tap_valid_end   = valid_sent;
+  assign tap_other_end   = invalid_sent;
+  assign tap_frame       = active_frame;
 
 endmodule

@@ -265,6 +265,9 @@ module flow_top #(
   logic [31:0] out_frames_valid, out_frames_invalid, out_late_lines, out_textured_count, out_triggers_ignored;
   logic        out_stat_changed, out_output_locked;
   logic        irq_frame_valid_sent, irq_frame_invalid_sent, irq_trigger_ignored;
+  logic        out_stats_valid, out_stats_ready;
+  logic [40:0] out_stats_word;
+  logic [2:0]  out_stats_threshold;
 
   out_top #(
     .ACTIVE_LINES(ACTIVE_LINES), .OUTPUT_DELAY(OUTPUT_DELAY), .FREE_RUN_PERIOD(FREE_RUN_PERIOD), .PIN_STAGES(1)
@@ -275,6 +278,7 @@ module flow_top #(
     .core_res_entry(result_entry), .core_row_credit(row_credit),
     .out_clk, .out_rst, .out_stats_rst(out_por_rst),
     .out_trigger_valid, .out_trigger_frame, .out_enable,
+    .out_stats_threshold, .out_stats_valid, .out_stats_ready, .out_stats_word,
     .flow_d, .flow_hsync, .flow_vsync, .flow_de, .flow_frame_valid,
     .stat_frames_valid(out_frames_valid), .stat_frames_invalid(out_frames_invalid),
     .stat_late_lines(out_late_lines), .stat_textured_count(out_textured_count),
@@ -314,7 +318,8 @@ module flow_top #(
     .core_texture_threshold(texture_threshold), .core_camera_present(camera_present_core),
     .out_output_locked, .out_frames_valid, .out_frames_invalid, .out_late_lines, .out_triggers_ignored,
     .out_textured_count,
-    .out_enable, .out_camera_present
+    .out_enable, .out_camera_present,
+    .out_stats_valid, .out_stats_ready, .out_stats_word, .out_stats_threshold
   );
 
 endmodule

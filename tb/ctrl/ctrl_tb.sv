@@ -273,7 +273,7 @@ module ctrl_tb;
     write_register(TEXTURE_THRESHOLD, 32'd160);
     write_register(CONTROL, 32'h3);
     write_register(IRQ_ENABLE, 32'hFFFFFFFF);
-    expect_register(IRQ_ENABLE, 32'h7F, "IRQ_ENABLE 7 bits");
+    expect_register(IRQ_ENABLE, 32'hFF, "IRQ_ENABLE 8 bits");
     write_register(IRQ_ENABLE, 32'h0);
     foreach (read_only[index])
       write_register(read_only[index], 32'h5A5A5A5A);

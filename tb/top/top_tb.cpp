@@ -139,7 +139,7 @@ struct Abort {
 };
 
 const char* kIrqNames[] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost", "camera_returned",
-                           "capture_aborted",  "search_aborted",     "trigger_ignored"};
+                           "capture_aborted",  "search_aborted",     "trigger_ignored", "statistics_ready"};
 
 struct Scenario {
     std::string path, name, scene;
@@ -245,7 +245,7 @@ bool read_scenario(const std::string& path)
             } else if (key == "irq_required" || key == "irq_forbidden") {
                 for (size_t index = 1; index < word.size(); ++index) {
                     int bit = -1;
-                    for (int name = 0; name < 7; ++name)
+                    for (int name = 0; name < 8; ++name)
                         if (word[index] == kIrqNames[name])
                             bit = name;
                     if (bit < 0)
@@ -1291,10 +1291,10 @@ void tb_registers(long long start, int final_read, int status, int captured, int
 void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
 {
     ++irq_reads;
-    irq_seen |= unsigned(status) & 0x7f;
+    irq_seen |= unsigned(status) & 0xff;
     std::string issue;
-    if (unsigned(status) & ~0x7fu)
-        issue = "bits above 6 set";
+    if (unsigned(status) & ~0xffu)
+        issue = "bits above 7 set";
     else if ((status & enable) != 0 && pin_after)
         issue = "HOST_IRQ_N high with an enabled bit set";
     else if ((status & enable) == 0 && !pin_before)
@@ -1478,11 +1478,11 @@ int tb_finish(long long now)
     // interrupts
     check(irq_faults == 0, text("HOST_IRQ_N agreed with IRQ_STATUS and IRQ_ENABLE in %d reads", irq_reads));
     std::string seen;
-    for (int bit = 0; bit < 7; ++bit)
+    for (int bit = 0; bit < 8; ++bit)
         if (irq_seen & (1u << bit))
             seen += std::string(seen.empty() ? "" : ", ") + kIrqNames[bit];
     std::string missing, unwanted;
-    for (int bit = 0; bit < 7; ++bit) {
+    for (int bit = 0; bit < 8; ++bit) {
         if ((scenario.irq_required & (1u << bit)) && !(irq_seen & (1u << bit)))
             missing += std::string(" ") + kIrqNames[bit];
         if ((scenario.irq_forbidden & (1u << bit)) && (irq_seen & (1u << bit)))
