@@ -59,7 +59,7 @@ struct OutReset {
 struct Settings {
     int threshold = kResetThreshold;
     int change_frame = -1, change_line = 0, change_value = 0;
-    int across_frame = -1;
+    int across_frame = -1, gap_frame = -1, ctrl_reset_frame = -1;
     std::vector<OutReset> out_resets;
     bool reset_n = false;
 } settings;
@@ -131,28 +131,32 @@ struct End {
 
 struct Frame {
     double start = -1, end = -1;  // from the first active line
-    bool ended_valid = false, compared = false, shown = false, unsure = false;
+    bool ended_valid = false, compared = false, shown = false, unsure = false, dropped = false;
     int run = 0;
 };
 
 std::vector<Frame> frames;
-std::vector<End> ends;            // since the last release of RESET_N
-std::vector<double> out_resets;   // likewise
+std::vector<End> ends;
+std::vector<double> out_resets, ctrl_resets;
+double ctrl_epoch = 0;  // last ctrl reset, RESET_N included
 std::vector<std::pair<double, int>> control_writes;
 double threshold_change_time = -1;
 int irq_ready_reads = 0;
-int reads = 0, retries = 0, snapshots_compared = 0, action_faults = 0;
+int reads = 0, retries = 0, snapshots_compared = 0;
 bool change_due = false, change_done = false, across_done = false, across_checked = false;
+bool gap_done = false, gap_checked = false, ctrl_reset_done = false, ctrl_reset_checked = false;
 bool reset_n_checked = false;
+uint32_t tag_before_ctrl_reset = 0;
 std::array<uint32_t, kWords> words_read{};
 uint32_t words_seen = 0;
 
-// A valid frame may publish nothing when an out reset meets its pass.
+// A valid frame may publish nothing when a reset of out or ctrl meets its pass.
 bool unsure_publication(const End& end)
 {
-    for (double reset : out_resets)
-        if (reset >= end.time - 2 * kUs && reset <= end.time + 20 * kUs)
-            return true;
+    for (const auto* resets : {&out_resets, &ctrl_resets})
+        for (double reset : *resets)
+            if (reset >= end.time - 2 * kUs && reset <= end.time + 20 * kUs)
+                return true;
     return false;
 }
 
@@ -162,6 +166,8 @@ void mark_unsure()
         if (end.valid && unsure_publication(end))
             frames[size_t(end.camera)].unsure = true;
 }
+
+bool candidate(const End& end) { return end.valid && !frames[size_t(end.camera)].dropped; }
 
 // 0 the threshold before the change, 1 the changed one, 2 either
 int threshold_used(int camera)
@@ -223,6 +229,12 @@ bool scenario_key(const std::vector<std::string>& word, int active_lines)
     } else if (key == "stats_out_reset") {
         need(2);
         settings.out_resets.push_back({std::stoi(word[1]), std::stod(word[2]) * kUs});
+    } else if (key == "stats_status_gap") {
+        need(1);
+        settings.gap_frame = std::stoi(word[1]);
+    } else if (key == "stats_ctrl_reset") {
+        need(1);
+        settings.ctrl_reset_frame = std::stoi(word[1]);
     } else if (key == "stats_reset_n") {
         need(1);
         settings.reset_n = word[1] == "on";
@@ -235,7 +247,8 @@ bool open(const std::string& expect_dir, int frame_count, bool alternative, bool
 {
     frames.assign(size_t(frame_count), Frame{});
     host_serves_irq = irq_served;
-    bool frames_ok = settings.change_frame < frame_count && settings.across_frame < frame_count;
+    bool frames_ok = settings.change_frame < frame_count && settings.across_frame < frame_count &&
+                     settings.gap_frame < frame_count && settings.ctrl_reset_frame < frame_count;
     for (const OutReset& reset : settings.out_resets)
         frames_ok = frames_ok && reset.frame >= 0 && reset.frame < frame_count;
     if (!frames_ok) {
@@ -283,13 +296,14 @@ void frame_ended(double end, bool locked, bool valid, bool, int camera, int run)
     mark_unsure();
 }
 
+// 0x10 RESET_N, 0x20 ctrl alone (PLL B lost lock), 8 out
 void reset(double time, int domains)
 {
-    if (domains & 0x10) {
-        ends.clear();
-        out_resets.clear();
-        control_writes.assign(1, {time, kResetThreshold});
-        irq_ready_reads = 0;
+    if (domains & 0x30) {
+        ctrl_epoch = time;
+        ctrl_resets.push_back(time);
+        control_writes.push_back({time, kResetThreshold});
+        mark_unsure();
     }
     if (domains & 8) {
         out_resets.push_back(time);
@@ -318,8 +332,10 @@ void finish(bool spi)
             check(false, text("statistics: the model has no snapshot of camera frame %zu, which ended valid", k));
         else if (frame.compared)
             continue;
+        else if (frame.dropped)
+            note(text("statistics: the snapshot of camera frame %zu was dropped by the ctrl reset in its pass", k));
         else if (frame.unsure)
-            note(text("statistics: the snapshot of camera frame %zu was never shown, an out reset met its pass", k));
+            note(text("statistics: the snapshot of camera frame %zu was never shown, a reset met its pass", k));
         else if (!spi)
             note(text("statistics: the snapshot of camera frame %zu was not read, the host is silent", k));
         else
@@ -333,6 +349,12 @@ void finish(bool spi)
     for (const OutReset& reset : settings.out_resets)
         if (!reset.done)
             check(false, text("statistics: no out reset after the output of camera frame %d", reset.frame));
+    if (settings.gap_frame >= 0 && !gap_checked)
+        check(false, text("statistics: no STATUS read between the end of camera frame %d and its publication",
+                          settings.gap_frame));
+    if (settings.ctrl_reset_frame >= 0 && !ctrl_reset_checked)
+        check(false, text("statistics: no ctrl reset in the pass of camera frame %d, or no publication after it",
+                          settings.ctrl_reset_frame));
     if (settings.reset_n && !reset_n_checked)
         check(false, "statistics: no RESET_N between two reads of STATS_TAG");
     note(text("statistics: %d snapshots compared with the model in %d reads, %d retries, %d valid output frames",
@@ -361,7 +383,8 @@ void tb_stats_camera(int frame, int line)
         change_due = true;
 }
 
-// 1 read across a publication, 2 out reset, 3 STATS_CONTROL write, at the given time
+// 1 read across a publication, 2 out reset, 3 STATS_CONTROL write, 4 ctrl reset in the
+// pass, 5 STATUS read in the pass, each at the given time
 int tb_stats_action(long long now, long long* at, int* value)
 {
     const double time = double(now);
@@ -372,29 +395,40 @@ int tb_stats_action(long long now, long long* at, int* value)
         *value = settings.change_value;
         return 3;
     }
-    auto due = [&](double when) {
+    auto due = [&](int frame, double offset) {
+        if (frame < 0 || frames[size_t(frame)].end < 0)
+            return false;
+        const double when = frames[size_t(frame)].end + offset;
         if (time < when - kActionLead)
             return false;
-        if (when < time) {
-            ++action_faults;
-            check(false, text("statistics: directed action due at %.3f ms starts late at %.3f ms", in_ms(when),
+        if (when < time)
+            check(false, text("statistics: directed case due at %.3f ms starts late at %.3f ms", in_ms(when),
                               in_ms(time)));
-        }
         *at = (long long)std::max(when, time);
         return true;
     };
-    if (settings.across_frame >= 0 && !across_done && frames[size_t(settings.across_frame)].end > 0 &&
-        due(frames[size_t(settings.across_frame)].end - 150 * kUs)) {
+    if (!across_done && due(settings.across_frame, -150 * kUs)) {
         across_done = true;
         return 1;
     }
     for (OutReset& reset : settings.out_resets)
-        if (!reset.done && frames[size_t(reset.frame)].end > 0 &&
-            due(frames[size_t(reset.frame)].end + reset.offset - kWriteTime)) {
+        if (!reset.done && due(reset.frame, reset.offset - kWriteTime)) {
             reset.done = true;
             reset.time = double(*at);
             return 2;
         }
+    // The two cases in the pass wait for FRAME_VALID_SENT on HOST_IRQ_N, so they start
+    // ahead of the frame end.
+    if (!ctrl_reset_done && due(settings.ctrl_reset_frame, -200 * kUs)) {
+        ctrl_reset_done = true;
+        *value = int((frames[size_t(settings.ctrl_reset_frame)].end + 50 * kUs - double(*at)) / 1000);
+        return 4;
+    }
+    if (!gap_done && due(settings.gap_frame, -200 * kUs)) {
+        gap_done = true;
+        *value = int((frames[size_t(settings.gap_frame)].end + 50 * kUs - double(*at)) / 1000);
+        return 5;
+    }
     return 0;
 }
 
@@ -407,6 +441,38 @@ void tb_stats_control_written(long long now, int value)
     }
 }
 
+// STATUS read at once when HOST_IRQ_N falls for FRAME_VALID_SENT. The register is taken
+// about 2 us later, before the pass of at least 29 words has ended.
+void tb_stats_gap(long long fell, int status, int tag)
+{
+    gap_checked = true;
+    const Frame& frame = frames[size_t(settings.gap_frame)];
+    const double delay = double(fell) - frame.end;
+    const bool valid = (uint32_t(status) >> 7) & 1;
+    check(fell >= 0 && delay > -3 * kUs && delay < kPublishTime && !valid,
+          fell < 0 ? text("statistics: HOST_IRQ_N did not fall after the output of camera frame %d",
+                          settings.gap_frame)
+                   : text("statistics: STATUS read as HOST_IRQ_N fell %.2f us after the end of camera frame %d: "
+                          "STATS_VALID %d, STATS_TAG 0x%08x next",
+                          in_us(delay), settings.gap_frame, valid, uint32_t(tag)));
+}
+
+void tb_stats_ctrl_reset(long long fell, long long from, long long to, int tag)
+{
+    const Frame& frame = frames[size_t(settings.ctrl_reset_frame)];
+    if (fell < 0) {
+        check(false, text("statistics: HOST_IRQ_N did not fall after the output of camera frame %d, no ctrl reset",
+                          settings.ctrl_reset_frame));
+        return;
+    }
+    frames[size_t(settings.ctrl_reset_frame)].dropped = true;
+    tag_before_ctrl_reset = uint32_t(tag);
+    reset(double(from), 0x20);
+    note(text("ctrl reset from %.2f to %.2f us after the end of camera frame %d, HOST_IRQ_N fell at %.2f us",
+              in_us(double(from) - frame.end), in_us(double(to) - frame.end), settings.ctrl_reset_frame,
+              in_us(double(fell) - frame.end)));
+}
+
 void tb_stats_word(int index, int value)
 {
     if (index >= 0 && index < kWords) {
@@ -416,7 +482,7 @@ void tb_stats_word(int index, int value)
 }
 
 // mode 0 after an output frame, 1 at the end, 2 across a publication, 3 after power-up,
-// 4 after a RESET_N between two reads of STATS_TAG
+// 4 after a RESET_N between two reads of STATS_TAG, 5 after a ctrl reset
 void tb_stats_read(long long start, long long attempt_start, long long finish_time, int mode, int attempts,
                    int first_tag, int first_tag_again, int tag, int status, int control)
 {
@@ -433,24 +499,27 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
     if (uint32_t(first_tag) != uint32_t(first_tag_again) && attempts == 1)
         issues.push_back("the host took differing STATS_TAG reads as consistent");
 
-    // snapshot shown by the tag
-    auto sure = [&](const End& end) { return end.valid && end.time <= t0 - kPublishTime && !unsure_publication(end); };
+    // A frame publishes unless a reset met its pass. The count has only its power-up
+    // value, so it counts every publication since time zero.
+    auto sure = [&](const End& end) {
+        return candidate(end) && end.time <= t0 - kPublishTime && !frames[size_t(end.camera)].unsure;
+    };
     int shown = -1;
     if (tag == 0) {
         for (const End& end : ends)
-            if (sure(end))
+            if (sure(end) && end.time > ctrl_epoch)
                 issues.push_back(text("STATS_TAG is zero although camera frame %d ended valid at %.3f ms",
                                       end.camera, in_ms(end.time)));
         for (int word = 0; word < kWords; ++word)
             if (words_read[size_t(word)] != 0) {
-                issues.push_back(text("%s reads 0x%08x before any snapshot", word_name(word).c_str(),
+                issues.push_back(text("%s reads 0x%08x with STATS_TAG zero", word_name(word).c_str(),
                                       words_read[size_t(word)]));
                 break;
             }
     } else {
         for (int index = int(ends.size()) - 1; index >= 0 && shown < 0; --index) {
             const End& end = ends[size_t(index)];
-            if (end.valid && end.time <= t1 && snapshots[size_t(end.run)][size_t(end.camera)].present &&
+            if (candidate(end) && end.time <= t1 && snapshots[size_t(end.run)][size_t(end.camera)].present &&
                 snapshots[size_t(end.run)][size_t(end.camera)].number == number)
                 shown = index;
         }
@@ -460,10 +529,12 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
             const End& end = ends[size_t(shown)];
             Frame& frame = frames[size_t(end.camera)];
             shown_text = text("camera frame %d (number %u)", end.camera, number);
+            if (end.time < ctrl_epoch - 20 * kUs)
+                issues.push_back(text("a snapshot from before the ctrl reset at %.3f ms", in_ms(ctrl_epoch)));
             int low = 1, high = 1;
             for (int index = 0; index < int(ends.size()); ++index) {
                 const End& other = ends[size_t(index)];
-                if (!other.valid)
+                if (!candidate(other))
                     continue;
                 if (index < shown) {
                     low += sure(other);
@@ -502,10 +573,20 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
                 ++snapshots_compared;
             }
             frame.compared = true;
+
+            if (settings.ctrl_reset_frame >= 0 && ctrl_reset_done && end.time > ctrl_epoch && !ctrl_reset_checked) {
+                ctrl_reset_checked = true;
+                if (uint32_t(tag) == tag_before_ctrl_reset)
+                    issues.push_back(text("the first snapshot after the ctrl reset has the tag read before it, "
+                                          "0x%08x", tag_before_ctrl_reset));
+                else
+                    note(text("first snapshot after the ctrl reset: tag 0x%08x, before it 0x%08x", uint32_t(tag),
+                              tag_before_ctrl_reset));
+            }
         }
     }
 
-    // STATS_VALID follows the last output frame end, out reset or RESET_N before the read.
+    // STATS_VALID follows the last output frame end, out reset or ctrl reset before the read.
     double last_event = -1;
     bool expect_valid = false, either = false;
     for (int index = 0; index < int(ends.size()); ++index) {
@@ -517,14 +598,15 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
             expect_valid = index == shown;
         }
     }
-    for (double reset : out_resets) {
-        if (reset > t0 - 5 * kUs && reset <= t0 + kStatusDelay)
-            either = true;
-        if (reset <= t0 && reset > last_event) {
-            last_event = reset;
-            expect_valid = false;
+    for (const auto* resets : {&out_resets, &ctrl_resets})
+        for (double reset : *resets) {
+            if (reset > t0 - 5 * kUs && reset <= t0 + kStatusDelay)
+                either = true;
+            if (reset <= t0 && reset > last_event) {
+                last_event = reset;
+                expect_valid = false;
+            }
         }
-    }
     const bool stats_valid = (uint32_t(status) >> 7) & 1;
     if (!either && stats_valid != expect_valid)
         issues.push_back(text("STATUS.STATS_VALID %d, expected %d", stats_valid, expect_valid));
@@ -534,7 +616,7 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
         issues.push_back(text("STATS_CONTROL 0x%08x, expected 0x%08x", uint32_t(control), control_expected));
 
     // Every publication raises STATISTICS_READY once, and the host clears it.
-    if ((mode == 0 || mode == 1) && host_serves_irq && irq_ready_reads != int(count))
+    if ((mode == 0 || mode == 1) && host_serves_irq && irq_ready_reads != int(count) && tag != 0)
         issues.push_back(text("STATISTICS_READY seen in %d reads of IRQ_STATUS against %u publications",
                               irq_ready_reads, count));
 
@@ -562,10 +644,10 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
                       stats_valid));
         }
 
-    static const char* kModes[] = {"after the output frame", "at the end", "across a publication",
-                                   "after power-up", "after RESET_N"};
+    static const char* kModes[] = {"after the output frame", "at the end",    "across a publication",
+                                   "after power-up",         "after RESET_N", "after the ctrl reset"};
     std::string message = text("statistics %s at %.3f ms: tag 0x%08x, %s, STATS_VALID %d, %d attempt%s",
-                               kModes[std::clamp(mode, 0, 4)], in_ms(double(start)), uint32_t(tag),
+                               kModes[std::clamp(mode, 0, 5)], in_ms(double(start)), uint32_t(tag),
                                shown_text.c_str(), stats_valid, attempts, attempts == 1 ? "" : "s");
     for (const std::string& issue : issues)
         message += "; " + issue;
@@ -575,7 +657,7 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
 void tb_stats_reset_n(int before, int after)
 {
     reset_n_checked = true;
-    check(before != 0 && after == 0 && before != after,
+    check(before != 0 && after == 0,
           text("statistics: STATS_TAG reads 0x%08x before RESET_N and 0x%08x after it, so the host starts again",
                uint32_t(before), uint32_t(after)));
 }

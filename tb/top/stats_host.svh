@@ -15,6 +15,9 @@
                                              input int first_tag_again, input int tag, input int status,
                                              input int control);
   import "DPI-C" function void tb_stats_reset_n(input int tag_before, input int tag_after);
+  import "DPI-C" function void tb_stats_gap(input longint fell, input int status, input int tag);
+  import "DPI-C" function void tb_stats_ctrl_reset(input longint fell, input longint from, input longint to,
+                                                   input int tag);
 
   // The host rule of the interface document: STATS_TAG first and last, and the whole
   // window again when the two differ.
@@ -77,8 +80,68 @@
       1: read_statistics(2);
       2: soft_reset(8);
       3: write_stats_threshold(stats_action_value);
+      4: ctrl_reset_in_pass(longint'(stats_action_value) * 1000);
+      5: status_in_pass(longint'(stats_action_value) * 1000);
       default: ;
     endcase
+  endtask
+
+  // Time at which HOST_IRQ_N falls, polled in steps of 20 ns, or -1 after the limit
+  task automatic wait_irq_fall(input longint limit, output longint fell);
+    longint stop;
+    stop = $time + limit;
+    fell = -1;
+    if (!HOST_IRQ_N)
+      tb_error($sformatf("HOST_IRQ_N already low at %0.3f us, waiting for FRAME_VALID_SENT", $realtime / 1.0e6));
+    while ($time < stop && fell < 0)
+      if (!HOST_IRQ_N)
+        fell = $time;
+      else
+        #(20_000);
+  endtask
+
+  // STATUS is taken when the command byte has ended, about 2 us after the fall, while
+  // the pass of the frame is still sending.
+  task automatic status_in_pass(input longint limit);
+    bit [31:0] status, tag;
+    longint    fell;
+    wait_irq_fall(limit, fell);
+    status = '0;
+    tag    = '0;
+    if (fell >= 0) begin
+      spi_read(STATUS, status);
+      spi_read(STATS_TAG, tag);
+    end
+    tb_stats_gap(fell, status, tag);
+  endtask
+
+  // PLL B is made to lose lock for 1.5 us from 1 us after FRAME_VALID_SENT, which resets
+  // ctrl and core while the words of the snapshot cross. The PLL model never loses lock
+  // by itself, so its LOCK output is forced. After the camera has returned, the host
+  // writes the registers that ctrl lost.
+  task automatic ctrl_reset_in_pass(input longint limit);
+    bit [31:0] tag;
+    longint    fell, from;
+    spi_read(STATS_TAG, tag);
+    wait_irq_fall(limit, fell);
+    if (fell < 0) begin
+      tb_stats_ctrl_reset(fell, 0, 0, tag);
+      return;
+    end
+    #(1_000_000);
+    from = $time;
+    force dut.core_pll.LOCK = 1'b0;
+    #(1_500_000);
+    force dut.core_pll.LOCK = 1'b1;
+    release dut.core_pll.LOCK;
+    tb_stats_ctrl_reset(fell, from, $time, tag);
+    #(1_500_000_000);
+    spi_write(IRQ_ENABLE, irq_enable_shadow);
+    spi_write(CONTROL, tb_setting("control"));
+    spi_write(TEXTURE_THRESHOLD, tb_setting("texture_threshold"));
+    if (tb_stats_setting("threshold") != 4)
+      write_stats_threshold(tb_stats_setting("threshold"));
+    read_statistics(5);
   endtask
 
   // RESET_N between two reads of STATS_TAG, after every other check of the run. The sink
