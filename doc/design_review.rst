@@ -109,3 +109,45 @@ The plan was worked through with concrete cases before design, and again later. 
      - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted. The upper and coarse seed stores moved to block RAM, the vector unpacker reads by index, and the tile's local logic shares its census compares and seed clamp.
      - Pack step of the whole design in CI, full place and route
      - 68,874 cells (82%) and 193 block RAMs. Router2 does not converge at 90% or 81% (runs/pnr-3.md, runs/pnr-4.md). With each tile in a quadrant, router1 routes seed 1, and core_clk reaches 60.84 MHz against 90 (runs/pnr-5.md)
+   * - R17
+     - A ctrl reset (PLL B losing lock) starts and ends inside a snapshot pass. The handshake drops the word in flight (word 9), the out side goes on, and ctrl takes words 0 to 8 and 10 to 28 into the idle bank and swaps at word 28, so STATS_TAG, STATS_VALID and STATISTICS_READY show a snapshot whose count differs from the sum of its bins.
+     - Serious
+     - The ctrl receiver opens a block only with word 0 and takes only the next index. A gap, a "none" word or a ctrl reset drops the block, and only word 28 of an unbroken block publishes.
+     - Statistics testbench: a ctrl reset of 1 us and of 100 us, started while word 0, 1, 3, 4, 14, 27 or 28 is in flight and released inside the pass, publishes nothing, STATS_TAG and the window read zero, STATS_VALID is 0, and the next valid frame equals the model
+     - Receiver built (stats_registers). No committed testbench yet
+   * - R18
+     - The four-region growth had no real margin. The output unit base of 1,778 was packed TRELLIS_COMB while the growth was counted in LUT4 with a carry cell as two, the recounted growth was about 188 LUT4 (row edges about 56, pass about 46), and on the grouping of the customer's unit table (SPI registers, statistics, sequencer) the margin was 15 LUT4 at best.
+     - Serious
+     - Row edges kept in unused words 25 to 31 of the out statistics RAM and read through the idle read port in horizontal blanking (about 40 LUT4 less). Bases and growth stated in nextpnr's LUT4 from out-of-context packs of out_top and ctrl_top with the unit built, and the customer's grouping claimed. Regions stay in level-0 pixels.
+     - Out-of-context packs of out_top and ctrl_top, and of the region RTL against its base before it enters the design
+     - Bases measured: statistics unit 2,370 LUT4, growth estimated at 214 (9.0%, 23 LUT4 of margin). Region RTL not built
+   * - R19
+     - An out reset 20 to 63 ns after word 28 has left still lets ctrl take it, against the interface text that nothing is published.
+     - Minor
+     - Interface reworded: the snapshot is published if its last word crossed before the reset reached ctrl, otherwise not, and STATS_VALID is 0 after the reset in both cases.
+     - Statistics testbench: out resets just before and just after word 28 leaves
+     - Not yet covered
+   * - R20
+     - STATS_VALID reads 1 with the tag of the frame before, between FRAME_VALID_SENT and STATISTICS_READY (about 4 us).
+     - Minor
+     - ctrl clears STATS_VALID when its copy of FRAMES_VALID or FRAMES_INVALID changes and sets it at the publication.
+     - Top-level testbench: STATUS read between FRAME_VALID_SENT and STATISTICS_READY
+     - Built. Not yet covered
+   * - R21
+     - A read that spans RESET_N can see equal tags from two snapshots, because the first publication after every RESET_N has the tag 0x0001_0001 for frame 1.
+     - Minor
+     - The publication count has only its power-up value and skips 0, and STATS_TAG reads zero until the first publication after a ctrl reset, so equal nonzero tags hold across RESET_N.
+     - Top-level testbench: a tag read before RESET_N and after the next publication differ
+     - Built. Not yet covered
+   * - R22
+     - The four-region pass breaks the bound of 10 us from FRAME_VALID_SENT to publication, because 129 words through the crossing take about 18.4 us.
+     - Minor
+     - The interface document gives 40 us for the region version.
+     - Region RTL testbench measuring FRAME_VALID_SENT to STATISTICS_READY
+     - Region RTL not built
+   * - R23
+     - The note gave 5,600 clocks as the shortest time from a frame end to the next entry. A free-running frame cut in clock 0 of a line gives 4,203.
+     - Minor
+     - Corrected in the motion statistics note, and every pass budget is checked against 4,203 clocks.
+     - Output testbench: a free-running frame cut in clock 0 of a line, followed by a valid locked frame whose snapshot equals the model
+     - Not yet covered

@@ -116,7 +116,7 @@ Bits   Name             Meaning
 4      OUTPUT_LOCKED    The frame being sent (or last sent) is locked
 5      PLL_MEM_LOCK     PLL A locked
 6      PLL_CORE_LOCK    PLL B locked
-7      STATS_VALID      The statistics registers hold the snapshot of the last output frame that ended
+7      STATS_VALID      The statistics registers hold the snapshot of the last output frame that ended, see below
 31:16  FRAME_NUMBER     Number of the last trigger
 =====  ===============  ===============================================
 
@@ -157,22 +157,27 @@ Address  Name                Access  Reset        Content
 0x3F     (reserved)                               Reads zero
 =======  ==================  ======  ===========  ===========================================================
 
-The publication count is 0 after RESET_N, rises by one with every snapshot and wraps at 16 bits. A snapshot is published in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of its frame. In that cycle STATS_TAG and the read-only registers of the window change, and STATUS.STATS_VALID and IRQ_STATUS.STATISTICS_READY are set. Until the first snapshot after RESET_N the read-only registers read zero.
+A snapshot is published in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of its frame. In that cycle STATS_TAG and the read-only registers of the window change, and STATUS.STATS_VALID and IRQ_STATUS.STATISTICS_READY are set. The four-region version of the specification (Motion statistics) will publish less than 40 us after FRAME_VALID_SENT, because its pass sends 129 words (18.4 us) while it sums 48 words for each bin.
+
+STATUS.STATS_VALID is cleared in the ctrl cycle that raises FRAME_VALID_SENT or FRAME_INVALID_SENT, so it reads 0 from the end of every output frame until that frame's snapshot is published. It is also cleared less than 1 us after an out reset ends, and by every ctrl reset.
+
+The publication count has only its power-up value. RESET_N does not clear it, it rises by one with every snapshot, and after 65535 it continues at 1, so a published tag is never zero. After a ctrl reset (RESET_N, or PLL B losing lock) STATS_TAG and the read-only registers read zero until the next snapshot, and a tag of zero means that no snapshot is held.
 
 A host reads a consistent snapshot as follows.
 
-1. Read STATS_TAG.
+1. Read STATS_TAG. If it is zero, no snapshot is held, and the host waits for STATISTICS_READY.
 2. Read the registers it needs, in any order.
 3. Read STATS_TAG again. If it differs from the first read, a snapshot was published in between, and the host starts again at step 1.
 
-Every snapshot changes the publication count, so two equal tag reads enclose reads of one snapshot only, unless 65,536 snapshots (36 minutes) pass between them. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots at the nominal rate, so a read started at STATISTICS_READY does not have to be repeated.
+Every snapshot changes the publication count, and a ctrl reset makes the tag read zero until the next snapshot, so two equal nonzero tag reads enclose reads of one snapshot only, also across RESET_N, unless 65,535 snapshots (36 minutes) pass between them. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots at the nominal rate, so a read started at STATISTICS_READY does not have to be repeated.
 
 Outcomes where requests meet:
 
 - STATS_CONTROL written while a frame runs. The output takes the threshold at each locked frame start, so a write affects the next frame and never part of one.
 - A snapshot published during a single register read. The read returns the word of the old or of the new snapshot, never a mix.
 - STATISTICS_READY cleared in the ctrl cycle of a new snapshot. The set wins, as for every IRQ bit.
-- An out reset while a snapshot is on its way to ctrl. Nothing is published, the registers keep the snapshot before, and STATS_VALID falls.
+- An out reset while a snapshot is on its way to ctrl. The snapshot is published if its last word crossed before the reset reached ctrl, otherwise nothing is published and the registers keep the snapshot before. In both cases STATS_VALID is 0 less than 1 us after the out reset ends.
+- A ctrl reset while a snapshot is on its way to ctrl, wherever it starts and ends. Nothing is published. STATS_TAG and the window read zero and STATS_VALID is 0 until the next valid frame publishes its own snapshot.
 
 Concurrent requests
 -------------------

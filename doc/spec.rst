@@ -255,60 +255,44 @@ Publication
 A frame publishes its snapshot when it is a locked frame whose FLOW_FRAME_VALID is still high at the end of its last active line, exactly the frames that FRAMES_VALID counts. Every line of such a frame is valid, so the snapshot covers all of its entries. Its frame number is the number that the frame's trigger carried.
 
 - A locked frame that turns invalid, a free-running frame, a frame whose trigger was ignored and a frame cut by an out reset publish nothing. The snapshot published last stays readable with its own frame number.
-- STATUS.STATS_VALID is set with each publication and cleared when an output frame ends without one, when the out domain leaves a reset and by RESET_N. It is 1 exactly when the statistics registers hold the snapshot of the last output frame that ended.
 - An out reset in the middle of a frame discards what the frame had counted. Counting starts again with the next locked frame.
-- Until the first publication after RESET_N, STATS_TAG and the snapshot registers read zero.
+- The snapshot crosses from out to ctrl as 29 numbered words: the frame number (index 0), the count (1), the two sums (2 and 3) and the bins (4 to 28). ctrl publishes only a block that starts with word 0 and continues with every index in order up to 28. A block with a missing index, or one broken by a "none" word from out or by a ctrl reset, is dropped, and so are the words after the break up to the next word 0. A ctrl reset during the transfer therefore never publishes, wherever it starts and ends.
+- STATUS.STATS_VALID is set by a publication. It is cleared when an output frame ends (the ctrl copy of FRAMES_VALID or FRAMES_INVALID changes), when the out domain leaves a reset and by a ctrl reset. It is 1 exactly when the statistics registers hold the snapshot of the last output frame that ended, so it reads 0 between the end of a valid frame and its publication.
+- After a ctrl reset (RESET_N, or PLL B losing lock) the statistics registers read zero until the next publication.
 
 The reference model gives the snapshot of every valid frame (``flowmodel run`` writes ``stats_TTTT.txt``, with the threshold set by ``--stats-threshold``).
 
 Size and the four-region version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SoC will later ask for four programmable regions, each a rectangle in level-0 pixels with its own histogram. That change must grow the statistics and output units by less than a tenth each. The customer's unit list has no statistics unit of its own. It keeps the statistics with the SPI registers and the sequencer, and our resource table keeps them with the result row buffers and video timing, so we count the out-domain part of the statistics in the output unit and the ctrl-domain part in the register unit. The structure that keeps the growth small is set now (motion statistics note).
+The SoC will later ask for four programmable regions, each a rectangle in level-0 pixels with its own histogram. That change must grow the statistics and output units by less than a tenth each. The structure that keeps the growth small is set now (motion statistics note).
 
 - The histogram memory is a block RAM addressed by region mask and bin. An entry makes exactly one read-modify-write, at its bin and at the 4-bit mask of the regions that contain it, however the regions overlap. The whole-frame unit uses mask 0 only.
 - After the frame, one pass adds the mask words into the histograms of the whole frame and of each region, sends them to ctrl and clears the memory. The whole-frame pass sends the bins unchanged.
+- The row edges of the regions are kept in words 25 to 31 of the out statistics RAM, which no bin uses. They are read in horizontal blanking through the read port of the read-modify-write, which is idle then, so the row test needs one comparator and no edge registers.
 - The ctrl copy is a block RAM with room for five histograms in each of its two banks and for the region bounds.
 
-The figures below are estimates from the parts of each unit, counting a carry cell as two LUT4. A 20-bit carry chain is 20 LUT4, an 11-bit equality 8 LUT4 and a 32-bit multiplexer of n inputs about 16n LUT4.
+Every size below is in one unit, the LUT4 count that nextpnr gives after packing ("Total LUT4s"), in which a carry cell counts as two. The bases are out-of-context packs of out_top and ctrl_top with the whole-frame unit (synth/ooc/out_top.sh and ctrl_top.sh) and standalone syntheses of motion_stats and core_sequencer. The growth is estimated from its parts in the same unit: a 20-bit carry chain is 20 LUT4, an 11-bit equality 8 LUT4 and a 32-bit multiplexer of n inputs about 16n LUT4.
 
-==================================================================  =====  ====
-Whole-frame unit, out domain                                        LUT4   FF
-==================================================================  =====  ====
-Entry register and threshold compare                                4      22
-abs(vx) and abs(vy)                                                 16     0
-Sector compares and max(ax, ay)                                     36     0
-Class, bin and stage register                                       12     21
-Read-modify-write: 20-bit increment, forwarding, write data         44     52
-Count and sums (20, 28 and 27 bits)                                 76     75
-Pass: word counter, clear and word select                           70     24
-Crossing to ctrl (41-bit handshake) and threshold copy              8      58
-Total                                                               266    252
-==================================================================  =====  ====
+==================================================================  =====  ====  =========
+Whole-frame unit as built                                           LUT4   FF    Block RAM
+==================================================================  =====  ====  =========
+motion_stats (out)                                                  415    221   1
+stats_registers (ctrl)                                              100    60    1
+==================================================================  =====  ====  =========
 
-==================================================================  =====  ====
-Whole-frame unit, ctrl domain                                       LUT4   FF
-==================================================================  =====  ====
-STATS_CONTROL and its link to out                                   6      8
-Receiver: frame number, tag, sequence count, bank and flags         24     70
-RAM addresses                                                       6      0
-Read multiplexer of the window                                      40     0
-STATUS and IRQ bits, one-cycle later SPI load                       4      3
-Total                                                               80     81
-==================================================================  =====  ====
-
-The whole-frame unit therefore takes about 346 LUT4, 333 flip-flops and two block RAMs (one per domain), which brings the design to 195 of 208 block RAMs.
+The crossing adds 66 flip-flops in ctrl_top (41-bit handshake and 3-bit threshold link), and the design then holds 195 of 208 block RAMs.
 
 ==================================================================  =====  ====
 Four-region additions, out domain                                   LUT4   FF
 ==================================================================  =====  ====
 Column counter                                                      12     11
 Column edge compares (8 x 11 bits) and region flags                 68     4
-Row edge compares (one comparator over the 8 edges in blanking)     48     7
+Row test: one 10-bit compare on the RAM output and a word counter   16     7
 Region mask, 4 more address bits and their forwarding compare       8      12
-Region bounds received from ctrl                                    4      168
-Pass: mask and region counters, accumulator into the RMW adder      40     27
-Total                                                               180    229
+Bounds from ctrl: column edges in flip-flops, row edges to the RAM  16     88
+Pass: mask and region counters, accumulator into the RMW adder      46     27
+Total                                                               166    149
 ==================================================================  =====  ====
 
 ==================================================================  =====  ====
@@ -320,16 +304,18 @@ Bounds link to out, one region at a time                            8      46
 Total                                                               48     49
 ==================================================================  =====  ====
 
-Neither block RAM grows. The out RAM then holds 16 masks by 32 bins of 20 bits (all 512 words), and the ctrl RAM two banks of five 32-word pages and the bounds.
+Neither block RAM grows. The out RAM then holds 16 masks by 32 words of 20 bits (all 512 words), and the ctrl RAM two banks of five 32-word pages and the bounds.
 
-=====================================================  ==========  ======  ======
-Unit                                                   Base LUT4   Growth  Share
-=====================================================  ==========  ======  ======
-Output unit (1,778 measured, runs/pnr-1.md) with 266   2,044       180     8.8%
-Register unit (1,294 measured, runs/pnr-1.md) with 80  1,374       48      3.5%
-=====================================================  ==========  ======  ======
+We claim the grouping of the customer's unit table. The statistics unit is its row "SPI registers, statistics, sequencer", so it holds ctrl_top, motion_stats and core_sequencer, and the output unit is the flow output and video timing, which is out_top without motion_stats. All region logic is statistics logic in either domain, so the statistics unit takes the whole growth and the output unit none.
 
-Both stay below a tenth. The output unit's margin is about 24 LUT4, which is within the error of such an estimate, and its measured base dates from an earlier netlist. If the RTL comes out larger, region edges on an 8-pixel grid cut the edge compares to 8 bits and save about 30 LUT4. Measured against the output unit without the statistics (1,778), the growth would be 10.1%.
+==========================================================================  =====  ======  =====
+Unit                                                                        Base   Growth  Share
+==========================================================================  =====  ======  =====
+Statistics unit (ctrl_top 1,485, motion_stats 415, core_sequencer 470)      2,370  214     9.0%
+Output unit (out_top 2,038 without motion_stats)                            1,623  0       0%
+==========================================================================  =====  ======  =====
+
+The statistics unit keeps 23 LUT4 below a tenth, which is within the error of the estimate, so the region RTL must be packed out of context against 2,370 before it is taken into the design. Our own resource table counts the out part with the output unit and the ctrl part with the register unit. In that grouping the shares are 166 of 2,038 (8.1%) and 48 of 1,485 (3.2%).
 
 Clocks
 ------
@@ -361,6 +347,8 @@ core                out         Result rows, completed-row count per tile       
 out                 core        Consumed-row count per tile                                 Gray count
 ctrl                all         Configuration at frame boundaries, soft reset pulses        Handshake
 all                 ctrl        Status and statistics snapshots                             Handshake
+out                 ctrl        Motion statistics words (41 bits)                           Handshake
+ctrl                out         STATS_CONTROL threshold (3 bits)                            Handshake
 ctrl                core, out   Camera lost and camera returned                             Synchronizer
 mem                 cam         SDRAM initialization done, mem reset seen                   Synchronizer
 cam                 ctrl        Heartbeat                                                   Synchronizer
