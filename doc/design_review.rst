@@ -113,7 +113,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - A ctrl reset (PLL B losing lock) starts and ends inside a snapshot pass. The handshake drops the word in flight (word 9), the out side goes on, and ctrl takes words 0 to 8 and 10 to 28 into the idle bank and swaps at word 28, so STATS_TAG, STATS_VALID and STATISTICS_READY show a snapshot whose count differs from the sum of its bins.
      - Serious
      - The ctrl receiver opens a block only with word 0 and takes only the next index. A gap, a "none" word or a ctrl reset drops the block, and only word 28 of an unbroken block publishes.
-     - Statistics testbench: a ctrl reset of 1 us and of 100 us, started while word 0, 1, 3, 4, 14, 27 or 28 is in flight and released inside the pass, publishes nothing, STATS_TAG and the window read zero, STATS_VALID is 0, and the next valid frame equals the model
+     - Statistics testbench: a ctrl reset of 1 us and of 100 us, started while word 0, 1, 3, 4, 14, 27 or 28 is in flight and released inside the pass, publishes nothing, STATS_TAG and the window read zero, STATS_VALID is 0, and the next valid frame equals the model. Top-level stats_ctrl: PLL B loses lock for 1.5 us inside the pass of a frame, with the same expectations on the pins
      - Receiver built (stats_registers). No committed testbench yet
    * - R18
      - The four-region growth had no real margin. The output unit base of 1,778 was packed TRELLIS_COMB while the growth was counted in LUT4 with a carry cell as two, the recounted growth was about 188 LUT4 (row edges about 56, pass about 46), and on the grouping of the customer's unit table (SPI registers, statistics, sequencer) the margin was 15 LUT4 at best.
@@ -125,19 +125,19 @@ The plan was worked through with concrete cases before design, and again later. 
      - An out reset 20 to 63 ns after word 28 has left still lets ctrl take it, against the interface text that nothing is published.
      - Minor
      - Interface reworded: the snapshot is published if its last word crossed before the reset reached ctrl, otherwise not, and STATS_VALID is 0 after the reset in both cases.
-     - Statistics testbench: out resets just before and just after word 28 leaves
+     - Statistics testbench: out resets just before and just after word 28 leaves. Top-level stats: an out reset 30 us after a frame, after word 28, publishes it and leaves STATS_VALID 0
      - Not yet covered
    * - R20
      - STATS_VALID reads 1 with the tag of the frame before, between FRAME_VALID_SENT and STATISTICS_READY (about 4 us).
      - Minor
      - ctrl clears STATS_VALID when its copy of FRAMES_VALID or FRAMES_INVALID changes and sets it at the publication.
-     - Top-level testbench: STATUS read between FRAME_VALID_SENT and STATISTICS_READY
+     - Top-level stats: STATUS read as HOST_IRQ_N falls for FRAME_VALID_SENT, taken inside the pass, reads STATS_VALID 0. Every top-level scenario checks STATS_VALID after each frame
      - Built. Not yet covered
    * - R21
      - A read that spans RESET_N can see equal tags from two snapshots, because the first publication after every RESET_N has the tag 0x0001_0001 for frame 1.
      - Minor
      - The publication count has only its power-up value and skips 0, and STATS_TAG reads zero until the first publication after a ctrl reset, so equal nonzero tags hold across RESET_N.
-     - Top-level testbench: a tag read before RESET_N and after the next publication differ
+     - Top-level stats: STATS_TAG reads zero after RESET_N. Top-level stats_ctrl: a tag read before a ctrl reset by PLL B and after the next publication differ. A publication after RESET_N is not run
      - Built. Not yet covered
    * - R22
      - The four-region pass breaks the bound of 10 us from FRAME_VALID_SENT to publication, because 129 words through the crossing take about 18.4 us.

@@ -91,29 +91,30 @@ Each scenario is a separate run with short frames and its own sequence of the st
 | mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
 | capture_faults | 7 | A 63-line frame, CAM_PASS low in an active line and a 1279-sample line in three frames in a row | Capture aborts, ABORT_CAUSE |
-| stats | 7 | A read across a publication, STATS_CONTROL changed during a frame, an out reset after a frame and RESET_N after the last frame, see below | Motion statistics |
+| stats | 6 | A read across a publication, STATS_CONTROL changed during a frame, an out reset after a frame, STATUS read inside a pass and RESET_N after the last frame, see below | Motion statistics |
+| stats_ctrl | 6 | PLL B loses lock inside the pass of frame 2 | Motion statistics after a ctrl reset |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 
 Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so the first-cycle accesses of R4 and R5 are covered here only by the camera, whose samples keep arriving through the reset. After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
 
 ## Motion statistics
 
-The host reads the statistics window after every output frame, following the rule of the interface document. It reads STATS_TAG, STATUS, STATS_CONTROL, the 28 registers from STATS_COUNT to STATS_BIN_24 and STATS_TAG again, and starts again when the two tag reads differ, up to four attempts. The read is placed after the register snapshot, about 0.3 ms after the frame ends. The Makefile runs the model with `--stats-threshold`, and `stats_check.cpp` compares each read with the model's `stats_TTTT.txt` and with the frames that the sink has seen end. The host side is in `stats_host.svh`.
+The host reads the statistics window after every output frame, following the rule of the interface document. It reads STATS_TAG, STATUS, STATS_CONTROL, the 28 registers from STATS_COUNT to STATS_BIN_24 and STATS_TAG again, and starts again when the two tag reads differ, up to four attempts. The read follows the register snapshot, about 0.3 ms after the frame ends. The Makefile runs the model with `--stats-threshold`, and `stats_check.cpp` compares each read with the model's `stats_TTTT.txt` and with the frames that the sink has seen end. The host side is in `stats_host.svh`.
 
 | Check | Rule |
 | --- | --- |
-| Tag | Zero until the first publication after RESET_N. Otherwise the frame number of a valid locked frame and the count of valid frames up to it. No frame that ended valid at least 10 us before the read may be left unpublished |
+| Tag | Zero after power-up and after a ctrl reset until the next publication. Otherwise the frame number of a valid locked frame and a publication count equal to the number of valid frames up to it since power-up, which RESET_N does not clear. No frame that ended valid at least 10 us before the read may be left unpublished |
 | Window | STATS_COUNT, the sums (sign-extended from 28 and 27 bits) and the 25 bins equal to the model's snapshot of the frame that the tag names, all zero while the tag is zero |
-| Threshold | A frame is compared at the threshold written before its start. Frames that start within 5 us of the write may match either run |
-| STATS_VALID | Set when the last frame end before the read published, clear after any other frame end, an out reset or RESET_N. Not checked within 10 us of one of them |
-| STATS_CONTROL | The value written last, 4 after reset |
-| STATISTICS_READY | Seen in exactly as many IRQ_STATUS reads as there were publications. IRQ_ENABLE is 0xFF in every scenario, so HOST_IRQ_N is checked against it by the interrupt check |
+| Threshold | A frame is compared at the threshold written before its start. A frame that starts within 5 us of the write may match either run |
+| STATS_VALID | Set when the last frame end before the read published, clear after any other frame end, an out reset or a ctrl reset. Not checked within 10 us of one of them |
+| STATS_CONTROL | The value written last, 4 after a ctrl reset |
+| STATISTICS_READY | Seen in exactly as many IRQ_STATUS reads as there were publications. IRQ_ENABLE is 0xFF in every scenario, so the interrupt check also holds HOST_IRQ_N to it |
 | Every frame | The snapshot of every valid output frame must be shown by a read and must exist in the model's output. With `spi off` only the final read is made, and the frames before it are listed as not read |
 | Reserved | 0x3E and 0x3F read zero after power-up |
 
-A valid frame that an out reset follows within 20 us may publish or not, and the log says which. The log of every scenario ends with the number of snapshots compared.
+A valid frame that an out reset or a ctrl reset follows within 20 us may publish or not, and the log says which. The log of every scenario ends with the number of snapshots compared.
 
-The scenario `stats` runs the translate scene, whose last frame has no motion. At threshold 2 the model puts 92,021 of its 92,023 counted vectors in bin 0 and one each in bins 4 and 5, so the frame checks the zero class and the sums near zero. Its keys are:
+The directed cases are set by these scenario keys.
 
 | Key | Values | Case |
 | --- | --- | --- |
@@ -121,11 +122,19 @@ The scenario `stats` runs the translate scene, whose last frame has no motion. A
 | `stats_threshold_change` | frame line C | STATS_CONTROL written with C at that camera line. A second model run at C gives the frames that start later |
 | `stats_read_across` | frame | A read starts 150 us before the end of that frame's output, so the snapshot is published between its two tag reads. The first attempt must see two different tags and the second the new snapshot |
 | `stats_out_reset` | frame us | An out reset whose SPI write ends that long after the end of the frame's last line |
-| `stats_reset_n` | on | After every other check, RESET_N is low for 2 us between two reads of STATS_TAG. The second read must be zero, and the window is then read and must be zero with STATS_VALID low |
+| `stats_status_gap` | frame | STATUS read at once when HOST_IRQ_N falls for FRAME_VALID_SENT of that frame. The register is taken about 2 us later, inside the pass, and STATS_VALID must be 0 |
+| `stats_ctrl_reset` | frame | PLL B loses lock for 1.5 us from 1 us after HOST_IRQ_N falls for FRAME_VALID_SENT of that frame. Nothing may be published until the next valid frame, whose tag must differ from the tag read before the reset |
+| `stats_reset_n` | on | After every other check, RESET_N is low for 2 us between two reads of STATS_TAG. The second read must be zero, and the window must then read zero with STATS_VALID low |
 
-In `stats` the threshold goes from 4 to 2 in the middle of the output of frame 3, so frame 3 is counted at 4 and frames 4 to 6 at 2. The out reset lands 30 us after the output of frame 4, when its snapshot has been sent, so frame 4 is published and STATS_VALID is low until frame 5. An out reset in the middle of a frame is covered by `soft_out`, where frame 2 publishes nothing and frame 3 publishes its own counts.
+The PLL model never loses lock by itself, so `stats_ctrl_reset` forces its LOCK output low. As on the board, this resets ctrl and core. The watchdog then starts again with the camera absent, so the capture in progress is aborted. The host waits 1.5 ms for the camera to return and writes IRQ_ENABLE, CONTROL, TEXTURE_THRESHOLD and STATS_CONTROL again.
 
-Two cases are not covered here. An out reset during the pass cannot be placed, because the sink takes a line that ends within 2 us of an out reset as cut, and the last line of a frame is only closed at the FLOW_HSYNC of the next line, 27 us after it ends. The pass is over by then. A reset of ctrl alone needs PLL B to lose lock, which the PLL model does not do.
+| Scenario | Frames | Cases |
+| --- | --- | --- |
+| stats | 6, translate | Read across the first publication (frame 1). STATS_CONTROL from 4 to 2 in the middle of the output of frame 2, so frame 2 is counted at 4 and frames 3 to 5 at 2. Out reset 30 us after the output of frame 3, after its last word, so frame 3 is published and STATS_VALID is low until frame 4. STATUS inside the pass of frame 5. Frame 5 has no motion, and the model puts 91,814 of its 91,815 counted vectors in bin 0 and one in bin 1. RESET_N after the last frame |
+| stats_ctrl | 6, objects | ctrl reset in the pass of frame 2. Frame 3 is not captured, frame 4 is not searched and frame 5 publishes with the next publication count |
+| soft_out | 6, translate | Out reset in the middle of the output of frame 2, which publishes nothing. Frame 3 publishes its own counts |
+
+An out reset inside the pass is not covered. The sink takes a line that ends within 2 us of an out reset as cut, and it closes the last line of a frame only at the FLOW_HSYNC of the next line, 27 us after the frame ends, so the earliest out reset that leaves the frame valid for the other checks comes after the pass. A publication after RESET_N is not covered either, because the camera sends its frames only once.
 
 ## Running
 
