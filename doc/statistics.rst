@@ -146,7 +146,7 @@ DP16KD                     20           21           0           1
 
 The out_clk critical path is still the row count logic of the result buffer (9.7 ns). The new ctrl_clk critical path runs from the window RAM output through the register read multiplexer into the SPI shift register (7.9 ns against 20 ns). ctrl_top lost 132 LUT4 although it gained the receiver, because yosys maps the register read multiplexer with fewer wide multiplexers once the window takes every address from 0x20 up. Standalone syntheses give motion_stats 415 LUT4, 221 flip-flops and one DP16KD, and stats_registers 100 LUT4, 60 flip-flops and one DP16KD, against 266 and 80 LUT4 in the plan. The out part is larger mainly in its carry chains (75 carry cells) and in the 32-bit word select of the pass.
 
-The out-of-context run of out_top fixes only the 20 result buffer RAMs to one row (synth/ooc/out_top.py) and leaves the statistics RAM to the placer.
+The out-of-context run of out_top fixes only the 20 result buffer RAMs to one row (synth/ooc/out_top.py) and leaves the statistics RAM to the placer. The whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB (82%), and it was not placed or routed with the unit (runs/stats-1.md).
 
 Verification
 ------------
@@ -167,4 +167,4 @@ stats_text_format                      The stats_TTTT.txt lines read back as the
 
 Each test was seen to fail on the model with one planted fault at a time (zero motion put in bin 24, a 27-bit x sum, a 2:1 limit taken as horizontal, a strict threshold compare, vectors with vx = 0 left out of the count, a snapshot published by an aborted search, sum_x written in place of sum_y) and to pass again once the fault was removed.
 
-The RTL passes lint and the output and control testbenches, none of which reads the statistics window yet. The testbench of the unit itself is still to come. It should drive runs of one bin, bins alternating every clock, a counted entry between two uncounted ones, frames that end invalid, a free-running frame cut in clock 0 of a line before a valid frame, out resets during a frame, during the pass and in its first cycle after release, and the ctrl resets of the design review. The top-level testbench should read the window after each STATISTICS_READY, compare it with the model's stats_TTTT.txt of that frame, and check STATS_VALID between FRAME_VALID_SENT and STATISTICS_READY, after invalid frames and after resets.
+The RTL passes lint, the output testbench (18 checks), the control testbench (164 checks), the ten short top-level scenarios and the planted faults of tests/mutants.tsv. None of these reads the statistics window, although the top-level scenarios see STATUS.STATS_VALID and STATISTICS_READY set after valid frames. The testbench of the unit itself is still to come. It should drive runs of one bin, bins alternating every clock, a counted entry between two uncounted ones, frames that end invalid, a free-running frame cut in clock 0 of a line before a valid frame, out resets during a frame, during the pass and in its first cycle after release, and the ctrl resets of the design review. The top-level testbench should read the window after each STATISTICS_READY, compare it with the model's stats_TTTT.txt of that frame, and check STATS_VALID between FRAME_VALID_SENT and STATISTICS_READY, after invalid frames and after resets.

@@ -37,6 +37,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model) | 10 of 10 scenarios pass | commit a3ab4ec |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
+| Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; no testbench reads the window yet | doc/statistics.rst, runs/stats-1.md |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
@@ -62,4 +63,4 @@ Each item gives what is missed or not built, and why.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
 18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
 19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them.
-20. **The motion statistics unit is specified and modelled, not built.** The rule, the registers (0x20 to 0x3F, STATUS bit 7, IRQ bit 7) and the plan of the unit are in the specification (Motion statistics) and doc/statistics.rst, and the model publishes a snapshot for every valid frame. There is no RTL yet, so no testbench reads the statistics registers, and the sizes of the unit and of its four-region version are estimates.
+20. **The motion statistics unit is built but not verified against the model.** The whole-frame unit (rtl/out/motion_stats.sv, rtl/ctrl/stats_registers.sv) passes lint and the existing output, control and top-level tests, but no committed testbench reads the statistics window or drives the resets of the design review (R17 to R23). Its measured size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built, and its estimated growth keeps only 23 LUT4 below a tenth of the statistics unit (specification, Motion statistics).
