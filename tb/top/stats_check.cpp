@@ -125,13 +125,13 @@ bool load_snapshot(const std::string& path, Snapshot& snapshot)
 // DEVICE HISTORY
 struct End {
     double time;
-    bool locked, valid;
+    bool valid;
     int camera, run;
 };
 
 struct Frame {
     double start = -1, end = -1;  // from the first active line
-    bool ended_valid = false, compared = false, shown = false, unsure = false, dropped = false;
+    bool ended_valid = false, compared = false, unsure = false, dropped = false;
     int run = 0;
 };
 
@@ -286,9 +286,9 @@ void frame_started(double start, double end, bool locked, int camera)
     }
 }
 
-void frame_ended(double end, bool locked, bool valid, bool, int camera, int run)
+void frame_ended(double end, bool valid, int camera, int run)
 {
-    ends.push_back({end, locked, valid, camera, run});
+    ends.push_back({end, valid, camera, run});
     if (valid && camera >= 0 && camera < int(frames.size())) {
         frames[size_t(camera)].ended_valid = true;
         frames[size_t(camera)].run = run;
@@ -311,7 +311,7 @@ void reset(double time, int domains)
     }
 }
 
-void irq_read(double, unsigned status, unsigned, bool)
+void irq_read(unsigned status)
 {
     if (status & kStatisticsReady)
         ++irq_ready_reads;
@@ -568,11 +568,10 @@ void tb_stats_read(long long start, long long attempt_start, long long finish_ti
             }
             if (!matched)
                 issues.push_back("window unlike the model: " + differences);
-            if (!frame.shown) {
-                frame.shown = true;
+            if (!frame.compared) {
+                frame.compared = true;
                 ++snapshots_compared;
             }
-            frame.compared = true;
 
             if (settings.ctrl_reset_frame >= 0 && ctrl_reset_done && end.time > ctrl_epoch && !ctrl_reset_checked) {
                 ctrl_reset_checked = true;

@@ -3,7 +3,6 @@
 #include <string>
 #include <vector>
 
-// Checks of the motion statistics window, fed by the sink, the host and the scenario.
 namespace stats {
 
 // Reports into the result of the scenario
@@ -15,9 +14,9 @@ bool scenario_key(const std::vector<std::string>& word, int active_lines);
 
 bool open(const std::string& expect_dir, int frames, bool alternative, bool irq_served);
 void frame_started(double start, double end, bool locked, int camera);
-void frame_ended(double end, bool locked, bool valid, bool complete, int camera, int run);
+void frame_ended(double end, bool valid, int camera, int run);
 void reset(double time, int domains);
-void irq_read(double time, unsigned status, unsigned enable, bool spi);
+void irq_read(unsigned status);
 void finish(bool spi);
 
 }  // namespace stats

@@ -635,7 +635,7 @@ int end_frame(bool complete, bool by_reset)
     sink.ended.push_back({end_time, frame.locked, valid, complete, frame.camera});
 
     if (!frame.locked) {
-        stats::frame_ended(end_time, false, false, complete, -1, kMain);
+        stats::frame_ended(end_time, false, -1, kMain);
         if (!complete && !frame.cuts_free_run && !by_reset)
             note(text("free-running frame cut after %d lines", frame.lines));
         return 1;
@@ -675,7 +675,7 @@ int end_frame(bool complete, bool by_reset)
     }
     if (chosen >= 0)
         camera[k].chosen_run = frame.options[chosen].run;
-    stats::frame_ended(end_time, true, valid, complete, k, chosen >= 0 ? camera[k].chosen_run : kMain);
+    stats::frame_ended(end_time, valid, k, chosen >= 0 ? camera[k].chosen_run : kMain);
 
     const Option& shown = chosen >= 0 ? frame.options[chosen] : frame.options[0];
     std::string summary = text("output for camera frame %d (number %d, %s in the %s run): %d lines, %d with data, "
@@ -1300,7 +1300,7 @@ void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_
 {
     ++irq_reads;
     irq_seen |= unsigned(status) & 0xff;
-    stats::irq_read(double(now), unsigned(status), unsigned(enable), scenario.spi);
+    stats::irq_read(unsigned(status));
     std::string issue;
     if (unsigned(status) & ~0xffu)
         issue = "bits above 7 set";
