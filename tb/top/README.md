@@ -103,7 +103,7 @@ The host reads the statistics window after every output frame, following the rul
 
 | Check | Rule |
 | --- | --- |
-| Tag | Zero after power-up and after a ctrl reset until the next publication. Otherwise the frame number of a valid locked frame and a publication count equal to the number of valid frames up to it since power-up, which RESET_N does not clear. No frame that ended valid at least 10 us before the read may be left unpublished |
+| Tag | Zero after power-up and after a ctrl reset until the next publication. Otherwise the frame number of a valid locked frame and a publication count equal to the number of snapshots published up to it since power-up, which RESET_N does not clear. No frame that ended valid at least 10 us before the read may be left unpublished |
 | Window | STATS_COUNT, the sums (sign-extended from 28 and 27 bits) and the 25 bins equal to the model's snapshot of the frame that the tag names, all zero while the tag is zero |
 | Threshold | A frame is compared at the threshold written before its start. A frame that starts within 5 us of the write may match either run |
 | STATS_VALID | Set when the last frame end before the read published, clear after any other frame end, an out reset or a ctrl reset. Not checked within 10 us of one of them |
@@ -126,7 +126,7 @@ The directed cases are set by these scenario keys.
 | `stats_ctrl_reset` | frame | PLL B loses lock for 1.5 us from 1 us after HOST_IRQ_N falls for FRAME_VALID_SENT of that frame. Nothing may be published until the next valid frame, whose tag must differ from the tag read before the reset |
 | `stats_reset_n` | on | After every other check, RESET_N is low for 2 us between two reads of STATS_TAG. The second read must be zero, and the window must then read zero with STATS_VALID low |
 
-The PLL model never loses lock by itself, so `stats_ctrl_reset` forces its LOCK output low. As on the board, this resets ctrl and core. The watchdog then starts again with the camera absent, so the capture in progress is aborted. The host waits 1.5 ms for the camera to return and writes IRQ_ENABLE, CONTROL, TEXTURE_THRESHOLD and STATS_CONTROL again.
+The PLL model never loses lock by itself, so `stats_ctrl_reset` forces its LOCK output low. As on the board, this resets ctrl and core. The watchdog then starts again with the camera absent, so the capture in progress is aborted. The host waits 1.5 ms for the camera to return and writes IRQ_ENABLE, CONTROL and TEXTURE_THRESHOLD again, and STATS_CONTROL where the scenario sets a threshold.
 
 | Scenario | Frames | Cases |
 | --- | --- | --- |
