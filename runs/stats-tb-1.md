@@ -44,4 +44,6 @@ Snapshots compared in the second run, from the last line of each log:
 | stats | 5 | 5 | 11 | 1 |
 | stats_ctrl | 3 | 2 (frame 2 dropped by the ctrl reset) | 10 | 0 |
 
-Not run: the coverage build, the full-size scenario and the gate-level scenarios with the statistics checks.
+`make -C tb/top coverage JOBS=2` on 9392bd6 passed the twelve scenarios. rtl/ line coverage is 97.3% (2,820 of 2,899 lines), stats_registers.sv 44 of 44 lines and motion_stats.sv 93 of 96. The three lines left are the pass cut by the next locked frame start, which needs ctrl held in reset beyond the blanking.
+
+Not run: the full-size scenario and the gate-level scenarios with the statistics checks.
