@@ -106,9 +106,10 @@ Address  Name                Access  Reset        Content
 0x16     FRAMES_DROPPED      RO      0            Complete captures that the pyramid write port dropped
 0x17     TRIGGERS_LOST       RO      0            Triggers that core or out missed because it was in reset
 0x18     LAST_VALID_FRAME    RO      0x0000FFFF   Frame number of the last valid output frame in bits 15:0
+0x20     STATS_CONTROL                            First of the motion statistics window 0x20 to 0x3F, see below
 =======  ==================  ======  ===========  ===========================================================
 
-The host programs three values: CONTROL.ENABLE, CONTROL.TEMPORAL and TEXTURE_THRESHOLD. Every other figure of the specification is fixed in the image, and this includes the output delay D. The specification's frame schedule rests on D. Levels 2 and 1 and the level-0 prefill must finish within it, and at 30 frames per second a D above about 10 ms would let the next trigger cut the level-0 search, which runs at most 16 rows ahead of the output. D therefore stays at 8.000 ms.
+The host programs four values: CONTROL.ENABLE, CONTROL.TEMPORAL, TEXTURE_THRESHOLD and STATS_CONTROL.CONFIDENCE_THRESHOLD. Every other figure of the specification is fixed in the image, and this includes the output delay D. The specification's frame schedule rests on D. Levels 2 and 1 and the level-0 prefill must finish within it, and at 30 frames per second a D above about 10 ms would let the next trigger cut the level-0 search, which runs at most 16 rows ahead of the output. D therefore stays at 8.000 ms.
 
 STATUS
 
@@ -122,6 +123,7 @@ Bits   Name             Meaning
 4      OUTPUT_LOCKED    The frame being sent (or last sent) is locked
 5      PLL_MEM_LOCK     PLL A locked
 6      PLL_CORE_LOCK    PLL B locked
+7      STATS_VALID      The statistics registers hold the snapshot of the last output frame that ended, see below
 31:16  FRAME_NUMBER     Number of the last trigger
 =====  ===============  ===============================================
 
@@ -139,13 +141,14 @@ Bit    Name                 Set when
 4      CAPTURE_ABORTED      A capture was aborted
 5      SEARCH_ABORTED       A search was aborted
 6      TRIGGER_IGNORED      A trigger arrived during a locked frame
+7      STATISTICS_READY     A motion statistics snapshot was published
 9      FRAME_CAPTURED       A trigger reached the core (FRAMES_CAPTURED changed)
 10     LINE_LATE            An output line was sent invalid because its row was late
 11     FRAME_DROPPED        The pyramid write port dropped a complete capture
 12     TRIGGER_LOST         A trigger was lost to core or out
 =====  ===================  ==================================================
 
-Bits 7, 8 and 13 to 31 are reserved and read zero.
+Bits 8 and 13 to 31 are reserved and read zero.
 
 ABORT_CAUSE holds one bit per cause, set for the last aborted capture: bit 0 CAM_LOCK low, bit 1 CAM_PASS low, bit 2 watchdog, bit 3 geometry, bit 4 write FIFO overflow, bit 5 mem reset or SDRAM not ready.
 
@@ -171,7 +174,49 @@ Counters             Ignored                                              The co
 ABORT_CAUSE          Ignored                                              At the abort, with FRAMES_ABORTED
 TEXTURED_COUNT       Ignored                                              At the end of a valid frame, with FRAMES_VALID
 LAST_VALID_FRAME     Ignored                                              At the end of a valid frame, with FRAMES_VALID
+STATS_CONTROL        The output takes it at the next locked frame start   None
+Statistics window    Ignored                                              At publication, see below
 ===================  ===================================================  ======================================================
+
+Motion statistics registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addresses 0x20 to 0x3F hold the motion statistics of the specification (Motion statistics). The read-only registers show the snapshot published last, which changes only when a valid output frame has ended.
+
+=======  ==================  ======  ===========  ===========================================================
+Address  Name                Access  Reset        Content
+=======  ==================  ======  ===========  ===========================================================
+0x20     STATS_CONTROL       RW      0x00000004   Bits 2:0 CONFIDENCE_THRESHOLD
+0x21     STATS_TAG           RO      0            Frame number of the snapshot in 15:0, publication count in 31:16
+0x22     STATS_COUNT         RO      0            Vectors counted, bits 19:0
+0x23     STATS_SUM_X         RO      0            Sum of vx in quarter pels, 28 bits sign-extended to 32
+0x24     STATS_SUM_Y         RO      0            Sum of vy in quarter pels, 27 bits sign-extended to 32
+0x25+b   STATS_BIN_b         RO      0            Vectors in bin b of the specification, bits 19:0, for b = 0 to 24
+0x3E     (reserved)                               Reads zero
+0x3F     (reserved)                               Reads zero
+=======  ==================  ======  ===========  ===========================================================
+
+A snapshot is published in one ctrl cycle, less than 10 us after the FRAME_VALID_SENT event of its frame. In that cycle STATS_TAG and the read-only registers of the window change, and STATUS.STATS_VALID and IRQ_STATUS.STATISTICS_READY are set. The four-region version of the specification (Motion statistics) will publish less than 40 us after FRAME_VALID_SENT, because its pass sends 129 words (18.4 us) while it sums 48 words for each bin.
+
+STATUS.STATS_VALID is cleared in the ctrl cycle that raises FRAME_VALID_SENT or FRAME_INVALID_SENT, so it reads 0 from the end of every output frame until that frame's snapshot is published. It is also cleared less than 1 us after an out reset ends, and by every ctrl reset.
+
+The publication count has only its power-up value. RESET_N does not clear it, it rises by one with every snapshot, and after 65535 it continues at 1, so a published tag is never zero. After a ctrl reset (RESET_N, or PLL B losing lock) STATS_TAG and the read-only registers read zero until the next snapshot, and a tag of zero means that no snapshot is held.
+
+A host reads a consistent snapshot as follows.
+
+1. Read STATS_TAG. If it is zero, no snapshot is held, and the host waits for STATISTICS_READY.
+2. Read the registers it needs, in any order.
+3. Read STATS_TAG again. If it differs from the first read, a snapshot was published in between, and the host starts again at step 1.
+
+Every snapshot changes the publication count, and a ctrl reset makes the tag read zero until the next snapshot, so two equal nonzero tag reads enclose reads of one snapshot only, also across RESET_N, unless 65,535 snapshots (36 minutes) pass between them. A full read of the 30 registers takes about 0.37 ms at 4 MHz against 33.3 ms between snapshots at the nominal rate, so a read started at STATISTICS_READY does not have to be repeated.
+
+Outcomes where requests meet:
+
+- STATS_CONTROL written while a frame runs. The output takes the threshold at each locked frame start, so a write affects the next frame and never part of one.
+- A snapshot published during a single register read. The read returns the word of the old or of the new snapshot, never a mix.
+- STATISTICS_READY cleared in the ctrl cycle of a new snapshot. The set wins, as for every IRQ bit.
+- An out reset while a snapshot is on its way to ctrl. The snapshot is published if its last word crossed before the reset reached ctrl, otherwise nothing is published and the registers keep the snapshot before. In both cases STATS_VALID is 0 less than 1 us after the out reset ends.
+- A ctrl reset while a snapshot is on its way to ctrl, wherever it starts and ends. Nothing is published. STATS_TAG and the window read zero and STATS_VALID is 0 until the next valid frame publishes its own snapshot.
 
 Concurrent requests
 -------------------

@@ -48,7 +48,13 @@ module registers (
   input  logic [5:0]  watchdog_abort_cause,
   input  logic        camera_lost_event,
   input  logic        camera_returned_event,
-  input  logic        core_reset_abort       // core soft reset issued during a search
+  input  logic        core_reset_abort,      // core soft reset issued during a search
+
+  // MOTION STATISTICS WINDOW
+  input  logic [31:0] stats_read_data,
+  input  logic        stats_valid,
+  input  logic        stats_published,
+  output logic        frame_ended
 );
 
   localparam logic [6:0] ADDR_ID                = 7'h00;
@@ -87,14 +93,15 @@ module registers (
   localparam int IRQ_CAPTURE_ABORTED    = 4;
   localparam int IRQ_SEARCH_ABORTED     = 5;
   localparam int IRQ_TRIGGER_IGNORED    = 6;
+  localparam int IRQ_STATISTICS_READY   = 7;
   localparam int IRQ_FRAME_CAPTURED     = 9;
   localparam int IRQ_LINE_LATE          = 10;
   localparam int IRQ_FRAME_DROPPED      = 11;
   localparam int IRQ_TRIGGER_LOST       = 12;
 
-  // Bits 7 and 8 are reserved and read zero.
+  // Bit 8 is reserved and reads zero.
   localparam int                  IRQ_BITS = 13;
-  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1E7F;
+  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1EFF;
 
   wire write_control   = write_strobe && address == ADDR_CONTROL;
   wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
@@ -175,11 +182,14 @@ module registers (
     irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
     irq_events[IRQ_SEARCH_ABORTED]     = core_searches_aborted != searches_seen || core_reset_abort;
     irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
+    irq_events[IRQ_STATISTICS_READY]   = stats_published;
     irq_events[IRQ_FRAME_CAPTURED]     = frames_captured != captured_seen;
     irq_events[IRQ_LINE_LATE]          = late_lines != late_seen;
     irq_events[IRQ_FRAME_DROPPED]      = frames_dropped != dropped_seen;
     irq_events[IRQ_TRIGGER_LOST]       = triggers_lost != lost_seen;
   end
+
+  assign frame_ended = irq_events[IRQ_FRAME_VALID_SENT] || irq_events[IRQ_FRAME_INVALID_SENT];
 
   // A clear and a new event in the same cycle leave the bit set.
   always_ff @(posedge clk) begin
@@ -218,8 +228,8 @@ module registers (
       ADDR_ID:                read_data = DEVICE_ID;
       ADDR_VERSION:           read_data = DEVICE_VERSION;
       ADDR_CONTROL:           read_data = {30'd0, control_temporal, control_enable};
-      ADDR_STATUS:            read_data = {frame_number, 9'd0, pll_core_lock, pll_mem_lock, output_locked,
-                                           search_busy, cam_lock, camera_present, sdram_ready};
+      ADDR_STATUS:            read_data = {frame_number, 8'd0, stats_valid, pll_core_lock, pll_mem_lock,
+                                           output_locked, search_busy, cam_lock, camera_present, sdram_ready};
       ADDR_IRQ_STATUS:        read_data = 32'(irq_status);
       ADDR_IRQ_ENABLE:        read_data = 32'(irq_enable);
       ADDR_TEXTURE_THRESHOLD: read_data = {19'd0, texture_threshold};
@@ -239,7 +249,7 @@ module registers (
       ADDR_FRAMES_DROPPED:    read_data = frames_dropped;
       ADDR_TRIGGERS_LOST:     read_data = triggers_lost;
       ADDR_LAST_VALID_FRAME:  read_data = {16'd0, last_valid_frame};
-      default:                read_data = '0;
+      default:                read_data = address[6:5] == 2'b01 ? stats_read_data : '0;
     endcase
   end
 

@@ -64,11 +64,15 @@ module ctrl_tb;
   bit        out_output_locked = 0;
   bit [31:0] out_frames_valid = 0, out_frames_invalid = 0, out_late_lines = 0, out_triggers_ignored = 0;
   bit [15:0] out_last_valid_frame = 16'hFFFF;
+  bit        out_stats_valid = 0;
+  bit [40:0] out_stats_word = 0;
 
   logic cam_rst, cam_por_rst, mem_rst, mem_por_rst, core_rst, core_por_rst, out_rst, out_por_rst;
   logic spi_miso, host_irq_n, cam_abort_taken;
   logic core_enable, core_temporal, out_enable, core_camera_present, out_camera_present;
   logic [12:0] core_texture_threshold;
+  logic        out_stats_ready;
+  logic [2:0]  out_stats_threshold;
 
   // I/O cell registers of the top level
   logic sclk_reg, cs_n_reg, mosi_reg, miso_pin, irq_pin;
@@ -99,7 +103,9 @@ module ctrl_tb;
     .out_output_locked(out_output_locked), .out_frames_valid(out_frames_valid),
     .out_frames_invalid(out_frames_invalid), .out_late_lines(out_late_lines),
     .out_triggers_ignored(out_triggers_ignored), .out_textured_count(core_textured_count),
-    .out_last_valid_frame(out_last_valid_frame), .out_enable(out_enable), .out_camera_present(out_camera_present)
+    .out_last_valid_frame(out_last_valid_frame), .out_enable(out_enable), .out_camera_present(out_camera_present),
+    .out_stats_valid(out_stats_valid), .out_stats_ready(out_stats_ready), .out_stats_word(out_stats_word),
+    .out_stats_threshold(out_stats_threshold)
   );
 
   // SPI MASTER
@@ -159,12 +165,27 @@ module ctrl_tb;
   localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12;
   localparam bit [6:0] SEARCHES_ABORTED = 7'h14, CAMERA_LOSSES = 7'h15, FRAMES_DROPPED = 7'h16;
   localparam bit [6:0] TRIGGERS_LOST = 7'h17, LAST_VALID_FRAME = 7'h18;
-  localparam bit [31:0] IRQ_USED = 32'h1E7F;    // bits 7 and 8 reserved
-  localparam int IRQ_SOURCES[11] = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12};
+  localparam bit [6:0] STATS_CONTROL = 7'h20, STATS_TAG = 7'h21, STATS_LAST = 7'h3D;
+  localparam bit [31:0] IRQ_USED = 32'h1EFF;    // bit 8 reserved
+  localparam int IRQ_SOURCES[12] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12};
 
   function automatic bit defined_address(input bit [6:0] address);
-    return address <= TRIGGERS_IGNORED || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME);
+    return address <= TRIGGERS_IGNORED || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME)
+           || (address >= STATS_CONTROL && address <= STATS_LAST);
   endfunction
+
+  // STATISTICS SNAPSHOTS
+  // One block of 29 words as motion_stats sends it, word 0 carrying the frame number.
+  task automatic send_snapshot(input bit [15:0] frame);
+    for (int index = 0; index < 29; index++) begin
+      @(posedge out_clk) begin
+        out_stats_valid <= 1;
+        out_stats_word  <= {1'b0, 8'(index), index == 0 ? {16'd0, frame} : 32'h100 + 32'(index)};
+      end
+      do @(posedge out_clk); while (!out_stats_ready);
+      out_stats_valid <= 0;
+    end
+  endtask
 
   // MEM PULSES
   task automatic pulse_dropped();
@@ -233,7 +254,7 @@ module ctrl_tb;
   bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
   bit [31:0] direct_captured = 0, direct_late = 0, direct_dropped = 0, direct_lost_triggers = 0;
   bit [31:0] direct_searches = 0;
-  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0;
+  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0, direct_published = 0;
   logic [31:0] direct_read;
   logic [3:0]  direct_soft;
   logic        direct_irq_n, direct_enable, direct_temporal;
@@ -253,7 +274,8 @@ module ctrl_tb;
     .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0),
     .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
     .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
-    .core_reset_abort(direct_search)
+    .core_reset_abort(direct_search),
+    .stats_read_data(32'd0), .stats_valid(1'b0), .stats_published(direct_published), .frame_ended()
   );
 
   task automatic direct_event(input int irq_bit, input bit value);
@@ -265,6 +287,7 @@ module ctrl_tb;
       4: if (value) direct_aborted++;
       5: direct_search = value;
       6: if (value) direct_ignored++;
+      7: direct_published = value;
       9: if (value) direct_captured++;
       10: if (value) direct_late++;
       11: if (value) direct_dropped++;
@@ -311,6 +334,9 @@ module ctrl_tb;
       if (address != 8'h10 && defined_address(7'(address)))
         expect_register(7'(address), 32'h0, "counter reset");
     expect_register(LAST_VALID_FRAME, 32'hFFFF, "LAST_VALID_FRAME reset");
+    expect_register(STATS_CONTROL, 32'h4, "STATS_CONTROL reset");
+    for (int address = STATS_TAG; address <= STATS_LAST; address++)
+      expect_register(7'(address), 32'h0, "statistics window before the first snapshot");
     for (int address = 0; address < 128; address++)
       if (!defined_address(7'(address)))
         expect_register(7'(address), 32'h0, "unused address");
@@ -331,7 +357,7 @@ module ctrl_tb;
     write_register(TEXTURE_THRESHOLD, 32'd160);
     write_register(CONTROL, 32'h3);
     write_register(IRQ_ENABLE, 32'hFFFFFFFF);
-    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:9 and 6:0");
+    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:9 and 7:0");
     write_register(IRQ_ENABLE, 32'h0);
     foreach (read_only[index])
       write_register(read_only[index], 32'h5A5A5A5A);
@@ -608,6 +634,7 @@ module ctrl_tb;
         4: @(posedge cam_clk) cam_frames_aborted <= cam_frames_aborted + 1;
         5: pulse_search_aborted();
         6: out_triggers_ignored++;
+        7: send_snapshot(16'h0123);
         9: @(posedge core_clk) mem_frames_captured <= mem_frames_captured + 1;
         10: @(posedge out_clk) out_late_lines <= out_late_lines + 1;
         11: pulse_dropped();
@@ -634,6 +661,25 @@ module ctrl_tb;
       check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N high after IRQ bit %0d is cleared", irq_bit));
     end
     write_register(IRQ_ENABLE, 32'h0);
+
+    // STATISTICS WINDOW
+    read_register(STATUS, value);
+    check(value[7] === 1'b1, "STATS_VALID set by the published snapshot");
+    expect_register(STATS_TAG, 32'h0001_0123, "STATS_TAG after the first snapshot");
+    expect_register(7'h22, 32'h101, "first snapshot word");
+    expect_register(STATS_LAST, 32'h100 + 32'd28, "last snapshot word");
+    expect_register(7'h3E, 32'h0, "reserved address 0x3E");
+    expect_register(7'h3F, 32'h0, "reserved address 0x3F");
+    write_register(STATS_CONTROL, 32'hFFFFFFFF);
+    expect_register(STATS_CONTROL, 32'h7, "STATS_CONTROL 3 bits");
+    #(1000);
+    check(out_stats_threshold === 3'd7, "threshold copied to out");
+    write_register(STATS_CONTROL, 32'h4);
+    out_frames_valid++;
+    #(1000);
+    read_register(STATUS, value);
+    check(value[7] === 1'b0, "STATS_VALID cleared at the next frame end");
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
 
     // SET WINS OVER CLEAR
     repeat (3) @(negedge ctrl_clk);

@@ -1,5 +1,6 @@
 #include "Vtop_tb.h"
 #include "flowmodel.h"
+#include "stats_check.h"
 #include "svdpi.h"
 #include "verilated.h"
 #if VM_COVERAGE
@@ -138,11 +139,11 @@ struct Abort {
     int cause;  // ABORT_CAUSE bit, -1 when the specification names none
 };
 
-// IRQ_STATUS bits by position, bits 7 and 8 reserved
+// IRQ_STATUS bits by position, bit 8 reserved
 constexpr int kIrqBits = 13;
-constexpr unsigned kIrqUsed = 0x1e7f;
-const char* kIrqNames[kIrqBits] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost",    "camera_returned",
-                                   "capture_aborted",  "search_aborted",     "trigger_ignored", nullptr,
+constexpr unsigned kIrqUsed = 0x1eff;
+const char* kIrqNames[kIrqBits] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost",     "camera_returned",
+                                   "capture_aborted",  "search_aborted",     "trigger_ignored", "statistics_ready",
                                    nullptr,            "frame_captured",     "line_late",       "frame_dropped",
                                    "trigger_lost"};
 
@@ -279,7 +280,7 @@ bool read_scenario(const std::string& path)
                         throw std::invalid_argument("unknown interrupt " + word[index]);
                     (key == "irq_required" ? scenario.irq_required : scenario.irq_forbidden) |= 1u << bit;
                 }
-            } else
+            } else if (!stats::scenario_key(word, config.active_lines))
                 throw std::invalid_argument("unknown key " + key);
         } catch (const std::exception& error) {
             failure(where + ": " + error.what());
@@ -647,6 +648,7 @@ void classify_frame(const Line& line)
     sink.last_frame_start = start_clock;
     sink.last_frame_time = start_time;
     sink.relaxed = false;
+    stats::frame_started(start_time, frame.first_active + config.active_lines * kLineTime, frame.locked, frame.camera);
 }
 
 int end_frame(bool complete, bool by_reset)
@@ -660,6 +662,7 @@ int end_frame(bool complete, bool by_reset)
     sink.ended.push_back({end_time, frame.locked, valid, complete, frame.camera});
 
     if (!frame.locked) {
+        stats::frame_ended(end_time, false, -1, kMain);
         if (!complete && !frame.cuts_free_run && !by_reset)
             note(text("free-running frame cut after %d lines", frame.lines));
         return 1;
@@ -699,6 +702,7 @@ int end_frame(bool complete, bool by_reset)
     }
     if (chosen >= 0)
         camera[k].chosen_run = frame.options[chosen].run;
+    stats::frame_ended(end_time, valid, k, chosen >= 0 ? camera[k].chosen_run : kMain);
 
     const Option& shown = chosen >= 0 ? frame.options[chosen] : frame.options[0];
     std::string summary = text("output for camera frame %d (number %d, %s in the %s run): %d lines, %d with data, "
@@ -992,6 +996,9 @@ int tb_open(const char* scenario_path, const char* sequence_path, const char* ex
         note("an alternative model run is accepted where the outcome depends on timing");
 
     camera.assign(scenario.frames, CameraFrame{});
+    if (!stats::open(dir, scenario.frames, runs[kAlternative].present,
+                     scenario.spi && (scenario.irq_enable & 0x80)))
+        return 1;
     return 0;
 }
 
@@ -1139,6 +1146,7 @@ int tb_soft_reset(int frame, int line, int* domains)
 
 void tb_note_reset(long long now, int domains)
 {
+    stats::reset(double(now), domains);
     if (domains & 0x10) {
         reset_release = double(now);
         sink.relaxed_from = double(now);
@@ -1323,7 +1331,7 @@ void tb_registers(long long start, int final_read, int status, int captured, int
     check(issues.empty(), message);
 }
 
-void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
+static void check_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
 {
     ++irq_reads;
     if (!sweeping) {
@@ -1345,11 +1353,19 @@ void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_
     }
 }
 
+// A snapshot published while the host clears the bits of an earlier event shows up in the read
+// after the clear as well, so STATISTICS_READY is counted only in the reads that the host serves.
+void tb_irq_read(long long now, int status, int enable, int pin_before, int pin_after)
+{
+    stats::irq_read(unsigned(status));
+    check_irq_read(now, status, enable, pin_before, pin_after);
+}
+
 // The read after a clear shows HOST_IRQ_N released once no enabled bit is left. Bits cleared
 // while a newer event held the pin low count as released at the next read that shows it.
 void tb_irq_cleared(long long now, int cleared, int status, int enable, int pin_before, int pin_after)
 {
-    tb_irq_read(now, status, enable, pin_before, pin_after);
+    check_irq_read(now, status, enable, pin_before, pin_after);
     if (sweeping)
         return;
     irq_clearing |= unsigned(cleared & enable) & kIrqUsed;
@@ -1699,6 +1715,8 @@ int tb_finish(long long now)
     }
     note(text("%d free-running frames, %zu output frames in all", sink.free_run_frames, sink.ended.size()));
 
+    stats::finish(scenario.spi);
+
     std::printf("scenario %s: %s (%d checks, %d failed, %.3f ms simulated)\n", scenario.name.c_str(),
                 failures ? "FAIL" : "PASS", checks, failures, in_ms(double(now)));
     std::fflush(stdout);
@@ -1706,6 +1724,10 @@ int tb_finish(long long now)
 }
 
 }  // extern "C"
+
+void stats::check(bool ok, const std::string& message) { ::check(ok, message); }
+
+void stats::note(const std::string& message) { ::note(message); }
 
 int main(int argc, char** argv)
 {

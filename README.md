@@ -8,6 +8,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 | doc/interface.rst | Every pin, camera input, flow video timing and word, SPI frame, register map, concurrent requests, SDRAM interface budget |
 | doc/tile.rst | The search tile and its band slice |
 | doc/dma.rst | The DMA ports, arbitration, bursts and the SDRAM controller |
+| doc/statistics.rst | The motion statistics unit: pipeline, snapshot transfer, resets and the four-region plan |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | doc/test_plan.rst | Every reset against every port it touches, the frame counter wrap, and the gaps |
 | runs/ | Records of the runs that decided something, with their figures |
@@ -25,7 +26,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Item | Result | Source |
 |---|---|---|
 | Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%), and the share rises with the confidence code on every scene, 99.987% or more at code 7 | runs/accuracy-e91dc1d.md |
-| Model unit tests | frame counter wrap and confidence steps included, all pass | commits 15b4e4c, e3bf9f6 |
+| Model unit tests | frame counter wrap, confidence steps and motion statistics included, all pass | commits 15b4e4c, e3bf9f6, f88301b |
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
@@ -38,6 +39,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
+| Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; no testbench reads the window yet | doc/statistics.rst, runs/stats-1.md |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
@@ -66,3 +68,4 @@ Each item gives what is missed or not built, and why.
 20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.
 21. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.
 22. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
+23. **The motion statistics unit is verified at the top level on short frames only.** The whole-frame unit (rtl/out/motion_stats.sv, rtl/ctrl/stats_registers.sv) is compared with the model's snapshot of every valid frame in all short scenarios, and the scenarios stats and stats_ctrl drive the resets of the design review (runs/stats-tb-1.md). An out reset inside the pass is not covered, and neither the full-size scenario nor the gate-level runs include the statistics checks. Its measured size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built, and its estimated growth keeps only 23 LUT4 below a tenth of the statistics unit (specification, Motion statistics).
