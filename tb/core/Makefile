@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 0 --top-module core_top --Mdir $(OBJ) -
 SEED ?= 1
 TB_ARGS ?=
 
-.PHONY: all build run mutant clean FORCE
+.PHONY: all build run four-state mutant clean FORCE
 all: run
 
 build: $(BIN)
@@ -47,7 +47,29 @@ run: $(BIN)
 	$(BIN) --seed $(SEED) $(TB_ARGS)
 
 clean:
-	rm -rf $(OBJ)
+	rm -rf $(OBJ) $(X_DIR)
+
+# FOUR-STATE RUN
+# core_top with the stand-in tiles, elaborated by Yosys without optimization as in the four-state
+# run of the whole design, then run in Icarus, where every register without a reset or an initial
+# value starts at X.
+X_DIR := $(BUILD)/four-state
+X_RTL := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) $(TB)/search_tile_stub.sv
+
+$(X_DIR)/core_top.v: $(X_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang $(X_RTL) --top core_top -G ACTIVE_LINES=$(ACTIVE_LINES); \
+	    hierarchy -top core_top; proc; memory_collect; bwmuxmap; opt_clean; write_verilog -noattr $@.part"
+	mv -f $@.part $@
+
+$(X_DIR)/core_x_tb.vvp: $(X_DIR)/core_top.v $(TB)/core_x_tb.sv
+	iverilog -g2012 -s core_x_tb -o $@.part $(TB)/core_x_tb.sv $<
+	mv -f $@.part $@
+
+four-state: $(X_DIR)/core_x_tb.vvp
+	timeout 900 vvp -n $< > $(X_DIR)/run.log 2>&1 || true
+	@grep -E '^(FAIL|descriptors|core four-state)' $(X_DIR)/run.log || true
+	@grep -q '^core four-state: PASS' $(X_DIR)/run.log
 
 # FAULT INJECTION
 # The scratch copy of rtl/core gets one edit. The target succeeds only when the edit

@@ -34,6 +34,7 @@ constexpr int kWidth = 1280;
 constexpr int kLines = ACTIVE_LINES;
 constexpr uint32_t kAddressMask = (1u << 24) - 1;
 constexpr uint64_t kSearchLimit = 1000000 + 6000ull * kLines;  // cycles allowed for one search
+constexpr int kWaitPorts = 0;                                    // state encoding of core_sequencer
 
 // BIT ACCESS
 inline uint64_t low_mask(int width) { return width >= 64 ? ~0ull : (1ull << width) - 1; }
@@ -400,6 +401,16 @@ public:
     int line_cycles = 0;
     bool mem_reset = false;
 
+    // directed port states: every ready term of the search ports held low or high, and the
+    // flow write data held back
+    bool block_ports = false;
+    bool force_ports = false;
+    bool stall_flow = false;
+
+    // last cycle of the sequencer's port wait, and the last cycle it saw a trigger
+    uint64_t wait_exit_cycle = 0;
+    uint64_t trigger_seen_cycle = 0;
+
     // reference census broadcast, checked word by word against the model
     std::array<flow::Census, flow::kLevels> reference_census;
     std::array<std::vector<uint8_t>, flow::kLevels> broadcast_seen;
@@ -473,6 +484,13 @@ public:
         t.flow_done_valid = flow_.done_valid;
         t.flow_done_number = flow_.done_number;
         t.row_credit = credit();
+        if (block_ports || force_ports) {
+            const uint8_t ready = force_ports ? 1 : 0;
+            t.cur_desc_ready = t.ref_desc_ready = t.tmp_desc_ready = t.crs_desc_ready = ready;
+            t.flow_desc_ready = t.flow_wr_ready = ready;
+        }
+        if (stall_flow)
+            t.flow_wr_ready = 0;
         // mem_top reads its core_rst (port_reset) through a synchronizer with reset value 1
         // when it makes core_mem_reset, so that flag echoes every port reset.
         echo_ = (echo_ << 1) | (reset ? 1u : 0u);
@@ -521,6 +539,9 @@ public:
         if (t.search_aborted)
             ++aborted_pulses;
         const auto* root = t.rootp;
+        const int state_before = root->core_top__DOT__u_sequencer__DOT__state;
+        if (root->core_top__DOT__seq_trigger_valid)
+            trigger_seen_cycle = cycle_;
         if (root->core_top__DOT__ref_valid)
             take_broadcast(root->core_top__DOT__level, root->core_top__DOT__ref_row, root->core_top__DOT__ref_word,
                            root->core_top__DOT__ref_data);
@@ -536,6 +557,8 @@ public:
             trace_->dump(2 * cycle_ + 1);
         }
 #endif
+        if (state_before == kWaitPorts && root->core_top__DOT__u_sequencer__DOT__state != kWaitPorts)
+            wait_exit_cycle = cycle_;
         ++cycle_;
 
         // PORT STATE
@@ -658,6 +681,8 @@ public:
     Bench& bench() { return bench_; }
 
     void run(bool quick);
+    void run_directed();
+    void run_directed_only();
     void finish();
     const Tally& tally() const { return tally_; }
 
@@ -701,12 +726,17 @@ private:
     }
 
     // Capture writes the pyramid, then the trigger arrives.
-    void capture_and_trigger(int frame)
+    void capture(int frame)
     {
         load_pyramid(frame);
         if (frame > 0)
             for (int level = 0; level < flow::kLevels; ++level)
                 bench_.reference_census[level] = flow::census(pyramid_of(frame - 1)[level]);
+    }
+
+    void capture_and_trigger(int frame)
+    {
+        capture(frame);
         bench_.trigger(frame);
     }
 
@@ -726,10 +756,15 @@ private:
 
     void check_not_searched(int frame, const std::string& why);
     void check_sensitive(const Expected& with, const Expected& without, const std::string& what);
-    void check_search(int frame, const Expected& expected, const std::string& label);
+    void check_search(int frame, const Expected& expected, const std::string& label, bool whole_flow = true);
+
+    void reset_holding_ports();
+    void trigger_at_port_release(int frame, int offset, const std::string& name);
+    int next_frame() { return directed_frame_++; }
 
     Bench bench_;
     uint32_t seed_;
+    int directed_frame_ = 19;
     Tally tally_;
     std::map<int, flow::Pyramid> pyramids_;
 };
@@ -753,7 +788,9 @@ void Test::check_sensitive(const Expected& with, const Expected& without, const 
     tally_.check(changed > 0, what + format(" change %d stored vectors of the model", changed));
 }
 
-void Test::check_search(int frame, const Expected& expected, const std::string& label)
+// Without whole_flow only the stored vectors of levels 2 and 1 are compared, for a frame whose
+// level-0 flow was given up.
+void Test::check_search(int frame, const Expected& expected, const std::string& label, bool whole_flow)
 {
     Vcore_top& t = bench_.top();
     const std::string name = format("frame %d (%s)", frame, label.c_str());
@@ -775,7 +812,7 @@ void Test::check_search(int frame, const Expected& expected, const std::string& 
     // STORED VECTORS OF EVERY LEVEL
     const uint32_t base = flow_base(frame % 2);
     size_t expected_words = 0;
-    for (int level = flow::kLevels - 1; level >= 0; --level) {
+    for (int level = flow::kLevels - 1; level >= (whole_flow ? 0 : 1); --level) {
         const flow::LevelResult& result = expected.levels[level];
         const int words = result.width * 3 / 8;
         expected_words += size_t(words) * result.height;
@@ -821,7 +858,9 @@ void Test::check_search(int frame, const Expected& expected, const std::string& 
         if (count != 1)
             ++repeated;
     }
-    tally_.check(outside == 0 && repeated == 0 && bench_.flow_port().written.size() == expected_words &&
+    tally_.check(outside == 0 && repeated == 0 &&
+                     (whole_flow ? bench_.flow_port().written.size() == expected_words
+                                 : bench_.flow_port().written.size() >= expected_words) &&
                      bench_.flow_port().dropped_words == 0,
                  name + " flow writes",
                  format("%zu words written (%zu expected), %d outside, %d repeated, %d dropped by the port",
@@ -962,6 +1001,157 @@ void Test::run(bool quick)
     check_search(18, eighteenth, "temporal seeds again");
 
     tally_.check(bench_.ports_quiet(), "no descriptor left open on any port");
+
+    run_directed();
+}
+
+// DIRECTED CASES
+
+// A core reset with the search ports held not ready keeps the sequencer in its port wait.
+void Test::reset_holding_ports()
+{
+    Vcore_top& t = bench_.top();
+    bench_.block_ports = true;
+    t.core_rst = 1;
+    bench_.run(20);
+    t.core_rst = 0;
+    bench_.run(50);
+}
+
+// Frees the ports and gives the trigger of the frame so that the sequencer sees it offset
+// cycles after the last cycle of its port wait. Every ready term is forced high at the
+// release, so the wait ends exactly one cycle later. The frame number is held two cycles
+// before the valid, as the crossing does.
+void Test::trigger_at_port_release(int frame, int offset, const std::string& name)
+{
+    Vcore_top& t = bench_.top();
+    capture(frame);
+    t.core_trigger_frame = uint16_t(frame);
+    bench_.run(2);
+    const int release = std::max(0, -offset);
+    const int trigger = release + offset;
+    for (int step = 0; step <= std::max(release, trigger); ++step) {
+        if (step == release) {
+            bench_.block_ports = false;
+            bench_.force_ports = true;
+        }
+        if (step == trigger)
+            t.core_trigger_valid = 1;
+        bench_.step();
+    }
+    bench_.run(4);
+    bench_.force_ports = false;
+    const long long seen = (long long)bench_.trigger_seen_cycle - (long long)bench_.wait_exit_cycle;
+    tally_.check(seen == offset, format("%s trigger seen %+d cycles from the last cycle of the port wait", name.c_str(), offset),
+                 format("seen at %+lld", seen));
+}
+
+void Test::run_directed()
+{
+    Vcore_top& t = bench_.top();
+
+    // TRIGGER AT THE END OF THE PORT WAIT, NO SEARCH PENDING
+    // The frame before is triggered in the port wait that follows a core reset, where it only
+    // sets reference valid.
+    for (int offset = -1; offset <= 1; ++offset) {
+        reset_holding_ports();
+        capture_and_trigger(next_frame());
+        bench_.run(40);
+        const int frame = next_frame();
+        const std::string label = format("trigger %+d cycles from the end of the port wait", offset);
+        trigger_at_port_release(frame, offset, format("frame %d, no search pending,", frame));
+        check_search(frame, model(frame, nullptr, 160), label);
+    }
+
+    // TRIGGER AT THE END OF THE PORT WAIT, A SEARCH PENDING
+    // The trigger of the pending frame aborts a running search. The next trigger supersedes it.
+    for (int offset = -1; offset <= 1; ++offset) {
+        const int first = next_frame();
+        capture_and_trigger(first);
+        tally_.check(wait_level(2, 300), format("frame %d reaches level 2", first));
+        bench_.block_ports = true;
+        capture_and_trigger(next_frame());
+        bench_.run(60);
+        const int frame = next_frame();
+        const std::string label = format("pending frame superseded %+d cycles from the end of the port wait", offset);
+        trigger_at_port_release(frame, offset, format("frame %d, search pending,", frame));
+        check_search(frame, model(frame, nullptr, 160), label);
+    }
+
+    // MEM RESET DURING THE SEARCH-PORT RESET
+    // A soft mem reset lasts 16 mem cycles, about 11 core cycles. It starts the given number of
+    // cycles after the abort pulse, inside the 16 cycles of the port reset.
+    for (int delay : {2, 6}) {
+        const int first = next_frame();
+        capture_and_trigger(first);
+        tally_.check(wait_level(2, 300), format("frame %d reaches level 2", first));
+        const int aborts = bench_.aborted_pulses;
+        const int pending = next_frame();
+        capture_and_trigger(pending);
+        bench_.run_until([&] { return bench_.aborted_pulses > aborts; }, 10);
+        const int starts = bench_.level_starts;
+        bench_.run(delay);
+        bench_.mem_reset = true;
+        bench_.run(11);
+        bench_.mem_reset = false;
+        bench_.run(2000);
+        tally_.check(bench_.level_starts == starts && !t.search_busy,
+                     format("frame %d is not searched (mem reset %d cycles into the search-port reset)", pending, delay),
+                     format("search_busy %d, %d level starts", int(t.search_busy), bench_.level_starts - starts));
+        const int lost = next_frame();
+        capture_and_trigger(lost);
+        check_not_searched(lost, "mem reset in the search-port reset cleared reference valid");
+        const int frame = next_frame();
+        capture_and_trigger(frame);
+        check_search(frame, model(frame, nullptr, 160), "after a mem reset in the search-port reset");
+    }
+
+    // FLOW WRITE PORT STALLED
+    // A level-0 tile row takes about 2,900 cycles at 40 lines and a level-1 row about 1,700,
+    // and each tile holds four rows in its packers, so both stalls overrun a segment.
+    // TEMPORAL is cleared for the stalled frame, so that its model result has no temporal seeds.
+    for (int level : {0, 1}) {
+        const int frame = next_frame();
+        t.control_temporal = 0;
+        capture_and_trigger(frame);
+        t.control_temporal = 1;
+        const Expected expected = model(frame, nullptr, 160);
+        tally_.check(wait_level(level, 1000), format("frame %d reaches level %d", frame, level));
+        const int aborts = bench_.aborted_pulses;
+        bench_.stall_flow = true;
+        bench_.run(level == 0 ? 20000 : 15000);
+        bench_.stall_flow = false;
+        if (level == 0) {
+            check_search(frame, expected, "flow port stalled in level 0", false);
+        } else {
+            const bool ended = wait_search_end();
+            tally_.check(ended && bench_.aborted_pulses == aborts + 1,
+                         format("frame %d search aborted by a flow write overrun in level 1", frame),
+                         format("search_busy %d, %d abort pulses", int(t.search_busy), bench_.aborted_pulses - aborts));
+        }
+        const int after = next_frame();
+        capture_and_trigger(after);
+        check_search(after, model(after, nullptr, 160), format("temporal dropped after a flow overrun in level %d", level));
+    }
+
+    tally_.check(bench_.ports_quiet(), "no descriptor left open after the directed cases");
+}
+
+// The directed cases alone, after a reset and a first search that leaves reference valid set.
+void Test::run_directed_only()
+{
+    Vcore_top& t = bench_.top();
+    t.core_rst = 1;
+    bench_.run(20);
+    t.core_rst = 0;
+    bench_.run(50);
+    directed_frame_ = 0;
+    capture_and_trigger(next_frame());
+    check_not_searched(0, "no reference");
+    const int frame = next_frame();
+    capture_and_trigger(frame);
+    check_search(frame, model(frame, nullptr, 160), "temporal dropped");
+    run_directed();
 }
 
 void Test::finish()
@@ -975,6 +1165,7 @@ int main(int argc, char** argv)
 {
     uint32_t seed = 1;
     bool quick = false;
+    bool directed = false;
     Timing timing;
     std::string trace_path;
     uint64_t trace_cycles = 0;
@@ -984,6 +1175,8 @@ int main(int argc, char** argv)
             seed = uint32_t(std::strtoul(argv[++i], nullptr, 0));
         else if (arg == "--quick")
             quick = true;
+        else if (arg == "--directed")
+            directed = true;
         else if (arg == "--slow") {
             timing.valid_percent = 40;
             timing.row_wait_max = 120;
@@ -1002,7 +1195,7 @@ int main(int argc, char** argv)
         }
 #endif
         else {
-            std::fprintf(stderr, "usage: %s [--seed N] [--quick] [--slow | --fast]\n", argv[0]);
+            std::fprintf(stderr, "usage: %s [--seed N] [--quick | --directed] [--slow | --fast]\n", argv[0]);
             return 2;
         }
     }
@@ -1014,7 +1207,10 @@ int main(int argc, char** argv)
     if (!trace_path.empty())
         test.bench().open_trace(trace_path.c_str(), trace_cycles);
 #endif
-    test.run(quick);
+    if (directed)
+        test.run_directed_only();
+    else
+        test.run(quick);
     test.finish();
     std::printf("%d passed, %d failed\n", test.tally().passed, test.tally().failed);
     return test.tally().failed == 0 && test.tally().passed > 0 ? 0 : 1;

@@ -21,7 +21,7 @@ SEED ?= 1
 TB_PARAMS ?=
 TB_BIN := $(BUILD)/tb-$(VARIANT)/Vmem_tb
 
-.PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run run-expect-fail \
+.PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run port-reset run-expect-fail \
     mutant mutants seeds clean FORCE
 all: check
 
@@ -72,8 +72,20 @@ $(TB_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/mem_tb.sv FORCE
 	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/mem_tb.sv > $(BUILD)/tb-$(VARIANT)/verilator.log 2>&1 \
 	    || { tail -20 $(BUILD)/tb-$(VARIANT)/verilator.log; exit 1; }
 
-run: $(TB_BIN)
+run: $(TB_BIN) port-reset
 	$(TB_BIN) +seed=$(SEED) | grep -v '^- '
+
+# SEARCH-PORT RESET
+PORT_RESET_BIN := $(BUILD)/port-reset-$(VARIANT)/Vport_reset_tb
+
+$(PORT_RESET_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/port_reset_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module port_reset_tb --Mdir $(@D) \
+	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/port_reset_tb.sv > $(@D)/verilator.log 2>&1 \
+	    || { tail -20 $(@D)/verilator.log; exit 1; }
+
+port-reset: $(PORT_RESET_BIN)
+	$(PORT_RESET_BIN)
 
 seeds: $(TB_BIN)
 	@for seed in 2 3 4 5 6 7 8 9; do \
@@ -130,6 +142,6 @@ mutants:
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
 clean:
-	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
+	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset
