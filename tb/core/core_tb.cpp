@@ -422,6 +422,7 @@ public:
     std::vector<int64_t> level0;
     int level0_duplicates = 0;
     int level0_outside = 0;
+    int level0_seen = 0;
     int aborted_pulses = 0;
     int level_starts = 0;
 
@@ -441,6 +442,7 @@ public:
         level0.assign(size_t(kWidth) * kLines, -1);
         level0_duplicates = 0;
         level0_outside = 0;
+        level0_seen = 0;
         row_count_.assign(kLines, 0);
     }
 
@@ -614,6 +616,7 @@ private:
     void take_result(int tile, int row, int col, uint32_t entry)
     {
         const int x = 320 * tile + col;
+        ++level0_seen;
         if (row >= kLines || col >= 320) {
             ++level0_outside;
             return;
@@ -1107,8 +1110,9 @@ void Test::run_directed()
     }
 
     // FLOW WRITE PORT STALLED
-    // A level-0 tile row takes about 2,900 cycles at 40 lines and a level-1 row about 1,700,
-    // and each tile holds four rows in its packers, so both stalls overrun a segment.
+    // The stall starts with the first result of the level. A level-0 tile row then takes about
+    // 2,900 cycles at 40 lines and a level-1 row about 1,700, and each tile holds four rows in
+    // its packers, so both stalls overrun a segment.
     // TEMPORAL is cleared for the stalled frame, so that its model result has no temporal seeds.
     for (int level : {0, 1}) {
         const int frame = next_frame();
@@ -1116,7 +1120,11 @@ void Test::run_directed()
         capture_and_trigger(frame);
         t.control_temporal = 1;
         const Expected expected = model(frame, nullptr, 160);
-        tally_.check(wait_level(level, 1000), format("frame %d reaches level %d", frame, level));
+        tally_.check(wait_level(level, 0), format("frame %d reaches level %d", frame, level));
+        if (level == 0)
+            bench_.run_until([&] { return bench_.level0_seen > 0; }, kSearchLimit);
+        else
+            bench_.run(1000);
         const int aborts = bench_.aborted_pulses;
         bench_.stall_flow = true;
         bench_.run(level == 0 ? 20000 : 15000);

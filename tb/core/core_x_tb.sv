@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state run of core_top with the stand-in tiles, checking that no control output is unknown after reset.
+// Four-state run of core_top with stand-in tiles, checking that no control output is unknown after reset.
 module core_x_tb;
 
   localparam int RESET_CYCLES = 20;
@@ -111,6 +111,11 @@ module core_x_tb;
           reported[index] = 1'b1;
           failures++;
           $display("FAIL %s unknown in cycle %0d, %0d cycles after reset", names[index], cycle, cycle - RESET_CYCLES);
+          if (index == 0)
+            $display("     busy %b aborted %b port_reset %b start %b result_valid %b desc_valid %b rd_ready %b wr_valid %b",
+                     search_busy, search_aborted, port_reset, result_start, result_valid,
+                     {cur_desc_valid, ref_desc_valid, flow_desc_valid, tmp_desc_valid, crs_desc_valid},
+                     {cur_rd_ready, ref_rd_ready, tmp_rd_ready, crs_rd_ready}, flow_wr_valid);
         end
       descriptors[1] += cur_desc_valid === 1'b1 && ready[0];
       descriptors[2] += ref_desc_valid === 1'b1 && ready[1];
