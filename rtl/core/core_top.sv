@@ -223,8 +223,10 @@ module core_top #(
 
   // RESETS
   // The search reset clears the tiles and the stream units, and as a client reset
-  // it cancels and drains every descriptor of the five ports.
-  logic unit_rst;
+  // it cancels and drains every descriptor of the five ports. unit_rst starts at 1,
+  // because the descriptor numbers, which run on across resets, would otherwise load
+  // an unknown at the first clock edge.
+  logic unit_rst = 1'b1;
 
   always_ff @(posedge core_clk)
     unit_rst <= core_reset || search_reset;
@@ -488,7 +490,8 @@ module core_top #(
     // kept apart by the keep attribute so that synthesis does not merge them, and placed in the
     // tile's region. Shared, each drove about 3,000 loads across the whole die. The keep also makes
     // the tile's inputs differ, so that synthesis no longer merges equal registers of two tiles.
-    logic tile_rst, tile_start;
+    logic tile_rst = 1'b1;
+    logic tile_start;
 
     // The copies follow unit_rst and level_start one cycle late, so that each is a single route
     // from a register near the sequencer, and the tiles start one cycle after the stream units.
