@@ -244,6 +244,10 @@ out     The output restarts in vertical blanking and locks to the next trigger. 
 
 No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset, and a DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped.
 
+An aborted search also resets the client side of the five search ports for 16 core cycles (the search-port reset), which cancels their descriptors as a core reset does. The search-port reset reaches those ports only. The trigger crossing and the mem reset flag of the core are reset by a core reset alone, so a trigger or a mem reset that falls into a search-port reset still reaches the sequencer and takes effect as at any other time. The sequencer never masks the mem reset flag.
+
+A trigger that reaches the sequencer in the last cycle of its wait for the ports after a reset is taken like any other trigger. When it is eligible its search starts at the end of the wait, and it supersedes a search that was pending there.
+
 SDRAM
 -----
 

@@ -54,16 +54,18 @@ module core_sequencer #(
   logic [31:0] level_cycles;
 
   // EVENTS OF THIS CYCLE
-  // The search reset also reaches the port crossings, whose mem reset flag reads
-  // high while they are in reset, so that flag is ignored during our own reset.
-  logic mem_seen, running, pass_end, complete, abort, go;
+  // The mem reset flag is never masked. Its synchronizer is reset by the core reset only, so
+  // our own search reset does not raise it.
+  logic mem_seen, running, pass_end, complete, abort, go, ports_free, launch;
 
-  assign mem_seen = mem_reset && state != ABORT && mask_count == '0;
-  assign running  = state == START || state == RUN;
-  assign pass_end = state == RUN && settle == '0 && pass_idle;
-  assign complete = pass_end && level == 2'd0;
-  assign abort    = running && !complete && (trigger_valid || mem_seen);
-  assign go       = trigger_valid && reference_valid && control_enable && !mem_seen;
+  assign mem_seen   = mem_reset;
+  assign running    = state == START || state == RUN;
+  assign pass_end   = state == RUN && settle == '0 && pass_idle;
+  assign complete   = pass_end && level == 2'd0;
+  assign abort      = running && !complete && (trigger_valid || mem_seen);
+  assign go         = trigger_valid && reference_valid && control_enable && !mem_seen;
+  assign ports_free = state == WAIT_PORTS && ports_ready && mask_count == '0;
+  assign launch     = ports_free && (go || (pending && !mem_seen));
 
   // MARKS
   always_ff @(posedge clk) begin
@@ -121,9 +123,11 @@ module core_sequencer #(
 
       case (state)
         WAIT_PORTS: begin
-          if (ports_ready && mask_count == '0)
-            state <= pending ? START : IDLE;
-          if (ports_ready && mask_count == '0 && pending)
+          // A trigger in the last cycle of the wait starts its search here, because IDLE
+          // would never take up the pending flag it sets.
+          if (ports_free)
+            state <= launch ? START : IDLE;
+          if (launch)
             level <= 2'd2;
         end
         IDLE: begin
@@ -169,9 +173,9 @@ module core_sequencer #(
         reset_count    <= 5'(RESET_CYCLES);
       end
 
-      if (abort || ((state == ABORT || state == WAIT_PORTS) && trigger_valid))
+      if (abort || ((state == ABORT || (state == WAIT_PORTS && !ports_free)) && trigger_valid))
         pending <= go;
-      else if (mem_seen || (state == WAIT_PORTS && ports_ready && mask_count == '0))
+      else if (mem_seen || ports_free)
         pending <= 1'b0;
     end
   end
@@ -185,8 +189,7 @@ module core_sequencer #(
   logic [31:0] count_value;
 
   always_ff @(posedge clk) begin
-    count_clear <= (state == WAIT_PORTS && ports_ready && mask_count == '0 && pending)
-                || (state == IDLE && go) || (complete && go);
+    count_clear <= launch || (state == IDLE && go) || (complete && go);
     count_store <= pass_end || abort;
     count_level <= level;
     count_value <= level_cycles;

@@ -14,6 +14,7 @@ module mem_top #(
   input  logic        cam_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        core_port_rst,    // client reset of the five search ports
   input  logic        out_clk,
   input  logic        out_rst,
 
@@ -230,8 +231,11 @@ module mem_top #(
   assign req_tag[PYRAMID] = '0;
 
   // SEARCH PORTS
+  // The ports take their own client reset, which the core also asserts for an aborted search.
+  // The trigger crossing and the mem reset flag below take the core reset alone, so that
+  // neither a trigger nor a mem reset is lost in a search-port reset.
   dma_read_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) current_port (
-    .client_clk(core_clk), .client_rst(core_rst),
+    .client_clk(core_clk), .client_rst(core_port_rst),
     .desc_valid(cur_desc_valid), .desc_ready(cur_desc_ready), .desc_number(cur_desc_number),
     .desc_base(cur_desc_base), .desc_rows(cur_desc_rows), .desc_words(cur_desc_words),
     .desc_pitch(cur_desc_pitch),
@@ -246,7 +250,7 @@ module mem_top #(
   );
 
   dma_read_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) reference_port (
-    .client_clk(core_clk), .client_rst(core_rst),
+    .client_clk(core_clk), .client_rst(core_port_rst),
     .desc_valid(ref_desc_valid), .desc_ready(ref_desc_ready), .desc_number(ref_desc_number),
     .desc_base(ref_desc_base), .desc_rows(ref_desc_rows), .desc_words(ref_desc_words),
     .desc_pitch(ref_desc_pitch),
@@ -261,7 +265,7 @@ module mem_top #(
   );
 
   dma_write_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) flow_port (
-    .client_clk(core_clk), .client_rst(core_rst),
+    .client_clk(core_clk), .client_rst(core_port_rst),
     .desc_valid(flow_desc_valid), .desc_ready(flow_desc_ready), .desc_number(flow_desc_number),
     .desc_base(flow_desc_base), .desc_rows(flow_desc_rows), .desc_words(flow_desc_words),
     .desc_pitch(flow_desc_pitch),
@@ -276,7 +280,7 @@ module mem_top #(
   );
 
   dma_read_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) temporal_port (
-    .client_clk(core_clk), .client_rst(core_rst),
+    .client_clk(core_clk), .client_rst(core_port_rst),
     .desc_valid(tmp_desc_valid), .desc_ready(tmp_desc_ready), .desc_number(tmp_desc_number),
     .desc_base(tmp_desc_base), .desc_rows(tmp_desc_rows), .desc_words(tmp_desc_words),
     .desc_pitch(tmp_desc_pitch),
@@ -291,7 +295,7 @@ module mem_top #(
   );
 
   dma_read_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) coarse_port (
-    .client_clk(core_clk), .client_rst(core_rst),
+    .client_clk(core_clk), .client_rst(core_port_rst),
     .desc_valid(crs_desc_valid), .desc_ready(crs_desc_ready), .desc_number(crs_desc_number),
     .desc_base(crs_desc_base), .desc_rows(crs_desc_rows), .desc_words(crs_desc_words),
     .desc_pitch(crs_desc_pitch),

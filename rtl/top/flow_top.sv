@@ -218,7 +218,7 @@ module flow_top #(
   );
 
   mem_top memory (
-    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst(search_port_rst),
+    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst, .core_port_rst(search_port_rst),
     .out_clk, .out_rst,
     .SDRAM_CLK, .SDRAM_CKE, .SDRAM_CS_N, .SDRAM_RAS_N, .SDRAM_CAS_N, .SDRAM_WE_N,
     .SDRAM_BA, .SDRAM_A, .SDRAM_DQM, .SDRAM_DQ,

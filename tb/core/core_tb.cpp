@@ -493,9 +493,9 @@ public:
         }
         if (stall_flow)
             t.flow_wr_ready = 0;
-        // mem_top reads its core_rst (port_reset) through a synchronizer with reset value 1
-        // when it makes core_mem_reset, so that flag echoes every port reset.
-        echo_ = (echo_ << 1) | (reset ? 1u : 0u);
+        // mem_top makes core_mem_reset through a synchronizer with reset value 1 on the core
+        // reset, so that flag echoes every core reset but no port reset.
+        echo_ = (echo_ << 1) | (t.core_rst ? 1u : 0u);
         t.core_mem_reset = mem_reset || (echo_ & 7u) != 0;
         t.core_clk = 0;
         t.eval();

@@ -84,7 +84,7 @@ module mem_tb;
   mem_top #(.READ_LATENCY(READ_LATENCY)) dut (
     .mem_clk(mem_clk), .mem_rst(mem_rst), .sdram_clk(sdram_clk),
     .cam_clk(cam_clk), .cam_rst(cam_rst), .core_clk(core_clk), .core_rst(core_rst),
-    .out_clk(out_clk), .out_rst(out_rst),
+    .core_port_rst(core_rst), .out_clk(out_clk), .out_rst(out_rst),
     .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N),
     .SDRAM_RAS_N(SDRAM_RAS_N), .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N),
     .SDRAM_BA(SDRAM_BA), .SDRAM_A(SDRAM_A), .SDRAM_DQM(SDRAM_DQM), .SDRAM_DQ(SDRAM_DQ),
