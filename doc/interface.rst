@@ -79,34 +79,35 @@ Registers
 
 All registers are 32 bits. Unused bits read as zero.
 
-=======  ==================  ======  ===========  ===========================================================
-Address  Name                Access  Reset        Content
-=======  ==================  ======  ===========  ===========================================================
-0x00     ID                  RO      0x464C4F57   Device identifier ("FLOW")
-0x01     VERSION             RO      0x00010000   Major in 31:16, minor in 15:0
-0x02     CONTROL             RW      0x00000003   Bit 0 ENABLE, bit 1 TEMPORAL
-0x03     SOFT_RESET          WO      0            Bit 0 cam, bit 1 mem, bit 2 core, bit 3 out. Writing 1 pulses that reset
-0x04     STATUS              RO                   See below
-0x05     IRQ_STATUS          RW1C    0            Event bits, see below
-0x06     IRQ_ENABLE          RW      0            Same bit positions as IRQ_STATUS
-0x07     TEXTURE_THRESHOLD   RW      160          Bits 12:0
-0x08     FRAMES_CAPTURED     RO      0            Triggers sent (complete frames)
-0x09     FRAMES_ABORTED      RO      0            Captures aborted
-0x0A     FRAMES_VALID        RO      0            Valid output frames sent
-0x0B     FRAMES_INVALID      RO      0            Invalid output frames sent, free-running frames included
-0x0C     LATE_LINES          RO      0            Output lines sent invalid because their row was not complete
-0x0D     SEARCH_CYCLES_L2    RO      0            Core cycles of level 2 in the last search
-0x0E     SEARCH_CYCLES_L1    RO      0            Core cycles of level 1 in the last search
-0x0F     SEARCH_CYCLES_L0    RO      0            Core cycles of level 0 in the last search
-0x10     ABORT_CAUSE         RO      0            Causes of the last aborted capture, see below
-0x11     TEXTURED_COUNT      RO      0            Textured level-0 vectors in the last valid frame
-0x12     TRIGGERS_IGNORED    RO      0            Triggers that arrived during a locked frame
-0x14     SEARCHES_ABORTED    RO      0            Searches aborted, by any cause
-0x15     CAMERA_LOSSES       RO      0            Times the camera was declared lost
-0x16     FRAMES_DROPPED      RO      0            Complete captures that the pyramid write port dropped
-0x17     TRIGGERS_LOST       RO      0            Triggers that core or out missed because it was in reset
-0x18     LAST_VALID_FRAME    RO      0x0000FFFF   Frame number of the last valid output frame in bits 15:0
-=======  ==================  ======  ===========  ===========================================================
+=======  ====================  ======  ===========  ===========================================================
+Address  Name                  Access  Reset        Content
+=======  ====================  ======  ===========  ===========================================================
+0x00     ID                    RO      0x464C4F57   Device identifier ("FLOW")
+0x01     VERSION               RO      0x00010000   Major in 31:16, minor in 15:0
+0x02     CONTROL               RW      0x00000003   Bit 0 ENABLE, bit 1 TEMPORAL
+0x03     SOFT_RESET            WO      0            Bit 0 cam, bit 1 mem, bit 2 core, bit 3 out. Writing 1 pulses that reset
+0x04     STATUS                RO                   See below
+0x05     IRQ_STATUS            RW1C    0            Event bits, see below
+0x06     IRQ_ENABLE            RW      0            Same bit positions as IRQ_STATUS
+0x07     TEXTURE_THRESHOLD     RW      160          Bits 12:0
+0x08     FRAMES_CAPTURED       RO      0            Triggers sent (complete frames)
+0x09     FRAMES_ABORTED        RO      0            Captures aborted
+0x0A     FRAMES_VALID          RO      0            Valid output frames sent
+0x0B     FRAMES_INVALID        RO      0            Invalid output frames sent, free-running frames included
+0x0C     LATE_LINES            RO      0            Output lines sent invalid because their row was not complete
+0x0D     SEARCH_CYCLES_L2      RO      0            Core cycles of level 2 in the last search
+0x0E     SEARCH_CYCLES_L1      RO      0            Core cycles of level 1 in the last search
+0x0F     SEARCH_CYCLES_L0      RO      0            Core cycles of level 0 in the last search
+0x10     ABORT_CAUSE           RO      0            Causes of the last aborted capture, see below
+0x11     TEXTURED_COUNT        RO      0            Textured level-0 vectors in the last valid frame
+0x12     TRIGGERS_IGNORED      RO      0            Triggers that arrived during a locked frame
+0x13     FLOW_WRITE_OVERRUNS   RO      0            Flow write overruns (see the specification)
+0x14     SEARCHES_ABORTED      RO      0            Searches aborted, by any cause
+0x15     CAMERA_LOSSES         RO      0            Times the camera was declared lost
+0x16     FRAMES_DROPPED        RO      0            Complete captures that the pyramid write port dropped
+0x17     TRIGGERS_LOST         RO      0            Triggers that core or out missed because it was in reset
+0x18     LAST_VALID_FRAME      RO      0x0000FFFF   Frame number of the last valid output frame in bits 15:0
+=======  ====================  ======  ===========  ===========================================================
 
 The host programs three values: CONTROL.ENABLE, CONTROL.TEMPORAL and TEXTURE_THRESHOLD. Every other figure of the specification is fixed in the image, and this includes the output delay D. The specification's frame schedule rests on D. Levels 2 and 1 and the level-0 prefill must finish within it, and at 30 frames per second a D above about 10 ms would let the next trigger cut the level-0 search, which runs at most 16 rows ahead of the output. D therefore stays at 8.000 ms.
 
@@ -139,13 +140,14 @@ Bit    Name                 Set when
 4      CAPTURE_ABORTED      A capture was aborted
 5      SEARCH_ABORTED       A search was aborted
 6      TRIGGER_IGNORED      A trigger arrived during a locked frame
+8      FLOW_WRITE_OVERRUN   A flow write overrun gave up the flow of a pass
 9      FRAME_CAPTURED       A trigger reached the core (FRAMES_CAPTURED changed)
 10     LINE_LATE            An output line was sent invalid because its row was late
 11     FRAME_DROPPED        The pyramid write port dropped a complete capture
 12     TRIGGER_LOST         A trigger was lost to core or out
 =====  ===================  ==================================================
 
-Bits 7, 8 and 13 to 31 are reserved and read zero.
+Bits 7 and 13 to 31 are reserved and read zero.
 
 ABORT_CAUSE holds one bit per cause, set for the last aborted capture: bit 0 CAM_LOCK low, bit 1 CAM_PASS low, bit 2 watchdog, bit 3 geometry, bit 4 write FIFO overflow, bit 5 mem reset or SDRAM not ready.
 

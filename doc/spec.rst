@@ -190,6 +190,15 @@ After the camera returns, the first complete frame therefore only builds a pyram
 
 The same rules make a mem reset at any time cost at most two output frames. SDRAM refresh stops during a mem reset, so every buffer is treated as lost.
 
+Flow write overrun
+------------------
+
+The flow writer holds two row segments for each tile and interleaved row. When the flow write port takes no data for about two tile rows, the first group of eight vectors of a new row would be written over a segment that the port has not yet taken. The writer detects this before the write, and the pass then sends no further segment. The segment in progress is still sent, so that the port closes its descriptor. Such an overrun is counted in FLOW_WRITE_OVERRUNS and raises IRQ_STATUS.FLOW_WRITE_OVERRUN, at most once per pass.
+
+- The frame's flow buffer is incomplete. Flow complete is not set for the search, so the next frame drops its temporal seeds.
+- In level 2 or 1 the search is aborted as by a trigger, because the next level would read the damaged vectors as its coarse seeds. Its output frame is then invalid.
+- In level 0 the search goes on to its end and its output is not affected, because level-0 results reach the output without passing through SDRAM.
+
 Clocks
 ------
 

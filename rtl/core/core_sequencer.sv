@@ -13,6 +13,7 @@ module core_sequencer #(
   input  logic        mem_reset,
   input  logic        capture_aborted,
   input  logic        camera_lost,
+  input  logic        flow_overrun,
 
   // CONFIGURATION
   input  logic        control_enable,
@@ -48,6 +49,7 @@ module core_sequencer #(
   state_t      state;
   logic        prepare;                 // first cycle in START, while core_top registers the geometry
   logic        pending;
+  logic        flow_failed;             // the running search gave up its flow
   logic [4:0]  reset_count;
   logic [3:0]  mask_count;
   logic [2:0]  settle;
@@ -56,13 +58,15 @@ module core_sequencer #(
   // EVENTS OF THIS CYCLE
   // The mem reset flag is never masked. Its synchronizer is reset by the core reset only, so
   // our own search reset does not raise it.
-  logic mem_seen, running, pass_end, complete, abort, go, ports_free, launch;
+  logic mem_seen, running, pass_end, complete, flow_whole, abort, go, ports_free, launch;
 
   assign mem_seen   = mem_reset;
   assign running    = state == START || state == RUN;
   assign pass_end   = state == RUN && settle == '0 && pass_idle;
   assign complete   = pass_end && level == 2'd0;
-  assign abort      = running && !complete && (trigger_valid || mem_seen);
+  assign flow_whole = !flow_failed && !flow_overrun;
+  assign abort      = running && !complete
+                   && (trigger_valid || mem_seen || (flow_overrun && level != 2'd0));
   assign go         = trigger_valid && reference_valid && control_enable && !mem_seen;
   assign ports_free = state == WAIT_PORTS && ports_ready && mask_count == '0;
   assign launch     = ports_free && (go || (pending && !mem_seen));
@@ -72,6 +76,7 @@ module core_sequencer #(
     if (rst) begin
       reference_valid <= 1'b0;
       flow_complete   <= 1'b0;
+      flow_failed     <= 1'b0;
     end else begin
       if (capture_aborted || camera_lost || mem_seen)
         reference_valid <= 1'b0;
@@ -79,8 +84,12 @@ module core_sequencer #(
         reference_valid <= 1'b1;
       if (trigger_valid || mem_seen)
         flow_complete <= 1'b0;
-      else if (complete)
+      else if (complete && flow_whole)
         flow_complete <= 1'b1;
+      if (trigger_valid || mem_seen)
+        flow_failed <= 1'b0;
+      else if (running && flow_overrun)
+        flow_failed <= 1'b1;
     end
   end
 
@@ -92,7 +101,7 @@ module core_sequencer #(
       reference_buffer <= trigger_reference;
       flow_buffer      <= trigger_frame[0];
       temporal_buffer  <= !trigger_frame[0];
-      temporal_use     <= (flow_complete || complete) && control_temporal;
+      temporal_use     <= (flow_complete || (complete && flow_whole)) && control_temporal;
       threshold        <= texture_threshold;
     end
   end
@@ -164,7 +173,8 @@ module core_sequencer #(
         end
       endcase
 
-      // A trigger ends the search still running, and so does a mem reset.
+      // A trigger ends the search still running, and so do a mem reset and a flow write overrun
+      // in level 2 or 1, whose damaged vectors the next level would read as coarse seeds.
       if (abort) begin
         state          <= ABORT;
         level_start    <= 1'b0;

@@ -25,6 +25,7 @@ module core_top #(
   output logic [31:0]       search_cycles_l1,
   output logic [31:0]       search_cycles_l0,
   output logic [15:0]       search_frame,
+  output logic              flow_overrun,         // pulse
 
   // CLIENT RESET OF THE FIVE SEARCH PORTS
   output logic              port_reset,
@@ -197,6 +198,7 @@ module core_top #(
     .mem_reset        (core_mem_reset),
     .capture_aborted  (capture_aborted),
     .camera_lost      (!camera_present),
+    .flow_overrun     (flow_overrun),
     .control_enable   (seq_control_enable),
     .control_temporal (seq_control_temporal),
     .texture_threshold(seq_texture_threshold),
@@ -583,6 +585,7 @@ module core_top #(
     .rows       (height),
     .buffer_base(flow_buffer_base),
     .finished   (flow_finished),
+    .overrun    (flow_overrun),
     .res_valid  (res_valid),
     .res_row    (res_row),
     .res_col    (res_col),

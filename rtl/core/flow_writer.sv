@@ -13,6 +13,7 @@ module flow_writer #(
   input  logic [9:0]              rows,
   input  logic [23:0]             buffer_base,   // flow buffer of the current frame
   output logic                    finished,      // every segment of the pass reported done
+  output logic                    overrun,       // pulse, a segment was lost and the pass gave up its flow
 
   // TILE RESULTS
   input  logic [TILES-1:0]        res_valid,
@@ -81,6 +82,8 @@ module flow_writer #(
   logic [TILES-1:0][R-1:0][1:0][9:0]  segment_row;
   logic [TILES-1:0][R-1:0]            next_half;
   logic [TILES-1:0][31:0]             read_data;
+  logic [TILES-1:0]                   overrun_tile;
+  logic                               failed;
 
   // PACKERS
   // One packer per tile and interleaved row. Each has two segment halves, so a row
@@ -168,10 +171,14 @@ module flow_writer #(
     assign segment_row[t] = row_q;
     assign next_half[t]   = next_half_q;
 
+    // The first group of a row is written into its half in the next three cycles. When that
+    // half still holds a segment the port has not taken, and the streamer does not release
+    // it in this cycle, the segment is lost.
+    assign overrun_tile[t] = res_valid[t] && res_col[t] == 9'd7 && full_q[packer][half]
+                          && !(release_here && stream_packer == packer && stream_half == half);
+
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!rst && res_valid[t] && res_col[t] == 9'd0 && full_q[packer][half])
-        $error("flow_writer: tile %0d row %0d finds its segment half still full", t, res_row[t]);
       if (!rst && res_valid[t] && slot == 3'd7 && group_active)
         $error("flow_writer: tile %0d groups closer than three cycles", t);
     end
@@ -212,7 +219,7 @@ module flow_writer #(
     end else begin
       case (stream_state)
         STREAM_IDLE: begin
-          if (found && open_count < OW'(MAX_OPEN) && !start) begin
+          if (found && open_count < OW'(MAX_OPEN) && !start && !failed) begin
             stream_state  <= STREAM_ADDRESS;
             stream_tile   <= scan_tile;
             stream_packer <= scan_packer;
@@ -297,7 +304,23 @@ module flow_writer #(
     end
   end
 
-  assign finished = done_count == segment_total && issued_count == segment_total;
+  // OVERRUN
+  // After an overrun the pass writes no further segment. The segment in progress is still
+  // sent, so that the port closes its descriptor, and the pass finishes when every issued
+  // segment is done.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      failed  <= 1'b0;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= !failed && |overrun_tile;
+      if (|overrun_tile)
+        failed <= 1'b1;
+    end
+  end
+
+  assign finished = failed ? stream_state == STREAM_IDLE && done_count == issued_count
+                           : done_count == segment_total && issued_count == segment_total;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -45,6 +45,7 @@ module ctrl_top #(
   // CORE
   input  logic        core_search_busy,
   input  logic        core_search_aborted,     // one-cycle pulse
+  input  logic        core_flow_overrun,       // one-cycle pulse
   input  logic [31:0] core_search_cycles_l2,
   input  logic [31:0] core_search_cycles_l1,
   input  logic [31:0] core_search_cycles_l0,
@@ -166,6 +167,21 @@ module ctrl_top #(
     end
   end
 
+  // FLOW WRITE OVERRUNS
+  logic [31:0] core_flow_overruns, flow_overruns;
+
+  always_ff @(posedge core_clk) begin
+    if (core_por_rst)
+      core_flow_overruns <= '0;
+    else if (core_flow_overrun)
+      core_flow_overruns <= core_flow_overruns + 32'd1;
+  end
+
+  snapshot_link #(.WIDTH(32)) overrun_link (
+    .src_clk(core_clk), .src_rst(core_por_rst), .src_word(core_flow_overruns),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word(flow_overruns)
+  );
+
   // STATISTICS COPIES
   logic [31:0] cam_aborted_copy;
   logic [5:0]  cam_cause_copy;
@@ -228,6 +244,7 @@ module ctrl_top #(
     .search_cycles_l0(search_cycles_l0), .textured_count(textured_count),
     .triggers_ignored(triggers_ignored), .core_searches_aborted(searches_aborted_copy),
     .frames_dropped(frames_dropped), .triggers_lost(triggers_lost), .last_valid_frame(last_valid_frame),
+    .flow_write_overruns(flow_overruns),
     .watchdog_abort(watchdog_abort), .watchdog_abort_cause(watchdog_abort_cause),
     .camera_lost_event(lost_event), .camera_returned_event(returned_event),
     .core_reset_abort(core_reset_abort)

@@ -42,6 +42,7 @@ module registers (
   input  logic [31:0] frames_dropped,
   input  logic [31:0] triggers_lost,
   input  logic [15:0] last_valid_frame,
+  input  logic [31:0] flow_write_overruns,
 
   // EVENTS
   input  logic        watchdog_abort,
@@ -70,6 +71,7 @@ module registers (
   localparam logic [6:0] ADDR_ABORT_CAUSE       = 7'h10;
   localparam logic [6:0] ADDR_TEXTURED_COUNT    = 7'h11;
   localparam logic [6:0] ADDR_TRIGGERS_IGNORED  = 7'h12;
+  localparam logic [6:0] ADDR_FLOW_WRITE_OVERRUNS = 7'h13;
   localparam logic [6:0] ADDR_SEARCHES_ABORTED  = 7'h14;
   localparam logic [6:0] ADDR_CAMERA_LOSSES     = 7'h15;
   localparam logic [6:0] ADDR_FRAMES_DROPPED    = 7'h16;
@@ -91,10 +93,11 @@ module registers (
   localparam int IRQ_LINE_LATE          = 10;
   localparam int IRQ_FRAME_DROPPED      = 11;
   localparam int IRQ_TRIGGER_LOST       = 12;
+  localparam int IRQ_FLOW_WRITE_OVERRUN = 8;
 
-  // Bits 7 and 8 are reserved and read zero.
+  // Bit 7 is reserved and reads zero.
   localparam int                  IRQ_BITS = 13;
-  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1E7F;
+  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1F7F;
 
   wire write_control   = write_strobe && address == ADDR_CONTROL;
   wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
@@ -163,7 +166,7 @@ module registers (
 
   // INTERRUPTS
   logic [31:0] valid_seen, invalid_seen, ignored_seen, searches_seen;
-  logic [31:0] captured_seen, late_seen, dropped_seen, lost_seen;
+  logic [31:0] captured_seen, late_seen, dropped_seen, lost_seen, overruns_seen;
   logic [IRQ_BITS-1:0] irq_status, irq_enable, irq_events;
 
   always_comb begin
@@ -179,6 +182,7 @@ module registers (
     irq_events[IRQ_LINE_LATE]          = late_lines != late_seen;
     irq_events[IRQ_FRAME_DROPPED]      = frames_dropped != dropped_seen;
     irq_events[IRQ_TRIGGER_LOST]       = triggers_lost != lost_seen;
+    irq_events[IRQ_FLOW_WRITE_OVERRUN] = flow_write_overruns != overruns_seen;
   end
 
   // A clear and a new event in the same cycle leave the bit set.
@@ -192,6 +196,7 @@ module registers (
       late_seen     <= '0;
       dropped_seen  <= '0;
       lost_seen     <= '0;
+      overruns_seen <= '0;
       irq_status    <= '0;
       irq_enable    <= '0;
       host_irq_n    <= 1'b1;
@@ -204,6 +209,7 @@ module registers (
       late_seen     <= late_lines;
       dropped_seen  <= frames_dropped;
       lost_seen     <= triggers_lost;
+      overruns_seen <= flow_write_overruns;
       irq_status    <= ((irq_status & ~(write_irq_clear ? write_data[IRQ_BITS-1:0] : '0)) | irq_events) & IRQ_USED;
       if (write_enable)
         irq_enable <= write_data[IRQ_BITS-1:0] & IRQ_USED;
@@ -234,6 +240,7 @@ module registers (
       ADDR_ABORT_CAUSE:       read_data = {26'd0, abort_cause};
       ADDR_TEXTURED_COUNT:    read_data = textured_count;
       ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
+      ADDR_FLOW_WRITE_OVERRUNS: read_data = flow_write_overruns;
       ADDR_SEARCHES_ABORTED:  read_data = searches_aborted;
       ADDR_CAMERA_LOSSES:     read_data = camera_losses;
       ADDR_FRAMES_DROPPED:    read_data = frames_dropped;

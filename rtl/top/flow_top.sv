@@ -264,7 +264,7 @@ module flow_top #(
   // CORE
   logic        control_enable, control_temporal, camera_present_core;
   logic [12:0] texture_threshold;
-  logic        search_busy, search_aborted;
+  logic        search_busy, search_aborted, flow_overrun;
   logic [31:0] search_cycles_l2, search_cycles_l1, search_cycles_l0;
   logic [15:0] search_frame;
   logic        result_start;
@@ -282,6 +282,7 @@ module flow_top #(
     .capture_aborted(capture_aborted_core), .camera_present(camera_present_core),
     .control_enable, .control_temporal, .texture_threshold,
     .search_busy, .search_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
+    .flow_overrun,
     .port_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
     .cur_desc_pitch, .cur_rd_valid, .cur_rd_ready, .cur_rd_data, .cur_rd_number, .cur_rd_row_last, .cur_rd_last,
@@ -348,7 +349,7 @@ module flow_top #(
     .cam_lock(cam_lock), .cam_heartbeat, .cam_capture_open, .cam_frames_aborted, .cam_abort_cause,
     .cam_abort_taken,
     .mem_sdram_ready(sdram_init_done), .mem_frame_dropped(pyramid_frame_dropped), .mem_trigger_lost(trigger_lost),
-    .core_search_busy(search_busy), .core_search_aborted(search_aborted),
+    .core_search_busy(search_busy), .core_search_aborted(search_aborted), .core_flow_overrun(flow_overrun),
     .core_search_cycles_l2(search_cycles_l2), .core_search_cycles_l1(search_cycles_l1),
     .core_search_cycles_l0(search_cycles_l0), .core_frames_captured(frames_captured),
     .core_frame_number(last_frame_number),

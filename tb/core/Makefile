@@ -43,7 +43,7 @@ $(BIN): $(TB)/core_tb.cpp $(TB)/core_tb.vlt $(RTL_FILES) $(MODEL_LIB)
 	    || { tail -40 $(OBJ)/verilator.log; exit 1; }
 	@grep -E '^%(Warning|Error)' $(OBJ)/verilator.log | head -20 || true
 
-run: $(BIN)
+run: $(BIN) four-state
 	$(BIN) --seed $(SEED) $(TB_ARGS)
 
 clean:

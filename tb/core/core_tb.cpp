@@ -424,6 +424,7 @@ public:
     int level0_outside = 0;
     int level0_seen = 0;
     int aborted_pulses = 0;
+    int overrun_pulses = 0;
     int level_starts = 0;
 
     void clear_broadcast()
@@ -540,6 +541,8 @@ public:
         }
         if (t.search_aborted)
             ++aborted_pulses;
+        if (t.flow_overrun)
+            ++overrun_pulses;
         const auto* root = t.rootp;
         const int state_before = root->core_top__DOT__u_sequencer__DOT__state;
         if (root->core_top__DOT__seq_trigger_valid)
@@ -1109,6 +1112,9 @@ void Test::run_directed()
         check_search(frame, model(frame, nullptr, 160), "after a mem reset in the search-port reset");
     }
 
+    tally_.check(bench_.overrun_pulses == 0, "no flow write overrun while the port runs",
+                 format("%d overrun pulses", bench_.overrun_pulses));
+
     // FLOW WRITE PORT STALLED
     // The stall starts with the first result of the level. A level-0 tile row then takes about
     // 2,900 cycles at 40 lines and a level-1 row about 1,700, and each tile holds four rows in
@@ -1126,9 +1132,13 @@ void Test::run_directed()
         else
             bench_.run(1000);
         const int aborts = bench_.aborted_pulses;
+        const int overruns = bench_.overrun_pulses;
         bench_.stall_flow = true;
         bench_.run(level == 0 ? 20000 : 15000);
         bench_.stall_flow = false;
+        tally_.check(bench_.overrun_pulses == overruns + 1,
+                     format("frame %d flow write overrun in level %d flagged once", frame, level),
+                     format("%d overrun pulses", bench_.overrun_pulses - overruns));
         if (level == 0) {
             check_search(frame, expected, "flow port stalled in level 0", false);
         } else {

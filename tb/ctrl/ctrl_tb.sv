@@ -58,7 +58,7 @@ module ctrl_tb;
   bit        mem_frame_dropped = 0, mem_trigger_lost = 0;
   bit [31:0] mem_frames_captured = 0;   // counted in core
   bit [15:0] mem_frame_number = 0;
-  bit        core_search_busy = 0, core_search_aborted = 0;
+  bit        core_search_busy = 0, core_search_aborted = 0, core_flow_overrun = 0;
   bit [31:0] core_search_cycles_l2 = 0, core_search_cycles_l1 = 0, core_search_cycles_l0 = 0;
   bit [31:0] core_textured_count = 0;
   bit        out_output_locked = 0;
@@ -92,6 +92,7 @@ module ctrl_tb;
     .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
     .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
     .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
+    .core_flow_overrun(core_flow_overrun),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),
     .core_enable(core_enable), .core_temporal(core_temporal), .core_texture_threshold(core_texture_threshold),
@@ -156,14 +157,14 @@ module ctrl_tb;
   localparam bit [6:0] FRAMES_CAPTURED = 7'h08, FRAMES_ABORTED = 7'h09, FRAMES_VALID = 7'h0A;
   localparam bit [6:0] FRAMES_INVALID = 7'h0B, LATE_LINES = 7'h0C, SEARCH_CYCLES_L2 = 7'h0D;
   localparam bit [6:0] SEARCH_CYCLES_L1 = 7'h0E, SEARCH_CYCLES_L0 = 7'h0F, ABORT_CAUSE = 7'h10;
-  localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12;
+  localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12, FLOW_WRITE_OVERRUNS = 7'h13;
   localparam bit [6:0] SEARCHES_ABORTED = 7'h14, CAMERA_LOSSES = 7'h15, FRAMES_DROPPED = 7'h16;
   localparam bit [6:0] TRIGGERS_LOST = 7'h17, LAST_VALID_FRAME = 7'h18;
-  localparam bit [31:0] IRQ_USED = 32'h1E7F;    // bits 7 and 8 reserved
-  localparam int IRQ_SOURCES[11] = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12};
+  localparam bit [31:0] IRQ_USED = 32'h1F7F;    // bit 7 reserved
+  localparam int IRQ_SOURCES[12] = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12};
 
   function automatic bit defined_address(input bit [6:0] address);
-    return address <= TRIGGERS_IGNORED || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME);
+    return address <= FLOW_WRITE_OVERRUNS || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME);
   endfunction
 
   // MEM PULSES
@@ -180,6 +181,11 @@ module ctrl_tb;
   task automatic pulse_search_aborted();
     @(posedge core_clk) core_search_aborted <= 1;
     @(posedge core_clk) core_search_aborted <= 0;
+  endtask
+
+  task automatic pulse_overrun();
+    @(posedge core_clk) core_flow_overrun <= 1;
+    @(posedge core_clk) core_flow_overrun <= 0;
   endtask
 
   // CAMERA LOSSES
@@ -232,7 +238,7 @@ module ctrl_tb;
   bit [6:0]  direct_address = 0;
   bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
   bit [31:0] direct_captured = 0, direct_late = 0, direct_dropped = 0, direct_lost_triggers = 0;
-  bit [31:0] direct_searches = 0;
+  bit [31:0] direct_searches = 0, direct_overruns = 0;
   bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0;
   logic [31:0] direct_read;
   logic [3:0]  direct_soft;
@@ -250,7 +256,7 @@ module ctrl_tb;
     .frames_valid(direct_valid), .frames_invalid(direct_invalid), .late_lines(direct_late),
     .search_cycles_l2(32'd0), .search_cycles_l1(32'd0), .search_cycles_l0(32'd0), .textured_count(32'd0),
     .triggers_ignored(direct_ignored), .core_searches_aborted(direct_searches), .frames_dropped(direct_dropped),
-    .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0),
+    .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0), .flow_write_overruns(direct_overruns),
     .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
     .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
     .core_reset_abort(direct_search)
@@ -265,6 +271,7 @@ module ctrl_tb;
       4: if (value) direct_aborted++;
       5: direct_search = value;
       6: if (value) direct_ignored++;
+      8: if (value) direct_overruns++;
       9: if (value) direct_captured++;
       10: if (value) direct_late++;
       11: if (value) direct_dropped++;
@@ -274,8 +281,9 @@ module ctrl_tb;
   endtask
 
   // SEQUENCE
-  bit [6:0]  read_only[11] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED,
-                               SEARCHES_ABORTED, CAMERA_LOSSES, FRAMES_DROPPED, TRIGGERS_LOST, LAST_VALID_FRAME};
+  bit [6:0]  read_only[12] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED,
+                               FLOW_WRITE_OVERRUNS, SEARCHES_ABORTED, CAMERA_LOSSES, FRAMES_DROPPED,
+                               TRIGGERS_LOST, LAST_VALID_FRAME};
   bit [31:0] value, previous;
   int        lost_before, pulses_before;
 
@@ -331,7 +339,7 @@ module ctrl_tb;
     write_register(TEXTURE_THRESHOLD, 32'd160);
     write_register(CONTROL, 32'h3);
     write_register(IRQ_ENABLE, 32'hFFFFFFFF);
-    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:9 and 6:0");
+    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:8 and 6:0");
     write_register(IRQ_ENABLE, 32'h0);
     foreach (read_only[index])
       write_register(read_only[index], 32'h5A5A5A5A);
@@ -347,7 +355,7 @@ module ctrl_tb;
     expect_register(CONTROL, 32'h3, "CONTROL after writes to every unused address");
     expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD after writes to every unused address");
     expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to every unused address");
-    expect_register(7'h13, 32'h0, "unused address 0x13 after a write");
+    expect_register(7'h19, 32'h0, "unused address 0x19 after a write");
     expect_register(7'h7F, 32'h0, "unused address 0x7F after a write");
     check(mem_pulses == pulses_before && core_pulses == pulses_before && out_pulses == pulses_before,
           "no soft reset from other writes");
@@ -608,6 +616,7 @@ module ctrl_tb;
         4: @(posedge cam_clk) cam_frames_aborted <= cam_frames_aborted + 1;
         5: pulse_search_aborted();
         6: out_triggers_ignored++;
+        8: pulse_overrun();
         9: @(posedge core_clk) mem_frames_captured <= mem_frames_captured + 1;
         10: @(posedge out_clk) out_late_lines <= out_late_lines + 1;
         11: pulse_dropped();
@@ -634,6 +643,18 @@ module ctrl_tb;
       check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N high after IRQ bit %0d is cleared", irq_bit));
     end
     write_register(IRQ_ENABLE, 32'h0);
+
+    // FLOW WRITE OVERRUNS
+    // Pulses two core cycles apart are each counted, and the count survives a core soft reset.
+    repeat (3)
+      pulse_overrun();
+    #(1000);
+    expect_register(FLOW_WRITE_OVERRUNS, 32'd4, "FLOW_WRITE_OVERRUNS counts every pulse");
+    expect_register(IRQ_STATUS, 32'h100, "FLOW_WRITE_OVERRUN raised by the count change");
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
+    write_register(SOFT_RESET, 32'h4);
+    #(2000);
+    expect_register(FLOW_WRITE_OVERRUNS, 32'd4, "FLOW_WRITE_OVERRUNS kept through a core soft reset");
 
     // SET WINS OVER CLEAR
     repeat (3) @(negedge ctrl_clk);
