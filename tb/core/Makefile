@@ -50,9 +50,9 @@ clean:
 	rm -rf $(OBJ) $(X_DIR)
 
 # FOUR-STATE RUN
-# core_top with stand-in tiles that sweep their stripes, elaborated by Yosys without optimization as in the four-state
-# run of the whole design, then run in Icarus, where every register without a reset or an initial
-# value starts at X.
+# core_top with stand-in tiles that sweep their stripes, elaborated by Yosys without optimization
+# as in the four-state run of the whole design and run in Icarus, where every register without a
+# reset or an initial value starts at X.
 X_DIR := $(BUILD)/four-state
 X_RTL := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) $(TB)/search_tile_sweep.sv \
     $(ROOT)/rtl/common/reset_copy.sv

@@ -29,7 +29,7 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model) | 11 of 11 CI cases pass | commit e3bf9f6 |
-| Core testbench (every stored vector and level-0 result) | 88 checks pass at 40 lines | commit e3bf9f6 |
+| Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 84ad9bb, runs/defects-84ad9bb.md |
 | Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85 |
 | Predictor loop | 12 cycles at R = 2, tile alone 134.6 MHz against 120 with 13,230 logic cells | synth/ooc/search_tile.md, run 14 |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
@@ -51,18 +51,18 @@ Each item gives what is missed or not built, and why.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
-8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run (`make four-state`) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the 65 initial values that the RTL declares for configuration. It found that `unit_rst` of core_top, and now also the tiles' copies of it, have neither reset nor initial value, so a four-state run would turn the descriptor numbers to X once a search starts. The device loads it as 0, and an initial value of 1 is the proposed fix, not yet made. Both runs take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
+8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run of the whole design (`make four-state`, repeated on commit 84ad9bb) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the initial values that the RTL declares for configuration, but it starts no search in its 106 us. `unit_rst` of core_top and the tiles' copies of it had neither reset nor initial value and loaded an unknown into the descriptor numbers at the first clock edge. They now start at 1. A four-state run of core_top alone with stand-in tiles (`make -C tb/core four-state`, part of `make core-tb`) found the unknown descriptors 133 cycles after reset and passes since (runs/defects-84ad9bb.md). Yosys maps the initial value to REGSET=SET with GSR disabled. That the device loads it so at configuration is assumed, as for the other declared initial values, and was not tried on a device. The smoke bench and the whole-design four-state run take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **The frame counter wrap is tested only from a forced start.** The model test, the capture testbench and the top-level scenario frame_wrap cross 65531 to 0 with the pyramid and flow buffers compared, but each deposits the counter near the wrap, which the device cannot do, because 65,532 frames cannot be simulated (doc/test_plan.rst). frame_wrap found frame 0 matched against its own pyramid buffer, because the sequencer took the reference buffer as mod3(n - 1) and 65535 mod 3 is 0. That is fixed.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
-12. **The search ports share one reset input of mem_top with the trigger crossing.** A trigger arriving in the 16 cycles of a search-port reset would be lost, and would then be counted in TRIGGERS_LOST. The core masks core_mem_reset for 24 cycles after its own port reset, so a mem reset entirely inside that window would be missed.
-13. **The flow writer has no hardware flag** for a flow write port stalled for about two tile rows, which would overwrite a segment. Only a simulation assertion catches it.
+12. **Search-port resets are tested below the top level only.** The five search ports now take their own client reset input of mem_top (`core_port_rst`), while the trigger crossing and the mem reset flag keep the core reset alone, so the sequencer no longer masks the flag (specification, resets). Before, a trigger in the 16 cycles of a search-port reset was lost and counted in TRIGGERS_LOST, and a mem reset inside the 24 masked cycles was missed. tb/mem `port-reset` and the directed cases of the core testbench show both fixed, but no top-level scenario places a trigger or a mem reset inside a search-port reset, and the new reset input has not been placed and routed.
+13. **Flow write overruns are tested in the core testbench only.** A flow write port stalled for about two tile rows used to let a row overwrite a segment the port had not taken, and the pass then never finished. The flow writer now flags it in hardware before the write, gives up the flow of the pass, and counts it in FLOW_WRITE_OVERRUNS with IRQ_STATUS bit 8. The next frame drops its temporal seeds, and a search in level 2 or 1 is aborted (specification, flow write overrun). The core testbench stalls the flow port in levels 0 and 1, but no top-level scenario stalls the SDRAM that long. The flag is conservative: a segment whose last two words are already read into the writer's skid, but not yet taken by the port, still counts.
 14. **Accuracy misses** concentrate at object boundaries (14% of boundary vectors miss) and on the card layer of the brightness scene near its peak speed of about 17.5 by 5.75 px per frame (frames 25 to 36). Its misses are search failures: in frame 30, 9,061 of the card's 10,238 misses have a lower block cost within 1 px of the truth than their winner, which no seed reached, and the failure starts at level 2 with or without temporal seeds. The brightness step at frame 30 is not the cause, because the scene without the step has 19,309 misses in frame 30 against 19,007 with it. The step saturates about 0.8% of the pixels at 255, which destroys their texture in the scene itself and raises the misses with a clipped pixel in the census window from 90 in frame 29 to 959 in frame 30. Neither is fixed (runs/accuracy-e91dc1d.md).
 15. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design placed without that.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Three points of the smaller tile rest on reasoning.** The next column of a left-offset candidate is taken as its center column, luma rows below the image are not clamped for a row context that is not running, and the carry-cell census compares are used only in synthesis (a SAT proof on a standalone copy shows them equal to the plain compare). The testbenches pass on all three without proving them, and only tile 0 was run out of context (runs/area-4.md).
-18. **A trigger in the cycle that ends WAIT_PORTS can leave the sequencer busy.** Found by reading core_sequencer, not simulated: with no search pending, a trigger in exactly the cycle that the port wait ends sends the state to IDLE while pending is set, and nothing in IDLE clears it, so `search_busy` stays high and that frame is not searched. No testbench places a trigger in that cycle.
-19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames, the gate smoke bench and the four-state run were not repeated on them. The full-size camera-loss run did use this RTL, with four valid frames word for word, search cycles within 2 per level of the earlier runs and the same latency (runs/camera-loss-8d4880e.md).
+18. **A trigger in the cycle that ends WAIT_PORTS is tested in the core testbench only.** Such a trigger used to send the state to IDLE with pending set, so `search_busy` stayed high and the frame was not searched, and with a search pending it kept busy high after the search. That cycle now starts the search and clears pending. The core testbench places the trigger one cycle before, in and one cycle after the last cycle of the port wait, with and without a pending search, and each frame is searched and matches the model. No top-level scenario aims at that cycle.
+19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames and the gate smoke bench were not repeated on them. The four-state run passes on commit 84ad9bb. The full-size camera-loss run did use this RTL, with four valid frames word for word, search cycles within 2 per level of the earlier runs and the same latency (runs/camera-loss-8d4880e.md).
 20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.
 21. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.
 22. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. PLL lock loss is not made at the pins, because the behavioural PLL keeps LOCK high once locked. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
