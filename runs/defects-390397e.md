@@ -1,6 +1,6 @@
 # Four faults of the sequencer, the core resets and the flow writer
 
-Each fault was first shown by a directed test on the RTL of commit 5220443, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits 481e082 and d3dff3d, and the fixes are 655674e, c645c6d and 1139f6f. The same tests failed in the same way on the RTL of commits 93ffeda and 3829575, before the registered crossings, the local reset copies and the two-stage trigger buffer numbers.
+Each fault was first shown by a directed test on the RTL of commit 5220443, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits 481e082 and d3dff3d, and the fixes are 655674e, c645c6d and 390397e. The same tests failed in the same way on the RTL of commits 93ffeda, 3829575 and 09d11c1, on which the branch first stood.
 
 ## Trigger in the last cycle of the port wait
 
@@ -58,19 +58,19 @@ A first version of the level-0 stall began 1,000 cycles into the level, during t
 
 ## Results
 
-| Run | Before (RTL 5220443) | After (RTL 1139f6f) |
+| Run | Before (RTL 5220443) | After (RTL 390397e) |
 |---|---|---|
 | Core directed cases (`--directed`, seed 1) | 87 passed, 9 failed | 119 passed, 0 failed |
 | `make core-tb` | | 197 passed, 0 failed |
 | Core four-state run | FAIL, 5 failures | PASS, 4,128 cycles after reset |
 | `make -C tb/mem port-reset` | 5 passed, 5 failed | 10 passed, 0 failed |
 | `make mem-tb` (self-tests and the unit bench) | | 23 and 11 passed, 0 failed |
-| `make ctrl-tb` | | 177 passed, 0 failed |
+| `make ctrl-tb` | | 355 passed, 0 failed |
 | `make lint` | | 0 failures |
 | `make top-tb-ci` (ten short scenarios, JOBS=2) | | 10 passed, 0 failed, 26 min |
 | `make pack` | | packs, 69,013 TRELLIS_COMB (82%), 47,486 TRELLIS_FF, 193 DP16KD |
 | `make four-state` (whole design) | | PASS, no X or Z on 15 control outputs, no core descriptor number left at X |
-| Planted fault 3 (`scripts/mutants.py run 3`, registers.sv line 127) | | caught by ctrl-tb |
+| Planted fault 3 (`scripts/mutants.py run 3`, registers.sv line 143) | | caught by ctrl-tb |
 
 ```
 PASS frame 25 flow write overrun in level 0 flagged once
