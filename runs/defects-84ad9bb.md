@@ -1,6 +1,6 @@
 # Four faults of the sequencer, the core resets and the flow writer
 
-Each fault was first shown by a directed test on the RTL of commit 5220443, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits 481e082 and d3dff3d, and the fixes are 655674e, c645c6d and 390397e. The same tests failed in the same way on the RTL of commits 93ffeda, 3829575 and 09d11c1, on which the branch first stood.
+Each fault was first shown by a directed test on the RTL of commit 4069283, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits 257e6ca and f3b197e, and the fixes are 82b638a, f12cf2b and 84ad9bb. The same tests failed in the same way on the RTL of commits 93ffeda, 3829575, 09d11c1 and 5220443, on which the branch stood before.
 
 ## Trigger in the last cycle of the port wait
 
@@ -58,14 +58,14 @@ A first version of the level-0 stall began 1,000 cycles into the level, during t
 
 ## Results
 
-| Run | Before (RTL 5220443) | After (RTL 390397e) |
+| Run | Before (RTL 4069283) | After (RTL 84ad9bb) |
 |---|---|---|
 | Core directed cases (`--directed`, seed 1) | 87 passed, 9 failed | 119 passed, 0 failed |
 | `make core-tb` | | 197 passed, 0 failed |
 | Core four-state run | FAIL, 5 failures | PASS, 4,128 cycles after reset |
 | `make -C tb/mem port-reset` | 5 passed, 5 failed | 10 passed, 0 failed |
-| `make mem-tb` (self-tests and the unit bench) | | 23 and 11 passed, 0 failed |
-| `make ctrl-tb` | | 355 passed, 0 failed |
+| `make mem-tb` (self-tests and the unit bench) | | 23 and 17 passed, 0 failed |
+| `make ctrl-tb` | | 363 passed, 0 failed |
 | `make lint` | | 0 failures |
 | `make top-tb-ci` (ten short scenarios, JOBS=2) | | 10 passed, 0 failed, 26 min |
 | `make pack` | | packs, 69,013 TRELLIS_COMB (82%), 47,486 TRELLIS_FF, 193 DP16KD |
@@ -83,7 +83,7 @@ core four-state: PASS, no X or Z on the control outputs in 4128 cycles after res
 ## Not checked
 
 - The directed cases ran with seed 1 only, and the commits between the tests and the last fix were not run one by one.
-- The pack figures were not compared with a pack of commit 5220443 made on this machine.
+- The pack figures were not compared with a pack of commit 4069283 made on this machine.
 - No top-level scenario places a trigger or a mem reset inside a search-port reset or stalls the SDRAM long enough for an overrun.
 - The check "mem reset inside a search-port reset raises the flag" of tb/mem also passes on the old RTL, where the flag was high through every port reset.
 - The changed sequencer and the new overrun term were not placed and routed, so their effect on the core clock, already short of 90 MHz, is unknown.
