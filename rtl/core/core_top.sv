@@ -526,7 +526,8 @@ module core_top #(
       level_start_last <= level_start;
       if (copies_loaded && (tile_rst !== unit_rst_last || tile_start !== level_start_last))
         $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
-      if (tile_start && (tile_level !== level || tile_temporal !== temporal_use || tile_threshold !== threshold))
+      if (!tile_rst && tile_start
+          && (tile_level !== level || tile_temporal !== temporal_use || tile_threshold !== threshold))
         $error("core_top: the pass settings of tile %0d are not settled at its start", k);
     end
 `endif
