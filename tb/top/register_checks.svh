@@ -1,5 +1,5 @@
 // REGISTER MAP
-localparam bit [31:0] IRQ_USED = 32'h1E7F;   // bits 7 and 8 reserved
+localparam bit [31:0] IRQ_USED = 32'h1F7F;   // bit 7 reserved
 
 typedef enum int {UNUSED, RO, RW, WO, RW1C} access_t;
 
@@ -22,7 +22,7 @@ function automatic access_t register_map(input bit [6:0] address, output bit [31
     ABORT_CAUSE:       begin bits = 32'h3F; return RO; end
     LAST_VALID_FRAME:  begin reset_value = 32'hFFFF; bits = 32'hFFFF; return RO; end
     default:
-      if ((address >= FRAMES_CAPTURED && address <= TRIGGERS_IGNORED)
+      if ((address >= FRAMES_CAPTURED && address <= FLOW_WRITE_OVERRUNS)
           || (address >= SEARCHES_ABORTED && address <= TRIGGERS_LOST))
         return RO;
   endcase

@@ -138,12 +138,12 @@ struct Abort {
     int cause;  // ABORT_CAUSE bit, -1 when the specification names none
 };
 
-// IRQ_STATUS bits by position, bits 7 and 8 reserved
+// IRQ_STATUS bits by position, bit 7 reserved
 constexpr int kIrqBits = 13;
-constexpr unsigned kIrqUsed = 0x1e7f;
-const char* kIrqNames[kIrqBits] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost",    "camera_returned",
-                                   "capture_aborted",  "search_aborted",     "trigger_ignored", nullptr,
-                                   nullptr,            "frame_captured",     "line_late",       "frame_dropped",
+constexpr unsigned kIrqUsed = 0x1f7f;
+const char* kIrqNames[kIrqBits] = {"frame_valid_sent",   "frame_invalid_sent", "camera_lost",    "camera_returned",
+                                   "capture_aborted",    "search_aborted",     "trigger_ignored", nullptr,
+                                   "flow_write_overrun", "frame_captured",     "line_late",       "frame_dropped",
                                    "trigger_lost"};
 
 struct Scenario {

@@ -28,6 +28,7 @@ module top_tb;
   localparam bit [6:0] ABORT_CAUSE       = 7'h10;
   localparam bit [6:0] TEXTURED_COUNT    = 7'h11;
   localparam bit [6:0] TRIGGERS_IGNORED  = 7'h12;
+  localparam bit [6:0] FLOW_WRITE_OVERRUNS = 7'h13;
   localparam bit [6:0] SEARCHES_ABORTED  = 7'h14;
   localparam bit [6:0] CAMERA_LOSSES     = 7'h15;
   localparam bit [6:0] FRAMES_DROPPED    = 7'h16;
