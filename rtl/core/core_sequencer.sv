@@ -13,6 +13,7 @@ module core_sequencer #(
   input  logic        mem_reset,
   input  logic        capture_aborted,
   input  logic        camera_lost,
+  input  logic        flow_overrun,
 
   // CONFIGURATION
   input  logic        control_enable,
@@ -48,28 +49,34 @@ module core_sequencer #(
   state_t      state;
   logic        prepare;                 // first cycle in START, while core_top registers the geometry
   logic        pending;
+  logic        flow_failed;             // the running search gave up its flow
   logic [4:0]  reset_count;
   logic [3:0]  mask_count;
   logic [2:0]  settle;
   logic [31:0] level_cycles;
 
   // EVENTS OF THIS CYCLE
-  // The search reset also reaches the port crossings, whose mem reset flag reads
-  // high while they are in reset, so that flag is ignored during our own reset.
-  logic mem_seen, running, pass_end, complete, abort, go;
+  // The mem reset flag is never masked. Its synchronizer is reset by the core reset only, so
+  // our own search reset does not raise it.
+  logic mem_seen, running, pass_end, complete, flow_whole, abort, go, ports_free, launch;
 
-  assign mem_seen = mem_reset && state != ABORT && mask_count == '0;
-  assign running  = state == START || state == RUN;
-  assign pass_end = state == RUN && settle == '0 && pass_idle;
-  assign complete = pass_end && level == 2'd0;
-  assign abort    = running && !complete && (trigger_valid || mem_seen);
-  assign go       = trigger_valid && reference_valid && control_enable && !mem_seen;
+  assign mem_seen   = mem_reset;
+  assign running    = state == START || state == RUN;
+  assign pass_end   = state == RUN && settle == '0 && pass_idle;
+  assign complete   = pass_end && level == 2'd0;
+  assign flow_whole = !flow_failed && !flow_overrun;
+  assign abort      = running && !complete
+                   && (trigger_valid || mem_seen || (flow_overrun && level != 2'd0));
+  assign go         = trigger_valid && reference_valid && control_enable && !mem_seen;
+  assign ports_free = state == WAIT_PORTS && ports_ready && mask_count == '0;
+  assign launch     = ports_free && (go || (pending && !mem_seen));
 
   // MARKS
   always_ff @(posedge clk) begin
     if (rst) begin
       reference_valid <= 1'b0;
       flow_complete   <= 1'b0;
+      flow_failed     <= 1'b0;
     end else begin
       if (capture_aborted || camera_lost || mem_seen)
         reference_valid <= 1'b0;
@@ -77,8 +84,12 @@ module core_sequencer #(
         reference_valid <= 1'b1;
       if (trigger_valid || mem_seen)
         flow_complete <= 1'b0;
-      else if (complete)
+      else if (complete && flow_whole)
         flow_complete <= 1'b1;
+      if (trigger_valid || mem_seen)
+        flow_failed <= 1'b0;
+      else if (running && flow_overrun)
+        flow_failed <= 1'b1;
     end
   end
 
@@ -90,7 +101,7 @@ module core_sequencer #(
       reference_buffer <= trigger_reference;
       flow_buffer      <= trigger_frame[0];
       temporal_buffer  <= !trigger_frame[0];
-      temporal_use     <= (flow_complete || complete) && control_temporal;
+      temporal_use     <= (flow_complete || (complete && flow_whole)) && control_temporal;
       threshold        <= texture_threshold;
     end
   end
@@ -121,9 +132,11 @@ module core_sequencer #(
 
       case (state)
         WAIT_PORTS: begin
-          if (ports_ready && mask_count == '0)
-            state <= pending ? START : IDLE;
-          if (ports_ready && mask_count == '0 && pending)
+          // A trigger in the last cycle of the wait starts its search here, because IDLE
+          // would never take up the pending flag it sets.
+          if (ports_free)
+            state <= launch ? START : IDLE;
+          if (launch)
             level <= 2'd2;
         end
         IDLE: begin
@@ -160,7 +173,8 @@ module core_sequencer #(
         end
       endcase
 
-      // A trigger ends the search still running, and so does a mem reset.
+      // A trigger ends the search still running, and so do a mem reset and a flow write overrun
+      // in level 2 or 1, whose damaged vectors the next level would read as coarse seeds.
       if (abort) begin
         state          <= ABORT;
         level_start    <= 1'b0;
@@ -169,9 +183,9 @@ module core_sequencer #(
         reset_count    <= 5'(RESET_CYCLES);
       end
 
-      if (abort || ((state == ABORT || state == WAIT_PORTS) && trigger_valid))
+      if (abort || ((state == ABORT || (state == WAIT_PORTS && !ports_free)) && trigger_valid))
         pending <= go;
-      else if (mem_seen || (state == WAIT_PORTS && ports_ready && mask_count == '0))
+      else if (mem_seen || ports_free)
         pending <= 1'b0;
     end
   end
@@ -185,8 +199,7 @@ module core_sequencer #(
   logic [31:0] count_value;
 
   always_ff @(posedge clk) begin
-    count_clear <= (state == WAIT_PORTS && ports_ready && mask_count == '0 && pending)
-                || (state == IDLE && go) || (complete && go);
+    count_clear <= launch || (state == IDLE && go) || (complete && go);
     count_store <= pass_end || abort;
     count_level <= level;
     count_value <= level_cycles;

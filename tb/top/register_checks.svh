@@ -1,5 +1,5 @@
 // REGISTER MAP
-localparam bit [31:0] IRQ_USED   = 32'h1EFF;   // bit 8 reserved
+localparam bit [31:0] IRQ_USED   = 32'h1FFF;
 localparam bit [6:0]  STATS_LAST = 7'h3D;
 
 typedef enum int {UNUSED, RO, RW, WO, RW1C} access_t;
@@ -24,7 +24,7 @@ function automatic access_t register_map(input bit [6:0] address, output bit [31
     LAST_VALID_FRAME:  begin reset_value = 32'hFFFF; bits = 32'hFFFF; return RO; end
     STATS_CONTROL:     begin reset_value = 32'h4; bits = 32'h7; return RW; end
     default:
-      if ((address >= FRAMES_CAPTURED && address <= TRIGGERS_IGNORED)
+      if ((address >= FRAMES_CAPTURED && address <= FLOW_WRITE_OVERRUNS)
           || (address >= SEARCHES_ABORTED && address <= TRIGGERS_LOST)
           || (address >= STATS_TAG && address <= STATS_LAST))
         return RO;

@@ -139,12 +139,12 @@ struct Abort {
     int cause;  // ABORT_CAUSE bit, -1 when the specification names none
 };
 
-// IRQ_STATUS bits by position, bit 8 reserved
+// IRQ_STATUS bits by position
 constexpr int kIrqBits = 13;
-constexpr unsigned kIrqUsed = 0x1eff;
-const char* kIrqNames[kIrqBits] = {"frame_valid_sent", "frame_invalid_sent", "camera_lost",     "camera_returned",
-                                   "capture_aborted",  "search_aborted",     "trigger_ignored", "statistics_ready",
-                                   nullptr,            "frame_captured",     "line_late",       "frame_dropped",
+constexpr unsigned kIrqUsed = 0x1fff;
+const char* kIrqNames[kIrqBits] = {"frame_valid_sent",   "frame_invalid_sent", "camera_lost",     "camera_returned",
+                                   "capture_aborted",    "search_aborted",     "trigger_ignored", "statistics_ready",
+                                   "flow_write_overrun", "frame_captured",     "line_late",       "frame_dropped",
                                    "trigger_lost"};
 
 struct Scenario {
@@ -1341,7 +1341,7 @@ static void check_irq_read(long long now, int status, int enable, int pin_before
     }
     std::string issue;
     if (unsigned(status) & ~kIrqUsed)
-        issue = "reserved or unused bits set";
+        issue = "unused bits set";
     else if ((status & enable) != 0 && pin_after)
         issue = "HOST_IRQ_N high with an enabled bit set";
     else if ((status & enable) == 0 && !pin_before)

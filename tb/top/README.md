@@ -131,6 +131,7 @@ The register sweep (`register_checks.svh`) runs after the last frame of nominal 
 | 5 SEARCH_ABORTED | soft_core, soft_mem, mem_vblank |
 | 6 TRIGGER_IGNORED | nominal, forced |
 | 7 STATISTICS_READY | every scenario with SPI and a valid frame |
+| 8 FLOW_WRITE_OVERRUN | none, short frames never stall the flow port that long (core and ctrl testbenches only) |
 | 9 FRAME_CAPTURED | every scenario with SPI |
 | 10 LINE_LATE | soft_mem |
 | 11, 12 FRAME_DROPPED, TRIGGER_LOST | nominal, forced |
@@ -150,7 +151,7 @@ The host reads the statistics window after every output frame, following the rul
 | Threshold | A frame is compared at the threshold written before its start. A frame that starts within 5 us of the write may match either run |
 | STATS_VALID | Set when the last frame end before the read published, clear after any other frame end, an out reset or a ctrl reset. Not checked within 10 us of one of them |
 | STATS_CONTROL | The value written last, 4 after a ctrl reset |
-| STATISTICS_READY | Seen in exactly as many IRQ_STATUS reads as there were publications. IRQ_ENABLE is 0x1EFF in every short scenario, so the interrupt check also holds HOST_IRQ_N to it |
+| STATISTICS_READY | Seen in exactly as many IRQ_STATUS reads as there were publications. IRQ_ENABLE is 0x1FFF in every short scenario, so the interrupt check also holds HOST_IRQ_N to it |
 | Every frame | The snapshot of every valid output frame must be shown by a read and must exist in the model's output. With `spi off` only the final read is made, and the frames before it are listed as not read |
 | Reserved | 0x3E and 0x3F read zero after power-up |
 
