@@ -30,16 +30,16 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
-| Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 84ad9bb, runs/defects-84ad9bb.md |
-| Memory, capture, control and output testbenches | all pass (17, 255, 172 checks and 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85 |
+| Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 8ef2b4c, runs/defects-84ad9bb.md |
+| Memory, capture, control and output testbenches | all pass (mem 17 checks and 10 of the search-port resets, cam 255, ctrl 382 checks with the statistics window and FLOW_WRITE_OVERRUNS, 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85, and 8ef2b4c for all four |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
 | Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
-| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 12 of 12 scenarios pass (frame_wrap and reset_release added), with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commits 26b8b45, 8d4880e, 68a4aaa |
+| Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 14 of 14 scenarios pass (stats and stats_ctrl added), every valid frame's statistics window compared with the model, with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commits d40b497, 8ef2b4c, runs/stats-tb-1.md |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
 | Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
-| Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; no testbench reads the window yet | doc/statistics.rst, runs/stats-1.md |
+| Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; the window is compared with the model in every short top-level scenario | doc/statistics.rst, runs/stats-1.md, runs/stats-tb-1.md |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
 ## Known issues
