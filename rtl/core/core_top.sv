@@ -25,6 +25,7 @@ module core_top #(
   output logic [31:0]       search_cycles_l1,
   output logic [31:0]       search_cycles_l0,
   output logic [15:0]       search_frame,
+  output logic              flow_overrun,         // pulse
 
   // CLIENT RESET OF THE FIVE SEARCH PORTS
   output logic              port_reset,
@@ -197,6 +198,7 @@ module core_top #(
     .mem_reset        (core_mem_reset),
     .capture_aborted  (capture_aborted),
     .camera_lost      (!camera_present),
+    .flow_overrun     (flow_overrun),
     .control_enable   (seq_control_enable),
     .control_temporal (seq_control_temporal),
     .texture_threshold(seq_texture_threshold),
@@ -223,8 +225,10 @@ module core_top #(
 
   // RESETS
   // The search reset clears the tiles and the stream units, and as a client reset
-  // it cancels and drains every descriptor of the five ports.
-  logic unit_rst;
+  // it cancels and drains every descriptor of the five ports. unit_rst starts at 1,
+  // because the descriptor numbers, which run on across resets, would otherwise load
+  // an unknown at the first clock edge.
+  logic unit_rst = 1'b1;
 
   always_ff @(posedge core_clk)
     unit_rst <= core_reset || search_reset;
@@ -488,7 +492,8 @@ module core_top #(
     // kept apart by the keep attribute so that synthesis does not merge them, and placed in the
     // tile's region. Shared, each drove about 3,000 loads across the whole die. The keep also makes
     // the tile's inputs differ, so that synthesis no longer merges equal registers of two tiles.
-    logic tile_rst, tile_start;
+    logic tile_rst = 1'b1;
+    logic tile_start;
 
     // The copies follow unit_rst and level_start one cycle late, so that each is a single route
     // from a register near the sequencer, and the tiles start one cycle after the stream units.
@@ -521,7 +526,7 @@ module core_top #(
       level_start_last <= level_start;
       if (copies_loaded && (tile_rst !== unit_rst_last || tile_start !== level_start_last))
         $error("core_top: the copies of tile %0d differ from unit_rst and level_start", k);
-      if (copies_loaded && !core_reset && level_start_last
+      if (copies_loaded && !core_reset && !tile_rst && level_start_last
           && (tile_level !== level || tile_temporal !== temporal_use || tile_threshold !== threshold))
         $error("core_top: the pass settings of tile %0d are not settled at its start", k);
     end
@@ -581,6 +586,7 @@ module core_top #(
     .rows       (height),
     .buffer_base(flow_buffer_base),
     .finished   (flow_finished),
+    .overrun    (flow_overrun),
     .res_valid  (res_valid),
     .res_row    (res_row),
     .res_col    (res_col),

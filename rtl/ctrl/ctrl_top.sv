@@ -45,6 +45,7 @@ module ctrl_top #(
   // CORE
   input  logic        core_search_busy,
   input  logic        core_search_aborted,     // one-cycle pulse
+  input  logic        core_flow_overrun,       // one-cycle pulse
   input  logic [31:0] core_search_cycles_l2,
   input  logic [31:0] core_search_cycles_l1,
   input  logic [31:0] core_search_cycles_l0,
@@ -64,7 +65,11 @@ module ctrl_top #(
   input  logic [31:0] out_textured_count,
   input  logic [15:0] out_last_valid_frame,
   output logic        out_enable,
-  output logic        out_camera_present
+  output logic        out_camera_present,
+  input  logic        out_stats_valid,
+  output logic        out_stats_ready,
+  input  logic [40:0] out_stats_word,
+  output logic [2:0]  out_stats_threshold
 );
 
   // RESETS
@@ -166,6 +171,21 @@ module ctrl_top #(
     end
   end
 
+  // FLOW WRITE OVERRUNS
+  logic [31:0] core_flow_overruns, flow_overruns;
+
+  always_ff @(posedge core_clk) begin
+    if (core_por_rst)
+      core_flow_overruns <= '0;
+    else if (core_flow_overrun)
+      core_flow_overruns <= core_flow_overruns + 32'd1;
+  end
+
+  snapshot_link #(.WIDTH(32)) overrun_link (
+    .src_clk(core_clk), .src_rst(core_por_rst), .src_word(core_flow_overruns),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_word(flow_overruns)
+  );
+
   // STATISTICS COPIES
   logic [31:0] cam_aborted_copy;
   logic [5:0]  cam_cause_copy;
@@ -207,6 +227,9 @@ module ctrl_top #(
   logic [31:0] write_data, read_data;
   logic        control_enable, control_temporal;
   logic [12:0] texture_threshold;
+  logic [31:0] stats_read_data;
+  logic [2:0]  stats_threshold;
+  logic        stats_valid, stats_published, frame_ended;
 
   spi_slave spi (
     .clk(ctrl_clk), .rst(ctrl_rst),
@@ -228,9 +251,30 @@ module ctrl_top #(
     .search_cycles_l0(search_cycles_l0), .textured_count(textured_count),
     .triggers_ignored(triggers_ignored), .core_searches_aborted(searches_aborted_copy),
     .frames_dropped(frames_dropped), .triggers_lost(triggers_lost), .last_valid_frame(last_valid_frame),
+    .flow_write_overruns(flow_overruns),
     .watchdog_abort(watchdog_abort), .watchdog_abort_cause(watchdog_abort_cause),
     .camera_lost_event(lost_event), .camera_returned_event(returned_event),
-    .core_reset_abort(core_reset_abort)
+    .core_reset_abort(core_reset_abort),
+    .stats_read_data(stats_read_data), .stats_valid(stats_valid), .stats_published(stats_published),
+    .frame_ended(frame_ended)
+  );
+
+  // MOTION STATISTICS
+  logic        stats_word_valid;
+  logic [40:0] stats_word;
+
+  cdc_handshake #(.WIDTH(41)) stats_handshake (
+    .src_clk(out_clk), .src_rst(out_rst), .src_valid(out_stats_valid), .src_ready(out_stats_ready),
+    .src_data(out_stats_word),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(stats_word_valid), .dst_ready(1'b1), .dst_data(stats_word)
+  );
+
+  stats_registers statistics (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .word_valid(stats_word_valid), .word_data(stats_word),
+    .address(address), .write_strobe(write_strobe), .write_data(write_data), .read_data(stats_read_data),
+    .frame_ended(frame_ended), .threshold(stats_threshold), .stats_valid(stats_valid),
+    .published_event(stats_published)
   );
 
   // CONFIGURATION TO CORE AND OUT
@@ -241,6 +285,11 @@ module ctrl_top #(
   snapshot_link #(.WIDTH(1), .RESET_VALUE(1'b1)) out_config_link (
     .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_word(control_enable),
     .dst_clk(out_clk), .dst_rst(out_por_rst), .dst_word(out_enable)
+  );
+
+  snapshot_link #(.WIDTH(3), .RESET_VALUE(3'd4)) out_stats_link (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_word(stats_threshold),
+    .dst_clk(out_clk), .dst_rst(out_por_rst), .dst_word(out_stats_threshold)
   );
 
   cdc_sync core_camera_sync (.clk(core_clk), .rst(core_por_rst), .d(camera_present), .q(core_camera_present));

@@ -42,13 +42,20 @@ module registers (
   input  logic [31:0] frames_dropped,
   input  logic [31:0] triggers_lost,
   input  logic [15:0] last_valid_frame,
+  input  logic [31:0] flow_write_overruns,
 
   // EVENTS
   input  logic        watchdog_abort,
   input  logic [5:0]  watchdog_abort_cause,
   input  logic        camera_lost_event,
   input  logic        camera_returned_event,
-  input  logic        core_reset_abort       // core soft reset issued during a search
+  input  logic        core_reset_abort,      // core soft reset issued during a search
+
+  // MOTION STATISTICS WINDOW
+  input  logic [31:0] stats_read_data,
+  input  logic        stats_valid,
+  input  logic        stats_published,
+  output logic        frame_ended
 );
 
   localparam logic [6:0] ADDR_ID                = 7'h00;
@@ -70,6 +77,7 @@ module registers (
   localparam logic [6:0] ADDR_ABORT_CAUSE       = 7'h10;
   localparam logic [6:0] ADDR_TEXTURED_COUNT    = 7'h11;
   localparam logic [6:0] ADDR_TRIGGERS_IGNORED  = 7'h12;
+  localparam logic [6:0] ADDR_FLOW_WRITE_OVERRUNS = 7'h13;
   localparam logic [6:0] ADDR_SEARCHES_ABORTED  = 7'h14;
   localparam logic [6:0] ADDR_CAMERA_LOSSES     = 7'h15;
   localparam logic [6:0] ADDR_FRAMES_DROPPED    = 7'h16;
@@ -87,14 +95,15 @@ module registers (
   localparam int IRQ_CAPTURE_ABORTED    = 4;
   localparam int IRQ_SEARCH_ABORTED     = 5;
   localparam int IRQ_TRIGGER_IGNORED    = 6;
+  localparam int IRQ_STATISTICS_READY   = 7;
+  localparam int IRQ_FLOW_WRITE_OVERRUN = 8;
   localparam int IRQ_FRAME_CAPTURED     = 9;
   localparam int IRQ_LINE_LATE          = 10;
   localparam int IRQ_FRAME_DROPPED      = 11;
   localparam int IRQ_TRIGGER_LOST       = 12;
 
-  // Bits 7 and 8 are reserved and read zero.
   localparam int                  IRQ_BITS = 13;
-  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1E7F;
+  localparam logic [IRQ_BITS-1:0] IRQ_USED = 13'h1FFF;
 
   wire write_control   = write_strobe && address == ADDR_CONTROL;
   wire write_soft      = write_strobe && address == ADDR_SOFT_RESET;
@@ -163,7 +172,7 @@ module registers (
 
   // INTERRUPTS
   logic [31:0] valid_seen, invalid_seen, ignored_seen, searches_seen;
-  logic [31:0] captured_seen, late_seen, dropped_seen, lost_seen;
+  logic [31:0] captured_seen, late_seen, dropped_seen, lost_seen, overruns_seen;
   logic [IRQ_BITS-1:0] irq_status, irq_enable, irq_events;
 
   always_comb begin
@@ -175,11 +184,15 @@ module registers (
     irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
     irq_events[IRQ_SEARCH_ABORTED]     = core_searches_aborted != searches_seen || core_reset_abort;
     irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
+    irq_events[IRQ_STATISTICS_READY]   = stats_published;
+    irq_events[IRQ_FLOW_WRITE_OVERRUN] = flow_write_overruns != overruns_seen;
     irq_events[IRQ_FRAME_CAPTURED]     = frames_captured != captured_seen;
     irq_events[IRQ_LINE_LATE]          = late_lines != late_seen;
     irq_events[IRQ_FRAME_DROPPED]      = frames_dropped != dropped_seen;
     irq_events[IRQ_TRIGGER_LOST]       = triggers_lost != lost_seen;
   end
+
+  assign frame_ended = irq_events[IRQ_FRAME_VALID_SENT] || irq_events[IRQ_FRAME_INVALID_SENT];
 
   // A clear and a new event in the same cycle leave the bit set.
   always_ff @(posedge clk) begin
@@ -192,6 +205,7 @@ module registers (
       late_seen     <= '0;
       dropped_seen  <= '0;
       lost_seen     <= '0;
+      overruns_seen <= '0;
       irq_status    <= '0;
       irq_enable    <= '0;
       host_irq_n    <= 1'b1;
@@ -204,6 +218,7 @@ module registers (
       late_seen     <= late_lines;
       dropped_seen  <= frames_dropped;
       lost_seen     <= triggers_lost;
+      overruns_seen <= flow_write_overruns;
       irq_status    <= ((irq_status & ~(write_irq_clear ? write_data[IRQ_BITS-1:0] : '0)) | irq_events) & IRQ_USED;
       if (write_enable)
         irq_enable <= write_data[IRQ_BITS-1:0] & IRQ_USED;
@@ -218,8 +233,8 @@ module registers (
       ADDR_ID:                read_data = DEVICE_ID;
       ADDR_VERSION:           read_data = DEVICE_VERSION;
       ADDR_CONTROL:           read_data = {30'd0, control_temporal, control_enable};
-      ADDR_STATUS:            read_data = {frame_number, 9'd0, pll_core_lock, pll_mem_lock, output_locked,
-                                           search_busy, cam_lock, camera_present, sdram_ready};
+      ADDR_STATUS:            read_data = {frame_number, 8'd0, stats_valid, pll_core_lock, pll_mem_lock,
+                                           output_locked, search_busy, cam_lock, camera_present, sdram_ready};
       ADDR_IRQ_STATUS:        read_data = 32'(irq_status);
       ADDR_IRQ_ENABLE:        read_data = 32'(irq_enable);
       ADDR_TEXTURE_THRESHOLD: read_data = {19'd0, texture_threshold};
@@ -234,12 +249,13 @@ module registers (
       ADDR_ABORT_CAUSE:       read_data = {26'd0, abort_cause};
       ADDR_TEXTURED_COUNT:    read_data = textured_count;
       ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
+      ADDR_FLOW_WRITE_OVERRUNS: read_data = flow_write_overruns;
       ADDR_SEARCHES_ABORTED:  read_data = searches_aborted;
       ADDR_CAMERA_LOSSES:     read_data = camera_losses;
       ADDR_FRAMES_DROPPED:    read_data = frames_dropped;
       ADDR_TRIGGERS_LOST:     read_data = triggers_lost;
       ADDR_LAST_VALID_FRAME:  read_data = {16'd0, last_valid_frame};
-      default:                read_data = '0;
+      default:                read_data = address[6:5] == 2'b01 ? stats_read_data : '0;
     endcase
   end
 

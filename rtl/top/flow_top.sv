@@ -218,7 +218,7 @@ module flow_top #(
   );
 
   mem_top memory (
-    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst(search_port_rst),
+    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst, .core_port_rst(search_port_rst),
     .out_clk, .out_rst,
     .SDRAM_CLK, .SDRAM_CKE, .SDRAM_CS_N, .SDRAM_RAS_N, .SDRAM_CAS_N, .SDRAM_WE_N,
     .SDRAM_BA, .SDRAM_A, .SDRAM_DQM, .SDRAM_DQ,
@@ -264,7 +264,7 @@ module flow_top #(
   // CORE
   logic        control_enable, control_temporal, camera_present_core;
   logic [12:0] texture_threshold;
-  logic        search_busy, search_aborted;
+  logic        search_busy, search_aborted, flow_overrun;
   logic [31:0] search_cycles_l2, search_cycles_l1, search_cycles_l0;
   logic [15:0] search_frame;
   logic        result_start;
@@ -282,6 +282,7 @@ module flow_top #(
     .capture_aborted(capture_aborted_core), .camera_present(camera_present_core),
     .control_enable, .control_temporal, .texture_threshold,
     .search_busy, .search_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
+    .flow_overrun,
     .port_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
     .cur_desc_pitch, .cur_rd_valid, .cur_rd_ready, .cur_rd_data, .cur_rd_number, .cur_rd_row_last, .cur_rd_last,
@@ -306,6 +307,9 @@ module flow_top #(
   logic [15:0] out_last_valid_frame;
   logic        out_stat_changed, out_output_locked;
   logic        irq_frame_valid_sent, irq_frame_invalid_sent, irq_trigger_ignored;
+  logic        out_stats_valid, out_stats_ready;
+  logic [40:0] out_stats_word;
+  logic [2:0]  out_stats_threshold;
 
   out_top #(
     .ACTIVE_LINES(ACTIVE_LINES), .OUTPUT_DELAY(OUTPUT_DELAY), .FREE_RUN_PERIOD(FREE_RUN_PERIOD), .PIN_STAGES(1)
@@ -316,6 +320,7 @@ module flow_top #(
     .core_res_entry(result_entry), .core_row_credit(row_credit),
     .out_clk, .out_rst, .out_stats_rst(out_por_rst),
     .out_trigger_valid, .out_trigger_frame, .out_enable,
+    .out_stats_threshold, .out_stats_valid, .out_stats_ready, .out_stats_word,
     .flow_d, .flow_hsync, .flow_vsync, .flow_de, .flow_frame_valid,
     .stat_frames_valid(out_frames_valid), .stat_frames_invalid(out_frames_invalid),
     .stat_late_lines(out_late_lines), .stat_textured_count(out_textured_count),
@@ -348,7 +353,7 @@ module flow_top #(
     .cam_lock(cam_lock), .cam_heartbeat, .cam_capture_open, .cam_frames_aborted, .cam_abort_cause,
     .cam_abort_taken,
     .mem_sdram_ready(sdram_init_done), .mem_frame_dropped(pyramid_frame_dropped), .mem_trigger_lost(trigger_lost),
-    .core_search_busy(search_busy), .core_search_aborted(search_aborted),
+    .core_search_busy(search_busy), .core_search_aborted(search_aborted), .core_flow_overrun(flow_overrun),
     .core_search_cycles_l2(search_cycles_l2), .core_search_cycles_l1(search_cycles_l1),
     .core_search_cycles_l0(search_cycles_l0), .core_frames_captured(frames_captured),
     .core_frame_number(last_frame_number),
@@ -356,7 +361,8 @@ module flow_top #(
     .core_texture_threshold(texture_threshold), .core_camera_present(camera_present_core),
     .out_output_locked, .out_frames_valid, .out_frames_invalid, .out_late_lines, .out_triggers_ignored,
     .out_textured_count, .out_last_valid_frame,
-    .out_enable, .out_camera_present
+    .out_enable, .out_camera_present,
+    .out_stats_valid, .out_stats_ready, .out_stats_word, .out_stats_threshold
   );
 
 endmodule

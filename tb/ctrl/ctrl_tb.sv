@@ -58,17 +58,21 @@ module ctrl_tb;
   bit        mem_frame_dropped = 0, mem_trigger_lost = 0;
   bit [31:0] mem_frames_captured = 0;   // counted in core
   bit [15:0] mem_frame_number = 0;
-  bit        core_search_busy = 0, core_search_aborted = 0;
+  bit        core_search_busy = 0, core_search_aborted = 0, core_flow_overrun = 0;
   bit [31:0] core_search_cycles_l2 = 0, core_search_cycles_l1 = 0, core_search_cycles_l0 = 0;
   bit [31:0] core_textured_count = 0;
   bit        out_output_locked = 0;
   bit [31:0] out_frames_valid = 0, out_frames_invalid = 0, out_late_lines = 0, out_triggers_ignored = 0;
   bit [15:0] out_last_valid_frame = 16'hFFFF;
+  bit        out_stats_valid = 0;
+  bit [40:0] out_stats_word = 0;
 
   logic cam_rst, cam_por_rst, mem_rst, mem_por_rst, core_rst, core_por_rst, out_rst, out_por_rst;
   logic spi_miso, host_irq_n, cam_abort_taken;
   logic core_enable, core_temporal, out_enable, core_camera_present, out_camera_present;
   logic [12:0] core_texture_threshold;
+  logic        out_stats_ready;
+  logic [2:0]  out_stats_threshold;
 
   // I/O cell registers of the top level
   logic sclk_reg, cs_n_reg, mosi_reg, miso_pin, irq_pin;
@@ -92,6 +96,7 @@ module ctrl_tb;
     .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
     .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
     .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
+    .core_flow_overrun(core_flow_overrun),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),
     .core_enable(core_enable), .core_temporal(core_temporal), .core_texture_threshold(core_texture_threshold),
@@ -99,7 +104,9 @@ module ctrl_tb;
     .out_output_locked(out_output_locked), .out_frames_valid(out_frames_valid),
     .out_frames_invalid(out_frames_invalid), .out_late_lines(out_late_lines),
     .out_triggers_ignored(out_triggers_ignored), .out_textured_count(core_textured_count),
-    .out_last_valid_frame(out_last_valid_frame), .out_enable(out_enable), .out_camera_present(out_camera_present)
+    .out_last_valid_frame(out_last_valid_frame), .out_enable(out_enable), .out_camera_present(out_camera_present),
+    .out_stats_valid(out_stats_valid), .out_stats_ready(out_stats_ready), .out_stats_word(out_stats_word),
+    .out_stats_threshold(out_stats_threshold)
   );
 
   // SPI MASTER
@@ -156,15 +163,30 @@ module ctrl_tb;
   localparam bit [6:0] FRAMES_CAPTURED = 7'h08, FRAMES_ABORTED = 7'h09, FRAMES_VALID = 7'h0A;
   localparam bit [6:0] FRAMES_INVALID = 7'h0B, LATE_LINES = 7'h0C, SEARCH_CYCLES_L2 = 7'h0D;
   localparam bit [6:0] SEARCH_CYCLES_L1 = 7'h0E, SEARCH_CYCLES_L0 = 7'h0F, ABORT_CAUSE = 7'h10;
-  localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12;
+  localparam bit [6:0] TEXTURED_COUNT = 7'h11, TRIGGERS_IGNORED = 7'h12, FLOW_WRITE_OVERRUNS = 7'h13;
   localparam bit [6:0] SEARCHES_ABORTED = 7'h14, CAMERA_LOSSES = 7'h15, FRAMES_DROPPED = 7'h16;
   localparam bit [6:0] TRIGGERS_LOST = 7'h17, LAST_VALID_FRAME = 7'h18;
-  localparam bit [31:0] IRQ_USED = 32'h1E7F;    // bits 7 and 8 reserved
-  localparam int IRQ_SOURCES[11] = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12};
+  localparam bit [6:0] STATS_CONTROL = 7'h20, STATS_TAG = 7'h21, STATS_LAST = 7'h3D;
+  localparam bit [31:0] IRQ_USED = 32'h1FFF;
+  localparam int IRQ_SOURCES[13] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
 
   function automatic bit defined_address(input bit [6:0] address);
-    return address <= TRIGGERS_IGNORED || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME);
+    return address <= FLOW_WRITE_OVERRUNS || (address >= SEARCHES_ABORTED && address <= LAST_VALID_FRAME)
+           || (address >= STATS_CONTROL && address <= STATS_LAST);
   endfunction
+
+  // STATISTICS SNAPSHOTS
+  // One block of 29 words as motion_stats sends it, word 0 carrying the frame number.
+  task automatic send_snapshot(input bit [15:0] frame);
+    for (int index = 0; index < 29; index++) begin
+      @(posedge out_clk) begin
+        out_stats_valid <= 1;
+        out_stats_word  <= {1'b0, 8'(index), index == 0 ? {16'd0, frame} : 32'h100 + 32'(index)};
+      end
+      do @(posedge out_clk); while (!out_stats_ready);
+      out_stats_valid <= 0;
+    end
+  endtask
 
   // MEM PULSES
   task automatic pulse_dropped();
@@ -180,6 +202,11 @@ module ctrl_tb;
   task automatic pulse_search_aborted();
     @(posedge core_clk) core_search_aborted <= 1;
     @(posedge core_clk) core_search_aborted <= 0;
+  endtask
+
+  task automatic pulse_overrun();
+    @(posedge core_clk) core_flow_overrun <= 1;
+    @(posedge core_clk) core_flow_overrun <= 0;
   endtask
 
   // CAMERA LOSSES
@@ -232,8 +259,8 @@ module ctrl_tb;
   bit [6:0]  direct_address = 0;
   bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
   bit [31:0] direct_captured = 0, direct_late = 0, direct_dropped = 0, direct_lost_triggers = 0;
-  bit [31:0] direct_searches = 0;
-  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0;
+  bit [31:0] direct_searches = 0, direct_overruns = 0;
+  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0, direct_published = 0;
   logic [31:0] direct_read;
   logic [3:0]  direct_soft;
   logic        direct_irq_n, direct_enable, direct_temporal;
@@ -250,10 +277,11 @@ module ctrl_tb;
     .frames_valid(direct_valid), .frames_invalid(direct_invalid), .late_lines(direct_late),
     .search_cycles_l2(32'd0), .search_cycles_l1(32'd0), .search_cycles_l0(32'd0), .textured_count(32'd0),
     .triggers_ignored(direct_ignored), .core_searches_aborted(direct_searches), .frames_dropped(direct_dropped),
-    .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0),
+    .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0), .flow_write_overruns(direct_overruns),
     .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
     .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
-    .core_reset_abort(direct_search)
+    .core_reset_abort(direct_search),
+    .stats_read_data(32'd0), .stats_valid(1'b0), .stats_published(direct_published), .frame_ended()
   );
 
   task automatic direct_event(input int irq_bit, input bit value);
@@ -265,6 +293,8 @@ module ctrl_tb;
       4: if (value) direct_aborted++;
       5: direct_search = value;
       6: if (value) direct_ignored++;
+      7: direct_published = value;
+      8: if (value) direct_overruns++;
       9: if (value) direct_captured++;
       10: if (value) direct_late++;
       11: if (value) direct_dropped++;
@@ -274,8 +304,9 @@ module ctrl_tb;
   endtask
 
   // SEQUENCE
-  bit [6:0]  read_only[11] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED,
-                               SEARCHES_ABORTED, CAMERA_LOSSES, FRAMES_DROPPED, TRIGGERS_LOST, LAST_VALID_FRAME};
+  bit [6:0]  read_only[12] = '{ID, VERSION, STATUS, FRAMES_CAPTURED, ABORT_CAUSE, TRIGGERS_IGNORED,
+                               FLOW_WRITE_OVERRUNS, SEARCHES_ABORTED, CAMERA_LOSSES, FRAMES_DROPPED,
+                               TRIGGERS_LOST, LAST_VALID_FRAME};
   bit [31:0] value, previous;
   int        lost_before, pulses_before;
 
@@ -311,6 +342,9 @@ module ctrl_tb;
       if (address != 8'h10 && defined_address(7'(address)))
         expect_register(7'(address), 32'h0, "counter reset");
     expect_register(LAST_VALID_FRAME, 32'hFFFF, "LAST_VALID_FRAME reset");
+    expect_register(STATS_CONTROL, 32'h4, "STATS_CONTROL reset");
+    for (int address = STATS_TAG; address <= STATS_LAST; address++)
+      expect_register(7'(address), 32'h0, "statistics window before the first snapshot");
     for (int address = 0; address < 128; address++)
       if (!defined_address(7'(address)))
         expect_register(7'(address), 32'h0, "unused address");
@@ -331,7 +365,7 @@ module ctrl_tb;
     write_register(TEXTURE_THRESHOLD, 32'd160);
     write_register(CONTROL, 32'h3);
     write_register(IRQ_ENABLE, 32'hFFFFFFFF);
-    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:9 and 6:0");
+    expect_register(IRQ_ENABLE, IRQ_USED, "IRQ_ENABLE bits 12:0");
     write_register(IRQ_ENABLE, 32'h0);
     foreach (read_only[index])
       write_register(read_only[index], 32'h5A5A5A5A);
@@ -347,7 +381,7 @@ module ctrl_tb;
     expect_register(CONTROL, 32'h3, "CONTROL after writes to every unused address");
     expect_register(TEXTURE_THRESHOLD, 32'd160, "TEXTURE_THRESHOLD after writes to every unused address");
     expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to every unused address");
-    expect_register(7'h13, 32'h0, "unused address 0x13 after a write");
+    expect_register(7'h19, 32'h0, "unused address 0x19 after a write");
     expect_register(7'h7F, 32'h0, "unused address 0x7F after a write");
     check(mem_pulses == pulses_before && core_pulses == pulses_before && out_pulses == pulses_before,
           "no soft reset from other writes");
@@ -608,6 +642,8 @@ module ctrl_tb;
         4: @(posedge cam_clk) cam_frames_aborted <= cam_frames_aborted + 1;
         5: pulse_search_aborted();
         6: out_triggers_ignored++;
+        7: send_snapshot(16'h0123);
+        8: pulse_overrun();
         9: @(posedge core_clk) mem_frames_captured <= mem_frames_captured + 1;
         10: @(posedge out_clk) out_late_lines <= out_late_lines + 1;
         11: pulse_dropped();
@@ -634,6 +670,37 @@ module ctrl_tb;
       check(irq_pin === 1'b1, $sformatf("HOST_IRQ_N high after IRQ bit %0d is cleared", irq_bit));
     end
     write_register(IRQ_ENABLE, 32'h0);
+
+    // STATISTICS WINDOW
+    read_register(STATUS, value);
+    check(value[7] === 1'b1, "STATS_VALID set by the published snapshot");
+    expect_register(STATS_TAG, 32'h0001_0123, "STATS_TAG after the first snapshot");
+    expect_register(7'h22, 32'h101, "first snapshot word");
+    expect_register(STATS_LAST, 32'h100 + 32'd28, "last snapshot word");
+    expect_register(7'h3E, 32'h0, "reserved address 0x3E");
+    expect_register(7'h3F, 32'h0, "reserved address 0x3F");
+    write_register(STATS_CONTROL, 32'hFFFFFFFF);
+    expect_register(STATS_CONTROL, 32'h7, "STATS_CONTROL 3 bits");
+    #(1000);
+    check(out_stats_threshold === 3'd7, "threshold copied to out");
+    write_register(STATS_CONTROL, 32'h4);
+    out_frames_valid++;
+    #(1000);
+    read_register(STATUS, value);
+    check(value[7] === 1'b0, "STATS_VALID cleared at the next frame end");
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
+
+    // FLOW WRITE OVERRUNS
+    // Pulses two core cycles apart are each counted, and the count survives a core soft reset.
+    repeat (3)
+      pulse_overrun();
+    #(1000);
+    expect_register(FLOW_WRITE_OVERRUNS, 32'd4, "FLOW_WRITE_OVERRUNS counts every pulse");
+    expect_register(IRQ_STATUS, 32'h100, "FLOW_WRITE_OVERRUN raised by the count change");
+    write_register(IRQ_STATUS, 32'hFFFFFFFF);
+    write_register(SOFT_RESET, 32'h4);
+    #(2000);
+    expect_register(FLOW_WRITE_OVERRUNS, 32'd4, "FLOW_WRITE_OVERRUNS kept through a core soft reset");
 
     // SET WINS OVER CLEAR
     repeat (3) @(negedge ctrl_clk);

@@ -1,5 +1,6 @@
 // REGISTER MAP
-localparam bit [31:0] IRQ_USED = 32'h1E7F;   // bits 7 and 8 reserved
+localparam bit [31:0] IRQ_USED   = 32'h1FFF;
+localparam bit [6:0]  STATS_LAST = 7'h3D;
 
 typedef enum int {UNUSED, RO, RW, WO, RW1C} access_t;
 
@@ -15,15 +16,17 @@ function automatic access_t register_map(input bit [6:0] address, output bit [31
     VERSION:           begin reset_value = 32'h0001_0000; return RO; end
     CONTROL:           begin reset_value = 32'h3; bits = 32'h3; return RW; end
     SOFT_RESET:        begin bits = '0; return WO; end
-    STATUS:            begin reset_mask = 32'hFFFF_FF9B; bits = 32'hFFFF_007F; return RO; end
+    STATUS:            begin reset_mask = 32'hFFFF_FF9B; bits = 32'hFFFF_00FF; return RO; end
     IRQ_STATUS:        begin bits = IRQ_USED; return RW1C; end
     IRQ_ENABLE:        begin bits = IRQ_USED; return RW; end
     TEXTURE_THRESHOLD: begin reset_value = 32'd160; bits = 32'h1FFF; return RW; end
     ABORT_CAUSE:       begin bits = 32'h3F; return RO; end
     LAST_VALID_FRAME:  begin reset_value = 32'hFFFF; bits = 32'hFFFF; return RO; end
+    STATS_CONTROL:     begin reset_value = 32'h4; bits = 32'h7; return RW; end
     default:
-      if ((address >= FRAMES_CAPTURED && address <= TRIGGERS_IGNORED)
-          || (address >= SEARCHES_ABORTED && address <= TRIGGERS_LOST))
+      if ((address >= FRAMES_CAPTURED && address <= FLOW_WRITE_OVERRUNS)
+          || (address >= SEARCHES_ABORTED && address <= TRIGGERS_LOST)
+          || (address >= STATS_TAG && address <= STATS_LAST))
         return RO;
   endcase
   bits = '0;
@@ -37,6 +40,8 @@ task automatic check_reset_values();
   string     wrong = "";
   for (int address = 0; address <= LAST_VALID_FRAME + 1; address++)
     addresses.push_back(7'(address));
+  for (int address = STATS_CONTROL; address <= STATS_LAST + 2; address++)
+    addresses.push_back(7'(address));
   addresses.push_back(7'h7F);
   foreach (addresses[index]) begin
     void'(register_map(addresses[index], reset_value, reset_mask, bits));
@@ -44,7 +49,7 @@ task automatic check_reset_values();
     if ((value & reset_mask) != reset_value)
       wrong = {wrong, $sformatf("; 0x%02h reads 0x%08h, expected 0x%08h", addresses[index], value, reset_value)};
   end
-  tb_check(int'(wrong == ""), {"reset values of addresses 0x00 to 0x19 and 0x7F", wrong});
+  tb_check(int'(wrong == ""), {"reset values of addresses 0x00 to 0x19, 0x20 to 0x3F and 0x7F", wrong});
 endtask
 
 // REGISTER SWEEP
@@ -117,7 +122,7 @@ task automatic register_sweep();
   bit [31:0] first [128], second [128];
   bit [31:0] value, reset_value, reset_mask, bits, difference;
   bit [6:0]  defined [$];
-  bit [6:0]  writable [3] = '{CONTROL, TEXTURE_THRESHOLD, IRQ_ENABLE};
+  bit [6:0]  writable [4] = '{CONTROL, TEXTURE_THRESHOLD, IRQ_ENABLE, STATS_CONTROL};
   access_t   access;
   bit        bad;
   string     wrong;
@@ -163,12 +168,13 @@ task automatic register_sweep();
       wrong = {wrong, $sformatf("; 0x%02h reads 0x%08h after zero", writable[index], value)};
     spi_write(writable[index], first[writable[index]]);
   end
-  tb_check(int'(wrong == ""), {"CONTROL, TEXTURE_THRESHOLD and IRQ_ENABLE take ones and zeros in their bits only",
-                               wrong});
+  tb_check(int'(wrong == ""), {"CONTROL, TEXTURE_THRESHOLD, IRQ_ENABLE and STATS_CONTROL take ones and zeros in their ",
+                               "bits only", wrong});
 
   // Every read-only register is written with the inverse of its content. The registers are
   // then read again, which also shows a write to an unused address that landed elsewhere.
-  // A counter may still advance by one, and STATUS.OUTPUT_LOCKED may change.
+  // A counter may still advance by one, and STATUS.OUTPUT_LOCKED and STATS_VALID may change.
+  // The statistics window may change only with its tag.
   foreach (defined[index])
     if (register_map(defined[index], reset_value, reset_mask, bits) == RO)
       spi_write(defined[index], ~first[defined[index]]);
@@ -178,8 +184,12 @@ task automatic register_sweep();
     access     = register_map(defined[index], reset_value, reset_mask, bits);
     difference = second[defined[index]] - first[defined[index]];
     case (access)
-      RO:      bad = defined[index] == STATUS
-                     ? ((second[defined[index]] ^ first[defined[index]]) & 32'hFFFF_FFEF) != 0 : difference > 1;
+      RO:      if (defined[index] == STATUS)
+                 bad = ((second[defined[index]] ^ first[defined[index]]) & 32'hFFFF_FF6F) != 0;
+               else if (defined[index] >= STATS_TAG)
+                 bad = second[defined[index]] != first[defined[index]] && second[STATS_TAG] == first[STATS_TAG];
+               else
+                 bad = difference > 1;
       RW:      bad = second[defined[index]] != first[defined[index]];
       default: bad = 1'b0;
     endcase

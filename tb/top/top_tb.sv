@@ -28,6 +28,7 @@ module top_tb;
   localparam bit [6:0] ABORT_CAUSE       = 7'h10;
   localparam bit [6:0] TEXTURED_COUNT    = 7'h11;
   localparam bit [6:0] TRIGGERS_IGNORED  = 7'h12;
+  localparam bit [6:0] FLOW_WRITE_OVERRUNS = 7'h13;
   localparam bit [6:0] SEARCHES_ABORTED  = 7'h14;
   localparam bit [6:0] CAMERA_LOSSES     = 7'h15;
   localparam bit [6:0] FRAMES_DROPPED    = 7'h16;
@@ -283,8 +284,6 @@ module top_tb;
     end
   endtask
 
-  `include "register_checks.svh"
-
   // A mem reset restarts the SDRAM initialization, so STATUS.SDRAM_READY is polled until
   // it returns, and the time it was low is checked.
   task automatic watch_sdram_ready(input longint reset_time);
@@ -325,6 +324,9 @@ module top_tb;
     if (domains[1])
       watch_sdram_ready(reset_time);
   endtask
+
+  `include "stats_host.svh"
+  `include "register_checks.svh"
 
   logic host_final = 1'b0, host_done = 1'b0;
   logic spi_enabled;
@@ -384,6 +386,7 @@ module top_tb;
       tb_note($sformatf("IRQ_STATUS 0x%08h at power-up, cleared", value));
       spi_write(IRQ_STATUS, value);
       spi_write(IRQ_ENABLE, tb_setting("irq_enable"));
+      setup_statistics();
     end
 
     forever begin
@@ -392,13 +395,17 @@ module top_tb;
         tb_fault("miso idle", $sformatf("SPI_MISO high while SPI_CS_N is high at %0.3f us", $realtime / 1.0e6));
       if (resets.size() > 0)
         soft_reset(resets.pop_front());
+      else if (spi_enabled && statistics_action_due())
+        statistics_action();
       else if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
         service_irq();
       else if (spi_enabled && snapshot_due && $time >= snapshot_time) begin
         snapshot_due = 1'b0;
         read_snapshot(1'b0);
+        read_statistics(0);
       end else if (host_final) begin
         read_snapshot(1'b1);
+        read_statistics(1);
         service_irq();
         if (spi_enabled && tb_setting("register_sweep") != 0)
           register_sweep();
@@ -460,6 +467,8 @@ module top_tb;
     if (sdram_pin_errors != 0)
       tb_error($sformatf("%0d setup or hold violations at the SDRAM pins", sdram_pin_errors));
     camera_loss.report();
+    if (tb_stats_setting("reset_n") != 0)
+      statistics_reset_n();
 
     void'(tb_finish($time));
     $finish;
