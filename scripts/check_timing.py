@@ -973,8 +973,8 @@ def place_and_route(name, folder, settings):
                     f"read_slang --empty-blackboxes {datdir}/ecp5/cells_bb.v {sources} --top {name}; "
                     f"synth_ecp5 -top {name} -json {netlist}"],
                    check=True, timeout=TIME_LIMIT, stdout=subprocess.DEVNULL)
-    # One run of the product's placer and router settings; the floorplan script is for the product
-    # netlist only, and a repeated option is taken once.
+    # One run of the product's placer and router settings; the floorplan and clock scripts are for
+    # the product netlist only (a single run keeps the LPF clocks), and a repeated option is taken once.
     place = settings["PLACE_FLAGS"].split()
     place_options = {}
     index = 0
@@ -986,7 +986,15 @@ def place_and_route(name, folder, settings):
             place_options[place[index]] = None
             index += 1
     place_options.pop("--pre-place", None)
-    flags = settings["ROUTE_FLAGS"].split()
+    route = settings["ROUTE_FLAGS"].split()
+    flags = []
+    index = 0
+    while index < len(route):
+        if route[index] == "--pre-route":
+            index += 2
+            continue
+        flags.append(route[index])
+        index += 1
     for option, value in place_options.items():
         if option not in flags:
             flags += [option] + ([value] if value is not None else [])

@@ -33,12 +33,12 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 8ef2b4c, runs/defects-84ad9bb.md |
 | Memory, capture, control and output testbenches | all pass (mem 17 checks and 10 of the search-port resets, cam 255, ctrl 382 checks with the statistics window and FLOW_WRITE_OVERRUNS, 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85, and 8ef2b4c for all four |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
-| Whole design, logic cells | 68,874 of 83,640 (82%), 47,254 flip-flops, 193 of 208 block RAMs | placement of commit f477c35, runs/pnr-5.md |
-| Whole design, place and route | routed on seeds 1 and 2 (floorplan, router1): core 60.84 and 61.33 MHz against 90, mem 126.04 and 118.68 MHz against 133.33 missed; ctrl, out and CAM_PCLK met on both; bitstream packs (seed 1) | commit f477c35, runs/pnr-5.md |
+| Whole design, logic cells | 68,750 of 83,640 (82%), 47,339 flip-flops, 193 of 208 block RAMs | placement of commit 09d11c1, runs/pnr-6.md |
+| Whole design, place and route | four seeds routed with the real clocks (floorplan, router1): core_clk 89.75, 85.30, 85.56 and 83.13 MHz against 90 missed; mem_clk 135.48 to 151.54 MHz against 133.33, ctrl, out and CAM_PCLK met on all four; bitstream packs (seed 1) | commit 09d11c1, runs/pnr-6.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 14 of 14 scenarios pass (stats and stats_ctrl added), every valid frame's statistics window compared with the model, with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commits d40b497, 8ef2b4c, runs/stats-tb-1.md |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
 | Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
-| Routed-delay checks of crossings and hold | on seeds 1 and 2: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew); 17 of 18 crossing pairs met, the trigger crossing mem to core missed (13.9 and 13.3 ns against 7.5 ns; registered in RTL since, not routed again); self-test passes | commit f477c35, runs/pnr-5.md, scripts/check_timing.py |
+| Routed-delay checks of crossings and hold | on all four seeds: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew), all 18 crossing pairs within their bound, the trigger crossing mem to core at 3.60 ns against 7.5; self-test passes | commit 09d11c1, runs/pnr-6.md, scripts/check_timing.py |
 | Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; the window is compared with the model in every short top-level scenario | doc/statistics.rst, runs/stats-1.md, runs/stats-tb-1.md |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
@@ -46,10 +46,10 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 
 Each item gives what is missed or not built, and why.
 
-1. **Logic cells.** The whole design places with 68,874 of 83,640 logic cells (82%), 47,254 flip-flops and 193 of 208 block RAMs (commit f477c35, runs/pnr-5.md), against about 62,000 cells in the estimate. Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The per-tile copies of the reset, level start and band write stream then added about 570 cells and 1,400 flip-flops, so that synthesis no longer merges registers of different tiles.
-2. **Timing closure is not met.** Seed 1 of commit f477c35 routes with the quadrant floorplan and router1 (runs/pnr-5.md): core_clk reaches 60.84 MHz against 90 and mem_clk 126.04 MHz against 133.33, while ctrl, out and CAM_PCLK pass. The core critical path (16.4 ns) runs from the core reset register through the memory unit's crossings, whose ready and valid outputs hold the reset as logic, into the sequencer. The port-ready term and the trigger are now registered before the sequencer (placement estimate of core 56.1 MHz against 42.3 with the first of them), but no netlist with them has been routed. The mem critical path (7.9 ns) is 13 LUT levels of the arbiter's grant logic. Seed 2 routes with the same result (core 61.33, mem 118.68 MHz), and seeds 3 and 4 were not run. A single-process run with timing-driven router1 on the older netlist without floorplan routed in four hours and reached core 69.14 MHz, its worst path again a handshake between the memory unit and the core. Router2 did not converge on any netlist, timing-driven or not. The routing step works for congestion only, because a placed netlist that nextpnr loads again loses its clock constraints; a separate timing step restores the five clocks (synth/route_clocks.py) for every figure and check. Congestion sits on the band slices' block RAM outputs and pick multiplexers along the block RAM rows. The floorplan itself lowers the core estimate (42 against 56 MHz without it on the same netlist), because the shared core logic sits between the tiles.
-3. **Hold timing** is met in every domain of the routed seed 1 with 0.057 ns to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for 4,415 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
-4. **One clock crossing misses its bound.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On the routed seed 1, 17 of 18 domain pairs meet it, and the trigger crossing from mem to core takes 13.9 ns against 7.5 ns, because its held frame number fed the sequencer's buffer arithmetic directly. The RTL now registers it first, which is not yet routed. The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
+1. **Logic cells.** The whole design places with 68,750 of 83,640 logic cells (82%), 47,339 flip-flops and 193 of 208 block RAMs (commit 09d11c1, runs/pnr-6.md), and packs with 195 block RAMs since the statistics unit, against about 62,000 cells in the estimate. Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The per-tile copies of the reset, level start and band write stream then added about 570 cells and 1,400 flip-flops, so that synthesis no longer merges registers of different tiles.
+2. **core_clk misses 90 MHz by up to 7.6%.** With timing-driven routing, the four seeds of commit 09d11c1 meet mem_clk (135.48 to 151.54 MHz against 133.33), ctrl, out and CAM_PCLK, and reach core_clk 89.75, 85.30, 85.56 and 83.13 MHz against 90 (runs/pnr-6.md). This is the second of the attempts recorded; the first, f477c35 with a routing step that timed no clock, reached 60.84 and 61.33 MHz (runs/pnr-5.md). The core critical path (11.7 ns) is the reference census unit's load control, 2.0 ns of logic and 9.7 ns of routing, because the unit's cells are spread between the reference port FIFO in the memory unit and the four tiles. Commit 634a0d4 puts a register stage on every search port stream, writes the level counts one cycle after their event and gives each tile its own copies of the pass settings. Its placement estimates core at 89.05 and 67.46 MHz against 64.25 and 57.39 for 09d11c1, and its routing had not finished when this was written. Router2 does not converge on this design; router1 with the real clocks takes 1.8 to 2.2 hours a seed. Congestion sits on the band slices' block RAM outputs and pick multiplexers along the block RAM rows, and was not the limit in these runs.
+3. **Hold timing** is met in every domain of all four routed seeds of 09d11c1 with 0.057 ns to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for 4,415 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
+4. **Block RAM FIFO crossings are not timed.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On all four routed seeds of 09d11c1 every one of the 18 domain pairs meets it, the trigger crossing from mem to core at 3.60 ns against 7.5 ns (13.9 ns on f477c35, runs/pnr-6.md). The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
