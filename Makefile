@@ -63,7 +63,8 @@ skid-tb:
 	@mkdir -p $(BUILD)/skid
 	iverilog -g2012 -o $(BUILD)/skid/skid_tb.vvp tb/skid/skid_tb.sv rtl/common/stream_skid.sv
 	vvp -n $(BUILD)/skid/skid_tb.vvp > $(BUILD)/skid/skid.log
-	grep -E '^(PASS|FAIL)' $(BUILD)/skid/skid.log; grep -q '^PASS' $(BUILD)/skid/skid.log
+	grep -E '^(PASS|FAIL)' $(BUILD)/skid/skid.log; ! grep -q '^FAIL' $(BUILD)/skid/skid.log
+	test "$$(grep -c '^PASS' $(BUILD)/skid/skid.log)" -eq 2
 
 band-tb:
 	sh tb/band/run.sh

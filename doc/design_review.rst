@@ -151,3 +151,21 @@ The plan was worked through with concrete cases before design, and again later. 
      - Corrected in the motion statistics note, and every pass budget is checked against 4,203 clocks.
      - Output testbench: a free-running frame cut in clock 0 of a line, followed by a valid locked frame whose snapshot equals the model
      - Not yet covered
+   * - R24
+     - A search abort raises unit_rst one edge before the ports' reset copy (search_port_rst). In that cycle the current port takes a descriptor that segment_reader, already in reset, still offers, so the first descriptor after the abort reuses its number, the read stages hand words to units in reset and a done flag reaches the flow writer in reset. An abort swept over 61 offsets after a pass start gave 5 descriptors and 41 word hand-overs in reset.
+     - Serious
+     - unit_rst follows port_reset, so the stream units and the ports enter and leave reset on the same edges. The same sweep then gives none.
+     - Assertion in flow_top that no descriptor, stream word or done flag of the five ports is exchanged while unit_rst or search_port_rst is high, in every top-level scenario with an abort
+     - Assertion runs in soft_core, soft_mem and mem_vblank
+   * - R25
+     - stream_skid raised in_ready through its whole reset, so a core soft reset starting between edges let the flow stage take one word of the flow writer, which leaves reset one edge later.
+     - Minor
+     - Both valid registers are cleared at once by the reset, and in_ready is low while it lasts.
+     - tb/skid: a reset between edges with a word offered and the output held, no word taken or offered in reset (fails on the old in_ready)
+     - Covered in CI (skid-tb)
+   * - R26
+     - With src_ready registered, a crossing keeps sending for one more source cycle after the far side's reset starts (three edges instead of two). A trigger offered in that cycle is dropped by the core or out side and not counted in TRIGGERS_LOST, and a descriptor can be taken in the third core cycle of a mem reset and then dropped by the mem side.
+     - Minor
+     - Stated in the specification's crossing rules as a window of three source cycles. A count of losses on the destination side is not built.
+     - Memory testbench: core, out and mem resets 0 to 4 source cycles before a trigger or descriptor, checking TRIGGERS_LOST and that no descriptor reaches a walker
+     - Not yet covered

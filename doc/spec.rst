@@ -386,7 +386,7 @@ core    The search in progress is aborted and its descriptors cancelled. Referen
 out     The output restarts in vertical blanking and locks to the next trigger. Result rows of the frame in progress are discarded.
 ======  ===============================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset, and a DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped.
+No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset, and a DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped. A handshake's ready and valid are registers, which its own side's reset clears at once. The far side's reset reaches them through two synchronizer stages and one register, so a word can still be sent in the first three source cycles of a reset on the far side. That side drops it on arrival, as it drops a word in flight, and such a trigger is not counted in TRIGGERS_LOST.
 
 An aborted search also resets the client side of the five search ports for 16 core cycles (the search-port reset), which cancels their descriptors as a core reset does. The search-port reset reaches those ports only. The trigger crossing and the mem reset flag of the core are reset by a core reset alone, so a trigger or a mem reset that falls into a search-port reset still reaches the sequencer and takes effect as at any other time. The sequencer never masks the mem reset flag.
 

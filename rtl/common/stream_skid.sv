@@ -15,13 +15,14 @@ module stream_skid #(
 );
 
   // A word that arrives while the output is held waits in the skid register, and in_ready
-  // falls for as long as it is there.
-  logic             skid_valid;
+  // falls for as long as it is there. The reset clears both at once and holds in_ready low,
+  // so no word is taken while it lasts.
+  logic             skid_valid = 1'b0;
   logic [WIDTH-1:0] skid_data;
 
-  assign in_ready = !skid_valid;
+  assign in_ready = !skid_valid && !rst;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;

@@ -227,11 +227,13 @@ module core_top #(
   // The search reset clears the tiles and the stream units, and as a client reset
   // it cancels and drains every descriptor of the five ports. unit_rst starts at 1,
   // because the descriptor numbers, which run on across resets, would otherwise load
-  // an unknown at the first clock edge.
+  // an unknown at the first clock edge. It follows port_reset, so that the stream units
+  // enter and leave reset on the same edges as the ports' own reset copy (search_port_rst
+  // in flow_top) and never trade with a port while only one side is in reset.
   logic unit_rst = 1'b1;
 
   always_ff @(posedge core_clk)
-    unit_rst <= core_reset || search_reset;
+    unit_rst <= core_reset || port_reset;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset)

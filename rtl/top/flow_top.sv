@@ -365,4 +365,26 @@ module flow_top #(
     .out_stats_valid, .out_stats_ready, .out_stats_word, .out_stats_threshold
   );
 
+`ifndef SYNTHESIS
+  // No search port trades a descriptor, a stream word or a done flag while its client units or
+  // the port's own reset copy are in reset.
+  wire search_port_traded =
+      (cur_desc_valid && cur_desc_ready) || (ref_desc_valid && ref_desc_ready)
+   || (tmp_desc_valid && tmp_desc_ready) || (crs_desc_valid && crs_desc_ready)
+   || (flow_desc_valid && flow_desc_ready)
+   || (cur_rd_valid && cur_rd_ready) || (ref_rd_valid && ref_rd_ready)
+   || (tmp_rd_valid && tmp_rd_ready) || (crs_rd_valid && crs_rd_ready)
+   || (flow_wr_valid && flow_wr_ready) || flow_done_valid;
+
+  // The first two edges give the registers of both sides their reset values.
+  int core_edges = 0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_edges < 2)
+      core_edges <= core_edges + 1;
+    else if ((core.unit_rst || search_port_rst) && search_port_traded === 1'b1)
+      $error("flow_top: a search port traded while unit_rst %b, search_port_rst %b", core.unit_rst, search_port_rst);
+  end
+`endif
+
 endmodule

@@ -54,6 +54,23 @@ module skid_tb;
       $display("FAIL the skid register was never full");
     else
       $display("PASS %0d words in order, input held back in %0d cycles", WORDS, stalls);
+
+    // A reset that starts between edges while a word is offered and the output is held
+    force in_valid = 1'b1;
+    force out_ready = 1'b0;
+    repeat (3) @(posedge clk);
+    #2 rst = 1'b1;
+    #1 if (in_ready !== 1'b0)
+      $display("FAIL in_ready %b at once in reset", in_ready);
+    else if (out_valid !== 1'b0)
+      $display("FAIL out_valid %b at once in reset", out_valid);
+    else begin
+      repeat (4) @(posedge clk) #1 if (in_ready !== 1'b0 || out_valid !== 1'b0) errors = errors + 1;
+      if (errors != 0)
+        $display("FAIL a word was taken or offered in %0d cycles of reset", errors);
+      else
+        $display("PASS no word taken or offered in reset");
+    end
     $finish;
   end
 

@@ -30,13 +30,13 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Pin file against the package data | 115 pins, 0 errors, 12 bad copies caught | commit 7960f73 |
 | Pin ring on the real pins | every product I/O register in its I/O cell, all clocks met | commit 7960f73, tests/pinring |
 | Tile testbench (every cost, winner, fit and output against the model, and the tile's own checks) | 11 of 11 CI and 12 of 12 full cases pass, 3 of 3 with the carry-cell census, census proof passes | commit 97ed390, tb/tile/README.rst |
-| Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 8ef2b4c, runs/defects-84ad9bb.md |
+| Core testbench (every stored vector and level-0 result) | 197 checks pass at 40 lines, 109 of them in directed cases of trigger timing, resets and a stalled flow port, and the four-state run of core_top passes | commit 8ef2b4c, runs/defects-4ea0c32.md |
 | Memory, capture, control and output testbenches | all pass (mem 17 checks and 10 of the search-port resets, cam 255, ctrl 382 checks with the statistics window and FLOW_WRITE_OVERRUNS, 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | commits ae2acf3, 299622b, 249c303, 2fffd85, and 8ef2b4c for all four |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 68,750 of 83,640 (82%), 47,339 flip-flops, 193 of 208 block RAMs | placement of commit 09d11c1, runs/pnr-6.md |
 | Whole design, place and route | four seeds routed with the real clocks (floorplan, router1): core_clk 89.75, 85.30, 85.56 and 83.13 MHz against 90 missed; mem_clk 135.48 to 151.54 MHz against 133.33, ctrl, out and CAM_PCLK met on all four; bitstream packs (seed 1) | commit 09d11c1, runs/pnr-6.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 14 of 14 scenarios pass (stats and stats_ctrl added), every valid frame's statistics window compared with the model, with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commits d40b497, 8ef2b4c, runs/stats-tb-1.md |
-| Three full 1280x800 frames through the pins, word for word against the model | pass, latency 31.34 ms against 50 ms (RTL of commit 534ad6f, not run again on the later tile) | runs/full-frames-534ad6f.md |
+| Three full 1280x800 frames through the pins, word for word against the model | pass, 43 checks with the statistics window of each valid frame, latency 31.34 ms against 50 ms, search cycles 112,920, 419,849 and 2,261,624 per level | commit 56a26d0, runs/full-frames-56a26d0.md |
 | Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | runs/camera-loss-8d4880e.md |
 | Routed-delay checks of crossings and hold | on all four seeds: hold met in every domain (+0.057 ns after the assumed 0.30 ns skew), all 18 crossing pairs within their bound, the trigger crossing mem to core at 3.60 ns against 7.5; self-test passes | commit 09d11c1, runs/pnr-6.md, scripts/check_timing.py |
 | Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; the window is compared with the model in every short top-level scenario | doc/statistics.rst, runs/stats-1.md, runs/stats-tb-1.md |
@@ -52,8 +52,8 @@ Each item gives what is missed or not built, and why.
 4. **Block RAM FIFO crossings are not timed.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On all four routed seeds of 09d11c1 every one of the 18 domain pairs meets it, the trigger crossing from mem to core at 3.60 ns against 7.5 ns (13.9 ns on f477c35, runs/pnr-6.md). The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
-7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-534ad6f.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
-8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run of the whole design (`make four-state`, repeated on commit 84ad9bb) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the initial values that the RTL declares for configuration, but it starts no search in its 106 us. `unit_rst` of core_top and the tiles' copies of it had neither reset nor initial value and loaded an unknown into the descriptor numbers at the first clock edge. They now start at 1. A four-state run of core_top alone with stand-in tiles (`make -C tb/core four-state`, part of `make core-tb`) found the unknown descriptors 133 cycles after reset and passes since (runs/defects-84ad9bb.md). Yosys maps the initial value to REGSET=SET with GSR disabled. That the device loads it so at configuration is assumed, as for the other declared initial values, and was not tried on a device. The smoke bench and the whole-design four-state run take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
+7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-frames-56a26d0.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran once at full size (runs/camera-loss-8d4880e.md), and resets run only on 80-line frames.
+8. **Gate-level and four-state runs are partial.** The smoke bench (`make gate-smoke`, tb/gate/README.md) runs the synthesized netlist of the short-frame parameter set in Verilator and passes its 12 checks: the registers over SPI, the SDRAM initialization and one free-running frame compared clock by clock. It runs no search, and no top-level scenario was run to its end on the netlist, because the netlist simulates about 3 us of device time per second. The four-state run of the whole design (`make four-state`, repeated on commit 56a26d0) passes with no X or Z on the 15 control outputs from 30 us after reset, keeping the initial values that the RTL declares for configuration, but it starts no search in its 106 us. `unit_rst` of core_top and the tiles' copies of it had neither reset nor initial value and loaded an unknown into the descriptor numbers at the first clock edge. They now start at 1. A four-state run of core_top alone with stand-in tiles (`make -C tb/core four-state`, part of `make core-tb`) found the unknown descriptors 133 cycles after reset and passes since (runs/defects-4ea0c32.md). Yosys maps the initial value to REGSET=SET with GSR disabled. That the device loads it so at configuration is assumed, as for the other declared initial values, and was not tried on a device. The smoke bench and the whole-design four-state run take longer than CI allows and run outside it. Line coverage of rtl/ from the short-frame scenarios is 97.2% (2,658 of 2,734 lines), with the band slice lowest at 73.2%.
 9. **Short frames use a longer D.** At 80 lines the level-0 pass takes about 2.5 ms, because the band prefill weighs more in a short frame, so the short-frame runs use D = 1.8 ms and a 140-line camera frame. At full size the level-0 pass takes about 1,618,000 cycles unpaced (18 ms) and is paced by the 23.3 ms output.
 10. **The frame counter wrap is tested only from a forced start.** The model test, the capture testbench and the top-level scenario frame_wrap cross 65531 to 0 with the pyramid and flow buffers compared, but each deposits the counter near the wrap, which the device cannot do, because 65,532 frames cannot be simulated (doc/test_plan.rst). frame_wrap found frame 0 matched against its own pyramid buffer, because the sequencer took the reference buffer as mod3(n - 1) and 65535 mod 3 is 0. That is fixed.
 11. **Frames are lost at trigger periods below about 30.9 ms**, because a search ends at the next trigger and runs at most 16 rows ahead of the output (specification, output frames).
@@ -64,8 +64,9 @@ Each item gives what is missed or not built, and why.
 16. **SPI_MISO** is valid about 80 ns plus the pad delay after the SPI_SCLK falling edge, against 125 ns at the 4 MHz maximum, a thin margin.
 17. **Two shortcuts of the smaller tile are checked in simulation only, and the tiles meet 120 MHz with little margin.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst, checks in the tile). Each failed on a planted fault and holds on the 11 CI cases and the 12 cases of the `full` suite, but only on the inputs that the tests reach. The carry-cell census compares are proven equal to the plain compare on the tile as synthesis reads it (`make -C tb/tile equiv`). All four tiles were run out of context at three commits (synth/ooc/search_tile.md). At 97ed390 they reach 126.44 to 139.04 MHz against 120. At 5c18837, with the same logic as c16ef29 and a mapping that differs by 25 cells, one placement of tile 1 reached 118.85 MHz on the predictor loop's winner compare and fetch multiplexer, 73% of it routing, while seeds 2 and 3 of that netlist reach 132.73 and 134.01 MHz.
 18. **A trigger in the cycle that ends WAIT_PORTS is tested in the core testbench only.** Such a trigger used to send the state to IDLE with pending set, so `search_busy` stayed high and the frame was not searched, and with a search pending it kept busy high after the search. That cycle now starts the search and clears pending. The core testbench places the trigger one cycle before, in and one cycle after the last cycle of the port wait, with and without a pending search, and each frame is searched and matches the model. No top-level scenario aims at that cycle.
-19. **The full-frame run and the gate-level runs predate the RTL of commits f477c35 to b7bd0d4.** The per-tile copies, the registered port-ready term and the registered trigger (with busy raised in the cycle of go) pass the core testbench and the ten short top-level scenarios, but the three full 1280x800 frames and the gate smoke bench were not repeated on them. The four-state run passes on commit 84ad9bb. The full-size camera-loss run did use this RTL, with four valid frames word for word, search cycles within 2 per level of the earlier runs and the same latency (runs/camera-loss-8d4880e.md).
+19. **The full-size and gate-level runs lag the last RTL fix.** The three full 1280x800 frames (runs/full-frames-56a26d0.md) and the whole-design four-state run passed on commit 56a26d0, and the gate smoke bench on commit 7ae4ec6. The fix of review rows R24 and R25 that followed (the stream units' reset follows the ports' reset copy, the stream stages clear at once) ran in the short top-level scenarios and the unit testbenches only. The full-size camera-loss run used the RTL of commit 8d4880e (runs/camera-loss-8d4880e.md).
 20. **Three interrupt sources are raised at the top level only by forcing their event.** Short frames cannot bring two triggers within one locked frame, and a dropped pyramid frame or a lost trigger needs a fault in mem, so the register sweep of the nominal scenario forces `trigger_ignored`, `pyramid_frame_dropped` and `trigger_lost` for one cycle (tb/top/README.md). The path from each event to its counter, IRQ bit and HOST_IRQ_N is simulated, but the detection of a lost trigger in mem_top is not run by any testbench.
 21. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.
 22. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. The behavioural PLL keeps LOCK high once locked, so a PLL lock loss is made only in stats_ctrl, which forces the LOCK output of PLL B low inside a statistics pass. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
-23. **The motion statistics unit is verified at the top level on short frames only.** The whole-frame unit (rtl/out/motion_stats.sv, rtl/ctrl/stats_registers.sv) is compared with the model's snapshot of every valid frame in all short scenarios, and the scenarios stats and stats_ctrl drive the resets of the design review (runs/stats-tb-1.md). An out reset inside the pass is not covered, and neither the full-size scenario nor the gate-level runs include the statistics checks. Its measured size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built, and its estimated growth keeps only 23 LUT4 below a tenth of the statistics unit (specification, Motion statistics).
+23. **The motion statistics unit is verified at the top level on short frames only.** The whole-frame unit (rtl/out/motion_stats.sv, rtl/ctrl/stats_registers.sv) is compared with the model's snapshot of every valid frame in all short scenarios, and the scenarios stats and stats_ctrl drive the resets of the design review (runs/stats-tb-1.md). An out reset inside the pass is not covered. The full-size run compares the window of its three valid frames (runs/full-frames-56a26d0.md), and the gate-level runs do not include the statistics checks. Its measured size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built, and its estimated growth keeps only 23 LUT4 below a tenth of the statistics unit (specification, Motion statistics).
+24. **A crossing can still send for three source cycles into a reset of its far side.** Since the ready and valid of cdc_handshake are registers, the far side's reset reaches them one cycle later than before. A word sent in that window is dropped on arrival, as the specification now states, but a trigger dropped so is not counted in TRIGGERS_LOST, and no testbench places a trigger or descriptor in those cycles (review row R26).

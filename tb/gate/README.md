@@ -136,7 +136,7 @@ At the end of the passing run 1,618 of 3,361 flip-flop signals (56,424 of 77,983
 
 Two groups are worth a note:
 
-- The descriptor numbers of the four core read ports and the flow writer (`number`, declared `= '0`, "run on across resets") become X at the first core clock and stay X, and their copies in the memory ports follow. Their hold multiplexer selects on `unit_rst` of core_top, a register with neither reset nor initial value. On the device `unit_rst` comes up at 0, and in RTL simulation an unknown `if` takes the else branch, so neither sees it. In this run it would turn every descriptor tag to X as soon as a search starts. `unit_rst` and the tiles' copies of it now start at 1 (commit 82b638a). The run repeated on commit 84ad9bb passes as before, and no descriptor number of core is left among the 1,798 of 3,431 flip-flop signals (57,669 bits) that still hold X at its end. The memory ports' copies of the numbers are still X there, because no descriptor has been issued.
+- The descriptor numbers of the four core read ports and the flow writer (`number`, declared `= '0`, "run on across resets") become X at the first core clock and stay X, and their copies in the memory ports follow. Their hold multiplexer selects on `unit_rst` of core_top, a register with neither reset nor initial value. On the device `unit_rst` comes up at 0, and in RTL simulation an unknown `if` takes the else branch, so neither sees it. In this run it would turn every descriptor tag to X as soon as a search starts. `unit_rst` and the tiles' copies of it now start at 1 (merge 8ef2b4c). The run repeated on commit 56a26d0 passes, and 1,853 of 3,582 flip-flop signals (58,533 bits) still hold X at its end. The memory ports' copies of the numbers are still X there, because no descriptor has been issued.
 - `pass_idle` of core_top and the buffer choices of the sequencer are X until the first search. They are read only while a search runs.
 
 ## Running

@@ -1,6 +1,6 @@
 # Four faults of the sequencer, the core resets and the flow writer
 
-Each fault was first shown by a directed test on the RTL of commit 4069283, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits 257e6ca and f3b197e, and the fixes are 82b638a, f12cf2b and 84ad9bb. The same tests failed in the same way on the RTL of commits 93ffeda, 3829575, 09d11c1 and 5220443, on which the branch stood before.
+Each fault was first shown by a directed test on the RTL of commit 4069283, then fixed at its cause. The tests are in the core testbench (`make core-tb`, or `build/core/tb/lines40/core_tb --directed` for the directed cases alone), the core four-state run (`make -C tb/core four-state`, part of `make core-tb`) and the search-port reset bench of the memory unit (`make -C tb/mem port-reset`, part of `make mem-tb`). The tests are commits b73e730 and e061569, and the fixes are e4e4c3b, 1573b29 and bb8d010. The same tests failed in the same way on the RTL of commits 93ffeda, 3829575, 09d11c1 and 5220443, on which the branch stood before.
 
 ## Trigger in the last cycle of the port wait
 
@@ -58,7 +58,7 @@ A first version of the level-0 stall began 1,000 cycles into the level, during t
 
 ## Results
 
-| Run | Before (RTL 4069283) | After (RTL 84ad9bb) |
+| Run | Before (RTL 4069283) | After (RTL 4ea0c32) |
 |---|---|---|
 | Core directed cases (`--directed`, seed 1) | 87 passed, 9 failed | 119 passed, 0 failed |
 | `make core-tb` | | 197 passed, 0 failed |
