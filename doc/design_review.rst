@@ -114,7 +114,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - The ctrl receiver opens a block only with word 0 and takes only the next index. A gap, a "none" word or a ctrl reset drops the block, and only word 28 of an unbroken block publishes.
      - Statistics testbench: a ctrl reset of 1 us and of 100 us, started while word 0, 1, 3, 4, 14, 27 or 28 is in flight and released inside the pass, publishes nothing, STATS_TAG and the window read zero, STATS_VALID is 0, and the next valid frame equals the model. Top-level stats_ctrl: PLL B loses lock for 1.5 us inside the pass of a frame, with the same expectations on the pins
-     - Receiver built (stats_registers). No committed testbench yet
+     - Top-level stats_ctrl passes: PLL B lock loss inside the pass publishes nothing, and a receiver that publishes a broken block fails it (runs/stats-tb-1.md)
    * - R18
      - The four-region growth had no real margin. The output unit base of 1,778 was packed TRELLIS_COMB while the growth was counted in LUT4 with a carry cell as two, the recounted growth was about 188 LUT4 (row edges about 56, pass about 46), and on the grouping of the customer's unit table (SPI registers, statistics, sequencer) the margin was 15 LUT4 at best.
      - Serious
@@ -126,19 +126,19 @@ The plan was worked through with concrete cases before design, and again later. 
      - Minor
      - Interface reworded: the snapshot is published if its last word crossed before the reset reached ctrl, otherwise not, and STATS_VALID is 0 after the reset in both cases.
      - Statistics testbench: out resets just before and just after word 28 leaves. Top-level stats: an out reset 30 us after a frame, after word 28, publishes it and leaves STATS_VALID 0
-     - Not yet covered
+     - Top-level stats passes an out reset after the last word. An out reset inside the pass cannot be placed at the top level and needs the output testbench, not yet written
    * - R20
      - STATS_VALID reads 1 with the tag of the frame before, between FRAME_VALID_SENT and STATISTICS_READY (about 4 us).
      - Minor
      - ctrl clears STATS_VALID when its copy of FRAMES_VALID or FRAMES_INVALID changes and sets it at the publication.
      - Top-level stats: STATUS read as HOST_IRQ_N falls for FRAME_VALID_SENT, taken inside the pass, reads STATS_VALID 0. Every top-level scenario checks STATS_VALID after each frame
-     - Built. Not yet covered
+     - Top-level stats reads STATUS inside the pass and sees STATS_VALID 0 (passes, and fails on a planted fault)
    * - R21
      - A read that spans RESET_N can see equal tags from two snapshots, because the first publication after every RESET_N has the tag 0x0001_0001 for frame 1.
      - Minor
      - The publication count has only its power-up value and skips 0, and STATS_TAG reads zero until the first publication after a ctrl reset, so equal nonzero tags hold across RESET_N.
      - Top-level stats: STATS_TAG reads zero after RESET_N. Top-level stats_ctrl: a tag read before a ctrl reset by PLL B and after the next publication differ. A publication after RESET_N is not run
-     - Built. Not yet covered
+     - Top-level stats passes RESET_N between two STATS_TAG reads. A publication after RESET_N is not run, because the camera sends its frames once per run
    * - R22
      - The four-region pass breaks the bound of 10 us from FRAME_VALID_SENT to publication, because 129 words through the crossing take about 18.4 us.
      - Minor
@@ -156,7 +156,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - unit_rst follows port_reset, so the stream units and the ports enter and leave reset on the same edges. The same sweep then gives none.
      - Assertion in flow_top that no descriptor, stream word or done flag of the five ports is exchanged while unit_rst or search_port_rst is high, in every top-level scenario with an abort
-     - Assertion runs in soft_core, soft_mem and mem_vblank
+     - Fixed. The assertion runs in every top-level scenario, but it did not fire on a copy with the old unit_rst in soft_core or mem_vblank, whose aborts come from a core or mem reset. No short scenario aborts a search with a trigger, so the fault itself is not yet covered
    * - R25
      - stream_skid raised in_ready through its whole reset, so a core soft reset starting between edges let the flow stage take one word of the flow writer, which leaves reset one edge later.
      - Minor

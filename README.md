@@ -15,7 +15,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 6490145 it passed all 15 stages in 15.5 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 8a30681 it passed all 16 stages in 18.6 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench, the stream stage testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
 `make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames with and without camera loss, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
@@ -69,4 +69,4 @@ Each item gives what is missed or not built, and why.
 21. **The return of the camera is counted after 1 ms of steady lock and clock.** The specification declares the camera returned only when CAM_LOCK has been high and the heartbeat has toggled for 1 ms, and the pin-level camera-loss check takes the return 1.05 ms after CAM_LOCK rises and CAM_PCLK runs. A frame whose CAM_VSYNC comes sooner is not captured, so valid flow then comes with the third complete frame after CAM_LOCK rises. In lock_drop the lock returns 0.57 ms before frame 2, and frame 4 is the first valid one. Counted from the pins without that 1 ms, the customer's two frames would be missed in that case.
 22. **Reset tests left open.** RESET_N in mid-traffic is tested only in the unit testbenches, because the top-level checks and the model know a single RESET_N. The behavioural PLL keeps LOCK high once locked, so a PLL lock loss is made only in stats_ctrl, which forces the LOCK output of PLL B low inside a statistics pass. PLL B clocks ctrl as well as core, so its loss resets the register file, while the specification says only RESET_N resets ctrl, and what it must do is not stated. The reset tests found and fixed two faults besides the wrap: a read whose first SCLK pulse fell in the ctrl reset was taken shifted by one bit as a write of zero to CONTROL, and a frame whose VSYNC edge came in the first cycles after a cam reset was lost. The full-frame, gate-level and four-state runs were not repeated on these fixes (doc/test_plan.rst).
 23. **The motion statistics unit is verified at the top level on short frames only.** The whole-frame unit (rtl/out/motion_stats.sv, rtl/ctrl/stats_registers.sv) is compared with the model's snapshot of every valid frame in all short scenarios, and the scenarios stats and stats_ctrl drive the resets of the design review (runs/stats-tb-1.md). An out reset inside the pass is not covered. The full-size run compares the window of its three valid frames (runs/full-frames-56a26d0.md), and the gate-level runs do not include the statistics checks. Its measured size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built, and its estimated growth keeps only 23 LUT4 below a tenth of the statistics unit (specification, Motion statistics).
-24. **A crossing can still send for three source cycles into a reset of its far side.** Since the ready and valid of cdc_handshake are registers, the far side's reset reaches them one cycle later than before. A word sent in that window is dropped on arrival, as the specification now states, but a trigger dropped so is not counted in TRIGGERS_LOST, and no testbench places a trigger or descriptor in those cycles (review row R26).
+24. **A crossing can still send for three source cycles into a reset of its far side.** Since the ready and valid of cdc_handshake are registers, the far side's reset reaches them one cycle later than before. A word sent in that window is dropped on arrival, as the specification now states, but a trigger dropped so is not counted in TRIGGERS_LOST, and no testbench places a trigger or descriptor in those cycles (review row R26). The fix of review row R24 (a port trading with a stream unit already in reset on a search abort) is guarded by an assertion in flow_top that runs in every scenario, but no short scenario aborts a search with a trigger, and the assertion did not fire on a copy with the old reset order in soft_core or mem_vblank, so it has not been seen to catch that fault.
