@@ -34,10 +34,12 @@ module stream_skid #(
     end
   end
 
+  // The skid register follows the input while it is empty, so that in_valid reaches only the
+  // two valid registers and not the enables of the data registers.
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready)
       out_data <= skid_valid ? skid_data : in_data;
-    if (in_valid && !skid_valid)
+    if (!skid_valid)
       skid_data <= in_data;
   end
 
