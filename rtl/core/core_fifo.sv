@@ -11,7 +11,8 @@ module core_fifo #(
   output logic                out_valid,
   input  logic                out_ready,
   output logic [WIDTH-1:0]    out_data,
-  output logic [DEPTH_LOG2:0] count        // entries held, output register included
+  output logic [DEPTH_LOG2:0] count,       // entries held, output register included
+  output logic                out_fresh     // out_data was loaded at the last edge
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -40,6 +41,7 @@ module core_fifo #(
       stored        <= '0;
       count         <= '0;
       out_valid     <= 1'b0;
+      out_fresh     <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
@@ -48,6 +50,7 @@ module core_fifo #(
       stored    <= stored + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(fetch);
       count     <= count + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(pop);
       out_valid <= fetch || (out_valid && !pop);
+      out_fresh <= fetch;
     end
   end
 

@@ -193,7 +193,8 @@ module ref_census #(
     .out_valid(group_valid),
     .out_ready(group_pop),
     .out_data (group),
-    .count    ()
+    .count    (),
+    .out_fresh()
   );
 
   // COLUMN SHIFTER
@@ -310,36 +311,48 @@ module ref_census #(
 
   assign out_room = out_count <= (OUT_LOG2 + 1)'((1 << OUT_LOG2) - 4);
 
-  core_fifo #(.WIDTH(91), .DEPTH_LOG2(OUT_LOG2)) u_words (
+  logic out_fresh;
+  logic ref_first;                       // the word at the output is the first of its row
+
+  core_fifo #(.WIDTH(92), .DEPTH_LOG2(OUT_LOG2)) u_words (
     .clk,
     .rst      (rst || start),
     .in_valid (emit),
     .in_ready (out_in_ready),
-    .in_data  ({d_row, word_index, emit_data}),
+    .in_data  ({d_row, word_index, emit_data, word_index == 9'd0}),
     .out_valid(out_valid),
     .out_ready(ref_valid),
-    .out_data ({ref_row, ref_word, ref_data}),
-    .count    (out_count)
+    .out_data ({ref_row, ref_word, ref_data, ref_first}),
+    .count    (out_count),
+    .out_fresh(out_fresh)
   );
 
   // Valid waits for every tile, so no tile takes a word twice. The ready of a tile
   // depends on the row only and stays high once its ring has room for that row, so it
-  // is taken from the previous cycle when the row has not changed. This keeps the
-  // tiles' ring compare out of the FIFO pop path.
-  logic       ready_seen;
-  logic [9:0] ready_row;
+  // is taken from the previous cycle when the row has not changed. The row has changed
+  // only when the output register took the first word of a row at the last edge, since
+  // the words leave in order, so valid comes from four registers and the tiles' ring
+  // compare and the row compare stay out of the FIFO pop path.
+  logic ready_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     ready_seen <= !rst && !start && &ref_ready;
-    ready_row  <= ref_row;
-  end
 
-  assign ref_valid = out_valid && ready_seen && ready_row == ref_row;
+  assign ref_valid = out_valid && ready_seen && !(out_fresh && ref_first);
 
   assign idle = !desc_valid && load_state == LOAD_IDLE && !g1_valid && !group_valid
              && !w_valid && !d_valid && out_count == '0;
 
 `ifndef SYNTHESIS
+  // The readiness seen in the last cycle belongs to the row of the word sent.
+  logic [9:0] row_seen;
+
+  always_ff @(posedge clk) begin
+    row_seen <= ref_row;
+    if (!rst && ref_valid && ref_row != row_seen)
+      $error("ref_census: row %0d sent on the readiness of row %0d", ref_row, row_seen);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && rd_valid && rd_ready && rd_number != number - 4'd1)
       $error("ref_census: word of descriptor %0d, expected %0d", rd_number, number - 4'd1);

@@ -143,7 +143,8 @@ module segment_reader #(
       .out_valid(out_valid[t]),
       .out_ready(out_ready[t]),
       .out_data (out_data[t]),
-      .count    (fifo_count[t])
+      .count    (fifo_count[t]),
+      .out_fresh()
     );
   end
 
