@@ -470,10 +470,6 @@ module core_top #(
   logic [TILES-1:0][8:0]   res_col;
   logic [TILES-1:0][17:0]  res_entry;
   logic [TILES-1:0][11:0]  res_stored;
-  logic [9:0]              tile_credit;
-
-  assign tile_credit = level == 2'd0 ? row_credit : 10'h3FF;
-
   for (genvar k = 0; k < TILES; k++) begin : gen_tile
     logic        left_in_valid;
     logic [9:0]  left_in_row;
@@ -516,6 +512,13 @@ module core_top #(
       tile_temporal  <= temporal_use;
       tile_threshold <= threshold;
     end
+
+    // Outside level 0 the tiles need no result credit. The choice is made from the tile's own
+    // level copy, which holds the pass's level whenever the tile runs, so that the shared level
+    // register drives no tile logic.
+    logic [9:0] tile_credit;
+
+    assign tile_credit = tile_level == 2'd0 ? row_credit : 10'h3FF;
 
 `ifndef SYNTHESIS
     // Each copy holds the value of its source one cycle before.
