@@ -128,12 +128,22 @@ module mem_top #(
 
   localparam int PORTS = 6;
 
-  // LOCAL RESET
-  // The unit takes the mem reset from a register of its own, placed with it, so that the
-  // reset register of the control unit drives no logic here.
-  logic mem_reset;
+  // LOCAL RESETS
+  // The unit takes the mem reset from registers of its own, one for each port and one for the
+  // arbiter, controller and crossings, so that the reset register of the control unit drives no
+  // logic here and no copy spans the unit. All copies are set by mem_rst and released at the
+  // same edge.
+  localparam int RESET_COPIES = 7;
+  localparam int RESET_SHARED = 6;     // arbiter, controller, trigger crossings and syncs
 
-  reset_copy mem_reset_copy (.clk(mem_clk), .reset_in(mem_rst), .request(1'b0), .reset(mem_reset));
+  logic [RESET_COPIES-1:0] mem_reset_of;
+  logic                    mem_reset;
+
+  for (genvar c = 0; c < RESET_COPIES; c++) begin : gen_reset
+    reset_copy mem_reset_copy (.clk(mem_clk), .reset_in(mem_rst), .request(1'b0), .reset(mem_reset_of[c]));
+  end
+
+  assign mem_reset = mem_reset_of[RESET_SHARED];
   localparam int PYRAMID = 0, CURRENT = 1, REFERENCE = 2, FLOW = 3, TEMPORAL = 4, COARSE = 5;
 
   // ARBITRATION
@@ -219,7 +229,7 @@ module mem_top #(
   pyramid_write_port #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) pyramid_port (
     .cam_clk(cam_clk), .cam_rst(cam_rst),
     .pyr_valid(pyr_valid), .pyr_ready(pyr_ready), .pyr_tag(pyr_tag), .pyr_data(pyr_data),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[PYRAMID]),
     .req_valid(req_valid[PYRAMID]), .req_accept(req_accept[PYRAMID]),
     .req_address(req_address[PYRAMID]), .req_length(req_length[PYRAMID]),
     .take(pyramid_take), .take_last(write_last),
@@ -241,7 +251,7 @@ module mem_top #(
     .desc_pitch(cur_desc_pitch),
     .rd_valid(cur_rd_valid), .rd_ready(cur_rd_ready), .rd_data(cur_rd_data),
     .rd_number(cur_rd_number), .rd_row_last(cur_rd_row_last), .rd_last(cur_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[CURRENT]),
     .req_valid(req_valid[CURRENT]), .req_accept(req_accept[CURRENT]),
     .req_address(req_address[CURRENT]), .req_length(req_length[CURRENT]),
     .req_tag(req_tag[CURRENT]),
@@ -256,7 +266,7 @@ module mem_top #(
     .desc_pitch(ref_desc_pitch),
     .rd_valid(ref_rd_valid), .rd_ready(ref_rd_ready), .rd_data(ref_rd_data),
     .rd_number(ref_rd_number), .rd_row_last(ref_rd_row_last), .rd_last(ref_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[REFERENCE]),
     .req_valid(req_valid[REFERENCE]), .req_accept(req_accept[REFERENCE]),
     .req_address(req_address[REFERENCE]), .req_length(req_length[REFERENCE]),
     .req_tag(req_tag[REFERENCE]),
@@ -271,7 +281,7 @@ module mem_top #(
     .desc_pitch(flow_desc_pitch),
     .wr_valid(flow_wr_valid), .wr_ready(flow_wr_ready), .wr_data(flow_wr_data),
     .wr_number(flow_wr_number), .done_valid(flow_done_valid), .done_number(flow_done_number),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[FLOW]),
     .req_valid(req_valid[FLOW]), .req_accept(req_accept[FLOW]),
     .req_address(req_address[FLOW]), .req_length(req_length[FLOW]),
     .req_tag(req_tag[FLOW]),
@@ -286,7 +296,7 @@ module mem_top #(
     .desc_pitch(tmp_desc_pitch),
     .rd_valid(tmp_rd_valid), .rd_ready(tmp_rd_ready), .rd_data(tmp_rd_data),
     .rd_number(tmp_rd_number), .rd_row_last(tmp_rd_row_last), .rd_last(tmp_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[TEMPORAL]),
     .req_valid(req_valid[TEMPORAL]), .req_accept(req_accept[TEMPORAL]),
     .req_address(req_address[TEMPORAL]), .req_length(req_length[TEMPORAL]),
     .req_tag(req_tag[TEMPORAL]),
@@ -301,7 +311,7 @@ module mem_top #(
     .desc_pitch(crs_desc_pitch),
     .rd_valid(crs_rd_valid), .rd_ready(crs_rd_ready), .rd_data(crs_rd_data),
     .rd_number(crs_rd_number), .rd_row_last(crs_rd_row_last), .rd_last(crs_rd_last),
-    .mem_clk(mem_clk), .mem_rst(mem_reset),
+    .mem_clk(mem_clk), .mem_rst(mem_reset_of[COARSE]),
     .req_valid(req_valid[COARSE]), .req_accept(req_accept[COARSE]),
     .req_address(req_address[COARSE]), .req_length(req_length[COARSE]),
     .req_tag(req_tag[COARSE]),
