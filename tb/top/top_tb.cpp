@@ -1674,8 +1674,10 @@ int tb_finish(long long now)
           text("interrupt events seen: %s%s%s%s%s", seen.empty() ? "none" : seen.c_str(),
                missing.empty() ? "" : "; missing:", missing.c_str(), unwanted.empty() ? "" : "; not expected:",
                unwanted.c_str()));
+    // Only an enabled source can pull HOST_IRQ_N, so a required source that the scenario leaves
+    // disabled is checked in IRQ_STATUS above and not at the pin.
     for (int bit = 0; scenario.spi && bit < kIrqBits; ++bit)
-        if (((irq_seen & unsigned(scenario.irq_enable)) | scenario.irq_required) & (1u << bit))
+        if ((irq_seen | scenario.irq_required) & unsigned(scenario.irq_enable) & (1u << bit))
             check((irq_low & irq_released) & (1u << bit),
                   text("IRQ bit %d (%s): HOST_IRQ_N %s while set and enabled, %s by its clear", bit, kIrqNames[bit],
                        irq_low & (1u << bit) ? "low" : "never seen low",
