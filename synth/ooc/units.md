@@ -23,4 +23,4 @@ Before the registered trigger the frame number was an input of the sequencer str
 
 The memory unit's earlier worst path was the arbiter's grant logic (172.8 MHz with a subtractor-based lowest-port pick, 187.0 MHz before the one-hot rework on a run of the older RTL). Its choice is now a prefix OR over one-hot registers, and a block RAM output limits the unit.
 
-Commit 30bd8cd (per-port reset copies in the memory unit, the census broadcast valid from registers, the tiles' result credit from their own level copy, the stream stage's data enables) was run again on an idle machine beside place and route: the shared core logic reaches 123.59 MHz against 120, limited by the flow writer's overrun flag (8.09 ns, 5.95 ns of it routing), and the memory unit 183.8 MHz against 177.8, still limited by the flow port stream RAM's clock-to-out (5.44 ns). The capture, output and control units were not run again, since their RTL did not change.
+Commit 30bd8cd (per-port reset copies in the memory unit, the census broadcast valid from registers, the tiles' result credit from their own level copy, the stream stage's data enables) was run again beside eight place and route jobs: the shared core logic reaches 123.59 MHz against 120, limited by the flow writer's overrun flag (8.09 ns, 5.95 ns of it routing), and the memory unit 183.8 MHz against 177.8, still limited by the flow port stream RAM's clock-to-out (5.44 ns). The capture, output and control units were not run again, since their RTL did not change.
