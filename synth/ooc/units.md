@@ -5,13 +5,13 @@ Each unit on the paths between the search tiles is placed and routed alone, with
 
 | Unit | Script | Clock, target | Fmax | Worst path |
 |---|---|---|---|---|
-| Shared core logic (sequencer, census, streams, vector buffers, flow writer; tiles replaced by a stub) | `core_top.sh units` | core_clk, 120 MHz | 126.58 MHz | flow writer segment RAM output through the tile select into the skid register (7.90 ns, 4.10 ns of it the RAM's clock-to-out) |
-| Memory unit, controller and six ports | `mem_top.sh` | mem_clk, 177.8 MHz | 185.3 MHz | flow port stream RAM output into its read register (5.40 ns) |
+| Shared core logic (sequencer, census, streams, vector buffers, flow writer; tiles replaced by a stub) | `core_top.sh units` | core_clk, 120 MHz | 123.59 MHz (30bd8cd) | flow writer's overrun flag (8.09 ns, 5.95 ns of it routing) |
+| Memory unit, controller and six ports | `mem_top.sh` | mem_clk, 177.8 MHz | 183.8 MHz (30bd8cd) | flow port stream RAM output into its read register (5.44 ns) |
 | Capture and pyramid builder | `capture.sh` | cam_clk, 64 MHz | 93.72 MHz | line buffer RAM output through the 2x2 mean into the shift register (10.67 ns) |
 | Output unit | `out_top.sh` | out_clk, 64 MHz | 108.89 MHz | result buffer RAM output through the tile select into the read entry (9.18 ns) |
 | Control unit | `ctrl_top.sh` | ctrl_clk, 67 MHz | 160.33 MHz | SPI address through the register read mux into the read shift register (6.24 ns) |
 
-Figures of commit 3829575 with the trigger buffer stages of the following commit, run side by side on a loaded machine. The core units' figure comes from the last of three runs:
+Figures of commit 3829575 with the trigger buffer stages of the following commit, run side by side on a loaded machine, except the two marked 30bd8cd (last paragraph). At 3829575 the shared core logic reached 126.58 MHz, limited by the flow writer segment RAM output through the tile select into the skid register (7.90 ns), and the memory unit 185.3 MHz. The core units' figure comes from the last of three runs:
 
 | Run | Change | Fmax core_clk (units) | Worst path |
 |---|---|---|---|
