@@ -291,4 +291,4 @@ make mutants           4 of 4 planted faults caught
 make pack              Synthesis and packing pass, 68,719 logic cells and 47,290 flip-flops
 =====================  ==========================================================================
 
-The full-size top-level run, the gate-level smoke bench and the four-state run were not repeated on these changes, and place and route was not run.
+The full-size top-level run, the gate-level smoke bench and the four-state run were not repeated on these changes, and place and route was not run. They were repeated later on the closing RTL, commit 05969f3, and all pass (runs/full-size-sims-05969f3.md), and its netlist was placed and routed (runs/pnr-7.md).
