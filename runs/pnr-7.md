@@ -64,7 +64,7 @@ The placement estimates of M named four more paths between units, and two of the
 
 - The stream stage's skid register follows its input while empty, so the port's valid drives two registers instead of 40 enables. This removes the pull that placed the reference port's open-descriptor lookup next to the stage (M4).
 - The memory unit takes its reset from seven copies, one per port and one for the arbiter, controller and crossings, instead of one copy whose net crossed the die (M3).
-- The census broadcast valid comes from four registers: a first-word flag stored with each word and a register that marks a fresh FIFO output replace the 10-bit row compare on the FIFO output. An assertion in ref_census checks in every simulation that the readiness used belongs to the row sent.
+- The census broadcast valid comes from four registers: a first-word flag stored with each word and a register that marks a fresh FIFO output replace the 10-bit row compare on the FIFO output. An assertion in ref_census checks in every simulation that the readiness used belongs to the row sent. With the old rule's row compare dropped from the valid (valid from FIFO output and readiness alone), `make core-tb` stops at that assertion (`ref_census: row 1 sent on the readiness of row 0`), so it was seen to fail once.
 - Each tile chooses its result credit with its own level copy, so the sequencer's level register no longer feeds the four tiles' gate compare through a shared multiplexer.
 
 The unit testbenches (core 197 checks, mem 17 and 10, stream stage 2) and the 14 short top-level scenarios pass on it, and the three full frames give the same words and the same search cycles as on M (runs/full-size-sims-05969f3.md). Out of context the shared core logic reaches 123.59 MHz against 120 and the memory unit 183.8 MHz against 177.8 (synth/ooc/units.md).
