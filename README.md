@@ -15,7 +15,7 @@ A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA3
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 8a30681 it passed all 16 stages in 18.6 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench, the stream stage testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
+`make ci` is the test command, and `.ci/run` calls it after installing what it needs. At commit 7873f92, which holds the RTL of the closing netlist, it passed all 16 stages in 13.2 minutes from a fresh clone with an empty HOME. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench, the stream stage testbench and the top-level testbench on short frames (80 lines), synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. Top-level scenarios that fail are accepted only when `tests/known_failures.txt` lists them with a reason, and each of them is also in the known issues below.
 
 `make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames with and without camera loss, place and route on four seeds, the pin ring and the out-of-context runs of the units. Every stage is redone when the content of its inputs changes, not their dates.
 
