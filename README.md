@@ -34,11 +34,11 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Memory, capture, control and output testbenches | all pass (mem 17 checks and 10 of the search-port resets, cam 255, ctrl 382 checks with the statistics window and FLOW_WRITE_OVERRUNS, 21 output cases), each catches its planted faults, the reset faults of doc/test_plan.rst included | mem at commit 30bd8cd; cam, ctrl and out at 8ef2b4c (their RTL has not changed since) |
 | Predictor loop | 12 cycles at R = 2, the four tiles alone 126.4 to 139.0 MHz against 120 with 13,192 to 13,797 logic cells (one placement of tile 1 at 5c18837 missed with 118.85 MHz) | synth/ooc/search_tile.md, four tiles |
 | Whole design, logic cells | 70,414 of 83,640 (84%), 48,871 flip-flops, 195 of 208 block RAMs | placement of commit 30bd8cd, runs/pnr-7.md |
-| Whole design, place and route | every clock met on the committed seed 1 and on seeds 3 and 4, routed with the real clocks (floorplan, router1): core_clk 94.84, 104.11 and 102.11 MHz against 90, mem_clk 142.21, 134.70 and 143.04 against 133.33, ctrl_clk 107.86, 106.10 and 113.13 against 50, OSC_48M 92.93, 95.66 and 91.65 against 48, CAM_PCLK 89.14, 86.36 and 87.47 against 48; seed 2 had not finished routing; bitstream packs (seed 1). The netlist before, 96336b3, met every clock on seeds 1, 2 and 4 and missed mem_clk on seed 3 with 132.73 MHz | commit 30bd8cd (runs N) and 96336b3 (runs M), runs/pnr-7.md |
+| Whole design, place and route | every clock met on all four seeds, the committed seed 1 included, routed with the real clocks (floorplan, router1): core_clk 94.84, 100.82, 104.11 and 102.11 MHz against 90, mem_clk 142.21, 147.91, 134.70 and 143.04 against 133.33, ctrl_clk 106.10 to 116.06 against 50, OSC_48M 91.46 to 95.66 against 48, CAM_PCLK 83.56 to 89.14 against 48; bitstream packs (seed 1). The netlist before, 96336b3, met every clock on seeds 1, 2 and 4 and missed mem_clk on seed 3 with 132.73 MHz | commit 30bd8cd (runs N) and 96336b3 (runs M), runs/pnr-7.md |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector against the model, every register and interrupt source, pyramid buffers) | 14 of 14 scenarios pass, every valid frame's statistics window compared with the model, with the pin-level camera-loss check on 4 returns in clock_stop, lock_drop and free_run_return | commit 30bd8cd, runs/stats-tb-1.md |
 | Three full 1280x800 frames through the pins, word for word against the model | pass, 43 checks with the statistics window of each valid frame, latency 31.34 ms against 50 ms, search cycles 112,920, 419,849 and 2,261,624 per level, SDRAM 307 and 326 MB/s in levels 2 and 1 | commit 05969f3 (RTL of 30bd8cd), runs/full-size-sims-05969f3.md |
 | Camera loss and return at 1280x800 through the pins (CAM_PCLK stopped 110 ms, CAM_LOCK low during a level-0 search) | pass, frames keep coming invalid during each loss, valid flow from the second complete frame after each return with no host write, 4 valid frames word for word at 31.34 ms | commit 05969f3, runs/full-size-sims-05969f3.md |
-| Routed-delay checks of crossings and hold | on seeds 1, 3 and 4 of 30bd8cd and all four of 96336b3: hold met in every domain (+0.031 ns or more after the assumed 0.30 ns skew), all 18 crossing pairs within their bound, the worst mem to core pair 3.01 to 3.85 ns against 7.5 on 30bd8cd; self-test passes | commit 30bd8cd, runs/pnr-7.md, scripts/check_timing.py |
+| Routed-delay checks of crossings and hold | on all four seeds of 30bd8cd and of 96336b3: hold met in every domain (+0.031 ns or more after the assumed 0.30 ns skew), all 18 crossing pairs within their bound, the worst mem to core pair 3.01 to 3.85 ns against 7.5 on 30bd8cd; self-test passes | commit 30bd8cd, runs/pnr-7.md, scripts/check_timing.py |
 | Motion statistics unit (whole frame) | built in out and ctrl; out of context, out_top 103.49 MHz against 48 and 2,038 LUT4 (1,626 before), ctrl_top 126.79 MHz against 50 and 1,485 LUT4 (1,617 before); whole design packs with 195 of 208 block RAMs and 69,321 TRELLIS_COMB; the window is compared with the model in every short top-level scenario | doc/statistics.rst, runs/stats-1.md, runs/stats-tb-1.md |
 | Line coverage of rtl/ by the top-level scenarios | 97.2% (2,658 of 2,734 lines) against 90% | `make -C tb/top coverage` on commit a3ab4ec |
 
@@ -47,9 +47,9 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 Each item gives what is missed or not built, and why.
 
 1. **Logic cells.** The whole design places with 70,414 of 83,640 logic cells (84%), 48,871 flip-flops and 195 of 208 block RAMs (commit 30bd8cd, runs/pnr-7.md), against about 62,000 cells in the estimate. Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). Since 09d11c1 (68,750 cells), the stream stages, the per-tile pass settings, the statistics unit and the reset copies added about 1,700 cells.
-2. **Timing margins are thin, and not every seed closes.** Every clock is met with hold on the committed seed 1 and on seeds 3 and 4 of commit 30bd8cd, mem_clk on seed 3 by only 1.0% (134.70 MHz); seed 2 of that netlist had not finished routing when this was written (runs/pnr-7.md). The netlist before it, 96336b3, met every clock on seeds 1, 2 and 4 and missed mem_clk on seed 3 with 132.73 MHz against 133.33, on a path from the memory unit's single reset copy across the die to the arbiter, which 30bd8cd splits into a copy per port. core_clk now stops at 94.84 to 104.11 MHz on the predictor loop of a search tile, 70 to 73% of it routing, a margin of 5 to 16%. Router1 with the real clocks takes 1.3 to 2.6 hours a seed, and router2 does not converge on this design. Three attempts are recorded: f477c35 (60.84 MHz, a routing step that timed no clock, runs/pnr-5.md), 09d11c1 (89.75 MHz, runs/pnr-6.md) and 96336b3 and 30bd8cd (runs/pnr-7.md).
-3. **Hold timing** is met in every domain of seeds 1, 3 and 4 of 30bd8cd and of all four seeds of 96336b3, with 0.031 ns or more to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for about 4,400 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
-4. **Block RAM FIFO crossings are not timed.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On seeds 1, 3 and 4 of 30bd8cd and all four seeds of 96336b3 every one of the 18 domain pairs meets it, the worst mem to core pair at 2.81 to 5.31 ns against 7.5 ns (runs/pnr-7.md). The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
+2. **Timing margins are thin.** Every clock is met with hold on all four seeds of commit 30bd8cd, mem_clk on seed 3 by only 1.0% (134.70 MHz, runs/pnr-7.md). The netlist before it, 96336b3, met every clock on seeds 1, 2 and 4 and missed mem_clk on seed 3 with 132.73 MHz against 133.33, on a path from the memory unit's single reset copy across the die to the arbiter, which 30bd8cd splits into a copy per port. core_clk now stops at 94.84 to 104.11 MHz on the predictor loop of a search tile, 70 to 73% of it routing, a margin of 5 to 16%. Router1 with the real clocks takes 1.3 to 3.3 hours a seed, and router2 does not converge on this design. Three attempts are recorded: f477c35 (60.84 MHz, a routing step that timed no clock, runs/pnr-5.md), 09d11c1 (89.75 MHz, runs/pnr-6.md) and 96336b3 and 30bd8cd (runs/pnr-7.md).
+3. **Hold timing** is met in every domain of all four seeds of 30bd8cd and of 96336b3, with 0.031 ns or more to spare, by scripts/check_timing.py from the routed SDF with an assumed clock skew of 0.30 ns, because the ECP5 data sheet figure was not found. The speed grade 8 database has no hold figure for about 4,400 read-port inputs of the 36-bit block RAMs and 112 SDRAM output DDR inputs, which are therefore not checked. nextpnr-ecp5 prints hold violations only inside a clock and gives the clock network no delay.
+4. **Block RAM FIFO crossings are not timed.** scripts/check_timing.py bounds every crossing path by the smaller of the two periods, traced through the routed SDF because nextpnr gives no path for a distributed RAM written in one domain and read in another. On all four seeds of 30bd8cd and of 96336b3 every one of the 18 domain pairs meets it, the worst mem to core pair at 2.81 to 5.31 ns against 7.5 ns (runs/pnr-7.md). The internal crossings of 22 block RAM FIFOs are not timed and rest on their Gray-coded pointers.
 5. **SDRAM pad timing** is not timed by nextpnr. The SDRAM_CLK phase (157.5 degrees) comes from the interface budget, whose ECP5 and board figures are assumed. The top-level testbench models the assumed 4.0 ns output delay and 0.5 ns board delay.
 6. **DRIVE on 1.8 V pins** is not set by the Trellis bitstream tools, so the 31 flow and host outputs keep the device default drive. The LPF still states DRIVE=8.
 7. **Levels 2 and 1 exceed their budget.** Three full frames pass through the pins word for word (runs/full-size-sims-05969f3.md), but levels 2 and 1 take 5.92 ms against the specification's 5.33 ms (5.87 ms with the memory stretch), because each tile row spends 9 warm-up and fit periods. D = 8 ms still leaves 1.8 ms. Camera loss and return ran at full size on the closing RTL (runs/full-size-sims-05969f3.md), and resets run only on 80-line frames.
