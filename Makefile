@@ -16,11 +16,11 @@ hash = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' '
 
 
 .PHONY: print-ci-stages ci full model model-tests pins pinring flow-check lint band-tb tile-tb mem-tb cam-tb ctrl-tb \
-	out-tb core-tb top-tb-ci top-tb-full top-tb-full-camera-loss top-tb-full-burst top-tb-io-corners top-tb-tools top-tb-prep coverage scenes-short \
+	out-tb core-tb top-tb-ci crossings top-tb-full top-tb-full-camera-loss top-tb-full-burst top-tb-io-corners top-tb-tools top-tb-prep coverage scenes-short \
 	accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-CI_STAGES := model-tests pins flow-check timing-check-test lint skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check timing-check-test lint crossings skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
 ci: $(CI_STAGES)
 
 print-ci-stages:
@@ -60,6 +60,17 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --timing --top-module flow_top $(ECP5_MODELS) $(RTL) \
 		> $(BUILD)/lint/verilator.log 2>&1 || { cat $(BUILD)/lint/verilator.log; exit 1; }
 	python3 scripts/check_lint.py $(BUILD)/lint/verilator.log
+
+# CROSSINGS
+# The d input of every cdc_sync must come straight from a register, a pin, a PLL lock or a
+# constant. The RTL is read as for synthesis and stopped after flatten, so that every cell
+# still names its source line.
+crossings:
+	@mkdir -p $(BUILD)/crossings
+	yosys -q -l $(BUILD)/crossings/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+		read_slang --empty-blackboxes $(CELLS_BB) synth/ecp5_carry_bb.v $(RTL) --top $(SYNTH_TOP); \
+		proc; flatten; opt_clean; select $(SYNTH_TOP); write_json -selected $(BUILD)/crossings/flow_top.json"
+	python3 scripts/check_crossings.py $(BUILD)/crossings/flow_top.json
 
 # UNIT TESTBENCHES
 .PHONY: skid-tb
