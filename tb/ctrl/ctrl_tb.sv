@@ -58,7 +58,7 @@ module ctrl_tb;
   bit        mem_frame_dropped = 0, mem_trigger_lost = 0;
   bit [31:0] mem_frames_captured = 0;   // counted in core
   bit [15:0] mem_frame_number = 0;
-  bit        core_search_busy = 0, core_search_aborted = 0, core_flow_overrun = 0;
+  bit        core_search_active = 0, core_search_busy = 0, core_search_aborted = 0, core_flow_overrun = 0;
   bit [31:0] core_search_cycles_l2 = 0, core_search_cycles_l1 = 0, core_search_cycles_l0 = 0;
   bit [31:0] core_textured_count = 0;
   bit        out_output_locked = 0;
@@ -95,7 +95,8 @@ module ctrl_tb;
     .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
     .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
     .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
-    .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
+    .core_search_active(core_search_active), .core_search_busy(core_search_busy),
+    .core_search_aborted(core_search_aborted),
     .core_flow_overrun(core_flow_overrun),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),
@@ -197,6 +198,23 @@ module ctrl_tb;
   task automatic pulse_lost();
     @(posedge mem_clk) mem_trigger_lost <= 1;
     @(posedge mem_clk) mem_trigger_lost <= 0;
+  endtask
+
+  // CORE SEARCH LEVELS
+  // core_search_busy follows core_search_active one core cycle later, and the core reset clears
+  // both, as it clears the sequencer.
+  always @(posedge core_clk) begin
+    if (core_rst)
+      core_search_active <= 0;
+    core_search_busy <= core_search_active && !core_rst;
+  end
+
+  // The level changes 10 ps after a core edge, as a register output would. A change made on
+  // the edge itself was taken by the busy register in the same edge.
+  task automatic set_search(input bit active);
+    @(posedge core_clk);
+    #0.01;
+    core_search_active = active;
   endtask
 
   task automatic pulse_search_aborted();
@@ -414,7 +432,7 @@ module ctrl_tb;
 
     // STATUS AND COUNTER COPIES
     mem_sdram_ready = 1;
-    core_search_busy = 1;
+    set_search(1);
     out_output_locked = 1;
     mem_frame_number = 16'hBEEF;
     mem_frames_captured = 32'h01020304;
@@ -450,7 +468,7 @@ module ctrl_tb;
     expect_register(TRIGGERS_LOST, 32'h2, "TRIGGERS_LOST counts two pulses");
     expect_register(LAST_VALID_FRAME, 32'h1234, "LAST_VALID_FRAME copy");
     mem_sdram_ready = 0;
-    core_search_busy = 0;
+    set_search(0);
     out_output_locked = 0;
     #(200);
     expect_register(STATUS, 32'hBEEF_0060, "STATUS levels low");
@@ -864,22 +882,71 @@ module ctrl_tb;
       expect_register(CONTROL, 32'h3, "ctrl registers untouched by soft resets");
     end
 
-    // A core soft reset counts as an aborted search only while a search runs.
+    // SEARCHES ABORTED BY A CORE SOFT RESET
+    // A search still active when the core reset takes effect counts once, as the reset ends.
     begin
       bit [31:0] aborts_before;
+      realtime   changed;
       read_register(SEARCHES_ABORTED, aborts_before);
       write_register(IRQ_STATUS, 32'hFFFFFFFF);
-      core_search_busy = 1;
+      set_search(1);
       #(500);
       write_register(SOFT_RESET, 32'h4);
-      #(500);
-      core_search_busy = 0;
-      #(1500);
+      #(2000);
+      check(core_search_active === 1'b0, "search ended by the core soft reset");
       expect_register(SEARCHES_ABORTED, aborts_before + 1, "core soft reset during a search counted");
       expect_register(IRQ_STATUS, 32'h20, "SEARCH_ABORTED raised by the core soft reset");
+      write_register(IRQ_STATUS, 32'hFFFFFFFF);
       write_register(SOFT_RESET, 32'h4);
       #(2000);
       expect_register(SEARCHES_ABORTED, aborts_before + 1, "core soft reset outside a search not counted");
+      expect_register(IRQ_STATUS, 32'h0, "no SEARCH_ABORTED from a core soft reset outside a search");
+
+      // Search started between the write and the core reset
+      read_register(SEARCHES_ABORTED, aborts_before);
+      fork
+        write_register(SOFT_RESET, 32'h4);
+        begin
+          @(posedge dut.write_strobe);
+          set_search(1);
+          changed = $realtime;
+        end
+      join
+      check(core_rise > changed && core_rise - changed < 200.0,
+            $sformatf("search active %0.1f ns before the core reset, at the first core edge after the write",
+                      core_rise - changed));
+      #(2000);
+      expect_register(SEARCHES_ABORTED, aborts_before + 1, "search that starts after the SOFT_RESET write counted");
+      expect_register(IRQ_STATUS, 32'h20, "SEARCH_ABORTED raised for the search that starts after the write");
+      write_register(IRQ_STATUS, 32'hFFFFFFFF);
+
+      // Search ended after the last core edge before the write, so that ctrl's synchronized
+      // SEARCH_BUSY is still set at the write. The strobe comes one ctrl cycle after the
+      // slave's second SCLK stage has risen for the last bit.
+      set_search(1);
+      #(500);
+      read_register(SEARCHES_ABORTED, aborts_before);
+      fork
+        write_register(SOFT_RESET, 32'h4);
+        begin
+          realtime last_sclk;
+          wait (dut.spi.bit_count == 6'd39);
+          @(posedge dut.spi.sclk);
+          last_sclk = $realtime;
+          do
+            @(posedge core_clk);
+          while ($realtime + 2 * core_half < last_sclk + 2 * ctrl_half);
+          #0.01;
+          core_search_active = 0;
+          changed = $realtime;
+        end
+      join
+      check(changed < strobe_time && strobe_time - changed <= 2 * core_half,
+            $sformatf("search ended %0.3f ns before the SOFT_RESET write, within one core cycle",
+                      strobe_time - changed));
+      #(2000);
+      expect_register(SEARCHES_ABORTED, aborts_before, "search that ended before the SOFT_RESET write not counted");
+      expect_register(IRQ_STATUS, 32'h0, "no SEARCH_ABORTED for the search that ended before the write");
     end
     expect_register(CAMERA_LOSSES, losses_seen, $sformatf("CAMERA_LOSSES counts the %0d losses", losses_seen));
 
@@ -991,10 +1058,9 @@ module ctrl_tb;
       out_frames_valid++;
       pulse_dropped();
       pulse_search_aborted();
-      core_search_busy = 1;
+      set_search(1);
       #(500);
       write_register(SOFT_RESET, 32'h4);
-      core_search_busy = 0;
       cam_lock_pin = 0;
       #(1000);
       cam_lock_pin = 1;
@@ -1052,6 +1118,28 @@ module ctrl_tb;
       read_register(STATUS, value);
       check(value[8] === 1'b0, "SETTINGS_RESET cleared by the CONTROL write after the loss of PLL B");
       write_register(IRQ_ENABLE, 32'h0);
+
+      // PLL B lost during a search. The abort is counted once, as the core reset ends.
+      begin
+        bit [31:0] aborts_before;
+        read_register(SEARCHES_ABORTED, aborts_before);
+        set_search(1);
+        #(500);
+        core_pll_locked = 0;
+        #(2000);
+        core_pll_locked = 1;
+        @(negedge dut.ctrl_rst);
+        #(1000);
+        raised = dut.register_file.irq_status;
+        check(raised == 13'h0020,
+              $sformatf("IRQ_STATUS 0x%04h 1 us after the loss of PLL B during a search, expected 0x0020 (SEARCH_ABORTED)",
+                        raised));
+        check(core_search_active === 1'b0, "search ended by the loss of PLL B");
+        expect_register(SEARCHES_ABORTED, aborts_before + 1, "loss of PLL B during a search counted");
+        #(5000);
+        expect_register(SEARCHES_ABORTED, aborts_before + 1, "loss of PLL B during a search counted once");
+        write_register(CONTROL, 32'h3);
+      end
 
       // RESET_N clears the counts that a loss of lock keeps.
       reset_n = 0;
