@@ -130,7 +130,14 @@ const char* class_name(Class value)
 struct SoftReset {
     int frame, line, domains;
     bool taken = false;
+    bool at_trigger = false;  // last SCLK edge placed lead ps before the frame's trigger reaches out
+    double lead = 0;
 };
+
+// A core soft reset placed at a trigger is taken up at this line of its frame and held before its
+// last SCLK edge, so that no other SPI frame delays it.
+constexpr int kTriggerResetLine = kFirstActiveLine + 20;
+constexpr double kPlacement = 25e3;  // ps, the out trigger comes on a 20.8 ns clock
 
 struct Outage {
     double from, to;
@@ -329,6 +336,12 @@ bool read_scenario(const std::string& path)
                 if (!domains.count(word[1]))
                     throw std::invalid_argument("unknown domain " + word[1]);
                 scenario.resets.push_back({std::stoi(word[2]), parse_line(word[3]), domains.at(word[1])});
+            } else if (key == "core_reset_at_trigger") {
+                need(2);
+                const double lead = std::stod(word[2]) * 1e3;
+                if (std::fabs(lead) > 2 * kUs)
+                    throw std::invalid_argument("core_reset_at_trigger takes at most 2000 ns either side");
+                scenario.resets.push_back({std::stoi(word[1]), kTriggerResetLine, 4, false, true, lead});
             } else if (key == "pll_loss" || key == "reset_n") {
                 const bool pll = key == "pll_loss";
                 need(pll ? 4 : 3);
@@ -1329,12 +1342,66 @@ void tb_camera_frame_end(int frame, long long now)
 int tb_soft_reset(int frame, int line, int* domains)
 {
     for (SoftReset& reset : scenario.resets)
-        if (!reset.taken && reset.frame == frame && reset.line == line) {
+        if (!reset.taken && !reset.at_trigger && reset.frame == frame && reset.line == line) {
             reset.taken = true;
             *domains = reset.domains;
             return 1;
         }
     return 0;
+}
+
+int tb_trigger_reset(int frame, int line, long long* lead)
+{
+    for (SoftReset& reset : scenario.resets)
+        if (!reset.taken && reset.at_trigger && reset.frame == frame && reset.line == line) {
+            reset.taken = true;
+            *lead = (long long)reset.lead;
+            return 1;
+        }
+    return 0;
+}
+
+// The search has started when the sequencer took the trigger, one core edge after the crossing
+// delivered it, before the core reset began. A reset that begins within that edge may count
+// or not. A trigger that falls into the reset is dropped, which the scenario must avoid.
+void tb_trigger_reset_result(int frame, long long lead, long long edge, long long out_at, long long core_at,
+                             long long reset_from, long long reset_to, int before, int after, int irq_status)
+{
+    const double period = 1e12 / kCoreClock;
+    const char* side = lead >= 0 ? "before" : "after";
+    check(out_at >= 0 && std::fabs(double(out_at - edge) - double(lead)) <= kPlacement,
+          text("last SCLK edge of the core soft reset %.0f ns %s the trigger of camera frame %d reached out, %.0f ns "
+               "asked, within %.0f ns", std::fabs(double(out_at - edge)) / 1e3, out_at - edge >= 0 ? "before" : "after",
+               frame, std::fabs(double(lead)) / 1e3, kPlacement / 1e3));
+    const bool reset_seen = reset_from > edge && reset_from - edge < kUs && reset_to > reset_from;
+    const bool dropped = core_at < 0 || (core_at >= reset_from && core_at <= reset_to);
+    const bool started = reset_seen && !dropped && core_at + period < reset_from;
+    const bool later = reset_seen && !dropped && core_at > reset_to;
+    const bool either = reset_seen && !dropped && !started && !later;
+    const bool raised = irq_status & (1 << 5);
+    const int added = after - before;
+    bool ok = reset_seen && !dropped;
+    if (started)
+        ok = ok && added == 1 && raised;
+    else if (later)
+        ok = ok && added == 0 && !raised;
+    else if (either)
+        ok = ok && ((added == 1 && raised) || (added == 0 && !raised));
+    const std::string timing =
+        !reset_seen ? std::string("no core reset seen after the write")
+        : core_at < 0
+            ? text("core reset %.0f to %.0f ns after the last SCLK edge, trigger dropped in it", (reset_from - edge) / 1e3,
+                   (reset_to - edge) / 1e3)
+            : text("trigger at the core %.0f ns and core reset %.0f to %.0f ns after the last SCLK edge",
+                   (core_at - edge) / 1e3, (reset_from - edge) / 1e3, (reset_to - edge) / 1e3);
+    const char* expected = started  ? "search started, SEARCHES_ABORTED +1 and SEARCH_ABORTED raised"
+                           : later  ? "search not started, SEARCHES_ABORTED +0 and SEARCH_ABORTED not raised"
+                           : either ? "reset within a core cycle of the start, either count"
+                                    : "trigger outside the core reset";
+    check(ok, text("core soft reset %.0f ns %s the trigger of camera frame %d: %s; SEARCHES_ABORTED %d to %d, "
+                   "SEARCH_ABORTED %s, expected %s",
+                   std::fabs(double(lead)) / 1e3, side, frame, timing.c_str(), before, after,
+                   raised ? "raised" : "not raised", expected));
 }
 
 void tb_note_reset(long long now, int domains)

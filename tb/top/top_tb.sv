@@ -235,6 +235,7 @@ module top_tb;
 
   bit irq_before, irq_after;
   int irq_enable_shadow = 0;
+  bit spi_hold_last = 1'b0;   // holds back the last rising SCLK edge of a frame
 
   task automatic spi_frame(input bit read, input bit [6:0] address, input bit [31:0] data,
                            output bit [31:0] result);
@@ -250,6 +251,8 @@ module top_tb;
       if (index == 7)
         irq_before = HOST_IRQ_N;
       #(IRQ_LEAD_PS);
+      if (index == count - 1)
+        wait (!spi_hold_last);
       SPI_SCLK = 1'b1;
       if (read && index >= 16)
         result = {result[30:0], SPI_MISO};
@@ -313,8 +316,8 @@ module top_tb;
   endtask
 
   // The clear is followed by a read, whose HOST_IRQ_N sample shows the release.
-  task automatic service_irq();
-    bit [31:0] status, remaining;
+  task automatic service_irq(output bit [31:0] status);
+    bit [31:0] remaining;
     longint    start;
     start = $time;
     spi_read(IRQ_STATUS, status);
@@ -368,6 +371,88 @@ module top_tb;
   endtask
 
   logic spi_enabled;
+
+  // CORE SOFT RESETS AT A TRIGGER
+  // A frame's trigger reaches out a fixed time after the last CAM_DE of the frame, to within
+  // about 15 ns, so that time is measured on every frame and the last SCLK edge of the write is
+  // placed from the frame before. The write is sent early and held before that edge.
+  typedef struct {
+    int     frame;
+    longint lead;
+  } trigger_reset_t;
+
+  trigger_reset_t trigger_resets [$];
+  int     active_end_frame = -1;
+  longint active_end = -1, trigger_latency = -1;
+  longint out_trigger [int], core_trigger [int];
+  longint core_reset_from = -1, core_reset_to = -1;
+
+  always @(camera_strobe) begin
+    trigger_reset_t item;
+    while (tb_trigger_reset(camera_frame, camera_line, item.lead) != 0) begin
+      item.frame = camera_frame;
+      trigger_resets.push_back(item);
+    end
+  end
+
+  always @(negedge CAM_DE)
+    if (camera_line == ACTIVE_LINES + 3) begin   // last active line
+      active_end_frame = camera_frame;
+      active_end = $time;
+    end
+
+`ifndef GATE_NETLIST
+  always @(posedge dut.out_clk)
+    if (dut.out_trigger_valid && active_end_frame >= 0 && !out_trigger.exists(active_end_frame)) begin
+      out_trigger[active_end_frame] = $time;
+      trigger_latency = $time - active_end;
+    end
+
+  always @(posedge dut.core_clk)
+    if (dut.core_trigger_valid && active_end_frame >= 0 && !core_trigger.exists(active_end_frame))
+      core_trigger[active_end_frame] = $time;
+
+  always @(posedge dut.core_rst) core_reset_from = $time;
+  always @(negedge dut.core_rst) core_reset_to = $time;
+`endif
+
+  task automatic trigger_reset(input trigger_reset_t item);
+`ifdef GATE_NETLIST
+    tb_error("a core soft reset at a trigger needs the trigger crossings, which the gate-level netlist does not keep");
+`else
+    bit [31:0] status, aborts_before, aborts_after, raised;
+    longint    last_edge, target, reset_time;
+    int        frame;
+    frame = item.frame;
+    if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
+      service_irq(raised);
+    spi_read(SEARCHES_ABORTED, aborts_before);
+    spi_hold_last = 1'b1;
+    fork
+      spi_write(SOFT_RESET, 32'h4);
+      begin
+        wait (active_end_frame == frame);
+        target = active_end + trigger_latency - item.lead;
+        if (trigger_latency < 0 || target < $time)
+          tb_error($sformatf("core soft reset at the trigger of camera frame %0d: %s", frame,
+                             trigger_latency < 0 ? "no trigger measured before" : "host taken too late"));
+        else
+          #(target - $time);
+        last_edge = $time;
+        spi_hold_last = 1'b0;
+      end
+    join
+    reset_time = $time;
+    tb_note_reset(reset_time, 4);
+    spi_read(STATUS, status);
+    tb_note($sformatf("STATUS 0x%08h in the first access after the soft reset", status));
+    spi_read(SEARCHES_ABORTED, aborts_after);
+    service_irq(raised);
+    tb_trigger_reset_result(frame, item.lead, last_edge, out_trigger.exists(frame) ? out_trigger[frame] : -1,
+                            core_trigger.exists(frame) ? core_trigger[frame] : -1, core_reset_from, core_reset_to,
+                            aborts_before, aborts_after, raised);
+`endif
+  endtask
 
   `include "stats_host.svh"
   `include "register_checks.svh"
@@ -451,12 +536,14 @@ module top_tb;
         tb_fault("miso idle", $sformatf("SPI_MISO high while SPI_CS_N is high at %0.3f us", $realtime / 1.0e6));
       if (disturbances.size() > 0)
         disturb(disturbances.pop_front());
+      else if (trigger_resets.size() > 0)
+        trigger_reset(trigger_resets.pop_front());
       else if (resets.size() > 0)
         soft_reset(resets.pop_front());
       else if (spi_enabled && statistics_action_due())
         statistics_action();
       else if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
-        service_irq();
+        service_irq(value);
       else if (spi_enabled && snapshot_due && $time >= snapshot_time) begin
         snapshot_due = 1'b0;
         read_snapshot(1'b0);
@@ -464,7 +551,7 @@ module top_tb;
       end else if (host_final) begin
         read_snapshot(1'b1);
         read_statistics(1);
-        service_irq();
+        service_irq(value);
         if (spi_enabled && tb_setting("register_sweep") != 0)
           register_sweep();
         host_done = 1'b1;

@@ -21,6 +21,11 @@ package top_tb_pkg;
   // HOST
   import "DPI-C" function int tb_soft_reset(input int frame, input int line, output int domains);
   import "DPI-C" function void tb_note_reset(input longint now, input int domains);
+  import "DPI-C" function int tb_trigger_reset(input int frame, input int line, output longint lead);
+  import "DPI-C" function void tb_trigger_reset_result(input int frame, input longint lead, input longint last_edge,
+                                                       input longint out_at, input longint core_at,
+                                                       input longint reset_from, input longint reset_to,
+                                                       input int aborts_before, input int aborts_after, input int irq_status);
   import "DPI-C" function void tb_registers(input longint start, input int final_read, input int status,
                                             input int captured, input int aborted, input int valid,
                                             input int invalid, input int late, input int cycles2,

@@ -130,12 +130,15 @@ Each scenario is a separate run with short frames, except the three full ones, a
 | return_phase | 7 | The camera returns at three phases against CAM_VSYNC: in the middle of frame 0 (CAM_LOCK low from an active line, CAM_PCLK stopped 66.7 us later for 400 us), 1 ms before the CAM_VSYNC of frame 3 (CAM_PCLK stopped for 200 us with CAM_LOCK low for its first 20 us) and 0.57 ms before that of frame 5 | Valid flow from the second frame counted from the pins, CAM_LOCK back inside a clock stop |
 | return_phase_settle | 6 | CAM_LOCK returns 21 us before the CAM_VSYNC of frame 1 and 19 us before that of frame 3, each during the output of the frame before. Frame 3 may be captured or not (alternative events) | The settling time |
 | lock_chatter | 6 | CAM_LOCK 28 us low and 5.3 us high, with four high times of 23.3 us, in the active lines of frame 0 and from the blanking of frame 2 across the CAM_VSYNC of frame 3 | A chattering lock, six losses at the pins |
+| core_reset_trigger | 8 | Core soft resets whose last SCLK edge comes 125 ns, 6 ns and 1 us before the trigger of frames 1, 3 and 5 reaches out, and 100 ns after that of frame 7 (`core_reset_at_trigger`) | SEARCHES_ABORTED and SEARCH_ABORTED for a search that a core reset cuts just after its start |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 | full_camera_loss | 10 | At 1280 x 800, CAM_LOCK falls in the capture of frame 3 while frame 2 is sent, CAM_PCLK stops for 110 ms two lines later, and the lock rises 40 us before the CAM_VSYNC of frame 4. CAM_LOCK falls again during the level-0 search of frame 6 and rises 5 us after the CAM_VSYNC of frame 7. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size, return phases between the short scenarios' |
 | full_burst | 4 | At 1280 x 800, every camera frame sends rows 0 to 279 at 1281 samples a line right after its CAM_VSYNC and spreads the other rows over the rest of the 33.333 ms frame (`camera_burst 280 1281`), so the capture of the next frame runs at its highest rate through levels 2 and 1 and the level-0 prefill | Frame schedule at the worst SDRAM load |
 | gate_frames | 3 | None, the camera starts 1.5 ms after RESET_N and the locked frame of frame 0 cuts the first free-running frame. Not in ci, it is the scenario of `make gate-frames` on the gate-level netlist | Two searched, valid frames, the second with temporal seeds |
 
 The camera frame of a scenario can be given its own length in lines (`camera_lines FRAME LINES`, at least one line after the active ones) and its own line length in samples (`line_length FRAME SAMPLES`, above 1280). A trigger is expected to be ignored when it comes while a locked frame is pending, or when its locked frame would start, D - 4 lines after it, before the last locked frame has ended. With `period_rule on` the testbench also counts the searched frames lost to a short trigger period. A search ends at the next trigger and runs at most 16 rows ahead of the output, so a frame needs D + 64 output lines (3.667 ms) after its trigger. Every frame whose next trigger comes sooner must be lost, every other one kept, and periods within 100 us of the bound are not judged.
+
+`core_reset_at_trigger FRAME NS` writes SOFT_RESET 0x4 so that its last rising SCLK edge comes NS before the trigger of that frame reaches out, or after it for a negative NS. The trigger comes a fixed time after the last CAM_DE of its frame, give or take 15 ns, so the testbench measures that time on every frame and places the edge from the frame before. The host takes the write up at active line 20, sends 39 bits and holds SCLK low until then, and the edge must land within 25 ns of the time asked. The testbench then sees from the trigger crossing and the core reset whether the sequencer took the trigger before the reset began. If it did, SEARCHES_ABORTED must rise by one and SEARCH_ABORTED must be set in the IRQ_STATUS read that follows the write. A reset that ends before the trigger must change neither, one that begins in the core cycle after the trigger may count or not, and a trigger that falls into the reset fails the run, because the core drops it. The events file gives the outcome of each reset.
 
 The register sweep (`register_checks.svh`) runs after the last frame of nominal (`register_sweep on`). It reads every register and checks that unused bits read zero, writes ones to every unused address and reads zero back, writes ones and zeros to CONTROL, TEXTURE_THRESHOLD, IRQ_ENABLE and STATS_CONTROL, and writes the inverse of every read-only register, after which every register must read as before. The nominal camera never raises TRIGGER_IGNORED, and short frames never raise FRAME_DROPPED or TRIGGER_LOST, so the sweep forces the event of each for one cycle of its clock (`trigger_ignored` in video_out, `pyramid_frame_dropped` and `trigger_lost` in flow_top). Each must add one to its counter, pull HOST_IRQ_N low within 1 us while enabled and release it when masked or cleared, and survive a write of zero to its bit. The interrupt sources are spread over the scenarios as follows.
 
