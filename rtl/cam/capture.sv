@@ -494,14 +494,17 @@ module capture #(
   // counted here, unless ctrl has already counted it as a watchdog abort.
   logic reset_seen, taken_seen;
 
-  cdc_sync #(.RESET_VALUE(1'b1)) reset_seen_sync (
+  // ctrl raises abort_taken one ctrl cycle after it holds cam in reset. The reset is
+  // seen through six stages and the flag through two, so the flag is always seen
+  // first and the frame is not counted twice.
+  cdc_sync #(.STAGES(6), .RESET_VALUE(1'b1)) reset_seen_sync (
     .clk(cam_clk), .rst(cam_por_rst), .d(cam_rst), .q(reset_seen)
   );
   cdc_sync abort_taken_sync (
     .clk(cam_clk), .rst(cam_por_rst), .d(abort_taken), .q(taken_seen)
   );
 
-  // reset_seen lags the release by two cycles, in which a frame may already have started.
+  // reset_seen lags the release by six cycles, in which a frame may already have started.
   logic opened_after_reset;
 
   wire abort_counted = !cam_rst && frame_active && abort_now;

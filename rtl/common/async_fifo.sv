@@ -46,8 +46,10 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] read_gray_sync;
   logic                wr_peer_reset, wr_peer_clear, write_clear_flag, read_clear_flag;
 
+  logic read_clear_request;
+
   cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) wr_peer_reset_sync (
-    .clk(wr_clk), .rst(KEEP_ON_WRITE_RESET ? 1'b0 : wr_rst), .d(rd_rst), .q(wr_peer_reset)
+    .clk(wr_clk), .rst(KEEP_ON_WRITE_RESET ? 1'b0 : wr_rst), .d(read_clear_request), .q(wr_peer_reset)
   );
   cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) wr_peer_clear_sync (
     .clk(wr_clk), .rst(wr_rst), .d(read_clear_flag), .q(wr_peer_clear)
@@ -116,11 +118,22 @@ module async_fifo #(
 
   wire rd_write_reset = KEEP_ON_WRITE_RESET ? 1'b0 : rd_peer_reset;
 
+  // After a read-side reset the read side stays inactive until the write side has
+  // cleared its pointer and finished. Without this a write clock that is stopped
+  // (CAM_PCLK) would leave the old write pointer in place, and the read side would
+  // read the old entries again.
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst)
+      read_clear_request <= 1'b1;
+    else if (rd_peer_clear)
+      read_clear_request <= 1'b0;
+  end
+
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst)
       rd_active <= 1'b0;
     else
-      rd_active <= !rd_write_reset && !rd_peer_clear;
+      rd_active <= !rd_write_reset && !rd_peer_clear && !read_clear_request;
   end
 
   wire read_pop     = rd_valid && rd_ready;
@@ -164,11 +177,18 @@ module async_fifo #(
 
   // CROSSINGS
   // Each clear is registered before it crosses, so the far side never samples a glitch.
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst)
-      write_clear_flag <= !KEEP_ON_WRITE_RESET;
-    else
+  // With KEEP_ON_WRITE_RESET the write-side reset does not clear the pointer, and the
+  // flag answers a read-side request also while the write side is in reset.
+  if (KEEP_ON_WRITE_RESET) begin : g_clear_flag_kept
+    always_ff @(posedge wr_clk)
       write_clear_flag <= write_pointer_clear;
+  end else begin : g_clear_flag
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+      if (wr_rst)
+        write_clear_flag <= 1'b1;
+      else
+        write_clear_flag <= write_pointer_clear;
+    end
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin

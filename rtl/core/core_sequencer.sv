@@ -35,7 +35,8 @@ module core_sequencer #(
   output logic [15:0] frame,
 
   // STATUS
-  output logic        search_busy,
+  output logic        search_busy,         // registered, for the crossing to ctrl
+  output logic        search_active,       // the same a cycle earlier, core domain only
   output logic        search_aborted,
   output logic [31:0] cycles_l2,
   output logic [31:0] cycles_l1,
@@ -217,8 +218,15 @@ module core_sequencer #(
     end
   end
 
-  // Busy already holds in the cycle of go, so that it still rises one edge after the trigger
-  // reaches core_top, where it now passes a register.
-  assign search_busy = running || pending || go;
+  // Active already holds in the cycle of go. go is an AND of registers that can pulse when
+  // a trigger meets the fall of reference valid, so the copy for ctrl is registered.
+  assign search_active = running || pending || go;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      search_busy <= 1'b0;
+    else
+      search_busy <= search_active;
+  end
 
 endmodule

@@ -20,6 +20,7 @@ module core_top #(
 
   // STATUS
   output logic              search_busy,
+  output logic              search_active,        // core domain only
   output logic              search_aborted,       // pulse
   output logic [31:0]       search_cycles_l2,
   output logic [31:0]       search_cycles_l1,
@@ -215,6 +216,7 @@ module core_top #(
     .temporal_buffer  (temporal_buffer),
     .frame            (search_frame),
     .search_busy      (search_busy),
+    .search_active    (search_active),
     .search_aborted   (search_aborted),
     .cycles_l2        (search_cycles_l2),
     .cycles_l1        (search_cycles_l1),

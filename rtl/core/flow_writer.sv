@@ -198,6 +198,8 @@ module flow_writer #(
   logic [31:0]   skid [2];
   logic          found;
   logic [3:0]    number = '0;            // runs on across resets
+  logic [3:0]    done_expected;          // number of the oldest open descriptor
+  logic          done_taken;
 
   assign scan_half       = next_half[scan_tile][scan_packer];
   assign found           = full[scan_tile][scan_packer][scan_half];
@@ -287,8 +289,19 @@ module flow_writer #(
     end else begin
       read_pending <= read_enable;
       skid_count   <= skid_count + 2'(read_pending) - 2'(send);
-      open_count   <= open_count + OW'(stream_state == STREAM_DESC && desc_ready) - OW'(done_valid);
+      open_count   <= open_count + OW'(stream_state == STREAM_DESC && desc_ready) - OW'(done_taken);
     end
+  end
+
+  // The port sends done flags in descriptor order. A flag that is not that of the oldest
+  // open descriptor is ignored, so that it cannot unbalance the count.
+  assign done_taken = done_valid && open_count != '0 && done_number == done_expected;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      done_expected <= number;
+    else if (done_taken)
+      done_expected <= done_expected + 1'b1;
   end
 
   // DONE FLAGS
@@ -299,7 +312,7 @@ module flow_writer #(
     end else begin
       if (stream_state == STREAM_DESC && desc_ready)
         issued_count <= issued_count + 1'b1;
-      if (done_valid)
+      if (done_taken)
         done_count <= done_count + 1'b1;
     end
   end

@@ -45,6 +45,7 @@ module ctrl_top #(
 
   // CORE
   input  logic        core_search_busy,
+  input  logic        core_search_active,      // core domain
   input  logic        core_search_aborted,     // one-cycle pulse
   input  logic        core_flow_overrun,       // one-cycle pulse
   input  logic [31:0] core_search_cycles_l2,
@@ -138,27 +139,31 @@ module ctrl_top #(
   end
 
   // SEARCH ABORT COUNT
+  // A core reset (a core soft reset or a loss of lock of PLL B) aborts the search in
+  // progress, which the core cannot report while it is in reset. Whether a search was
+  // active is kept through the reset, and the abort is counted as the reset ends.
   logic [31:0] core_searches_aborted;
+  logic        search_marked, core_reset_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_por_rst) begin
+      search_marked   <= 1'b0;
+      core_reset_last <= 1'b1;
+    end else begin
+      core_reset_last <= core_rst;
+      if (!core_rst)
+        search_marked <= core_search_active;
+    end
+  end
+
+  wire core_reset_abort = core_reset_last && !core_rst && search_marked;
 
   always_ff @(posedge core_clk) begin
     if (core_por_rst)
       core_searches_aborted <= '0;
-    else if (core_search_aborted)
+    else if (core_search_aborted || core_reset_abort)
       core_searches_aborted <= core_searches_aborted + 32'd1;
   end
-
-  // A core soft reset during a search aborts it, but the core cannot report that while it
-  // is in reset, so the abort is counted here when the reset is issued.
-  logic core_soft_toggle_last;
-
-  always_ff @(posedge ctrl_clk) begin
-    if (ctrl_por_rst)
-      core_soft_toggle_last <= 1'b0;
-    else
-      core_soft_toggle_last <= soft_reset_toggle[2];
-  end
-
-  wire core_reset_abort = (soft_reset_toggle[2] != core_soft_toggle_last) && search_busy;
 
   // MEM COUNTERS
   logic [31:0] mem_frames_dropped_count, mem_triggers_lost_count;
@@ -258,7 +263,6 @@ module ctrl_top #(
     .flow_write_overruns(flow_overruns),
     .watchdog_abort(watchdog_abort), .watchdog_abort_cause(watchdog_abort_cause),
     .camera_lost_event(lost_event), .camera_returned_event(returned_event),
-    .core_reset_abort(core_reset_abort),
     .stats_read_data(stats_read_data), .stats_valid(stats_valid), .stats_published(stats_published),
     .frame_ended(frame_ended)
   );

@@ -50,7 +50,6 @@ module registers (
   input  logic [5:0]  watchdog_abort_cause,
   input  logic        camera_lost_event,
   input  logic        camera_returned_event,
-  input  logic        core_reset_abort,      // core soft reset issued during a search
 
   // MOTION STATISTICS WINDOW
   input  logic [31:0] stats_read_data,
@@ -168,21 +167,14 @@ module registers (
   wire [31:0] frames_aborted = cam_frames_aborted + watchdog_aborts;
 
   // CTRL COUNTERS
-  logic [31:0] core_reset_aborts, camera_losses;
+  logic [31:0] camera_losses;
 
   always_ff @(posedge clk) begin
-    if (por_rst) begin
-      core_reset_aborts <= '0;
-      camera_losses     <= '0;
-    end else if (!rst) begin
-      if (core_reset_abort)
-        core_reset_aborts <= core_reset_aborts + 32'd1;
-      if (camera_lost_event)
-        camera_losses <= camera_losses + 32'd1;
-    end
+    if (por_rst)
+      camera_losses <= '0;
+    else if (!rst && camera_lost_event)
+      camera_losses <= camera_losses + 32'd1;
   end
-
-  wire [31:0] searches_aborted = core_searches_aborted + core_reset_aborts;
 
   // INTERRUPTS
   logic [31:0] valid_seen, invalid_seen, ignored_seen, searches_seen;
@@ -196,7 +188,7 @@ module registers (
     irq_events[IRQ_CAMERA_LOST]        = camera_lost_event;
     irq_events[IRQ_CAMERA_RETURNED]    = camera_returned_event;
     irq_events[IRQ_CAPTURE_ABORTED]    = cam_abort || watchdog_abort;
-    irq_events[IRQ_SEARCH_ABORTED]     = core_searches_aborted != searches_seen || core_reset_abort;
+    irq_events[IRQ_SEARCH_ABORTED]     = core_searches_aborted != searches_seen;
     irq_events[IRQ_TRIGGER_IGNORED]    = triggers_ignored != ignored_seen;
     irq_events[IRQ_STATISTICS_READY]   = stats_published;
     irq_events[IRQ_FLOW_WRITE_OVERRUN] = flow_write_overruns != overruns_seen;
@@ -270,7 +262,7 @@ module registers (
       ADDR_TEXTURED_COUNT:    read_data = textured_count;
       ADDR_TRIGGERS_IGNORED:  read_data = triggers_ignored;
       ADDR_FLOW_WRITE_OVERRUNS: read_data = flow_write_overruns;
-      ADDR_SEARCHES_ABORTED:  read_data = searches_aborted;
+      ADDR_SEARCHES_ABORTED:  read_data = core_searches_aborted;
       ADDR_CAMERA_LOSSES:     read_data = camera_losses;
       ADDR_FRAMES_DROPPED:    read_data = frames_dropped;
       ADDR_TRIGGERS_LOST:     read_data = triggers_lost;

@@ -32,12 +32,16 @@ module dma_arbiter #(
   // the choice is a few LUT levels from registers.
   logic [PORT_WIDTH-1:0] chosen_port;
   logic                  chosen;
-  logic [PORTS-1:0]      requesting, chosen_mask, above_last;
+  logic [PORTS-1:0]      requesting, offered, chosen_mask, above_last;
   logic [PORTS-1:0]      eligible, grant, grant_above;
   logic [PORT_WIDTH-1:0] grant_port;
 
-  wire take_chosen = chosen && (!out_valid || out_ready);
-  wire choose      = !chosen || take_chosen;
+  // A port withdraws its request when it cancels its descriptors. A chosen request
+  // that is no longer offered is dropped, because a grant after the cancel would
+  // run a burst of a cancelled descriptor.
+  wire still_offered = |(offered & chosen_mask);
+  wire take_chosen   = chosen && still_offered && (!out_valid || out_ready);
+  wire choose        = !chosen || take_chosen || !still_offered;
 
   // Written as a prefix OR, which synthesis would otherwise map to a carry chain
   function automatic logic [PORTS-1:0] lowest(input logic [PORTS-1:0] ports);
@@ -77,6 +81,7 @@ module dma_arbiter #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       requesting  <= '0;
+      offered     <= '0;
       above_last  <= '0;
       chosen      <= 1'b0;
       chosen_mask <= '0;
@@ -90,6 +95,7 @@ module dma_arbiter #(
       out_tag     <= '0;
     end else begin
       requesting <= req_valid & ~chosen_mask & ~req_accept;
+      offered    <= req_valid;
 
       // choice
       if (choose) begin

@@ -97,6 +97,18 @@ module dma_read_port #(
   wire taken  = req_accept;
   wire ending = returned && returned_last;
 
+  // As in the write port, a grant in the cancel or in the two cycles after it is stale.
+  logic [1:0] cancel_history;
+  wire        withdrawn = cancel || |cancel_history;
+  wire        advance   = taken && !withdrawn;
+
+  always_ff @(posedge mem_clk or posedge mem_rst) begin
+    if (mem_rst)
+      cancel_history <= '1;
+    else
+      cancel_history <= {cancel_history[0], cancel};
+  end
+
   // The descriptor is loaded one cycle after the handshake takes it. The source
   // holds it until the acknowledge has crossed back, so it is still stable.
   logic loaded;
@@ -118,7 +130,7 @@ module dma_read_port #(
     .number(descriptor[59:56]), .base(descriptor[55:32]), .rows(descriptor[31:22]),
     .words(descriptor[21:12]), .pitch(descriptor[11:0]), .busy(walker_busy),
     .burst_ready(burst_ready), .burst_address(burst_address), .burst_length(burst_length),
-    .burst_tag(burst_tag), .burst_taken(taken)
+    .burst_tag(burst_tag), .burst_taken(advance)
   );
 
   assign req_address = burst_address;
@@ -151,9 +163,9 @@ module dma_read_port #(
       used_seen     <= fifo_used;
       reserved_seen <= reserved;
       free          <= 12'(DEPTH) - 12'(used_seen) - 12'(reserved_seen);
-      req_valid     <= burst_ready && !taken && !cancel && free >= 12'(burst_length);
+      req_valid     <= burst_ready && !taken && !withdrawn && free >= 12'(burst_length);
       outstanding   <= outstanding_next;
-      if (cancel) begin
+      if (withdrawn) begin
         stale    <= outstanding_next;
         reserved <= '0;
       end else begin

@@ -86,6 +86,19 @@ module dma_write_port #(
 
   wire cancel = !mem_active;
 
+  // A grant reaches the port two cycles after the arbiter took the request, so a
+  // grant in the cancel or in the two cycles after it belongs to a cancelled
+  // descriptor. Such a burst is counted as stale and never moves the walker.
+  logic [1:0] cancel_history;
+  wire        withdrawn = cancel || |cancel_history;
+
+  always_ff @(posedge mem_clk or posedge mem_rst) begin
+    if (mem_rst)
+      cancel_history <= '1;
+    else
+      cancel_history <= {cancel_history[0], cancel};
+  end
+
   // Takes are registered here first, to keep the path from the controller short.
   logic       word_take, word_last;
   logic [5:0] word_tag;
@@ -103,6 +116,7 @@ module dma_write_port #(
   end
 
   wire taken    = req_accept;
+  wire advance  = taken && !withdrawn;
   wire ending   = word_take && word_last;
   wire live     = word_take && stale == 0;
   wire finished = ending && stale == 0 && word_tag[0];
@@ -128,7 +142,7 @@ module dma_write_port #(
     .number(descriptor[59:56]), .base(descriptor[55:32]), .rows(descriptor[31:22]),
     .words(descriptor[21:12]), .pitch(descriptor[11:0]), .busy(walker_busy),
     .burst_ready(burst_ready), .burst_address(burst_address), .burst_length(burst_length),
-    .burst_tag(burst_tag), .burst_taken(taken)
+    .burst_tag(burst_tag), .burst_taken(advance)
   );
 
   assign req_address = burst_address;
@@ -167,10 +181,10 @@ module dma_write_port #(
       available_seen <= available;
       reserved_seen  <= reserved;
       unclaimed      <= 12'(available_seen) - 12'(reserved_seen);
-      req_valid      <= burst_ready && !taken && !cancel && !unclaimed[11]
+      req_valid      <= burst_ready && !taken && !withdrawn && !unclaimed[11]
                         && unclaimed >= 12'(burst_length);
       outstanding    <= outstanding_next;
-      if (cancel) begin
+      if (withdrawn) begin
         stale    <= outstanding_next;
         reserved <= '0;
       end else begin

@@ -12,6 +12,7 @@ module mem_top #(
   input  logic        sdram_clk,
   input  logic        cam_clk,
   input  logic        cam_rst,
+  input  logic        cam_por_rst,
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        core_port_rst,    // client reset of the five search ports
@@ -342,14 +343,16 @@ module mem_top #(
   );
 
   // STATUS LEVELS
+  // The cam copies are reset by RESET_N only, so that a capture cut by a cam reset
+  // still sees whether the SDRAM was ready.
   logic cam_init_done;
 
   cdc_sync #(.RESET_VALUE(1'b0)) cam_init_sync (
-    .clk(cam_clk), .rst(cam_rst), .d(sdram_init_done), .q(cam_init_done)
+    .clk(cam_clk), .rst(cam_por_rst), .d(sdram_init_done), .q(cam_init_done)
   );
   // Three stages, like the registered active flags of the FIFOs behind the ports
   cdc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) cam_reset_sync (
-    .clk(cam_clk), .rst(cam_rst), .d(mem_reset), .q(cam_mem_reset)
+    .clk(cam_clk), .rst(cam_por_rst), .d(mem_reset), .q(cam_mem_reset)
   );
   cdc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) core_reset_sync (
     .clk(core_clk), .rst(core_rst), .d(mem_reset), .q(core_mem_reset)

@@ -119,6 +119,17 @@ module pyramid_write_port #(
 
   wire cancel  = !mem_active;
 
+  // As in the DMA ports, a grant in the cancel or in the two cycles after it is stale.
+  logic [1:0] cancel_history;
+  wire        withdrawn = cancel || |cancel_history;
+
+  always_ff @(posedge mem_clk or posedge mem_rst) begin
+    if (mem_rst)
+      cancel_history <= '1;
+    else
+      cancel_history <= {cancel_history[0], cancel};
+  end
+
   // Takes are registered here first, to keep the path from the controller short.
   logic word_take, word_last;
 
@@ -180,21 +191,24 @@ module pyramid_write_port #(
       available_seen <= available;
       reserved_seen  <= reserved;
       unclaimed      <= 12'(available_seen) - 12'(reserved_seen);
-      req_valid     <= bursts_left != 0 && !taken && !cancel && settle == 0 && !unclaimed[11]
+      req_valid     <= bursts_left != 0 && !taken && !withdrawn && settle == 0 && !unclaimed[11]
                        && unclaimed >= 12'(BURST_WORDS);
 
-      if (cancel) begin
-        stale       <= outstanding_next;
-        reserved    <= '0;
-        bursts_left <= '0;
-        broken      <= 1'b0;
-        req_valid   <= 1'b0;
+      if (withdrawn) begin
+        stale    <= outstanding_next;
+        reserved <= '0;
       end else begin
         if (ending && stale != 0)
           stale <= stale - 4'd1;
         reserved <= reserved + (taken ? 11'(BURST_WORDS) : 11'd0) - 11'(live);
+      end
 
-        if (taken && bursts_left != 0) begin
+      if (cancel) begin
+        bursts_left <= '0;
+        broken      <= 1'b0;
+        req_valid   <= 1'b0;
+      end else begin
+        if (taken && !withdrawn && bursts_left != 0) begin
           req_address <= req_address + 24'(BURST_WORDS);
           bursts_left <= bursts_left - 3'd1;
         end

@@ -170,10 +170,12 @@ module result_buffer (
     // ROW COMPLETION
     // Each slot counts its entries, so rows of an interleaved group may finish
     // in any order. The count wraps to zero on the 320th entry.
+    // A core reset keeps the counts, so that the rows a search has completed still go
+    // out. Only the next level-0 pass clears them.
     logic [8:0]       entry_count [0:SLOTS-1];
-    logic [SLOTS-1:0] row_done;
-    logic [9:0]       completed;
-    logic [9:0]       completed_gray;
+    logic [SLOTS-1:0] row_done = '0;
+    logic [9:0]       completed = '0;
+    logic [9:0]       completed_gray = '0;
 
     wire [8:0] count_now = entry_count[write_slot];
     wire       row_ends  = write_valid && count_now == 9'(COLUMNS - 1);
@@ -186,7 +188,7 @@ module result_buffer (
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst || clearing) begin
+      if (clearing) begin
         row_done  <= '0;
         completed <= '0;
       end else begin
@@ -197,7 +199,7 @@ module result_buffer (
         if (row_ends)
           row_done[write_slot] <= 1'b1;
       end
-      completed_gray <= core_rst ? '0 : to_gray(completed);
+      completed_gray <= to_gray(completed);
     end
 
     assign completed_gray_core[tile] = completed_gray;
@@ -228,12 +230,6 @@ module result_buffer (
   end
 
   // OUT SIDE STATE
-  logic core_reset_seen;
-
-  cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) core_reset_sync (
-    .clk(out_clk), .rst(out_rst), .d(core_rst), .q(core_reset_seen)
-  );
-
   logic [9:0] rows_least;
   always_comb begin
     rows_least = from_gray(completed_gray_out[0]);
@@ -257,11 +253,8 @@ module result_buffer (
         out_open  <= message[16];
         out_frame <= message[15:0];
         consumed  <= '0;
-      end else begin
-        if (core_reset_seen)
-          out_open <= 1'b0;
-        if (consumed < out_consume_to)
-          consumed <= consumed + 10'd1;
+      end else if (consumed < out_consume_to) begin
+        consumed <= consumed + 10'd1;
       end
     end
     consumed_gray <= out_rst ? '0 : to_gray(consumed);

@@ -97,6 +97,7 @@ module video_out #(
   logic                   hsync_blocked;
   logic [15:0]            active_frame, pending_frame;
   logic                   pending, cutting;
+  logic                   pending_searched, active_searched;   // the frame's level-0 pass has opened
   logic [10:0]            cut_h;
   logic [LOCK_WIDTH-1:0]  lock_count;
   logic [BUSY_WIDTH-1:0]  busy_count;         // clocks until the last locked frame ends
@@ -126,7 +127,7 @@ module video_out #(
   wire [9:0] next_row  = 10'(line - LINE_WIDTH'(LEAD_LINES - 1));
   wire rows_match      = rows_open && rows_frame == active_frame;
   wire row_ready       = rows_match && rows_complete > next_row;
-  wire line_late       = entering_active && rows_match && enable_latched && !row_ready;
+  wire line_late       = entering_active && (rows_match || active_searched) && enable_latched && !row_ready;
 
   // LOCK AND SCHEDULE
   always_ff @(posedge out_clk) begin
@@ -164,6 +165,26 @@ module video_out #(
         lock_count    <= LOCK_WIDTH'(LOCK_COUNT);
         busy_count    <= BUSY_WIDTH'(LOCK_COUNT + 1 + FRAME_CLOCKS);
       end
+    end
+  end
+
+  // SEARCHED FRAMES
+  // A frame stays searched after its pass is closed for the next frame's, so that the
+  // rows its search never completed still count as late.
+  always_ff @(posedge out_clk) begin
+    if (out_rst) begin
+      pending_searched <= 1'b0;
+      active_searched  <= 1'b0;
+    end else begin
+      if (trigger_taken)
+        pending_searched <= 1'b0;
+      else if (pending && rows_open && rows_frame == pending_frame)
+        pending_searched <= 1'b1;
+
+      if (lock_due)
+        active_searched <= pending_searched || (rows_open && rows_frame == pending_frame);
+      else if (rows_match)
+        active_searched <= 1'b1;
     end
   end
 

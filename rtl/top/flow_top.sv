@@ -220,7 +220,7 @@ module flow_top #(
   );
 
   mem_top memory (
-    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .core_clk, .core_rst, .core_port_rst(search_port_rst),
+    .mem_clk, .mem_rst, .sdram_clk, .cam_clk, .cam_rst, .cam_por_rst, .core_clk, .core_rst, .core_port_rst(search_port_rst),
     .out_clk, .out_rst,
     .SDRAM_CLK, .SDRAM_CKE, .SDRAM_CS_N, .SDRAM_RAS_N, .SDRAM_CAS_N, .SDRAM_WE_N,
     .SDRAM_BA, .SDRAM_A, .SDRAM_DQM, .SDRAM_DQ,
@@ -266,7 +266,7 @@ module flow_top #(
   // CORE
   logic        control_enable, control_temporal, camera_present_core;
   logic [12:0] texture_threshold;
-  logic        search_busy, search_aborted, flow_overrun;
+  logic        search_busy, search_active, search_aborted, flow_overrun;
   logic [31:0] search_cycles_l2, search_cycles_l1, search_cycles_l0;
   logic [15:0] search_frame;
   logic        result_start;
@@ -283,7 +283,7 @@ module flow_top #(
     .core_trigger_valid, .core_trigger_frame, .core_mem_reset,
     .capture_aborted(capture_aborted_core), .camera_present(camera_present_core),
     .control_enable, .control_temporal, .texture_threshold,
-    .search_busy, .search_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
+    .search_busy, .search_active, .search_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
     .flow_overrun,
     .port_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
@@ -355,7 +355,7 @@ module flow_top #(
     .cam_lock(cam_lock), .cam_heartbeat, .cam_capture_open, .cam_frames_aborted, .cam_abort_cause,
     .cam_abort_taken,
     .mem_sdram_ready(sdram_init_done), .mem_frame_dropped(pyramid_frame_dropped), .mem_trigger_lost(trigger_lost),
-    .core_search_busy(search_busy), .core_search_aborted(search_aborted), .core_flow_overrun(flow_overrun),
+    .core_search_busy(search_busy), .core_search_active(search_active), .core_search_aborted(search_aborted), .core_flow_overrun(flow_overrun),
     .core_search_cycles_l2(search_cycles_l2), .core_search_cycles_l1(search_cycles_l1),
     .core_search_cycles_l0(search_cycles_l0), .core_frames_captured(frames_captured),
     .core_frame_number(last_frame_number),

@@ -775,7 +775,9 @@ private:
 
     bool wait_search_end(uint64_t limit = kSearchLimit)
     {
+        // search_busy is registered, so it rises two edges after the trigger reaches core_top
         Vcore_top& t = bench_.top();
+        bench_.run(1);
         return bench_.run_until([&] { return !t.search_busy; }, limit);
     }
 

@@ -95,7 +95,7 @@ module ctrl_tb;
     .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
     .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
     .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
-    .core_search_busy(core_search_busy), .core_search_aborted(core_search_aborted),
+    .core_search_busy(core_search_busy), .core_search_active(core_search_busy), .core_search_aborted(core_search_aborted),
     .core_flow_overrun(core_flow_overrun),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),
@@ -274,7 +274,7 @@ module ctrl_tb;
   bit [31:0] direct_data = 0, direct_valid = 0, direct_invalid = 0, direct_ignored = 0, direct_aborted = 0;
   bit [31:0] direct_captured = 0, direct_late = 0, direct_dropped = 0, direct_lost_triggers = 0;
   bit [31:0] direct_searches = 0, direct_overruns = 0;
-  bit        direct_returned = 0, direct_search = 0, direct_watchdog = 0, direct_published = 0;
+  bit        direct_returned = 0, direct_watchdog = 0, direct_published = 0;
   logic [31:0] direct_read;
   logic [3:0]  direct_soft;
   logic        direct_irq_n, direct_enable, direct_temporal;
@@ -294,7 +294,6 @@ module ctrl_tb;
     .triggers_lost(direct_lost_triggers), .last_valid_frame(16'd0), .flow_write_overruns(direct_overruns),
     .watchdog_abort(direct_watchdog), .watchdog_abort_cause(6'd4),
     .camera_lost_event(direct_lost), .camera_returned_event(direct_returned),
-    .core_reset_abort(direct_search),
     .stats_read_data(32'd0), .stats_valid(1'b0), .stats_published(direct_published), .frame_ended()
   );
 
@@ -305,7 +304,7 @@ module ctrl_tb;
       2: direct_lost = value;
       3: direct_returned = value;
       4: if (value) direct_aborted++;
-      5: direct_search = value;
+      5: if (value) direct_searches++;
       6: if (value) direct_ignored++;
       7: direct_published = value;
       8: if (value) direct_overruns++;

@@ -81,9 +81,14 @@ module mem_tb;
   logic        flow_done_valid;
   logic [3:0]  flow_done_number;
 
+  // RESET_N of the cam domain: high until the first cam reset ends
+  logic cam_por_rst = 1'b1;
+
+  always @(negedge cam_rst) cam_por_rst = 1'b0;
+
   mem_top #(.READ_LATENCY(READ_LATENCY)) dut (
     .mem_clk(mem_clk), .mem_rst(mem_rst), .sdram_clk(sdram_clk),
-    .cam_clk(cam_clk), .cam_rst(cam_rst), .core_clk(core_clk), .core_rst(core_rst),
+    .cam_clk(cam_clk), .cam_rst(cam_rst), .cam_por_rst(cam_por_rst), .core_clk(core_clk), .core_rst(core_rst),
     .core_port_rst(core_rst), .out_clk(out_clk), .out_rst(out_rst),
     .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N),
     .SDRAM_RAS_N(SDRAM_RAS_N), .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N),

@@ -54,9 +54,14 @@ module port_reset_tb;
   logic        core_trigger_valid, core_mem_reset, out_trigger_valid;
   logic [15:0] core_trigger_frame, out_trigger_frame;
 
+  // RESET_N of the cam domain: high until the first cam reset ends
+  logic cam_por_rst = 1'b1;
+
+  always @(negedge cam_rst) cam_por_rst = 1'b0;
+
   mem_top dut (
     .mem_clk(mem_clk), .mem_rst(mem_rst), .sdram_clk(sdram_clk),
-    .cam_clk(cam_clk), .cam_rst(cam_rst), .core_clk(core_clk), .core_rst(core_rst),
+    .cam_clk(cam_clk), .cam_rst(cam_rst), .cam_por_rst(cam_por_rst), .core_clk(core_clk), .core_rst(core_rst),
     .core_port_rst(core_rst || port_rst), .out_clk(out_clk), .out_rst(out_rst),
     .SDRAM_CLK(SDRAM_CLK), .SDRAM_CKE(SDRAM_CKE), .SDRAM_CS_N(SDRAM_CS_N),
     .SDRAM_RAS_N(SDRAM_RAS_N), .SDRAM_CAS_N(SDRAM_CAS_N), .SDRAM_WE_N(SDRAM_WE_N),
