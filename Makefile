@@ -20,7 +20,7 @@ hash = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' '
 	accuracy synth pack pnr ooc mutants FORCE
 
 # CI SET
-CI_STAGES := model-tests pins flow-check timing-check-test lint skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
+CI_STAGES := model-tests pins flow-check timing-check-test known-failures-test lint skid-tb band-tb tile-tb mem-tb cam-tb ctrl-tb out-tb core-tb top-tb-ci pack mutants
 ci: $(CI_STAGES)
 
 print-ci-stages:
@@ -211,6 +211,11 @@ mutants:
 .PHONY: timing-check-test
 timing-check-test:
 	python3 scripts/check_timing.py --self-test --work $(BUILD)/timing
+
+# KNOWN FAILURES GATE
+.PHONY: known-failures-test
+known-failures-test:
+	bash tests/known_failures/run.sh
 
 # GATE-LEVEL SMOKE TEST AND FOUR-STATE RUN
 # The netlist and the elaborated design are the short-frame parameter set of rtl/, and both are
