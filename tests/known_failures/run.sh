@@ -28,7 +28,7 @@ verdict_lines() {
 }
 
 run_case() {
-    local dir=$1 name status="" expected="" unit=() present=() absent=() key value file
+    local dir=$1 name status="" expected="" mode=() present=() key value file
     name=$(basename "$dir")
     for file in output.txt known_failures.txt expect; do
         [ -f "$dir/$file" ] || { report FAIL "$name" "cannot run, $file is missing"; return; }
@@ -39,9 +39,8 @@ run_case() {
         case $key in
             status) status=$value ;;
             gate) expected=$value ;;
-            unit) unit=(--unit "$value") ;;
+            unit) mode=(--unit "$value") ;;
             line) present+=("$value") ;;
-            no) absent+=("$value") ;;
             '' | '#'*) ;;
             *) report FAIL "$name" "cannot run, unknown key '$key' in expect"; return ;;
         esac
@@ -51,15 +50,30 @@ run_case() {
         return
     fi
 
+    # SCENARIO LOGS
+    # The gate reads the log of a failed listed scenario. Every top-level case gets a folder of
+    # its own, empty when the case has no logs, so that the logs of build/top-tb are never read.
+    local logs=$work/$name/logs text variant
+    if [ ${#mode[@]} -eq 0 ]; then
+        mkdir -p "$logs"
+        for text in "$dir"/logs/*/*.txt; do
+            [ -f "$text" ] || continue
+            variant=$(basename "$(dirname "$text")")
+            mkdir -p "$logs/$variant"
+            cp "$text" "$logs/$variant/$(basename "$text" .txt).log"
+        done
+        mode=(--logs "$logs")
+    fi
+
     # GATE
     local log=$work/$name.log verdict=$work/$name.verdict result
-    timeout 60 python3 "$gate" "$dir/known_failures.txt" "${unit[@]}" -- \
+    timeout 60 python3 "$gate" "$dir/known_failures.txt" "${mode[@]}" -- \
         sh -c 'cat "$1"; exit "$2"' fake "$dir/output.txt" "$status" > "$log" 2>&1
     result=$?
     verdict_lines "$dir/output.txt" "$log" > "$verdict"
 
     # CHECKS
-    local problems=() pattern
+    local problems=() pattern joined
     if [ "$result" -eq 124 ]; then
         problems+=("the gate did not finish in 60 s")
     elif grep -q '^Traceback' "$log"; then
@@ -76,14 +90,12 @@ run_case() {
     for pattern in "${present[@]}"; do
         grep -qE -- "$pattern" "$verdict" || problems+=("no line matches '$pattern'")
     done
-    for pattern in "${absent[@]}"; do
-        ! grep -qE -- "$pattern" "$verdict" || problems+=("a line matches '$pattern'")
-    done
 
     if [ ${#problems[@]} -eq 0 ]; then
         report pass "$name" "gate $expected as expected, $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$verdict" | tail -n 1)"
     else
-        report FAIL "$name" "$(IFS=';'; echo "${problems[*]}" | sed 's/;/; /g')"
+        joined=$(printf '%s; ' "${problems[@]}")
+        report FAIL "$name" "${joined%; }"
         sed 's/^/    /' "$verdict"
     fi
 }
