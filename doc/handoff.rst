@@ -96,6 +96,8 @@ Stream stages, pins and top-level glue          57           304          0    n
 Total                                           70,328       48,867       195  61,700        184           1.14
 ==============================================  ===========  ===========  ===  ============  ============  =====
 
+The RTL is every file under rtl/. Of them, rtl/common/reset_sync.sv is not used by flow_top, and only the routed-delay self-test designs of tests/timing use it.
+
 The design is 14% above the estimate in logic and 11 block RAMs above it. The reference census (the descriptor FIFO and the row control around the census, which the estimate left out) and the stream units (their skid stages and descriptor tables) are furthest above it, while the search tiles, which hold three quarters of the design, are 10% above. The attempts to cut the logic are listed in the README.
 
 Timing

@@ -40,7 +40,8 @@ FLOW_HSYNC            High in clocks 1300..1339 of every line, active and blank
 Active lines          800 per frame
 FLOW_VSYNC            High for the two lines that start 4 lines before the first active line
 Locked frame          First active line starts D = 384,000 clocks (8.000 ms) after the trigger
-Free-running frame    Starts when no frame has started for 1,680,000 clocks (35.0 ms)
+Frame start           When the frame's vertical sync is due, 4 lines before its first active line, also when that sync runs on from a free-running one. The output takes ENABLE and STATS_CONTROL at the beginning of the frame's first line
+Free-running frame    Starts when no frame has started for 1,680,000 clocks (35.0 ms), and lasts ACTIVE_LINES + 4 lines (804)
 ====================  ==================================================================
 
 FLOW_D carries one output entry per active clock, for x = 0..1279 in order. It is zero outside active clocks.
@@ -56,14 +57,14 @@ Bits     Field         Meaning
 
 A displacement points from a pixel of frame t to its match in frame t-1, so content that moves right gives a negative vx.
 
-An invalid line carries zero in every active clock. FLOW_FRAME_VALID is high during the active lines of a locked frame as long as every line of the frame so far has been valid, and low at all other times. It changes only at the start of a line. A frame is valid when FLOW_FRAME_VALID is still high at the end of its last active line. A free-running frame is invalid and may be cut short when a trigger arrives during it (see the specification's output frames).
+An invalid line carries zero in every active clock. FLOW_FRAME_VALID is high during the active lines of a locked frame as long as every line of the frame so far has been valid, and low at all other times. It changes only at the start of a line. A frame is valid when FLOW_FRAME_VALID is still high at the end of its last active line. A frame ends at the end of its last line (clock 1399). An out reset before then cuts it, so the frame is not counted in FRAMES_VALID and publishes nothing, even if all of its active clocks went out valid. A free-running frame is invalid and may be cut short when a trigger arrives during it (see the specification's output frames).
 
 The setup and hold that the SoC sees at FLOW_PCLK are derived in the flow output budget under I/O timing budgets.
 
 SPI register bus
 ----------------
 
-The SPI slave is mode 0 (SPI_SCLK idle low, data sampled on the rising edge, changed on the falling edge), most significant bit first, framed by SPI_CS_N low. The ctrl domain oversamples all three inputs at 50 MHz, so SPI_SCLK must not exceed 4 MHz, and SPI_CS_N must be high for at least 200 ns between frames.
+The SPI slave is mode 0 (SPI_SCLK idle low, data sampled on the rising edge, changed on the falling edge), most significant bit first, framed by SPI_CS_N low. The ctrl domain oversamples all three inputs at 50 MHz, so SPI_SCLK must not exceed 4 MHz. SPI_CS_N must fall at least 5 ns before the first rising edge of SPI_SCLK, stay low for at least 25 ns after the last rising edge, and be high for at least 200 ns between frames (SPI budget).
 
 ========  =============================================================================
 Frame     Bits on SPI_MOSI (and SPI_MISO)
@@ -92,12 +93,12 @@ Address  Name                  Access  Reset        Content
 0x05     IRQ_STATUS            RW1C    0            Event bits, see below
 0x06     IRQ_ENABLE            RW      0            Same bit positions as IRQ_STATUS
 0x07     TEXTURE_THRESHOLD     RW      160          Bits 12:0
-0x08     FRAMES_CAPTURED       RO      0            Triggers sent (complete frames)
+0x08     FRAMES_CAPTURED       RO      0            Triggers that reached the core
 0x09     FRAMES_ABORTED        RO      0            Captures aborted
 0x0A     FRAMES_VALID          RO      0            Valid output frames sent
-0x0B     FRAMES_INVALID        RO      0            Invalid output frames sent, free-running frames included
-0x0C     LATE_LINES            RO      0            Output lines sent invalid because their row was not complete
-0x0D     SEARCH_CYCLES_L2      RO      0            Core cycles of level 2 in the last search
+0x0B     FRAMES_INVALID        RO      0            Invalid output frames sent, free-running frames included, also a free-running frame cut before its first active line
+0x0C     LATE_LINES            RO      0            Lines of a searched frame sent invalid because their row was not complete, see below
+0x0D     SEARCH_CYCLES_L2      RO      0            Core cycles of level 2 in the last search, see below
 0x0E     SEARCH_CYCLES_L1      RO      0            Core cycles of level 1 in the last search
 0x0F     SEARCH_CYCLES_L0      RO      0            Core cycles of level 0 in the last search
 0x10     ABORT_CAUSE           RO      0            Causes of the last aborted capture, see below
@@ -121,14 +122,14 @@ Bits   Name             Meaning
 =====  ===============  ===============================================
 0      SDRAM_READY      SDRAM initialization done
 1      CAMERA_PRESENT   The camera has returned and is not lost
-2      CAM_LOCK         CAM_LOCK pin, synchronized
+2      CAM_LOCK         CAM_LOCK as registered on CAM_PCLK, synchronized. It keeps its last value while CAM_PCLK is stopped
 3      SEARCH_BUSY      A search is running
 4      OUTPUT_LOCKED    The frame being sent (or last sent) is locked
 5      PLL_MEM_LOCK     PLL A locked
 6      PLL_CORE_LOCK    PLL B locked
 7      STATS_VALID      The statistics registers hold the snapshot of the last output frame that ended, see below
 8      SETTINGS_RESET   ctrl was reset (RESET_N or a loss of lock of PLL B) and CONTROL has not been written since, so the host settings hold their reset values
-31:16  FRAME_NUMBER     Number of the last trigger
+31:16  FRAME_NUMBER     Number of the last trigger that reached the core
 =====  ===============  ===============================================
 
 After RESET_N, FRAME_NUMBER reads 0 until the first trigger, SETTINGS_RESET reads 1 until the host writes CONTROL, and every other bit follows its source.
@@ -139,7 +140,7 @@ IRQ_STATUS and IRQ_ENABLE
 Bit    Name                 Set when
 =====  ===================  ==================================================
 0      FRAME_VALID_SENT     A valid output frame has ended
-1      FRAME_INVALID_SENT   An invalid output frame has ended
+1      FRAME_INVALID_SENT   An invalid output frame has ended, also a free-running frame cut before its first active line
 2      CAMERA_LOST          The camera was declared lost
 3      CAMERA_RETURNED      The camera returned
 4      CAPTURE_ABORTED      A capture was aborted
@@ -148,7 +149,7 @@ Bit    Name                 Set when
 7      STATISTICS_READY     A motion statistics snapshot was published
 8      FLOW_WRITE_OVERRUN   A flow write overrun gave up the flow of a pass
 9      FRAME_CAPTURED       A trigger reached the core (FRAMES_CAPTURED changed)
-10     LINE_LATE            An output line was sent invalid because its row was late
+10     LINE_LATE            A line counted in LATE_LINES was sent
 11     FRAME_DROPPED        The pyramid write port dropped a complete capture
 12     TRIGGER_LOST         A trigger was lost to core or out
 =====  ===================  ==================================================
@@ -157,7 +158,7 @@ Bits 13 to 31 are reserved and read zero.
 
 ABORT_CAUSE holds one bit per cause, set for the last aborted capture: bit 0 CAM_LOCK low, bit 1 CAM_PASS low, bit 2 watchdog, bit 3 geometry, bit 4 write FIFO overflow, bit 5 mem reset or SDRAM not ready. A capture cut by a cam reset of another origin (a cam soft reset, or the camera restart after a ctrl reset) sets no bit of its own, so ABORT_CAUSE reads zero unless CAM_LOCK was low or the SDRAM was not ready.
 
-The counters are 32 bits, wrap, and are cleared only by RESET_N. Each counter is kept in the domain where its event happens and copied to ctrl as a whole word after every change. SEARCHES_ABORTED is the count of the core plus the core soft resets issued while STATUS.SEARCH_BUSY was set, which ctrl counts because the core is in reset. FRAMES_DROPPED and TRIGGERS_LOST stay at zero unless mem misbehaves or core or out is reset just as a trigger leaves mem. LAST_VALID_FRAME reads 0xFFFF, a number that no frame takes, until the first valid frame has been sent.
+The counters are 32 bits, wrap, and are cleared only by RESET_N. Each counter is kept in the domain where its event happens and copied to ctrl as a whole word after every change. SEARCHES_ABORTED is counted in the core domain. A search that a core reset cuts (a core soft reset, or a loss of lock of PLL B) is counted as the reset ends, because the core cannot count while in reset. LATE_LINES counts the lines of a searched frame sent invalid because their row was not complete, also rows that an aborted search never completed. A frame counts as searched here once its search has reached level 0, also after the next frame's level-0 search has taken the result buffer. Lines of a frame that was not searched, and of a frame sent with CONTROL.ENABLE 0 at its start, are not counted. SEARCH_CYCLES_L2, L1 and L0 are all cleared when a search starts, and each is written when its level ends or is aborted. FRAMES_DROPPED and TRIGGERS_LOST stay at zero unless mem misbehaves or core or out is reset just as a trigger leaves mem. LAST_VALID_FRAME reads 0xFFFF, a number that no frame takes, until the first valid frame has been sent.
 
 A write takes effect in ctrl when its 32nd data bit has been received. The other units take configuration and report events with the delays below, in ctrl cycles of 20 ns.
 
@@ -165,7 +166,9 @@ A write takes effect in ctrl when its 32nd data bit has been received. The other
 Register             Host write                                           Hardware update
 ===================  ===================================================  ======================================================
 ID, VERSION          Ignored                                              None
-CONTROL              The core takes it at the next trigger and the        None
+CONTROL              The core's copy follows within 0.3 us of the last    None
+                     bit, so a write that ends at least that long before
+                     a trigger reaches the core is taken at it. The
                      output takes ENABLE at the next locked frame start
 SOFT_RESET           The domain enters reset within 7 cycles of its own   None, reads zero
                      clock and stays in it for at least 16
@@ -174,7 +177,7 @@ STATUS               Ignored                                              Level 
 IRQ_STATUS           Ones clear their bits, HOST_IRQ_N follows 3 cycles   A bit is set within 1 us of its event and
                      later                                                HOST_IRQ_N follows 3 cycles later
 IRQ_ENABLE           HOST_IRQ_N follows 3 cycles later                    None
-TEXTURE_THRESHOLD    The core takes it at the next trigger                None
+TEXTURE_THRESHOLD    As CONTROL for the core                              None
 Counters             Ignored                                              The copy in ctrl follows within 1 us
 ABORT_CAUSE          Ignored                                              At the abort, with FRAMES_ABORTED
 TEXTURED_COUNT       Ignored                                              At the end of a valid frame, with FRAMES_VALID
@@ -230,12 +233,12 @@ The outcome wherever two requests can meet on one register or resource:
 
 - CONTROL and TEXTURE_THRESHOLD written while a frame runs. The core takes both at each trigger and the output takes ENABLE at each frame start, so a write affects the next frame and never part of one.
 - CONTROL.ENABLE cleared. The search in progress completes and no new search starts. The output keeps locking to triggers and sends invalid frames.
-- A counter read while it is updated. The read returns the copy before or after the update, never a mix. Two counters read in separate frames may come from different updates. FRAMES_ABORTED and SEARCHES_ABORTED are sums of two counts held in ctrl, so they are never mixed either.
+- A counter read while it is updated. The read returns the copy before or after the update, never a mix. Two counters read in separate frames may come from different updates. FRAMES_ABORTED is the sum of two counts held in ctrl, so it is never mixed either.
 - A host write to a read-only register in the cycle of a hardware update. The write is ignored and the update is kept.
 - IRQ_STATUS cleared in the same ctrl cycle as a new event sets the bit. The set wins, so no event is lost.
 - An event after the command byte of an IRQ_STATUS read. The read does not show it and the bit stays set, so a clear that writes back the bits read leaves it for the next read.
 - Several events of one source before the host clears its bit. The bit is set once, and the counter of the source gives the number of events.
-- A core soft reset during a search. The search counts once in SEARCHES_ABORTED, by ctrl, and the core does not count it again.
+- A core soft reset during a search, also one whose search starts between the write and the reset. The search counts once in SEARCHES_ABORTED, as the reset ends.
 - SOFT_RESET written while the same domain is still in a soft reset. The pulse restarts, so the reset lasts at least 16 cycles from the last write.
 - A soft reset during a transfer. The reset domain's ports drop ready at once, the other side cancels the open descriptors, and the next transfer is accepted only after both sides are out of reset.
 - A trigger during a free-running frame. The free-running frame is cut at the end of the line in progress when the locked frame's vertical sync is due.
@@ -327,6 +330,8 @@ SoC setup of SPI_MISO before its rising SPI_SCLK  10 ns              assumed, So
 ================================================  =================  ===========================================
 
 SPI_MISO changes 63.6 to 84.6 ns after a falling edge of SPI_SCLK at the FPGA pin, the skew included. The SoC samples it at the next rising edge, at least 112.5 ns after the falling edge at its own pin, so at 4 MHz the setup margin is 112.5 - 1.0 - 84.6 - 1.0 - 10 = 15.9 ns, and 28.4 ns with an even duty cycle. A sampled bit stays on SPI_MISO until 63.6 ns after the next falling edge, so hold is met by more than 170 ns. SPI_MOSI and SPI_CS_N are taken at the same ctrl_clk edge as the SPI_SCLK edge they go with, at most 21.6 ns after it at the pins, while the SoC changes SPI_MOSI only at the falling edge. The board must therefore only match the three input traces to SPI_SCLK within +-2 ns.
+
+The slave drops a rising edge of SPI_SCLK that it sees with SPI_CS_N high. SPI_CS_N must therefore be low at the ctrl_clk edge that first takes SPI_SCLK high, and still low at the edge that takes the last rising edge. At the pins that needs SPI_CS_N low at least 5 ns before the first rising edge (twice the 2 ns trace match, the 0.1 ns spread of the input buffers and the 0.3 ns register setup) and at least 25 ns after the last one (one ctrl_clk period with setup, 20.3 ns, plus the same skew), and high for at least 200 ns between frames.
 
 SDRAM interface budget
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -140,7 +140,7 @@ Eight vectors of a row (x = 8m .. 8m+7) are packed into three 32-bit words. Vect
 Frame schedule
 --------------
 
-The camera sends 1600 x 1000 samples per frame at 48 MHz, a 33.333 us line and a 33.333 ms frame, of which 1280 x 800 are active. The frame's trigger is the moment the last pyramid word of a complete frame has been written to SDRAM, a few microseconds after the last active input line ends (T).
+The camera sends 1600 x 1000 samples per frame at 48 MHz, a 33.333 us line and a 33.333 ms frame, of which 1280 x 800 are active. The frame's trigger is the moment the last pyramid word of a complete frame has been written to SDRAM. Let T be the end of the last active input line. While no search runs as the capture ends, the trigger comes at most 10 us after T. While the search of the frame before still runs then (trigger periods below about 30.9 ms, where frames are lost anyway), each pyramid burst can wait for one running and one chosen search burst, at most 320 + 120 words with their bus turnarounds and a refresh (484 mem cycles, 3.63 us). The bursts that fill during the last line are written before it ends even at that wait, so three are left at its end (the last of level 0 and of level 1, and the one of level 2), and the trigger comes at most 21 us after T.
 
 The search of frame t starts at its trigger, when the frame is eligible (see camera loss), and runs levels 2, 1 and 0 one after the other. Inside a row a tile finishes one search every 6 core cycles, 60.0 M searches/s for the four tiles at 90 MHz, but the time of a level is set by its rows (search tiles note).
 
@@ -172,7 +172,7 @@ At the worst load levels 2 and 1 therefore take 5.92 ms (532,782 cycles), 0.06% 
 
 Level 0 starts when level 1 ends, 5.93 ms after the last input line. Its prefill censuses 20 reference rows at 1,284 cycles each (0.29 ms), and the tiles' first groups follow each other 3,984 cycles apart (0.18 ms for the four), so rows 0 and 1 of every tile are complete 6.39 ms after the last input line.
 
-The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) after it sees the trigger. An output line lasts 1400 out clocks (29.167 us), 1280 of them active, so 800 lines take 23.333 ms. The last flow line of frame t leaves T + 31.34 ms after the last input line, 18.66 ms within the specification's limit of 50 ms. Rows 0 and 1 are ready 1.62 ms before their output lines at the worst load, which is the margin left inside D.
+The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) after it sees the trigger. An output line lasts 1400 out clocks (29.167 us), 1280 of them active, so 800 lines take 23.333 ms. The last flow line of frame t leaves by T + 31.34 ms, 18.66 ms within the specification's limit of 50 ms, and by T + 31.35 ms when the search of the frame before still runs as the capture ends. Rows 0 and 1 are ready 1.62 ms before their output lines at the worst load, which is the margin left inside D.
 
 Level 0 is searched at 58.4 M/s (two rows of 320 pixels per tile every 3,948 cycles) and consumed at 1280 pixels per 29.167 us (43.9 M/s), so the search runs ahead of the output and is held back by the result row buffers. A result row buffer holds 16 rows per tile, which covers up to four interleaved rows per tile (see the search tiles).
 
@@ -185,10 +185,11 @@ Output frames
 
 The output runs on its own 48 MHz from OSC_48M and follows the camera cadence through the triggers.
 
-- A locked frame starts its first active line D after a trigger. The frame's vertical sync begins 4 lines before that.
+- A locked frame starts its first active line D after a trigger. The frame starts when its vertical sync is due, 4 lines before that, also when that sync runs on from a free-running one, and the 1,680,000 clocks below count from that moment. The output takes ENABLE and STATS_CONTROL at the beginning of the frame's first line, which is that moment, or the end of the free-running line in progress when a free-running frame is cut.
 - A level-0 result line that is not complete when its output line starts is sent with every word zero, and FLOW_FRAME_VALID falls for the rest of the frame. Rows of any other frame number are discarded.
-- When no frame has started for 1,680,000 out clocks (1.05 nominal periods), the output starts a free-running frame of 804 lines, with every word zero and FLOW_FRAME_VALID low. Free-running frames repeat at that period.
-- A trigger may arrive while a free-running frame is active. The locked frame still starts its first active line exactly D after the trigger. The free-running frame ends with the line in progress when the locked frame's vertical sync is due, and that vertical sync is then shorter than two lines. Every line of a free-running frame is invalid, so only an invalid frame is shortened, and lock is taken from the first trigger after the camera returns.
+- When no frame has started for 1,680,000 out clocks (1.05 nominal periods), the output starts a free-running frame of ACTIVE_LINES + 4 lines (804), with every word zero and FLOW_FRAME_VALID low. Free-running frames repeat at that period.
+- A trigger may arrive while a free-running frame is active. The locked frame still starts its first active line exactly D after the trigger. The free-running frame ends with the line in progress when the locked frame's vertical sync is due, and that vertical sync is then shorter than two lines. When the free-running frame is in its own vertical sync then, FLOW_VSYNC stays high from the free-running frame's vertical sync until the locked frame's ends, 2 lines before its first active line. Every line of a free-running frame is invalid, so only an invalid frame is shortened, and lock is taken from the first trigger after the camera returns.
+- Otherwise the blank line in progress when the locked frame's vertical sync is due ends there, so it can be shorter than 1400 clocks. It carries FLOW_HSYNC only if clocks 1300 to 1339 fit before its end.
 - A trigger whose locked frame would start before the previous locked frame has ended, or that arrives while another locked frame is pending, is ignored and counted in the statistics, and that frame's flow is not sent. This needs triggers less than 23.45 ms apart, against the nominal 33.33 ms.
 - Because the search of frame t ends at the trigger of frame t+1 and runs at most 16 rows ahead of the output, frames are lost at trigger periods below about 30.9 ms.
 
@@ -211,9 +212,9 @@ The short window does not weaken the protection against an unsteady link. CAM_LO
 
 Capture and the watchdog both take CAM_LOCK from its I/O register on CAM_PCLK. A change of CAM_LOCK while the clock is stopped is therefore seen only at the first edge after the stop. A fall that comes after the last edge before a stop is declared by the watchdog, 64 us after the last heartbeat toggle, and a lock that falls and rises again within a stop shorter than that is not seen at all, so the frame it cuts is aborted only by the geometry check. For the same reason a return can be declared while CAM_PCLK has been stopped for less than 64 us, when CAM_LOCK rises before the stop. One more loss then follows when the watchdog fires, with no frame captured in between.
 
-After a cam reset, capture holds a CAM_VSYNC edge for up to three CAM_PCLK cycles, until its SDRAM ready and mem reset synchronizers have filled, and starts the frame then. The first active line is many cycles later, so no sample is lost.
+Capture's copies of SDRAM ready and mem reset are cleared only by RESET_N, so they show the state of the SDRAM through a cam reset, and a capture cut by a cam reset sets ABORT_CAUSE bit 5 only when the SDRAM was not ready. After a cam reset, capture holds a CAM_VSYNC edge for up to three CAM_PCLK cycles and starts the frame then. The first active line is many cycles later, so no sample is lost.
 
-A frame whose capture has ended but whose trigger has not yet reached the core is still complete. When the camera is lost and returns in that time, which is a few microseconds after the last active line, the trigger sets reference valid after the return, and the first complete frame after the return is searched against that frame and can be valid.
+A frame whose capture has ended but whose trigger has not yet reached the core is still complete. When the camera is lost and returns in that time, which ends at most 10 us after the last active line, or 21 us while the search of the frame before still runs (frame schedule), the trigger sets reference valid after the return, and the first complete frame after the return is searched against that frame and can be valid.
 
 Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, so the first complete frame is number 0. The counter runs from 0 to 65531 and then wraps to 0. Its period is a multiple of 6, so n mod 3 and n mod 2 stay in sequence across the wrap. Every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
 
@@ -420,11 +421,11 @@ Domain  Effect of its own reset
 ======  ===============================================================================================
 cam     The frame in capture is aborted and reference valid is cleared. The frame counter and the heartbeat divider keep their values.
 mem     The SDRAM is initialized again. Every DMA descriptor is cancelled and every stream drained. A capture in progress is aborted and the search in progress is aborted. Reference valid and flow complete are cleared.
-core    The search in progress is aborted and its descriptors cancelled. Reference valid and flow complete are cleared.
+core    The search in progress is aborted and its descriptors cancelled. Reference valid and flow complete are cleared. Result rows that a search completed before the reset stay in the result buffer and are sent.
 out     The output restarts in vertical blanking and locks to the next trigger. Result rows of the frame in progress are discarded.
 ======  ===============================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset, and a DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped. A handshake's ready and valid are registers, which its own side's reset clears at once. The far side's reset reaches them through two synchronizer stages and one register, so a word can still be sent in the first three source cycles of a reset on the far side. That side drops it on arrival, as it drops a word in flight, and such a trigger is not counted in TRIGGERS_LOST.
+No port accepts a transfer while the logic behind it is in reset. Each side of a crossing sees the other side's reset through a synchronizer and holds its ready or valid low until both sides are out of reset. After a reset of its read side, a crossing FIFO reads nothing until its write side has cleared its pointer and acknowledged the clear, which with CAM_PCLK stopped is after the clock returns. A DMA descriptor that was open when either side was reset is cancelled rather than resumed. Stream words carry their descriptor number, and a word of any other number is dropped. A handshake's ready and valid are registers, which its own side's reset clears at once. The far side's reset reaches them through two synchronizer stages and one register, so a word can still be sent in the first three source cycles of a reset on the far side. That side drops it on arrival, as it drops a word in flight, and such a trigger is not counted in TRIGGERS_LOST.
 
 TRIGGERS_LOST counts the triggers that mem cannot offer because core or out is in reset, and not the ones dropped on arrival. mem cannot tell a dropped word from a taken one, because the acknowledge comes back in both cases, and the side that drops it is in reset and cannot count. A count would need a drop flag sent back across the crossing after the reset. It is not built, because the frame ends as it would had its trigger come a cycle later and been counted:
 
@@ -514,7 +515,7 @@ Bandwidth
   The load over any 100 us reaches 520 MB/s with either camera. Levels 2 and 1 lose at most 56 cycles to the capture (frame schedule).
 
 Latency
-  T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms, a margin of 18.66 ms. Inside D, levels 2 and 1, the level-0 prefill and the first groups leave 1.62 ms at the worst SDRAM load (frame schedule).
+  T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms, a margin of 18.66 ms. While the search of the frame before still runs as the capture ends, the trigger comes up to 21 us after T (frame schedule), and the last line leaves by T + 31.35 ms, a margin of 18.65 ms. Inside D, levels 2 and 1, the level-0 prefill and the first groups leave 1.62 ms at the worst SDRAM load (frame schedule).
 
 Resources
   The estimates per unit, before design, were as follows. The measured figures are kept in runs/.
