@@ -140,7 +140,7 @@ Eight vectors of a row (x = 8m .. 8m+7) are packed into three 32-bit words. Vect
 Frame schedule
 --------------
 
-The camera sends 1600 x 1000 samples per frame at 48 MHz, a 33.333 us line and a 33.333 ms frame, of which 1280 x 800 are active. The frame's trigger is the moment the last pyramid word of a complete frame has been written to SDRAM. Let T be the end of the last active input line. While no search runs as the capture ends, the trigger comes at most 10 us after T. While the search of the frame before still runs then (trigger periods below about 30.9 ms, where frames are lost anyway), each pyramid burst can wait for one running and one chosen search burst, at most 320 + 120 words with their bus turnarounds and a refresh (484 mem cycles, 3.63 us). The bursts that fill during the last line are written before it ends even at that wait, so three are left at its end (the last of level 0 and of level 1, and the one of level 2), and the trigger comes at most 21 us after T.
+The camera sends 1600 x 1000 samples per frame at 48 MHz, a 33.333 us line and a 33.333 ms frame, of which 1280 x 800 are active. The frame's trigger is the moment the last pyramid word of a complete frame has been written to SDRAM. Let T be the end of the last active input line. While no search runs as the capture ends, the trigger comes at most 10 us after T. While the search of the frame before still runs then (trigger periods below about 30.9 ms, where frames are lost anyway), each pyramid burst can wait behind four search bursts: the one running, the one in the controller's waiting slot, the one in the arbiter's output register and the one already chosen. At most one of them is a 320-word reference row, because the reference port's 512-word FIFO has room for only one, and the others are at most 120 words, so with the bus turnarounds and one refresh a pyramid burst waits at most 748 mem cycles (5.6 us). Capture aborts a frame whose entries do not fit the 512-entry pyramid FIFO, so at most 7 bursts of a complete frame are left when its last line ends, and the trigger comes less than 10 us + 7 x 5.6 us = 50 us after T.
 
 The search of frame t starts at its trigger, when the frame is eligible (see camera loss), and runs levels 2, 1 and 0 one after the other. Inside a row a tile finishes one search every 6 core cycles, 60.0 M searches/s for the four tiles at 90 MHz, but the time of a level is set by its rows (search tiles note).
 
@@ -172,7 +172,7 @@ At the worst load levels 2 and 1 therefore take 5.92 ms (532,782 cycles), 0.06% 
 
 Level 0 starts when level 1 ends, 5.93 ms after the last input line. Its prefill censuses 20 reference rows at 1,284 cycles each (0.29 ms), and the tiles' first groups follow each other 3,984 cycles apart (0.18 ms for the four), so rows 0 and 1 of every tile are complete 6.39 ms after the last input line.
 
-The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) after it sees the trigger. An output line lasts 1400 out clocks (29.167 us), 1280 of them active, so 800 lines take 23.333 ms. The last flow line of frame t leaves by T + 31.34 ms, 18.66 ms within the specification's limit of 50 ms, and by T + 31.35 ms when the search of the frame before still runs as the capture ends. Rows 0 and 1 are ready 1.62 ms before their output lines at the worst load, which is the margin left inside D.
+The output sends frame t's first active line D = 8.000 ms (384,000 out clocks) after it sees the trigger. An output line lasts 1400 out clocks (29.167 us), 1280 of them active, so 800 lines take 23.333 ms. The last flow line of frame t leaves by T + 31.34 ms, 18.66 ms within the specification's limit of 50 ms, and by T + 31.38 ms when the search of the frame before still runs as the capture ends. Rows 0 and 1 are ready 1.62 ms before their output lines at the worst load, which is the margin left inside D.
 
 Level 0 is searched at 58.4 M/s (two rows of 320 pixels per tile every 3,948 cycles) and consumed at 1280 pixels per 29.167 us (43.9 M/s), so the search runs ahead of the output and is held back by the result row buffers. A result row buffer holds 16 rows per tile, which covers up to four interleaved rows per tile (see the search tiles).
 
@@ -214,7 +214,7 @@ Capture and the watchdog both take CAM_LOCK from its I/O register on CAM_PCLK. A
 
 Capture's copies of SDRAM ready and mem reset are cleared only by RESET_N, so they show the state of the SDRAM through a cam reset, and a capture cut by a cam reset sets ABORT_CAUSE bit 5 only when the SDRAM was not ready. After a cam reset, capture holds a CAM_VSYNC edge for up to three CAM_PCLK cycles and starts the frame then. The first active line is many cycles later, so no sample is lost.
 
-A frame whose capture has ended but whose trigger has not yet reached the core is still complete. When the camera is lost and returns in that time, which ends at most 10 us after the last active line, or 21 us while the search of the frame before still runs (frame schedule), the trigger sets reference valid after the return, and the first complete frame after the return is searched against that frame and can be valid.
+A frame whose capture has ended but whose trigger has not yet reached the core is still complete. When the camera is lost and returns in that time, which ends at most 10 us after the last active line, or 50 us while the search of the frame before still runs (frame schedule), the trigger sets reference valid after the return, and the first complete frame after the return is searched against that frame and can be valid.
 
 Complete frames are numbered by a 16-bit counter in the cam domain, which only RESET_N clears, so the first complete frame is number 0. The counter runs from 0 to 65531 and then wraps to 0. Its period is a multiple of 6, so n mod 3 and n mod 2 stay in sequence across the wrap. Every trigger carries its frame number n. Frame n is written to pyramid buffer n mod 3 and its vectors to flow buffer n mod 2. An aborted frame takes no number, so the next attempt writes the same buffer. Receivers take each number as it comes and never expect a particular next number, so a reset of any one domain cannot make them reject events.
 
@@ -515,7 +515,7 @@ Bandwidth
   The load over any 100 us reaches 520 MB/s with either camera. Levels 2 and 1 lose at most 56 cycles to the capture (frame schedule).
 
 Latency
-  T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms, a margin of 18.66 ms. While the search of the frame before still runs as the capture ends, the trigger comes up to 21 us after T (frame schedule), and the last line leaves by T + 31.35 ms, a margin of 18.65 ms. Inside D, levels 2 and 1, the level-0 prefill and the first groups leave 1.62 ms at the worst SDRAM load (frame schedule).
+  T + 10 us + D + 800 lines x 29.167 us = T + 31.34 ms, against 50 ms, a margin of 18.66 ms. While the search of the frame before still runs as the capture ends, the trigger comes up to 50 us after T (frame schedule), and the last line leaves by T + 31.38 ms, a margin of 18.62 ms. Inside D, levels 2 and 1, the level-0 prefill and the first groups leave 1.62 ms at the worst SDRAM load (frame schedule).
 
 Resources
   The estimates per unit, before design, were as follows. The measured figures are kept in runs/.
