@@ -200,10 +200,10 @@ public:
         for (const Pulse& pulse : scenario_.power_resets)
             if (now_ps >= pulse.tick * kOutPeriod && now_ps < (pulse.tick + pulse.length) * kOutPeriod)
                 in_reset = true;
+        // The rows written so far stay with the output until the next level-0 pass.
         top.core_rst = in_reset || core_tick < 4;
         if (top.core_rst) {
             active_ = false;
-            close_all(now_ps);
             return;
         }
 
@@ -762,16 +762,16 @@ private:
             return;
         }
 
-        // What the search allowed at the moment of the check
+        // What the search allowed at the moment of the check. A line is late once its
+        // frame's level-0 pass has opened, also after the next pass has closed it.
         const int64_t check_ps = (line_.start - kCheckLead) * kOutPeriod;
-        bool must_data = enable_at_start_ && frame_ok_;
-        bool may_data = enable_at_start_ && frame_ok_;
-        bool late_sure = false, late_maybe = false;
-        bool sure_open = false, maybe_open = false;
+        bool sure_open = false, maybe_open = false, sure_opened = false, maybe_opened = false;
         int64_t sure_done = kNever, maybe_done = kNever;
         for (const PassRecord& record : core_.records) {
             if (record.frame != frame_)
                 continue;
+            sure_opened = sure_opened || record.start_ps + kOpenLatency < check_ps;
+            maybe_opened = maybe_opened || record.start_ps < check_ps;
             const bool open_sure = record.start_ps + kOpenLatency < check_ps && record.closed_ps > check_ps;
             const bool open_maybe = record.start_ps < check_ps && record.closed_ps + kCloseLatency > check_ps;
             if (open_sure) {
@@ -783,15 +783,13 @@ private:
                 maybe_done = std::min(maybe_done, record.row_done_ps[row]);
             }
         }
-        must_data = must_data && sure_open && sure_done + kRowLatency < check_ps;
-        may_data = may_data && maybe_open && maybe_done <= check_ps;
-        if (enable_at_start_) {
-            late_sure = sure_open && sure_done > check_ps;
-            late_maybe = maybe_open && !(maybe_done + kRowLatency < check_ps && sure_open);
-        }
-        if (late_sure)
+        const bool sure_ready = sure_open && sure_done + kRowLatency < check_ps;
+        const bool maybe_ready = maybe_open && maybe_done <= check_ps;
+        const bool must_data = enable_at_start_ && frame_ok_ && sure_ready;
+        const bool may_data = enable_at_start_ && frame_ok_ && maybe_ready;
+        if (enable_at_start_ && sure_opened && !maybe_ready)
             ++late_min, ++late_max;
-        else if (late_maybe)
+        else if (enable_at_start_ && maybe_opened && !sure_ready)
             ++late_max;
 
         if (data) {
@@ -1375,8 +1373,9 @@ Case ignored_case(const std::string& name, int64_t early)
     const int64_t second = first + kPeriod;
     scenario.triggers.push_back({second, 501});
     scenario.passes.push_back(searched(second, 501));
-    // One trigger while frame 501 waits and one inside it. Each aborts the search
-    // before it, so frame 501 is never searched and the rows of 502 are discarded.
+    // One trigger while frame 501 waits and one inside it, both ignored. The level-0 pass
+    // of 502 closes that of 501 after three lines of 501 have been sent, so its lines 3 to
+    // 39 are late. The trigger inside 501 ends the search of 502, whose rows are discarded.
     const int64_t third = second + kLockLead / 2;
     scenario.triggers.push_back({third, 502});
     scenario.passes.push_back(searched(third, 502));
@@ -1390,9 +1389,9 @@ Case ignored_case(const std::string& name, int64_t early)
     scenario.passes.push_back(searched(fifth, 505));
     scenario.end_tick = fifth + kPeriod - 100;
     if (early > 0)
-        scenario.expect = {1, 3, 3, 1, 0, 0};
+        scenario.expect = {1, 3, 3, 1, 37, 37};
     else
-        scenario.expect = {2, 2, 2, 0, 0, 0};
+        scenario.expect = {2, 2, 2, 0, 37, 37};
     return scenario;
 }
 
@@ -1439,6 +1438,8 @@ Case reset_edge_case()
     return scenario;
 }
 
+// A core reset in line 9 of frame 701, when rows 0 to 19 are complete. Rows 10 to 19 still
+// go out with data, and lines 20 to 39 are late.
 Case core_reset_case()
 {
     Case scenario;
@@ -1451,7 +1452,63 @@ Case core_reset_case()
     }
     scenario.core_resets.push_back({kFirstTrigger + kPeriod + kOutputDelay + 9 * kLine + 500, 30});
     scenario.end_tick = kFirstTrigger + 4 * kPeriod - 100;
-    scenario.expect = {2, 2, 0, 0, 0, 0};
+    scenario.expect = {2, 2, 0, 0, 20, 20};
+    return scenario;
+}
+
+// A core reset in line 30 of frame 1201, after its search has written every row. The frame
+// stays valid to its end and publishes.
+Case core_reset_done_case()
+{
+    Case scenario;
+    scenario.name = "core reset, search done";
+    for (int index = 0; index < 4; ++index) {
+        const int64_t tick = kFirstTrigger + index * kPeriod;
+        scenario.triggers.push_back({tick, uint16_t(1200 + index)});
+        if (index > 0)
+            scenario.passes.push_back(searched(tick, uint16_t(1200 + index)));
+    }
+    scenario.core_resets.push_back({kFirstTrigger + kPeriod + kOutputDelay + 30 * kLine + 500, 30});
+    scenario.end_tick = kFirstTrigger + 4 * kPeriod - 100;
+    scenario.expect = {3, 1, 0, 0, 0, 0, 3};
+    return scenario;
+}
+
+// A core reset 5,000 clocks into the level-0 pass of frame 1301, before its first active
+// line, when rows 0 to 3 are complete. Those go out with data and lines 4 to 39 are late.
+Case core_reset_level0_case()
+{
+    Case scenario;
+    scenario.name = "core reset in level 0";
+    for (int index = 0; index < 4; ++index) {
+        const int64_t tick = kFirstTrigger + index * kPeriod;
+        scenario.triggers.push_back({tick, uint16_t(1300 + index)});
+        if (index > 0)
+            scenario.passes.push_back(searched(tick, uint16_t(1300 + index)));
+    }
+    scenario.core_resets.push_back({scenario.passes[0].tick + 5000, 30});
+    scenario.end_tick = kFirstTrigger + 4 * kPeriod - 100;
+    scenario.expect = {2, 2, 0, 0, 36, 36, 2};
+    return scenario;
+}
+
+// The trigger of frame 1402 comes in line 2 of frame 1401, is ignored, and ends the search
+// of 1401 with rows 0 to 9 complete. The level-0 pass of 1402 closes that of 1401 in its
+// line 17. Lines 10 to 17 are late with the pass open and lines 18 to 39 after it closed.
+Case closed_pass_case()
+{
+    Case scenario;
+    scenario.name = "pass closed in its frame";
+    const int64_t first = kFirstTrigger;
+    const int64_t second = first + kPeriod;
+    const int64_t cut = second + kOutputDelay + 2 * kLine + 700;
+    scenario.triggers = {{first, 1400}, {second, 1401}, {cut, 1402}, {second + kPeriod, 1403},
+                         {second + 2 * kPeriod, 1404}};
+    for (const Trigger& trigger : scenario.triggers)
+        if (trigger.frame != 1400)
+            scenario.passes.push_back(searched(trigger.tick, trigger.frame));
+    scenario.end_tick = second + 3 * kPeriod - 100;
+    scenario.expect = {2, 2, 1, 0, 30, 30, 2};
     return scenario;
 }
 
@@ -1527,6 +1584,9 @@ std::vector<Case> short_cases(uint32_t seed)
     cases.push_back(ignored_case("ignored by one clock", 1));
     cases.push_back(out_reset_case());
     cases.push_back(core_reset_case());
+    cases.push_back(core_reset_done_case());
+    cases.push_back(core_reset_level0_case());
+    cases.push_back(closed_pass_case());
     cases.push_back(reset_edge_case());
     cases.push_back(core_reset_edge_case());
     cases.push_back(power_reset_case());

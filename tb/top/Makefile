@@ -32,7 +32,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-mo
     -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model/include" -LDFLAGS "$(MODEL_LIB) -pthread" \
     -MAKEFLAGS "$(VERILATOR_OPT)"
 
-SHORT_SCENARIOS := nominal clock_stop lock_drop soft_cam soft_mem soft_core soft_out mem_vblank \
+SHORT_SCENARIOS := nominal clock_stop lock_drop soft_cam soft_mem soft_core soft_core_done soft_out mem_vblank \
     free_run_return capture_faults frame_wrap reset_release stats stats_ctrl short_blanking close_triggers \
     pll_mem_loss pll_core_loss reset_n_search reset_n_output return_phase return_phase_settle lock_chatter
 JOBS ?= 12

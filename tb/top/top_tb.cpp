@@ -132,6 +132,8 @@ struct SoftReset {
     bool taken = false;
 };
 
+constexpr int kAfterSearch = 0x100;  // with the domains: written once STATUS.SEARCH_BUSY reads 0
+
 struct Outage {
     double from, to;
     bool clock;  // stopped clock, otherwise CAM_LOCK low
@@ -170,6 +172,7 @@ struct Scenario {
     int spi = 1, control = 3, texture_threshold = 160, irq_enable = kIrqUsed, irq_arm_us = 1600;
     int register_sweep = 0;
     int period_rule = 0;    // count the frames lost to short trigger periods
+    int late_rule = 0;      // LATE_LINES equal to the zero lines of frames searched into level 0
     int first_number = -1;  // deposited into the capture's frame counter, -1 for none
     int reset_us = 2;       // RESET_N low from time zero
     int spi_release = 0;    // 1 first frame at the ctrl reset release, 2 frame across it
@@ -263,6 +266,9 @@ bool read_scenario(const std::string& path)
             } else if (key == "period_rule") {
                 need(1);
                 scenario.period_rule = word[1] == "on";
+            } else if (key == "late_rule") {
+                need(1);
+                scenario.late_rule = word[1] == "on";
             } else if (key == "control") {
                 need(1);
                 scenario.control = std::stoi(word[1], nullptr, 0);
@@ -324,11 +330,13 @@ bool read_scenario(const std::string& path)
                 need(2);
                 scenario.align[std::stoi(word[1])] = std::stoi(word[2]);
             } else if (key == "soft_reset") {
-                need(3);
+                const bool after_search = word.size() == 5 && word[4] == "after_search";
+                need(after_search ? 4 : 3);
                 const std::map<std::string, int> domains = {{"cam", 1}, {"mem", 2}, {"core", 4}, {"out", 8}};
                 if (!domains.count(word[1]))
                     throw std::invalid_argument("unknown domain " + word[1]);
-                scenario.resets.push_back({std::stoi(word[2]), parse_line(word[3]), domains.at(word[1])});
+                scenario.resets.push_back({std::stoi(word[2]), parse_line(word[3]),
+                                           domains.at(word[1]) | (after_search ? kAfterSearch : 0)});
             } else if (key == "pll_loss" || key == "reset_n") {
                 const bool pll = key == "pll_loss";
                 need(pll ? 4 : 3);
@@ -638,6 +646,7 @@ struct Sink {
     std::vector<Ended> ended;
     std::vector<std::pair<double, double>> locked_windows;
     int invalid_locked_lines = 0, free_run_frames = 0;
+    std::vector<double> late_lines;   // zero lines of locked frames after their level-0 start
     std::vector<double> latencies;
 } sink;
 
@@ -869,6 +878,14 @@ int end_frame(bool complete, bool by_reset)
     return 1;
 }
 
+// The search of camera frame k had started level 0 by the given time.
+bool level0_started(int k, double time)
+{
+    const auto found = searches.find(runs[followed()].frames[k].number);
+    return found != searches.end() && found->second.level_start[0] >= camera[k].last_line_end &&
+           found->second.level_start[0] < time;
+}
+
 void active_line(const Line& line)
 {
     OutFrame& frame = sink.frame;
@@ -892,6 +909,8 @@ void active_line(const Line& line)
     if (line.zero) {
         ++frame.zero_lines;
         ++sink.invalid_locked_lines;
+        if (level0_started(frame.camera, line.time))
+            sink.late_lines.push_back(line.time);
     } else
         ++frame.data_lines;
     for (Option& option : frame.options)
@@ -1345,8 +1364,15 @@ void tb_note_reset(long long now, int domains)
         sink.relaxed_from = double(now);
         return;
     }
-    note(text("soft reset 0x%x at %.3f ms, camera frame %d line %d", domains, in_ms(now), camera_frame_now,
+    note(text("soft reset 0x%x at %.3f ms, camera frame %d line %d", domains & 0xf, in_ms(now), camera_frame_now,
               camera_line_now));
+    if (domains & kAfterSearch)
+        check(sink.state == Sink::kActive && sink.frame.locked,
+              text("soft reset after SEARCH_BUSY read 0 written at %.3f ms, in %s", in_ms(now),
+                   sink.state == Sink::kActive && sink.frame.locked
+                       ? text("active line %d of the output of camera frame %d", sink.frame.lines,
+                              sink.frame.camera).c_str()
+                       : "no active line of a locked frame"));
     const bool capturing = camera_frame_now >= 0 && camera_frame_now < scenario.frames &&
                            in_capture(camera_frame_now, camera_line_now);
     if (domains & 8)
@@ -1402,6 +1428,7 @@ void tb_disturbance_end(int kind, long long now)
         out_resets.push_back(double(now));
         epoch = double(now);
         sink.invalid_locked_lines = 0;
+        sink.late_lines.clear();
     }
 }
 
@@ -1515,6 +1542,16 @@ void tb_registers(long long start, int final_read, int status, int captured, int
     if (late < 0 || late > sink.invalid_locked_lines)
         issues.push_back(text("LATE_LINES %d, but only %d lines of locked frames were sent zero", late,
                               sink.invalid_locked_lines));
+    if (scenario.late_rule) {
+        const int high = int(sink.late_lines.size());
+        const int low = final_read ? high
+                                   : int(std::count_if(sink.late_lines.begin(), sink.late_lines.end(),
+                                                       [&](double time) { return time <= early; }));
+        if (late < low || late > high)
+            issues.push_back(text("LATE_LINES %d, expected %d to %d from the zero lines of frames whose search "
+                                  "reached level 0",
+                                  late, low, high));
+    }
 
     if (last_valid >= 0 || last_valid_late >= 0) {
         auto textured_of = [&](int k) {

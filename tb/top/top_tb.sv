@@ -352,13 +352,22 @@ module top_tb;
   end
 
   // Every soft reset is followed at once by a read of STATUS, the earliest access that
-  // SPI allows after the reset.
+  // SPI allows after the reset. One marked after_search (bit 8) is written only once
+  // STATUS.SEARCH_BUSY reads 0.
   task automatic soft_reset(input int domains);
     bit [31:0] status;
     longint    reset_time;
+    if (domains[8]) begin
+      reset_time = $time;
+      do
+        spi_read(STATUS, status);
+      while (status[3] && $time - reset_time < 1_000_000_000);
+      tb_check(int'(!status[3]), $sformatf("STATUS 0x%08h at %0.3f ms, SEARCH_BUSY read 0 before the soft reset",
+                                           status, $realtime / 1.0e9));
+    end
     if (domains[1])
       compare_due(1);
-    spi_write(SOFT_RESET, domains);
+    spi_write(SOFT_RESET, domains & 'hF);
     reset_time = $time;
     tb_note_reset(reset_time, domains);
     spi_read(STATUS, status);
