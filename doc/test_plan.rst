@@ -100,7 +100,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - mem_tb "core reset: descriptors offered in it are taken right after" (cycle 5)
    * - soft core
      - Result and video
-     - out_tb "core reset" case. soft_core (output of frame 2)
+     - out_tb "core reset" (line 9 of a frame), "core reset in level 0" (before the first active line) and "core reset, search done" (after the last row). soft_core (output of frame 2), soft_core_done (output of frame 1 once SEARCH_BUSY reads 0)
      - out_tb "pass after a core reset": the level-0 start pulse and first results come in the first core cycles after the reset, and the frame is valid
    * - soft core
      - Events
@@ -318,6 +318,18 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - out_tb "out resets in a pass"
      - the pass runs on through an out reset (``pass_through_reset``)
      - 6 snapshots published where 3 are due
+   * - out_tb "core reset", "core reset in level 0", "core reset, search done"
+     - none planted: the release 1.0 RTL, and completed rows cleared by a core reset (``core_reset_clears``)
+     - completed rows sent as zeros, LATE_LINES 0 where 20 and 36 are due, 2 valid frames of 3
+   * - out_tb "pass closed in its frame", "ignored triggers", "ignored by one clock"
+     - none planted: the release 1.0 RTL, and late lines counted only while the pass is open (``late_while_open``)
+     - LATE_LINES 8 where 30 are due, 0 where 37 are due
+   * - soft_core_done
+     - none planted: the release 1.0 RTL
+     - lines 77 to 79 of frame 1 sent zero, 1 check fails
+   * - ``late_rule`` in close_triggers, short_blanking, soft_core, soft_core_done
+     - none planted: the release 1.0 RTL
+     - LATE_LINES 19 of 54, 54 of 66, 0 of 36 and 0 of 3 zero lines. soft_mem passes
    * - out_tb "return cuts at clock 1"
      - ctrl takes the "none" word 4,171 clocks or more after it is offered (``--none-wait``)
      - the first entries of the locked frame are not counted

@@ -8,9 +8,10 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # Each line of mutations.txt is name|file|sed expression. A mutant counts only when
-# its edit applied, it built, and the testbench failed on it.
+# its edit applied, it built, and the testbench failed on it. The expression goes through
+# the environment, because make would expand a $ in it on the command line.
 while IFS='|' read -r name file expression; do
-    make -s -f tb/out/Makefile mutant BUILD="$PWD/$build/$name" MUTANT_FILE="$file" MUTATION="$expression" \
+    MUTATION="$expression" make -s -f tb/out/Makefile mutant BUILD="$PWD/$build/$name" MUTANT_FILE="$file" \
         > "$build/$name.log" 2>&1 &
     if (( $(jobs -r | wc -l) >= ${JOBS:-8} )); then
         wait -n

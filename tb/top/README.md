@@ -74,7 +74,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | SDRAM | No violation reported by the SDRAM model and no setup or hold violation at the part |
 | Time | Every scenario has a simulated time limit, and a run that prints no result line fails |
 
-Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. SEARCHES_ABORTED must end between the frames whose search is aborted in every accepted run and those aborted in any of them, CAMERA_LOSSES must count every stopped clock or CAM_LOCK drop that starts while the camera is present, FRAMES_DROPPED must stay zero, and TRIGGERS_LOST must not exceed the number of core and out resets. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES may count the zero lines of frames that were not searched.
+Counters are checked within bounds where the moment of an update or the counting of an event is not fixed by the specification. SEARCHES_ABORTED must end between the frames whose search is aborted in every accepted run and those aborted in any of them, CAMERA_LOSSES must count every stopped clock or CAM_LOCK drop that starts while the camera is present, FRAMES_DROPPED must stay zero, and TRIGGERS_LOST must not exceed the number of core and out resets. FRAMES_CAPTURED must lie between the triggers of frames that ended 60 us before the read and those that ended before it. FRAMES_ABORTED lies between the aborts that the testbench caused during a capture and the frames the model drops. FRAMES_INVALID may or may not count a cut frame, and LATE_LINES must not exceed the zero lines of locked frames. With `late_rule on` it must also count every zero line of a locked frame whose search had started level 0 before the line, exactly at the final read and at least for the lines sent 60 us before any other read.
 
 ## Camera loss
 
@@ -113,6 +113,7 @@ Each scenario is a separate run with short frames, except the three full ones, a
 | soft_cam | 6 | cam reset in the middle of frame 3, CONTROL.TEMPORAL cleared | R4, R12 |
 | soft_mem | 6 | mem reset in the middle of frame 3 and of the output of frame 2 | R4, R5, R12 |
 | soft_core | 6 | core reset in the middle of the output of frame 2 | R4, R12 |
+| soft_core_done | 4 | core reset in line 76 of the output of frame 1, written once STATUS.SEARCH_BUSY reads 0 | Rows of a finished search kept through a core reset |
 | soft_out | 6 | out reset in the middle of the output of frame 2, alternative run for the paced search | R2, R4, R12 |
 | mem_vblank | 6 | mem reset 12 lines after the last active line of frame 2, during its level-1 search | R14 |
 | free_run_return | 5 | CAM_PCLK stops for 2 ms in frame 2, and the trigger of frame 3 is placed 12 lines into the active part of a free-running frame | R11 |
@@ -152,7 +153,7 @@ The register sweep (`register_checks.svh`) runs after the last frame of nominal 
 | 10 LINE_LATE | soft_mem |
 | 11, 12 FRAME_DROPPED, TRIGGER_LOST | nominal, forced |
 
-Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so here the first-cycle accesses of R4 and R5 come only from the camera, whose samples keep arriving through the reset. The accesses in the first cycle after each reset at the internal ports are tested in the unit testbenches, as listed in the test plan (doc/test_plan.rst). After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so here the first-cycle accesses of R4 and R5 come only from the camera, whose samples keep arriving through the reset. The accesses in the first cycle after each reset at the internal ports are tested in the unit testbenches, as listed in the test plan (doc/test_plan.rst). After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us. A `soft_reset` line that ends with `after_search` polls STATUS from the camera line given until SEARCH_BUSY reads 0 and writes the reset then, and the write must land in an active line of a locked frame.
 
 The device cannot load its frame counter. In frame_wrap the testbench deposits the number into the capture's counter (`first_number`, a multiple of 3 because the buffer index is 0 before the first frame), and the model run is given the same first number.
 
