@@ -11,7 +11,7 @@ COUNTS = re.compile(r"\((\d+) checks, (\d+) failed\b")
 ROW = re.compile(r"^(\S+) +(PASS|FAIL)  (?:exit status (\d+), wall time \d+ s)?")
 TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
 CHECK_FAIL = re.compile(r"^FAIL (.*\S)")
-UNIT_FAIL = re.compile(r"^FAIL ([^:]+):")
+BLANKS = re.compile(r"\s+")
 LOGS = Path(__file__).resolve().parent.parent / "build" / "top-tb" / "run"
 
 USAGE = """usage: known_failures.py LIST [--unit NAME | --logs DIR] -- COMMAND ...
@@ -30,11 +30,18 @@ this repository unless given.
 With --unit NAME, COMMAND runs the unit testbench NAME, which must end with
 N passed, M failed and print M FAIL lines.
 
-In both modes a listed check takes exactly one failed check. A failed check
-that is not listed fails the gate, and so does a listed check that fails more
-than once. A listed check that passes is reported and does not fail the
-gate. A nonzero exit status of COMMAND fails the gate unless it comes with
-accepted failures and nothing else."""
+In both modes a failed check is named by the text of its FAIL line after
+"FAIL ", trimmed, with every run of blanks written as one underscore. An entry
+TESTBENCH:CHECK takes a failed check only when CHECK equals that whole name,
+and it takes exactly one. A failed check that is not listed fails the gate,
+and so does a listed check that fails more than once. A listed check that
+passes is reported and does not fail the gate. A nonzero exit status of
+COMMAND fails the gate unless it comes with accepted failures and nothing
+else."""
+
+
+def check_name(text):
+    return BLANKS.sub("_", text.strip())
 
 
 def read_known(path):
@@ -181,10 +188,8 @@ def listed_scenario(scenario, result, log_path, listed, known, list_path):
 
     misses, taken = [], {check: [] for check in listed}
     for text in failed:
-        key = text.replace(" ", "_")
-        prefixes = [check for check in listed if key.startswith(check)]
-        if prefixes:
-            taken[max(prefixes, key=len)].append(text)
+        if check_name(text) in taken:
+            taken[check_name(text)].append(text)
         else:
             misses.append(f"unexpected failure: {scenario}: FAIL {text}")
     for check, texts in taken.items():
@@ -207,9 +212,9 @@ def listed_scenario(scenario, result, log_path, listed, known, list_path):
 def unit_checks(unit, known, lines, list_path):
     failed, total = [], None
     for line in lines:
-        match = UNIT_FAIL.match(line)
+        match = CHECK_FAIL.match(line)
         if match:
-            failed.append(f"{unit}:{match.group(1).strip().replace(' ', '_')}")
+            failed.append(f"{unit}:{check_name(match.group(1))}")
         match = TOTAL.match(line.strip())
         if match:
             total = (int(match.group(1)), int(match.group(2)))
