@@ -28,19 +28,20 @@ verdict_lines() {
 }
 
 run_case() {
-    local dir=$1 name status="" expected="" mode=() present=() key value file
+    local dir=$1 name status="" expected="" mode=() present=() absent=() key value file
     name=$(basename "$dir")
     for file in output.txt known_failures.txt expect; do
         [ -f "$dir/$file" ] || { report FAIL "$name" "cannot run, $file is missing"; return; }
     done
 
     # EXPECTATIONS
-    while read -r key value; do
+    while read -r key value || [ -n "$key" ]; do
         case $key in
             status) status=$value ;;
             gate) expected=$value ;;
             unit) mode=(--unit "$value") ;;
             line) present+=("$value") ;;
+            absent) absent+=("$value") ;;
             '' | '#'*) ;;
             *) report FAIL "$name" "cannot run, unknown key '$key' in expect"; return ;;
         esac
@@ -89,6 +90,14 @@ run_case() {
     grep -qE '^[0-9]+ passed, [0-9]+ failed' "$verdict" || problems+=("no closing count line")
     for pattern in "${present[@]}"; do
         grep -qE -- "$pattern" "$verdict" || problems+=("no line matches '$pattern'")
+    done
+    for pattern in "${absent[@]}"; do
+        grep -qE -- "$pattern" "$verdict"
+        case $? in
+            0) problems+=("a line matches '$pattern'") ;;
+            1) ;;
+            *) problems+=("cannot search for '$pattern'") ;;
+        esac
     done
 
     if [ ${#problems[@]} -eq 0 ]; then
