@@ -201,7 +201,8 @@ def listed_scenario(scenario, result, log_path, listed, known, list_path):
         counted = counts.group(2) if counts else "no"
         misses.append(f"{scenario}: counted {counted} failed checks and its log shows {len(failed)} FAIL lines")
     for check in sorted(check for check, texts in taken.items() if not texts):
-        print(f"listed as failing but passed: {listed[check]}, remove it from {list_path}")
+        print(f"listed line not seen: {listed[check]}, its check passed or failed with another line, "
+              f"remove or correct it in {list_path}")
     if not misses:
         for check in sorted(check for check, texts in taken.items() if texts):
             print(f"known failure: {listed[check]} ({known[listed[check]]})")
@@ -228,7 +229,8 @@ def unit_checks(unit, known, lines, list_path):
     if total[1] != len(failed):
         misses.append(f"{unit}: counted {total[1]} failed checks and printed {len(failed)} FAIL lines")
     for name in sorted(name for name in known if name.startswith(unit + ":") and name not in failed):
-        print(f"listed as failing but passed: {name}, remove it from {list_path}")
+        print(f"listed line not seen: {name}, its check passed or failed with another line, "
+              f"remove or correct it in {list_path}")
     if not misses:
         for name in sorted(set(accepted)):
             print(f"known failure: {name} ({known[name]})")
