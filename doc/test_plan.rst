@@ -104,7 +104,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - out_tb "pass after a core reset": the level-0 start pulse and first results come in the first core cycles after the reset, and the frame is valid
    * - soft core
      - Events
-     - soft_core: SEARCH_ABORTED raised, frame 3 not searched. mem_tb "core reset 0 to 4 mem cycles before a trigger"
+     - soft_core: SEARCH_ABORTED raised, frame 3 not searched. core_reset_trigger: resets 125 ns, 6 ns and 1 us before a trigger reaches out and 100 ns after it, each counted in SEARCHES_ABORTED when the search had started. ctrl_tb: a search that starts after the SOFT_RESET write is counted, one that ends before it is not. mem_tb "core reset 0 to 4 mem cycles before a trigger"
      - core_tb: the trigger of frame 9 comes in the first core cycle after the reset, and frame 10 is searched against it
    * - soft out
      - Result and video
@@ -145,7 +145,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
    * - PLL B lock
      - core ports, result buffers, SPI and registers
      - ctrl_tb "PLL B loses lock": settings, IRQ_STATUS and the statistics window reset, counters kept, HOST_IRQ_N high, a read in the loss returns zero. pll_core_loss: PLL B unlocked for 100 us in the level-0 search and output of frame 2 and the capture of frame 3, settings reset, counters kept, frame 5 valid
-     - pll_core_loss: STATUS read in the first ctrl cycle after the ctrl reset, SETTINGS_RESET set, the events of the loss in IRQ_STATUS 1 us later. The design fails two of these checks (see faults found). ctrl_tb "core released on PLL B lock" covers the first lock
+     - pll_core_loss: STATUS read in the first ctrl cycle after the ctrl reset, SETTINGS_RESET set, the events of the loss in IRQ_STATUS 1 us later. ctrl_tb "loss of PLL B during a search": SEARCH_ABORTED 1 us after the ctrl reset, counted once. ctrl_tb "core released on PLL B lock" covers the first lock
 
 The first-cycle test of the current read port stands for all four read ports, which are instances of one module with the same reset wiring.
 
@@ -379,8 +379,20 @@ Every new test failed once, on an edited copy of the design or the model, or on 
      - CAPTURE_ABORTED not raised for an abort counted in cam
      - IRQ_STATUS 0 after the loss, CAPTURE_ABORTED never seen
    * - pll_core_loss, ABORT_CAUSE and SEARCH_ABORTED
-     - none planted: the design itself
-     - 9 checks fail on R40 and R41, listed in tests/known_failures.txt
+     - none planted: the release 1.0 RTL
+     - 9 checks fail on R40 and R41. All 56 pass on the mend
+   * - core_reset_trigger
+     - none planted: the release 1.0 RTL
+     - 2 of 61 checks fail: the reset 125 ns before the trigger of frame 1 (trigger at the core 80 ns and core reset 125 ns after the last SCLK edge) is not counted, and SEARCHES_ABORTED ends at 2 of 3
+   * - core_reset_trigger, placement
+     - a reset at a frame the scenario does not have, and one 250 ns before a trigger
+     - "never written and judged", and the trigger dropped in the core reset fails with FRAMES_CAPTURED
+   * - ctrl_tb core soft resets, PLL B lost during a search
+     - none planted: the release 1.0 ctrl, with core_search_active left open
+     - 7 checks fail: the search that starts after the write and the loss of PLL B are not counted, the one that ends before the write is
+   * - make crossings
+     - none planted: the release 1.0 RTL
+     - fails on control.level_sync.d[3], SEARCH_BUSY from the OR at core_sequencer.sv line 222
    * - reset_n_search, placement
      - STATUS.SEARCH_BUSY reads zero
      - the STATUS read before the pulse fails
@@ -420,10 +432,16 @@ Faults found
      - vsync_last follows the pin, overflow needs a waiting entry, and a frame opened after the reset is not counted (capture)
    * - A search cut by a loss of lock of PLL B is neither counted in SEARCHES_ABORTED nor raised as SEARCH_ABORTED
      - The core reset ends the search without its abort pulse, and ctrl counts only the core soft resets issued while SEARCH_BUSY is set
-     - Open, design review R40. pll_core_loss fails on it
+     - ctrl_top keeps whether a search was active through the core reset and counts it as the reset ends. pll_core_loss, core_reset_trigger and ctrl_tb pass
+   * - A core soft reset just after a trigger is not counted in SEARCHES_ABORTED
+     - ctrl counted at the write from its synchronized SEARCH_BUSY, which a search that has just started has not set yet
+     - As for the loss of PLL B. core_reset_trigger fails on release 1.0 at 125 ns
+   * - SEARCH_BUSY crosses into ctrl from logic
+     - search_busy was the OR of running, pending and go, and go is an AND of four registers that can pulse
+     - Registered in core_sequencer. make crossings fails on release 1.0
    * - A capture cut by a cam reset of another origin reads ABORT_CAUSE 0x20 instead of zero
      - capture takes bit 5 from two synchronizers of the SDRAM state that the cam reset itself clears
-     - Open, design review R41. pll_core_loss fails on it, and soft_cam shows the same value without checking it
+     - mem_top's cam copies of the SDRAM state are reset by RESET_N only. pll_core_loss passes. cam_tb "soft cam reset" is still listed, as its harness clears those copies with the cam reset
 
 Gaps
 ----

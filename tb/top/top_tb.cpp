@@ -132,6 +132,7 @@ struct SoftReset {
     bool taken = false;
     bool at_trigger = false;  // last SCLK edge placed lead ps before the frame's trigger reaches out
     double lead = 0;
+    bool judged = false;
 };
 
 // A core soft reset placed at a trigger is taken up at this line of its frame and held before its
@@ -1387,6 +1388,9 @@ void tb_trigger_reset_result(int frame, long long lead, long long edge, long lon
 {
     const double period = 1e12 / kCoreClock;
     const char* side = lead >= 0 ? "before" : "after";
+    for (SoftReset& reset : scenario.resets)
+        if (reset.at_trigger && reset.frame == frame)
+            reset.judged = true;
     check(out_at >= 0 && std::fabs(double(out_at - edge) - double(lead)) <= kPlacement,
           text("last SCLK edge of the core soft reset %.0f ns %s the trigger of camera frame %d reached out, %.0f ns "
                "asked, within %.0f ns", std::fabs(double(out_at - edge)) / 1e3, out_at - edge >= 0 ? "before" : "after",
@@ -2039,6 +2043,9 @@ int tb_finish(long long now)
             failure(text("stored vectors of camera frame %d were never compared", k));
     if (scenario.period_rule)
         check_period_rule();
+    for (const SoftReset& reset : scenario.resets)
+        if (reset.at_trigger && !reset.judged)
+            failure(text("core soft reset at the trigger of camera frame %d was never written and judged", reset.frame));
 
     // CAPTURE AFTER AN OUTAGE
     // The events file must capture a frame whose CAM_VSYNC comes the settling time after the
