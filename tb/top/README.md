@@ -148,7 +148,7 @@ The register sweep (`register_checks.svh`) runs after the last frame of nominal 
 | 0, 1 FRAME_VALID_SENT, FRAME_INVALID_SENT | every scenario with SPI |
 | 2, 3 CAMERA_LOST, CAMERA_RETURNED | lock_drop, free_run_return, return_phase, lock_chatter, and CAMERA_RETURNED alone in pll_core_loss |
 | 4 CAPTURE_ABORTED | capture_faults, lock_drop, free_run_return, soft_cam, soft_mem, return_phase, lock_chatter, pll_mem_loss, pll_core_loss |
-| 5 SEARCH_ABORTED | soft_core, soft_mem, mem_vblank, short_blanking, close_triggers, pll_mem_loss, and required in pll_core_loss |
+| 5 SEARCH_ABORTED | soft_core, soft_mem, mem_vblank, short_blanking, close_triggers, pll_mem_loss, and required in pll_core_loss and core_reset_trigger |
 | 6 TRIGGER_IGNORED | close_triggers, and nominal forced |
 | 7 STATISTICS_READY | every scenario with SPI and a valid frame |
 | 8 FLOW_WRITE_OVERRUN | none, short frames never stall the flow port that long (core and ctrl testbenches only) |
