@@ -120,6 +120,7 @@ struct Pass {
     int stall_tile = -1;           // -1 stalls every tile
     int64_t stall_core = 0;
     int64_t finish_by = -1;        // out clock by which every row must be written
+    bool reaches_level0 = true;    // false: the search is stopped in level 1
 };
 
 struct Pulse {
@@ -230,6 +231,10 @@ public:
                 start_level(top, 1, pending_.front().frame);
                 stage_ = 2;
                 credit_check_tick_ = core_tick + 20;
+                if (!pending_.front().reaches_level0) {
+                    pending_.pop_front();
+                    stage_ = 0;
+                }
                 return;
             }
             if (stage_ == 2 && now_ps >= start_ps) {
@@ -1512,6 +1517,39 @@ Case closed_pass_case()
     return scenario;
 }
 
+// The level-0 pass of frame 1501 opens while its frame is pending. The trigger of 1502 is
+// ignored and stops that search, and the pass of 1502 closes the pass of 1501 before frame
+// 1501 starts, so every line of 1501 is late. Without level 0 the search of 1601 stops in
+// level 1, frame 1601 was never searched, and none of its lines is late.
+Case closed_before_frame_case(const std::string& name, bool level0)
+{
+    Case scenario;
+    scenario.name = name;
+    const uint16_t base = level0 ? 1500 : 1600;
+    const int64_t first = kFirstTrigger;
+    const int64_t second = first + kPeriod;
+    const int64_t ignored = second + kLockLead * 4 / 10;
+    scenario.triggers = {{first, base}, {second, uint16_t(base + 1)}, {ignored, uint16_t(base + 2)},
+                         {second + kPeriod, uint16_t(base + 3)}, {second + 2 * kPeriod, uint16_t(base + 4)}};
+
+    // A search that stops in level 1 still takes the tick where its level 0 would start.
+    // Level 1 starts 200 core clocks earlier, so the ignored trigger falls inside it.
+    Pass pending_pass = searched(second, uint16_t(base + 1));
+    pending_pass.tick = level0 ? second + kLockLead / 4 : ignored + 50;
+    pending_pass.reaches_level0 = level0;
+    scenario.passes.push_back(pending_pass);
+    Pass closing_pass = searched(ignored, uint16_t(base + 2));
+    closing_pass.tick = second + kLockLead * 7 / 10;
+    scenario.passes.push_back(closing_pass);
+    scenario.passes.push_back(searched(second + kPeriod, uint16_t(base + 3)));
+    scenario.passes.push_back(searched(second + 2 * kPeriod, uint16_t(base + 4)));
+
+    scenario.end_tick = second + 3 * kPeriod - 100;
+    const int late = level0 ? kActiveLines : 0;
+    scenario.expect = {2, 2, 1, 0, late, late, 2};
+    return scenario;
+}
+
 // Out resets cut the statistics passes of frames 1 to 5: after word 0, after word 14, with
 // word 28 offered and held back, in the clock after word 28 is taken, and in the clear that
 // follows it. Only the last two publish, and every later frame publishes its own snapshot.
@@ -1587,6 +1625,8 @@ std::vector<Case> short_cases(uint32_t seed)
     cases.push_back(core_reset_done_case());
     cases.push_back(core_reset_level0_case());
     cases.push_back(closed_pass_case());
+    cases.push_back(closed_before_frame_case("pass closed before frame", true));
+    cases.push_back(closed_before_frame_case("search ends in level 1", false));
     cases.push_back(reset_edge_case());
     cases.push_back(core_reset_edge_case());
     cases.push_back(power_reset_case());
