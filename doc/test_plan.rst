@@ -324,6 +324,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - out_tb "pass closed in its frame", "ignored triggers", "ignored by one clock"
      - none planted: the release 1.0 RTL, and late lines counted only while the pass is open (``late_while_open``)
      - LATE_LINES 8 where 30 are due, 0 where 37 are due
+   * - out_tb "pass closed before frame", "search ends in level 1"
+     - none planted: the release 1.0 RTL, the pending frame's level-0 mark not carried into its frame (``pending_mark_dropped``), and every pending frame marked as searched (``every_pending_searched``)
+     - "pass closed before frame" gives LATE_LINES 0 where 40 are due on the release RTL and under ``pending_mark_dropped``, which fails no other case. ``every_pending_searched`` gives LATE_LINES 80 where 0 are due in "search ends in level 1" and fails every other short case as well
    * - soft_core_done
      - none planted: the release 1.0 RTL
      - lines 77 to 79 of frame 1 sent zero, 1 check fails
