@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 TB := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT := $(abspath $(TB)/../..)
 BUILD ?= $(ROOT)/build/mem
@@ -21,7 +23,7 @@ SEED ?= 1
 TB_PARAMS ?=
 TB_BIN := $(BUILD)/tb-$(VARIANT)/Vmem_tb
 
-.PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run port-reset run-expect-fail \
+.PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run port-reset clock-stop run-expect-fail \
     mutant mutants seeds clean FORCE
 all: check
 
@@ -72,7 +74,7 @@ $(TB_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/mem_tb.sv FORCE
 	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/mem_tb.sv > $(BUILD)/tb-$(VARIANT)/verilator.log 2>&1 \
 	    || { tail -20 $(BUILD)/tb-$(VARIANT)/verilator.log; exit 1; }
 
-run: $(TB_BIN) port-reset
+run: $(TB_BIN) port-reset clock-stop
 	$(TB_BIN) +seed=$(SEED) | grep -v '^- '
 
 # SEARCH-PORT RESET
@@ -86,6 +88,18 @@ $(PORT_RESET_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/port_reset_tb.sv
 
 port-reset: $(PORT_RESET_BIN)
 	$(PORT_RESET_BIN)
+
+# READ-SIDE RESET WITH THE WRITE CLOCK STOPPED
+CLOCK_STOP_BIN := $(BUILD)/clock-stop-$(VARIANT)/Vclock_stop_tb
+
+$(CLOCK_STOP_BIN): $(RTL_FILES) $(TB)/clock_stop_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module clock_stop_tb --Mdir $(@D) \
+	    $(RTL_FILES) $(TB)/clock_stop_tb.sv > $(@D)/verilator.log 2>&1 \
+	    || { tail -20 $(@D)/verilator.log; exit 1; }
+
+clock-stop: $(CLOCK_STOP_BIN)
+	$(CLOCK_STOP_BIN) | grep -v '^- '
 
 seeds: $(TB_BIN)
 	@for seed in 2 3 4 5 6 7 8 9; do \
@@ -148,7 +162,7 @@ mutants:
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
 clean:
-	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
+	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/clock-stop-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset \
 	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset
