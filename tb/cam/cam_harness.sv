@@ -6,6 +6,7 @@ module cam_harness #(
   input  logic        ctrl_clk,
   input  logic        mem_clk,
   input  logic        reset_n,
+  input  logic        core_pll_locked,   // PLL B, resets ctrl while low
 
   // CAMERA PINS
   input  logic        pin_vsync,
@@ -27,6 +28,7 @@ module cam_harness #(
   output logic        fifo_valid,
   input  logic        fifo_ready,
   output logic [33:0] fifo_data,
+  output logic        fifo_active,
 
   // OBSERVATION
   output logic        pyr_valid,
@@ -62,7 +64,7 @@ module cam_harness #(
 
   ctrl_top control (
     .ctrl_clk(ctrl_clk), .cam_clk(cam_clk), .mem_clk(mem_clk), .core_clk(mem_clk), .out_clk(ctrl_clk),
-    .reset_n(reset_n), .mem_pll_locked(1'b1), .core_pll_locked(1'b1),
+    .reset_n(reset_n), .mem_pll_locked(1'b1), .core_pll_locked(core_pll_locked),
     .cam_rst(cam_rst), .cam_por_rst(cam_por_rst), .mem_rst(mem_rst), .mem_por_rst(mem_por_rst),
     .core_rst(), .core_por_rst(), .out_rst(), .out_por_rst(),
     .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .host_irq_n(),
@@ -96,7 +98,7 @@ module cam_harness #(
     .wr_clk(cam_clk), .wr_rst(cam_rst), .wr_valid(pyr_valid), .wr_ready(pyr_ready),
     .wr_data({pyr_tag, pyr_data}), .wr_used(), .wr_active(),
     .rd_clk(mem_clk), .rd_rst(mem_reset_all), .rd_valid(fifo_valid), .rd_ready(fifo_ready),
-    .rd_data(fifo_data), .rd_available(), .rd_active()
+    .rd_data(fifo_data), .rd_available(), .rd_active(fifo_active)
   );
 
   // CAPTURE

@@ -144,6 +144,7 @@ public:
     Bench() : top_(std::make_unique<Vcam_harness>())
     {
         top_->reset_n = 0;
+        top_->core_pll_locked = 1;
         top_->pin_cs_n = 1;
         top_->pin_lock = 1;
         top_->pin_pass = 1;
@@ -217,6 +218,13 @@ public:
         cam_stopped_ = false;
         if (cam_next_ == kNever)
             cam_next_ = now_ + cam_half();
+    }
+
+    // A loss of lock of PLL B resets ctrl asynchronously for as long as it lasts.
+    void set_core_lock(bool locked)
+    {
+        top_->core_pll_locked = locked;
+        top_->eval();
     }
 
     void set_drift(double amplitude, double period_ps)
@@ -439,8 +447,9 @@ private:
             init_left_ = kSdramInitCycles;
         top_->tb_sdram_ready = init_left_ == 0 && !sdram_forced_low_;
 
-        // Both resets empty the port, so its open frame is dropped.
-        if (top_->mem_reset || top_->cam_rst)
+        // Both resets empty the port, so its open frame is dropped. A cam reset reaches the
+        // read side a few cycles late, and the words read before that still belong to the frame.
+        if (top_->mem_reset || !top_->fifo_active)
             drop_frame();
 
         top_->fifo_ready = !(now_ >= stall_from_ && now_ < stall_until_);
@@ -1013,6 +1022,62 @@ void short_suite(Suite& suite)
         const std::string what = format("VSYNC edge %d cam cycles after a soft cam reset", delay);
         suite.expect_outcome(played[0], true, what);
         suite.expect_aborts(0, 0x00, 0x00, what);
+    }
+
+    // PLL B LOSS DURING CAPTURE
+    // ctrl is reset, and the watchdog starts again with the camera absent, which holds cam in
+    // reset and cuts the frame. That abort sets no ABORT_CAUSE bit.
+    {
+        std::vector<std::unique_ptr<Frame>> frames;
+        frames.push_back(suite.frame(nominal));
+        frames.push_back(suite.frame(nominal));
+        for (auto& frame : frames)
+            bench.queue(std::move(frame));
+        bench.run_until([&] { return bench.playing() && bench.playing_cycle() > cycle_of(nominal, 8, 0); },
+                        100000000000ull);
+        bench.set_core_lock(false);
+        bench.run_for(5000000);
+        bench.set_core_lock(true);
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto played = suite.lookup({suite.next_id_ - 2, suite.next_id_ - 1});
+        suite.expect_outcome(played[0], false, "PLL B loss during capture");
+        suite.expect_outcome(played[1], true, "frame after the PLL B loss");
+        suite.expect_aborts(1, 0x00, 0x3F, "PLL B loss during capture");
+    }
+
+    // CLOCK BACK JUST BEFORE THE WATCHDOG
+    // CAM_PCLK stops in an active line right after a heartbeat toggle and runs again shortly
+    // before the 64 us timeout of that toggle. The next toggle comes after the timeout, so the
+    // camera is declared lost with the clock running, and the frame is one watchdog abort.
+    for (const double lead : {2.4, 1.0, 0.2}) {
+        const std::string what = format("clock back %.1f us before the watchdog", lead);
+        // Each lead is judged on its own count.
+        suite.aborts_ = int(bench.read_register(kFramesAborted));
+        std::vector<std::unique_ptr<Frame>> frames;
+        frames.push_back(suite.frame(nominal));
+        frames.push_back(suite.frame(nominal));
+        for (auto& frame : frames)
+            bench.queue(std::move(frame));
+        bench.run_until([&] { return bench.playing() && bench.playing_cycle() > cycle_of(nominal, 6, 0); },
+                        100000000000ull);
+        const uint64_t toggles = bench.heartbeat_toggles();
+        bench.run_until([&] { return bench.heartbeat_toggles() != toggles; }, 10000000);
+        bench.stop_cam_clock();
+        bench.run_for(uint64_t((64.0 - lead) * 1e6));
+        const bool present = !bench.top().cam_rst;
+        bench.start_cam_clock();
+        const uint64_t restart = bench.now();
+        bench.run_until([&] { return bench.top().cam_rst != 0; }, 5000000);
+        check(present && bench.top().cam_rst,
+              format("%s: camera %s at the restart, cam reset %.2f us after it", what.c_str(),
+                     present ? "present" : "already lost", (bench.now() - restart) / 1e6));
+        bench.run_frames();
+        bench.run_for(50000000);
+        auto played = suite.lookup({suite.next_id_ - 2, suite.next_id_ - 1});
+        suite.expect_outcome(played[0], false, what);
+        suite.expect_outcome(played[1], true, "frame after the " + what);
+        suite.expect_aborts(1, 0x04, 0x3F, what);
     }
 
     check(bench.violations() == 0, "pyramid port rules kept");
