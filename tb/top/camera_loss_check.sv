@@ -29,8 +29,13 @@ module camera_loss_check #(
   localparam longint   FRAME_SENT  = longint'(ACTIVE_LINES * LINE_TIME);
   localparam longint   TRIGGER_LAG = 10_000_000;       // T of the latency budget
   localparam longint   CLOCK_PAUSE = 1_000_000;
-  localparam longint   WATCHDOG    = 64_000_000;
+  localparam bit [6:0] SOFT_RESET  = 7'h03;
   localparam bit [6:0] IRQ_STATUS  = 7'h05;
+
+  // The heartbeat toggles every 128 rising CAM_PCLK edges, so a gap between two edges of more
+  // than the 64 us of the watchdog less 127 sample periods leaves one heartbeat period longer
+  // than 64 us.
+  localparam longint   WATCHDOG    = 64_000_000 - longint'(127 * 62500.0 / 3.0);
 
   // Settling time of the deserializer, counted from the later of the CAM_LOCK rising edge
   // and the first CAM_PCLK edge after a pause. Only frames whose CAM_VSYNC comes this long
@@ -71,7 +76,7 @@ module camera_loss_check #(
     watching = 1'b1;
 
   // CAMERA PINS
-  interval_t     losses [$];    // CAM_LOCK low, or CAM_PCLK stopped past the watchdog
+  interval_t     losses [$];    // CAM_LOCK low, or a CAM_PCLK stop that the watchdog sees
   interval_t     breaks [$];    // losses and shorter CAM_PCLK pauses
   camera_frame_t cameras [$];
   camera_frame_t camera;
@@ -260,7 +265,7 @@ module camera_loss_check #(
       int        first = -1, second = -1, resumed = -1, source, frames_gone = 0, valid_gone = 0;
       int        next = -1, locked = -1;
       bit        both = 1'b0;
-      int        irq_writes = 0, other_writes = 0;
+      int        irq_writes = 0, reset_writes = 0, other_writes = 0;
 
       episode = episodes[number];
       name = $sformatf("camera loss %0d", number + 1);
@@ -377,20 +382,24 @@ module camera_loss_check #(
           tb_note($sformatf("%s: the output frame of camera frame %0d starts %0d clocks after the frame before",
                             name, first, longint'(real'(outputs[index].vsync - outputs[index - 1].vsync) / OUT_PERIOD)));
 
-      // No help from the host. A write to IRQ_STATUS only clears events.
+      // No help from the host. A write to IRQ_STATUS only clears events, and a soft reset
+      // written before the return is part of the disturbance.
       detail = "";
       foreach (writes[index])
         if (writes[index].when >= episode.from && writes[index].when <= span_end) begin
           if (writes[index].address == IRQ_STATUS)
             irq_writes++;
+          else if (writes[index].address == SOFT_RESET && writes[index].when < episode.to)
+            reset_writes++;
           else begin
             other_writes++;
             if (detail == "")
               detail = $sformatf(", the first to 0x%02h at %s", writes[index].address, ms(writes[index].when));
           end
         end
-      tb_check(other_writes == 0, $sformatf("%s: %0d SPI writes from the loss to %s, %0d of them to IRQ_STATUS%s",
-                                            name, irq_writes + other_writes, ms(span_end), irq_writes, detail));
+      tb_check(other_writes == 0, $sformatf("%s: %0d SPI writes from the loss to %s, %0d of them to IRQ_STATUS and %0d to SOFT_RESET before the return%s",
+                                            name, irq_writes + reset_writes + other_writes, ms(span_end), irq_writes,
+                                            reset_writes, detail));
     end
 
     expected = tb_setting("outages");

@@ -113,6 +113,7 @@ module sdram_board #(
 
   realtime command_changed = 0, data_changed = 0, last_edge = -1.0e9;
   int      write_edges = 0;        // write data edges still to come
+  logic [12:0] open_row [4];       // row opened in each bank
   bit      data_edge = 1'b0;       // the last edge took write data
 
   function automatic void pin_error(input string text);
@@ -150,9 +151,11 @@ module sdram_board #(
     end
     last_edge = $realtime;
 
-    // bandwidth is taken from the column commands
+    // bandwidth is taken from the column commands, and a write's word address from its row
+    if (part_cke && part_code == 4'b0011)
+      open_row[part_ba] = part_a;
     if (part_cke && (part_code == 4'b0101 || part_code == 4'b0100))
-      tb_sdram_command($time, part_code == 4'b0100);
+      tb_sdram_command($time, part_code == 4'b0100, int'({open_row[part_ba], part_ba, part_a[8:0]}));
   end
 
 endmodule

@@ -49,11 +49,13 @@ constexpr double kPrefill = 0.3 * kMs;
 constexpr double kReturnEarliest = 10 * kUs;  // camera return after an outage ends, watchdog window
 constexpr double kReturnLatest = 12.9 * kUs;
 constexpr double kCtrlRelease = 8 * kUs;  // latest ctrl release after RESET_N, PLL B lock included
-constexpr double kSettle = 20 * kUs;  // deserializer settling time before the first CAM_VSYNC captured
+constexpr double kSettle = 20 * kUs;
+constexpr double kWatchdogTime = 64 * kUs;  // deserializer settling time before the first CAM_VSYNC captured
 constexpr double kCoreClock = 90e6;
 constexpr double kBytesPerCommand = 32;      // BL8 of 32-bit words
 constexpr double kAvailableBandwidth = 372;  // MB/s at 70% efficiency
 constexpr int kRing = 1 << 14;
+constexpr int kFlowArea = 0x1B0000;  // word address of flow buffer 0, above the pyramid buffers
 
 // RESULTS
 int checks = 0;
@@ -129,6 +131,7 @@ const char* class_name(Class value)
 
 struct SoftReset {
     int frame, line, domains;
+    double delay;  // ps after the line starts
     bool taken = false;
 };
 
@@ -152,7 +155,8 @@ struct Abort {
     int cause;  // ABORT_CAUSE bit, -1 when the specification names none
 };
 
-// A capture cut by the camera restart after a ctrl reset sets no ABORT_CAUSE bit.
+// A capture cut by a cam soft reset or by the camera restart after a ctrl reset sets no
+// ABORT_CAUSE bit.
 constexpr int kNoCause = 6;
 
 // IRQ_STATUS bits by position
@@ -170,6 +174,7 @@ struct Scenario {
     int spi = 1, control = 3, texture_threshold = 160, irq_enable = kIrqUsed, irq_arm_us = 1600;
     int register_sweep = 0;
     int period_rule = 0;    // count the frames lost to short trigger periods
+    int restart_before_timeout = 0;  // every clock stop must end before the watchdog fires
     int first_number = -1;  // deposited into the capture's frame counter, -1 for none
     int reset_us = 2;       // RESET_N low from time zero
     int spi_release = 0;    // 1 first frame at the ctrl reset release, 2 frame across it
@@ -263,6 +268,9 @@ bool read_scenario(const std::string& path)
             } else if (key == "period_rule") {
                 need(1);
                 scenario.period_rule = word[1] == "on";
+            } else if (key == "restart_before_timeout") {
+                need(1);
+                scenario.restart_before_timeout = word[1] == "on";
             } else if (key == "control") {
                 need(1);
                 scenario.control = std::stoi(word[1], nullptr, 0);
@@ -324,11 +332,14 @@ bool read_scenario(const std::string& path)
                 need(2);
                 scenario.align[std::stoi(word[1])] = std::stoi(word[2]);
             } else if (key == "soft_reset") {
-                need(3);
+                // An optional fourth value delays the write by that many us after the line starts.
+                if (word.size() != 5)
+                    need(3);
                 const std::map<std::string, int> domains = {{"cam", 1}, {"mem", 2}, {"core", 4}, {"out", 8}};
                 if (!domains.count(word[1]))
                     throw std::invalid_argument("unknown domain " + word[1]);
-                scenario.resets.push_back({std::stoi(word[2]), parse_line(word[3]), domains.at(word[1])});
+                const double delay = word.size() == 5 ? std::stod(word[4]) * kUs : 0;
+                scenario.resets.push_back({std::stoi(word[2]), parse_line(word[3]), domains.at(word[1]), delay});
             } else if (key == "pll_loss" || key == "reset_n") {
                 const bool pll = key == "pll_loss";
                 need(pll ? 4 : 3);
@@ -523,6 +534,9 @@ double reset_release = 0;
 std::vector<Outage> outages;
 std::vector<Abort> aborts;
 std::vector<double> out_resets, mem_resets;
+std::vector<double> watchdog_timeouts;
+std::vector<std::pair<double, double>> stopped_mem_resets;  // (reset, return of CAM_PCLK)
+std::vector<double> pyramid_writes;  // write commands into the three pyramid buffers
 
 // Counters and frame numbers start again at the last release of RESET_N. PLL losses are
 // kept as (from, to) by kind.
@@ -1326,16 +1340,28 @@ void tb_camera_frame_end(int frame, long long now)
 }
 
 // HOST
-int tb_soft_reset(int frame, int line, int* domains)
+int tb_soft_reset(int frame, int line, int* domains, long long* delay)
 {
     for (SoftReset& reset : scenario.resets)
         if (!reset.taken && reset.frame == frame && reset.line == line) {
             reset.taken = true;
             *domains = reset.domains;
+            *delay = (long long)reset.delay;
             return 1;
         }
     return 0;
 }
+
+// Time left until CAM_PCLK runs again, 0 while it runs
+long long tb_clock_stopped(long long now)
+{
+    for (const Outage& outage : outages)
+        if (outage.clock && now >= outage.from && now < outage.to)
+            return (long long)(outage.to - now);
+    return 0;
+}
+
+void tb_watchdog_timeout(long long now) { watchdog_timeouts.push_back(double(now)); }
 
 void tb_note_reset(long long now, int domains)
 {
@@ -1353,10 +1379,12 @@ void tb_note_reset(long long now, int domains)
         out_resets.push_back(double(now));
     if (domains & 2)
         mem_resets.push_back(double(now));
+    if ((domains & 2) && tb_clock_stopped(now))
+        stopped_mem_resets.push_back({double(now), double(now + tb_clock_stopped(now))});
     if (capturing && (domains & 2))
         aborts.push_back({camera_frame_now, double(now), 5});
     else if (capturing && (domains & 1))
-        aborts.push_back({camera_frame_now, double(now), -1});
+        aborts.push_back({camera_frame_now, double(now), kNoCause});
 }
 
 int tb_disturbance(int frame, int line, int* kind, long long* duration)
@@ -1756,8 +1784,10 @@ void tb_row_done(long long now, int frame, int tile, int row)
 }
 
 // SDRAM
-void tb_sdram_command(long long now, int)
+void tb_sdram_command(long long now, int write, int address)
 {
+    if (write && address < kFlowArea)
+        pyramid_writes.push_back(double(now));
     const size_t bin = size_t(now / kUs);
     if (bin >= bandwidth_bins.size())
         bandwidth_bins.resize(bin + 100000, 0);
@@ -1936,6 +1966,40 @@ int tb_finish(long long now)
             failure(text("stored vectors of camera frame %d were never compared", k));
     if (scenario.period_rule)
         check_period_rule();
+
+    // CLOCK BACK BEFORE THE WATCHDOG
+    // The first rising CAM_PCLK edge after a stop comes 1.5 sample periods after the stop's end.
+    for (const Outage& outage : outages) {
+        if (!outage.clock)
+            continue;
+        const double restart = outage.to + 1.5 * kSamplePeriod;
+        double fired = -1;
+        for (double time : watchdog_timeouts)
+            if (fired < 0 && time > outage.from && time < restart + kWatchdogTime)
+                fired = time;
+        const std::string message =
+            fired < 0 ? text("CAM_PCLK stopped from %.3f ms for %.2f us: no watchdog timeout seen", in_ms(outage.from),
+                             in_us(outage.to - outage.from))
+                      : text("CAM_PCLK stopped from %.3f ms for %.2f us: the watchdog fired %.2f us %s the clock ran "
+                             "again",
+                             in_ms(outage.from), in_us(outage.to - outage.from), in_us(std::fabs(fired - restart)),
+                             fired > restart ? "after" : "before");
+        if (scenario.restart_before_timeout)
+            check(fired > restart, message);
+        else
+            note(message);
+    }
+
+    // PYRAMID WRITES AFTER A MEM RESET WITH CAM_PCLK STOPPED
+    // The reset drains the pyramid stream and capture sends nothing without its clock, so the
+    // pyramid buffers must not be written until CAM_PCLK runs again.
+    for (const auto& [reset, restart] : stopped_mem_resets) {
+        const long writes = std::count_if(pyramid_writes.begin(), pyramid_writes.end(),
+                                          [&](double time) { return time >= reset && time < restart; });
+        check(writes == 0, text("%ld pyramid write commands from the mem reset at %.3f ms to the return of CAM_PCLK at "
+                                "%.3f ms",
+                                writes, in_ms(reset), in_ms(restart)));
+    }
 
     // CAPTURE AFTER AN OUTAGE
     // The events file must capture a frame whose CAM_VSYNC comes the settling time after the

@@ -150,6 +150,12 @@ module top_tb;
   end
 `endif
 
+  // WATCHDOG
+`ifndef GATE_NETLIST
+  always @(posedge dut.control.camera_watchdog.timeout_event)
+    tb_watchdog_timeout($time);
+`endif
+
   // CAMERA LOSS
   camera_loss_check #(
     .ACTIVE_LINES(ACTIVE_LINES), .OUTPUT_DELAY(OUTPUT_DELAY), .FREE_RUN_PERIOD(FREE_RUN_PERIOD)
@@ -342,12 +348,16 @@ module top_tb;
   endtask
 
   // SOFT RESETS
-  int resets [$];   // domain bits of the resets still to be written
+  int     resets [$];        // domain bits of the resets still to be written
+  longint reset_due [$];     // and the time from which each is written
 
   always @(camera_strobe) begin
-    int domains;
-    while (tb_soft_reset(camera_frame, camera_line, domains) != 0)
+    int     domains;
+    longint delay;
+    while (tb_soft_reset(camera_frame, camera_line, domains, delay) != 0) begin
       resets.push_back(domains);
+      reset_due.push_back($time + delay);
+    end
     compare_due(0);
   end
 
@@ -355,9 +365,14 @@ module top_tb;
   // SPI allows after the reset.
   task automatic soft_reset(input int domains);
     bit [31:0] status;
+    bit [31:0] held [3];
     longint    reset_time;
+    bit        stopped;
+    stopped = domains[1] && tb_clock_stopped($time) != 0;
     if (domains[1])
       compare_due(1);
+    if (stopped)
+      read_held(held);
     spi_write(SOFT_RESET, domains);
     reset_time = $time;
     tb_note_reset(reset_time, domains);
@@ -365,6 +380,31 @@ module top_tb;
     tb_note($sformatf("STATUS 0x%08h in the first access after the soft reset", status));
     if (domains[1])
       watch_sdram_ready(reset_time);
+    if (stopped)
+      check_held(held, reset_time);
+  endtask
+
+  // MEM RESET WITH CAM_PCLK STOPPED
+  // Nothing can reach the pyramid port without the camera clock, so no frame may be captured,
+  // numbered or dropped until it runs again. The registers are read again 0.4 ms after
+  // SDRAM_READY has returned, when a stream left over from before the reset would have been
+  // written.
+  task automatic read_held(output bit [31:0] value [3]);
+    spi_read(FRAMES_CAPTURED, value[0]);
+    spi_read(STATUS, value[1]);
+    spi_read(FRAMES_DROPPED, value[2]);
+  endtask
+
+  task automatic check_held(input bit [31:0] earlier [3], input longint reset_time);
+    bit [31:0] later [3];
+    bit        stopped;
+    #(400_000_000);
+    read_held(later);
+    stopped = tb_clock_stopped($time) != 0;
+    tb_check(int'(stopped && later[0] == earlier[0] && later[1][31:16] == earlier[1][31:16] && later[2] == 0),
+             $sformatf("CAM_PCLK %s at %0.3f ms, mem reset at %0.3f ms: FRAMES_CAPTURED %0d then %0d, STATUS.FRAME_NUMBER %0d then %0d, FRAMES_DROPPED %0d then %0d",
+                       stopped ? "still stopped" : "running again", $realtime / 1.0e9, real'(reset_time) / 1.0e9,
+                       earlier[0], later[0], earlier[1][31:16], later[1][31:16], earlier[2], later[2]));
   endtask
 
   logic spi_enabled;
@@ -451,9 +491,10 @@ module top_tb;
         tb_fault("miso idle", $sformatf("SPI_MISO high while SPI_CS_N is high at %0.3f us", $realtime / 1.0e6));
       if (disturbances.size() > 0)
         disturb(disturbances.pop_front());
-      else if (resets.size() > 0)
+      else if (resets.size() > 0 && $time >= reset_due[0]) begin
+        void'(reset_due.pop_front());
         soft_reset(resets.pop_front());
-      else if (spi_enabled && statistics_action_due())
+      end else if (spi_enabled && statistics_action_due())
         statistics_action();
       else if (spi_enabled && irq_enable_shadow != 0 && !HOST_IRQ_N)
         service_irq();

@@ -19,7 +19,10 @@ package top_tb_pkg;
   import "DPI-C" function int tb_camera_lines(input int frame);
 
   // HOST
-  import "DPI-C" function int tb_soft_reset(input int frame, input int line, output int domains);
+  import "DPI-C" function int tb_soft_reset(input int frame, input int line, output int domains,
+                                            output longint delay);
+  import "DPI-C" function longint tb_clock_stopped(input longint now);
+  import "DPI-C" function void tb_watchdog_timeout(input longint now);
   import "DPI-C" function void tb_note_reset(input longint now, input int domains);
   import "DPI-C" function void tb_registers(input longint start, input int final_read, input int status,
                                             input int captured, input int aborted, input int valid,
@@ -42,7 +45,7 @@ package top_tb_pkg;
                                              input int frame_valid, input int data);
 
   // SDRAM
-  import "DPI-C" function void tb_sdram_command(input longint now, input int write);
+  import "DPI-C" function void tb_sdram_command(input longint now, input int write, input int address);
   import "DPI-C" function int tb_compare_due(input longint now, input int mode, output int frame,
                                              output int buffer);
   import "DPI-C" function void tb_stored_word(input int frame, input int level, input int index,

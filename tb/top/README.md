@@ -82,7 +82,7 @@ The customer's rule for camera loss is checked a second time from the pins alone
 
 | Term | At the pins |
 | --- | --- |
-| Loss | CAM_LOCK low, or no rising CAM_PCLK edge for more than 64 us (the watchdog time). A loss that starts less than 20 us after the one before has ended is part of it |
+| Loss | CAM_LOCK low, or no rising CAM_PCLK edge for more than 61.35 us. The heartbeat toggles every 128 edges, so such a gap leaves one heartbeat period longer than the 64 us of the watchdog. A loss that starts less than 20 us after the one before has ended is part of it |
 | Return | The later of the CAM_LOCK rising edge and the first CAM_PCLK edge after a stop. A CAM_PCLK pause of more than 1 us that starts before the settling time has passed moves it to the edge that ends the pause |
 | Settling time | 20 us from the return. Only frames whose CAM_VSYNC comes at least this long after the return are counted, with no allowance for the watchdog inside |
 | Complete camera frame | ACTIVE_LINES lines of exactly 1280 CAM_DE samples after a CAM_VSYNC rising edge, CAM_PASS high in them, and neither CAM_LOCK low nor a CAM_PCLK pause above 1 us from CAM_VSYNC until T after the last of them |
@@ -94,7 +94,7 @@ The customer's rule for camera loss is checked a second time from the pins alone
 | Frames keep coming | No more than FREE_RUN_PERIOD + 2 clocks between FLOW_VSYNC rising edges, from the loss until the first valid output frame after the return ends |
 | Frames invalid | FLOW_FRAME_VALID low in every clock of every output frame whose first active line starts between T + D after the loss and D after the last active line of the frame of return |
 | Flow resumes | A valid output frame that starts at least D after the last active line of the frame of return ends no later than T + D + ACTIVE_LINES lines after the last active line of the next camera frame, which must be complete |
-| No host help | No SPI write between the loss and the end of that valid frame, except to IRQ_STATUS, which only clears events |
+| No host help | No SPI write between the loss and the end of that valid frame, except to IRQ_STATUS, which only clears events, and to SOFT_RESET before the return, where the scenario places a reset inside the loss |
 | Count | As many losses at the pins and as many returns judged as the scenario has stop_clock and drop_lock lines |
 
 The invalid window starts T + D after the loss because a frame that was complete before the loss is still searched and sent, and it ends where the output of the frame of return can begin. A frame whose CAM_VSYNC comes less than the settling time after the return may be captured or not. If it is, its output is invalid and falls into the invalid window, and the frame of return is then valid a frame earlier than required. A return that the run ends too early to judge fails. For each loss the check notes the return phase (how long after the return the next CAM_VSYNC rises), the first camera frame after the return that the output locks to, the first valid one and the one that is required, and how many out clocks after the frame before it the output of the frame of return starts, which is its phase against the free-running output. That the temporal predictors are dropped cannot be seen at the pins, so it rests on the comparison with the model, which runs with the scenario's camera_lost events. The bad inputs on which the check was seen to fail are listed in runs/camera-loss-8d4880e.md and runs/camera-return-1.md.
@@ -130,6 +130,8 @@ Each scenario is a separate run with short frames, except the three full ones, a
 | return_phase | 7 | The camera returns at three phases against CAM_VSYNC: in the middle of frame 0 (CAM_LOCK low from an active line, CAM_PCLK stopped 66.7 us later for 400 us), 1 ms before the CAM_VSYNC of frame 3 (CAM_PCLK stopped for 200 us with CAM_LOCK low for its first 20 us) and 0.57 ms before that of frame 5 | Valid flow from the second frame counted from the pins, CAM_LOCK back inside a clock stop |
 | return_phase_settle | 6 | CAM_LOCK returns 21 us before the CAM_VSYNC of frame 1 and 19 us before that of frame 3, each during the output of the frame before. Frame 3 may be captured or not (alternative events) | The settling time |
 | lock_chatter | 6 | CAM_LOCK 28 us low and 5.3 us high, with four high times of 23.3 us, in the active lines of frame 0 and from the blanking of frame 2 across the CAM_VSYNC of frame 3 | A chattering lock, six losses at the pins |
+| soft_mem_stopped | 5 | CAM_PCLK stops for 1.2 ms from 2 lines after the last active line of frame 1, and a mem reset is written 100 us into the stop, after the camera has been declared lost | A mem reset while CAM_PCLK is stopped, see below |
+| watchdog_race | 5 | CAM_PCLK stops for 61.55 us in the middle of frame 2, so it runs again shortly before the watchdog fires (`restart_before_timeout on`) | R30, the cut frame counted once |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 | full_camera_loss | 10 | At 1280 x 800, CAM_LOCK falls in the capture of frame 3 while frame 2 is sent, CAM_PCLK stops for 110 ms two lines later, and the lock rises 40 us before the CAM_VSYNC of frame 4. CAM_LOCK falls again during the level-0 search of frame 6 and rises 5 us after the CAM_VSYNC of frame 7. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size, return phases between the short scenarios' |
 | full_burst | 4 | At 1280 x 800, every camera frame sends rows 0 to 279 at 1281 samples a line right after its CAM_VSYNC and spreads the other rows over the rest of the 33.333 ms frame (`camera_burst 280 1281`), so the capture of the next frame runs at its highest rate through levels 2 and 1 and the level-0 prefill | Frame schedule at the worst SDRAM load |
@@ -153,6 +155,10 @@ The register sweep (`register_checks.svh`) runs after the last frame of nominal 
 | 11, 12 FRAME_DROPPED, TRIGGER_LOST | nominal, forced |
 
 Every soft reset is written through SPI and followed at once by a read of STATUS, the earliest SPI access after the reset. At 4 MHz that read takes its value about 2 us after the reset ends, so here the first-cycle accesses of R4 and R5 come only from the camera, whose samples keep arriving through the reset. The accesses in the first cycle after each reset at the internal ports are tested in the unit testbenches, as listed in the test plan (doc/test_plan.rst). After a mem reset STATUS is polled until SDRAM_READY returns, which must take at least 200 us.
+
+A fourth value of `soft_reset` delays the write by that many microseconds after the start of its camera line (`soft_reset mem 1 end+2 100`), which places a reset inside a clock stop that starts at the same line. A mem reset written while CAM_PCLK is stopped has two more checks. FRAMES_CAPTURED, STATUS.FRAME_NUMBER and FRAMES_DROPPED are read before the write and again 0.4 ms after SDRAM_READY has returned, and the clock must still be stopped then. The first two must not have changed and FRAMES_DROPPED must read zero. No write command may reach the pyramid buffers (word addresses below 0x1B0000) from the reset until the clock runs again, which the SDRAM board counts from the ACTIVE and WRITE commands at the part.
+
+For every clock stop the log gives how long before or after the first CAM_PCLK edge after the stop the watchdog fired (`timeout_event` of the watchdog, not kept in the gate-level netlist). With `restart_before_timeout on` every stop must end before it fires.
 
 The device cannot load its frame counter. In frame_wrap the testbench deposits the number into the capture's counter (`first_number`, a multiple of 3 because the buffer index is 0 before the first frame), and the model run is given the same first number.
 
