@@ -86,12 +86,12 @@ module cam_harness #(
 
   assign mem_reset = mem_reset_all;
 
-  // Both synchronizers are cleared by the cam reset, as in mem_top.
+  // Both synchronizers are cleared by the cam power-on reset alone, as in mem_top.
   cdc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) mem_reset_sync (
-    .clk(cam_clk), .rst(cam_rst), .d(mem_reset_all), .q(cam_mem_reset)
+    .clk(cam_clk), .rst(cam_por_rst), .d(mem_reset_all), .q(cam_mem_reset)
   );
   cdc_sync sdram_ready_sync (
-    .clk(cam_clk), .rst(cam_rst), .d(tb_sdram_ready && !mem_reset_all), .q(cam_sdram_ready)
+    .clk(cam_clk), .rst(cam_por_rst), .d(tb_sdram_ready && !mem_reset_all), .q(cam_sdram_ready)
   );
 
   async_fifo #(.WIDTH(34), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) pyramid_fifo (
