@@ -22,6 +22,7 @@ CELLS := $(ROOT)/tb/models/ecp5_io_cells.sv
 SEED ?= 1
 TB_PARAMS ?=
 TB_BIN := $(BUILD)/tb-$(VARIANT)/Vmem_tb
+CLOCK_STOP_BIN := $(BUILD)/clock-stop-$(VARIANT)/Vclock_stop_tb
 
 .PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run port-reset clock-stop run-expect-fail \
     mutant mutants seeds clean FORCE
@@ -74,8 +75,9 @@ $(TB_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/mem_tb.sv FORCE
 	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/mem_tb.sv > $(BUILD)/tb-$(VARIANT)/verilator.log 2>&1 \
 	    || { tail -20 $(BUILD)/tb-$(VARIANT)/verilator.log; exit 1; }
 
-run: $(TB_BIN) port-reset clock-stop
+run: $(TB_BIN) port-reset $(CLOCK_STOP_BIN)
 	$(TB_BIN) +seed=$(SEED) | grep -v '^- '
+	$(CLOCK_STOP_BIN) | grep -v '^- '
 
 # SEARCH-PORT RESET
 PORT_RESET_BIN := $(BUILD)/port-reset-$(VARIANT)/Vport_reset_tb
@@ -90,8 +92,6 @@ port-reset: $(PORT_RESET_BIN)
 	$(PORT_RESET_BIN)
 
 # READ-SIDE RESET WITH THE WRITE CLOCK STOPPED
-CLOCK_STOP_BIN := $(BUILD)/clock-stop-$(VARIANT)/Vclock_stop_tb
-
 $(CLOCK_STOP_BIN): $(RTL_FILES) $(TB)/clock_stop_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module clock_stop_tb --Mdir $(@D) \

@@ -293,9 +293,12 @@ module clock_stop_tb;
     report("plain FIFO reads nothing after a read-side reset while its write clock is stopped", seen == 0,
            $sformatf("(20 us: %0d words read, first 0x%04h)", seen, seen > 0 ? held[0] : 16'h0));
 
-    // Only the words written after the restart come out.
+    // Only the words written after the restart come out. The write side learns of the reset
+    // at its first edges after the restart, so the words follow 8 cycles later, as capture's
+    // follow the cam reset.
     cam_run = 1'b1;
     held.delete();
+    repeat (8) @(posedge cam_clk);
     fork
       for (int word = 0; word < 3; word++) begin
         @(negedge cam_clk);
