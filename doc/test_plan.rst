@@ -83,6 +83,10 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - mem_tb "mem reset in mid-traffic". cam_tb "mem reset at line 8". soft_mem (frame 3 in capture)
      - mem_tb "mem reset: offers taken right after" (entry in cycle 5)
    * - soft mem
+     - Pyramid port, CAM_PCLK stopped
+     - clock_stop_tb "pyramid port idle after a mem reset while the cam clock is stopped" and "plain FIFO reads nothing after a read-side reset while its write clock is stopped" (20 us each). soft_mem_stopped: the reset 100 us into a 1.2 ms stop, no pyramid write until the clock returns, FRAMES_CAPTURED, FRAME_NUMBER and FRAMES_DROPPED unchanged 0.4 ms after SDRAM_READY
+     - clock_stop_tb "pyramid port after the cam clock returns starts from an empty FIFO". soft_mem_stopped: frame 3, the second complete frame after the return, valid. The mended design fails these checks (see faults found)
+   * - soft mem
      - Search ports
      - mem_tb "mem reset in mid-traffic". core_tb "frame 11 search aborted by a mem reset". soft_mem, mem_vblank. mem_tb "mem reset 0 to 4 core cycles before a read descriptor" and "... a flow descriptor"
      - mem_tb "write accepted at the first cycle after a mem reset" and "mem reset: offers taken right after" (flow and current-port descriptors in cycle 6)
@@ -128,7 +132,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - return_phase_settle: a CAM_VSYNC 21 us and 19 us after CAM_LOCK rises, shortly after the cam reset ends. lock_chatter: CAM_LOCK falls again 13 us after each return in its long high times
    * - Watchdog
      - Camera pins
-     - clock_stop, free_run_return. cam_tb "cam held in reset while CAM_PCLK is stopped". ctrl_tb watchdog cases
+     - clock_stop, free_run_return. cam_tb "cam held in reset while CAM_PCLK is stopped". ctrl_tb watchdog cases. watchdog_race: CAM_PCLK back 0.58 us before the timeout, one watchdog abort. cam_tb "clock back 2.4, 1.0 and 0.2 us before the watchdog"
      - clock_stop: capture resumes after the return and flow is valid by the second frame. The first cycle is the release of the same cam reset as above
    * - Watchdog
      - Pyramid port
@@ -144,8 +148,8 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - ctrl_tb "mem released once PLL A locks again". pll_mem_loss: STATUS read in the first ctrl cycle after LOCK rises, SDRAM_READY low for at least 200 us after it
    * - PLL B lock
      - core ports, result buffers, SPI and registers
-     - ctrl_tb "PLL B loses lock": settings, IRQ_STATUS and the statistics window reset, counters kept, HOST_IRQ_N high, a read in the loss returns zero. pll_core_loss: PLL B unlocked for 100 us in the level-0 search and output of frame 2 and the capture of frame 3, settings reset, counters kept, frame 5 valid
-     - pll_core_loss: STATUS read in the first ctrl cycle after the ctrl reset, SETTINGS_RESET set, the events of the loss in IRQ_STATUS 1 us later. The design fails two of these checks (see faults found). ctrl_tb "core released on PLL B lock" covers the first lock
+     - ctrl_tb "PLL B loses lock": settings, IRQ_STATUS and the statistics window reset, counters kept, HOST_IRQ_N high, a read in the loss returns zero. pll_core_loss: PLL B unlocked for 100 us in the level-0 search and output of frame 2 and the capture of frame 3, settings reset, counters kept, frame 5 valid. cam_tb "PLL B loss during capture": one abort, ABORT_CAUSE 0
+     - pll_core_loss: STATUS read in the first ctrl cycle after the ctrl reset, SETTINGS_RESET set, the events of the loss in IRQ_STATUS 1 us later. The release design failed two of these checks, and the mended one passes them (see faults found). ctrl_tb "core released on PLL B lock" covers the first lock
 
 The first-cycle test of the current read port stands for all four read ports, which are instances of one module with the same reset wiring.
 
@@ -369,6 +373,18 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - pll_core_loss, ABORT_CAUSE and SEARCH_ABORTED
      - none planted: the design itself
      - 9 checks fail on R40 and R41, listed in tests/known_failures.txt
+   * - clock_stop_tb
+     - none planted: the release design
+     - 3 of 6 checks fail, frames 0 and 1 replayed with their old numbers, 10 old words from the plain FIFO
+   * - soft_mem_stopped
+     - none planted: the release design
+     - 9 checks fail, 60 pyramid write commands in the stop, FRAMES_DROPPED 2, FRAME_DROPPED raised
+   * - watchdog_race, cam_tb clock back cases
+     - none planted: the release design
+     - two aborts counted for the cut frame, ABORT_CAUSE 0x20 instead of 0x04
+   * - soft_cam, cam_tb "PLL B loss during capture"
+     - none planted: the release design
+     - ABORT_CAUSE 0x20 instead of 0
    * - reset_n_search, placement
      - STATUS.SEARCH_BUSY reads zero
      - the STATUS read before the pulse fails
@@ -411,7 +427,13 @@ Faults found
      - Open, design review R40. pll_core_loss fails on it
    * - A capture cut by a cam reset of another origin reads ABORT_CAUSE 0x20 instead of zero
      - capture takes bit 5 from two synchronizers of the SDRAM state that the cam reset itself clears
-     - Open, design review R41. pll_core_loss fails on it, and soft_cam shows the same value without checking it
+     - Both synchronizers are reset by RESET_N alone (mem_top). soft_cam, pll_core_loss and cam_tb "soft cam reset" and "PLL B loss during capture" pass on the mended design
+   * - A mem reset while CAM_PCLK is stopped replays old capture entries, 60 pyramid write commands and FRAMES_DROPPED from 0 to 2 in soft_mem_stopped
+     - The write side of async_fifo sees the read-side reset only on its own clock, so the read side restarts and loads the old write pointer
+     - The read side waits for the write side to acknowledge its pointer clear (async_fifo). Still failing: the acknowledge is taken from the clear synchronizer, whose reset value of 1 ends the request at the first mem edge after the reset, and clock_stop_tb and soft_mem_stopped fail as on the release
+   * - A frame cut by the watchdog is counted twice when CAM_PCLK restarts just before the timeout (R30)
+     - ctrl counts the watchdog abort and raises abort_taken one ctrl cycle after it holds cam in reset, and capture sees the reset first and counts the frame again
+     - capture sees the reset through six stages and abort_taken through two. watchdog_race and the three cam_tb restarts pass on the mended design
 
 Gaps
 ----
