@@ -112,7 +112,9 @@ module async_fifo #(
   cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) rd_peer_reset_sync (
     .clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(rd_peer_reset)
   );
-  cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b1)) rd_peer_clear_sync (
+  // Reset to 0, so that the clear request below ends only on the write side's answer and
+  // never on the reset value of this synchronizer.
+  cdc_sync #(.STAGES(RESET_STAGES), .RESET_VALUE(1'b0)) rd_peer_clear_sync (
     .clk(rd_clk), .rst(rd_rst), .d(write_clear_flag), .q(rd_peer_clear)
   );
 
