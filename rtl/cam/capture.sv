@@ -87,9 +87,8 @@ module capture #(
   wire line_end   = de_last && !cam_de;
 
   // ARMING
-  // SDRAM ready and the mem reset flag come through synchronizers that a cam reset clears,
-  // so a VSYNC edge in the first three cycles after a reset is held until they have filled.
-  // The frame then starts up to three cycles late, long before its first active line.
+  // A VSYNC edge in the first three cycles after a cam reset is held, and the frame starts
+  // up to three cycles late, long before its first active line.
   logic [1:0] settle_count;
   logic       vsync_held;
 
