@@ -393,7 +393,7 @@ Every new test failed once, on an edited copy of the design or the model, or on 
      - 2 of 61 checks fail: the reset 125 ns before the trigger of frame 1 (trigger at the core 80 ns and core reset 125 ns after the last SCLK edge) is not counted, and SEARCHES_ABORTED ends at 2 of 3
    * - core_reset_trigger, placement
      - a reset at a frame the scenario does not have, and one 250 ns before a trigger
-     - "never written and judged", and the trigger dropped in the core reset fails with FRAMES_CAPTURED
+     - 1 check fails ("never written and judged"), and 7 fail on the trigger dropped in the core reset, its own check and FRAMES_CAPTURED among them
    * - ctrl_tb core soft resets, PLL B lost during a search
      - none planted: the release 1.0 ctrl, with core_search_active left open
      - 7 checks fail: the search that starts after the write and the loss of PLL B are not counted, the one that ends before the write is
