@@ -257,6 +257,7 @@ public:
     bool wr_ready = false;
     bool done_valid = false;
     int done_number = 0;
+    int last_done = -1;    // number of the last done flag sent
 
     // every committed word address, counted, for the checks of one search
     std::map<uint32_t, int> written;
@@ -289,6 +290,7 @@ public:
             if (entry.complete && entry.wait > 0)
                 --entry.wait;
         if (done_valid) {
+            last_done = open_.front().desc.number;
             commit(open_.front());
             open_.pop_front();
         }
@@ -407,6 +409,10 @@ public:
     bool force_ports = false;
     bool stall_flow = false;
 
+    // one done flag of this number, sent in the next cycle without a done flag of the port
+    int stray_done = -1;
+    int stray_sent = 0;
+
     // row log: level starts, the first and last pixel of every tile row, and the pass ends
     std::FILE* rows_log = nullptr;
 
@@ -497,6 +503,12 @@ public:
         }
         if (stall_flow)
             t.flow_wr_ready = 0;
+        if (stray_done >= 0 && !flow_.done_valid && !reset) {
+            t.flow_done_valid = 1;
+            t.flow_done_number = stray_done;
+            stray_done = -1;
+            ++stray_sent;
+        }
         // mem_top makes core_mem_reset through a synchronizer with reset value 1 on the core
         // reset, so that flag echoes every core reset but no port reset.
         echo_ = (echo_ << 1) | (t.core_rst ? 1u : 0u);
@@ -1177,6 +1189,35 @@ void Test::run_directed()
         const int after = next_frame();
         capture_and_trigger(after);
         check_search(after, model(after, nullptr, 160), format("temporal dropped after a flow overrun in level %d", level));
+    }
+
+    // STRAY DONE FLAGS
+    // A done flag that matches no open descriptor must leave the writer's count alone. The first
+    // comes at the start of level 2, before the writer has issued a descriptor, with the number
+    // it will issue next. The second comes in level 1 with the number of the last descriptor done.
+    for (int level : {2, 1}) {
+        const int frame = next_frame();
+        t.control_temporal = 0;
+        capture_and_trigger(frame);
+        t.control_temporal = 1;
+        const Expected expected = model(frame, nullptr, 160);
+        const bool reached = wait_level(level, level == 2 ? 0 : 500);
+        const bool found = level == 2 || bench_.run_until([&] { return !bench_.flow_port().empty(); }, 20000);
+        const bool none_open = level != 2 || bench_.flow_port().empty();
+        const int number = level == 2 ? int(t.flow_desc_number) : bench_.flow_port().last_done;
+        const int overruns = bench_.overrun_pulses;
+        const int aborts = bench_.aborted_pulses;
+        const int sent = bench_.stray_sent;
+        bench_.stray_done = number;
+        bench_.run(2);
+        const bool placed = reached && found && none_open && number >= 0 && bench_.stray_sent == sent + 1;
+        check_search(frame, expected, format("stray done flag in level %d", level));
+        tally_.check(placed && bench_.overrun_pulses == overruns && bench_.aborted_pulses == aborts,
+                     format("frame %d no overrun or abort after a stray done flag in level %d", frame, level),
+                     format("%d overrun pulses, %d abort pulses, flag %d, level reached %d, open descriptor found "
+                            "%d, none open at level 2 %d, %d flags sent",
+                            bench_.overrun_pulses - overruns, bench_.aborted_pulses - aborts, number, int(reached),
+                            int(found), int(none_open), bench_.stray_sent - sent));
     }
 
     tally_.check(bench_.ports_quiet(), "no descriptor left open after the directed cases");

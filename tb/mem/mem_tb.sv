@@ -1099,6 +1099,284 @@ module mem_tb;
            $sformatf("(distance:outcome%s)", outcomes));
   endtask
 
+  // GRANT HELD THROUGH A PORT CANCEL
+  // The controller is held not ready, so that a request of the port waits in the choice stage
+  // of the arbiter, behind a long read of the current port, while a core reset cancels it.
+  // Each burst of the port that the controller takes is followed to the FIFO words it moves.
+  localparam logic [23:0] LATE_AREA = 24'h3F8000;
+  localparam int ARBITER_CURRENT = 1, ARBITER_REFERENCE = 2, ARBITER_FLOW = 3;
+  // The cancel ends about 36 mem edges after the core reset starts. The last trial frees the
+  // controller 0.5 us after that.
+  localparam int LATE_FIRST_EDGE = 30, LATE_LAST_EDGE = 44, LATE_FAR_EDGE = 103;
+
+  int          late_port = -1;          // arbiter port followed, -1 for none
+  logic [23:0] late_base = '0;          // base of the cancelled descriptor
+  longint      late_cancel_edge = -1;   // last mem edge that the port spent cancelling
+  longint      late_grant_edge = -1;    // first grant to the port
+  bit          late_run = 1'b0;         // the controller took the cancelled burst
+  logic [23:0] late_bursts [$];         // bursts of the port taken by the controller
+  int          late_words = 0;          // FIFO words popped or pushed for the cancelled burst
+  int          late_dones = 0;
+
+  always @(negedge mem_clk) begin
+    if (late_port >= 0) begin
+      bit cancel, stage, stage_last, moved;
+      if (late_port == ARBITER_FLOW) begin
+        cancel     = dut.flow_port.cancel;
+        stage      = dut.flow_port.word_take;
+        stage_last = dut.flow_port.word_last;
+        moved      = dut.flow_port.entry_pop;
+      end else begin
+        cancel     = dut.reference_port.cancel;
+        stage      = dut.reference_port.returned;
+        stage_last = dut.reference_port.returned_last;
+        moved      = dut.reference_port.push;
+      end
+      if (cancel)
+        late_cancel_edge = mem_edges;
+      if (dut.req_accept[late_port] && late_grant_edge < 0)
+        late_grant_edge = mem_edges;
+      if (stage && late_bursts.size() != 0) begin
+        if (moved && late_bursts[0] == late_base)
+          late_words++;
+        if (stage_last)
+          void'(late_bursts.pop_front());
+      end
+      if (dut.burst_valid && dut.burst_ready && int'(dut.burst_port) == late_port) begin
+        late_bursts.push_back(dut.burst_address);
+        if (dut.burst_address == late_base)
+          late_run = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    if (late_port == ARBITER_FLOW && flow_done_valid)
+      late_dones++;
+
+  task automatic offer_read(input int port, input descriptor_t descriptor, output bit taken);
+    int after;
+    #1;
+    desc_valid[port]  = 1'b1;
+    desc_number[port] = descriptor.number;
+    desc_base[port]   = descriptor.base;
+    desc_rows[port]   = descriptor.rows;
+    desc_words[port]  = descriptor.words;
+    desc_pitch[port]  = descriptor.pitch;
+    taken = 1'b0;
+    after = 0;
+    while (!taken && after < 200) begin
+      @(posedge core_clk);
+      taken = desc_valid[port] && desc_ready[port];
+      after++;
+    end
+    #1 desc_valid[port] = 1'b0;
+    if (taken && port == 0)
+      g_reader[0].expected.push_back(descriptor);
+    if (taken && port == 1)
+      g_reader[1].expected.push_back(descriptor);
+  endtask
+
+  task automatic offer_flow(input descriptor_t descriptor, output bit taken);
+    int after;
+    #1;
+    flow_desc_valid  = 1'b1;
+    flow_desc_number = descriptor.number;
+    flow_desc_base   = descriptor.base;
+    flow_desc_rows   = descriptor.rows;
+    flow_desc_words  = descriptor.words;
+    flow_desc_pitch  = descriptor.pitch;
+    taken = 1'b0;
+    after = 0;
+    while (!taken && after < 200) begin
+      @(posedge core_clk);
+      taken = flow_desc_valid && flow_desc_ready;
+      after++;
+    end
+    #1 flow_desc_valid = 1'b0;
+    if (taken) begin
+      flow_expected.push_back(descriptor);
+      flow_stream.push_back(descriptor);
+    end
+  endtask
+
+  // The controller is freed after release_edge mem edges from the start of the core reset.
+  // distance counts mem edges from the first edge that ends the cancel to the edge at which
+  // the arbiter can hand the waiting request over. After the reset the port gets a new
+  // descriptor of 120 words, with the cancelled number when reuse is set.
+  task automatic late_grant_trial(input bit flow_side, input bit reuse, input int release_edge,
+                                  output int distance, output string outcome, output bit ok);
+    descriptor_t blocker, cancelled, renewed;
+    int     errors_start, port, waited;
+    bit     blocker_taken, cancelled_taken, renewed_taken, held, idle, area_kept, renewed_stored;
+    longint offer_edge;
+
+    errors_start = errors;
+    port = flow_side ? ARBITER_FLOW : ARBITER_REFERENCE;
+    wait_idle(40000, idle);
+    flow_hold      = 1'b1;
+    reader_hold[0] = 1'b1;
+    reader_hold[1] = 1'b1;
+
+    // AREAS
+    // A written area starts with a pattern that no descriptor writes, and a read area holds
+    // the word values of its addresses.
+    cancelled = '{number: flow_side ? flow_next_number : g_reader[1].next_number, base: LATE_AREA,
+                  rows: 10'd1, words: 10'd120, pitch: 12'd512, checked: 1'b1};
+    renewed      = cancelled;
+    renewed.base = LATE_AREA + 24'h000200;
+    if (!reuse)
+      renewed.number = cancelled.number + 4'd1;
+    if (flow_side)
+      flow_next_number = cancelled.number + 4'd1;
+    else
+      g_reader[1].next_number = renewed.number + 4'd1;
+    for (int word = 0; word < 120; word++) begin
+      model.storage[cancelled.base + 24'(word)] = flow_side ? 32'hC0DE_0000 | 32'(word)
+                                                            : word_value(cancelled.base + 24'(word));
+      model.storage[renewed.base + 24'(word)]   = flow_side ? 32'hC0DE_8000 | 32'(word)
+                                                            : word_value(renewed.base + 24'(word));
+    end
+    blocker = '{number: g_reader[0].next_number, base: LATE_AREA + 24'h001000, rows: 10'd1, words: 10'd512,
+                pitch: 12'd512, checked: 1'b0};
+    g_reader[0].next_number = g_reader[0].next_number + 4'd1;
+
+    // REQUEST HELD IN THE ARBITER
+    force dut.burst_ready = 1'b0;
+    @(posedge core_clk);
+    offer_read(0, blocker, blocker_taken);
+    waited = 0;
+    while (!(dut.arbiter.out_valid && dut.arbiter.out_port == 3'(ARBITER_CURRENT)) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (flow_side)
+      offer_flow(cancelled, cancelled_taken);
+    else
+      offer_read(1, cancelled, cancelled_taken);
+    waited = 0;
+    held   = 1'b0;
+    while (!held && waited < 2000) begin
+      @(posedge core_clk);
+      held = dut.arbiter.out_valid && dut.arbiter.out_port == 3'(ARBITER_CURRENT)
+             && dut.arbiter.chosen && dut.arbiter.chosen_port == 3'(port);
+      waited++;
+    end
+    if (!(blocker_taken && cancelled_taken && held))
+      error($sformatf("held grant: request not waiting in the arbiter (blocker %0d, descriptor %0d, chosen %0d)",
+                      blocker_taken, cancelled_taken, held));
+
+    // CORE RESET AND RELEASE
+    late_port        = port;
+    late_base        = cancelled.base;
+    late_cancel_edge = -1;
+    late_grant_edge  = -1;
+    late_run         = 1'b0;
+    late_words       = 0;
+    late_dones       = 0;
+    late_bursts.delete();
+    @(posedge core_clk);
+    #1 core_rst = 1'b1;
+    fork
+      begin
+        repeat (20) @(posedge core_clk);
+        #1 core_rst = 1'b0;
+      end
+      begin
+        repeat (release_edge) @(posedge mem_clk);
+        #1 release dut.burst_ready;
+        offer_edge = mem_edges + 1;
+      end
+    join
+
+    // NEW DESCRIPTOR
+    // It comes after the release, so that a late grant still finds the cancelled burst in the
+    // walker. The stale words that the flow client sends after a reset carry the cancelled number.
+    if (flow_side)
+      do @(posedge core_clk); while (flow_send_stale);
+    else
+      @(posedge core_clk);
+    if (flow_side)
+      offer_flow(renewed, renewed_taken);
+    else
+      offer_read(1, renewed, renewed_taken);
+
+    // OUTCOME
+    wait_idle(6000, idle);
+    repeat (300) @(posedge core_clk);
+    late_port = -1;
+    area_kept      = 1'b1;
+    renewed_stored = 1'b1;
+    if (flow_side)
+      for (int word = 0; word < 120; word++) begin
+        if (model.storage[cancelled.base + 24'(word)] !== (32'hC0DE_0000 | 32'(word)))
+          area_kept = 1'b0;
+        if (model.storage[renewed.base + 24'(word)] !== word_value(renewed.base + 24'(word)))
+          renewed_stored = 1'b0;
+      end
+    distance = int'(offer_edge - late_cancel_edge - 1);
+    ok = blocker_taken && cancelled_taken && held && renewed_taken && idle && errors == errors_start
+         && late_words == 0 && area_kept && renewed_stored && (!flow_side || late_dones == 1);
+    if (!late_run)
+      outcome = "not run";
+    else if (late_words == 0)
+      outcome = flow_side ? "run masked" : "run, words dropped";
+    else
+      outcome = $sformatf("run with %0d words", late_words);
+    if (late_run && late_grant_edge != offer_edge)
+      outcome = {outcome, $sformatf(" (granted %0d edges after the release)", late_grant_edge - offer_edge + 1)};
+    if (!area_kept)
+      outcome = {outcome, ", cancelled area written"};
+    if (flow_side && late_dones != 1)
+      outcome = {outcome, $sformatf(", %0d done flags", late_dones)};
+    if (!idle || !renewed_stored)
+      outcome = {outcome, ", new descriptor not completed"};
+    if (errors != errors_start)
+      outcome = {outcome, $sformatf(", %0d errors", errors - errors_start)};
+
+    // A mem reset clears what a failed trial leaves in the port, so that the next trial
+    // starts clean.
+    if (!ok) begin
+      @(posedge mem_clk);
+      #1 mem_rst = 1'b1;
+      repeat (20) @(posedge mem_clk);
+      #1 mem_rst = 1'b0;
+      wait_init();
+      wait_idle(2000, idle);
+    end
+    flow_hold      = 1'b0;
+    reader_hold[0] = 1'b0;
+    reader_hold[1] = 1'b0;
+  endtask
+
+  task automatic late_grant_window(input bit flow_side, input bit reuse);
+    string outcomes, outcome, name;
+    bit    ok, trial_ok;
+    bit [7:0] seen;
+    int    distance, errors_start;
+    errors_start = errors;
+    ok = 1'b1;
+    seen = '0;
+    outcomes = "";
+    for (int release_edge = LATE_FIRST_EDGE; release_edge <= LATE_LAST_EDGE + 1; release_edge++) begin
+      late_grant_trial(flow_side, reuse, release_edge > LATE_LAST_EDGE ? LATE_FAR_EDGE : release_edge, distance,
+                       outcome, trial_ok);
+      ok = ok && trial_ok;
+      if (distance >= -3 && distance <= 4)
+        seen[distance + 3] = 1'b1;
+      outcomes = {outcomes, $sformatf(" %0d:%s", distance, outcome)};
+    end
+    if (&seen == 1'b0)
+      outcomes = {outcomes, ", not every distance from -3 to 4 reached"};
+    if (!flow_side)
+      name = "read grant held through a core reset (number reused)";
+    else if (reuse)
+      name = "flow grant held through a core reset (number reused)";
+    else
+      name = "flow grant held through a core reset (next number)";
+    report(name, ok && &seen && errors == errors_start, $sformatf("(distance:outcome%s)", outcomes));
+  endtask
+
   // level-1 phase: per pair of rows, 4 tiles of current luma (42 words with the
   // apron), one reference row pair, flow write and temporal read (60 words per
   // tile row) and one level-2 row of coarse seeds per tile (30 words)
@@ -1343,6 +1621,11 @@ module mem_tb;
     trigger_window(1'b1);
     descriptor_window(1'b0);
     descriptor_window(1'b1);
+
+    // GRANT HELD THROUGH A PORT CANCEL
+    late_grant_window(1'b1, 1'b0);
+    late_grant_window(1'b1, 1'b1);
+    late_grant_window(1'b0, 1'b1);
 
     // BANDWIDTH
     errors_before = errors;
