@@ -72,8 +72,11 @@ $(TB_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/mem_tb.sv FORCE
 	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/mem_tb.sv > $(BUILD)/tb-$(VARIANT)/verilator.log 2>&1 \
 	    || { tail -20 $(BUILD)/tb-$(VARIANT)/verilator.log; exit 1; }
 
+# The exit status of the bench and its closing line decide, not the filter of its output.
 run: $(TB_BIN) port-reset
-	$(TB_BIN) +seed=$(SEED) | grep -v '^- '
+	@$(TB_BIN) +seed=$(SEED) > $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log 2>&1; status=$$?; \
+	    grep -v '^- ' $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log; \
+	    test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log
 
 # SEARCH-PORT RESET
 PORT_RESET_BIN := $(BUILD)/port-reset-$(VARIANT)/Vport_reset_tb
