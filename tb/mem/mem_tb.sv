@@ -525,6 +525,7 @@ module mem_tb;
   typedef struct packed {
     logic [15:0] frame;
     logic        excused;   // a reset may have lost it
+    logic        wiped;     // a mem reset since its end, so the SDRAM has forgotten it
   } trigger_t;
 
   logic [15:0]  frame_number = '0;
@@ -643,8 +644,8 @@ module mem_tb;
       end
       if (!break_frame) begin
         frame_rows[frame_number] = rows;
-        core_expected.push_back('{frame: frame_number, excused: mem_reset_window});
-        out_expected.push_back('{frame: frame_number, excused: mem_reset_window});
+        core_expected.push_back('{frame: frame_number, excused: mem_reset_window, wiped: 1'b0});
+        out_expected.push_back('{frame: frame_number, excused: mem_reset_window, wiped: 1'b0});
       end
       push_entry(2'd2, {16'd0, frame_number}, lost);
       if (!break_frame && !lost)
@@ -666,9 +667,12 @@ module mem_tb;
   end
 
   // triggers, checked against the SDRAM contents
-  // A frame ended before capture has seen a mem reset may still be lost with the FIFO.
+  // A frame ended before capture has seen a mem reset may still be lost with the FIFO. Its
+  // trigger may also have been in flight to core, and then arrives after the SDRAM model has
+  // forgotten its contents at the reset, so its words are not compared.
   always @(posedge mem_rst) begin
     foreach (core_expected[index]) core_expected[index].excused = 1'b1;
+    foreach (core_expected[index]) core_expected[index].wiped = 1'b1;
     foreach (out_expected[index]) out_expected[index].excused = 1'b1;
   end
 
@@ -705,7 +709,7 @@ module mem_tb;
             if (model.storage[address + 24'(word)] !== pyramid_value(address + 24'(word), core_trigger_frame))
               bad++;
         end
-        if (bad != 0)
+        if (bad != 0 && !head.wiped)
           error($sformatf("frame %0d: %0d pyramid words not in SDRAM at its trigger", core_trigger_frame, bad));
       end
     end
@@ -933,8 +937,8 @@ module mem_tb;
     lost_before  = lost_pulses;
     trigger_edge = -1;
     frame_rows[frame_number] = no_rows;
-    core_expected.push_back('{frame: frame_number, excused: 1'b0});
-    out_expected.push_back('{frame: frame_number, excused: 1'b0});
+    core_expected.push_back('{frame: frame_number, excused: 1'b0, wiped: 1'b0});
+    out_expected.push_back('{frame: frame_number, excused: 1'b0, wiped: 1'b0});
     @(posedge cam_clk);
     push_entry(2'd2, {16'd0, frame_number}, lost);
     frame_number = frame_number + 16'd1;
