@@ -147,6 +147,8 @@ mutants:
 	    MUTATION='s/assign trigger_lost = trigger_valid \&\& !(core_trigger_ready \&\& out_trigger_ready);/assign trigger_lost = trigger_valid \&\& !core_trigger_ready;/'
 	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=kept-in-far-reset MUTANT_FILE=common/cdc_handshake.sv \
 	    MUTATION='s/wire dst_clear = dst_rst || dst_peer_reset;/wire dst_clear = dst_peer_reset;/; s/cdc_sync #(.STAGES(STAGES), .RESET_VALUE(1.b1)) dst_peer_sync/cdc_sync #(.STAGES(STAGES)) dst_peer_sync/'
+	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=late-grant MUTANT_FILE=mem/dma_arbiter.sv \
+	    MUTATION='s/wire still_offered = |(offered \& chosen_mask);/wire still_offered = 1\x27b1;/'
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=read-latency TB_PARAMS=-GREAD_LATENCY=9
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
@@ -154,4 +156,4 @@ clean:
 	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset \
-	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset
+	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset $(BUILD)/late-grant

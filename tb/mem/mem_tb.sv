@@ -697,7 +697,8 @@ module mem_tb;
       end else begin
         int bad;
         logic [1:0] buffer;
-        void'(core_expected.pop_front());
+        trigger_t head;
+        head   = core_expected.pop_front();
         buffer = 2'(core_trigger_frame % 3);
         bad = 0;
         foreach (frame_rows[core_trigger_frame][index]) begin
@@ -1114,9 +1115,13 @@ module mem_tb;
   // Each burst of the port that the controller takes is followed to the FIFO words it moves.
   localparam logic [23:0] LATE_AREA = 24'h3F8000;
   localparam int ARBITER_CURRENT = 1, ARBITER_REFERENCE = 2, ARBITER_FLOW = 3;
-  // The cancel ends about 36 mem edges after the core reset starts. The last trial frees the
-  // controller 0.5 us after that.
-  localparam int LATE_FIRST_EDGE = 30, LATE_LAST_EDGE = 44, LATE_FAR_EDGE = 103;
+  // The core reset is as long as the search-port reset of core_sequencer, the shortest that
+  // the ports get. It starts at a core edge 0.2 to 1.2 ns after a mem edge, so that its end is
+  // sampled at the same mem edge in every trial, and the cancel then ends about 30 mem edges
+  // after its start. The last trial frees the controller 0.5 us after that.
+  localparam int LATE_RESET_CYCLES = 16;
+  localparam int LATE_CANCEL_EDGES = 30;
+  localparam int LATE_FIRST_DISTANCE = -6, LATE_LAST_DISTANCE = 8, LATE_FAR_DISTANCE = 67;
 
   int          late_port = -1;          // arbiter port followed, -1 for none
   logic [23:0] late_base = '0;          // base of the cancelled descriptor
@@ -1126,6 +1131,10 @@ module mem_tb;
   logic [23:0] late_bursts [$];         // bursts of the port taken by the controller
   int          late_words = 0;          // FIFO words popped or pushed for the cancelled burst
   int          late_dones = 0;
+
+  longint mem_edge_ps = 0;
+
+  always @(posedge mem_clk) mem_edge_ps = $time;
 
   always @(negedge mem_clk) begin
     if (late_port >= 0) begin
@@ -1229,7 +1238,8 @@ module mem_tb;
 
     // AREAS
     // A written area starts with a pattern that no descriptor writes, and a read area holds
-    // the word values of its addresses.
+    // the word values of its addresses. Words of the cancelled descriptor may reach SDRAM, so
+    // its area must hold the pattern or its own words.
     cancelled = '{number: flow_side ? flow_next_number : g_reader[1].next_number, base: LATE_AREA,
                   rows: 10'd1, words: 10'd120, pitch: 12'd512, checked: 1'b1};
     renewed      = cancelled;
@@ -1284,11 +1294,11 @@ module mem_tb;
     late_words       = 0;
     late_dones       = 0;
     late_bursts.delete();
-    @(posedge core_clk);
+    do @(posedge core_clk); while ($time - mem_edge_ps < 200 || $time - mem_edge_ps >= 1200);
     #1 core_rst = 1'b1;
     fork
       begin
-        repeat (20) @(posedge core_clk);
+        repeat (LATE_RESET_CYCLES) @(posedge core_clk);
         #1 core_rst = 1'b0;
       end
       begin
@@ -1318,7 +1328,8 @@ module mem_tb;
     renewed_stored = 1'b1;
     if (flow_side)
       for (int word = 0; word < 120; word++) begin
-        if (model.storage[cancelled.base + 24'(word)] !== (32'hC0DE_0000 | 32'(word)))
+        if (model.storage[cancelled.base + 24'(word)] !== (32'hC0DE_0000 | 32'(word))
+            && model.storage[cancelled.base + 24'(word)] !== word_value(cancelled.base + 24'(word)))
           area_kept = 1'b0;
         if (model.storage[renewed.base + 24'(word)] !== word_value(renewed.base + 24'(word)))
           renewed_stored = 1'b0;
@@ -1335,7 +1346,7 @@ module mem_tb;
     if (late_run && late_grant_edge != offer_edge)
       outcome = {outcome, $sformatf(" (granted %0d edges after the release)", late_grant_edge - offer_edge + 1)};
     if (!area_kept)
-      outcome = {outcome, ", cancelled area written"};
+      outcome = {outcome, ", other words in the cancelled area"};
     if (flow_side && late_dones != 1)
       outcome = {outcome, $sformatf(", %0d done flags", late_dones)};
     if (!idle || !renewed_stored)
@@ -1358,32 +1369,39 @@ module mem_tb;
     reader_hold[1] = 1'b0;
   endtask
 
+  // Each distance is aimed at from the cancel end that the trial before measured, and a
+  // missed one is tried again, up to three times in all.
   task automatic late_grant_window(input bit flow_side, input bit reuse);
-    string outcomes, outcome, name;
-    bit    ok, trial_ok;
-    bit [7:0] seen;
-    int    distance, errors_start;
+    string outcomes, outcome, missing, name;
+    bit    ok, trial_ok, reached;
+    int    distance, errors_start, offset, goal;
     errors_start = errors;
     ok = 1'b1;
-    seen = '0;
     outcomes = "";
-    for (int release_edge = LATE_FIRST_EDGE; release_edge <= LATE_LAST_EDGE + 1; release_edge++) begin
-      late_grant_trial(flow_side, reuse, release_edge > LATE_LAST_EDGE ? LATE_FAR_EDGE : release_edge, distance,
-                       outcome, trial_ok);
-      ok = ok && trial_ok;
-      if (distance >= -3 && distance <= 4)
-        seen[distance + 3] = 1'b1;
-      outcomes = {outcomes, $sformatf(" %0d:%s", distance, outcome)};
+    missing  = "";
+    offset   = LATE_CANCEL_EDGES;
+    for (int target = LATE_FIRST_DISTANCE; target <= LATE_LAST_DISTANCE + 1; target++) begin
+      goal    = target > LATE_LAST_DISTANCE ? LATE_FAR_DISTANCE : target;
+      reached = 1'b0;
+      for (int attempt = 0; attempt < 3 && !reached; attempt++) begin
+        late_grant_trial(flow_side, reuse, goal + offset, distance, outcome, trial_ok);
+        offset  = goal + offset - distance;
+        reached = distance == goal;
+        ok      = ok && trial_ok;
+        outcomes = {outcomes, $sformatf(" %0d:%s", distance, outcome)};
+      end
+      if (!reached)
+        missing = {missing, $sformatf(" %0d", goal)};
     end
-    if (&seen == 1'b0)
-      outcomes = {outcomes, ", not every distance from -3 to 4 reached"};
+    if (missing != "")
+      outcomes = {outcomes, ", not reached:", missing};
     if (!flow_side)
       name = "read grant held through a core reset (number reused)";
     else if (reuse)
       name = "flow grant held through a core reset (number reused)";
     else
       name = "flow grant held through a core reset (next number)";
-    report(name, ok && &seen && errors == errors_start, $sformatf("(distance:outcome%s)", outcomes));
+    report(name, ok && missing == "" && errors == errors_start, $sformatf("(distance:outcome%s)", outcomes));
   endtask
 
   // level-1 phase: per pair of rows, 4 tiles of current luma (42 words with the
