@@ -96,7 +96,7 @@ A reset touches a port when the port's logic or one side of its crossing is in t
      - Cannot occur. No trigger comes before SDRAM initialization ends
    * - soft core
      - Search ports
-     - mem_tb "core reset in mid-traffic". core_tb "frame 9 is not searched (core reset cleared reference valid)" after a reset in level 1. soft_core
+     - mem_tb "core reset in mid-traffic". core_tb "frame 9 is not searched (core reset cleared reference valid)" after a reset in level 1. soft_core. mem_tb "flow grant held through a core reset" and "read grant held through a core reset": a request waiting in the arbiter through the reset
      - mem_tb "core reset: descriptors offered in it are taken right after" (cycle 5)
    * - soft core
      - Result and video
@@ -249,12 +249,19 @@ The memory testbench writes a frame end into the pyramid port, which makes a tri
      - Taken in reset and dropped at 0 to 2, taken after the reset and carried out at 3 and 4 (passes)
    * - mem_tb "mem reset 0 to 4 core cycles before a flow descriptor"
      - The same (passes)
+   * - mem_tb "flow grant held through a core reset (next number)"
+     - A 120-word request waits in the arbiter through a 16-cycle core reset, and the controller is freed -6 to 8 and 67 mem cycles from the end of the cancel. The cancelled burst is never run, and the next descriptor completes with exactly its words and one done flag (passes with the RTL of ad0d396)
+   * - mem_tb "flow grant held through a core reset (number reused)"
+     - The same with the cancelled number, and the cancelled area holds no other words (passes with the RTL of ad0d396)
+   * - mem_tb "read grant held through a core reset (number reused)"
+     - The same on the reference port, whose next descriptor gets exactly its own words (passes with the RTL of ad0d396)
 
 Each fails on a planted fault of ``make -C tb/mem mutants``:
 
 - ``trigger-window-stages``, a third synchronizer stage in the core trigger crossing, leaves distance 3 dropped and uncounted, and the core trigger check fails.
 - ``lost-without-out``, TRIGGERS_LOST taken from the core crossing alone, counts no out trial, and the out trigger check fails.
 - ``kept-in-far-reset``, a destination that keeps a word arriving in its own reset, delivers every trigger at distance 2 and below after the reset and walks every descriptor taken in reset. All four checks fail, and so does "mem reset in mid-traffic".
+- ``late-grant``, an arbiter that keeps a chosen request after its port has withdrawn it, runs the cancelled burst at every distance. The ports take it as stale up to distance 1 and as live from 2 on, and the three grant checks fail.
 
 The pins cannot place a reset to a mem or core cycle against a trigger or a descriptor, because a soft reset comes from an SPI write through ctrl's reset generator and synchronizers. The top-level scenarios only bound TRIGGERS_LOST by the number of core and out resets, and nominal forces its event.
 
@@ -303,6 +310,12 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - core_tb trigger after a core reset
      - triggers ignored while the sequencer waits for its ports
      - frame 10 not searched, 7 checks fail
+   * - mem_tb grant held through a core reset
+     - none planted: the design itself (release 1.0). An arbiter that keeps a withdrawn request (``late-grant``)
+     - release 1.0 runs the cancelled burst as live at every distance from 0 on, with 120 words of the next descriptor, and all three checks fail. ``late-grant`` from distance 2 on
+   * - core_tb stray done flags
+     - none planted: the design itself (release 1.0)
+     - both flags end in a flow write overrun and an aborted search, 15 checks fail
    * - cam_tb VSYNC after a soft cam reset
      - none planted: the design itself
      - frame lost, fixed
