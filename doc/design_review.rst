@@ -190,9 +190,9 @@ The plan was worked through with concrete cases before design, and again later. 
    * - R30
      - CAM_PCLK stops inside a frame with CAM_LOCK high and restarts less than 2.7 us before the heartbeat gap reaches 64 us, so the first toggle after the restart comes too late to stop the timeout. The watchdog then declares the loss with the camera clock running and counts the open frame as a watchdog abort, while capture counts it again as a reset abort. The cam reset starts one ctrl cycle before cam_abort_taken rises, so in most phases capture sees its reset one CAM_PCLK edge before it sees the abort taken. A bench of ctrl_top and capture of the proposed RTL, with the stop swept from 60 to 66 us in 0.4 us steps after a toggle, gave FRAMES_ABORTED two higher for one frame in 6 of the 7 stops from 61.6 to 64.0 us, and one higher from 64.4 us on. The short heartbeat period narrows this window from about 10.7 us, and does not close it.
      - Minor
-     - A frame cut by a cam reset gets a single owner for its count. For example ctrl, which sees every cam reset and capture_open, counts it alone, or cam_abort_taken is set in the same cycle as the loss that it belongs to and capture waits for it one cycle longer than for its reset.
+     - capture sees its cam reset through six stages and cam_abort_taken through two. ctrl raises cam_abort_taken one ctrl cycle after it holds cam in reset, so capture always sees the flag first and leaves the frame to ctrl.
      - return_phase, clock stop with lock drop: CAM_PCLK stopped inside a captured frame and restarted at times swept in 0.2 us steps from 60 to 66 us after the last heartbeat toggle, checking FRAMES_ABORTED one higher for each cut frame
-     - Open, listed in the README known issues
+     - RTL fixed in ad0d396. watchdog_race (CAM_PCLK back 0.58 us before the timeout) and cam_tb "clock back 2.4, 1.0 and 0.2 us before the watchdog" give FRAMES_ABORTED one higher and ABORT_CAUSE 0x04, and fail on release 1.0 with two aborts and 0x20. The sweep from 60 to 66 us is not run at the top level
    * - R31
      - After a cam reset, capture starts a frame on a CAM_VSYNC edge as soon as cam_rst is low, but cam_sdram_ready comes from two synchronizers in mem_top that cam_rst clears and that fill three CAM_PCLK cycles later. A CAM_VSYNC edge registered in the first two cycles after the release starts a frame that is aborted at once with ABORT_CAUSE bit 5, raises CAPTURE_ABORTED and counts in FRAMES_ABORTED, although the SDRAM is ready. An edge one cycle earlier is not captured and not counted, and one a cycle later is captured. A capture bench of the proposed RTL with both synchronizers gave exactly this with the pin edge swept in CAM_PCLK steps. At a return these cycles lie 10.1 to 12.9 us after the later pin event, inside the settling time, and they also follow every cam soft reset.
      - Minor
@@ -216,7 +216,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Minor
      - The specification now says that a loss of lock of PLL B aborts a capture in progress, and the interface that a capture cut by a cam reset of another origin sets no cause bit of its own.
      - pll_core_loss during a captured frame with CAM_LOCK high, checking FRAMES_ABORTED one higher, ABORT_CAUSE zero, CAPTURE_ABORTED set after the loss and CAMERA_LOSSES unchanged
-     - Specification corrected. pll_core_loss (bb02910) cuts the capture of frame 3 with CAM_LOCK high. FRAMES_ABORTED is one higher, CAPTURE_ABORTED is set after the loss and CAMERA_LOSSES is unchanged, but ABORT_CAUSE reads 0x20 (R41). Open
+     - Specification corrected. pll_core_loss gives ABORT_CAUSE zero with the mend of R41 and passes all 56 checks (a27cbe5)
    * - R35
      - PLL B loses lock inside an SPI frame. The ctrl reset clears the SPI slave, so a write whose 40th bit has not arrived is dropped, and a read returns the bits sent before the loss followed by zeros. A STATUS read cut after its data bit 8 shows SETTINGS_RESET as it was before the loss. The slave then ignores the rest of the frame until SPI_CS_N is seen high. None of this is stated.
      - Minor
@@ -246,16 +246,52 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - The specification's part on PLL lock loss. PLL A is a mem reset for the loss. PLL B resets core and ctrl, the settings, IRQ_STATUS and the statistics window return to their reset values, STATUS.SETTINGS_RESET is set until CONTROL is written, counters are cleared by RESET_N only, and the counter events of the loss are raised after it.
      - Top-level pll_mem_loss and pll_core_loss with the EHXPLLL model unlocked for 100 us, ctrl_tb "PLL B loses lock", and SETTINGS_RESET after every RESET_N of the top-level scenarios
-     - pll_mem_loss, reset_n_search and reset_n_output pass (bb02910), and ctrl_tb "PLL B loses lock" passes. pll_core_loss passes its checks of settings, counters, SETTINGS_RESET and the pins, and fails on R40 and R41
+     - pll_mem_loss, pll_core_loss, reset_n_search and reset_n_output pass (a27cbe5), and ctrl_tb "PLL B loses lock" passes
    * - R40
      - PLL B loses lock during a search. The core reset ends the search without the pulse on core_search_aborted, and ctrl counts only the core soft resets issued while SEARCH_BUSY is set (core_reset_abort, ctrl_top.sv line 161). In pll_core_loss the level-0 search of frame 2 is cut, SEARCHES_ABORTED stays 0 to the end and SEARCH_ABORTED is never raised, while the interface document counts searches aborted by any cause and the specification raises the counter events of the loss within 1 us after it.
      - Minor
-     - Proposed: ctrl_top keeps the synchronized SEARCH_BUSY of the last cycle before a ctrl reset in a register that RESET_N alone clears, and in the first cycle after the ctrl reset ends it counts one abort through core_reset_abort when that register is set. Otherwise the interface document must leave a loss of lock of PLL B out of SEARCHES_ABORTED and SEARCH_ABORTED.
+     - Whether a search is active (running, pending or starting, one core cycle ahead of SEARCH_BUSY) is kept through a core reset in a core-domain register that RESET_N alone clears, and one abort is counted in SEARCHES_ABORTED as the core reset ends, for a core soft reset and a loss of lock of PLL B alike. ctrl no longer counts soft resets.
      - pll_core_loss: SEARCH_ABORTED in IRQ_STATUS 1 us after the loss, SEARCHES_ABORTED after every later frame, SEARCH_ABORTED required
-     - Open. pll_core_loss fails on it (bb02910) and is listed in tests/known_failures.txt
+     - RTL fixed in ad0d396. pll_core_loss passes all 56 checks, ctrl_tb "PLL B lost during a search" counts it once, and both fail on release 1.0
    * - R41
      - A capture is cut by a cam reset that comes from neither CAM_LOCK nor mem, such as the camera restart after a loss of lock of PLL B. capture.sv takes the cause of a reset abort from reset_cause, whose bit 5 is mem_reset or not sdram_ready (line 516). Both come from synchronizers in mem_top.sv (cam_init_sync and cam_reset_sync, lines 347 and 351) that cam_rst clears to SDRAM not ready and mem in reset, so bit 5 is set by the time reset_seen shows the reset. In pll_core_loss the capture of frame 3 gives ABORT_CAUSE 0x20 with the SDRAM ready throughout, where the interface document gives zero. A cam soft reset takes the same path. soft_cam reads ABORT_CAUSE 0x20 after its cam soft reset in the capture of frame 3, but passes, because it accepts any cause for a capture cut by a soft reset.
      - Minor
-     - Proposed: capture keeps the SDRAM state of the cycles before a cam reset in a register that cam_por_rst alone clears and that follows mem_reset or not sdram_ready while cam_rst is low, and reset_cause[5] takes that register.
+     - mem_top's cam copies of SDRAM ready and mem reset are reset by RESET_N only, so they show the SDRAM through a cam reset.
      - pll_core_loss: ABORT_CAUSE zero after the capture cut by the loss. cam_tb "soft cam reset", with the synchronizers of the harness cleared by the cam reset as in mem_top, checks ABORT_CAUSE zero after a cam soft reset inside a frame. soft_cam at the top level shows the same 0x20 but checks no cause
-     - Open. pll_core_loss fails on it (bb02910) and cam_tb fails that one check (5ced893), both listed in tests/known_failures.txt
+     - RTL fixed in ad0d396. pll_core_loss, soft_cam (now checking ABORT_CAUSE zero) and cam_tb "soft cam reset" and "PLL B loss during capture" pass, and the two top-level checks fail on release 1.0 with 0x20. The cam_tb harness models mem_top's synchronizers, so it tests a stand-in of the mend
+   * - R42
+     - A trigger aborts a level-0 search while the arbiter holds a chosen flow-write request and the controller is busy. The port's cancel marks its granted burst stale and withdraws the request, but the arbiter still hands the chosen one to the controller 0.5 us after the cancel ended. The port counts it as live, its done flag 0 reaches the flow writer of the next search's level-2 pass, whose open count wraps from 0 to 15, and the pass ends in a flow write overrun. The burst also takes up to 120 words of the port's FIFO. Any search abort can meet this.
+     - Serious
+     - dma_arbiter drops a chosen request whose req_valid has fallen. Every port counts a grant in its cancel or in the two mem cycles after it as stale: no words taken or pushed, no done flag, no step of the walker. flow_writer takes only the done flag of its oldest open descriptor.
+     - mem_tb: a flow and a reference request held in the arbiter through a core reset of the port, the controller freed 6 cycles before to 8 cycles after the cancel end and 0.5 us after it. core_tb: a stray flow done flag in levels 2 and 1
+     - RTL fixed in ad0d396. The mem_tb and core_tb cases fail on release 1.0 and pass on the mend, and the planted fault late-grant (the arbiter keeping a withdrawn request) is caught. No top-level scenario made release 1.0 fail at the pins in 39 variants of short triggers
+   * - R43
+     - The host writes SOFT_RESET = 0x4 after STATUS.SEARCH_BUSY reads 0, while the output sends line 70 of a searched frame. The result buffer cleared its completed-row counts on the core reset and out closed the pass, so every later line went out zero and the frame was invalid, although the search had completed and out was not reset.
+     - Minor
+     - The completed-row counts and rows are kept through a core reset and cleared only when the next level-0 pass is announced, and out no longer closes a pass on a core reset.
+     - soft_core_done (the reset written once SEARCH_BUSY reads 0). out_tb "core reset, search done" and "core reset in level 0"
+     - RTL fixed in ad0d396. All three fail on release 1.0 and pass on the mend
+   * - R44
+     - CAM_PCLK stops in the vertical blanking, the camera is declared lost and the host writes SOFT_RESET = 0x2 with the clock still stopped. The pyramid FIFO keeps its entries through a cam reset, and its write pointer is cleared only at cam_clk edges. The mem reset cleared the read side, which restarted and read the old entries again: 480 words written to the pyramid buffers, FRAMES_DROPPED from 0 to 2, and in a bench of the port alone triggers with an old frame number.
+     - Serious
+     - After a read-side reset, every crossing FIFO reads nothing until the write side has cleared its pointer and acknowledged the clear, through a request and acknowledge whose synchronizer resets to 0.
+     - clock_stop_tb (the pyramid port and a plain FIFO with the write clock stopped across a read-side reset). soft_mem_stopped at the top level
+     - RTL fixed in ad0d396 and 9391453. The first mend took the acknowledge from a synchronizer that resets to 1, and both tests still failed on it. They pass on 9391453 and fail on release 1.0
+   * - R45
+     - The last SPI bit of SOFT_RESET = 0x4 comes 6 to 125 ns before a trigger reaches the core. The search starts before the reset takes effect, and ctrl counted a core soft reset only when its synchronized SEARCH_BUSY was already set, so the search was counted by nobody.
+     - Minor
+     - As R40: the core-domain mark of an active search is counted as the core reset ends.
+     - core_reset_trigger (resets 125 ns, 6 ns and 1 us before a trigger and 100 ns after one). ctrl_tb: a search that starts in the first core cycle after the write, and one that ends in the last cycle before it
+     - RTL fixed in ad0d396. core_reset_trigger fails on release 1.0 on the reset 125 ns before the trigger and passes on the mend
+   * - R46
+     - The next trigger cuts the search of frame 2 when rows 0 to 21 are complete. Lines 22 to 79 go out zero, but LATE_LINES rises by 18, because video_out counted a late line only while the open pass was that of the frame being sent, and the next frame's level-0 pass closes it.
+     - Minor
+     - A locked frame keeps whether its level-0 pass has opened, also from before its start, and every line sent invalid because its row was not ready counts once that is set. The interface document says which frames' lines count.
+     - out_tb "pass closed in its frame" and "pass closed before frame". late_rule in close_triggers, short_blanking, soft_core, soft_mem and soft_core_done: LATE_LINES equals the zero lines of the frames searched into level 0
+     - RTL fixed in ad0d396. The out_tb cases and late_rule fail on release 1.0 and pass on the mend
+   * - R47
+     - core_sequencer drove search_busy = running || pending || go straight into ctrl's two-flop synchronizer. go is an AND of registers that can pulse when a trigger meets the fall of reference valid, and running can glitch on a state change, so ctrl could sample a glitch into STATUS.SEARCH_BUSY.
+     - Minor
+     - search_busy is registered in core before the crossing.
+     - make crossings: every d input of a cdc_sync is driven by a register, a pin, a PLL lock or a constant
+     - RTL fixed in ad0d396. make crossings fails on release 1.0 on control.level_sync and passes on the mend

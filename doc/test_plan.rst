@@ -230,7 +230,7 @@ The case returns the camera with its lock in that clock and searches the returni
 - The case passes.
 - With a ctrl that takes a "none" word only N clocks after it is offered (``--none-wait N``), it passes up to N = 4,170 and fails from 4,171 on, because the first entries of the locked frame are not counted (count 29,332 against the model's 29,351 at N = 4,200). At N = 4,300 every case with a gap of 5,600 clocks still passes, and of the other short cases only "out reset" fails, from N = 4,207 on.
 
-The pins cannot aim a lock at one out clock. The trigger reaches out 0 to 10 us (T) after the last input line, and the free-running grid follows the out clock, so this gap is tested in the output testbench only.
+The pins cannot aim a lock at one out clock. The trigger reaches out up to 10 us after the last input line, and up to 50 us while the search of the frame before still runs (specification, frame schedule), and the free-running grid follows the out clock, so this gap is tested in the output testbench only.
 
 Resets next to a trigger or a descriptor (mem_tb)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
