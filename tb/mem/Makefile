@@ -75,8 +75,11 @@ $(TB_BIN): $(RTL_FILES) $(MODEL) $(CELLS) $(TB)/mem_tb.sv FORCE
 	    $(RTL_FILES) $(CELLS) $(MODEL) $(TB)/mem_tb.sv > $(BUILD)/tb-$(VARIANT)/verilator.log 2>&1 \
 	    || { tail -20 $(BUILD)/tb-$(VARIANT)/verilator.log; exit 1; }
 
+# The exit status of the bench and its closing line decide, not the filter of its output.
 run: $(TB_BIN) port-reset $(CLOCK_STOP_BIN)
-	$(TB_BIN) +seed=$(SEED) | grep -v '^- '
+	@status=0; $(TB_BIN) +seed=$(SEED) > $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log 2>&1 || status=$$?; \
+	    grep -v '^- ' $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log; \
+	    test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/tb-$(VARIANT)/seed-$(SEED).log
 	$(CLOCK_STOP_BIN) | grep -v '^- '
 
 # SEARCH-PORT RESET
@@ -158,6 +161,8 @@ mutants:
 	    MUTATION='s/assign trigger_lost = trigger_valid \&\& !(core_trigger_ready \&\& out_trigger_ready);/assign trigger_lost = trigger_valid \&\& !core_trigger_ready;/'
 	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=kept-in-far-reset MUTANT_FILE=common/cdc_handshake.sv \
 	    MUTATION='s/wire dst_clear = dst_rst || dst_peer_reset;/wire dst_clear = dst_peer_reset;/; s/cdc_sync #(.STAGES(STAGES), .RESET_VALUE(1.b1)) dst_peer_sync/cdc_sync #(.STAGES(STAGES)) dst_peer_sync/'
+	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=late-grant MUTANT_FILE=mem/dma_arbiter.sv \
+	    MUTATION='s/wire still_offered = |(offered \& chosen_mask);/wire still_offered = 1\x27b1;/'
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=read-latency TB_PARAMS=-GREAD_LATENCY=9
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
@@ -165,4 +170,4 @@ clean:
 	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/clock-stop-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset \
-	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset
+	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset $(BUILD)/late-grant
