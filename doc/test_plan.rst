@@ -464,13 +464,13 @@ Faults found
      - vsync_last follows the pin, overflow needs a waiting entry, and a frame opened after the reset is not counted (capture)
    * - A search cut by a loss of lock of PLL B is neither counted in SEARCHES_ABORTED nor raised as SEARCH_ABORTED
      - The core reset ends the search without its abort pulse, and ctrl counts only the core soft resets issued while SEARCH_BUSY is set
-     - ctrl_top keeps whether a search was active through the core reset and counts it as the reset ends. pll_core_loss, core_reset_trigger and ctrl_tb pass
+     - ctrl_top keeps whether a search was active through the core reset and counts it as the reset ends (design review R40). pll_core_loss, core_reset_trigger and ctrl_tb pass
    * - A core soft reset just after a trigger is not counted in SEARCHES_ABORTED
      - ctrl counted at the write from its synchronized SEARCH_BUSY, which a search that has just started has not set yet
-     - As for the loss of PLL B. core_reset_trigger fails on release 1.0 at 125 ns
+     - As for the loss of PLL B (R45). core_reset_trigger fails on release 1.0 at 125 ns
    * - SEARCH_BUSY crosses into ctrl from logic
      - search_busy was the OR of running, pending and go, and go is an AND of four registers that can pulse
-     - Registered in core_sequencer. make crossings fails on release 1.0
+     - Registered in core_sequencer (R47). make crossings fails on release 1.0
    * - A capture cut by a cam reset of another origin reads ABORT_CAUSE 0x20 instead of zero
      - capture takes bit 5 from two synchronizers of the SDRAM state that the cam reset itself clears
      - Both synchronizers are reset by RESET_N alone (mem_top). soft_cam, pll_core_loss and cam_tb "soft cam reset" and "PLL B loss during capture" pass on the mended design
