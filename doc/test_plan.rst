@@ -487,7 +487,7 @@ Gaps
 - PLL lock loss with stopped clocks. The behavioural PLL keeps its outputs running while it is unlocked, which is assumed, and a loss with stopped or drifting outputs is not run.
 - Each PLL loses lock once, for 100 us, at one place in the frame. A loss that cuts an SPI frame (R35), a loss after SOFT_RESET writes (R27) and a loss while CAM_PCLK is stopped (R28, R29) are not run.
 - The IRQ_STATUS check after a loss of PLL B expects the two aborts and nothing else, which holds because pll_core_loss places the loss where no output frame ends and no capture completes. Another place needs a wider expectation.
-- The counts that ctrl holds itself (CAMERA_LOSSES, the watchdog aborts and the core soft-reset aborts) are zero before the loss in pll_core_loss, so the check that no counter falls sees only counts copied from other domains.
+- The counts that ctrl holds itself (CAMERA_LOSSES and the watchdog aborts) are zero before the loss in pll_core_loss, so the check that no counter falls sees only counts copied from other domains.
 - RESET_N in mid-traffic is pulsed once in each of two scenarios. The first frame captured after the pulse, where the model starts again, is named in the scenario's events file, so a pulse moved to another line needs that file changed too.
 - The pyramid port of the capture testbench is a plain FIFO whose model drops the open frame when it sees the cam reset. The device's write port keeps the entries written before a cam reset and closes the frame with an abort entry. When a frame is cut with data words still in the FIFO, the model reports them as data with no open row. A CAM_VSYNC sweep placed before the frame-number wrap case moved that case to such a phase, so the sweep runs after it.
 - Events in the first cycle after RESET_N, a PLL lock loss or a mem reset cannot occur, because the next event needs a complete frame after SDRAM initialization. After a camera return the deserializer keeps CAM_VSYNC at least 20 us away, and a frame end or abort comes later still.
