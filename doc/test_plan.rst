@@ -332,6 +332,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - close_triggers
      - a trigger ignored only while a locked frame is pending (copy of rtl/)
      - 7 more checks fail, TRIGGER_IGNORED never raised
+   * - locked_gap
+     - none planted: the testbench before it took a line that FLOW_VSYNC ends more than 1400 clocks after its start as a whole line and a cut blank line. A copy of rtl/ that ignores a trigger whose locked frame would start less than a line after the last one ends (``BUSY_LIMIT`` less 1400 clocks)
+     - the earlier testbench fails the active line of 2376 clocks at 10.368 ms, which is the last active line of frame 0 and the 976-clock blank line after it. The copy fails 4 checks, with TRIGGERS_IGNORED 1 and no locked frame for frame 1
    * - out_tb "out resets in a pass"
      - the pass runs on through an out reset (``pass_through_reset``)
      - 6 snapshots published where 3 are due

@@ -1076,11 +1076,13 @@ int process_line(int64_t from, int64_t to, bool by_vsync)
     line.frame_valid = high_valid == line.length;
 
     // The line before a FLOW_VSYNC line may be shortened at either end where the
-    // output takes up the timing of a new frame.
+    // output takes up the timing of a new frame. A blank line cut at its end before clock
+    // 1340 has no room for the pulse and carries none.
     const int tail = int(line.length) - (kLineClocks - kHsyncFirst);
     const bool end_aligned = high_hsync == kHsyncClocks && first_hsync == tail;
     const bool shortened = line.length < kLineClocks && high_de == 0 && (by_vsync || high_vsync == line.length);
-    if (!hsync_ok && shortened && (end_aligned || (high_hsync == 0 && tail < 0)))
+    const bool no_room = by_vsync && line.length < kHsyncFirst + kHsyncClocks;
+    if (!hsync_ok && shortened && (end_aligned || (high_hsync == 0 && (tail < 0 || no_room))))
         hsync_ok = true;
 
     if (line.time >= trace_from && line.time <= trace_to)
@@ -1777,12 +1779,18 @@ int tb_sink_sample(long long now, int de, int hsync, int vsync, int frame_valid,
     sink.times[position] = double(now);
 
     // A line starts at its clock 0, which is known at once from a rising FLOW_DE or
-    // FLOW_VSYNC and otherwise 1300 clocks later from FLOW_HSYNC.
+    // FLOW_VSYNC and otherwise 1300 clocks later from FLOW_HSYNC. A blank line that a frame
+    // start cuts before clock 1300 shows no edge of its own, so a line that FLOW_VSYNC ends
+    // more than 1400 clocks after its start is taken as a whole line and that blank line.
     int result = 0;
     auto boundary = [&](int64_t start, bool by_vsync) {
         if (sink.line_start < 0)
             sink.line_start = std::max<int64_t>(0, start);
         else if (start > sink.line_start) {
+            if (by_vsync && start - sink.line_start > kLineClocks) {
+                result |= process_line(sink.line_start, sink.line_start + kLineClocks, false);
+                sink.line_start += kLineClocks;
+            }
             result |= process_line(sink.line_start, start, by_vsync);
             sink.line_start = start;
         }

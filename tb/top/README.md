@@ -62,7 +62,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | --- | --- |
 | Line | FLOW_HSYNC in clocks 1300 to 1339 of every line, FLOW_DE in clocks 0 to 1279 of active lines only, FLOW_D zero outside FLOW_DE, FLOW_VSYNC and FLOW_FRAME_VALID constant within a line |
 | Frame | FLOW_VSYNC for the two lines that start 4 lines before the first active line, 80 or 800 active lines of 1400 clocks |
-| Line length | 1400 clocks, except one blank line before a FLOW_VSYNC line, where the output takes up a new trigger, and the first FLOW_VSYNC line of a locked frame that cuts a free-running frame, which may be shorter. A shortened line has its FLOW_HSYNC 1300 clocks after its start or 100 clocks before its end, or none where neither fits |
+| Line length | 1400 clocks, except one blank line before a FLOW_VSYNC line, where the output takes up a new trigger, and the first FLOW_VSYNC line of a locked frame that cuts a free-running frame, which may be shorter. A shortened line has its FLOW_HSYNC 1300 clocks after its start or 100 clocks before its end, or none where neither fits. A blank line cut before clock 1300 shows no edge at the pins, so a line that a FLOW_VSYNC rising edge ends more than 1400 clocks after its start is taken as a line of 1400 clocks and that blank line |
 | Free-running frame | Starts FREE_RUN_PERIOD +- 2 clocks after the previous frame, all zero, FLOW_FRAME_VALID low, cut only at the end of a line by a locked frame or by an out reset |
 | Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
@@ -133,6 +133,7 @@ Each scenario is a separate run with short frames, except the three full ones, a
 | lock_chatter | 6 | CAM_LOCK 28 us low and 5.3 us high, with four high times of 23.3 us, in the active lines of frame 0 and from the blanking of frame 2 across the CAM_VSYNC of frame 3 | A chattering lock, six losses at the pins |
 | soft_mem_stopped | 5 | CAM_PCLK stops for 1.2 ms from 2 lines after the last active line of frame 1, and a mem reset is written 100 us into the stop, after the camera has been declared lost | A mem reset while CAM_PCLK is stopped, see below |
 | watchdog_race | 5 | CAM_PCLK stops for 61.55 us in the middle of frame 2, so it runs again shortly before the watchdog fires (`restart_before_timeout on`) | R30, the cut frame counted once |
+| locked_gap | 2 | Frame 0 ends 8 lines after its active lines, with 1289-sample lines, so the trigger of frame 1 comes 2.47 ms after that of frame 0 and its locked frame starts about 980 clocks after the one of frame 0 ends | Two locked frames with a blank line between them that is cut before its FLOW_HSYNC, the trigger taken |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 | full_camera_loss | 10 | At 1280 x 800, CAM_LOCK falls in the capture of frame 3 while frame 2 is sent, CAM_PCLK stops for 110 ms two lines later, and the lock rises 40 us before the CAM_VSYNC of frame 4. CAM_LOCK falls again during the level-0 search of frame 6 and rises 5 us after the CAM_VSYNC of frame 7. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size, return phases between the short scenarios' |
 | full_burst | 4 | At 1280 x 800, every camera frame sends rows 0 to 279 at 1281 samples a line right after its CAM_VSYNC and spreads the other rows over the rest of the 33.333 ms frame (`camera_burst 280 1281`), so the capture of the next frame runs at its highest rate through levels 2 and 1 and the level-0 prefill | Frame schedule at the worst SDRAM load |
