@@ -335,6 +335,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - locked_gap
      - none planted: the testbench before it took a line that FLOW_VSYNC ends more than 1400 clocks after its start as a whole line and a cut blank line. A copy of rtl/ that ignores a trigger whose locked frame would start less than a line after the last one ends (``BUSY_LIMIT`` less 1400 clocks)
      - the earlier testbench fails the active line of 2376 clocks at 10.368 ms, which is the last active line of frame 0 and the 976-clock blank line after it. The copy fails 4 checks, with TRIGGERS_IGNORED 1 and no locked frame for frame 1
+   * - late_trigger
+     - none planted: the testbench before T depended on the search state, with 10 us for every frame. The 50 us bound set to 5 us
+     - the earlier testbench fails 2 checks, frame 3 starting 10.44 us after D and its latency of 4.144 ms against 4.143 ms. With 5 us the same two checks of frame 3 fail, and frames 0 and 1 keep the 10 us bound and pass
    * - out_tb "out resets in a pass"
      - the pass runs on through an out reset (``pass_through_reset``)
      - 6 snapshots published where 3 are due

@@ -35,7 +35,7 @@ VERILATOR_FLAGS := --cc --exe --build --timing -j 0 --output-split 8000 --top-mo
 SHORT_SCENARIOS := nominal clock_stop lock_drop soft_cam soft_mem soft_core soft_core_done soft_out mem_vblank \
     free_run_return capture_faults frame_wrap reset_release stats stats_ctrl short_blanking close_triggers \
     pll_mem_loss pll_core_loss reset_n_search reset_n_output return_phase return_phase_settle lock_chatter \
-    soft_mem_stopped watchdog_race locked_gap
+    soft_mem_stopped watchdog_race locked_gap late_trigger
 JOBS ?= 12
 WALL_LIMIT ?= 1800
 FULL_WALL_LIMIT ?= 21600

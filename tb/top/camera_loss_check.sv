@@ -17,7 +17,8 @@ module camera_loss_check #(
   input logic FLOW_FRAME_VALID,
   input logic SPI_SCLK,
   input logic SPI_CS_N,
-  input logic SPI_MOSI
+  input logic SPI_MOSI,
+  input logic search_busy     // core search busy, the one signal from inside the device
 );
   import top_tb_pkg::*;
 
@@ -27,7 +28,8 @@ module camera_loss_check #(
   localparam longint   DELAY       = longint'(OUTPUT_DELAY * OUT_PERIOD);
   localparam longint   GAP_LIMIT   = longint'((FREE_RUN_PERIOD + 2) * OUT_PERIOD);
   localparam longint   FRAME_SENT  = longint'(ACTIVE_LINES * LINE_TIME);
-  localparam longint   TRIGGER_LAG = 10_000_000;       // T of the latency budget
+  localparam longint   TRIGGER_LAG = 10_000_000;       // T while no search runs as the capture ends
+  localparam longint   SEARCH_LAG  = 50_000_000;       // T while the search of the frame before runs
   localparam longint   CLOCK_PAUSE = 1_000_000;
   localparam bit [6:0] SOFT_RESET  = 7'h03;
   localparam bit [6:0] IRQ_STATUS  = 7'h05;
@@ -51,6 +53,7 @@ module camera_loss_check #(
   typedef struct packed {
     longint vsync;
     longint active_end;   // end of the last active line, -1 if not reached
+    bit     searching;    // search busy at active_end
     int     lines;
     bit     geometry_ok;
     bit     pass_ok;
@@ -97,7 +100,7 @@ module camera_loss_check #(
       if (CAM_VSYNC && !cam_vsync_last) begin
         if (camera_open)
           cameras.push_back(camera);
-        camera = '{vsync: $time, active_end: -1, lines: 0, geometry_ok: 1'b1, pass_ok: 1'b1};
+        camera = '{vsync: $time, active_end: -1, searching: 1'b0, lines: 0, geometry_ok: 1'b1, pass_ok: 1'b1};
         camera_open = 1'b1;
       end
 
@@ -110,8 +113,10 @@ module camera_loss_check #(
           camera.lines++;
           if (samples != WIDTH)
             camera.geometry_ok = 1'b0;
-          if (camera.lines == ACTIVE_LINES)
+          if (camera.lines == ACTIVE_LINES) begin
             camera.active_end = $time;
+            camera.searching  = search_busy;
+          end
         end
         samples = 0;
       end
@@ -187,6 +192,10 @@ module camera_loss_check #(
     return $sformatf("%0.3f ms", real'(time_ps) / 1.0e9);
   endfunction
 
+  function automatic longint trigger_lag(input camera_frame_t frame);
+    return frame.searching ? SEARCH_LAG : TRIGGER_LAG;
+  endfunction
+
   function automatic bit output_valid(input output_frame_t frame);
     return frame.lines == ACTIVE_LINES && frame.active_end >= 0 && frame.all_valid;
   endfunction
@@ -195,7 +204,7 @@ module camera_loss_check #(
     if (frame.active_end < 0 || !frame.geometry_ok || !frame.pass_ok)
       return 1'b0;
     foreach (breaks[index])
-      if (breaks[index].from <= frame.active_end + TRIGGER_LAG && (breaks[index].to < 0 || breaks[index].to >= frame.vsync))
+      if (breaks[index].from <= frame.active_end + trigger_lag(frame) && (breaks[index].to < 0 || breaks[index].to >= frame.vsync))
         return 1'b0;
     return 1'b1;
   endfunction
@@ -204,7 +213,7 @@ module camera_loss_check #(
   function automatic int locked_to(input output_frame_t frame);
     foreach (cameras[index])
       if (cameras[index].active_end >= 0 && frame.first_active >= cameras[index].active_end + DELAY - 1_000_000
-          && frame.first_active <= cameras[index].active_end + DELAY + TRIGGER_LAG)
+          && frame.first_active <= cameras[index].active_end + DELAY + trigger_lag(cameras[index]))
         return index;
     return -1;
   endfunction
@@ -261,7 +270,7 @@ module camera_loss_check #(
     foreach (episodes[number]) begin
       interval_t episode;
       string     name, detail, late;
-      longint    counted_from, window_from, window_to, deadline, span_end, previous, widest;
+      longint    counted_from, window_from, window_to, deadline, span_end, previous, widest, lag;
       int        first = -1, second = -1, resumed = -1, source, frames_gone = 0, valid_gone = 0;
       int        next = -1, locked = -1;
       bit        both = 1'b0;
@@ -297,7 +306,7 @@ module camera_loss_check #(
                      " to judge it by"});
         continue;
       end
-      deadline = cameras[second].active_end + TRIGGER_LAG + DELAY + FRAME_SENT;
+      deadline = cameras[second].active_end + trigger_lag(cameras[second]) + DELAY + FRAME_SENT;
 
       // First valid output frame of a camera frame from the frame of return on
       foreach (outputs[index])
@@ -327,8 +336,13 @@ module camera_loss_check #(
                $sformatf("%s: FLOW_VSYNC at most %0d clocks apart from the loss to %s, limit %0d%s", name,
                          longint'(real'(widest) / OUT_PERIOD), ms(span_end), FREE_RUN_PERIOD + 2, late));
 
-      // No valid frame from T + D after the loss until the output of the frame of return
-      window_from = episode.from + TRIGGER_LAG + DELAY;
+      // No valid frame from T + D after the loss until the output of the frame of return, with
+      // the T of the last camera frame that ended before the loss
+      lag = TRIGGER_LAG;
+      foreach (cameras[index])
+        if (cameras[index].active_end >= 0 && cameras[index].active_end <= episode.from)
+          lag = trigger_lag(cameras[index]);
+      window_from = episode.from + lag + DELAY;
       window_to   = cameras[first].active_end + DELAY;
       detail = "";
       foreach (outputs[index]) begin

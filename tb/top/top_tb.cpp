@@ -42,7 +42,8 @@ constexpr double kSamplePeriod = 62500.0 / 3.0;
 // LIMITS
 constexpr double kUs = 1e6;  // ps
 constexpr double kMs = 1e9;
-constexpr double kTriggerAllowance = 10 * kUs;  // T of the specification's latency budget
+constexpr double kTriggerAllowance = 10 * kUs;           // T while no search runs as the capture ends
+constexpr double kTriggerAllowanceSearching = 50 * kUs;  // T while the search of the frame before runs
 constexpr double kLatencyLimit = 50 * kMs;
 constexpr double kCounterSettle = 60 * kUs;
 constexpr double kPrefill = 0.3 * kMs;
@@ -538,6 +539,25 @@ struct SearchTimes {
     double row_done[4][2] = {{-1, -1}, {-1, -1}, {-1, -1}, {-1, -1}};
 };
 std::map<int, SearchTimes> searches;
+
+// Core search busy as (from, to), to -1 while it lasts. The netlist keeps no such name, so a
+// gate-level run reports none and every frame gets the 10 us bound.
+std::vector<std::pair<double, double>> search_spans;
+
+bool search_running(double time)
+{
+    for (const auto& span : search_spans)
+        if (time >= span.first && (span.second < 0 || time < span.second))
+            return true;
+    return false;
+}
+
+// T of the frame schedule for camera frame k, from the search state at its last input line
+double trigger_allowance(int k)
+{
+    return search_running(camera[k].last_line_end) ? kTriggerAllowanceSearching : kTriggerAllowance;
+}
+
 int camera_frame_now = -1, camera_line_now = -1, camera_row_now = -1;
 double reset_release = 0;
 std::vector<Outage> outages;
@@ -764,7 +784,7 @@ void classify_frame(const Line& line)
         if (camera[k].last_line_end < 0 || camera[k].output_seen)
             continue;
         const double delta = frame.first_active - delay_time() - camera[k].last_line_end;
-        const double window = triggered_in_any(k) ? 300 * kUs : kTriggerAllowance + kUs;
+        const double window = triggered_in_any(k) ? 300 * kUs : trigger_allowance(k) + kUs;
         if (delta >= -kUs && delta <= window && (best < 0 || std::fabs(delta) < std::fabs(best_delta))) {
             best = k;
             best_delta = delta;
@@ -779,10 +799,15 @@ void classify_frame(const Line& line)
         for (int run : runs_for(best))
             frame.options.push_back({run, model_class(run, best)});
         sink.locked_windows.push_back({frame.vsync_time, frame.first_active + config.active_lines * kLineTime});
-        if (best_delta < 0 || best_delta > kTriggerAllowance)
+        const double allowance = trigger_allowance(best);
+        if (best_delta < 0 || best_delta > allowance)
             failure(text("first active line of the output for camera frame %d starts %.2f us after D following "
                          "its last input line, allowed 0 to %.2f us",
-                         best, in_us(best_delta), in_us(kTriggerAllowance)));
+                         best, in_us(best_delta), in_us(allowance)));
+        if (allowance > kTriggerAllowance)
+            note(text("the search of the frame before still ran at the last input line of camera frame %d, so its "
+                      "output may start up to %.0f us after D following that line, and it starts %.2f us after",
+                      best, in_us(allowance), in_us(best_delta)));
         if (frame.cuts_free_run)
             note(text("the free-running frame is cut by the locked frame of camera frame %d, whose first active "
                       "line starts %.2f us after D following its last input line, with FLOW_VSYNC from %d clocks "
@@ -879,10 +904,11 @@ int end_frame(bool complete, bool by_reset)
 
     if (valid) {
         const double latency = end_time - camera[k].last_line_end;
-        const double formula = kTriggerAllowance + delay_time() + config.active_lines * kLineTime;
+        const double formula = trigger_allowance(k) + delay_time() + config.active_lines * kLineTime;
         sink.latencies.push_back(latency);
         bool ok = latency <= formula;
-        std::string limits = text("T + D + %d lines = %.3f ms", config.active_lines, in_ms(formula));
+        std::string limits = text("T + D + %d lines = %.3f ms with T %.0f us", config.active_lines, in_ms(formula),
+                                  in_us(trigger_allowance(k)));
         if (config.active_lines == 800) {
             ok = ok && latency <= kLatencyLimit;
             limits += text(", limit %.1f ms", in_ms(kLatencyLimit));
@@ -1130,7 +1156,7 @@ bool ignored_by_output(int frame)
     const double lead = delay_time() - kLeadLines * kLineTime;
     const double trigger = camera[frame].last_line_end;
     for (const auto& window : sink.locked_windows)
-        if (trigger + kTriggerAllowance >= window.first - lead && trigger + lead <= window.second)
+        if (trigger + trigger_allowance(frame) >= window.first - lead && trigger + lead <= window.second)
             return true;
     return false;
 }
@@ -1823,6 +1849,14 @@ void tb_level_start(long long now, int frame, int level)
     }
 }
 
+void tb_search_busy(long long now, int busy)
+{
+    if (busy && (search_spans.empty() || search_spans.back().second >= 0))
+        search_spans.push_back({double(now), -1});
+    else if (!busy && !search_spans.empty() && search_spans.back().second < 0)
+        search_spans.back().second = double(now);
+}
+
 void tb_row_done(long long now, int frame, int tile, int row)
 {
     if (tile >= 0 && tile < 4 && row >= 0 && row < 2 && searches[frame].row_done[tile][row] < 0)
@@ -1998,7 +2032,7 @@ int tb_finish(long long now)
         bool dropped = false;
         for (double pulse : reset_n_pulses)
             dropped |= pulse >= camera[k].last_line_end &&
-                       pulse <= camera[k].last_line_end + delay_time() + kTriggerAllowance;
+                       pulse <= camera[k].last_line_end + delay_time() + trigger_allowance(k);
         if (dropped)
             note(text("the output of camera frame %d was dropped by RESET_N before it started", k));
         else if (!ignored && runs[followed()].frames[k].triggered)
@@ -2060,7 +2094,7 @@ int tb_finish(long long now)
         for (const Outage& outage : outages) {
             if (outage.from < state.begin)
                 ended = std::max(ended, outage.to);
-            else if (outage.from <= state.last_line_end + kTriggerAllowance)
+            else if (outage.from <= state.last_line_end + trigger_allowance(k))
                 cut = true;
         }
         bool other_abort = false;

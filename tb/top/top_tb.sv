@@ -150,6 +150,19 @@ module top_tb;
   end
 `endif
 
+  // SEARCH BUSY
+  // The core's busy level chooses the trigger bound T of each camera frame. The netlist keeps
+  // no such name, so a gate-level run holds it low and takes the 10 us bound throughout.
+  logic search_busy;
+`ifndef GATE_NETLIST
+  assign search_busy = dut.search_busy;
+`else
+  assign search_busy = 1'b0;
+`endif
+
+  always @(search_busy)
+    tb_search_busy($time, int'(search_busy));
+
   // WATCHDOG
 `ifndef GATE_NETLIST
   always @(posedge dut.control.camera_watchdog.timeout_event)
@@ -162,7 +175,8 @@ module top_tb;
   ) camera_loss (
     .RESET_N(RESET_N), .CAM_PCLK(CAM_PCLK), .CAM_VSYNC(CAM_VSYNC), .CAM_DE(CAM_DE), .CAM_LOCK(CAM_LOCK),
     .CAM_PASS(CAM_PASS), .FLOW_PCLK(FLOW_PCLK), .FLOW_VSYNC(FLOW_VSYNC), .FLOW_DE(FLOW_DE),
-    .FLOW_FRAME_VALID(FLOW_FRAME_VALID), .SPI_SCLK(SPI_SCLK), .SPI_CS_N(SPI_CS_N), .SPI_MOSI(SPI_MOSI)
+    .FLOW_FRAME_VALID(FLOW_FRAME_VALID), .SPI_SCLK(SPI_SCLK), .SPI_CS_N(SPI_CS_N), .SPI_MOSI(SPI_MOSI),
+    .search_busy(search_busy)
   );
 
   // FLOW SINK

@@ -59,6 +59,7 @@ package top_tb_pkg;
   // SEARCH
   import "DPI-C" function void tb_level_start(input longint now, input int frame, input int level);
   import "DPI-C" function void tb_row_done(input longint now, input int frame, input int tile, input int row);
+  import "DPI-C" function void tb_search_busy(input longint now, input int busy);
 
   // RESULTS
   import "DPI-C" function void tb_check(input int ok, input string text);

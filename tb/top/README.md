@@ -34,7 +34,9 @@ Short frames keep the width of 1280 and the line timing of both sides, and short
 
 At 80 lines levels 2 and 1 hold 20 x 320 + 40 x 640 = 32,000 pixels, which take 0.53 ms at 60 M searches/s and 0.59 ms when stretched by 10%. The search has fixed costs per row that weigh more in a short frame (levels 2 and 1 took 0.80 ms at 80 lines), so D is 1.8 ms, which leaves 1.0 ms for the level-0 prefill and the first row. With the nominal camera the locked frame ends D + 80 lines = 198,400 clocks after its trigger, 25,600 clocks before the next trigger, so no trigger falls into a locked frame. FREE_RUN_PERIOD is 1.05 camera frames as in the specification.
 
-The latency of a valid frame is measured from the end of its last active input line to the end of its last flow line. It must not exceed T + D + lines x 29.167 us with T = 10 us (4.143 ms for short frames), and at full size also the specification's limit of 50 ms.
+T is the trigger bound of the frame schedule. It is 10 us for a camera frame at whose last active input line no search runs, and 50 us when the search of the frame before still runs then. We take the case from the core's search busy level (the source of STATUS.SEARCH_BUSY) at that moment. The gate-level netlist keeps no such name, so there every frame gets 10 us.
+
+The latency of a valid frame is measured from the end of its last active input line to the end of its last flow line. It must not exceed T + D + lines x 29.167 us (4.143 or 4.183 ms for short frames), and at full size also the specification's limit of 50 ms.
 
 ## Expected results
 
@@ -44,7 +46,7 @@ Every camera frame takes the next frame of the sequence, so camera frame k is fr
 - clean, with the search aborts removed, which gives the lines that a frame can still send before its search is aborted
 - alt, with a second events file where the specification allows two outcomes
 
-An output frame whose first active line starts 0 to 10 us after D following the last active line of a camera frame is that frame's locked frame. Every other frame is free-running. A frame is told apart at its first active line, and its start is taken 4 lines before that line. A locked frame is checked by the class of its camera frame in the model.
+An output frame whose first active line starts 0 to T after D following the last active line of a camera frame is that frame's locked frame. Every other frame is free-running. A frame is told apart at its first active line, and its start is taken 4 lines before that line. A locked frame is checked by the class of its camera frame in the model.
 
 | Class | Rule |
 | --- | --- |
@@ -64,7 +66,7 @@ Where an alternative run exists, a frame is accepted when it matches either run,
 | Frame | FLOW_VSYNC for the two lines that start 4 lines before the first active line, 80 or 800 active lines of 1400 clocks |
 | Line length | 1400 clocks, except one blank line before a FLOW_VSYNC line, where the output takes up a new trigger, and the first FLOW_VSYNC line of a locked frame that cuts a free-running frame, which may be shorter. A shortened line has its FLOW_HSYNC 1300 clocks after its start or 100 clocks before its end, or none where neither fits. A blank line cut before clock 1300 shows no edge at the pins, so a line that a FLOW_VSYNC rising edge ends more than 1400 clocks after its start is taken as a line of 1400 clocks and that blank line |
 | Free-running frame | Starts FREE_RUN_PERIOD +- 2 clocks after the previous frame, all zero, FLOW_FRAME_VALID low, cut only at the end of a line by a locked frame or by an out reset |
-| Locked frame | First active line 0 to 10 us after D following its last input line, also when it cuts a free-running frame |
+| Locked frame | First active line 0 to T after D following its last input line, also when it cuts a free-running frame |
 | Gap | No stretch of more than FREE_RUN_PERIOD without a frame start |
 | Stored vectors | Flow buffer n mod 2 equal to the model's three levels for every valid frame, read when the next camera frame has ended, before a mem reset or at the end of the run |
 | Pyramid buffers | At the same moment, pyramid buffer n mod 3 of that frame equal to the model's pyramid of its camera frame |
@@ -78,7 +80,7 @@ Counters are checked within bounds where the moment of an update or the counting
 
 ## Camera loss
 
-The customer's rule for camera loss is checked a second time from the pins alone, by `camera_loss_check.sv`, which uses neither the model nor the scenario's timing. It samples the camera pins on CAM_PCLK, the flow outputs on FLOW_PCLK as the SoC does, and decodes the SPI frames on SPI_MOSI. Every loss is judged at the end of the run from the following terms.
+The customer's rule for camera loss is checked a second time from the pins, by `camera_loss_check.sv`, which uses neither the model nor the scenario's timing. Besides the pins it takes only the search busy level, which sets T for each camera frame. It samples the camera pins on CAM_PCLK, the flow outputs on FLOW_PCLK as the SoC does, and decodes the SPI frames on SPI_MOSI. Every loss is judged at the end of the run from the following terms.
 
 | Term | At the pins |
 | --- | --- |
@@ -97,7 +99,7 @@ The customer's rule for camera loss is checked a second time from the pins alone
 | No host help | No SPI write between the loss and the end of that valid frame, except to IRQ_STATUS, which only clears events, and to SOFT_RESET before the return, where the scenario places a reset inside the loss |
 | Count | As many losses at the pins and as many returns judged as the scenario has stop_clock and drop_lock lines |
 
-The invalid window starts T + D after the loss because a frame that was complete before the loss is still searched and sent, and it ends where the output of the frame of return can begin. A frame whose CAM_VSYNC comes less than the settling time after the return may be captured or not. If it is, its output is invalid and falls into the invalid window, and the frame of return is then valid a frame earlier than required. A return that the run ends too early to judge fails. For each loss the check notes the return phase (how long after the return the next CAM_VSYNC rises), the first camera frame after the return that the output locks to, the first valid one and the one that is required, and how many out clocks after the frame before it the output of the frame of return starts, which is its phase against the free-running output. That the temporal predictors are dropped cannot be seen at the pins, so it rests on the comparison with the model, which runs with the scenario's camera_lost events. The bad inputs on which the check was seen to fail are listed in runs/camera-loss-8d4880e.md and runs/camera-return-1.md.
+The invalid window starts T + D after the loss, with the T of the last camera frame that ended before it, because a frame that was complete before the loss is still searched and sent, and it ends where the output of the frame of return can begin. A frame whose CAM_VSYNC comes less than the settling time after the return may be captured or not. If it is, its output is invalid and falls into the invalid window, and the frame of return is then valid a frame earlier than required. A return that the run ends too early to judge fails. For each loss the check notes the return phase (how long after the return the next CAM_VSYNC rises), the first camera frame after the return that the output locks to, the first valid one and the one that is required, and how many out clocks after the frame before it the output of the frame of return starts, which is its phase against the free-running output. That the temporal predictors are dropped cannot be seen at the pins, so it rests on the comparison with the model, which runs with the scenario's camera_lost events. The bad inputs on which the check was seen to fail are listed in runs/camera-loss-8d4880e.md and runs/camera-return-1.md.
 
 The events file must agree with the same rule. At the end of the run each camera frame after an outage is held against the camera's own timing: a frame that an outage cuts, or whose CAM_VSYNC comes within 10 us of the end of the outage before it, must not be captured in the model run that the device follows, and a frame whose CAM_VSYNC comes at least the settling time after it must be captured. For a frame in between, the main and alternative runs must differ in whether it is captured, so that both outcomes are accepted. Frames aborted for another cause are left out. CAMERA_LOSSES counts an outage that starts at least 12.9 us after the one before has ended, and may count one from 10 us, and STATUS.CAMERA_PRESENT must be set from 12.9 us after an outage. Power-up counts as an outage that ends when ctrl leaves reset, at most 8 us after RESET_N with the PLL B lock.
 
@@ -134,6 +136,7 @@ Each scenario is a separate run with short frames, except the three full ones, a
 | soft_mem_stopped | 5 | CAM_PCLK stops for 1.2 ms from 2 lines after the last active line of frame 1, and a mem reset is written 100 us into the stop, after the camera has been declared lost | A mem reset while CAM_PCLK is stopped, see below |
 | watchdog_race | 5 | CAM_PCLK stops for 61.55 us in the middle of frame 2, so it runs again shortly before the watchdog fires (`restart_before_timeout on`) | R30, the cut frame counted once |
 | locked_gap | 2 | Frame 0 ends 8 lines after its active lines, with 1289-sample lines, so the trigger of frame 1 comes 2.47 ms after that of frame 0 and its locked frame starts about 980 clocks after the one of frame 0 ends | Two locked frames with a blank line between them that is cut before its FLOW_HSYNC, the trigger taken |
+| late_trigger | 4 | Frames of 93, 88, 92 and 90 lines with 1281-sample lines. The search of frame 2 still runs when the capture of frame 3 ends, and the trigger of frame 3 comes 10.44 us after its last input line | T of 50 us while the search of the frame before runs |
 | full | 4 | None at 1280 x 800, the first trigger falls into the first free-running frame | Three consecutive valid frames, search cycles, SDRAM bandwidth, latency |
 | full_camera_loss | 10 | At 1280 x 800, CAM_LOCK falls in the capture of frame 3 while frame 2 is sent, CAM_PCLK stops for 110 ms two lines later, and the lock rises 40 us before the CAM_VSYNC of frame 4. CAM_LOCK falls again during the level-0 search of frame 6 and rises 5 us after the CAM_VSYNC of frame 7. IRQ_ENABLE stays zero, so the host writes nothing after its setup | R1, R3, R11 at full size, return phases between the short scenarios' |
 | full_burst | 4 | At 1280 x 800, every camera frame sends rows 0 to 279 at 1281 samples a line right after its CAM_VSYNC and spreads the other rows over the rest of the 33.333 ms frame (`camera_burst 280 1281`), so the capture of the next frame runs at its highest rate through levels 2 and 1 and the level-0 prefill | Frame schedule at the worst SDRAM load |
