@@ -36,7 +36,7 @@ Item                  Value
 ====================  ==================================================================
 Line                  1400 clocks (29.167 us)
 FLOW_DE               High in clocks 0..1279 of each active line
-FLOW_HSYNC            High in clocks 1300..1339 of every line, active and blank
+FLOW_HSYNC            High in clocks 1300..1339 of every line, active and blank, except a blank line that a frame start cuts before clock 1340 (specification, output frames)
 Active lines          800 per frame
 FLOW_VSYNC            High for the two lines that start 4 lines before the first active line
 Locked frame          First active line starts D = 384,000 clocks (8.000 ms) after the trigger
