@@ -1,7 +1,7 @@
-Hand-off of release 1.0
-=======================
+Hand-off of the flow co-processor image
+=======================================
 
-The image runs on an LFE5U-85F, speed grade 8, in the CABGA381 package. It takes a 1280 x 800 camera at 30 frames per second on a parallel 1.8 V interface, keeps a three-level pyramid of every frame in one 32-bit SDR SDRAM, and sends the level-0 flow of each frame to the SoC on a 24-bit video port with its own pixel clock. The SoC reads and writes the registers over SPI. The specification gives the algorithm, the schedule and the rules of every domain, and the interface document gives every pin, word and register. This note gives what the board and the SoC need from the release build, with the figures of release commit dc6002c.
+The image runs on an LFE5U-85F, speed grade 8, in the CABGA381 package. It takes a 1280 x 800 camera at 30 frames per second on a parallel 1.8 V interface, keeps a three-level pyramid of every frame in one 32-bit SDR SDRAM, and sends the level-0 flow of each frame to the SoC on a 24-bit video port with its own pixel clock. The SoC reads and writes the registers over SPI. The specification gives the algorithm, the schedule and the rules of every domain, and the interface document gives every pin, word and register. This note gives what the board and the SoC need from the build, with the figures of commit a27cbe5, which is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md).
 
 Pins and banks
 --------------
@@ -30,7 +30,7 @@ Of the 205 I/O sites, 115 are used and 90 are spare. Bank 7 carries no port and 
 
 Several spare sites have a second function that a later board may want: PLL inputs (A19, B20, A4, A5, C18, D17, P3, P4, T17, U16), primary clock inputs (E2, F2, F3, G3, H4, H5, G19, J20, K19, K20, H2, L19, L20) and VREF (B2, D20). Bank 8 keeps the configuration pins.
 
-Every output drives one receiver point to point. The SDRAM outputs run LVCMOS33 at 8 mA (SDRAM_CLK 12 mA) with fast slew, and the 31 LVCMOS18 outputs run at the default drive of the standard, because the bitstream tools set DRIVE only on 3.3 V pins. The drive read back from the release bitstream is given in the interface document (drive strength).
+Every output drives one receiver point to point. The SDRAM outputs run LVCMOS33 at 8 mA (SDRAM_CLK 12 mA) with fast slew, and the 31 LVCMOS18 outputs run at the default drive of the standard, because the bitstream tools set DRIVE only on 3.3 V pins. The drive read back from the release 1.0 bitstream is given in the interface document (drive strength).
 
 Clocks
 ------
@@ -69,31 +69,31 @@ RESET_N is asserted asynchronously and released synchronously in each domain. It
 Floorplan
 ---------
 
-Each of the four search tiles is kept in one quadrant of the die by `synth/floorplan.py`, which holds two rows of block RAM for the tile's band slice. The other units are placed freely. The picture shows the placement of the committed seed of the release run, one colour per unit.
+Each of the four search tiles is kept in one quadrant of the die by `synth/floorplan.py`, which holds two rows of block RAM for the tile's band slice. The other units are placed freely. The picture shows the placement of the committed seed of the run on a27cbe5, one colour per unit.
 
-.. image:: ../runs/pnr-8-placement.png
+.. image:: ../runs/pnr-9-placement.png
 
 The colours are tile 0 red (upper left), tile 1 orange (upper right), tile 2 teal (lower right), tile 3 blue (lower left), the shared core logic purple, mem yellow, cam green, out pink, ctrl dark blue and the rest grey. mem sits along the top edge next to the SDRAM pins of banks 0 and 1. The shared core logic, with the reference census and the stream units, fills the band between the upper and the lower tiles, where cam is placed as well. out lies in the right half of that band and below it, toward the flow pins of bank 3, and ctrl at the right edge. The rows without squares are the block RAM rows, of which the design uses 195 of 208.
 
 Resources
 ---------
 
-`scripts/unit_resources.py` counts the logic cells (TRELLIS_COMB, a LUT4 or half of a carry cell), flip-flops and block RAMs of each unit in the routed netlist of the committed seed, against the estimate of the specification (budgets). The whole design takes 70,328 of 83,640 logic cells (84%), 48,867 flip-flops (58%), 195 of 208 DP16KD (93%), 130 distributed RAM write ports, 2 of 4 PLLs and no multipliers.
+`scripts/unit_resources.py` counts the logic cells (TRELLIS_COMB, a LUT4 or half of a carry cell), flip-flops and block RAMs of each unit in the routed netlist of the committed seed, against the estimate of the specification (budgets). The whole design takes 70,355 of 83,640 logic cells (84%), 48,898 flip-flops (58%), 195 of 208 DP16KD (93%), 130 distributed RAM write ports, 2 of 4 PLLs and no multipliers.
 
 ==============================================  ===========  ===========  ===  ============  ============  =====
 Unit                                            Logic cells  Flip-flops   EBR  Estimate LUT  Estimate EBR  Ratio
 ==============================================  ===========  ===========  ===  ============  ============  =====
-Search tiles, band slices (4)                   22,242       9,647        120  19,000        120           1.17
-Search tiles, cost lanes, fit and the rest (4)  32,239       25,385       20   30,400        12            1.06
-Reference census                                2,181        923          4    500           3             4.36
-Temporal, coarse, current and flow streams      4,730        5,181        16   2,500         13            1.89
-Sequencer and core glue                         594          598          0    none          none
-Capture and pyramid builder                     605          505          3    1,800         4             0.34
-SDRAM controller and DMA ports                  3,977        3,159        10   3,500         10            1.14
-Result row buffers, video timing, statistics    2,160        1,205        21   1,500         20            1.44
-SPI registers, watchdog, resets                 1,543        1,960        1    2,500         2             0.62
-Stream stages, pins and top-level glue          57           304          0    none          none
-Total                                           70,328       48,867       195  61,700        184           1.14
+Search tiles, band slices (4)                   22,337       9,641        120  19,000        120           1.18
+Search tiles, cost lanes, fit and the rest (4)  32,131       25,391       20   30,400        12            1.06
+Reference census                                2,035        907          4    500           3             4.07
+Temporal, coarse, current and flow streams      4,844        5,163        16   2,500         13            1.94
+Sequencer and core glue                         595          599          0    none          none
+Capture and pyramid builder                     587          509          3    1,800         4             0.33
+SDRAM controller and DMA ports                  4,183        3,258        10   3,500         10            1.20
+Result row buffers, video timing, statistics    2,155        1,197        21   1,500         20            1.44
+SPI registers, watchdog, resets                 1,423        1,927        1    2,500         2             0.57
+Stream stages, pins and top-level glue          65           306          0    none          none
+Total                                           70,355       48,898       195  61,700        184           1.14
 ==============================================  ===========  ===========  ===  ============  ============  =====
 
 The RTL is every file under rtl/. Of them, rtl/common/reset_sync.sv is not used by flow_top, and only the routed-delay self-test designs of tests/timing use it.
@@ -103,19 +103,19 @@ The design is 14% above the estimate in logic and 11 block RAMs above it. The re
 Timing
 ------
 
-Release 1.0 was placed and routed on four seeds side by side (runs/pnr-8.md). Every clock is met on the committed seed 1 and on seeds 3 and 4, and seed 2 misses mem_clk by 0.24 ns. The figures are the routed maximum frequencies in MHz.
+The mended RTL (a27cbe5) was placed and routed on four seeds side by side (runs/pnr-9.md). Every clock is met on the committed seed 1 and on seed 3. Seed 2 misses mem_clk, and seed 4 misses mem_clk and core_clk. The figures are the routed maximum frequencies in MHz.
 
 =============  ========  =======  =======  =======  =======
 Clock          Required  Seed 1   Seed 2   Seed 3   Seed 4
 =============  ========  =======  =======  =======  =======
-core_clk       90.00     99.91    105.04   96.60    96.98
-mem_clk        133.33    169.52   129.32   144.13   140.10
-ctrl_clk       50.00     114.39   113.37   115.38   100.98
-OSC_48M (out)  48.00     96.34    96.39    93.54    91.47
-CAM_PCLK       48.00     71.09    79.08    74.39    74.15
+core_clk       90.00     93.78    97.76    94.92    89.29
+mem_clk        133.33    133.35   125.16   153.63   119.09
+ctrl_clk       50.00     115.51   112.20   114.40   118.37
+OSC_48M (out)  48.00     92.20    90.30    91.82    90.84
+CAM_PCLK       48.00     78.27    77.41    80.28    83.18
 =============  ========  =======  =======  =======  =======
 
-core_clk is limited on seeds 1 and 2 by the predictor loop of a search tile, about 70% of it routing, and on seed 3 by a register of the output unit's result buffer placed far from its RAMs. mem_clk is limited by paths of the pyramid and flow ports. On every seed all 18 crossing pairs are within the smaller of their two periods, all 17 Gray pointers of the seven dual-clock buffers reach their first synchronizer stage within the bound and within one destination period of skew, and hold is met in every domain. The worst hold slack is +0.057 ns between registers in one tile, +0.085 ns within a clock quadrant and +0.100 ns across quadrants, each after the assumed clock skew of 0.30 ns. nextpnr gives the clock network no delay and prints hold violations only inside a clock, so `scripts/check_timing.py` does these checks from the routed SDF. The block RAM inputs and the output DDR inputs that the speed grade 8 database does not cover are not checked.
+mem_clk is limited on seeds 1, 2 and 4 by the pyramid write port, whose FIFO output registers sit in the lower half of the die while its parse and take logic sits by the controller at the top edge, and seed 1 meets it by 0.001 ns. core_clk is limited on seed 1 by the predictor loop of a search tile and on seeds 2 to 4 by the sequencer's level register into the geometry registers of core_top, 73 to 77% of it routing. On every seed all 18 crossing pairs are within the smaller of their two periods, all 17 Gray pointers of the seven dual-clock buffers reach their first synchronizer stage within the bound and within one destination period of skew, and hold is met in every domain. The worst hold slack is +0.057 ns between registers in one tile, +0.077 ns within a clock quadrant and +0.100 ns across quadrants, each after the assumed clock skew of 0.30 ns. nextpnr gives the clock network no delay and prints hold violations only inside a clock, so `scripts/check_timing.py` does these checks from the routed SDF. The block RAM inputs and the output DDR inputs that the speed grade 8 database does not cover are not checked.
 
 I/O timing budgets
 ------------------
@@ -129,8 +129,8 @@ Camera      Data stable until 3.15 ns after the rising CAM_PCLK edge at the FPGA
             traces matched to CAM_PCLK within +-0.3 ns                                  deserializer changes its outputs on the
                                                                                         falling edge of CAM_PCLK
 Flow        Traces matched to FLOW_PCLK within +-1.0 ns, SoC setup 2.0 ns, hold 1.0 ns  Setup 5.50 ns, hold 7.06 ns over the SoC's
-SPI         Input traces matched to SPI_SCLK within +-2 ns, traces 1.0 ns or less       SPI_MISO setup 15.9 ns at 4 MHz, hold more
-                                                                                        than 170 ns
+SPI         Input traces matched to SPI_SCLK within +-2 ns, traces 1.0 ns or less,      SPI_MISO setup 15.9 ns at 4 MHz, hold more
+            SPI_CS_N low 5 ns before the first SPI_SCLK rise and 25 ns after the last   than 170 ns
 SDRAM       Every trace 0.1 to 0.85 ns (15 to 125 mm), matched to SDRAM_CLK within      Read setup 0.11 ns at the slow corner,
             +-0.25 ns, one part point to point                                          read hold 1.46 ns, write 0.93 and 2.57 ns
 ==========  ==========================================================================  ===========================================
@@ -178,6 +178,6 @@ The bitstream is rebuilt from the repository with Yosys, nextpnr-ecp5 and ecppac
 
 `make -j4 pnr` synthesizes the design, places and routes it on seeds 1 to 4 side by side (three to four hours on this machine, most of it routing) and then checks each seed: every clock timed at the specification's frequency, and met on the committed seed and at least one other, with every miss printed (`scripts/check_flow.py`), hold, crossings and the Gray pointers of the dual-clock buffers within their bounds in the routed delays (`scripts/check_timing.py`), the resources per unit (`scripts/unit_resources.py`) and the drive of every pin in the committed seed's configuration (`scripts/check_drive.py`). It packs seed 1, the committed seed, into `build/pnr/seed-1/flow_top.bit` and prints its sha256. Any failed check fails the target.
 
-The bitstream of release 1.0 (seed 1) has sha256 8ee7eb1de1648c1caabd263320431eecdcf816823cf104f7627264f66a47c713. A second build of seed 1 from another fresh clone (1e67bc2, whose rtl/, constraints/ and synth/ are those of the release), with `make pnr PNR_SEEDS=1` and an empty build/, gave the same synthesis netlist (sha256 b1bdacaab58df14cabce04cd13cd08d6bb4eb1394deea559c0f1ac39e4ec6f4e), the same placement and routing logs apart from run times, and the same bitstream, configuration text and SDF, byte for byte: a rebuild from the same commit gives the same file with these tool versions. Its router1 took 9,181 s against 10,341 s, on a machine with less load.
+The bitstream of the mended RTL (a27cbe5, seed 1) has sha256 6affd489394e7936c8322bf11c72439054c885e1b508191bc0747423ba022fbe. A second build of seed 1 from another fresh clone of the same commit, with `make pnr PNR_SEEDS=1` and an empty build/, gave the same synthesis netlist, bitstream, configuration text and SDF, byte for byte. That target itself fails, because its flow check needs every seed reported.
 
 `make pins` checks the pin file against the package data, and `make pinring` places and routes the pin ring alone to show that every I/O register sits in its I/O cell. `make full` repeats every full-size result of the README.
