@@ -44,14 +44,23 @@ for name, cell in ctx.cells:
         if port.net.driver.cell is not None:
             join(name, port.net.driver.cell.name)
 
+# PYRAMID WRITE PORT
+# The pyramid FIFO, its register stage and the port logic are kept beside the SDRAM controller
+# at the top edge, where the EBR row at y 22 gives the FIFO its block RAM. Its write side is
+# placed there too, so the long wires from capture run on CAM_PCLK, the slowest clock.
+PYRAMID_PORT = (48, 2, 92, 30)
+
 votes = collections.defaultdict(collections.Counter)
 for name, cell in ctx.cells:
     match = re.match(r"core\.gen_tile\[(\d)\]\.", name)
     if match:
-        votes[find(name)][int(match.group(1))] += 1
+        votes[find(name)][f"tile{match.group(1)}"] += 1
+    elif name.startswith("memory.pyramid_port."):
+        votes[find(name)]["pyramid_port"] += 1
 
 for tile, (x0, y0, x1, y1) in QUADRANTS.items():
     ctx.createRectangularRegion(f"tile{tile}", x0, y0, x1, y1)
+ctx.createRectangularRegion("pyramid_port", *PYRAMID_PORT)
 
 REGION_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 
@@ -60,15 +69,19 @@ by_type = collections.Counter()
 for name, cell in ctx.cells:
     vote = votes.get(find(name))
     if vote and cell.type in REGION_TYPES:
-        tile = vote.most_common(1)[0][0]
-        ctx.constrainCellToRegion(name, f"tile{tile}")
-        placed[tile] += 1
-        by_type[tile, cell.type] += 1
+        region = vote.most_common(1)[0][0]
+        ctx.constrainCellToRegion(name, region)
+        placed[region] += 1
+        by_type[region, cell.type] += 1
 
 mixed = sum(1 for vote in votes.values() if len(vote) > 1)
-print(f"floorplan: {mixed} groups hold cells of more than one tile")
-for tile in QUADRANTS:
-    types = ", ".join(f"{by_type[tile, t]} {t}" for t in sorted(REGION_TYPES))
-    print(f"floorplan: {placed[tile]} cells of tile {tile} in quadrant {QUADRANTS[tile]}: {types}")
-    if placed[tile] == 0:
-        raise RuntimeError(f"floorplan: no cell of tile {tile} found")
+print(f"floorplan: {mixed} groups hold cells of more than one region")
+rectangles = {f"tile{tile}": rectangle for tile, rectangle in QUADRANTS.items()}
+rectangles["pyramid_port"] = PYRAMID_PORT
+for region, rectangle in rectangles.items():
+    types = ", ".join(f"{by_type[region, t]} {t}" for t in sorted(REGION_TYPES))
+    print(f"floorplan: {placed[region]} cells of {region} in {rectangle}: {types}")
+    if placed[region] == 0:
+        raise RuntimeError(f"floorplan: no cell of {region} found")
+if by_type["pyramid_port", "DP16KD"] == 0:
+    raise RuntimeError("floorplan: the pyramid FIFO's block RAM is not in its region")

@@ -5,6 +5,7 @@ module core_top #(
 ) (
   input  logic              core_clk,
   input  logic              core_rst,
+  input  logic              core_por_rst,
 
   // FRAME EVENTS
   input  logic              core_trigger_valid,
@@ -20,8 +21,8 @@ module core_top #(
 
   // STATUS
   output logic              search_busy,
-  output logic              search_active,        // core domain only
   output logic              search_aborted,       // pulse
+  output logic [31:0]       searches_aborted,
   output logic [31:0]       search_cycles_l2,
   output logic [31:0]       search_cycles_l1,
   output logic [31:0]       search_cycles_l0,
@@ -189,6 +190,8 @@ module core_top #(
       $error("core_top: buffer numbers of trigger %0d not settled", seq_trigger_frame);
 `endif
 
+  logic search_active;
+
   core_sequencer u_sequencer (
     .clk              (core_clk),
     .rst              (core_reset),
@@ -223,6 +226,12 @@ module core_top #(
     .cycles_l0        (search_cycles_l0),
     .reference_valid  (),
     .flow_complete    ()
+  );
+
+  // Counted here beside the sequencer, because search_active is a core-domain level from its logic.
+  search_abort_count abort_count (
+    .clk(core_clk), .por_rst(core_por_rst), .core_rst(core_rst),
+    .search_active(search_active), .search_aborted(search_aborted), .count(searches_aborted)
   );
 
   // RESETS

@@ -45,8 +45,7 @@ module ctrl_top #(
 
   // CORE
   input  logic        core_search_busy,
-  input  logic        core_search_active,      // core domain
-  input  logic        core_search_aborted,     // one-cycle pulse
+  input  logic [31:0] core_searches_aborted,   // core domain
   input  logic        core_flow_overrun,       // one-cycle pulse
   input  logic [31:0] core_search_cycles_l2,
   input  logic [31:0] core_search_cycles_l1,
@@ -136,33 +135,6 @@ module ctrl_top #(
       cam_abort_taken <= 1'b1;
     else if (returned_event)
       cam_abort_taken <= 1'b0;
-  end
-
-  // SEARCH ABORT COUNT
-  // A core reset (a core soft reset or a loss of lock of PLL B) aborts the search in
-  // progress, which the core cannot report while it is in reset. Whether a search was
-  // active is kept through the reset, and the abort is counted as the reset ends.
-  logic [31:0] core_searches_aborted;
-  logic        search_marked, core_reset_last;
-
-  always_ff @(posedge core_clk) begin
-    if (core_por_rst) begin
-      search_marked   <= 1'b0;
-      core_reset_last <= 1'b1;
-    end else begin
-      core_reset_last <= core_rst;
-      if (!core_rst)
-        search_marked <= core_search_active;
-    end
-  end
-
-  wire core_reset_abort = core_reset_last && !core_rst && search_marked;
-
-  always_ff @(posedge core_clk) begin
-    if (core_por_rst)
-      core_searches_aborted <= '0;
-    else if (core_search_aborted || core_reset_abort)
-      core_searches_aborted <= core_searches_aborted + 32'd1;
   end
 
   // MEM COUNTERS

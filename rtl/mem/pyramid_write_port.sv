@@ -34,9 +34,9 @@ module pyramid_write_port #(
   localparam logic [9:0] BURST_WORDS = 10'd80;
 
   // CROSSING
-  logic [33:0]              entry;
-  logic                     entry_valid, entry_pop, mem_active;
-  logic [FIFO_DEPTH_LOG2:0] available;
+  logic [33:0]              fifo_entry, entry;
+  logic                     fifo_entry_valid, stage_ready, entry_valid, entry_pop, mem_active;
+  logic [FIFO_DEPTH_LOG2:0] fifo_available, available;
 
   // A cam reset keeps the entries already written, so frames that are complete
   // still reach SDRAM. The frame cut by a cam or mem reset is closed by an abort
@@ -64,9 +64,23 @@ module pyramid_write_port #(
     .wr_data(abort_pending ? {TAG_ABORT, 32'd0} : {pyr_tag, pyr_data}),
     .wr_used(), .wr_active(),
     .rd_clk(mem_clk), .rd_rst(mem_rst),
-    .rd_valid(entry_valid), .rd_ready(entry_pop), .rd_data(entry),
-    .rd_available(available), .rd_active(mem_active)
+    .rd_valid(fifo_entry_valid), .rd_ready(stage_ready), .rd_data(fifo_entry),
+    .rd_available(fifo_available), .rd_active(mem_active)
   );
+
+  // The entries pass a register stage of their own, so that the take and header logic beside
+  // the controller never reaches back to the FIFO's output register within one cycle. The
+  // stage is emptied by the mem reset, the only event that makes the FIFO's read side inactive.
+  stream_skid #(.WIDTH(34)) entry_stage (
+    .clk(mem_clk), .rst(mem_rst),
+    .in_valid(fifo_entry_valid), .in_ready(stage_ready), .in_data(fifo_entry),
+    .out_valid(entry_valid), .out_ready(entry_pop), .out_data(entry)
+  );
+
+  // entries held in the stage
+  wire [1:0] staged = 2'(entry_valid) + 2'(!stage_ready);
+
+  assign available = fifo_available + (FIFO_DEPTH_LOG2 + 1)'(staged);
 
   wire [1:0]  entry_tag     = entry[33:32];
   wire [31:0] entry_payload = entry[31:0];

@@ -266,7 +266,8 @@ module flow_top #(
   // CORE
   logic        control_enable, control_temporal, camera_present_core;
   logic [12:0] texture_threshold;
-  logic        search_busy, search_active, search_aborted, flow_overrun;
+  logic        search_busy, flow_overrun;
+  logic [31:0] searches_aborted;
   logic [31:0] search_cycles_l2, search_cycles_l1, search_cycles_l0;
   logic [15:0] search_frame;
   logic        result_start;
@@ -279,11 +280,11 @@ module flow_top #(
   logic [9:0]  row_credit;
 
   core_top #(.ACTIVE_LINES(ACTIVE_LINES), .R(R)) core (
-    .core_clk, .core_rst,
+    .core_clk, .core_rst, .core_por_rst,
     .core_trigger_valid, .core_trigger_frame, .core_mem_reset,
     .capture_aborted(capture_aborted_core), .camera_present(camera_present_core),
     .control_enable, .control_temporal, .texture_threshold,
-    .search_busy, .search_active, .search_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
+    .search_busy, .search_aborted(), .searches_aborted, .search_cycles_l2, .search_cycles_l1, .search_cycles_l0, .search_frame,
     .flow_overrun,
     .port_reset,
     .cur_desc_valid, .cur_desc_ready, .cur_desc_number, .cur_desc_base, .cur_desc_rows, .cur_desc_words,
@@ -355,7 +356,7 @@ module flow_top #(
     .cam_lock(cam_lock), .cam_heartbeat, .cam_capture_open, .cam_frames_aborted, .cam_abort_cause,
     .cam_abort_taken,
     .mem_sdram_ready(sdram_init_done), .mem_frame_dropped(pyramid_frame_dropped), .mem_trigger_lost(trigger_lost),
-    .core_search_busy(search_busy), .core_search_active(search_active), .core_search_aborted(search_aborted), .core_flow_overrun(flow_overrun),
+    .core_search_busy(search_busy), .core_searches_aborted(searches_aborted), .core_flow_overrun(flow_overrun),
     .core_search_cycles_l2(search_cycles_l2), .core_search_cycles_l1(search_cycles_l1),
     .core_search_cycles_l0(search_cycles_l0), .core_frames_captured(frames_captured),
     .core_frame_number(last_frame_number),

@@ -71,7 +71,7 @@ module cam_harness #(
     .cam_lock(cam_lock), .cam_heartbeat(heartbeat), .cam_capture_open(capture_open),
     .cam_frames_aborted(frames_aborted), .cam_abort_cause(abort_cause), .cam_abort_taken(abort_taken),
     .mem_sdram_ready(tb_sdram_ready),
-    .core_search_busy(1'b0), .core_search_aborted(1'b0),
+    .core_search_busy(1'b0), .core_searches_aborted('0),
     .core_search_cycles_l2(32'd0), .core_search_cycles_l1(32'd0), .core_search_cycles_l0(32'd0),
     .core_frames_captured(32'd0), .core_frame_number(16'd0), .core_enable(), .core_temporal(), .core_texture_threshold(),
     .core_camera_present(),

@@ -358,6 +358,7 @@ public:
         top_ = std::make_unique<Vcore_top>(&context_);
         top_->core_clk = 0;
         top_->core_rst = 1;
+        top_->core_por_rst = 1;
         top_->core_trigger_valid = 0;
         top_->core_trigger_frame = 0;
         top_->core_mem_reset = 0;
@@ -946,6 +947,7 @@ void Test::run(bool quick)
     t.core_rst = 1;
     bench_.run(20);
     t.core_rst = 0;
+    t.core_por_rst = 0;
     bench_.run(50);
 
     // frame 0 only builds a reference
@@ -1001,6 +1003,7 @@ void Test::run(bool quick)
     t.core_rst = 1;
     bench_.run(20);
     t.core_rst = 0;
+    t.core_por_rst = 0;
     capture_and_trigger(9);
     check_not_searched(9, "core reset cleared reference valid");
     capture_and_trigger(10);
@@ -1062,6 +1065,7 @@ void Test::reset_holding_ports()
     t.core_rst = 1;
     bench_.run(20);
     t.core_rst = 0;
+    t.core_por_rst = 0;
     bench_.run(50);
 }
 
@@ -1232,6 +1236,7 @@ void Test::run_directed_only()
     t.core_rst = 1;
     bench_.run(20);
     t.core_rst = 0;
+    t.core_por_rst = 0;
     bench_.run(50);
     directed_frame_ = 0;
     capture_and_trigger(next_frame());

@@ -40,11 +40,11 @@ module core_x_tb;
   logic [3:0]  flow_wr_number;
 
   core_top dut (
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .core_por_rst(core_rst),
     .core_trigger_valid(core_trigger_valid), .core_trigger_frame(core_trigger_frame),
     .core_mem_reset(1'b0), .capture_aborted(1'b0), .camera_present(1'b1),
     .control_enable(1'b1), .control_temporal(1'b1), .texture_threshold(13'd160),
-    .search_busy(search_busy), .search_aborted(search_aborted),
+    .search_busy(search_busy), .search_aborted(search_aborted), .searches_aborted(),
     .search_cycles_l2(search_cycles_l2), .search_cycles_l1(search_cycles_l1),
     .search_cycles_l0(search_cycles_l0), .search_frame(search_frame),
     .port_reset(port_reset),

@@ -5,7 +5,7 @@ BUILD ?= $(ROOT)/build/ctrl/tb
 # DESIGN UNDER TEST
 RTL_DIR ?= $(ROOT)/rtl/ctrl
 VARIANT ?= rtl
-COMMON := $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/cdc_handshake.sv
+COMMON := $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/common/cdc_handshake.sv $(ROOT)/rtl/core/search_abort_count.sv
 RTL_FILES = $(COMMON) $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 OBJ := $(BUILD)/$(VARIANT)

@@ -85,6 +85,14 @@ module ctrl_tb;
     irq_pin  <= host_irq_n;
   end
 
+  // The abort count sits beside the sequencer in core, and SEARCHES_ABORTED reaches ctrl as its count.
+  logic [31:0] core_searches_aborted;
+
+  search_abort_count abort_count (
+    .clk(core_clk), .por_rst(core_por_rst), .core_rst(core_rst),
+    .search_active(core_search_active), .search_aborted(core_search_aborted), .count(core_searches_aborted)
+  );
+
   ctrl_top dut (
     .ctrl_clk(ctrl_clk), .cam_clk(cam_clk), .mem_clk(mem_clk), .core_clk(core_clk), .out_clk(out_clk),
     .reset_n(reset_n), .mem_pll_locked(mem_pll_locked), .core_pll_locked(core_pll_locked),
@@ -95,8 +103,7 @@ module ctrl_tb;
     .cam_frames_aborted(cam_frames_aborted), .cam_abort_cause(cam_abort_cause), .cam_abort_taken(cam_abort_taken),
     .mem_sdram_ready(mem_sdram_ready), .mem_frame_dropped(mem_frame_dropped), .mem_trigger_lost(mem_trigger_lost),
     .core_frames_captured(mem_frames_captured), .core_frame_number(mem_frame_number),
-    .core_search_active(core_search_active), .core_search_busy(core_search_busy),
-    .core_search_aborted(core_search_aborted),
+    .core_search_busy(core_search_busy), .core_searches_aborted(core_searches_aborted),
     .core_flow_overrun(core_flow_overrun),
     .core_search_cycles_l2(core_search_cycles_l2), .core_search_cycles_l1(core_search_cycles_l1),
     .core_search_cycles_l0(core_search_cycles_l0),

@@ -13,7 +13,7 @@ VERILATOR_FLAGS := --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style
 RTL_DIR ?= $(ROOT)/rtl
 VARIANT ?= rtl
 RTL_FILES = $(RTL_DIR)/common/cdc_sync.sv $(RTL_DIR)/common/cdc_handshake.sv $(RTL_DIR)/common/reset_copy.sv \
-    $(RTL_DIR)/common/async_fifo.sv $(RTL_DIR)/mem/sdram_io.sv $(RTL_DIR)/mem/sdram_ctrl.sv \
+    $(RTL_DIR)/common/async_fifo.sv $(RTL_DIR)/common/stream_skid.sv $(RTL_DIR)/mem/sdram_io.sv $(RTL_DIR)/mem/sdram_ctrl.sv \
     $(RTL_DIR)/mem/dma_arbiter.sv $(RTL_DIR)/mem/dma_bursts.sv $(RTL_DIR)/mem/dma_read_port.sv \
     $(RTL_DIR)/mem/dma_write_port.sv $(RTL_DIR)/mem/pyramid_write_port.sv $(RTL_DIR)/mem/mem_top.sv
 MODEL ?= $(ROOT)/tb/models/sdram_model.sv
