@@ -365,6 +365,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - mem_tb descriptor windows
      - destination keeping a word that arrives in its reset
      - descriptors taken in the reset are walked
+   * - mem_tb "core trigger within its bound of the frame end"
+     - the pyramid port leaves the entries of its two-entry register stage out of its count of waiting entries (``unstaged-count`` of ``make -C tb/mem mutants``)
+     - The core trigger of every frame that ends clear of a mem reset is timed from its frame end entry. The bound is 10 us with the search ports idle and 56 us under the bench's traffic, whose 200-word rows let a pyramid burst wait 868 mem cycles where the specification's frame schedule allows 748. Four frames are followed by 100 us without entries, two under traffic and two idle. With the fault the last burst of a frame waits for the next frame's entries, and those four triggers come 100.84 to 102.25 us after their frame ends, so this check and "no data or protocol error" fail. ``make -C tb/mem run`` and ``seeds`` pass on rtl/ with 25 checks on each of seeds 1 to 9, the longest trigger 0.86 us idle and 10.99 us under traffic
    * - cam_tb RESET_N at line 8
      - frame counter not cleared by RESET_N
      - 5 checks fail

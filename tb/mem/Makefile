@@ -114,7 +114,7 @@ seeds: $(TB_BIN)
 run-expect-fail: $(TB_BIN)
 	@if $(TB_BIN) +seed=$(SEED) > $(BUILD)/tb-$(VARIANT)/run.log 2>&1; then \
 	    echo "$(VARIANT) was not detected"; exit 1; fi
-	@grep -E '^(FAIL|ERROR|sdram_model)' $(BUILD)/tb-$(VARIANT)/run.log | head -n 3
+	@grep -m 3 -E '^(FAIL|ERROR|sdram_model)' $(BUILD)/tb-$(VARIANT)/run.log
 	@echo "$(VARIANT) detected"
 
 # FAULT INJECTION
@@ -163,6 +163,8 @@ mutants:
 	    MUTATION='s/wire dst_clear = dst_rst || dst_peer_reset;/wire dst_clear = dst_peer_reset;/; s/cdc_sync #(.STAGES(STAGES), .RESET_VALUE(1.b1)) dst_peer_sync/cdc_sync #(.STAGES(STAGES)) dst_peer_sync/'
 	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=late-grant MUTANT_FILE=mem/dma_arbiter.sv \
 	    MUTATION='s/wire still_offered = |(offered \& chosen_mask);/wire still_offered = 1\x27b1;/'
+	$(MAKE) -f $(TB)/Makefile mutant MUTANT_NAME=unstaged-count MUTANT_FILE=mem/pyramid_write_port.sv \
+	    MUTATION='s/assign available = fifo_available + (FIFO_DEPTH_LOG2 + 1).(staged);/assign available = fifo_available;/'
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=read-latency TB_PARAMS=-GREAD_LATENCY=9
 	$(MAKE) -f $(TB)/Makefile run-expect-fail VARIANT=clock-phase TB_PARAMS=-GSDRAM_PHASE_PS=2000
 
@@ -170,4 +172,5 @@ clean:
 	rm -rf $(BUILD)/selftest $(BUILD)/tb-* $(BUILD)/port-reset-* $(BUILD)/clock-stop-* $(BUILD)/trfc $(BUILD)/twr $(BUILD)/turnaround \
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset \
-	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset $(BUILD)/late-grant
+	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset $(BUILD)/late-grant \
+	    $(BUILD)/unstaged-count

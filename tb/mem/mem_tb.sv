@@ -536,6 +536,17 @@ module mem_tb;
   int           pyramid_stalls = 0;
   int           core_trigger_losses = 0;
   bit           abort_next = 1'b0, break_next = 1'b0, cam_reset_next = 1'b0, cam_reset_after = 1'b0;
+  int           blanking_left = 0;   // complete frames still to be followed by a vertical blanking
+
+  localparam int BLANKING_CYCLES = 4800;   // 100 us of cam_clk
+
+  typedef struct {
+    longint ended;
+    longint bound;
+    bit     blanking;   // no entries for 100 us after it
+  } frame_end_t;
+
+  frame_end_t frame_ends [logic [15:0]];   // frame ends whose core trigger is timed
 
   // From a mem reset until capture has seen it end. cam_mem_reset alone is not
   // used, because it is also high while cam itself is in reset.
@@ -662,6 +673,15 @@ module mem_tb;
         cam_rst = 1'b0;
         continue;
       end
+
+      // vertical blanking, no entries for 100 us
+      if (blanking_left != 0 && !break_frame && !lost) begin
+        if (frame_ends.exists(frame_number - 16'd1))
+          frame_ends[frame_number - 16'd1].blanking = 1'b1;
+        repeat (BLANKING_CYCLES) @(posedge cam_clk);
+        blanking_left--;
+        continue;
+      end
       repeat ($urandom_range(200)) @(posedge cam_clk);
     end
   end
@@ -681,6 +701,49 @@ module mem_tb;
 
   always @(posedge out_rst)
     foreach (out_expected[index]) out_expected[index].excused = 1'b1;
+
+  // TRIGGER LATENCY
+  // The specification's 10 us from the last active line also holds from the later frame end
+  // entry while the search ports are idle. Under traffic its 50 us lets each of 7 pyramid bursts
+  // wait behind 680 words of search bursts, but here all four may be 200-word rows, so a burst
+  // waits 748 + 800 - 680 = 868 mem cycles (6.5 us) and the bound is 10 us + 7 x 6.5 us = 56 us.
+  localparam longint TRIGGER_IDLE_PS = 64'd10_000_000;
+  localparam longint TRIGGER_BUSY_PS = 64'd56_000_000;
+
+  int         triggers_timed = 0, triggers_late = 0, blanking_timed = 0;
+  longint     latency_idle_worst = 0, latency_busy_worst = 0;
+
+  // A frame end taken before a mem reset may be lost, and one taken before capture sees the
+  // SDRAM ready again waits for the initialization, so neither is timed.
+  always @(posedge cam_clk)
+    if (pyr_valid && pyr_ready && pyr_tag == 2'd2 && cam_sdram_ready && !mem_reset_window)
+      frame_ends[pyr_data[15:0]] = '{ended: $time, blanking: 1'b0,
+                                     bound: search_idle() ? TRIGGER_IDLE_PS : TRIGGER_BUSY_PS};
+
+  always @(posedge mem_rst)
+    frame_ends.delete();
+
+  always @(posedge core_clk) begin
+    if (core_trigger_valid && frame_ends.exists(core_trigger_frame)) begin
+      frame_end_t frame_end;
+      longint latency;
+      frame_end = frame_ends[core_trigger_frame];
+      latency   = $time - frame_end.ended;
+      frame_ends.delete(core_trigger_frame);
+      triggers_timed++;
+      if (frame_end.blanking)
+        blanking_timed++;
+      if (frame_end.bound == TRIGGER_IDLE_PS && latency > latency_idle_worst)
+        latency_idle_worst = latency;
+      if (frame_end.bound == TRIGGER_BUSY_PS && latency > latency_busy_worst)
+        latency_busy_worst = latency;
+      if (latency > frame_end.bound) begin
+        triggers_late++;
+        error($sformatf("frame %0d: core trigger %0.2f us after its frame end, bound %0d us", core_trigger_frame,
+                        latency / 1.0e6, frame_end.bound / 1_000_000));
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     if (core_trigger_valid) begin
@@ -761,6 +824,20 @@ module mem_tb;
     end
   endtask
 
+  function automatic bit ports_idle();
+    return flow_expected.size() == 0 && flow_stream.size() == 0 && flow_pending.size() == 0
+           && g_reader[0].expected.size() == 0 && g_reader[1].expected.size() == 0
+           && g_reader[2].expected.size() == 0 && g_reader[3].expected.size() == 0
+           && g_reader[0].pending.size() == 0 && g_reader[1].pending.size() == 0
+           && g_reader[2].pending.size() == 0 && g_reader[3].pending.size() == 0
+           && !desc_valid && !flow_desc_valid;
+  endfunction
+
+  // no search work now and none to come
+  function automatic bit search_idle();
+    return !random_on && !bandwidth_on && !flow_prefill && ports_idle();
+  endfunction
+
   task automatic wait_idle(input int limit_cycles, output bit idle);
     int cycles;
     cycles = 0;
@@ -768,12 +845,7 @@ module mem_tb;
     while (cycles < limit_cycles) begin
       @(posedge core_clk);
       cycles++;
-      if (flow_expected.size() == 0 && flow_stream.size() == 0 && flow_pending.size() == 0
-          && g_reader[0].expected.size() == 0 && g_reader[1].expected.size() == 0
-          && g_reader[2].expected.size() == 0 && g_reader[3].expected.size() == 0
-          && g_reader[0].pending.size() == 0 && g_reader[1].pending.size() == 0
-          && g_reader[2].pending.size() == 0 && g_reader[3].pending.size() == 0
-          && !desc_valid && !flow_desc_valid) begin
+      if (ports_idle()) begin
         idle = 1'b1;
         break;
       end
@@ -1510,6 +1582,19 @@ module mem_tb;
            dropped_pulses >= 1 && frames_aborted >= 1 && errors == errors_before,
            $sformatf("(%0d dropped, %0d aborted)", dropped_pulses, frames_aborted));
 
+    // VERTICAL BLANKING
+    // Two frames end under search traffic and two with the search ports idle, each followed
+    // by 100 us without entries, so that the last burst of a frame cannot lean on the next
+    // frame's entries. A trigger held back to the next frame then comes in this step.
+    blanking_left = 2;
+    wait (blanking_left == 0);
+    random_on = 1'b0;
+    wait_idle(40000, idle);
+    blanking_left = 2;
+    wait (blanking_left == 0);
+    wait_core(1000);
+    random_on = 1'b1;
+
     // CLIENT RESET
     errors_before = errors;
     cancelled_before = cancelled;
@@ -1678,6 +1763,11 @@ module mem_tb;
 
     // FINAL
     wait_core(100);
+    report("core trigger within its bound of the frame end",
+           triggers_late == 0 && triggers_timed != 0 && blanking_timed >= 4,
+           $sformatf("(%0d frames timed, %0d before a blanking, longest %0.2f us with the search ports idle against %0d us and %0.2f us under traffic against %0d us)",
+                     triggers_timed, blanking_timed, latency_idle_worst / 1.0e6, TRIGGER_IDLE_PS / 1_000_000,
+                     latency_busy_worst / 1.0e6, TRIGGER_BUSY_PS / 1_000_000));
     report("SDRAM model found no violation", model_errors == 0,
            $sformatf("(%0d violations)", model_errors));
     report("no data or protocol error", errors == 0, $sformatf("(%0d errors)", errors));
