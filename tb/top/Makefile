@@ -76,13 +76,13 @@ build: $(BUILD)/$(VARIANT)/short/top_tb
 # or of the model changes, by content, since both tools are built elsewhere.
 $(BUILD)/hash/scenegen: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ROOT)/scenes/scenegen.cpp | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(ROOT)/scenes/scenegen.cpp | cut -d' ' -f1 > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 $(BUILD)/hash/model: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(wildcard $(ROOT)/model/src/*) $(wildcard $(ROOT)/model/include/*)) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(sort $(wildcard $(ROOT)/model/src/*) $(wildcard $(ROOT)/model/include/*)) | sha256sum | cut -d' ' -f1 \
+	    > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # SEQUENCES
 # A sequence is named SCENE-HEIGHT-FRAMES and made from the scene file of that name.
@@ -240,7 +240,7 @@ coverage-summary:
 	    rm -f $(COVERAGE_DIR)/total.txt; cat $(COVERAGE_DIR)/summary.txt; exit $$status
 
 # FAULT INJECTION
-# Two copies are taken of rtl/ at the same moment, and one of them gets the edit. One
+# Two copies are taken of rtl/ at the same moment, and one of them gets the edit. Both must build. One
 # scenario (nominal unless MUTANT_SCENARIO says otherwise) runs on both side by side, and
 # the edit counts as detected when its run fails more checks, or stops without its result
 # line. The new FAIL lines are listed.
@@ -263,6 +263,8 @@ mutant:
 	$(MAKE) -f $(TB)/Makefile $(BUILD)/mutant/short/top_tb RTL_DIR=$(MUTANT_DIR) VARIANT=mutant TOOLS_DONE=1 & \
 	    $(MAKE) -f $(TB)/Makefile $(BUILD)/mutant-reference/short/top_tb RTL_DIR=$(REFERENCE_DIR) \
 	    VARIANT=mutant-reference TOOLS_DONE=1 & wait
+	@test -x $(BUILD)/mutant/short/top_tb || { echo "the edited design did not build"; exit 1; }
+	@test -x $(BUILD)/mutant-reference/short/top_tb || { echo "the unedited design did not build"; exit 1; }
 	-@$(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=mutant RTL_DIR=$(MUTANT_DIR) TOOLS_DONE=1 \
 	    $(BUILD)/run/mutant/$(MUTANT_SCENARIO).log & \
 	    $(MAKE) -f $(TB)/Makefile --no-print-directory VARIANT=mutant-reference RTL_DIR=$(REFERENCE_DIR) \
