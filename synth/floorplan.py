@@ -45,7 +45,8 @@ for name, cell in ctx.cells:
             join(name, port.net.driver.cell.name)
 
 # PYRAMID WRITE PORT
-# The pyramid FIFO, its register stage and the port logic are kept beside the SDRAM controller
+# The pyramid FIFO, its register stage, the port logic and the port's mem reset copy are kept
+# beside the SDRAM controller
 # at the top edge, where the EBR row at y 22 gives the FIFO its block RAM. Its write side is
 # placed there too, so the long wires from capture run on CAM_PCLK, the slowest clock.
 PYRAMID_PORT = (48, 2, 92, 30)
@@ -55,7 +56,7 @@ for name, cell in ctx.cells:
     match = re.match(r"core\.gen_tile\[(\d)\]\.", name)
     if match:
         votes[find(name)][f"tile{match.group(1)}"] += 1
-    elif name.startswith("memory.pyramid_port."):
+    elif name.startswith(("memory.pyramid_port.", "memory.gen_reset[0].")):
         votes[find(name)]["pyramid_port"] += 1
 
 for tile, (x0, y0, x1, y1) in QUADRANTS.items():

@@ -6,10 +6,11 @@ module reset_copy (
   output logic reset
 );
 
-  // Kept apart from equal copies, so that each one is placed with its own loads.
-  (* keep *) logic copy = 1'b1;
+  // The keep on the process, not on the variable, stops synthesis from merging equal copies,
+  // so that each one is placed with its own loads.
+  logic copy = 1'b1;
 
-  always_ff @(posedge clk or posedge reset_in) begin
+  (* keep *) always_ff @(posedge clk or posedge reset_in) begin
     if (reset_in)
       copy <= 1'b1;
     else

@@ -4,6 +4,7 @@ module stream_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             flush,      // empties the stage at the next edge
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -20,10 +21,13 @@ module stream_skid #(
   logic             skid_valid = 1'b0;
   logic [WIDTH-1:0] skid_data;
 
-  assign in_ready = !skid_valid && !rst;
+  assign in_ready = !skid_valid && !rst && !flush;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (flush) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin

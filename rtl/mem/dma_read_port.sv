@@ -55,8 +55,8 @@ module dma_read_port #(
   logic [5:0]               returned_tag;
   logic [31:0]              returned_data;
   logic                     push;
-  logic [37:0]              entry;
-  logic                     entry_valid, entry_pop;
+  logic [37:0]              fifo_entry, entry;
+  logic                     fifo_entry_valid, stage_ready, stage_valid, entry_valid, entry_pop;
 
   async_fifo #(.WIDTH(38), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) stream (
     .wr_clk(mem_clk), .wr_rst(mem_rst),
@@ -65,9 +65,21 @@ module dma_read_port #(
               returned_tag[0] && returned_last}),
     .wr_used(fifo_used), .wr_active(mem_active),
     .rd_clk(client_clk), .rd_rst(client_rst),
-    .rd_valid(entry_valid), .rd_ready(entry_pop), .rd_data(entry),
+    .rd_valid(fifo_entry_valid), .rd_ready(stage_ready), .rd_data(fifo_entry),
     .rd_available(), .rd_active(client_active)
   );
+
+  // The entries pass a register stage before the client logic, because the pop depends on the
+  // entry's own descriptor number and would otherwise reach back to the FIFO's output register
+  // within one cycle. The stage is emptied whenever the read side is inactive, and its output
+  // is held off in that cycle, as the FIFO's own is.
+  stream_skid #(.WIDTH(38)) entry_stage (
+    .clk(client_clk), .rst(client_rst), .flush(!client_active),
+    .in_valid(fifo_entry_valid), .in_ready(stage_ready), .in_data(fifo_entry),
+    .out_valid(stage_valid), .out_ready(entry_pop), .out_data(entry)
+  );
+
+  assign entry_valid = stage_valid && client_active;
 
   // MEM SIDE
   logic        walker_busy, burst_ready;

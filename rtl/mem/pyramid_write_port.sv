@@ -72,7 +72,7 @@ module pyramid_write_port #(
   // the controller never reaches back to the FIFO's output register within one cycle. The
   // stage is emptied by the mem reset, the only event that makes the FIFO's read side inactive.
   stream_skid #(.WIDTH(34)) entry_stage (
-    .clk(mem_clk), .rst(mem_rst),
+    .clk(mem_clk), .rst(mem_rst), .flush(1'b0),
     .in_valid(fifo_entry_valid), .in_ready(stage_ready), .in_data(fifo_entry),
     .out_valid(entry_valid), .out_ready(entry_pop), .out_data(entry)
   );

@@ -198,7 +198,7 @@ module flow_top #(
     logic        name``_port_valid, name``_port_ready; \
     logic [37:0] name``_port_word; \
     stream_skid #(.WIDTH(38)) name``_stage ( \
-      .clk(core_clk), .rst(search_port_rst), \
+      .clk(core_clk), .rst(search_port_rst), .flush(1'b0), \
       .in_valid(name``_port_valid), .in_ready(name``_port_ready), .in_data(name``_port_word), \
       .out_valid(name``_rd_valid), .out_ready(name``_rd_ready), \
       .out_data({name``_rd_data, name``_rd_number, name``_rd_row_last, name``_rd_last}) \
@@ -214,7 +214,7 @@ module flow_top #(
   logic [35:0] flow_port_word;
 
   stream_skid #(.WIDTH(36)) flow_stage (
-    .clk(core_clk), .rst(search_port_rst),
+    .clk(core_clk), .rst(search_port_rst), .flush(1'b0),
     .in_valid(flow_wr_valid), .in_ready(flow_wr_ready), .in_data({flow_wr_data, flow_wr_number}),
     .out_valid(flow_port_valid), .out_ready(flow_port_ready), .out_data(flow_port_word)
   );

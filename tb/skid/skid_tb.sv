@@ -4,7 +4,7 @@ module skid_tb;
 
   localparam int WORDS = 20000;
 
-  logic        clk = 1'b0, rst = 1'b1;
+  logic        clk = 1'b0, rst = 1'b1, flush = 1'b0;
   logic        in_valid, in_ready, out_valid, out_ready;
   logic [15:0] in_data, out_data;
 
