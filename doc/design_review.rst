@@ -66,7 +66,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - Every SDRAM pad register runs on mem_clk. The SDRAM_CLK phase is set by the read and write budget of the interface document.
      - Pin-ring place and route on the real pinout, and the first full place and route
-     - Pin ring places every SDRAM register in the top-edge I/O cells on mem_clk (passes). The whole design routes with every SDRAM pad register in its I/O cell, and mem_clk reaches 134.70 to 147.91 MHz against 133.33 on all four seeds of commit 30bd8cd (runs/pnr-7.md). On the release RTL it reaches 169.52, 144.13 and 140.10 MHz on seeds 1, 3 and 4 and misses on seed 2 with 129.32 MHz, on a path inside the pyramid port (runs/pnr-8.md)
+     - Pin ring places every SDRAM register in the top-edge I/O cells on mem_clk (passes). The whole design routes with every SDRAM pad register in its I/O cell, and mem_clk reaches 134.70 to 147.91 MHz against 133.33 on all four seeds of commit 30bd8cd (runs/pnr-7.md). On the RTL of 2e04e4b it reaches 157.48, 154.63, 157.80 and 166.00 MHz on seeds 1 to 4 (runs/pnr-10.md)
    * - R10
      - The memory peak was understated. Level 1 at 60 M searches/s moves 322 MB/s, and the level-0 prefill takes it to about 340 MB/s.
      - Minor

@@ -2,7 +2,7 @@
 
 A SystemVerilog image for the Lattice ECP5-85F (LFE5U-85F, speed grade 8, CABGA381) that computes dense census block-matching optical flow at 1280x800 and 30 frames per second. Each camera frame is reduced to a three-level luma pyramid in a 32-bit SDR SDRAM and matched coarse to fine against the frame before, with 45 candidates per pixel from four seeds and the zero window, a parabola fit to quarter pels and a confidence code. The level-0 vectors go out on a 24-bit video port to the SoC, and an SPI slave gives the registers.
 
-This is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md). The RTL of the figures below is that of commit a27cbe5, and the tests and scripts are those of the commit each row names. Every figure comes from `make full` stages and `make ci` run from clean checkouts with an empty build/ (runs/signoff-mend-1.md). VERSION and the VERSION register still read 1.0 (0x00010000), see the known issues.
+This is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md) and two timing steps after it (runs/pnr-10.md). The RTL of the figures below is that of commit 2e04e4b unless a row names an older commit whose RTL of that unit is the same, and the tests and scripts are those of the commit each row names. Every figure comes from `make full` stages and `make ci` run from clean checkouts with an empty build/ (runs/signoff-timing-1.md). VERSION and the VERSION register still read 1.0 (0x00010000), see the known issues.
 
 | Document | Content |
 |---|---|
@@ -21,7 +21,7 @@ This is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md). The RTL of th
 
 `make ci` is the test command, and `.ci/run` calls it after installing what it needs. It builds and tests the reference model, checks the pin file and the flow settings, runs the self-test of the routed-delay checks, lints the RTL, runs every unit testbench, the stream stage testbench and the top-level testbench on short frames (80 lines, 29 scenarios), the check that every clock crossing's synchronizer is fed from a register and the cases of the known-failure gate, synthesizes the whole design and packs it for the device, and checks that the planted faults of `tests/mutants.tsv` are caught. A failed check is accepted only when `tests/known_failures.txt` lists its whole FAIL line with a reason, and each such check is also in the known issues below. The list is empty.
 
-`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames (three frames, camera loss and return, and the SDRAM at its worst load), the SDRAM board corners, place and route on four seeds with the routed-delay, resource and drive checks, the pin ring, the out-of-context runs of the units, the gate-level smoke bench and searched frames on the netlist, the four-state run and line coverage. Every stage is redone when the content of its inputs changes, not their dates. With -j the four seeds of place and route run side by side, as `make -j4 pnr` ran them. The stages of `make full` for the mended RTL ran as separate commands in three clean checkouts, and `make -j full` has not been run as one command (runs/signoff-mend-1.md).
+`make full` makes the full-size results outside CI: the accuracy run on the full-length scenes, the top-level testbench on full 1280x800 frames (three frames, camera loss and return, and the SDRAM at its worst load), the SDRAM board corners, place and route on four seeds with the routed-delay, resource and drive checks, the pin ring, the out-of-context runs of the units, the gate-level smoke bench and searched frames on the netlist, the four-state run and line coverage. Every stage is redone when the content of its inputs changes, not their dates. With -j the four seeds of place and route run side by side, as `make -j4 pnr` ran them. The stages of `make full` for the RTL of 2e04e4b ran as separate commands in three clean checkouts, and `make -j full` has not been run as one command (runs/signoff-timing-1.md).
 
 We keep `build/` as a symbolic link to a folder under /var/cache. It is not committed.
 
@@ -30,34 +30,34 @@ We keep `build/` as a symbolic link to a folder under /var/cache. It is not comm
 | Item | Result | Source |
 |---|---|---|
 | Model accuracy, textured level-0 vectors within 1 px | 99.41% over five full-length scenes (required 90%), and the share rises with the confidence code on every scene | `make accuracy` (1647f91), runs/accuracy-e91dc1d.md |
-| Place and route on four seeds (RTL of a27cbe5) | Every clock met on the committed seed 1 and on seed 3. mem_clk missed on seeds 2 and 4, core_clk on seed 4. core_clk 93.78, 97.76, 94.92 and **89.29** MHz against 90, mem_clk 133.35, **125.16**, 153.63 and **119.09** against 133.33, ctrl_clk, OSC_48M and CAM_PCLK at least 1.61 times their clock. Bitstream of seed 1 packs, sha256 6affd489...a022fbe | `make -j4 pnr`, runs/pnr-9.md |
-| Routed-delay checks | On all four seeds: all 18 crossing pairs within the smaller period, all 17 Gray pointers of the 7 dual-clock buffers within their bound and skew, hold met in every domain by +0.057 ns or more after an assumed clock skew of 0.30 ns | scripts/check_timing.py, runs/pnr-9.md |
-| Logic and block RAM | 70,355 of 83,640 logic cells (84%), 48,898 flip-flops, 195 of 208 block RAMs, against an estimate of 61,700 LUTs and 184 block RAMs | runs/pnr-9.md, doc/handoff.rst |
-| Rebuild of the bitstream | a second build of seed 1 from a fresh clone of a27cbe5 gives the same netlist, bitstream and SDF byte for byte | runs/pnr-9.md |
-| Out-of-context units | The four search tiles 126.44 to 139.04 MHz against 120, shared core logic 135.52 against 120, mem 187.1 against 177.8, capture 94.65 against 64, out 105.39 against 64, ctrl 125.08 against 67 | `make ooc` (1647f91) |
-| Pins | 115 pins against the package data, 0 errors, 12 bad copies caught. Pin ring on the real pins with every product I/O register in its I/O cell, all clocks met | `make pins`, `make pinring` (1647f91) |
+| Place and route on four seeds (RTL of 2e04e4b) | Every clock met on the committed seed 1 and on seed 4, as the requirements ask. Seed 2 meets every clock too, and seed 3 misses core_clk. core_clk 92.31, 100.48, **86.09** and 94.84 MHz against 90, mem_clk 157.48, 154.63, 157.80 and 166.00 against 133.33, ctrl_clk, OSC_48M and CAM_PCLK at least 1.59 times their clock. Bitstream of seed 1 packs, sha256 98715c67...8bb193da | `make -j4 pnr`, runs/pnr-10.md |
+| Routed-delay checks | On all four seeds: all 18 crossing pairs within the smaller period, all 17 Gray pointers of the 7 dual-clock buffers within their bound and skew, hold met in every domain by +0.057 ns or more after an assumed clock skew of 0.30 ns | scripts/check_timing.py, runs/pnr-10.md |
+| Logic and block RAM | 70,611 of 83,640 logic cells (84%), 49,314 flip-flops, 195 of 208 block RAMs, against an estimate of 61,700 LUTs and 184 block RAMs | runs/pnr-10.md, doc/handoff.rst |
+| Rebuild of the bitstream | a second build of seed 1 from a fresh clone of 2e04e4b gives the same netlist, bitstream and SDF byte for byte | runs/pnr-10.md |
+| Out-of-context units | The four search tiles 126.44 to 139.04 MHz against 120, capture 94.65 against 64 and out 105.39 against 64 (1647f91, RTL unchanged since). Shared core logic 125.17 against 120 and mem **173.1** against 177.8 (2e04e4b), ctrl 121.45 against 67 (c11e2c2) | `make ooc`, runs/signoff-timing-1.md |
+| Pins | 115 pins against the package data, 0 errors, 12 bad copies caught. Pin ring on the real pins with every product I/O register in its I/O cell, all clocks met | `make pins`, `make pinring` (2e04e4b) |
 | Clock crossings in the RTL | every d input of the 134 cdc_sync instances is driven by a register, a pin, a PLL lock or a constant | `make crossings` |
 | Top-level testbench on short frames (80 lines, every FLOW_D word and stored vector, every register, interrupt and statistics window against the model) | 29 of 29 scenarios pass, pll_core_loss among them. The camera return is checked from the pins on every return, with no allowance beyond the 20 us settling time | `make ci`, doc/test_plan.rst |
-| Unit testbenches | model 794 checks, mem 24 with the port-reset (10) and clock-stop (6) benches, cam 331, ctrl 429, out 28 cases, core 215, tile 11 of 11, stream stage and band slice pass, and each catches its planted faults | `make ci` |
+| Unit testbenches | model 794 checks, mem 25 (with the trigger time after each frame end) with the port-reset (10) and clock-stop (6) benches, cam 331, ctrl 429, out 28 cases, core 215, tile 11 of 11, stream stage and band slice pass, and each catches its planted faults | `make ci` |
 | Known-failure gate | 31 cases, among them a scenario that dies before its result line and a new fault on a listed line, each failing the gate | `make known-failures-test`, runs/known-failures-gate-1.md |
 | Planted faults | 4 of 4 caught (pins, flow settings, ctrl and out RTL) | `make mutants` |
-| Three full 1280x800 frames through the pins, word for word against the model | pass, 44 checks, latency 31.34 ms against 50 ms, levels 2 and 1 in 112,920 and 419,849 core cycles (5.92 ms), SDRAM 307 and 326 MB/s in levels 2 and 1 | `make top-tb-full` (37ca590) |
-| The same with the capture at its highest rate during levels 2 and 1 | pass, 44 checks, levels 2 and 1 in 5.92 ms, SDRAM 361 and 389 MB/s | `make top-tb-full-burst` (37ca590), runs/schedule-1.md |
-| Camera loss and return at 1280x800 (CAM_PCLK stopped 110 ms, lock back 40 us before CAM_VSYNC, lock back 5 us after one) | pass, 96 checks, valid flow from the second complete frame after each return counted from the pins, with no host write | `make top-tb-full-camera-loss` (37ca590) |
-| SDRAM board corners | the four corners of the SDRAM budget pass, and two delays outside it fail on read data, as they must | `make top-tb-io-corners` (37ca590), runs/io-corners-1.md |
+| Three full 1280x800 frames through the pins, word for word against the model | pass, 44 checks, latency 31.34 ms against 50 ms, levels 2 and 1 in 112,920 and 419,849 core cycles (5.92 ms), SDRAM 307 and 326 MB/s in levels 2 and 1 | `make top-tb-full` (2e04e4b) |
+| The same with the capture at its highest rate during levels 2 and 1 | pass, 44 checks, levels 2 and 1 in 5.92 ms, SDRAM 361 and 389 MB/s | `make top-tb-full-burst` (2e04e4b), runs/schedule-1.md |
+| Camera loss and return at 1280x800 (CAM_PCLK stopped 110 ms, lock back 40 us before CAM_VSYNC, lock back 5 us after one) | pass, 96 checks, valid flow from the second complete frame after each return counted from the pins, with no host write | `make top-tb-full-camera-loss` (2e04e4b) |
+| SDRAM board corners | the four corners of the SDRAM budget pass, and two delays outside it fail on read data, as they must | `make top-tb-io-corners` (2e04e4b), runs/io-corners-1.md |
 | I/O budgets | camera, flow, SPI and SDRAM budgets with every assumed figure marked, SPI_MISO setup margin 15.9 ns at 4 MHz, SPI_CS_N 5 ns before the first and 25 ns after the last SPI_SCLK rise, SDRAM_CLK at 157.5 degrees with READ_LATENCY 10 | doc/interface.rst |
-| Gate-level netlist (short-frame parameter set) | smoke bench passes 12 checks. gate_frames passes 36 checks through two searched, valid frames, with every FLOW_D word, stored vector and statistics window against the model | `make gate-smoke`, `make gate-frames` (1647f91) |
-| Four-state run of the whole design (Icarus) | passes, no X or Z on the 15 control outputs from 30 us after RESET_N | `make four-state` (1647f91) |
-| Line coverage of rtl/ by the short scenarios | 97.7% (3,054 of 3,127 lines) against 90% | `make coverage` (41bc68e) |
-| CI | 18 of 18 stages pass from a fresh clone with an empty HOME in 11.5 minutes (f3b12d7) | `.ci/run` |
+| Gate-level netlist (short-frame parameter set) | smoke bench passes 12 checks. gate_frames passes 36 checks through two searched, valid frames, with every FLOW_D word, stored vector and statistics window against the model | `make gate-smoke`, `make gate-frames` (2e04e4b) |
+| Four-state run of the whole design (Icarus) | passes, no X or Z on the 15 control outputs from 30 us after RESET_N | `make four-state` (2e04e4b) |
+| Line coverage of rtl/ by the short scenarios | 97.7% (3,057 of 3,130 lines) against 90% | `make coverage` (2e04e4b) |
+| CI | 18 of 18 stages pass from a fresh clone with an empty HOME in 15.3 minutes (2e04e4b) | `.ci/run` |
 
 ## Known issues
 
 Each item gives what is missed, not built or not tested, and why.
 
-1. **Logic cells.** The whole design places with 70,355 of 83,640 logic cells (84%), 48,898 flip-flops and 195 of 208 block RAMs (seed 1 of a27cbe5, runs/pnr-9.md), against about 61,700 LUTs and 184 block RAMs in the estimate. Per unit, the search tiles with their band slices take most of the excess (runs/pnr-9.md, hand-off document). Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The stream stages, the per-tile pass settings, the statistics unit and the reset copies added about 1,700 cells since.
-2. **Timing margins are thin, and two of four seeds miss.** On the mended RTL (a27cbe5) every clock is met on the committed seed 1 and on seed 3, as the requirements ask, but seed 1 meets mem_clk by 0.001 ns (133.35 MHz), seed 2 misses it with 125.16 MHz and seed 4 with 119.09 MHz and also core_clk with 89.29 MHz (runs/pnr-9.md). mem_clk is limited on three seeds by the pyramid write port: its FIFO's output registers are placed in the lower half of the die, near the camera logic, and the port's parse and take logic by the controller at the top edge, 6.1 to 7.5 ns of routing. Out of context the memory unit reaches 187.1 MHz, so a register stage after the pyramid FIFO's output or a floorplan region for it is the fix. It is not built yet, since a new layout takes about four hours. core_clk is limited on seed 1 by the predictor loop of a search tile and on seeds 2 to 4 by the sequencer's level register into core_top's geometry registers, with the sequencer placed beside ctrl's new search-abort mark, which by our reading should move into core. Router1 with the real clocks takes 1.3 to 3.6 hours a seed, and router2 does not converge on this design (runs/pnr-5.md). Three attempts to widen the core margin are recorded: f477c35 (60.84 MHz, runs/pnr-5.md), 09d11c1 (89.75 MHz, runs/pnr-6.md), and 96336b3 and 30bd8cd (runs/pnr-7.md).
-3. **Hold rests on an assumed clock skew.** scripts/check_timing.py checks hold from the routed SDF with a clock skew of 0.30 ns, because no skew figure was found in the ECP5 documents that could be searched or in the Trellis timing database, which gives the global clock network no delay. The worst slack by endpoint distance is in runs/pnr-9.md. The speed grade 8 database has no hold figure for about 4,400 read-port inputs of the 36-bit block RAMs and the 112 SDRAM output DDR inputs, so their hold is not checked, and no data sheet figure for them was available.
+1. **Logic cells.** The whole design places with 70,611 of 83,640 logic cells (84%), 49,314 flip-flops and 195 of 208 block RAMs (seed 1 of 2e04e4b, runs/pnr-10.md), against about 61,700 LUTs and 184 block RAMs in the estimate. Per unit, the search tiles with their band slices take most of the excess (runs/pnr-10.md, hand-off document). Four attempts to cut it are recorded: the cost lane rework (97% from 115%), a gated band selection that missed timing and was reverted (runs/band-area-1.md), the seed stores in block RAM and the vector unpacker (90%, runs/area-3.md), and the tile's local logic (81%, runs/area-4.md). The stream stages, the per-tile pass settings, the statistics unit and the reset copies added about 1,700 cells since.
+2. **Seed 3 misses core_clk, and the core margin is thin.** On the RTL of 2e04e4b every clock is met on the committed seed 1 and on seed 4, as the requirements ask (runs/pnr-10.md). Seed 3 misses core_clk with 86.09 MHz (seeds 1, 2 and 4 meet every clock), so the layout does not reach what release 1.0 reached, every clock on seeds 1, 3 and 4, and core_clk on seed 1 is 92.31 MHz against 93.78 before the timing steps. core_clk is limited on every seed by paths inside a search tile (the band slot arithmetic behind the tile's level copy, and on seed 3 the temporal vector write of tile 1 from the shared unpacker), 71 to 76% of them routing. Neither timing step changed the tiles, and release 1.0 was limited inside the tiles too (by the predictor loop). Two steps are recorded for this target: c11e2c2 (the search abort count moved into core, a register stage and a floorplan region for the pyramid port) removed the sequencer and pyramid FIFO paths but exposed a read port loop and a merged reset copy, and 2e04e4b removed those. mem_clk now reaches 154.63 to 166.00 MHz on the four seeds. Out of context the memory unit reaches 173.1 MHz against its target of 177.8, on the arbiter's grant logic, which neither step touched (runs/signoff-timing-1.md). Router1 with the real clocks takes 1 to 1.5 hours a seed, and router2 does not converge on this design (runs/pnr-5.md). Earlier attempts to widen the core margin are recorded: f477c35 (60.84 MHz, runs/pnr-5.md), 09d11c1 (89.75 MHz, runs/pnr-6.md), and 96336b3 and 30bd8cd (runs/pnr-7.md).
+3. **Hold rests on an assumed clock skew.** scripts/check_timing.py checks hold from the routed SDF with a clock skew of 0.30 ns, because no skew figure was found in the ECP5 documents that could be searched or in the Trellis timing database, which gives the global clock network no delay. The worst slack by endpoint distance is in runs/pnr-10.md. The speed grade 8 database has no hold figure for about 4,400 read-port inputs of the 36-bit block RAMs and the 112 SDRAM output DDR inputs, so their hold is not checked, and no data sheet figure for them was available.
 4. **The I/O budgets rest on assumed figures.** nextpnr does not time the pins against the parts outside. The four budgets of the interface document take the ECP5 cell and pad delays from the Trellis database, but the clock network delay, the skew and every figure of the deserializer, the SoC and the SDRAM part are assumed (hand-off document, assumed figures). The camera budget does not close with the assumed 1 ns of deserializer hold: the inputs must stay stable 3.15 ns after the rising CAM_PCLK edge, which a deserializer that launches on the falling edge gives. The SDRAM board corners pass and two delays outside the budget fail (runs/io-corners-1.md), with the read setup at the slowest corner only 0.11 ns.
 5. **The 1.8 V outputs keep the default drive.** The Trellis bitstream tools set DRIVE only on 3.3 V pins, so the 31 LVCMOS18 outputs get the default of the standard, read back from the bitstream with no DRIVE bits set (runs/drive-readback-1.md). Its value, taken as 8 mA, is assumed.
 6. **Gate-level runs are limited.** The smoke bench and gate_frames run the synthesized netlist of the short-frame parameter set in Verilator, without delays, outside CI. The netlist keeps no internal names, so the scenarios that force or deposit internal signals cannot run on it (nominal with its register sweep, stats_ctrl, frame_wrap, reset_release, the PLL lock-loss and RESET_N scenarios). The four-state run of the whole design keeps the initial values that the RTL declares. That the device loads them at configuration, with GSR disabled, is assumed and was not tried on a device.
@@ -77,4 +77,4 @@ Each item gives what is missed, not built or not tested, and why.
 20. **The trigger bound under search traffic is checked in part.** The top-level testbench allows the trigger 50 us after the last input line when the search of the frame before still runs as the capture ends, and 10 us otherwise, as the specification's frame schedule derives. The gate-level runs keep 10 us for every frame, because the netlist has no search-busy signal, and no scenario loses the camera while a search runs at a capture end, so the 50 us case of the camera-loss check is never reached. The 50 us bound is derived, and the largest delay the scenarios show is below 11 us.
 21. **A crossing FIFO's write side does not wait for a read side with a stopped clock.** The mend makes every read side wait after its reset for the write side's clear, which covers the pyramid FIFO with CAM_PCLK stopped. The mirror case, a write-side reset while the read clock is stopped, is not handled, because no FIFO in the design is read on a clock that can stop.
 22. **Whole-line entries of the known-failure list go stale.** An entry takes a failed check only when it equals the check's whole FAIL line, which closes the waiver of a new fault on a listed line, but a line carries run values (times, counts), so an entry must be renewed when the timing of the design changes. The gate then fails rather than passes. An RTL $error under Verilator exits with status 1, as a scenario with failed checks does, so the gate tells them apart by the result line alone (runs/known-failures-gate-1.md).
-23. **`make -j full` has not been run as one command.** The stages of this sign-off ran in three clean clones side by side, at the commits their rows name (runs/signoff-mend-1.md).
+23. **`make -j full` has not been run as one command.** The stages of this sign-off ran in three clean clones side by side, at the commits their rows name (runs/signoff-timing-1.md).

@@ -58,9 +58,7 @@ only the committed seed 1 meets every clock, at least one other must
 flow check: 2 errors
 ```
 
-![Placement of Q1, routed](pnr-9-placement.png)
-
-Drawn by scripts/placement_map.py from the routed netlist of Q1, one square per tile, in the colours of runs/pnr-8.md.
+The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
 
 ## Not checked
 
