@@ -74,7 +74,7 @@ Each item gives what is missed, not built or not tested, and why.
 17. **The output unit's out-of-context run** needs its 20 block RAMs fixed to one row, because the static placer does not legalize them otherwise. The whole design places without that.
 18. **Two shortcuts of the smaller tile are checked in simulation only.** The next column of a left-offset candidate is taken as its center column, and a row context that is not running reads luma rows below the image without the clamp. Tile assertions check both in every tile, core and top-level run (tb/tile/README.rst), but only on the inputs that the tests reach.
 19. **The motion statistics unit is compared at the top level on short frames** in every scenario, at full size on the valid frames of the three full-size runs, and on the netlist in gate_frames. An out reset against a single word of the pass is tested in the output testbench only, because the pins cannot place it, and the ctrl half of review row R19 is not simulated. Its size, 415 LUT4 in out and 100 in ctrl, is above the plan's 266 and 80. The four-region version is not built.
-20. **The trigger bound under search traffic is checked in part.** The top-level testbench allows the trigger 50 us after the last input line when the search of the frame before still runs as the capture ends, and 10 us otherwise, as the specification's frame schedule derives. The gate-level runs keep 10 us for every frame, because the netlist has no search-busy signal, and no scenario loses the camera while a search runs at a capture end, so the 50 us case of the camera-loss check is never reached. The 50 us bound is derived, and the largest delay the scenarios show is below 11 us.
+20. **The trigger bound under search traffic is checked in part.** The top-level testbench allows the trigger 50 us after the last input line when the search of the frame before still runs as the capture ends, and 10 us otherwise, as the specification's frame schedule derives. The gate-level runs keep 10 us for every frame, because the netlist has no search-busy signal, and no scenario loses the camera while a search runs at a capture end, so the 50 us case of the camera-loss check is never reached. The 50 us bound is derived, and the largest delay the scenarios show is below 11 us. The memory testbench times every core trigger from its frame end entry, with 10 us while the search ports are idle and 56 us under its own search traffic, whose rows are longer than the specification's bound assumes.
 21. **A crossing FIFO's write side does not wait for a read side with a stopped clock.** The mend makes every read side wait after its reset for the write side's clear, which covers the pyramid FIFO with CAM_PCLK stopped. The mirror case, a write-side reset while the read clock is stopped, is not handled, because no FIFO in the design is read on a clock that can stop.
 22. **Whole-line entries of the known-failure list go stale.** An entry takes a failed check only when it equals the check's whole FAIL line, which closes the waiver of a new fault on a listed line, but a line carries run values (times, counts), so an entry must be renewed when the timing of the design changes. The gate then fails rather than passes. An RTL $error under Verilator exits with status 1, as a scenario with failed checks does, so the gate tells them apart by the result line alone (runs/known-failures-gate-1.md).
 23. **`make -j full` has not been run as one command.** The stages of this sign-off ran in three clean clones side by side, at the commits their rows name (runs/signoff-timing-1.md).
