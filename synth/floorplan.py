@@ -46,14 +46,18 @@ for name, cell in ctx.cells:
 
 # PYRAMID WRITE PORT
 # The pyramid FIFO, its register stage, the port logic and the port's mem reset copy are kept
-# beside the SDRAM controller
-# at the top edge, where the EBR row at y 22 gives the FIFO its block RAM. Its write side is
-# placed there too, so the long wires from capture run on CAM_PCLK, the slowest clock.
-PYRAMID_PORT = (48, 2, 92, 30)
+# beside the SDRAM controller at the top edge, where the EBR row at y 22 gives the FIFO its block
+# RAM. Its write side is placed there too, so the long wires from capture run on CAM_PCLK, the
+# slowest clock. The region spans only the columns that the controller takes, because it lies in
+# the quadrants of tiles 0 and 1.
+PYRAMID_PORT = (52, 2, 84, 24)
 
 votes = collections.defaultdict(collections.Counter)
+# Each tile's seed unpackers join it, because a tile takes an unpacker's vector in the cycle of its
+# ready, and synthesis shares that handshake's logic between the two. Their input side starts at a
+# register.
 for name, cell in ctx.cells:
-    match = re.match(r"core\.gen_tile\[(\d)\]\.", name)
+    match = re.match(r"core\.gen_(?:tile|stream)\[(\d)\]\.", name)
     if match:
         votes[find(name)][f"tile{match.group(1)}"] += 1
     elif name.startswith(("memory.pyramid_port.", "memory.gen_reset[0].")):

@@ -64,7 +64,7 @@ module search_tile #(
     localparam int LAG          = 2;       // steps between consecutive rows of a group
     localparam int BAND_LATENCY = 5;       // fetch to window, equal to the band slice
     localparam int LANE_LATENCY = 3;
-    localparam int TREE_LATENCY = 3;
+    localparam int TREE_LATENCY = 4;       // two compare levels, running winner, fetch register
     localparam int PAD          = 6 * R - BAND_LATENCY - LANE_LATENCY - TREE_LATENCY;
     localparam int TAG_DEPTH    = BAND_LATENCY + LANE_LATENCY + PAD;
 
@@ -1029,6 +1029,7 @@ module search_tile #(
     logic [10:0] fetch_col;
     tag_t        tag0;
     bounds_t     tag0_bounds;
+    node_t       best;
     node_t       best_next;
     logic [10:0] winner_col;
     logic [9:0]  winner_row;
@@ -1057,8 +1058,8 @@ module search_tile #(
                     next_tag.xa    = plan_xa;
                     next_tag.y     = plan_row;
                     tag0_bounds   <= plan_bounds;
-                    fetch_col     <= plan_first ? seed_col[1] : best_next.colnext;
-                    fetch_row     <= plan_first ? seed_row[1] : best_next.row;
+                    fetch_col     <= plan_first ? seed_col[1] : best.colnext;
+                    fetch_row     <= plan_first ? seed_row[1] : best.row;
                 end
                 3'd4: begin
                     next_tag.valid   = plan_fit;
@@ -1211,11 +1212,11 @@ module search_tile #(
     tag_t       tag_m1;
     /* verilator lint_off UNUSEDSIGNAL */
     tag_t       tag_m2;
+    tag_t       tag_m3;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0] clamped [9];
     entry_t     level1 [5];
     entry_t     level2 [2];               // du and dv hold the field index, clamped to the center
-    node_t      best;
 
     always_ff @(posedge core_clk) begin
         entry_t leaf [9];
@@ -1245,6 +1246,7 @@ module search_tile #(
             level2[n] <= {first[n].cost, offset_index(first[n].dv, tag_m1.at_vmin, tag_m1.at_vmax),
                           offset_index(first[n].du, tag_m1.at_umin, tag_m1.at_umax)};
         tag_m2 <= core_rst ? '0 : tag_m1;
+        tag_m3 <= core_rst ? '0 : tag_m2;
     end
 
     // GROUP FIELDS
@@ -1302,12 +1304,15 @@ module search_tile #(
             best_next = best;
     end
 
+    // The winner of a pixel is complete in best one cycle after its last group, and the next left fetch
+    // of the row takes it from there. Slot 5 carries the fit window and leaves best unchanged, so best
+    // still holds the winner while tag_m3 is at slot 4.
     always_ff @(posedge core_clk) begin
         if (tag_m2.valid && tag_m2.slot != 3'd5)
             best <= best_next;
-        if (tag_m2.valid && tag_m2.slot == 3'd4) begin
-            winner_col <= best_next.colw;
-            winner_row <= best_next.row;
+        if (tag_m3.valid && tag_m3.slot == 3'd4) begin
+            winner_col <= best.colw;
+            winner_row <= best.row;
         end
     end
 
@@ -1317,12 +1322,12 @@ module search_tile #(
             upper_write    <= 1'b0;
             left_out_valid <= 1'b0;
         end else begin
-            upper_write     <= tag_m2.valid && tag_m2.slot == 3'd4;
-            upper_write_col <= tag_m2.x;
-            upper_write_vec <= {best_next.v, best_next.u};
-            left_out_valid  <= tag_m2.valid && tag_m2.slot == 3'd4 && tag_m2.x == stripe - 9'd1;
-            left_out_row    <= tag_m2.y;
-            left_out_vec    <= {best_next.v, best_next.u};
+            upper_write     <= tag_m3.valid && tag_m3.slot == 3'd4;
+            upper_write_col <= tag_m3.x;
+            upper_write_vec <= {best.v, best.u};
+            left_out_valid  <= tag_m3.valid && tag_m3.slot == 3'd4 && tag_m3.x == stripe - 9'd1;
+            left_out_row    <= tag_m3.y;
+            left_out_vec    <= {best.v, best.u};
         end
     end
 
@@ -1430,6 +1435,12 @@ module search_tile #(
     end
 
     // RESULT
+    logic        result_valid;
+    logic [9:0]  result_row;
+    logic [8:0]  result_col;
+    logic [17:0] result_entry;
+    logic [11:0] result_stored;
+
     always_ff @(posedge core_clk) begin
         logic [2:0]        confidence;
         logic signed [7:0] vx;
@@ -1451,11 +1462,21 @@ module search_tile #(
             confidence = 3'd2;
         vx = {fit3_tag.cu, 2'b00} + 8'(fit3_qx);
         vy = {fit3_tag.cv, 2'b00} + 7'(fit3_qy);
-        res_valid  <= !core_rst && fit3_valid;
-        res_row    <= fit3_tag.y;
-        res_col    <= fit3_tag.x;
-        res_entry  <= {confidence, vy, vx};
-        res_stored <= {fit3_textured, fit3_tag.cv, fit3_tag.cu};
+        result_valid  <= !core_rst && fit3_valid;
+        result_row    <= fit3_tag.y;
+        result_col    <= fit3_tag.x;
+        result_entry  <= {confidence, vy, vx};
+        result_stored <= {fit3_textured, fit3_tag.cv, fit3_tag.cu};
+    end
+
+    // The tree ends a pixel one cycle before the left fetch that takes its winner from best, so this
+    // stage keeps each result on the cycle of the row schedule.
+    always_ff @(posedge core_clk) begin
+        res_valid  <= !core_rst && result_valid;
+        res_row    <= result_row;
+        res_col    <= result_col;
+        res_entry  <= result_entry;
+        res_stored <= result_stored;
     end
 
 `ifndef SYNTHESIS
@@ -1464,7 +1485,7 @@ module search_tile #(
         if (!core_rst && window_valid != tag_pipe[BAND_LATENCY].valid)
             $error("search_tile: window_valid does not match the fetch tag");
         if (!core_rst && slot == 3'd3 && plan_pixel && plan_x != 11'sd0
-            && !(tag_m2.valid && tag_m2.slot == 3'd4 && tag_m2.y == plan_row && 11'(tag_m2.x) == 11'(plan_x - 11'sd1)))
+            && !(tag_m3.valid && tag_m3.slot == 3'd4 && tag_m3.y == plan_row && 11'(tag_m3.x) == 11'(plan_x - 11'sd1)))
             $error("search_tile: left winner of row %0d column %0d is not ready", plan_row, plan_x - 11'sd1);
     end
 

@@ -1,26 +1,26 @@
 Search tile out-of-context run
 ==============================
 
-The tile runs R = 2 interleaved rows. A row owns every second pixel period of six cycles, so the predictor loop from the winner of pixel x to the left-group fetch of pixel x+1 has 12 cycles. Each candidate carries its own next fetch address (winner column plus one, clamped to the right image edge, and the winner row) through the group minimum tree. The seed clamp and the address arithmetic are therefore off the loop, and the last tree stage writes the fetch register directly.
+The tile runs R = 2 interleaved rows. A row owns every second pixel period of six cycles, so the predictor loop from the winner of pixel x to the left-group fetch of pixel x+1 has 12 cycles. Each candidate carries its own next fetch address (winner column plus one, clamped to the right image edge, and the winner row) through the group minimum tree. The seed clamp and the address arithmetic are therefore off the loop. The running winner is a register, and the fetch register takes the next left fetch from it, so the winner compare and the fetch choice lie in different cycles.
 
 Loop latency
 ------------
 
-Every stage below ends in a register. The stage count is fixed by construction, and the simulation checks that the left winner reaches the last tree stage in the cycle before the next left fetch.
+Every stage below ends in a register. The stage count is fixed by construction, and the simulation checks that the left winner is complete in the cycle before the next left fetch.
 
 ====================================================  ======
 Stage                                                 Cycles
 ====================================================  ======
 Band slice, from the input register to the rotators  5
 Lanes: XOR and popcount in three register stages     3
-Padding register on the nine costs                    1
 Clamp mux of the candidate costs, first compare       1
 Second and third compare levels                       1
-Group minimum against the running winner, fetch mux   1
+Group minimum against the running winner              1
+Fetch choice into the fetch register                  1
 Total                                                 12
 ====================================================  ======
 
-The loop needs 11 cycles, and the padding register makes it exactly 6R. R = 3 would leave seven spare cycles and is not needed, provided the tile meets 120 MHz.
+The loop takes exactly 6R cycles at R = 2. A larger R pads the nine costs before the tree. Because the tree ends a pixel one cycle before its left fetch, the results leave the tile through one more register, which keeps every port of the tile on the cycles of the row schedule.
 
 Each row also spends 8 periods of warm-up on the current census and texture before its first pixel, and one period after its last pixel for the final fit. Rows of consecutive groups overlap, so this costs 9 periods per row and stripe. The development check measured 6.73, 6.38 and 6.20 cycles per pixel at levels 2, 1 and 0 against 6 nominal. At 90 MHz, levels 2 and 1 then take 5.73 ms instead of 5.33 ms, or 6.31 ms with the 10% memory stretch.
 
