@@ -25,10 +25,10 @@ TB_BIN := $(BUILD)/tb-$(VARIANT)/Vmem_tb
 CLOCK_STOP_BIN := $(BUILD)/clock-stop-$(VARIANT)/Vclock_stop_tb
 
 .PHONY: all check selftest selftest-verilator selftest-stop selftest-mutant run port-reset clock-stop run-expect-fail \
-    mutant mutants seeds clean FORCE
+    mutant mutants seeds equiv equiv-mutant clean FORCE
 all: check
 
-check: selftest selftest-verilator selftest-stop selftest-mutant run seeds mutants
+check: selftest selftest-verilator selftest-stop selftest-mutant equiv equiv-mutant run seeds mutants
 
 # MODEL SELF-TEST
 selftest:
@@ -117,6 +117,24 @@ run-expect-fail: $(TB_BIN)
 	@grep -m 3 -E '^(FAIL|ERROR|sdram_model)' $(BUILD)/tb-$(VARIANT)/run.log
 	@echo "$(VARIANT) detected"
 
+# ARBITER EQUIVALENCE
+# The arbiter is proven equal in every cycle to its version of the reference commit. A copy
+# that serves port 1 before port 0 must fail the same proof.
+ARBITER_REFERENCE ?= 6d04ec4
+
+equiv:
+	sh $(TB)/arbiter_equiv.sh $(RTL_DIR)/mem/dma_arbiter.sv $(BUILD)/equiv $(ARBITER_REFERENCE)
+
+equiv-mutant:
+	@mkdir -p $(BUILD)/equiv-mutant
+	sed -e 's/if (eligible\[0\])$$/if (eligible[0] \&\& !eligible[1])/' $(RTL_DIR)/mem/dma_arbiter.sv \
+	    > $(BUILD)/equiv-mutant/dma_arbiter.sv
+	@! cmp -s $(RTL_DIR)/mem/dma_arbiter.sv $(BUILD)/equiv-mutant/dma_arbiter.sv \
+	    || { echo "mutation did not apply"; exit 1; }
+	@if sh $(TB)/arbiter_equiv.sh $(BUILD)/equiv-mutant/dma_arbiter.sv $(BUILD)/equiv-mutant $(ARBITER_REFERENCE); then \
+	    echo "port 1 before port 0 was not detected"; exit 1; fi
+	@echo "port 1 before port 0 detected"
+
 # FAULT INJECTION
 # The scratch copy of the RTL gets one edit. The target succeeds only when the
 # edit applied and the testbench failed.
@@ -173,4 +191,4 @@ clean:
 	    $(BUILD)/refresh $(BUILD)/stale-read $(BUILD)/open-filter $(BUILD)/keep-frames \
 	    $(BUILD)/ready-in-cam-reset $(BUILD)/ready-in-core-reset $(BUILD)/read-ready-in-core-reset \
 	    $(BUILD)/trigger-window-stages $(BUILD)/lost-without-out $(BUILD)/kept-in-far-reset $(BUILD)/late-grant \
-	    $(BUILD)/unstaged-count
+	    $(BUILD)/unstaged-count $(BUILD)/equiv $(BUILD)/equiv-mutant
