@@ -33,8 +33,9 @@ module dma_arbiter #(
   logic [PORT_WIDTH-1:0] chosen_port;
   logic                  chosen;
   logic [PORTS-1:0]      requesting, offered, chosen_mask, above_last;
-  logic [PORTS-1:0]      eligible, grant, grant_above;
+  logic [PORTS-1:0]      eligible, others, upper, grant, next_above;
   logic [PORT_WIDTH-1:0] grant_port;
+  logic                  any_upper, serve_other;
 
   // A port withdraws its request when it cancels its descriptors. A chosen request
   // that is no longer offered is dropped, because a grant after the cancel would
@@ -53,29 +54,48 @@ module dma_arbiter #(
     end
   endfunction
 
+  function automatic logic [PORTS-1:0] any_below(input logic [PORTS-1:0] ports);
+    any_below[0] = 1'b0;
+    for (int port = 1; port < PORTS; port++)
+      any_below[port] = any_below[port - 1] || ports[port - 1];
+  endfunction
+
+  function automatic logic [PORT_WIDTH-1:0] lowest_number(input logic [PORTS-1:0] ports);
+    lowest_number = '0;
+    for (int port = PORTS - 1; port >= 0; port--)
+      if (ports[port])
+        lowest_number = PORT_WIDTH'(port);
+  endfunction
+
   // Round robin over ports 1 and up: the lowest eligible port above the one
   // served last, or else the lowest eligible port.
+  //
+  // The port number, the ports above it and the enable of above_last are taken
+  // from the request vectors beside grant, not from grant, to keep them a few LUT
+  // levels from the registers. The ports below a lowest-one grant are exactly
+  // those below the lowest request.
   always_comb begin
-    logic [PORTS-1:0] others, upper;
+    eligible    = requesting & ~chosen_mask;
+    others      = eligible & ~PORTS'(1);
+    upper       = others & above_last;
+    any_upper   = upper != 0;
+    serve_other = !eligible[0] && others != 0;
 
-    eligible = requesting & ~chosen_mask;
-    others   = eligible & ~PORTS'(1);
-    upper    = others & above_last;
     if (eligible[0])
       grant = PORTS'(1);
-    else if (upper != 0)
+    else if (any_upper)
       grant = lowest(upper);
     else
       grant = lowest(others);
 
-    grant_port = '0;
-    for (int port = 1; port < PORTS; port++)
-      if (grant[port])
-        grant_port |= PORT_WIDTH'(port);
+    if (eligible[0])
+      grant_port = '0;
+    else if (any_upper)
+      grant_port = lowest_number(upper);
+    else
+      grant_port = lowest_number(others);
 
-    grant_above = '0;
-    for (int port = 1; port < PORTS; port++)
-      grant_above[port] = grant_above[port - 1] || grant[port - 1];
+    next_above = any_upper ? any_below(upper) : any_below(others);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -102,8 +122,8 @@ module dma_arbiter #(
         chosen      <= eligible != 0;
         chosen_mask <= grant;
         chosen_port <= grant_port;
-        if (grant[PORTS-1:1] != 0)
-          above_last <= grant_above;
+        if (serve_other)
+          above_last <= next_above;
       end
 
       // hand-over to the controller
