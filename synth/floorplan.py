@@ -53,11 +53,14 @@ for name, cell in ctx.cells:
 PYRAMID_PORT = (52, 2, 84, 24)
 
 votes = collections.defaultdict(collections.Counter)
-# Each tile's seed unpackers join it, because a tile takes an unpacker's vector in the cycle of its
-# ready, and synthesis shares that handshake's logic between the two. Their input side starts at a
-# register.
+# Each tile's seed unpackers and their register stages join it. So do its result row buffer, with
+# its block RAMs and the row completion logic on core_clk, and the first stages of its completed
+# row count, which must lie beside their Gray register. The long wires of the buffer then carry
+# the read side, on out_clk.
+TILE_UNITS = r"(?:core\.gen_(?:tile|stream)|output_unit\.buffer\.g_tile)\[(\d)\]\."
+
 for name, cell in ctx.cells:
-    match = re.match(r"core\.gen_(?:tile|stream)\[(\d)\]\.", name)
+    match = re.match(TILE_UNITS, name)
     if match:
         votes[find(name)][f"tile{match.group(1)}"] += 1
     elif name.startswith(("memory.pyramid_port.", "memory.gen_reset[0].")):

@@ -412,17 +412,38 @@ module core_top #(
       end
     end
 
+    // Each unpacker hands its vectors to the tile through a register stage, so that the tile's
+    // ready, a compare of its own store fill, meets the unpacker's pop only at a register.
+    logic        tmp_unpacked_valid, tmp_unpacked_ready, tmp_unpacker_idle;
+    logic [11:0] tmp_unpacked;
+    logic        crs_unpacked_valid, crs_unpacked_ready, crs_unpacker_idle;
+    logic [11:0] crs_unpacked;
+
     vector_unpacker u_tmp_unpack (
       .clk      (core_clk),
       .rst      (unit_rst || level_start),
       .in_valid (tmp_word_valid[t]),
       .in_ready (tmp_word_ready[t]),
       .in_data  (tmp_word[t]),
+      .out_valid(tmp_unpacked_valid),
+      .out_ready(tmp_unpacked_ready),
+      .out_data (tmp_unpacked),
+      .idle     (tmp_unpacker_idle)
+    );
+
+    stream_skid #(.WIDTH(12)) u_tmp_stage (
+      .clk      (core_clk),
+      .rst      (unit_rst),
+      .flush    (level_start),
+      .in_valid (tmp_unpacked_valid),
+      .in_ready (tmp_unpacked_ready),
+      .in_data  (tmp_unpacked),
       .out_valid(tmp_valid[t]),
       .out_ready(tmp_ready[t]),
-      .out_data (tmp_data[t]),
-      .idle     (tmp_unpack_idle[t])
+      .out_data (tmp_data[t])
     );
+
+    assign tmp_unpack_idle[t] = tmp_unpacker_idle && !tmp_valid[t];
 
     vector_unpacker u_crs_unpack (
       .clk      (core_clk),
@@ -430,11 +451,25 @@ module core_top #(
       .in_valid (crs_word_valid[t]),
       .in_ready (crs_word_ready[t]),
       .in_data  (crs_word[t]),
+      .out_valid(crs_unpacked_valid),
+      .out_ready(crs_unpacked_ready),
+      .out_data (crs_unpacked),
+      .idle     (crs_unpacker_idle)
+    );
+
+    stream_skid #(.WIDTH(12)) u_crs_stage (
+      .clk      (core_clk),
+      .rst      (unit_rst),
+      .flush    (level_start),
+      .in_valid (crs_unpacked_valid),
+      .in_ready (crs_unpacked_ready),
+      .in_data  (crs_unpacked),
       .out_valid(crs_valid[t]),
       .out_ready(crs_ready[t]),
-      .out_data (crs_data[t]),
-      .idle     (crs_unpack_idle[t])
+      .out_data (crs_data[t])
     );
+
+    assign crs_unpack_idle[t] = crs_unpacker_idle && !crs_valid[t];
   end
 
   // REFERENCE CENSUS

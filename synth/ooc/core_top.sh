@@ -10,7 +10,7 @@ rm -f "$out/report.json" "$out/pack.log" "$out/nextpnr.log"
 
 core="rtl/core/core_pkg.sv rtl/core/core_fifo.sv rtl/core/core_sequencer.sv rtl/core/ref_census.sv
   rtl/core/segment_reader.sv rtl/core/vector_unpacker.sv rtl/core/flow_writer.sv rtl/core/search_abort_count.sv rtl/core/core_top.sv
-  rtl/common/reset_copy.sv"
+  rtl/common/reset_copy.sv rtl/common/stream_skid.sv"
 case "$variant" in
   full)  tiles=$(ls rtl/tile/*.sv) ;;
   units) tiles=tb/core/search_tile_stub.sv ;;

@@ -9,7 +9,7 @@ ACTIVE_LINES ?= 40
 TILE_DIR ?= $(ROOT)/rtl/tile
 CORE_DIR ?= $(ROOT)/rtl/core
 RTL_FILES := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) \
-    $(sort $(wildcard $(TILE_DIR)/*.sv)) $(ROOT)/rtl/common/reset_copy.sv
+    $(sort $(wildcard $(TILE_DIR)/*.sv)) $(ROOT)/rtl/common/reset_copy.sv $(ROOT)/rtl/common/stream_skid.sv
 R ?=
 TRACE ?= 0
 VARIANT ?= lines$(ACTIVE_LINES)$(if $(R),-r$(R))$(if $(filter 1,$(TRACE)),-trace)
@@ -55,7 +55,7 @@ clean:
 # reset or an initial value starts at X.
 X_DIR := $(BUILD)/four-state
 X_RTL := $(CORE_DIR)/core_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(CORE_DIR)/*.sv))) $(TB)/search_tile_sweep.sv \
-    $(ROOT)/rtl/common/reset_copy.sv
+    $(ROOT)/rtl/common/reset_copy.sv $(ROOT)/rtl/common/stream_skid.sv
 
 $(X_DIR)/core_top.v: $(X_RTL)
 	@mkdir -p $(@D)
