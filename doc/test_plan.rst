@@ -449,6 +449,9 @@ Every new test failed once, on an edited copy of the design or the model, or on 
    * - reset_n_search_noreset
      - the model run without its reset_n event
      - 18 of 61 checks fail, the numbers, outputs, stored vectors and statistics after the pulse
+   * - DMA arbiter equivalence (``make -C tb/mem equiv``)
+     - port 1 served before port 0 (``make -C tb/mem equiv-mutant``)
+     - 9 of the 97 paired cells unproven (grant and grant_port), so the proof fails. The arbiter of rtl/ is proven equal, register by register in every cycle, to its form at 6d04ec4
 
 The ctrl_tb faults were run with ``make -f tb/ctrl/Makefile mutant``, where each run also shows the 7 watchdog failures of the unedited design. The top-level faults were planted in one copy of rtl/ in the build folder. Each is switched on by its own plusarg 1 ms into the run, after the power-up checks, and each ran alone on the scenario named, on ab00371 and for PLL A's registers on bb02910.
 
