@@ -66,7 +66,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Serious
      - Every SDRAM pad register runs on mem_clk. The SDRAM_CLK phase is set by the read and write budget of the interface document.
      - Pin-ring place and route on the real pinout, and the first full place and route
-     - Pin ring places every SDRAM register in the top-edge I/O cells on mem_clk (passes). The whole design routes with every SDRAM pad register in its I/O cell, and mem_clk reaches 134.70 to 147.91 MHz against 133.33 on all four seeds of commit 30bd8cd (runs/pnr-7.md). On the RTL of 2e04e4b it reaches 157.48, 154.63, 157.80 and 166.00 MHz on seeds 1 to 4 (runs/pnr-10.md)
+     - Pin ring places every SDRAM register in the top-edge I/O cells on mem_clk (passes). The whole design routes with every SDRAM pad register in its I/O cell, and mem_clk reaches 134.70 to 147.91 MHz against 133.33 on all four seeds of commit 30bd8cd (runs/pnr-7.md). On the RTL of d91c4db it reaches 161.66, 159.03, 152.53 and 160.90 MHz on seeds 1 to 4 (runs/pnr-11.md)
    * - R10
      - The memory peak was understated. Level 1 at 60 M searches/s moves 322 MB/s, and the level-0 prefill takes it to about 340 MB/s.
      - Minor
@@ -108,7 +108,7 @@ The plan was worked through with concrete cases before design, and again later. 
      - Fatal
      - Cost lanes rebuilt from carry cells (822 to 366 cells each). A gated band selection missed timing and was reverted. The upper and coarse seed stores moved to block RAM, the vector unpacker reads by index, and the tile's local logic shares its census compares and seed clamp.
      - Pack step of the whole design in CI, full place and route
-     - 70,414 cells (84%) and 195 block RAMs at commit 30bd8cd. Router2 does not converge at 90% or 81% (runs/pnr-3.md, runs/pnr-4.md). With each tile in a quadrant and router1 timing the real clocks, core_clk reaches 94.84 to 104.11 MHz against 90 on all four seeds of 30bd8cd (runs/pnr-7.md), and 96.60 to 105.04 MHz on the four seeds of release 1.0 with 70,328 cells (runs/pnr-8.md)
+     - 70,414 cells (84%) and 195 block RAMs at commit 30bd8cd. Router2 does not converge at 90% or 81% (runs/pnr-3.md, runs/pnr-4.md). With each tile in a quadrant and router1 timing the real clocks, core_clk reaches 94.84 to 104.11 MHz against 90 on all four seeds of 30bd8cd (runs/pnr-7.md), and 96.60 to 105.04 MHz on the four seeds of release 1.0 with 70,328 cells (runs/pnr-8.md). On the RTL of d91c4db it reaches 101.82 to 109.41 MHz with 70,459 cells (runs/pnr-11.md)
    * - R17
      - A ctrl reset (PLL B losing lock) starts and ends inside a snapshot pass. The handshake drops the word in flight (word 9), the out side goes on, and ctrl takes words 0 to 8 and 10 to 28 into the idle bank and swaps at word 28, so STATS_TAG, STATS_VALID and STATISTICS_READY show a snapshot whose count differs from the sum of its bins.
      - Serious

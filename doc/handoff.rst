@@ -1,7 +1,7 @@
 Hand-off of the flow co-processor image
 =======================================
 
-The image runs on an LFE5U-85F, speed grade 8, in the CABGA381 package. It takes a 1280 x 800 camera at 30 frames per second on a parallel 1.8 V interface, keeps a three-level pyramid of every frame in one 32-bit SDR SDRAM, and sends the level-0 flow of each frame to the SoC on a 24-bit video port with its own pixel clock. The SoC reads and writes the registers over SPI. The specification gives the algorithm, the schedule and the rules of every domain, and the interface document gives every pin, word and register. This note gives what the board and the SoC need from the build, with the figures of commit 2e04e4b, which is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md) and two timing steps (runs/pnr-10.md).
+The image runs on an LFE5U-85F, speed grade 8, in the CABGA381 package. It takes a 1280 x 800 camera at 30 frames per second on a parallel 1.8 V interface, keeps a three-level pyramid of every frame in one 32-bit SDR SDRAM, and sends the level-0 flow of each frame to the SoC on a 24-bit video port with its own pixel clock. The SoC reads and writes the registers over SPI. The specification gives the algorithm, the schedule and the rules of every domain, and the interface document gives every pin, word and register. This note gives what the board and the SoC need from the build, with the figures of commit d91c4db, which is release 1.0 with the mend of its RTL (runs/rtl-mend-1.md) and three timing steps (runs/pnr-10.md, runs/pnr-11.md).
 
 Pins and banks
 --------------
@@ -69,31 +69,31 @@ RESET_N is asserted asynchronously and released synchronously in each domain. It
 Floorplan
 ---------
 
-Each of the four search tiles is kept in one quadrant of the die by `synth/floorplan.py`, which holds two rows of block RAM for the tile's band slice. The pyramid write port, with its FIFO, the FIFO's block RAM and the port's reset copy, is kept in a region beside the SDRAM controller (x 48 to 92, y 2 to 30, which holds the block RAM row at y 22), so that its long wires from capture run on CAM_PCLK. The other units are placed freely. The picture shows the placement of the committed seed of the run on 2e04e4b, one colour per unit.
+Each of the four search tiles is kept in one quadrant of the die by `synth/floorplan.py`, which holds two rows of block RAM for the tile's band slice. The tile's two seed unpackers with their register stages, and its result row buffer with its five block RAMs, its row completion logic and the first stages of its completed-row count, share the tile's region, so that the buffer's long wires carry its read side on out_clk. The pyramid write port, with its FIFO, the FIFO's block RAM and the port's reset copy, is kept in a region beside the SDRAM controller (x 52 to 84, y 2 to 24, which holds the block RAM row at y 22), so that its long wires from capture run on CAM_PCLK. The other units are placed freely. The picture shows the placement of the committed seed of the run on d91c4db, one colour per unit.
 
-.. image:: ../runs/pnr-10-placement.png
+.. image:: ../runs/pnr-11-placement.png
 
-The colours are tile 0 red (upper left), tile 1 orange (upper right), tile 2 teal (lower right), tile 3 blue (lower left), the shared core logic purple, mem yellow, cam green, out pink, ctrl dark blue and the rest grey. mem sits along the top edge next to the SDRAM pins of banks 0 and 1, with cam beside it near the pyramid port. The shared core logic, with the reference census and the stream units, fills the band between the upper and the lower tiles and reaches up between tiles 0 and 1 toward mem. out lies in the right half of that band and below it, toward the flow pins of bank 3, and ctrl beside it in the band. The rows without squares are the block RAM rows, of which the design uses 195 of 208.
+The colours are tile 0 red (upper left), tile 1 orange (upper right), tile 2 teal (lower right), tile 3 blue (lower left), the shared core logic purple, mem yellow, cam green, out pink, ctrl dark blue and the rest grey. mem sits along the top edge next to the SDRAM pins of banks 0 and 1, with cam beside it near the pyramid port. The shared core logic, with the reference census and the stream units, runs down the middle of the die between the tiles, from mem to the bottom edge. out lies in the middle of the lower half, where the four result buffers' read sides meet, and ctrl in the band between the right-hand tiles. The rows without squares are the block RAM rows, of which the design uses 195 of 208.
 
 Resources
 ---------
 
-`scripts/unit_resources.py` counts the logic cells (TRELLIS_COMB, a LUT4 or half of a carry cell), flip-flops and block RAMs of each unit in the routed netlist of the committed seed, against the estimate of the specification (budgets). The whole design takes 70,611 of 83,640 logic cells (84%), 49,314 flip-flops (59%), 195 of 208 DP16KD (93%), 130 distributed RAM write ports, 2 of 4 PLLs and no multipliers.
+`scripts/unit_resources.py` counts the logic cells (TRELLIS_COMB, a LUT4 or half of a carry cell), flip-flops and block RAMs of each unit in the routed netlist of the committed seed, against the estimate of the specification (budgets). The whole design takes 70,459 of 83,640 logic cells (84%), 49,199 flip-flops (59%), 195 of 208 DP16KD (93%), 130 distributed RAM write ports, 2 of 4 PLLs and no multipliers.
 
 ==============================================  ===========  ===========  ===  ============  ============  =====
 Unit                                            Logic cells  Flip-flops   EBR  Estimate LUT  Estimate EBR  Ratio
 ==============================================  ===========  ===========  ===  ============  ============  =====
-Search tiles, band slices (4)                   22,356       9,647        120  19,000        120           1.18
-Search tiles, cost lanes, fit and the rest (4)  32,137       25,385       20   30,400        12            1.06
-Reference census                                2,162        912          4    500           3             4.32
-Temporal, coarse, current and flow streams      4,772        5,153        16   2,500         13            1.91
-Sequencer and core glue                         623          633          0    none          none
-Capture and pyramid builder                     593          509          3    1,800         4             0.33
-SDRAM controller and DMA ports                  4,305        3,665        10   3,500         10            1.23
-Result row buffers, video timing, statistics    2,114        1,207        21   1,500         20            1.41
-SPI registers, watchdog, resets                 1,410        1,895        1    2,500         2             0.56
-Stream stages, pins and top-level glue          139          308          0    none          none
-Total                                           70,611       49,314       195  61,700        184           1.14
+Search tiles, band slices (4)                   22,359       9,641        120  19,000        120           1.18
+Search tiles, cost lanes, fit and the rest (4)  31,776       25,101       20   30,400        12            1.05
+Reference census                                2,087        911          4    500           3             4.17
+Temporal, coarse, current and flow streams      5,112        5,339        16   2,500         13            2.04
+Sequencer and core glue                         620          633          0    none          none
+Capture and pyramid builder                     591          512          3    1,800         4             0.33
+SDRAM controller and DMA ports                  4,300        3,662        10   3,500         10            1.23
+Result row buffers, video timing, statistics    2,083        1,197        21   1,500         20            1.39
+SPI registers, watchdog, resets                 1,394        1,895        1    2,500         2             0.56
+Stream stages, pins and top-level glue          137          308          0    none          none
+Total                                           70,459       49,199       195  61,700        184           1.14
 ==============================================  ===========  ===========  ===  ============  ============  =====
 
 The RTL is every file under rtl/. Of them, rtl/common/reset_sync.sv is not used by flow_top, and only the routed-delay self-test designs of tests/timing use it.
@@ -103,19 +103,19 @@ The design is 14% above the estimate in logic and 11 block RAMs above it. The re
 Timing
 ------
 
-The RTL of 2e04e4b was placed and routed on four seeds side by side (runs/pnr-10.md). Every clock is met on the committed seed 1 and on seed 4. Seed 2 meets every clock as well, and seed 3 misses core_clk. The figures are the routed maximum frequencies in MHz.
+The RTL of d91c4db was placed and routed on four seeds side by side (runs/pnr-11.md). Every clock is met on all four seeds, the committed seed 1 among them. The figures are the routed maximum frequencies in MHz.
 
 =============  ========  =======  =======  =======  =======
 Clock          Required  Seed 1   Seed 2   Seed 3   Seed 4
 =============  ========  =======  =======  =======  =======
-core_clk       90.00     92.31    100.48    86.09    94.84
-mem_clk        133.33    157.48   154.63   157.80   166.00
-ctrl_clk       50.00     116.46   113.97   111.63   111.22
-OSC_48M (out)  48.00     91.84    94.16    89.93    97.74
-CAM_PCLK       48.00     88.72    78.88    84.40    76.56
+core_clk       90.00     105.19   109.41   101.82   105.75
+mem_clk        133.33    161.66   159.03   152.53   160.90
+ctrl_clk       50.00     119.13   110.55   119.73   99.62
+OSC_48M (out)  48.00     95.82    90.43    93.27    92.48
+CAM_PCLK       48.00     86.83    81.19    77.54    80.54
 =============  ========  =======  =======  =======  =======
 
-core_clk is limited on every seed inside a search tile, by the band slot arithmetic behind the tile's level copy and on seed 3 by the temporal vector write of tile 1, 71 to 76% of it routing. mem_clk is limited by local logic of the DMA ports and keeps 18% or more in hand on seeds 1, 3 and 4. On every seed all 18 crossing pairs are within the smaller of their two periods, all 17 Gray pointers of the seven dual-clock buffers reach their first synchronizer stage within the bound and within one destination period of skew, and hold is met in every domain. The worst hold slack is +0.057 ns between registers in one tile, +0.088 ns within a clock quadrant and +0.100 ns across quadrants, each after the assumed clock skew of 0.30 ns. nextpnr gives the clock network no delay and prints hold violations only inside a clock, so `scripts/check_timing.py` does these checks from the routed SDF. The block RAM inputs and the output DDR inputs that the speed grade 8 database does not cover are not checked.
+core_clk is limited by the shared core logic on seeds 1 to 3 (the flow writer's segment RAM through its tile select, the reference census) and by a tile's seed arithmetic on seed 4, 9.14 to 9.82 ns with half to four fifths of it routing. mem_clk is limited by the walkers' burst tags and the controller and keeps 14% or more in hand. On every seed all 18 crossing pairs are within the smaller of their two periods, all 17 Gray pointers of the seven dual-clock buffers reach their first synchronizer stage within the bound and within one destination period of skew, and hold is met in every domain. The worst hold slack is +0.057 ns between registers in one tile, +0.077 ns within a clock quadrant and +0.100 ns across quadrants, each after the assumed clock skew of 0.30 ns. nextpnr gives the clock network no delay and prints hold violations only inside a clock, so `scripts/check_timing.py` does these checks from the routed SDF. The block RAM inputs and the output DDR inputs that the speed grade 8 database does not cover are not checked.
 
 I/O timing budgets
 ------------------
@@ -176,8 +176,8 @@ The bitstream is rebuilt from the repository with Yosys, nextpnr-ecp5 and ecppac
    ln -sfn /path/to/an/empty/folder build
    make -j4 pnr
 
-`make -j4 pnr` synthesizes the design, places and routes it on seeds 1 to 4 side by side (two to three hours on this machine, most of it routing) and then checks each seed: every clock timed at the specification's frequency, and met on the committed seed and at least one other, with every miss printed (`scripts/check_flow.py`), hold, crossings and the Gray pointers of the dual-clock buffers within their bounds in the routed delays (`scripts/check_timing.py`), the resources per unit (`scripts/unit_resources.py`) and the drive of every pin in the committed seed's configuration (`scripts/check_drive.py`). It packs seed 1, the committed seed, into `build/pnr/seed-1/flow_top.bit` and prints its sha256. Any failed check fails the target.
+`make -j4 pnr` synthesizes the design, places and routes it on seeds 1 to 4 side by side (two to four hours on this machine, most of it routing) and then checks each seed: every clock timed at the specification's frequency, and met on the committed seed and at least one other, with every miss printed (`scripts/check_flow.py`), hold, crossings and the Gray pointers of the dual-clock buffers within their bounds in the routed delays (`scripts/check_timing.py`), the resources per unit (`scripts/unit_resources.py`) and the drive of every pin in the committed seed's configuration (`scripts/check_drive.py`). It packs seed 1, the committed seed, into `build/pnr/seed-1/flow_top.bit` and prints its sha256. Any failed check fails the target.
 
-The bitstream of 2e04e4b, seed 1, has sha256 98715c67a629e1826900561a4ee0a3e5bcca4f732ddd07385e6d10308bb193da. A second build of seed 1 from another fresh clone of the same commit, with `make pnr PNR_SEEDS=1` and an empty build/, gave the same synthesis netlist, bitstream, configuration text and SDF, byte for byte. That target itself fails, because its flow check needs every seed reported.
+The bitstream of d91c4db, seed 1, has sha256 9bb1074740a3ea8b35de6cc2b02f3af7d3080b54fb7bf6673b78517088a86cd1. A second build of seed 1 from another fresh clone of the same commit, with `make pnr PNR_SEEDS=1` and an empty build/, gave the same synthesis netlist, bitstream, configuration text and SDF, byte for byte. That target itself fails, because its flow check needs every seed reported.
 
 `make pins` checks the pin file against the package data, and `make pinring` places and routes the pin ring alone to show that every I/O register sits in its I/O cell. `make full` repeats every full-size result of the README.

@@ -82,9 +82,7 @@ only the committed seed 1 meets every clock, at least one other must
 flow check: 2 errors
 ```
 
-![Placement of S1, routed](pnr-10-placement.png)
-
-Drawn by scripts/placement_map.py from the routed netlist of S1, one square per tile, in the colours of runs/pnr-8.md. The pyramid port's region lies at the top edge between tiles 0 and 1, in mem's colour.
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 
 ## Not checked
 

@@ -42,7 +42,7 @@ The architecture asks for a floorplan that keeps each band slice next to its lan
 
 The placement of seed 1 was also run alone (`--no-route`) to draw it. Tiles 0 and 2 are split into several islands each, and every tile spreads over more than a quarter of the die, because their block RAMs fill 92% of the four rows.
 
-The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 
 The picture was drawn by `scripts/placement_map.py`, one square per tile of the die with the colour of the unit that holds most of its cells: tile 0 red, tile 1 orange, tile 2 teal, tile 3 blue, shared core logic purple, mem yellow, cam green, out pink, ctrl dark grey, and cells whose names carry no unit light grey. The SDRAM pins are along the top edge, the camera on the left and the video port on the right.
 

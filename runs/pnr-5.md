@@ -110,7 +110,7 @@ The checks gave the same verdicts on H2 and F: hold met everywhere with 0.057 ns
 - Crossings: 17 of 18 domain pairs meet the bound. The trigger crossing from mem to core misses it, at 13.9 ns against 7.5 ns, because its held frame number feeds the sequencer's buffer arithmetic without a register. The sequencer now reads the trigger and its settings from registers (commit b7bd0d4), which makes that path a single route. The internal crossings of 22 block RAM FIFOs are listed as not timed, bounded by their pointers.
 - Hold: every domain meets hold with 0.057 ns to spare after the assumed 0.30 ns clock skew. Not covered: 4,415 block RAM inputs of the read ports in pseudo dual-port mode and 112 SDRAM output DDR inputs, whose hold figures the speed grade 8 database does not hold, and 2,862 block RAM outputs whose clock-to-out comes from nextpnr instead of the database.
 
-The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 
 The picture was drawn by scripts/placement_map.py from the routed netlist: tile 0 red, tile 1 orange, tile 2 teal, tile 3 blue, shared core logic purple, mem yellow, cam green, out pink, ctrl dark grey. Each tile holds its quadrant, mem sits at the top edge by the SDRAM pins, and the shared core logic fills the band between the upper and lower tiles.
 

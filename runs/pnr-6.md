@@ -63,5 +63,5 @@ Routing of L1 and L2 had not finished when the machine was restarted, which ende
 
 The first version of 634a0d4 dropped the reset term from the send enable of cdc_handshake, since its registered ready already falls with the reset. The four-state run (`make four-state`) then failed with 8 of 15 control outputs unknown from 5.4 us. Bisecting by commit (09d11c1 and 4069283 pass, 634a0d4 fails) and by part (only the copy with the reset term restored passes) showed the cause: before a domain's clock starts, the ready register has no value, so the first edge toggled `request` with an unknown enable, and the trigger crossings and the search sequencer stayed unknown. Both registers now start low, which is also their value after configuration.
 
-The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 

@@ -50,7 +50,7 @@ Utilization of P1: 70,328 of 83,640 logic cells (84%), 48,867 flip-flops, 195 of
 
 The bitstream of P1 has sha256 `8ee7eb1de1648c1caabd263320431eecdcf816823cf104f7627264f66a47c713`. A second build of seed 1 from another fresh clone (1e67bc2, whose rtl/, constraints/ and synth/ are those of the release), with `make pnr PNR_SEEDS=1` and an empty build/, gave the same synthesis netlist (sha256 b1bdacaab58df14cabce04cd13cd08d6bb4eb1394deea559c0f1ac39e4ec6f4e), the same placement and routing logs apart from run times, and the same bitstream, configuration text and SDF, byte for byte: a rebuild from the same commit gives the same file with these tool versions. Its router1 took 9,181 s against 10,341 s, on a machine with less load.
 
-The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 
 Drawn by scripts/placement_map.py from the routed netlist of P1, one square per tile: search tiles 0 to 3 red, orange, teal and blue, the shared core logic purple, mem yellow, cam green, out pink, ctrl dark blue and the rest grey.
 

@@ -58,7 +58,7 @@ only the committed seed 1 meets every clock, at least one other must
 flow check: 2 errors
 ```
 
-The placement picture of this run is no longer kept; runs/pnr-10-placement.png shows the placement of the timing steps (run S1 of runs/pnr-10.md).
+The placement picture of this run is no longer kept; runs/pnr-11-placement.png shows the placement of the third timing step (run T1 of runs/pnr-11.md).
 
 ## Not checked
 
